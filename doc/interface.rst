@@ -1,0 +1,433 @@
+Murter-RFT interface
+====================
+
+This is what an integrator and a testbench see of ``murter_rft``: its ports,
+the capture framing, the tap port handshake, the register ring and the outcome
+of every reset and collision. Everything inside the block that is not visible
+here is free to change.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk_dsp
+     - in
+     - 1
+     -
+     - 83.33 MHz engine clock, synchronous to clk_sym (edges aligned every 48 ns)
+   * - clk_sym
+     - in
+     - 1
+     -
+     - 62.5 MHz symbol clock of capture, tap port and status counters
+   * - clk_ring
+     - in
+     - 1
+     -
+     - 20 MHz ring clock, asynchronous to the other two
+   * - scan_clk
+     - in
+     - 1
+     -
+     - 25 MHz test clock, used only while scan_mode is 1
+   * - rst_sym_n, rst_dsp_n, rst_ring_n
+     - in
+     - 1 each
+     - async
+     - active-low reset of the clk_sym, clk_dsp and clk_ring logic
+   * - cap_valid
+     - in
+     - 1
+     - clk_sym
+     - a beat is on the bus
+   * - cap_start
+     - in
+     - 1
+     - clk_sym
+     - this beat is the first of a window (ignored while cap_valid is 0)
+   * - cap_err
+     - in
+     - 64
+     - clk_sym
+     - slicer error, two symbols of each pair
+   * - cap_tx
+     - in
+     - 24
+     - clk_sym
+     - transmitted PAM5 symbols, two of each pair
+   * - tap_req
+     - out
+     - 1
+     - clk_sym
+     - tap transfer request
+   * - tap_we
+     - out
+     - 1
+     - clk_sym
+     - 1 for a write, 0 for a read
+   * - tap_addr
+     - out
+     - 9
+     - clk_sym
+     - {pair[1:0], tap[6:0]}
+   * - tap_wdata
+     - out
+     - 16
+     - clk_sym
+     - tap value of a write, 0 on a read
+   * - tap_ack
+     - in
+     - 1
+     - clk_sym
+     - transfer acknowledge from the canceller
+   * - tap_rdata
+     - in
+     - 16
+     - clk_sym
+     - tap value of a read, valid while tap_ack is 1
+   * - ring_in_ctrl, ring_in_data
+     - in
+     - 2, 1
+     - clk_ring
+     - ring command and serial data from the previous segment
+   * - ring_out_ctrl, ring_out_data
+     - out
+     - 2, 1
+     - clk_ring
+     - the same, one clk_ring cycle later, to the next segment
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 0 in functional operation, 1 for scan shift
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - shift enable of the scan chains
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     - scan_clk
+     - scan chain data
+
+Every input is sampled by a register on the rising edge of its clock, and
+every output comes straight from a register clocked by the rising edge. In
+functional operation scan_mode and scan_en are 0.
+
+Numbers are two's complement throughout. A symbol value x is 3 bits, with
+-2 to +2 valid. The codes 3, -3 and -4 are invalid, and the engine takes an
+invalid symbol as 0.
+
+Capture bus
+-----------
+
+A beat is a clk_sym cycle with cap_valid at 1. Each beat carries two
+consecutive symbols of each of the four pairs. For pair p (0 to 3) and
+symbol s (0 is the earlier, 1 the later):
+
+* error: ``cap_err[16p+8s+7 : 16p+8s]``
+* transmit symbol: ``cap_tx[6p+3s+2 : 6p+3s]``
+
+A window is 1,024 beats, which is 2,048 symbols of each pair. Symbol n of the
+window (0 to 2047) comes from beat n/2 with s = n mod 2. We write e_p(n) and
+x_p(n) for its error and transmit symbol.
+
+Symbol index
+  A 32-bit count of symbols (per pair) seen on the bus. It increases by 2 on
+  every beat, whether or not a window is open, wraps at 2^32, and is cleared by
+  rst_sym_n.
+
+Window start
+  A beat with cap_start at 1, while the block is idle and ready, opens a
+  window. The window's start index is the symbol index before that beat, so the
+  first window after reset that begins on the first beat has start index 0.
+  Beats without cap_start outside a window are ignored, except for the index.
+
+Window end
+  The window is complete at its 1,024th beat. It is lost, and ends at once,
+  when any of these comes first:
+
+  * a clk_sym cycle inside the window with cap_valid at 0 (a gap always means
+    lost symbols, since the bus runs at the full symbol rate),
+  * a beat inside the window with cap_start at 1 (an early start),
+  * rst_dsp_n asserted while the window is open.
+
+Window while busy
+  A cap_start beat while the block is busy (from the window start to the end of
+  its burst, see below) is a lost window at once. It is not stored, and it does
+  not disturb the burst in progress. An early start is therefore counted as two
+  lost windows: the one it cuts short and its own.
+
+Window tag
+  Every window that ends, complete or lost, leaves a tag of its start index and
+  a loss flag (1 for lost), readable on the ring as last_start_index and
+  last_lost. The counters window_count and lost_count count complete and lost
+  windows.
+
+A cap_start while the block is not ready (during and just after a reset, see
+Resets) is ignored. It opens no window and is not counted.
+
+Burst
+-----
+
+A burst is what follows a window start. Its steps, in this order, are:
+
+1. Tap read. From the window start the block reads all 448 taps of the
+   cancellers over the tap port, in order of address: pair 0 taps 0 to 111,
+   then pairs 1, 2 and 3. These are the burst-time taps c, and also the
+   starting value of the current taps w.
+2. Window capture, at the same time as step 1, into the window SRAMs.
+3. Passes, once the window is complete and all 448 reads have been answered.
+   The engine runs pass_count passes (the value taken for this burst, see
+   Ring). Each pass works on pairs 0, 1, 2 and 3 in this order, and each pair's
+   taps are updated at the end of its own turn, as defined in Engine.
+4. Writeback of all 448 current taps w, in the same address order as the
+   reads, each written once, changed or not.
+
+The burst ends when tap_ack is sampled high for the last write, and
+burst_count then increases by 1. If the window is lost, the burst is abandoned:
+the tap transfer in progress completes normally, no further reads are issued,
+the passes do not run and no tap is written. With pass_count 0 the writeback
+writes back the burst-time taps unchanged.
+
+The block is busy from the window start until the burst ends or is abandoned.
+A cap_start at least 16 clk_sym cycles after the end (or after the abandoned
+burst's last transfer has completed and tap_ack is low) is taken. A cap_start
+before tap_ack rises for the last write is a window while busy.
+
+Throughput. Every pass runs the same fixed schedule, of at most 17,400 clk_dsp
+cycles, so the eight passes of the default burst finish well within 2 ms. From
+the window's last beat, or from the ack of the last tap read if that is later,
+to the first write request, the block takes at most 17,400 clk_dsp cycles
+times pass_count plus 500.
+
+Tap port
+--------
+
+The tap port moves one 16-bit tap per transfer with a four-phase handshake,
+all on clk_sym.
+
+1. The block raises tap_req with tap_we, tap_addr and tap_wdata valid. It does
+   so only while it samples tap_ack low.
+2. tap_we, tap_addr and tap_wdata stay unchanged while tap_req is high.
+3. The canceller raises tap_ack when it has done the transfer. On a read,
+   tap_rdata must be the tap at tap_addr while tap_ack is high.
+4. The block samples tap_ack high, takes tap_rdata on that edge, and lowers
+   tap_req at the next edge.
+5. The canceller lowers tap_ack. The next request waits until the block
+   samples tap_ack low.
+
+The canceller may answer after any number of cycles. Addresses with tap[6:0]
+above 111 are never used. tap_wdata is 0 during reads. A transfer takes at
+least four clk_sym cycles, so the 448 reads or writes take at least 28.7 us.
+
+A tap_ack that rises while tap_req is low is ignored, apart from delaying the
+next request until it falls.
+
+Tap numbering
+  For pair p, taps 0 to 63 are the echo canceller and multiply x_p(n - k) for
+  tap k. Taps 64 + 16j + m (j = 0, 1, 2 and m = 0 to 15) are the NEXT canceller
+  from pair q = (p + 1 + j) mod 4, and multiply x_q(n - m).
+
+Engine
+------
+
+The arithmetic is exact in integers, and the RTL must give the same bits.
+round_k(v) is floor((v + 2^(k-1)) / 2^k) for k at least 1 and v itself for
+k = 0. sat_b(v) clamps v to the b-bit two's complement range.
+
+For each pass, for each pair p in order 0, 1, 2, 3:
+
+1. d(t) = w(t) - c(t) for the 112 taps t of pair p, exact (17 bits).
+2. For n = 63 to 2047, with x(t, n) the symbol that tap t multiplies (Tap
+   numbering):
+
+   * S(n) = sum over t of d(t) x(t, n), exact,
+   * r(n) = sat_10(e_p(n) - round_8(S(n))).
+
+3. g(t) = sum over n = 63 to 2047 of r(n) x(t, n). It fits 24 bits, since
+   |r x| is at most 1,024 over 1,985 symbols.
+4. w(t) = sat_16(w(t) + round_s(g(t))), with s the step_shift taken for the
+   burst.
+
+Symbols 0 to 62 of each pair only fill the transmit history. The residual
+uses the taps that were current when the pair's turn began, so an update of
+pair p affects pair p only from the next pass on.
+
+Ring segment
+------------
+
+The block is one segment of a daisy-chained register ring on clk_ring. The
+segment has a 72-bit shift register SR. ring_in_ctrl commands are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - action at the clk_ring edge
+   * - 00
+     - idle
+     - nothing
+   * - 01
+     - capture
+     - SR takes the readable value of every field below
+   * - 10
+     - shift
+     - SR takes {ring_in_data, SR[71:1]}
+   * - 11
+     - update
+     - step_shift and pass_count take SR[3:0] and SR[7:4]
+
+ring_out_ctrl is ring_in_ctrl one clk_ring cycle later, and ring_out_data is
+SR[0] one clk_ring cycle later (a register that follows SR[0] on every edge).
+A shift therefore passes the bit that left SR to the next segment on its own
+shift edge, and 72 shifts move the whole segment, least significant bit first
+out and first in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 3:0
+     - step_shift
+     - read, update
+     - 8
+     - s of the tap update
+   * - 7:4
+     - pass_count
+     - read, update
+     - 8
+     - passes per burst, 0 to 15
+   * - 15:8
+     - window_count
+     - read
+     - 0
+     - complete windows, 8-bit Gray code
+   * - 23:16
+     - lost_count
+     - read
+     - 0
+     - lost windows, 8-bit Gray code
+   * - 31:24
+     - burst_count
+     - read
+     - 0
+     - bursts that ended with their writeback, 8-bit Gray code
+   * - 63:32
+     - last_start_index
+     - read
+     - 0
+     - start index of the last window that ended
+   * - 64
+     - last_lost
+     - read
+     - 0
+     - loss flag of that window
+   * - 65
+     - busy
+     - read
+     - 0
+     - a burst is in progress
+   * - 71:66
+     -
+     - read
+     - 0
+     - zero
+
+The counters count in Gray code in clk_sym and wrap at 256. A captured field
+shows its clk_sym value of two to four clk_ring cycles before the capture.
+The tag fields change together, within four clk_ring cycles after the window
+ends.
+
+Configuration in force
+  Each burst takes step_shift and pass_count once, at its start, and holds
+  them to its end. The values taken are those the ring reads back at some
+  clk_ring edge from the window start to 8 clk_ring cycles after it. An update
+  in that interval applies to this burst or the next. An update during the
+  rest of the burst applies to the next burst. An update is never lost. The
+  ring must be clocked during the start of a burst, because the passes wait for
+  the configuration.
+
+Resets
+------
+
+Each reset port is asserted asynchronously and released through a
+synchronizer in its own domain. Any of them may be asserted alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - effect while asserted
+     - after release
+   * - rst_sym_n
+     - Capture and tap port stop. A window in progress is dropped without a
+       tag. A burst in progress is abandoned, in any step. A tap transfer in
+       progress is withdrawn (below). window_count, lost_count, burst_count,
+       the tag and the symbol index are cleared.
+     - Not ready for at least 4 clk_sym cycles. Ready after at most 20 cycles.
+   * - rst_dsp_n
+     - A window in progress is lost (counted, tag with last_lost = 1). A
+       burst in progress is abandoned, in any step. A tap transfer in progress
+       is withdrawn. The clk_sym counters keep their values.
+     - As for rst_sym_n, counted in clk_sym cycles from the release.
+   * - rst_ring_n
+     - step_shift and pass_count return to 8 and 8. ring_out_ctrl is idle and
+       ring_out_data is 0. Commands are ignored. A burst in progress continues
+       with the configuration it has taken; a burst that is waiting for its
+       configuration waits for the ring to leave reset.
+     - Commands are ignored for at least 1 and at most 4 clk_ring cycles. The
+       last window's tag reads 0 until the next window ends. The counters show
+       their clk_sym values again within 4 cycles.
+
+Ready means that a cap_start is taken, so a cap_start in the first cycle after
+a release is ignored.
+
+Withdrawn transfer
+  When rst_sym_n or rst_dsp_n is asserted during a transfer, tap_req falls at a
+  clk_sym edge within 4 cycles after the reset falls, while tap_we, tap_addr
+  and tap_wdata keep their values at that edge. They are cleared to 0 at a
+  later edge. A canceller that samples tap_req high therefore always sees the
+  transfer's own address, data and direction, and a withdrawn write may or may
+  not have been done. The next request waits for tap_ack low as usual.
+  Outside a transfer, tap_req stays low in reset.
+
+No reset produces a tap write that is not the write of a burst's writeback
+with its own address and value.
+
+Shared resources and collisions
+-------------------------------
+
+* Tap SRAM. The burst-time taps, the engine and the writeback use it in
+  turn, in the burst's fixed order, so no requests meet.
+* Window SRAMs. A window is written only while the block is not running
+  passes on the previous one, because a window while busy is not stored.
+* Ring update and the configuration taken by a burst: see Configuration in
+  force. Neither waits for the other, and no update is dropped.
+* Ring capture and a counter or tag change: the capture shows the old or the
+  new value, never a mix of the tag fields, and a Gray counter at most one step
+  old.
+
+Scan mode
+---------
+
+With scan_mode at 1, scan_clk clocks every register through the clock muxes,
+every clock gate is open, the reset synchronizers are bypassed so that the
+reset ports hold the registers, and the SRAMs are deselected. scan_en selects
+shift. The eight chains run from scan_in[i] to scan_out[i]. In the RTL the
+chains are not stitched and scan_out is 0.
