@@ -1,0 +1,89 @@
+# murter_rft: derived views, synthesis and layout
+
+TOP := murter_rft
+FLOW_THREADS := 8
+FLOW_BUILD ?= build/flow
+VIEWS ?= $(FLOW_BUILD)/views
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
+SDC_FUNC := constraints/murter_rft.func.sdc
+SDC_SHIFT := constraints/murter_rft.shift.sdc
+FLOW_SDC ?= $(SDC_FUNC)
+PYTHON ?= python3
+
+SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(VIEWS)/$(SRAM)_$(corner).lib) $(VIEWS)/$(SRAM).lef
+SYNTH_LIBS := $(SC_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS)/$(SRAM)_ss_100C_1v60.lib
+SYNTH_LEFS := $(SC_LIB_DIR)/techlef/sky130_fd_sc_hd__nom.tlef $(SC_LIB_DIR)/lef/sky130_fd_sc_hd.lef $(VIEWS)/$(SRAM).lef
+NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
+FLOW_LIB := flow/setup.tcl flow/settings.tcl $(FLOW_BUILD)/layer_rc.tcl $(SRAM_VIEWS)
+
+include tools/tools.mk
+-include tb/bench.mk
+-include tools/sim.mk
+
+.PHONY: all views synth floorplan scan global place cts route finish ci-flow check-views check-floorplan FORCE
+all: place
+
+# Content stamps
+# A stage reruns only when the content of one of its inputs changes, not when a file is touched.
+$(FLOW_BUILD)/%.inputs: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Derived SRAM views
+views: $(SRAM_VIEWS)
+$(FLOW_BUILD)/views.inputs: scripts/derive_sram_views.py
+$(SRAM_VIEWS) &: $(FLOW_BUILD)/views.inputs
+	$(PYTHON) scripts/derive_sram_views.py --out $(VIEWS)
+
+check-views:
+	$(PYTHON) tests/test_sram_views.py
+
+$(FLOW_BUILD)/layer_rc.inputs: scripts/layer_rc.py
+$(FLOW_BUILD)/layer_rc.tcl: $(FLOW_BUILD)/layer_rc.inputs
+	$(PYTHON) scripts/layer_rc.py --out $@
+
+# Synthesis
+synth: $(NETLIST)
+$(FLOW_BUILD)/synth.inputs: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SRAM_VIEWS)
+$(NETLIST): $(FLOW_BUILD)/synth.inputs
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(FLOW_BUILD)/synth,$@)
+
+# Floorplan
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+$(FLOW_BUILD)/1_floorplan.inputs: $(NETLIST) $(SDC_FUNC) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/blockages.tcl
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.inputs
+	$(call layout_stage,flow/floorplan.tcl,$(FLOW_BUILD)/1_floorplan.log)
+
+# Scan swap
+scan: $(FLOW_BUILD)/2_scan.odb
+$(FLOW_BUILD)/2_scan.inputs: $(FLOW_BUILD)/1_floorplan.odb $(SDC_FUNC) $(FLOW_LIB) flow/scan.tcl
+$(FLOW_BUILD)/2_scan.odb: FLOW_STEP = scan
+$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/2_scan.inputs
+	$(call layout_stage,flow/scan.tcl,$(FLOW_BUILD)/2_scan.log)
+
+# Global placement and chain stitching
+global: $(FLOW_BUILD)/3_global.odb
+$(FLOW_BUILD)/3_global.inputs: $(FLOW_BUILD)/2_scan.odb $(SDC_FUNC) $(FLOW_LIB) flow/scan.tcl flow/place.tcl
+$(FLOW_BUILD)/3_global.odb: FLOW_STEP = global
+$(FLOW_BUILD)/3_global.odb: $(FLOW_BUILD)/3_global.inputs
+	$(call layout_stage,flow/place.tcl,$(FLOW_BUILD)/3_global.log)
+
+# Detailed placement
+place: $(FLOW_BUILD)/4_detail.odb
+$(FLOW_BUILD)/4_detail.inputs: $(FLOW_BUILD)/3_global.odb $(SDC_FUNC) $(FLOW_LIB) flow/place.tcl
+$(FLOW_BUILD)/4_detail.odb: FLOW_STEP = detail
+$(FLOW_BUILD)/4_detail.odb: $(FLOW_BUILD)/4_detail.inputs
+	$(call layout_stage,flow/place.tcl,$(FLOW_BUILD)/4_detail.log)
+
+# Checks
+check-floorplan: $(FLOW_BUILD)/3_global.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/1_floorplan.def --stitched $(FLOW_BUILD)/3_global.def \
+	    --lef $(VIEWS)/$(SRAM).lef --log $(FLOW_BUILD)/1_floorplan.log
+
+ci-flow: check-views $(FLOW_BUILD)/3_global.odb check-floorplan
+	$(PYTHON) scripts/check_flow_logs.py $(FLOW_BUILD)/synth/synth.log $(FLOW_BUILD)/1_floorplan.log \
+	    $(FLOW_BUILD)/2_scan.log $(FLOW_BUILD)/3_global.log

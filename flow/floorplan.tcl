@@ -1,0 +1,179 @@
+# Floorplan: outline, SRAM placement, pins, taps, power grid and blockages
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_physical
+read_verilog $::env(FLOW_NETLIST)
+link_design murter_rft
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_master [[ord::get_db] findMaster $::flow(sram_master)]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set channel $::flow(channel)
+
+# Cell and macro area of the netlist
+set cell_area 0.0
+set macro_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend srams $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: %d SRAMs, standard-cell area %.0f um2, macro area %.0f um2" [llength $srams] $cell_area $macro_area]
+if {[llength $srams] != 7} {
+  error "expected 7 SRAM instances of $::flow(sram_master), found [llength $srams]"
+}
+
+# Core size
+# core area = (cell area + SRAM area) / utilization, 1.5 times wider than tall
+set core_area [expr {($cell_area + $macro_area) / $::flow(utilization)}]
+set core_height [expr {sqrt($core_area / $::flow(aspect))}]
+set core_width [expr {$::flow(aspect) * $core_height}]
+
+# The south row needs two upright SRAMs, two flat ones and three channels.
+set south_row [expr {2 * ($sram_width + $sram_height) + 3 * $channel}]
+if {$core_width < $south_row} {
+  error [format "core width %.1f um is less than the south row's %.1f um" $core_width $south_row]
+}
+if {$core_height < $sram_width + $channel + $sram_height} {
+  error [format "core height %.1f um leaves no band above the upright SRAMs" $core_height]
+}
+
+# Rows and SRAM top edges
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly in the past.
+# The core bottom is chosen for the south row, whose flat SRAMs sit on it, and the
+# row count for the north row, whose top edges are the core top.
+set row_height 2.72
+set site_width 0.46
+set grid $::flow(sram_top_grid)
+set offset $::flow(sram_top_offset)
+# The core corner snaps to the site grid, so the bottom is searched among whole rows.
+set best_error $grid
+for {set row [expr {int(ceil($::flow(die_margin) / $row_height))}]} {$row < [expr {int(ceil($::flow(die_margin) / $row_height)) + 12}]} {incr row} {
+  set top [expr {$row * $row_height + $sram_height}]
+  set error [expr {abs(fmod($top - $offset + $grid, $grid))}]
+  set error [expr {min($error, $grid - $error)}]
+  if {$error < $best_error - 0.01} {
+    set best_error $error
+    set core_bottom [expr {$row * $row_height}]
+  }
+}
+set rows [expr {int(round($core_height / $row_height))}]
+set best_rows $rows
+set best_error $grid
+for {set candidate [expr {$rows - 5}]} {$candidate <= $rows + 5} {incr candidate} {
+  set top [expr {$core_bottom + $candidate * $row_height}]
+  set error [expr {abs(fmod($top - $offset + $grid, $grid))}]
+  set error [expr {min($error, $grid - $error)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set best_rows $candidate
+  }
+}
+set core_height [expr {$best_rows * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_left [expr {ceil($::flow(die_margin) / $site_width) * $site_width}]
+set die_width [expr {$core_left + $core_width + $::flow(die_margin)}]
+set die_height [expr {$core_bottom + $core_height + $::flow(die_margin)}]
+
+initialize_floorplan -site $::flow(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
+make_tracks
+
+set core [$block getCoreArea]
+set x0 [expr {[$core xMin] / double($dbu)}]
+set y0 [expr {[$core yMin] / double($dbu)}]
+set x1 [expr {[$core xMax] / double($dbu)}]
+set y1 [expr {[$core yMax] / double($dbu)}]
+puts [format "floorplan: core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um, %d rows" \
+  [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0 $die_width $die_height $best_rows]
+
+# SRAM placement
+# North row: port 0 faces south into the band, the control pins of tx_sram0 and tx_sram1 share the channel between them.
+# South row: flat SRAMs face north either side of the clock channel, the upright corner SRAMs face the band to east, west and north.
+set middle [expr {($x0 + $x1) / 2.0}]
+set north_y [expr {$y1 - $sram_height}]
+set north_gap [expr {($x1 - $x0 - 3 * $sram_width) / 2.0}]
+set placements [list \
+  u_tx_sram0  MY $x0 $north_y \
+  u_tx_sram1  R0 [expr {$x0 + $sram_width + $north_gap}] $north_y \
+  u_tap_sram  R0 [expr {$x1 - $sram_width}] $north_y \
+  u_err_sram0 MYR90 $x0 $y0 \
+  u_err_sram1 MX [expr {$middle - $channel / 2.0 - $sram_width}] $y0 \
+  u_err_sram2 MX [expr {$middle + $channel / 2.0}] $y0 \
+  u_err_sram3 R270 [expr {$x1 - $sram_height}] $y0]
+
+foreach {name orient x y} $placements {
+  set matches [lsearch -all -inline -glob [lmap inst $srams {$inst getName}] "*${name}*"]
+  if {[llength $matches] != 1} {
+    error "SRAM $name matches [llength $matches] instances"
+  }
+  set inst [$block findInst [lindex $matches 0]]
+  if {$x > $x0 && $x < $x1 - $sram_width} {
+    set x [expr {round(($x - $x0) / $site_width) * $site_width + $x0}]
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %-12s %-5s at (%.2f, %.2f) to (%.2f, %.2f)" $name $orient \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Pins
+# Each interface enters on the edge nearest its logic. Clocks and test pins share the clock channel.
+proc sram_box {block pattern} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  error "no SRAM matches $pattern"
+}
+set err0 [sram_box $block *err_sram0*]
+set err3 [sram_box $block *err_sram3*]
+set tx1 [sram_box $block *tx_sram1*]
+set tap [sram_box $block *tap_sram*]
+set band_low [expr {[lindex $err0 3] + $channel}]
+set band_high [expr {$north_y - $channel}]
+
+set_io_pin_constraint -pin_names [get_ports {cap_valid cap_start cap_err[*] cap_tx[*]}] \
+  -region [format "left:%.2f-%.2f" $band_low $band_high]
+set_io_pin_constraint -pin_names [get_ports {tap_req tap_we tap_addr[*] tap_wdata[*] tap_ack tap_rdata[*]}] \
+  -region [format "right:%.2f-%.2f" [expr {[lindex $err3 3] + $channel}] $band_high]
+set_io_pin_constraint -pin_names [get_ports {ring_in_ctrl[*] ring_in_data ring_out_ctrl[*] ring_out_data}] \
+  -region [format "top:%.2f-%.2f" [expr {[lindex $tx1 2] + $::flow(tie_margin)}] [expr {[lindex $tap 0] - $channel}]]
+set_io_pin_constraint -pin_names [get_ports {clk_dsp clk_sym clk_ring scan_clk}] \
+  -region [format "bottom:%.2f-%.2f" [expr {$middle - 6}] [expr {$middle + 6}]]
+set_io_pin_constraint -pin_names [get_ports {rst_sym_n rst_dsp_n rst_ring_n scan_mode scan_en scan_in[*] scan_out[*]}] \
+  -region [format "bottom:%.2f-%.2f" [expr {$middle - $channel / 2.0 + 2}] [expr {$middle + $channel / 2.0 - 2}]]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 1
+
+# Taps
+tapcell -distance $::flow(tap_distance) -tapcell_master $::flow(tap_cell)
+
+# Power grid
+source [file join $flow_dir pdn.tcl]
+
+# Blockages
+# Narrow channels between two SRAMs are hard blockages, so no logic crowds their mouths.
+# Strips along the SRAM edges with used pins are soft, so only repair buffers go there.
+source [file join $flow_dir blockages.tcl]
+
+set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
+report_design_area
+save_stage 1_floorplan
