@@ -1,0 +1,24 @@
+# Tool commands and the recipes that call them. The Makefile names only these variables.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+
+# Synthesis: $(1) output folder, $(2) netlist
+define synthesize
+	env SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT_DIR=$(1) SYNTH_NETLIST=$(2) SYNTH_TOP=$(TOP) \
+	    SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	    $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+	@grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+endef
+
+# Layout stage: $(1) stage script, $(2) log
+define layout_stage
+	env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(NETLIST) FLOW_STEP=$(FLOW_STEP) \
+	    $(LAYPNR) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+endef
+
+# Timing and floorplan reports on a saved stage: $(1) script, $(2) log
+define layout_report
+	env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(NETLIST) FLOW_STEP=$(FLOW_STEP) \
+	    $(LAYPNR) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+endef
