@@ -1,0 +1,177 @@
+// Burst sequencer and tap port
+//
+// A window start begins the 448 tap reads, whose values go to the tap store
+// through the command crossing. After the engine reports its passes, each tap
+// is fetched back from the tap store and written over the tap port in the same
+// address order. A lost window or a clk_dsp reset abandons the burst: the
+// transfer in progress ends, and the abandon command clears the clk_dsp units.
+
+module rft_writeback (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        sym_running,
+    input  logic        dsp_running,
+
+    input  logic        window_open,
+    input  logic        window_lost,
+
+    output logic        tap_req,
+    output logic        tap_we,
+    output logic [8:0]  tap_addr,
+    output logic [15:0] tap_wdata,
+    input  logic        tap_ack,
+    input  logic [15:0] tap_rdata,
+
+    output logic        command_send,
+    output logic [26:0] command_word,
+    input  logic        reply_valid,
+    input  logic [16:0] reply_word,
+
+    output logic        busy,
+    output logic        burst_end
+);
+
+  localparam logic [6:0] LAST_TAP  = 7'd111;
+  localparam logic [8:0] LAST_ADDR = {2'd3, LAST_TAP};
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    WAIT_DONE,
+    FETCH,
+    WRITE,
+    ABANDON
+  } state_t;
+
+  state_t state;
+
+  // Port inputs
+  logic        ack_q;
+  logic [15:0] rdata_q;
+
+  always_ff @(posedge clk) begin
+    ack_q   <= tap_ack;
+    rdata_q <= tap_rdata;
+  end
+
+  // Handshake status
+  // An ack already high when tap_req rises belongs to no transfer, so a
+  // transfer ends only on an ack seen after a low one.
+  logic port_clear;
+  logic ack_armed;
+  logic port_free;
+  logic transfer_done;
+  logic raise;
+  logic last_addr;
+  logic [8:0] next_addr;
+  logic engine_done;
+  logic value_arrived;
+  logic abandon_now;
+
+  assign port_clear    = !sym_running || !dsp_running;
+  assign port_free     = !tap_req && !ack_q;
+  assign transfer_done = tap_req && ack_q && ack_armed;
+  assign raise         = port_free && !port_clear && !abandon_now && (state == READ || state == WRITE);
+  assign last_addr     = tap_addr == LAST_ADDR;
+  assign next_addr     = (tap_addr[6:0] == LAST_TAP) ? {tap_addr[8:7] + 2'd1, 7'd0} : tap_addr + 9'd1;
+  assign engine_done   = reply_valid && reply_word[16];
+  assign value_arrived = reply_valid && !reply_word[16];
+  assign abandon_now   = state != IDLE && state != ABANDON && (window_lost || !dsp_running);
+
+  always_ff @(posedge clk) begin
+    ack_armed <= tap_req && (ack_armed || !ack_q);
+  end
+
+  // Burst sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (abandon_now) begin
+      state <= ABANDON;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (window_open) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (transfer_done && last_addr) begin
+            state <= WAIT_DONE;
+          end
+        end
+        WAIT_DONE: begin
+          if (engine_done) begin
+            state <= FETCH;
+          end
+        end
+        FETCH: begin
+          if (value_arrived) begin
+            state <= WRITE;
+          end
+        end
+        WRITE: begin
+          if (transfer_done) begin
+            state <= last_addr ? IDLE : FETCH;
+          end
+        end
+        default: begin
+          if (port_free) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign busy      = state != IDLE;
+  assign burst_end = state == WRITE && transfer_done && last_addr && !abandon_now;
+
+  // Commands to the clk_dsp side
+  // The word is {read request, abandon, address, value}, and a tap read value
+  // has both flags low.
+  logic send_tap;
+  logic send_request;
+  logic send_abandon;
+
+  assign send_tap     = state == READ && transfer_done && !abandon_now;
+  assign send_request = !abandon_now && ((state == WAIT_DONE && engine_done)
+                                         || (state == WRITE && transfer_done && !last_addr));
+  assign send_abandon = state == ABANDON && port_free;
+
+  assign command_send = send_tap || send_request || send_abandon;
+
+  assign command_word = {send_request, send_abandon, (state == WRITE) ? next_addr : tap_addr, rdata_q};
+
+  // Tap port flops
+  // A reset drops tap_req first and clears the other flops one edge later, so
+  // the canceller never sees a request with changed address or data.
+  always_ff @(posedge clk) begin
+    if (port_clear) begin
+      tap_req <= 1'b0;
+      if (!tap_req) begin
+        tap_we    <= 1'b0;
+        tap_addr  <= '0;
+        tap_wdata <= '0;
+      end
+    end else begin
+      if (raise) begin
+        tap_req <= 1'b1;
+      end else if (transfer_done) begin
+        tap_req <= 1'b0;
+      end
+
+      if (state == IDLE && window_open) begin
+        tap_we    <= 1'b0;
+        tap_addr  <= '0;
+        tap_wdata <= '0;
+      end else if ((state == READ || state == WRITE) && transfer_done) begin
+        tap_addr <= next_addr;
+      end else if (state == FETCH && value_arrived) begin
+        tap_we    <= 1'b1;
+        tap_wdata <= reply_word[15:0];
+      end
+    end
+  end
+
+endmodule
