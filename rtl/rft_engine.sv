@@ -1,0 +1,790 @@
+// Gradient engine of the refresh tracker
+//
+// For each pass and pair the engine loads d = w - c of the pair's 112 taps into
+// its lanes and streams the pair's window through a transmit history. The
+// lanes multiply d by the history, an adder tree sums the products into S(n),
+// and the residual r(n) is sent back to the lanes, which accumulate r x into
+// one gradient per tap. After the last symbol the gradients update the
+// current taps in the tap memory, and the next pair begins.
+//
+// Schedule of one pair at 56 lanes, where a symbol takes two cycles and the
+// residual comes back 4 symbols late:
+//   stream  2052 symbols (2048 and 4 to drain the history)  4104 cycles
+//           with the tap load running in the first 114
+//   drain   last gradient into the accumulators                4 cycles
+//   update  56 words read, rounded and written back          114 cycles
+// A pair takes 4222 cycles and a pass 16888.
+
+module rft_engine #(
+    parameter int LANES = 56
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        clear,
+    input  logic        test_enable,
+
+    input  logic        window_start,
+    input  logic        window_complete,
+    input  logic        taps_complete,
+    output logic        engine_done,
+    output logic        window_release,
+
+    output logic        cfg_req,
+    input  logic        cfg_ack,
+    input  logic [3:0]  cfg_step,
+    input  logic [3:0]  cfg_passes,
+
+    output logic        eng_read,
+    output logic [8:0]  eng_read_addr,
+    input  logic [31:0] err_rdata0,
+    input  logic [31:0] err_rdata1,
+    input  logic [31:0] err_rdata2,
+    input  logic [31:0] err_rdata3,
+    input  logic [31:0] tx_rdata0,
+    input  logic [31:0] tx_rdata1,
+
+    output logic        eng_tap_enable,
+    output logic        eng_tap_write,
+    output logic [8:0]  eng_tap_addr,
+    output logic [31:0] eng_tap_wdata,
+    input  logic [31:0] eng_tap_rdata
+);
+
+    localparam int TAPS          = 112;
+    localparam int WORDS         = TAPS / 2;
+    localparam int ECHO_TAPS     = 64;
+    localparam int NEXT_TAPS     = 16;
+    localparam int SYMBOLS       = 2048;
+    localparam int FIRST_SYMBOL  = 63;
+    localparam int TAPS_PER_LANE = TAPS / LANES;
+    localparam int GROUP_SIZE    = 7;
+    localparam int GROUPS        = (LANES + GROUP_SIZE - 1) / GROUP_SIZE;
+    localparam int SLOT_BITS     = (TAPS_PER_LANE > 1) ? $clog2(TAPS_PER_LANE) : 1;
+
+    localparam int PRODUCT_WIDTH = 19;
+    localparam int SUM_WIDTH     = 25;
+    localparam int GRADIENT_WIDTH = 24;
+
+    function automatic int tree_nodes(input int stage);
+        int count;
+        count = LANES;
+        for (int level = 0; level < stage; level++) begin
+            count = (count + 3) / 4;
+        end
+        return count;
+    endfunction
+
+    function automatic int tree_depth();
+        int depth;
+        depth = 0;
+        for (int level = 0; level < 8; level++) begin
+            if (tree_nodes(level) > 1) begin
+                depth = level + 1;
+            end
+        end
+        return depth;
+    endfunction
+
+    // The residual of symbol n must reach the lanes at the start of a symbol
+    // slot, so PAD cycles are added after the sum to round its latency up to
+    // whole symbols. DELAY is that latency in symbols, counted at the history.
+    localparam int TREE_STAGES  = tree_depth();
+    localparam int PAD          = (TAPS_PER_LANE - (2 + TREE_STAGES) % TAPS_PER_LANE) % TAPS_PER_LANE;
+    localparam int DELAY        = (TAPS_PER_LANE + 2 + TREE_STAGES + PAD) / TAPS_PER_LANE;
+    localparam int LAST_EVENT   = SYMBOLS - 1 + DELAY;
+    localparam int MAIN_DEPTH   = ECHO_TAPS + DELAY;
+    localparam int NEXT_DEPTH   = NEXT_TAPS + DELAY;
+
+    // The tap load must finish before the products of symbol 63, so with one
+    // cycle per symbol the stream starts later than the load.
+    localparam int LOAD_READS   = 2 * WORDS;
+    localparam int LOAD_LEAD    = (LOAD_READS + 1 > FIRST_SYMBOL * TAPS_PER_LANE)
+                                ? LOAD_READS + 1 - FIRST_SYMBOL * TAPS_PER_LANE : 0;
+    localparam int DRAIN_CYCLES = 4;
+    localparam int UPDATE_LAST  = 2 * WORDS + 1;
+
+    typedef struct packed {
+        logic negative;
+        logic two;
+        logic one;
+    } symbol_t;
+
+    function automatic symbol_t decode_symbol(input logic [2:0] code);
+        symbol_t value;
+        value = '0;
+        case (code)
+            3'b001:  value.one = 1'b1;
+            3'b010:  value.two = 1'b1;
+            3'b111:  value = '{negative: 1'b1, two: 1'b0, one: 1'b1};
+            3'b110:  value = '{negative: 1'b1, two: 1'b1, one: 1'b0};
+            default: value = '0;
+        endcase
+        return value;
+    endfunction
+
+    function automatic logic [PRODUCT_WIDTH-1:0] scale_tap(input logic [16:0] tap, input symbol_t x);
+        logic signed [PRODUCT_WIDTH-1:0] magnitude;
+        magnitude = '0;
+        if (x.two) begin
+            magnitude = PRODUCT_WIDTH'($signed(tap)) <<< 1;
+        end else if (x.one) begin
+            magnitude = PRODUCT_WIDTH'($signed(tap));
+        end
+        return x.negative ? -magnitude : magnitude;
+    endfunction
+
+    function automatic logic [11:0] scale_residual(input logic [9:0] residual, input symbol_t x);
+        logic signed [11:0] magnitude;
+        magnitude = '0;
+        if (x.two) begin
+            magnitude = 12'($signed(residual)) <<< 1;
+        end else if (x.one) begin
+            magnitude = 12'($signed(residual));
+        end
+        return x.negative ? -magnitude : magnitude;
+    endfunction
+
+    // The bit below the kept ones, which decides round_s for s of 1 and above
+    function automatic logic half_bit(input logic [23:0] gradient, input logic [3:0] shift);
+        logic [24:0] extended;
+        extended = {gradient, 1'b0};
+        return extended[{1'b0, shift}];
+    endfunction
+
+    function automatic logic [15:0] update_tap(input logic [15:0] tap, input logic [23:0] quotient,
+                                               input logic round_bit);
+        logic signed [24:0] total;
+        total = 25'($signed(tap)) + 25'($signed(quotient)) + 25'(round_bit);
+        if (total > 25'sd32767) begin
+            return 16'h7fff;
+        end else if (total < -25'sd32768) begin
+            return 16'h8000;
+        end
+        return total[15:0];
+    endfunction
+
+    // Configuration handshake
+    logic       need_config;
+    logic       stale_config;
+    logic       config_valid;
+    logic [3:0] step_shift;
+    logic [3:0] pass_total;
+    logic       running;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_req      <= 1'b0;
+            need_config  <= 1'b0;
+            stale_config <= 1'b0;
+            config_valid <= 1'b0;
+            step_shift   <= 4'd0;
+            pass_total   <= 4'd0;
+        end else if (clear) begin
+            cfg_req      <= 1'b0;
+            need_config  <= 1'b0;
+            stale_config <= 1'b0;
+            config_valid <= 1'b0;
+        end else begin
+            if (cfg_req && cfg_ack) begin
+                step_shift   <= cfg_step;
+                pass_total   <= cfg_passes;
+                cfg_req      <= 1'b0;
+                need_config  <= stale_config | (window_start & ~running);
+                config_valid <= ~stale_config & ~(window_start & ~running);
+                stale_config <= 1'b0;
+            end else if (window_start && !running) begin
+                need_config  <= 1'b1;
+                config_valid <= 1'b0;
+                stale_config <= cfg_req;
+            end else if (need_config && !cfg_req && !cfg_ack) begin
+                cfg_req <= 1'b1;
+            end
+
+            if (engine_done) begin
+                config_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Sequencer
+    typedef enum logic [1:0] {
+        IDLE,
+        STREAM,
+        DRAIN,
+        UPDATE
+    } state_t;
+
+    state_t               state;
+    logic [3:0]           pass_index;
+    logic [1:0]           pair;
+    logic [6:0]           load_count;
+    logic [6:0]           lead_count;
+    logic [11:0]          symbol;
+    logic [SLOT_BITS-1:0] slot;
+    logic [2:0]           drain_count;
+    logic [6:0]           update_count;
+    logic                 start_passes;
+    logic                 last_event;
+    logic                 pair_done;
+
+    assign running      = state != IDLE;
+    assign start_passes = state == IDLE && window_complete && taps_complete && config_valid && !engine_done;
+    assign last_event   = state == STREAM && lead_count == 7'd0 && symbol == 12'(LAST_EVENT)
+                        && slot == SLOT_BITS'(TAPS_PER_LANE - 1);
+    assign pair_done    = state == UPDATE && update_count == 7'(UPDATE_LAST);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state          <= IDLE;
+            pass_index     <= 4'd0;
+            pair           <= 2'd0;
+            load_count     <= 7'd0;
+            lead_count     <= 7'd0;
+            symbol         <= 12'd0;
+            slot           <= '0;
+            drain_count    <= 3'd0;
+            update_count   <= 7'd0;
+            engine_done    <= 1'b0;
+            window_release <= 1'b0;
+        end else if (clear) begin
+            state          <= IDLE;
+            engine_done    <= 1'b0;
+            window_release <= 1'b0;
+        end else begin
+            engine_done    <= 1'b0;
+            window_release <= 1'b0;
+
+            case (state)
+                IDLE: begin
+                    if (start_passes) begin
+                        if (pass_total == 4'd0) begin
+                            engine_done    <= 1'b1;
+                            window_release <= 1'b1;
+                        end else begin
+                            state      <= STREAM;
+                            pass_index <= 4'd0;
+                            pair       <= 2'd0;
+                            load_count <= 7'd0;
+                            lead_count <= 7'(LOAD_LEAD);
+                            symbol     <= 12'd0;
+                            slot       <= '0;
+                        end
+                    end
+                end
+
+                STREAM: begin
+                    if (load_count != 7'(LOAD_READS)) begin
+                        load_count <= load_count + 7'd1;
+                    end
+                    if (lead_count != 7'd0) begin
+                        lead_count <= lead_count - 7'd1;
+                    end else if (slot == SLOT_BITS'(TAPS_PER_LANE - 1)) begin
+                        slot   <= '0;
+                        symbol <= symbol + 12'd1;
+                    end else begin
+                        slot <= slot + SLOT_BITS'(1);
+                    end
+                    if (last_event) begin
+                        state       <= DRAIN;
+                        drain_count <= 3'(DRAIN_CYCLES - 1);
+                    end
+                end
+
+                DRAIN: begin
+                    drain_count <= drain_count - 3'd1;
+                    if (drain_count == 3'd0) begin
+                        state        <= UPDATE;
+                        update_count <= 7'd0;
+                    end
+                end
+
+                UPDATE: begin
+                    update_count <= update_count + 7'd1;
+                    if (pair_done) begin
+                        load_count <= 7'd0;
+                        lead_count <= 7'(LOAD_LEAD);
+                        symbol     <= 12'd0;
+                        slot       <= '0;
+                        pair       <= pair + 2'd1;
+                        state      <= STREAM;
+                        if (pair == 2'd3) begin
+                            pass_index <= pass_index + 4'd1;
+                            if (pass_index + 4'd1 == pass_total) begin
+                                state          <= IDLE;
+                                engine_done    <= 1'b1;
+                                window_release <= 1'b1;
+                            end
+                        end
+                    end
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    // Symbol events, one per cycle of the stream
+    logic                 stream_event;
+    logic                 ev_valid;
+    logic [SLOT_BITS-1:0] ev_slot;
+    logic [1:0]           ev_sub;
+    logic                 ev_gradient;
+    logic                 ev_first;
+    logic                 ev1_valid;
+    logic [SLOT_BITS-1:0] ev1_slot;
+    logic [1:0]           ev1_sub;
+    logic                 ev1_gradient;
+    logic                 ev1_first;
+    logic                 ev2_valid;
+    logic [SLOT_BITS-1:0] ev2_slot;
+    logic [1:0]           ev2_sub;
+    logic                 ev2_gradient;
+    logic                 ev2_first;
+    logic                 history_valid;
+    logic [SLOT_BITS-1:0] history_slot;
+
+    assign stream_event = state == STREAM && lead_count == 7'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ev_valid      <= 1'b0;
+            ev_slot       <= '0;
+            ev_sub        <= 2'd0;
+            ev_gradient   <= 1'b0;
+            ev_first      <= 1'b0;
+            eng_read      <= 1'b0;
+            eng_read_addr <= 9'd0;
+            ev1_valid     <= 1'b0;
+            ev1_slot      <= '0;
+            ev1_sub       <= 2'd0;
+            ev1_gradient  <= 1'b0;
+            ev1_first     <= 1'b0;
+            ev2_valid     <= 1'b0;
+            ev2_slot      <= '0;
+            ev2_sub       <= 2'd0;
+            ev2_gradient  <= 1'b0;
+            ev2_first     <= 1'b0;
+            history_valid <= 1'b0;
+            history_slot  <= '0;
+        end else if (clear) begin
+            ev_valid      <= 1'b0;
+            eng_read      <= 1'b0;
+            ev1_valid     <= 1'b0;
+            ev2_valid     <= 1'b0;
+            history_valid <= 1'b0;
+        end else begin
+            ev_valid    <= stream_event;
+            ev_slot     <= slot;
+            ev_sub      <= symbol[1:0];
+            ev_gradient <= stream_event && symbol >= 12'(FIRST_SYMBOL + DELAY) && symbol <= 12'(LAST_EVENT);
+            ev_first    <= symbol == 12'(FIRST_SYMBOL + DELAY);
+            eng_read    <= stream_event && slot == '0 && symbol[1:0] == 2'd0 && symbol < 12'(SYMBOLS);
+            if (stream_event) begin
+                eng_read_addr <= symbol[10:2];
+            end
+
+            ev1_valid     <= ev_valid;
+            ev1_slot      <= ev_slot;
+            ev1_sub       <= ev_sub;
+            ev1_gradient  <= ev_gradient;
+            ev1_first     <= ev_first;
+            ev2_valid     <= ev1_valid;
+            ev2_slot      <= ev1_slot;
+            ev2_sub       <= ev1_sub;
+            ev2_gradient  <= ev1_gradient;
+            ev2_first     <= ev1_first;
+            history_valid <= ev2_valid;
+            history_slot  <= ev2_slot;
+        end
+    end
+
+    // Transmit history
+    // History k takes pair (p + k) mod 4, so tap 64 + 16j + m always reads
+    // position m of history j + 1 whatever the pair.
+    logic [31:0]       err_word [4];
+    logic [31:0]       tx_word [2];
+    logic [3:0][2:0]   pair_code;
+    logic              history_load;
+    logic [7:0]        error_in;
+    symbol_t           main_history [MAIN_DEPTH];
+    symbol_t           next_history [3][NEXT_DEPTH];
+    logic [7:0]        error_delay [DELAY];
+
+    assign err_word[0]  = err_rdata0;
+    assign err_word[1]  = err_rdata1;
+    assign err_word[2]  = err_rdata2;
+    assign err_word[3]  = err_rdata3;
+    assign tx_word[0]   = tx_rdata0;
+    assign tx_word[1]   = tx_rdata1;
+    assign history_load = ev2_valid && ev2_slot == '0;
+    assign error_in     = err_word[pair][8*ev2_sub +: 8];
+
+    for (genvar source = 0; source < 4; source++) begin : symbol_code
+        assign pair_code[source] = tx_word[source / 2][16*ev2_sub[1] + 6*(source % 2) + 3*ev2_sub[0] +: 3];
+    end
+
+    always_ff @(posedge clk) begin
+        if (history_load) begin
+            main_history[0] <= decode_symbol(pair_code[pair]);
+            for (int position = 1; position < MAIN_DEPTH; position++) begin
+                main_history[position] <= main_history[position - 1];
+            end
+            for (int history = 0; history < 3; history++) begin
+                next_history[history][0] <= decode_symbol(pair_code[pair + 2'(history + 1)]);
+                for (int position = 1; position < NEXT_DEPTH; position++) begin
+                    next_history[history][position] <= next_history[history][position - 1];
+                end
+            end
+            error_delay[0] <= error_in;
+            for (int position = 1; position < DELAY; position++) begin
+                error_delay[position] <= error_delay[position - 1];
+            end
+        end
+    end
+
+    // Symbols seen by each tap, now and DELAY symbols later
+    logic [TAPS-1:0][2:0] tap_symbol;
+    logic [TAPS-1:0][2:0] tap_symbol_late;
+
+    for (genvar tap = 0; tap < TAPS; tap++) begin : tap_source
+        if (tap < ECHO_TAPS) begin : echo
+            assign tap_symbol[tap]      = main_history[tap];
+            assign tap_symbol_late[tap] = main_history[tap + DELAY];
+        end else begin : crosstalk
+            localparam int HISTORY = (tap - ECHO_TAPS) / NEXT_TAPS;
+            localparam int POSITION = (tap - ECHO_TAPS) % NEXT_TAPS;
+            assign tap_symbol[tap]      = next_history[HISTORY][POSITION];
+            assign tap_symbol_late[tap] = next_history[HISTORY][POSITION + DELAY];
+        end
+    end
+
+    // Tap memory port
+    logic        port_load_even;
+    logic        port_load_odd;
+    logic        port_update;
+    logic        load_even_wait;
+    logic        load_odd_wait;
+    logic [1:0]  update_wait;
+    logic [8:0]  tap_addr_wait [2];
+    logic        next_enable;
+    logic        next_write;
+    logic [8:0]  next_addr;
+    logic [31:0] next_wdata;
+    logic        next_load_even;
+    logic        next_load_odd;
+    logic        next_update;
+    logic [8:0]  pair_base;
+    logic [23:0] rounded_quotient [2];
+    logic        rounded_bit [2];
+
+    assign pair_base = 9'(pair) * 9'd56;
+
+    always_comb begin
+        next_enable    = 1'b0;
+        next_write     = 1'b0;
+        next_addr      = eng_tap_addr;
+        next_wdata     = eng_tap_wdata;
+        next_load_even = 1'b0;
+        next_load_odd  = 1'b0;
+        next_update    = 1'b0;
+        if (state == STREAM && load_count != 7'(LOAD_READS)) begin
+            next_enable    = 1'b1;
+            next_addr      = {load_count[0], 8'd0} + pair_base + 9'(load_count[6:1]);
+            next_load_even = ~load_count[0];
+            next_load_odd  = load_count[0];
+        end else if (update_wait[1]) begin
+            next_enable = 1'b1;
+            next_write  = 1'b1;
+            next_addr   = tap_addr_wait[1];
+            next_wdata  = {update_tap(eng_tap_rdata[31:16], rounded_quotient[1], rounded_bit[1]),
+                           update_tap(eng_tap_rdata[15:0], rounded_quotient[0], rounded_bit[0])};
+        end else if (state == UPDATE && !update_count[0] && update_count < 7'(2 * WORDS)) begin
+            next_enable = 1'b1;
+            next_addr   = pair_base + 9'(update_count[6:1]);
+            next_update = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eng_tap_enable <= 1'b0;
+            eng_tap_write  <= 1'b0;
+            eng_tap_addr   <= 9'd0;
+            port_load_even <= 1'b0;
+            port_load_odd  <= 1'b0;
+            port_update    <= 1'b0;
+            load_even_wait <= 1'b0;
+            load_odd_wait  <= 1'b0;
+            update_wait    <= 2'b00;
+        end else if (clear) begin
+            eng_tap_enable <= 1'b0;
+            eng_tap_write  <= 1'b0;
+            port_load_even <= 1'b0;
+            port_load_odd  <= 1'b0;
+            port_update    <= 1'b0;
+            load_even_wait <= 1'b0;
+            load_odd_wait  <= 1'b0;
+            update_wait    <= 2'b00;
+        end else begin
+            eng_tap_enable <= next_enable;
+            eng_tap_write  <= next_write;
+            eng_tap_addr   <= next_addr;
+            port_load_even <= next_load_even;
+            port_load_odd  <= next_load_odd;
+            port_update    <= next_update;
+            load_even_wait <= port_load_even;
+            load_odd_wait  <= port_load_odd;
+            update_wait    <= {update_wait[0], port_update};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        eng_tap_wdata    <= next_wdata;
+        tap_addr_wait[0] <= eng_tap_addr;
+        tap_addr_wait[1] <= tap_addr_wait[0];
+    end
+
+    // Tap load, d = w - c of the word pair arriving from the memory
+    logic [31:0] current_word;
+    logic [16:0] load_even;
+    logic [16:0] load_odd;
+    logic        load_capture;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_capture <= 1'b0;
+        end else begin
+            load_capture <= load_even_wait;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_capture) begin
+            current_word <= eng_tap_rdata;
+        end
+    end
+
+    assign load_even = 17'($signed(current_word[15:0])) - 17'($signed(eng_tap_rdata[15:0]));
+    assign load_odd  = 17'($signed(current_word[31:16])) - 17'($signed(eng_tap_rdata[31:16]));
+
+    // Lane control, one copy per group
+    logic                 lanes_enable;
+    logic [GROUPS-1:0]    group_load;
+    logic [GROUPS-1:0]    group_unload;
+    logic [SLOT_BITS-1:0] group_slot [GROUPS];
+    logic [GROUPS-1:0]    group_gradient;
+    logic [GROUPS-1:0]    group_first;
+    logic [SLOT_BITS-1:0] group_add_slot [GROUPS];
+    logic [GROUPS-1:0]    group_add;
+    logic [GROUPS-1:0]    group_add_first;
+    logic [9:0]           group_residual [GROUPS];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lanes_enable    <= 1'b0;
+            group_load      <= '0;
+            group_unload    <= '0;
+            group_gradient  <= '0;
+            group_first     <= '0;
+            group_add       <= '0;
+            group_add_first <= '0;
+            for (int group = 0; group < GROUPS; group++) begin
+                group_slot[group]     <= '0;
+                group_add_slot[group] <= '0;
+            end
+        end else begin
+            lanes_enable <= running;
+            for (int group = 0; group < GROUPS; group++) begin
+                group_load[group]      <= load_odd_wait;
+                group_unload[group]    <= next_update;
+                group_slot[group]      <= ev2_slot;
+                group_gradient[group]  <= ev2_valid & ev2_gradient;
+                group_first[group]     <= ev2_first;
+                group_add_slot[group]  <= group_slot[group];
+                group_add[group]       <= group_gradient[group];
+                group_add_first[group] <= group_first[group];
+            end
+        end
+    end
+
+    // Lanes
+    logic [TAPS-1:0][16:0]                 tap_delta;
+    logic [TAPS-1:0][GRADIENT_WIDTH-1:0]   tap_gradient;
+    logic [LANES-1:0][PRODUCT_WIDTH-1:0]   lane_product;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : lane_group
+        logic group_clk;
+
+        rft_clock_gate u_group_gate (
+            .clk         (clk),
+            .enable      (lanes_enable),
+            .test_enable (test_enable),
+            .gated_clk   (group_clk)
+        );
+
+        for (genvar member = 0; member < GROUP_SIZE; member++) begin : lane
+            localparam int LANE = group * GROUP_SIZE + member;
+            localparam int BASE = LANE * TAPS_PER_LANE;
+
+            if (LANE < LANES) begin : active
+                logic [16:0]               delta;
+                symbol_t                   symbol_now;
+                symbol_t                   symbol_late;
+                logic [GRADIENT_WIDTH-1:0] accumulated;
+                logic [PRODUCT_WIDTH-1:0]  product;
+                logic [11:0]               correlation;
+                logic [GRADIENT_WIDTH-1:0] gradient_sum;
+
+                if (TAPS_PER_LANE == 1) begin : single
+                    assign delta       = tap_delta[BASE];
+                    assign symbol_now  = tap_symbol[BASE];
+                    assign symbol_late = tap_symbol_late[BASE];
+                    assign accumulated = tap_gradient[BASE];
+                end else begin : shared
+                    assign delta       = tap_delta[BASE + int'(group_slot[group])];
+                    assign symbol_now  = tap_symbol[BASE + int'(group_slot[group])];
+                    assign symbol_late = tap_symbol_late[BASE + int'(group_slot[group])];
+                    assign accumulated = tap_gradient[BASE + int'(group_add_slot[group])];
+                end
+
+                // Products, registered ahead of the tree and the accumulators
+                always_ff @(posedge group_clk) begin
+                    product     <= scale_tap(delta, symbol_now);
+                    correlation <= scale_residual(group_residual[group], symbol_late);
+                end
+
+                assign lane_product[LANE] = product;
+                assign gradient_sum = (group_add_first[group] ? '0 : accumulated)
+                                    + GRADIENT_WIDTH'($signed(correlation));
+
+                // Tap registers, shifted two taps a word during load and update
+                for (genvar index = 0; index < TAPS_PER_LANE; index++) begin : tap
+                    localparam int TAP = BASE + index;
+                    logic [16:0]               delta_register;
+                    logic [GRADIENT_WIDTH-1:0] gradient_register;
+                    logic [16:0]               delta_next;
+                    logic [GRADIENT_WIDTH-1:0] gradient_next;
+
+                    if (TAP + 2 < TAPS) begin : inner
+                        assign delta_next    = tap_delta[TAP + 2];
+                        assign gradient_next = tap_gradient[TAP + 2];
+                    end else begin : top
+                        assign delta_next    = (TAP % 2 == 0) ? load_even : load_odd;
+                        assign gradient_next = '0;
+                    end
+
+                    always_ff @(posedge group_clk) begin
+                        if (group_load[group]) begin
+                            delta_register <= delta_next;
+                        end
+                        if (group_unload[group]) begin
+                            gradient_register <= gradient_next;
+                        end else if (group_add[group] && int'(group_add_slot[group]) == index) begin
+                            gradient_register <= gradient_sum;
+                        end
+                    end
+
+                    assign tap_delta[TAP]    = delta_register;
+                    assign tap_gradient[TAP] = gradient_register;
+                end
+            end
+        end
+    end
+
+    // Adder tree, four inputs a node and a register after every level
+    for (genvar stage = 1; stage <= TREE_STAGES; stage++) begin : tree
+        localparam int INPUTS = tree_nodes(stage - 1);
+        localparam int NODES  = tree_nodes(stage);
+        localparam int WIDTH  = PRODUCT_WIDTH + 2 * stage;
+
+        logic [INPUTS-1:0][WIDTH-3:0] operand;
+        logic [NODES-1:0][WIDTH-1:0]  total;
+        logic [NODES-1:0][WIDTH-1:0]  node;
+
+        if (stage == 1) begin : leaves
+            assign operand = lane_product;
+        end else begin : inner
+            assign operand = tree[stage - 1].node;
+        end
+
+        always_comb begin
+            for (int index = 0; index < NODES; index++) begin
+                total[index] = '0;
+                for (int input_index = 0; input_index < 4; input_index++) begin
+                    if (4 * index + input_index < INPUTS) begin
+                        total[index] = total[index] + WIDTH'($signed(operand[4 * index + input_index]));
+                    end
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            node <= total;
+        end
+    end
+
+    // Symbol sum with the rounding offset of round_8 folded in
+    logic [TREE_STAGES:0]  sum_first;
+    logic [SUM_WIDTH-1:0]  tree_sum;
+    logic [SUM_WIDTH-1:0]  symbol_sum;
+    logic [SUM_WIDTH-9:0]  rounded_sum;
+
+    assign tree_sum = SUM_WIDTH'($signed(tree[TREE_STAGES].node[0]));
+
+    always_ff @(posedge clk) begin
+        sum_first  <= {sum_first[TREE_STAGES-1:0], history_slot == '0};
+        symbol_sum <= (sum_first[TREE_STAGES] ? SUM_WIDTH'(128) : symbol_sum) + tree_sum;
+    end
+
+    if (PAD == 0) begin : no_pad
+        assign rounded_sum = symbol_sum[SUM_WIDTH-1:8];
+    end else begin : pad
+        logic [SUM_WIDTH-9:0] sum_delay [PAD];
+
+        always_ff @(posedge clk) begin
+            sum_delay[0] <= symbol_sum[SUM_WIDTH-1:8];
+            for (int index = 1; index < PAD; index++) begin
+                sum_delay[index] <= sum_delay[index - 1];
+            end
+        end
+
+        assign rounded_sum = sum_delay[PAD - 1];
+    end
+
+    // Residual, registered once per lane group
+    logic signed [17:0] residual_exact;
+    logic [9:0]         residual;
+    logic               residual_load;
+
+    assign residual_exact = 18'($signed(error_delay[DELAY - 1])) - 18'($signed(rounded_sum));
+    assign residual_load  = history_valid && history_slot == SLOT_BITS'(TAPS_PER_LANE - 1);
+
+    always_comb begin
+        if (residual_exact > 18'sd511) begin
+            residual = 10'h1ff;
+        end else if (residual_exact < -18'sd512) begin
+            residual = 10'h200;
+        end else begin
+            residual = residual_exact[9:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (residual_load) begin
+            for (int group = 0; group < GROUPS; group++) begin
+                group_residual[group] <= residual;
+            end
+        end
+    end
+
+    // Gradient rounding for the update, taps 0 and 1 of the gradient chain
+    always_ff @(posedge clk) begin
+        if (port_update) begin
+            for (int index = 0; index < 2; index++) begin
+                rounded_quotient[index] <= $signed(tap_gradient[index]) >>> step_shift;
+                rounded_bit[index]      <= half_bit(tap_gradient[index], step_shift);
+            end
+        end
+    end
+
+endmodule
