@@ -111,8 +111,10 @@ module rft_writeback (
           end
         end
         WRITE: begin
-          if (transfer_done) begin
-            state <= last_addr ? IDLE : FETCH;
+          if (transfer_done && last_addr) begin
+            state <= IDLE;
+          end else if (transfer_done) begin
+            state <= FETCH;
           end
         end
         default: begin
