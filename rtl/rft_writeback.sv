@@ -83,50 +83,61 @@ module rft_writeback (
   end
 
   // Burst sequence
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state <= IDLE;
-    end else if (abandon_now) begin
-      state <= ABANDON;
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    if (abandon_now) begin
+      state_next = ABANDON;
     end else begin
       case (state)
         IDLE: begin
           if (window_open) begin
-            state <= READ;
+            state_next = READ;
           end
         end
         READ: begin
           if (transfer_done && last_addr) begin
-            state <= WAIT_DONE;
+            state_next = WAIT_DONE;
           end
         end
         WAIT_DONE: begin
           if (engine_done) begin
-            state <= FETCH;
+            state_next = FETCH;
           end
         end
         FETCH: begin
           if (value_arrived) begin
-            state <= WRITE;
+            state_next = WRITE;
           end
         end
         WRITE: begin
           if (transfer_done && last_addr) begin
-            state <= IDLE;
+            state_next = IDLE;
           end else if (transfer_done) begin
-            state <= FETCH;
+            state_next = FETCH;
           end
         end
         default: begin
           if (port_free) begin
-            state <= IDLE;
+            state_next = IDLE;
           end
         end
       endcase
     end
   end
 
-  assign busy      = state != IDLE;
+  // busy crosses to clk_ring, so it comes straight from a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      busy  <= 1'b0;
+    end else begin
+      state <= state_next;
+      busy  <= state_next != IDLE;
+    end
+  end
+
   assign burst_end = state == WRITE && transfer_done && last_addr && !abandon_now;
 
   // Commands to the clk_dsp side
