@@ -30,10 +30,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have only a typical Liberty view, so their instances take 10% instead of 5%.
-set sram_cells [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
+# The SRAMs have only a typical Liberty view, so every instance of the macro takes 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # SRAM address and mask pins
 # The macro's own 0.04 ns limit on addr0 and wmask0 is left out of our views, because no cell meets it.
@@ -60,6 +59,15 @@ set_input_delay -clock clk_ring -min 0.0 [get_ports {ring_in_ctrl[*] ring_in_dat
 set_output_delay -clock clk_ring -max 20.0 [get_ports {ring_out_ctrl[*] ring_out_data}]
 set_output_delay -clock clk_ring -min 0.0 [get_ports {ring_out_ctrl[*] ring_out_data}]
 
+# Scan ports
+# The chains are idle in this mode and their ports belong to no functional clock. scan_in is held static
+# and launched at clk_dsp, and a plain bound of one clk_dsp period replaces the windows into the other trees.
+set_input_delay -clock clk_dsp 0.0 [get_ports {scan_in[*]}]
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# scan_out follows the last flop of each chain and nothing reads it here, so only a bound applies.
+set_max_delay 12.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
 # Resets
 # The reset ports are asynchronous and go only into reset synchronizers.
 # Bound the wire from pin to synchronizer to a quarter of clk_dsp, and drop hold, which the synchronizer covers.
@@ -72,5 +80,6 @@ set_false_path -hold -from [get_ports {rst_sym_n rst_dsp_n rst_ring_n}]
 set_max_delay 16.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_sym]
 set_max_delay 16.0 -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks clk_ring]
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_dsp]
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks {clk_sym clk_dsp}]
-set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks {clk_sym clk_dsp}] -to [get_clocks clk_ring]

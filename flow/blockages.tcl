@@ -13,6 +13,18 @@ foreach inst [$block getInsts] {
 }
 
 # Hard blockages in narrow channels between two SRAMs
+# Taps already placed in such a channel are removed, since no cell will sit beside them.
+proc block_channel {block x0 y0 x1 y1} {
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::flow(tap_cell)} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 foreach a $sram_insts {
   foreach b $sram_insts {
     if {$a == $b} continue
@@ -22,14 +34,14 @@ foreach a $sram_insts {
     set low [expr {max([$ba yMin], [$bb yMin])}]
     set high [expr {min([$ba yMax], [$bb yMax])}]
     if {$gap > 0 && $gap <= 2 * $channel_dbu && $high > $low} {
-      odb::dbBlockage_create $block [$ba xMax] $low [$bb xMin] $high
+      block_channel $block [$ba xMax] $low [$bb xMin] $high
       puts [format "blockage: hard %.2f um channel between %s and %s" [expr {$gap / double($dbu)}] [$a getName] [$b getName]]
     }
     set gap [expr {[$bb yMin] - [$ba yMax]}]
     set low [expr {max([$ba xMin], [$bb xMin])}]
     set high [expr {min([$ba xMax], [$bb xMax])}]
     if {$gap > 0 && $gap <= 2 * $channel_dbu && $high > $low} {
-      odb::dbBlockage_create $block $low [$ba yMax] $high [$bb yMin]
+      block_channel $block $low [$ba yMax] $high [$bb yMin]
       puts [format "blockage: hard %.2f um channel between %s and %s" [expr {$gap / double($dbu)}] [$a getName] [$b getName]]
     }
   }

@@ -1,0 +1,62 @@
+# Placement: global placement with chain stitching, then detailed placement
+
+source [file join [file dirname [info script]] scan.tcl]
+
+if {$::env(FLOW_STEP) eq "global"} {
+  load_stage 2_scan
+  read_constraints
+  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+
+  # Global placement
+  # Timing-driven, with no repair inside the placer: the scan nets are not stitched yet.
+  global_placement -timing_driven -keep_resize_below_overflow 0 -density $::flow(place_density) \
+    -pad_left $::flow(place_padding) -pad_right $::flow(place_padding) -random_seed $::flow(seed)
+
+  # Chains and scan enable
+  stitch_scan_chains
+  buffer_scan_enable
+  global_connect
+
+  # Constraint checks
+  estimate_parasitics -placement
+  sta::redirect_file_begin $build_dir/3_global_check_setup.rpt
+  check_setup -verbose
+  report_checks -unconstrained -path_delay max -group_path_count 1 -format end
+  sta::redirect_file_end
+
+  save_stage 3_global
+}
+
+if {$::env(FLOW_STEP) eq "detail"} {
+  load_stage 3_global
+  read_constraints
+  estimate_parasitics -placement
+
+  # Electrical repair
+  repair_design
+
+  # Setup repair with ideal clocks
+  repair_timing -setup -skip_pin_swap
+
+  # Legal placement
+  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+
+  # Reports
+  estimate_parasitics -placement
+  sta::redirect_file_begin $build_dir/4_detail_timing.rpt
+  foreach clock {clk_dsp clk_sym clk_ring} {
+    puts "== worst setup paths of $clock"
+    report_checks -path_delay max -to [all_registers -clock $clock] -group_path_count 3 -fields {fanout cap slew} -digits 3
+  }
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  sta::redirect_file_end
+
+  save_stage 4_detail
+}
