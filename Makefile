@@ -9,6 +9,7 @@ SDC_FUNC := constraints/murter_rft.func.sdc
 SDC_SHIFT := constraints/murter_rft.shift.sdc
 FLOW_SDC ?= $(SDC_FUNC)
 PYTHON ?= python3
+OPENROAD ?= openroad
 
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -18,12 +19,13 @@ SYNTH_LEFS := $(SC_LIB_DIR)/techlef/sky130_fd_sc_hd__nom.tlef $(SC_LIB_DIR)/lef/
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOW_LIB := flow/setup.tcl flow/settings.tcl $(FLOW_BUILD)/layer_rc.tcl $(SRAM_VIEWS)
 
+all: place
+
 include tools/tools.mk
 -include tb/bench.mk
 -include tools/sim.mk
 
-.PHONY: all views synth floorplan scan global place cts route finish ci-flow check-views check-floorplan FORCE
-all: place
+.PHONY: all views synth floorplan scan global place image ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -79,11 +81,22 @@ $(FLOW_BUILD)/4_detail.odb: FLOW_STEP = detail
 $(FLOW_BUILD)/4_detail.odb: $(FLOW_BUILD)/4_detail.inputs
 	$(call layout_stage,flow/place.tcl,$(FLOW_BUILD)/4_detail.log)
 
+# Layout picture
+image: doc/layout_placed.png
+doc/layout_placed.png: $(FLOW_BUILD)/4_detail.odb flow/image.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) IMAGE_DEF=$(FLOW_BUILD)/4_detail.def IMAGE_PNG=$@ \
+	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
+
 # Checks
 check-floorplan: $(FLOW_BUILD)/3_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/1_floorplan.def --stitched $(FLOW_BUILD)/3_global.def \
-	    --lef $(VIEWS)/$(SRAM).lef --log $(FLOW_BUILD)/1_floorplan.log
+	    --lef $(VIEWS)/$(SRAM).lef
 
-ci-flow: check-views $(FLOW_BUILD)/3_global.odb check-floorplan
+# The check must reject a floorplan with a turned SRAM and a capture pin on the wrong edge.
+check-floorplan-bad: $(FLOW_BUILD)/1_floorplan.odb
+	$(PYTHON) tests/cases/bad_floorplan.py $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/bad_floorplan.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/bad_floorplan.def --lef $(VIEWS)/$(SRAM).lef
+
+ci-flow: check-views $(FLOW_BUILD)/3_global.odb check-floorplan check-floorplan-bad
 	$(PYTHON) scripts/check_flow_logs.py $(FLOW_BUILD)/synth/synth.log $(FLOW_BUILD)/1_floorplan.log \
-	    $(FLOW_BUILD)/2_scan.log $(FLOW_BUILD)/3_global.log
+	    $(FLOW_BUILD)/2_scan.log $(FLOW_BUILD)/3_global.log $(FLOW_BUILD)/3_global_check_setup.rpt

@@ -176,4 +176,9 @@ source [file join $flow_dir blockages.tcl]
 
 set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
 report_design_area
+
+# Lane accumulator (24-bit add and hold mux), ideal clocks and no wires
+sta::redirect_file_begin $build_dir/1_floorplan_accumulator.rpt
+report_checks -path_delay max -to [get_pins -hierarchical *gradient_register*/D] -digits 3
+sta::redirect_file_end
 save_stage 1_floorplan

@@ -56,6 +56,8 @@ if {$::env(FLOW_STEP) eq "detail"} {
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
+  puts "== power at tt, default activity (an estimate without a workload)"
+  report_power -corner tt
   sta::redirect_file_end
 
   save_stage 4_detail

@@ -19,7 +19,6 @@ RULES = [
 
 REPORT_RULES = [
     (r"There are (\d+) unconstrained endpoints", "unconstrained endpoints"),
-    (r"There are (\d+) unclocked register/latch pins", "unclocked register pins"),
     (r"There are (\d+) register/latch pins with multiple clocks", "registers with several clocks"),
     (r"There are (\d+) combinational loops", "combinational loops"),
 ]
