@@ -24,6 +24,9 @@ all: place
 include tools/tools.mk
 -include tb/bench.mk
 -include tools/sim.mk
+-include tools/equiv.mk
+-include tools/xcheck.mk
+-include checks.mk
 
 .PHONY: all views synth floorplan scan global place image ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
