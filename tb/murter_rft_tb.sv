@@ -1,0 +1,965 @@
+// murter_rft bench: workload, stress, handshake, reset_sym, reset_dsp, reset_ring, collisions, ring
+
+`timescale 1ns/1ps
+
+module murter_rft_tb;
+
+  localparam int BEATS = 1024;
+  localparam int TRANSFERS = 448;
+  localparam int PASS_BUDGET = 17400;
+  localparam int WRITE_BUDGET = 500;
+  localparam real DRIVE_NS = 1.0;
+  localparam real WATCHDOG_NS = 6.0e6;
+
+  // Vector sets
+  localparam int WORKLOAD_TAPS = 0;
+  localparam int WORKLOAD_8PASS = 1;
+  localparam int WORKLOAD_1PASS = 2;
+  localparam int WORKLOAD_1PASS_STEP7 = 3;
+  localparam int STRESS_TAPS = 4;
+  localparam int STRESS_2PASS = 5;
+  localparam int WORKLOAD = 0;
+  localparam int STRESS = 1;
+
+  logic        clk_dsp;
+  logic        clk_sym;
+  logic        clk_ring;
+  logic        scan_clk;
+  logic        rst_sym_n;
+  logic        rst_dsp_n;
+  logic        rst_ring_n;
+  logic        cap_valid;
+  logic        cap_start;
+  logic [63:0] cap_err;
+  logic [23:0] cap_tx;
+  logic        tap_req;
+  logic        tap_we;
+  logic [8:0]  tap_addr;
+  logic [15:0] tap_wdata;
+  logic        tap_ack;
+  logic [15:0] tap_rdata;
+  logic [1:0]  ring_in_ctrl;
+  logic        ring_in_data;
+  logic [1:0]  ring_out_ctrl;
+  logic        ring_out_data;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  murter_rft dut (
+    .clk_dsp       (clk_dsp),
+    .clk_sym       (clk_sym),
+    .clk_ring      (clk_ring),
+    .scan_clk      (scan_clk),
+    .rst_sym_n     (rst_sym_n),
+    .rst_dsp_n     (rst_dsp_n),
+    .rst_ring_n    (rst_ring_n),
+    .cap_valid     (cap_valid),
+    .cap_start     (cap_start),
+    .cap_err       (cap_err),
+    .cap_tx        (cap_tx),
+    .tap_req       (tap_req),
+    .tap_we        (tap_we),
+    .tap_addr      (tap_addr),
+    .tap_wdata     (tap_wdata),
+    .tap_ack       (tap_ack),
+    .tap_rdata     (tap_rdata),
+    .ring_in_ctrl  (ring_in_ctrl),
+    .ring_in_data  (ring_in_data),
+    .ring_out_ctrl (ring_out_ctrl),
+    .ring_out_data (ring_out_data),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  rft_canceller_model canc (
+    .clk_sym   (clk_sym),
+    .tap_req   (tap_req),
+    .tap_we    (tap_we),
+    .tap_addr  (tap_addr),
+    .tap_wdata (tap_wdata),
+    .tap_ack   (tap_ack),
+    .tap_rdata (tap_rdata)
+  );
+
+  rft_ring_master ring (
+    .clk_ring      (clk_ring),
+    .rst_ring_n    (rst_ring_n),
+    .ring_in_ctrl  (ring_in_ctrl),
+    .ring_in_data  (ring_in_data),
+    .ring_out_ctrl (ring_out_ctrl),
+    .ring_out_data (ring_out_data)
+  );
+
+  // Run options
+  string   test;
+  int      seed;
+  real     period_ns;
+  real     sym_period_ns;
+  int      errors;
+  string   phase;
+
+  // Vectors
+  logic [87:0] workload_window [0:BEATS-1];
+  logic [87:0] stress_window [0:BEATS-1];
+  logic [15:0] workload_taps [0:TRANSFERS-1];
+  logic [15:0] workload_8pass [0:TRANSFERS-1];
+  logic [15:0] workload_1pass [0:TRANSFERS-1];
+  logic [15:0] workload_1pass_step7 [0:TRANSFERS-1];
+  logic [15:0] stress_taps [0:TRANSFERS-1];
+  logic [15:0] stress_2pass [0:TRANSFERS-1];
+  logic [87:0] window [0:BEATS-1];
+
+  // What the ring should read back
+  int          windows_complete;
+  int          windows_lost;
+  int          bursts;
+  logic [31:0] tag_start;
+  bit          tag_lost;
+  logic [3:0]  step_shift;
+  logic [3:0]  pass_count;
+  bit          index_slack;
+  logic [71:0] status;
+
+  // Capture bus bookkeeping
+  logic [31:0] symbol_index;
+  logic [31:0] window_start;
+  logic [31:0] restart_start;
+  realtime     last_beat_time;
+  bit          abort_beats;
+  int          beats_sent;
+
+  // Clocks: clk_sym is 4/3 of clk_dsp, rising edges aligned every 4 clk_dsp periods
+  initial begin
+    period_ns = 12.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    sym_period_ns = period_ns * 4.0 / 3.0;
+    clk_dsp = 1'b0;
+    clk_sym = 1'b0;
+    #(period_ns);
+    forever begin
+      for (int tick = 0; tick < 24; tick++) begin
+        if (tick % 3 == 0)
+          clk_dsp = ~clk_dsp;
+        if (tick % 4 == 0)
+          clk_sym = ~clk_sym;
+        #(period_ns / 6.0);
+      end
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #7.3;
+    forever #25.0 clk_ring = ~clk_ring;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR %0t watchdog expired in %s", $realtime, phase);
+    $display("BENCH FAIL watchdog");
+    $error("BENCH FAIL");
+    $finish;
+  end
+
+  // Symbol index as the specification counts it
+  always @(posedge clk_sym) begin
+    if (!rst_sym_n) begin
+      symbol_index <= 32'd0;
+    end else if (cap_valid === 1'b1) begin
+      symbol_index <= symbol_index + 32'd2;
+      last_beat_time <= $realtime;
+    end
+  end
+
+  function automatic logic [7:0] gray(int count);
+    logic [7:0] binary;
+    binary = 8'(count);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [15:0] vector(int set, int index);
+    case (set)
+      WORKLOAD_TAPS:        return workload_taps[index];
+      WORKLOAD_8PASS:       return workload_8pass[index];
+      WORKLOAD_1PASS:       return workload_1pass[index];
+      WORKLOAD_1PASS_STEP7: return workload_1pass_step7[index];
+      STRESS_TAPS:          return stress_taps[index];
+      default:              return stress_2pass[index];
+    endcase
+  endfunction
+
+  function automatic logic [8:0] address_of(int index);
+    return 9'((index / 112) << 7 | (index % 112));
+  endfunction
+
+  task automatic fail(string what);
+    errors++;
+    $display("ERROR %0t %s: %s", $realtime, test, what);
+  endtask
+
+  task automatic sym_cycles(int count);
+    repeat (count) @(posedge clk_sym);
+  endtask
+
+  function automatic int dsp_cycles(realtime span);
+    return $rtoi(span / period_ns + 0.5);
+  endfunction
+
+  // Capture bus driving
+
+  task automatic drive_idle();
+    cap_valid = 1'b0;
+    cap_start = 1'b0;
+    cap_err = {$urandom, $urandom};
+    cap_tx = 24'($urandom);
+  endtask
+
+  task automatic drive_beat(int index, bit start);
+    cap_valid = 1'b1;
+    cap_start = start;
+    {cap_tx, cap_err} = window[index];
+  endtask
+
+  task automatic select_window(int which);
+    for (int i = 0; i < BEATS; i++)
+      window[i] = which == STRESS ? stress_window[i] : workload_window[i];
+  endtask
+
+  // Beats 0..count-1 of the current window, the first with cap_start. A
+  // one-cycle gap goes before beat gap_before and another cap_start on beat
+  // restart_at. On abort_beats it returns at once and leaves the bus as is.
+  task automatic send_beats(int count, int gap_before, int restart_at);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk_sym);
+      if (abort_beats)
+        return;
+      #(DRIVE_NS);
+      if (i == gap_before) begin
+        drive_idle();
+        @(posedge clk_sym);
+        if (abort_beats)
+          return;
+        #(DRIVE_NS);
+      end
+      if (i == 0)
+        window_start = symbol_index;
+      if (i == restart_at)
+        restart_start = symbol_index;
+      drive_beat(i, i == 0 || i == restart_at);
+      beats_sent++;
+    end
+    @(posedge clk_sym);
+    if (abort_beats)
+      return;
+    #(DRIVE_NS);
+    drive_idle();
+  endtask
+
+  task automatic send_window();
+    beats_sent = 0;
+    send_beats(BEATS, -1, -1);
+  endtask
+
+  // Single beats with cap_start, one per cycle
+  task automatic send_starts(int count, output logic [31:0] last_index);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk_sym);
+      #(DRIVE_NS);
+      last_index = symbol_index;
+      drive_beat(i % BEATS, 1'b1);
+    end
+    @(posedge clk_sym);
+    #(DRIVE_NS);
+    drive_idle();
+  endtask
+
+  // Ring access
+
+  task automatic configure(logic [3:0] step, logic [3:0] passes);
+    ring.configure(step, passes);
+    step_shift = step;
+    pass_count = passes;
+  endtask
+
+  task automatic check_field(string where, string name, longint got, longint want);
+    if (got != want)
+      fail($sformatf("%s: %s reads %0d, expected %0d", where, name, got, want));
+  endtask
+
+  task automatic check_count(string where, string name, logic [7:0] got, int count);
+    if (got !== gray(count))
+      fail($sformatf("%s: %s reads Gray %h, expected %h (%0d)", where, name, got, gray(count), count));
+  endtask
+
+  task automatic check_status(string where, bit busy);
+    logic [31:0] start_read;
+    phase = {where, ", status read"};
+    ring.idle(6);
+    ring.read(status);
+    if (^status === 1'bx)
+      fail($sformatf("%s: status has unknown bits %h", where, status));
+    check_field(where, "step_shift", status[3:0], step_shift);
+    check_field(where, "pass_count", status[7:4], pass_count);
+    check_count(where, "window_count", status[15:8], windows_complete);
+    check_count(where, "lost_count", status[23:16], windows_lost);
+    check_count(where, "burst_count", status[31:24], bursts);
+    start_read = status[63:32];
+    if (!(index_slack && tag_start >= 2 && start_read == tag_start - 32'd2))
+      check_field(where, "last_start_index", start_read, tag_start);
+    check_field(where, "last_lost", status[64], tag_lost);
+    check_field(where, "busy", status[65], busy);
+    check_field(where, "bits 71:66", status[71:66], 0);
+  endtask
+
+  // Tap port
+
+  task automatic load_burst(int taps, int result);
+    for (int i = 0; i < TRANSFERS; i++) begin
+      canc.taps[address_of(i)] = vector(taps, i);
+      canc.expected[i] = vector(result, i);
+      canc.alternative[i] = vector(result, i);
+    end
+    canc.start_burst();
+  endtask
+
+  task automatic allow_alternative(int result);
+    for (int i = 0; i < TRANSFERS; i++)
+      canc.alternative[i] = vector(result, i);
+  endtask
+
+  function automatic int burst_limit(int passes);
+    return (PASS_BUDGET * passes + WRITE_BUDGET) * 3 / 4 + 2 * TRANSFERS * (10 + canc.max_delay) + 3000;
+  endfunction
+
+  task automatic wait_reads_acked(int count);
+    int cycles = 0;
+    while (canc.reads_acked < count) begin
+      @(posedge clk_sym);
+      if (++cycles > 2 * TRANSFERS * (10 + canc.max_delay) + 3000) begin
+        fail($sformatf("only %0d of %0d reads answered", canc.reads_acked, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_writes_acked(int count, int passes);
+    int cycles = 0;
+    while (canc.writes_acked < count) begin
+      @(posedge clk_sym);
+      if (++cycles > burst_limit(passes)) begin
+        fail($sformatf("only %0d of %0d writes answered", canc.writes_acked, count));
+        return;
+      end
+    end
+  endtask
+
+  // Full burst: window, reads, passes and writeback
+  task automatic wait_burst_end(string where, int passes);
+    phase = {where, ", waiting for the writeback"};
+    wait_writes_acked(TRANSFERS, passes);
+    while (tap_ack)
+      @(posedge clk_sym);
+    bursts++;
+    if (canc.reads != TRANSFERS || canc.writes != TRANSFERS)
+      fail($sformatf("%s: %0d reads and %0d writes", where, canc.reads, canc.writes));
+  endtask
+
+  task automatic run_burst(string where, int which, int taps, int result, int passes);
+    phase = where;
+    select_window(which);
+    load_burst(taps, result);
+    send_window();
+    windows_complete++;
+    tag_start = window_start;
+    tag_lost = 0;
+    wait_burst_end(where, passes);
+  endtask
+
+  // Writeback budget from the later of the last beat and the last read ack
+  task automatic check_budget(string where, int passes, output int cycles);
+    realtime from;
+    realtime request;
+    from = last_beat_time > canc.last_read_ack_time ? last_beat_time : canc.last_read_ack_time;
+    request = canc.first_write_time - sym_period_ns;
+    cycles = dsp_cycles(request - from);
+    if (cycles > PASS_BUDGET * passes + WRITE_BUDGET)
+      fail($sformatf("%s: %0d clk_dsp cycles to the first write, budget %0d", where, cycles,
+                     PASS_BUDGET * passes + WRITE_BUDGET));
+  endtask
+
+  // Cycle that the block takes its 16th clk_sym edge after the last write ack
+  task automatic wait_after_end(int cycles);
+    while ($realtime < canc.last_write_ack_time + (cycles - 2) * sym_period_ns - 0.01)
+      @(posedge clk_sym);
+  endtask
+
+  task automatic power_on();
+    rst_sym_n = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_ring_n = 1'b0;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+    drive_idle();
+    repeat (4) @(posedge clk_ring);
+    canc.checking = 1;
+    ring.checking = 1;
+
+    @(posedge clk_ring);
+    #(DRIVE_NS);
+    rst_ring_n = 1'b1;
+    @(posedge clk_sym);
+    #(DRIVE_NS);
+    rst_dsp_n = 1'b1;
+    sym_cycles(3);
+    #(DRIVE_NS);
+    rst_sym_n = 1'b1;
+    sym_cycles(30);
+    ring.idle(6);
+  endtask
+
+  initial begin
+    errors = 0;
+    phase = "power-on";
+    seed = 1;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    windows_complete = 0;
+    windows_lost = 0;
+    bursts = 0;
+    tag_start = 0;
+    tag_lost = 0;
+    step_shift = 4'd8;
+    pass_count = 4'd8;
+    index_slack = 0;
+    symbol_index = 0;
+    window_start = 0;
+    restart_start = 0;
+    last_beat_time = 0;
+    abort_beats = 0;
+    beats_sent = 0;
+
+    $readmemh("tests/cases/workload_window.hex", workload_window);
+    $readmemh("tests/cases/stress_window.hex", stress_window);
+    $readmemh("tests/cases/workload_taps.hex", workload_taps);
+    $readmemh("tests/cases/workload_8pass.hex", workload_8pass);
+    $readmemh("tests/cases/workload_1pass.hex", workload_1pass);
+    $readmemh("tests/cases/workload_1pass_step7.hex", workload_1pass_step7);
+    $readmemh("tests/cases/stress_taps.hex", stress_taps);
+    $readmemh("tests/cases/stress_2pass.hex", stress_2pass);
+    if (^workload_window[BEATS-1] === 1'bx || ^stress_2pass[TRANSFERS-1] === 1'bx)
+      fail("vectors not read from tests/cases");
+
+    power_on();
+
+    case (test)
+      "workload":   run_workload();
+      "stress":     run_stress();
+      "handshake":  run_handshake();
+      "reset_sym":  run_data_resets(0);
+      "reset_dsp":  run_data_resets(1);
+      "reset_ring": run_ring_reset();
+      "collisions": run_collisions();
+      "ring":       run_ring();
+      default:      fail("unknown +test");
+    endcase
+
+    sym_cycles(20);
+    errors += canc.errors + ring.errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in %s", errors, test);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Forbid new requests from the second edge after a loss. The loss is
+  // sampled `edges - 2` edges after the edge that drives beat count-1.
+  // Requests raised on the loss edge and the next one are let through
+  // because the capture inputs are registered before the controller.
+  task automatic freeze_after_beats(int count, int edges);
+    do begin
+      @(posedge clk_sym);
+      #(sym_period_ns * 0.3);
+    end while (beats_sent < count);
+    sym_cycles(edges);
+    #(DRIVE_NS);
+    canc.frozen = 1;
+  endtask
+
+  // Data resets
+
+  task automatic data_reset(int which, bit beats_run_through, string where);
+    logic        req_before;
+    logic [25:0] fields_before;
+    bit          fell;
+
+    if (!beats_run_through)
+      abort_beats = 1;
+    if (which == 0)
+      rst_sym_n = 1'b0;
+    else
+      rst_dsp_n = 1'b0;
+    req_before = tap_req;
+    fields_before = {tap_we, tap_addr, tap_wdata};
+    fell = 0;
+
+    // Withdrawn transfer
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      @(posedge clk_sym);
+      if (req_before && !tap_req && !fell) begin
+        fell = 1;
+        if ({tap_we, tap_addr, tap_wdata} != fields_before)
+          fail($sformatf("%s: tap_we, tap_addr or tap_wdata changed on the edge tap_req fell", where));
+      end
+      if (edge_number >= 5 && tap_req !== 1'b0)
+        fail($sformatf("%s: tap_req high %0d edges into reset", where, edge_number));
+      req_before = tap_req;
+      fields_before = {tap_we, tap_addr, tap_wdata};
+      #(DRIVE_NS);
+      if (edge_number == 1) begin
+        canc.frozen = 1;
+        if (!beats_run_through)
+          drive_idle();
+      end
+    end
+    if ({tap_we, tap_addr, tap_wdata} !== 26'h0)
+      fail($sformatf("%s: tap_we, tap_addr, tap_wdata not cleared in reset", where));
+
+    // Release, with a cap_start in the first cycle after it
+    abort_beats = 1;
+    @(posedge clk_sym);
+    #(DRIVE_NS);
+    if (which == 0) begin
+      rst_sym_n = 1'b1;
+      index_slack = 1;
+    end else begin
+      rst_dsp_n = 1'b1;
+    end
+    drive_beat(0, 1'b1);
+    @(posedge clk_sym);
+    #(DRIVE_NS);
+    drive_idle();
+    abort_beats = 0;
+    sym_cycles(40);
+    if (tap_req !== 1'b0)
+      fail($sformatf("%s: cap_start right after the release was taken", where));
+  endtask
+
+  // point: 0 mid-window, 1 mid-tap-read, 2 mid-pass, 3 mid-writeback
+  task automatic reset_scenario(int which, int point);
+    string where;
+    case (point)
+      0:       where = "mid-window";
+      1:       where = "mid-tap-read";
+      2:       where = "mid-pass";
+      default: where = "mid-writeback";
+    endcase
+    where = {which == 0 ? "rst_sym_n " : "rst_dsp_n ", where};
+    phase = where;
+    select_window(WORKLOAD);
+    load_burst(WORKLOAD_TAPS, pass_count == 0 ? WORKLOAD_TAPS : WORKLOAD_1PASS);
+    abort_beats = 0;
+    fork
+      send_window();
+      begin
+        case (point)
+          0: begin
+            do begin
+              @(posedge clk_sym);
+              #(sym_period_ns * 0.3);
+            end while (beats_sent < 334);
+          end
+          1: begin
+            do begin
+              @(posedge clk_sym);
+              #(sym_period_ns * 0.3);
+            end while (beats_sent < BEATS || canc.reads < 302);
+          end
+          2: begin
+            wait_reads_acked(TRANSFERS);
+            sym_cycles(3750);
+            #(sym_period_ns * 0.3);
+          end
+          default: begin
+            do begin
+              @(posedge clk_sym);
+              #(sym_period_ns * 0.3);
+            end while (canc.writes < 102);
+          end
+        endcase
+        if (point != 0) begin
+          windows_complete++;
+          tag_start = window_start;
+          tag_lost = 0;
+        end else if (which == 1) begin
+          windows_lost++;
+          tag_start = window_start;
+          tag_lost = 1;
+        end
+        data_reset(which, which == 1 && point == 0, where);
+      end
+    join
+
+    if (which == 0) begin
+      windows_complete = 0;
+      windows_lost = 0;
+      bursts = 0;
+      tag_start = 0;
+      tag_lost = 0;
+    end
+    check_status(where, 0);
+    if (canc.writes_acked == TRANSFERS)
+      fail($sformatf("%s: the writeback finished", where));
+  endtask
+
+  task automatic recovery_burst(string where);
+    if (pass_count != 0)
+      configure(4'd8, 4'd0);
+    run_burst(where, WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
+    check_status(where, 0);
+  endtask
+
+  task automatic run_data_resets(int which);
+    configure(4'd8, 4'd0);
+    for (int point = 0; point < 4; point++) begin
+      if (point == 2)
+        configure(4'd8, 4'd1);
+      reset_scenario(which, point);
+      recovery_burst($sformatf("window after reset %0d", point));
+    end
+  endtask
+
+  // Ring reset
+
+  task automatic ring_reset(string where);
+    #(7.0);
+    rst_ring_n = 1'b0;
+    repeat (10) @(posedge clk_ring);
+    fork
+      ring.command(2'b11, 1'b0);
+      begin
+        @(posedge clk_ring);
+        #(DRIVE_NS);
+        rst_ring_n = 1'b1;
+      end
+    join
+    ring.idle(1);
+    step_shift = 4'd8;
+    pass_count = 4'd8;
+    tag_start = 0;
+    tag_lost = 0;
+  endtask
+
+  task automatic run_ring_reset();
+    configure(4'd7, 4'd1);
+
+    // In mid-pass: the burst keeps its configuration
+    select_window(WORKLOAD);
+    load_burst(WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7);
+    send_window();
+    windows_complete++;
+    wait_reads_acked(TRANSFERS);
+    sym_cycles(3000);
+    ring_reset("ring reset mid-pass");
+    check_status("ring reset mid-pass", 1);
+    wait_burst_end("burst across a ring reset", 1);
+    check_status("burst across a ring reset", 0);
+
+    // In mid-window: the window ends after the reset and tags again
+    configure(4'd8, 4'd0);
+    load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
+    fork
+      send_window();
+      begin
+        do begin
+          @(posedge clk_sym);
+          #(sym_period_ns * 0.3);
+        end while (beats_sent < 333);
+        ring_reset("ring reset mid-window");
+      end
+    join
+    windows_complete++;
+    tag_start = window_start;
+    tag_lost = 0;
+    wait_burst_end("window across a ring reset", 0);
+    check_status("window across a ring reset", 0);
+  endtask
+
+  // Collisions on the capture bus
+
+  task automatic run_collisions();
+    logic [31:0] last_index;
+    configure(4'd8, 4'd1);
+
+    // Windows while busy are lost at once and never stored
+    select_window(WORKLOAD);
+    load_burst(WORKLOAD_TAPS, WORKLOAD_1PASS);
+    send_window();
+    windows_complete++;
+    tag_start = window_start;
+    tag_lost = 0;
+    wait_reads_acked(TRANSFERS);
+    sym_cycles(200);
+    select_window(STRESS);
+    send_window();
+    windows_lost++;
+    tag_start = window_start;
+    tag_lost = 1;
+    send_starts(259, last_index);
+    windows_lost += 259;
+    tag_start = last_index;
+    check_status("windows while busy", 1);
+    wait_burst_end("burst under windows while busy", 1);
+    check_status("after windows while busy", 0);
+
+    // A start before the last write is acknowledged
+    phase = "start before the last write ack";
+    configure(4'd8, 4'd0);
+    canc.last_write_delay = 30;
+    select_window(WORKLOAD);
+    load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
+    send_window();
+    windows_complete++;
+    while (canc.writes < TRANSFERS)
+      @(posedge clk_sym);
+    sym_cycles(5);
+    send_starts(1, last_index);
+    windows_lost++;
+    tag_start = last_index;
+    tag_lost = 1;
+    wait_burst_end("start before the last write ack", 0);
+    canc.last_write_delay = -1;
+
+    // Taken 16 cycles after the end
+    wait_after_end(16);
+    run_burst("window 16 cycles after the end", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
+    check_status("window 16 cycles after the end", 0);
+
+    // Early start: two lost windows, no further reads, no write
+    phase = "early start";
+    load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
+    fork
+      begin
+        beats_sent = 0;
+        send_beats(BEATS, -1, 501);
+      end
+      freeze_after_beats(502, 3);
+    join
+    windows_lost += 2;
+    tag_start = restart_start;
+    tag_lost = 1;
+    sym_cycles(40);
+    check_status("early start", 0);
+    recovery_burst("window after an early start");
+
+    // One-cycle gap
+    phase = "one-cycle gap";
+    load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
+    fork
+      begin
+        beats_sent = 0;
+        send_beats(BEATS, 701, -1);
+      end
+      freeze_after_beats(701, 4);
+    join
+    windows_lost++;
+    tag_start = window_start;
+    tag_lost = 1;
+    sym_cycles(40);
+    check_status("one-cycle gap", 0);
+    recovery_burst("window after a gap");
+
+    // Window that stops after 1,000 beats, then a new start much later
+    phase = "window stopped after 1000 beats";
+    load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
+    fork
+      begin
+        beats_sent = 0;
+        send_beats(1000, -1, -1);
+      end
+      freeze_after_beats(1000, 4);
+    join
+    windows_lost++;
+    tag_start = window_start;
+    tag_lost = 1;
+    sym_cycles(300);
+    check_status("window stopped after 1000 beats", 0);
+    recovery_burst("new window after a stopped one");
+  endtask
+
+  // Tap port handshake
+
+  task automatic run_handshake();
+    canc.max_delay = 24;
+    configure(4'd7, 4'd1);
+
+    // Slow canceller, and an acknowledge without request during the pass
+    fork
+      run_burst("slow canceller", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7, 1);
+      begin
+        wait_reads_acked(TRANSFERS);
+        sym_cycles(50);
+        canc.raise_spurious(30);
+      end
+    join
+    check_status("slow canceller", 0);
+
+    // Writeback held off by an acknowledge that stays high
+    configure(4'd8, 4'd0);
+    fork
+      run_burst("acknowledge without request", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
+      begin
+        wait_reads_acked(TRANSFERS);
+        while (tap_ack)
+          @(posedge clk_sym);
+        canc.raise_spurious(400);
+      end
+    join
+    check_status("acknowledge without request", 0);
+  endtask
+
+  // Invalid codes and saturation
+
+  task automatic run_stress();
+    int cycles;
+    canc.max_delay = 6;
+    configure(4'd0, 4'd2);
+    run_burst("stress", STRESS, STRESS_TAPS, STRESS_2PASS, 2);
+    check_budget("stress", 2, cycles);
+
+    // A new window replaces the old one in the window memory
+    configure(4'd8, 4'd1);
+    run_burst("workload after stress", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_1PASS, 1);
+    check_budget("workload after stress", 1, cycles);
+    check_status("stress", 0);
+  endtask
+
+  // Register ring
+
+  task automatic run_ring();
+    logic [71:0] first;
+    logic [71:0] second;
+    logic [71:0] third;
+    logic [71:0] shifted;
+    int          delay;
+
+    check_status("after reset", 0);
+
+    // Bits come out 72 shifts after they went in
+    first = {8'($urandom), $urandom, $urandom};
+    second = {8'($urandom), $urandom, $urandom};
+    third = {8'($urandom), $urandom, $urandom, 8'h35};
+    ring.shift(first, shifted);
+    ring.shift(second, shifted);
+    if (shifted !== first)
+      fail($sformatf("shifted out %h, shifted in %h", shifted, first));
+    ring.shift(third, shifted);
+    if (shifted !== second)
+      fail($sformatf("shifted out %h, shifted in %h", shifted, second));
+
+    // Read-back after odd and even numbers of updates
+    ring.update();
+    step_shift = 4'd5;
+    pass_count = 4'd3;
+    check_status("after one update", 0);
+    configure(4'd7, 4'd0);
+    check_status("after two updates", 0);
+    configure(4'd2, 4'd9);
+    configure(4'd15, 4'd15);
+    configure(4'd4, 4'd1);
+    check_status("after five updates", 0);
+    configure(4'd8, 4'd0);
+    check_status("after six updates", 0);
+
+    // Update during a burst applies to the next one
+    select_window(WORKLOAD);
+    load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
+    fork
+      send_window();
+      begin
+        while (canc.reads < 60)
+          @(posedge clk_sym);
+        configure(4'd7, 4'd1);
+      end
+    join
+    windows_complete++;
+    tag_start = window_start;
+    tag_lost = 0;
+    wait_burst_end("update during a burst", 0);
+    check_status("update during a burst", 0);
+    run_burst("burst after the update", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7, 1);
+
+    // Update while the burst takes its configuration: this burst or the next
+    ring.shift({64'h0, 4'd0, 4'd8}, shifted);
+    load_burst(WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7);
+    allow_alternative(WORKLOAD_TAPS);
+    delay = seed % 7;
+    fork
+      send_window();
+      begin
+        while (beats_sent < 1)
+          @(posedge clk_sym);
+        repeat (delay) @(posedge clk_ring);
+        ring.update();
+        step_shift = 4'd8;
+        pass_count = 4'd0;
+      end
+    join
+    windows_complete++;
+    tag_start = window_start;
+    tag_lost = 0;
+    wait_burst_end("update at the window start", 1);
+    $display("update %0d clk_ring cycles into the window applied to %s", delay,
+             canc.alternative_ok ? "the next burst" : "this burst");
+    sym_cycles(20);
+    run_burst("burst after the update at the start", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
+    check_status("after the update at the start", 0);
+  endtask
+
+  // Workload and figures
+
+  task automatic run_workload();
+    realtime window_end;
+    int      update_cycles;
+    int      pass_cycles;
+
+    check_status("after reset", 0);
+
+    // Default eight passes; the ring update during the passes is for the next burst
+    select_window(WORKLOAD);
+    load_burst(WORKLOAD_TAPS, WORKLOAD_8PASS);
+    send_window();
+    window_end = last_beat_time;
+    windows_complete++;
+    tag_start = window_start;
+    tag_lost = 0;
+    wait_reads_acked(TRANSFERS);
+    check_status("8-pass burst", 1);
+    configure(4'd8, 4'd1);
+    wait_burst_end("8-pass burst", 8);
+    update_cycles = dsp_cycles(canc.first_write_time - sym_period_ns - window_end);
+    if (update_cycles > 8 * PASS_BUDGET + WRITE_BUDGET)
+      fail($sformatf("8-pass burst took %0d clk_dsp cycles", update_cycles));
+
+    // One pass, started 16 cycles after the end
+    wait_after_end(16);
+    run_burst("1-pass burst", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_1PASS, 1);
+    check_budget("1-pass burst", 1, pass_cycles);
+    check_status("after both bursts", 0);
+
+    $display("FIGURE update_cycles %0d", update_cycles);
+    $display("FIGURE pass_cycles %0d", pass_cycles);
+  endtask
+
+endmodule
