@@ -17,19 +17,23 @@ BENCH_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky1
 BENCH_SRAM_COPY := $(BENCH_BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 BENCH_BIN := $(BENCH_BUILD)/obj/V$(BENCH_TOP)
 
+# Kit cells instantiated in the RTL, as libraries from the PDK
+BENCH_CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+BENCH_CELLS := -DFUNCTIONAL -DUNIT_DELAY= -v $(BENCH_CELL_DIR)/primitives.v -v $(BENCH_CELL_DIR)/sky130_fd_sc_hd.v
+
 bench_comma := ,
 
 .PHONY: bench bench-build
 
 $(BENCH_SRAM_COPY): $(BENCH_SRAM_MODEL)
-	@mkdir -p $(dir $@)
+	@mkdir -p $(dir $@) $(BENCH_BUILD)/obj
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
 
 $(BENCH_BIN): $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES)
 	verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj \
-	    $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	    $(BENCH_CELLS) $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	    || { tail -40 $(BENCH_BUILD)/build.log; exit 1; }
 
 bench-build: $(BENCH_BIN)

@@ -501,6 +501,7 @@ module murter_rft_tb;
 
   task automatic data_reset(int which, bit beats_run_through, string where);
     logic        req_before;
+    logic        ack_before;
     logic [25:0] fields_before;
     bit          fell;
 
@@ -511,20 +512,22 @@ module murter_rft_tb;
     else
       rst_dsp_n = 1'b0;
     req_before = tap_req;
+    ack_before = tap_ack;
     fields_before = {tap_we, tap_addr, tap_wdata};
     fell = 0;
 
     // Withdrawn transfer
     for (int edge_number = 1; edge_number <= 12; edge_number++) begin
       @(posedge clk_sym);
-      if (req_before && !tap_req && !fell) begin
+      if (req_before && !ack_before && !tap_req && !fell) begin
         fell = 1;
         if ({tap_we, tap_addr, tap_wdata} != fields_before)
-          fail($sformatf("%s: tap_we, tap_addr or tap_wdata changed on the edge tap_req fell", where));
+          fail($sformatf("%s: tap_we, tap_addr or tap_wdata changed on the edge the transfer was withdrawn", where));
       end
       if (edge_number >= 5 && tap_req !== 1'b0)
         fail($sformatf("%s: tap_req high %0d edges into reset", where, edge_number));
       req_before = tap_req;
+      ack_before = tap_ack;
       fields_before = {tap_we, tap_addr, tap_wdata};
       #(DRIVE_NS);
       if (edge_number == 1) begin
@@ -581,6 +584,8 @@ module murter_rft_tb;
             end while (beats_sent < 334);
           end
           1: begin
+            canc.slow_transfer = 301;
+            canc.slow_delay = 12;
             do begin
               @(posedge clk_sym);
               #(sym_period_ns * 0.3);
@@ -592,6 +597,8 @@ module murter_rft_tb;
             #(sym_period_ns * 0.3);
           end
           default: begin
+            canc.slow_transfer = TRANSFERS + 101;
+            canc.slow_delay = 12;
             do begin
               @(posedge clk_sym);
               #(sym_period_ns * 0.3);
@@ -610,6 +617,7 @@ module murter_rft_tb;
         data_reset(which, which == 1 && point == 0, where);
       end
     join
+    canc.slow_transfer = -1;
 
     if (which == 0) begin
       windows_complete = 0;
@@ -726,7 +734,8 @@ module murter_rft_tb;
     // A start before the last write is acknowledged
     phase = "start before the last write ack";
     configure(4'd8, 4'd0);
-    canc.last_write_delay = 30;
+    canc.slow_transfer = 2 * TRANSFERS - 1;
+    canc.slow_delay = 30;
     select_window(WORKLOAD);
     load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
     send_window();
@@ -739,7 +748,7 @@ module murter_rft_tb;
     tag_start = last_index;
     tag_lost = 1;
     wait_burst_end("start before the last write ack", 0);
-    canc.last_write_delay = -1;
+    canc.slow_transfer = -1;
 
     // Taken 16 cycles after the end
     wait_after_end(16);

@@ -19,7 +19,8 @@ module rft_canceller_model (
 
   // Set by the testbench
   int          max_delay;
-  int          last_write_delay;
+  int          slow_transfer;
+  int          slow_delay;
   logic [15:0] taps [0:511];
   logic [15:0] expected [0:TRANSFERS-1];
   logic [15:0] alternative [0:TRANSFERS-1];
@@ -127,7 +128,8 @@ module rft_canceller_model (
     tap_ack = 1'b0;
     tap_rdata = 16'h0;
     max_delay = 0;
-    last_write_delay = -1;
+    slow_transfer = -1;
+    slow_delay = 0;
     frozen = 0;
     checking = 0;
     errors = 0;
@@ -181,8 +183,8 @@ module rft_canceller_model (
           if (tap_req) begin
             accept();
             countdown = draw_delay();
-            if (tap_we && writes == TRANSFERS && last_write_delay >= 0)
-              countdown = last_write_delay;
+            if (slow_transfer == (tap_we ? TRANSFERS + writes - 1 : reads - 1))
+              countdown = slow_delay;
             state = countdown == 0 ? ACKED : WAITING;
             taken = 0;
           end else if (spurious_cycles > 0) begin
