@@ -1,0 +1,24 @@
+# Four-state runs of the testbench in Poppy. Needs the variables of tb/bench.mk.
+
+POPPY ?= poppy
+BENCH_4STATE_LOGS ?= $(BENCH_BUILD)/4state
+
+.PHONY: bench-4state
+
+# Poppy compiles and runs in one call, once for each run
+bench-4state: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS)
+	@mkdir -p $(BENCH_4STATE_LOGS)
+	@for run in $(BENCH_RUNS); do \
+	    args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g')"; \
+	    log=$(BENCH_4STATE_LOGS)/$$(echo $$run | tr '=,' '_-').log; \
+	    start=$$(date +%s.%N); \
+	    $(POPPY) sim --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) \
+	        --top $(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.stderr; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	    printf '%-28s %6.1f s  %s\n' "$$run" "$$seconds" "$$verdict"; \
+	    if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	        grep -m 20 'ERROR\|rror' $$log $$log.stderr; exit 1; \
+	    fi; \
+	done
