@@ -929,8 +929,10 @@ module murter_rft_tb;
     tag_start = window_start;
     tag_lost = 0;
     wait_burst_end("update at the window start", 1);
-    $display("update %0d clk_ring cycles into the window applied to %s", delay,
-             canc.alternative_ok ? "the next burst" : "this burst");
+    if (canc.alternative_ok)
+      $display("update %0d clk_ring cycles into the window applied to the next burst", delay);
+    else
+      $display("update %0d clk_ring cycles into the window applied to this burst", delay);
     sym_cycles(20);
     run_burst("burst after the update at the start", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
     check_status("after the update at the start", 0);
