@@ -1,0 +1,4 @@
+# Verilog netlist of a saved layout stage
+
+read_db $::env(CHECK_DB)
+write_verilog $::env(CHECK_NETLIST)
