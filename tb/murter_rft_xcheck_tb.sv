@@ -1,0 +1,157 @@
+// Four-state check: every output is known once the resets have acted
+
+`timescale 1ns/1ps
+
+module murter_rft_xcheck_tb;
+
+  localparam int SETTLE_CYCLES = 40;
+  localparam int BEATS = 1024;
+
+  logic        clk_dsp = 1'b0;
+  logic        clk_sym = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        rst_sym_n = 1'b0;
+  logic        rst_dsp_n = 1'b0;
+  logic        rst_ring_n = 1'b0;
+  logic        cap_valid = 1'bx;
+  logic        cap_start = 1'bx;
+  logic [63:0] cap_err = 'x;
+  logic [23:0] cap_tx = 'x;
+  logic        tap_req;
+  logic        tap_we;
+  logic [8:0]  tap_addr;
+  logic [15:0] tap_wdata;
+  logic        tap_ack = 1'b0;
+  logic [15:0] tap_rdata = 'x;
+  logic [1:0]  ring_in_ctrl = 2'bxx;
+  logic        ring_in_data = 1'bx;
+  logic [1:0]  ring_out_ctrl;
+  logic        ring_out_data;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  logic        checking = 1'b0;
+  logic        checking_ring = 1'b0;
+  int          errors = 0;
+
+  murter_rft dut (
+    .clk_dsp       (clk_dsp),
+    .clk_sym       (clk_sym),
+    .clk_ring      (clk_ring),
+    .scan_clk      (scan_clk),
+    .rst_sym_n     (rst_sym_n),
+    .rst_dsp_n     (rst_dsp_n),
+    .rst_ring_n    (rst_ring_n),
+    .cap_valid     (cap_valid),
+    .cap_start     (cap_start),
+    .cap_err       (cap_err),
+    .cap_tx        (cap_tx),
+    .tap_req       (tap_req),
+    .tap_we        (tap_we),
+    .tap_addr      (tap_addr),
+    .tap_wdata     (tap_wdata),
+    .tap_ack       (tap_ack),
+    .tap_rdata     (tap_rdata),
+    .ring_in_ctrl  (ring_in_ctrl),
+    .ring_in_data  (ring_in_data),
+    .ring_out_ctrl (ring_out_ctrl),
+    .ring_out_data (ring_out_data),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Clocks, rising edges of clk_dsp and clk_sym aligned every 48 ns
+  always #6.0 clk_dsp = ~clk_dsp;
+  always #8.0 clk_sym = ~clk_sym;
+  initial begin
+    #3.1;
+    forever #25.0 clk_ring = ~clk_ring;
+  end
+
+  // Canceller answering one cycle after a request
+  always @(posedge clk_sym) begin
+    tap_ack <= #1 tap_req;
+    tap_rdata <= #1 {7'd0, tap_addr};
+  end
+
+  // Output checks
+  always @(negedge clk_sym) begin
+    if (checking) begin
+      if ($isunknown({tap_req, tap_we, tap_addr, tap_wdata, scan_out})) begin
+        errors++;
+        $error("unknown clk_sym output at %0t: req %b we %b addr %h wdata %h scan_out %h",
+               $time, tap_req, tap_we, tap_addr, tap_wdata, scan_out);
+      end
+    end
+  end
+
+  always @(negedge clk_ring) begin
+    if (checking_ring) begin
+      if ($isunknown({ring_out_ctrl, ring_out_data})) begin
+        errors++;
+        $error("unknown ring output at %0t: ctrl %b data %b", $time, ring_out_ctrl, ring_out_data);
+      end
+    end
+  end
+
+  // Stimulus
+  // The functional inputs are unknown while the resets are asserted, since no output may depend on them
+  // then. The ring outputs have an asynchronous reset and are checked from the first clk_ring edge. The
+  // clk_sym outputs are checked once the reset state has passed the two-flop synchronizers.
+  initial begin
+    @(posedge clk_ring);
+    checking_ring = 1'b1;
+    repeat (6) @(posedge clk_sym);
+    checking = 1'b1;
+    repeat (8) @(posedge clk_ring);
+    @(posedge clk_sym);
+    #1;
+    cap_valid = 1'b0;
+    cap_start = 1'b0;
+    cap_err = '0;
+    cap_tx = '0;
+    ring_in_ctrl = 2'b00;
+    ring_in_data = 1'b0;
+    rst_sym_n = 1'b1;
+    rst_dsp_n = 1'b1;
+    rst_ring_n = 1'b1;
+    repeat (SETTLE_CYCLES) @(posedge clk_sym);
+
+    repeat (100) @(posedge clk_sym);
+    #1;
+    cap_valid = 1'b1;
+    cap_start = 1'b1;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      cap_err = {$urandom, $urandom};
+      cap_tx = 24'h249249;
+      @(posedge clk_sym);
+      #1;
+      cap_start = 1'b0;
+    end
+    cap_valid = 1'b0;
+
+    repeat (20) @(posedge clk_ring);
+    #1;
+    ring_in_ctrl = 2'b01;
+    @(posedge clk_ring);
+    #1;
+    ring_in_ctrl = 2'b10;
+    repeat (72) @(posedge clk_ring);
+    #1;
+    ring_in_ctrl = 2'b00;
+    repeat (200) @(posedge clk_sym);
+
+    if (errors == 0) begin
+      $display("XCHECK PASS");
+    end else begin
+      $display("XCHECK FAIL %0d unknown outputs", errors);
+    end
+    $finish;
+  end
+
+endmodule
