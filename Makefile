@@ -8,6 +8,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
 SDC_FUNC := constraints/murter_rft.func.sdc
 SDC_SHIFT := constraints/murter_rft.shift.sdc
 FLOW_SDC ?= $(SDC_FUNC)
+MODE_SDC_func := $(SDC_FUNC)
+MODE_SDC_shift := $(SDC_SHIFT)
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -28,7 +30,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include checks.mk
 
-.PHONY: all views synth floorplan scan global place image ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth floorplan scan global place cts image ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -83,6 +85,15 @@ $(FLOW_BUILD)/4_detail.inputs: $(FLOW_BUILD)/3_global.odb $(SDC_FUNC) $(FLOW_LIB
 $(FLOW_BUILD)/4_detail.odb: FLOW_STEP = detail
 $(FLOW_BUILD)/4_detail.odb: $(FLOW_BUILD)/4_detail.inputs
 	$(call layout_stage,flow/place.tcl,$(FLOW_BUILD)/4_detail.log)
+
+# Clock trees and timing repair in both modes
+cts: $(FLOW_BUILD)/5_cts.odb
+$(FLOW_BUILD)/5_cts.inputs: $(FLOW_BUILD)/4_detail.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/cts.tcl flow/clocks.tcl
+$(FLOW_BUILD)/5_cts.odb: FLOW_STEP = cts
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.inputs
+	$(call layout_stage,flow/cts.tcl,$(FLOW_BUILD)/5_cts.log)
+	$(call layout_report,flow/clock_report.tcl,5_cts,func)
+	$(call layout_report,flow/clock_report.tcl,5_cts,shift)
 
 # Layout picture
 image: doc/layout_placed.png

@@ -41,3 +41,21 @@ set ::flow(scan_en_fanout) 24
 # Placement
 set ::flow(place_density) 0.60
 set ::flow(place_padding) 1
+
+# Clock trees
+# clk_dsp reaches its registers at this insertion at ss (3.0 to 3.5 ns after the pin),
+# and the other trees follow it through their root delay lines.
+set ::flow(cts_cluster_size) 40
+set ::flow(clock_insertion) 3.25
+set ::flow(delay_line_cells) {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+}
+set ::flow(delay_line_tolerance) 0.02
+
+# Timing repair after the tree
+set ::flow(setup_margin) 0.1
+set ::flow(hold_margin) 0.1

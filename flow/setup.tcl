@@ -36,6 +36,56 @@ proc read_constraints {} {
   set_dont_use $::flow(dont_use)
 }
 
+# Both modes after the tree: func in the three corner scenes, shift in three scenes of its own
+proc read_modes {} {
+  global sc_lib views
+  set_mode func
+  read_sdc $::env(FLOW_SDC)
+  read_sdc -mode shift $::env(FLOW_SDC_SHIFT)
+  foreach {corner lib} {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95} {
+    define_scene ${corner}_shift -mode shift \
+      -liberty [list sky130_fd_sc_hd__$lib $::flow(sram_master)_$lib]
+  }
+  set_mode func
+  set rc [open $::env(FLOW_BUILD)/layer_rc.tcl]
+  set text [read $rc]
+  close $rc
+  eval $text
+  eval [regsub -all -- {-corner (ss|tt|ff)} $text {-corner \1_shift}]
+  set_dont_use $::flow(dont_use)
+}
+
+# Worst slack of one scene, late or early
+proc scene_slack {scene kind} {
+  set paths [find_timing_paths -scenes $scene -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return "none"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+# Total negative slack of one scene, one path for each endpoint
+proc scene_tns {scene kind} {
+  set total 0.0
+  foreach path [find_timing_paths -scenes $scene -path_delay $kind -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return [format %.3f $total]
+}
+
+# Standard-cell area without taps and fill
+proc standard_cell_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  return $area
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

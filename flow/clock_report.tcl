@@ -1,0 +1,18 @@
+# Clock arrivals of a saved stage in one mode, read from its SDC alone
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clocks.tcl
+
+set stage $::env(FLOW_REPORT_STAGE)
+load_stage $stage
+set ::clock_tree_built 1
+read_constraints
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Arrivals without derates, at ss, the latest corner
+unset_timing_derate
+report_clock_arrivals $build_dir/${stage}_clocks_$::env(FLOW_REPORT_MODE).rpt

@@ -1,0 +1,150 @@
+# Clock trees, root delay lines, timing repair in both modes, detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clocks.tcl
+
+load_stage 4_detail
+read_constraints
+estimate_parasitics -placement
+
+# Clock muxes at the tree roots
+proc clock_mux {name} {
+  set inst [[ord::get_db_block] findInst "u_clock_mux_${name}.u_mux"]
+  if {$inst eq "NULL"} {
+    error "no clock mux u_clock_mux_${name}.u_mux"
+  }
+  return $inst
+}
+
+# Trees
+# The clock muxes stay by the clock pins, so that scan_clk reaches all three at once in shift mode.
+foreach name {dsp sym ring} {
+  set mux [clock_mux $name]
+  $mux setPlacementStatus LOCKED
+}
+set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+clock_tree_synthesis -apply_ndr none -sink_clustering_size $::flow(cts_cluster_size)
+estimate_parasitics -placement
+
+# Root delay lines
+# Every tree gets a line of delay cells right after its clock mux, so that all three
+# reach their registers at the same insertion at ss. The lines are sized from the built
+# trees: each new cell and the one before it take the pair of sizes that brings the mean
+# arrival closest to target, and the line ends when a further cell would not bring it closer.
+proc size_delay_line {name pins target} {
+  set mux [clock_mux $name]
+  set cells $::flow(delay_line_cells)
+  set mux_box [$mux getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
+  set error [expr {$target - [mean_arrival $pins]}]
+  set line {}
+  while {$error > $::flow(delay_line_tolerance)} {
+    set count [llength $line]
+    set net [[$mux findITerm X] getNet]
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net [$net getName] -location $location \
+                  -buffer_name "clock_delay_${name}_$count" -net_name "clock_delay_${name}_${count}_net"]
+    estimate_parasitics -placement
+    set previous [lindex $line end]
+    set previous_choices [expr {$previous eq "" ? [list ""] : $cells}]
+    set best ""
+    set best_error $error
+    foreach previous_cell $previous_choices {
+      if {$previous_cell ne ""} {
+        replace_cell [lindex $previous 0] $previous_cell
+      }
+      foreach cell $cells {
+        replace_cell $buffer $cell
+        set trial [expr {$target - [mean_arrival $pins]}]
+        if {abs($trial) < abs($best_error) - 0.001} {
+          set best_error $trial
+          set best [list $previous_cell $cell]
+        }
+      }
+    }
+    if {$previous ne ""} {
+      replace_cell [lindex $previous 0] [lindex $previous 1]
+    }
+    if {$best eq ""} {
+      remove_buffers $buffer
+      estimate_parasitics -placement
+      break
+    }
+    lassign $best previous_cell cell
+    if {$previous_cell ne ""} {
+      replace_cell [lindex $previous 0] $previous_cell
+      lset line end 1 $previous_cell
+    }
+    replace_cell $buffer $cell
+    lappend line [list $buffer $cell]
+    set error $best_error
+  }
+  foreach entry $line {
+    set_dont_touch [lindex $entry 0]
+  }
+  puts [format "clock: %s line of %s, mean arrival %.3f ns against %.3f" $name \
+    [lmap entry $line {lindex $entry 1}] [mean_arrival $pins] $target]
+}
+
+# Measurements go without derates; the SDC is read again after the lines are in.
+unset_timing_derate
+set dsp_pins [tree_clock_pins dsp]
+set sym_pins [tree_clock_pins sym]
+set ring_pins [tree_clock_pins ring]
+foreach {root pins} [list dsp $dsp_pins sym $sym_pins ring $ring_pins] {
+  puts [format "clock: %s built tree, %d registers, mean arrival %.3f ns, spread %.3f ns" $root [llength $pins] \
+    [mean_arrival $pins] [spread $pins]]
+}
+
+# clk_dsp sets the insertion, the crossing registers of clk_sym follow their clk_dsp partners,
+# and clk_ring follows clk_dsp as a whole so that the three trees meet under scan_clk.
+size_delay_line dsp $dsp_pins $::flow(clock_insertion)
+set crossings [crossing_clock_pins clk_dsp clk_sym [crossing_clock_pins clk_sym clk_dsp]]
+set dsp_crossing [dict values [dict get $crossings clk_dsp]]
+set sym_crossing [dict values [dict get $crossings clk_sym]]
+puts "clock: [llength $sym_crossing] clk_sym and [llength $dsp_crossing] clk_dsp registers on crossings"
+size_delay_line sym $sym_crossing [mean_arrival $dsp_crossing]
+size_delay_line ring $ring_pins [mean_arrival $dsp_pins]
+
+# Constraints with propagated clocks, both modes
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# Repair
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $::flow(setup_margin)
+set area_setup [standard_cell_area]
+repair_timing -hold -hold_margin $::flow(hold_margin)
+set area_hold [standard_cell_area]
+puts [format "cts: hold repair added %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+  [expr {$area_hold - $area_setup}] [expr {100.0 * ($area_hold - $area_setup) / $area_setup}] $area_setup]
+
+# Legal placement
+set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+sta::redirect_file_begin $build_dir/5_cts_timing.rpt
+puts [format "hold repair: %.0f um2 added to %.0f um2 of standard cells (%.2f%%)" \
+  [expr {$area_hold - $area_setup}] $area_setup [expr {100.0 * ($area_hold - $area_setup) / $area_setup}]]
+puts "scene      setup WNS  setup TNS  hold WNS  hold TNS (ns)"
+foreach scene {ss tt ff ss_shift tt_shift ff_shift} {
+  puts [format "%-9s %10s %10s %9s %9s" $scene [scene_slack $scene max] [scene_tns $scene max] \
+    [scene_slack $scene min] [scene_tns $scene min]]
+}
+foreach corner {ss tt ff} {
+  puts "== clock latency at $corner"
+  report_clock_latency -corner $corner -digits 3
+}
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
+report_checks -path_delay max -digits 3 -fields {fanout cap slew}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+sta::redirect_file_end
+
+save_stage 5_cts
