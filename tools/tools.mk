@@ -13,12 +13,15 @@ endef
 
 # Layout stage: $(1) stage script, $(2) log
 define layout_stage
-	env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(NETLIST) FLOW_STEP=$(FLOW_STEP) \
+	env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(FLOW_SDC) FLOW_SDC_SHIFT=$(SDC_SHIFT) \
+	    FLOW_NETLIST=$(NETLIST) FLOW_STEP=$(FLOW_STEP) \
 	    $(LAYPNR) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 endef
 
-# Timing and floorplan reports on a saved stage: $(1) script, $(2) log
+# Report on a saved stage in one mode, from that mode's SDC alone: $(1) script, $(2) stage, $(3) mode
 define layout_report
-	env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(FLOW_SDC) FLOW_NETLIST=$(NETLIST) FLOW_STEP=$(FLOW_STEP) \
-	    $(LAYPNR) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); false)
+	env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(MODE_SDC_$(3)) FLOW_NETLIST=$(NETLIST) \
+	    FLOW_REPORT_STAGE=$(2) FLOW_REPORT_MODE=$(3) \
+	    $(LAYPNR) -exit $(1) > $(FLOW_BUILD)/$(2)_$(basename $(notdir $(1)))_$(3).log 2>&1 \
+	    || (tail -30 $(FLOW_BUILD)/$(2)_$(basename $(notdir $(1)))_$(3).log; false)
 endef
