@@ -21,3 +21,17 @@ sdc = ["constraints/murter_rft.shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# Neighbours drive and load every port like a mid-size buffer beside the pin
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+
+# Scan shift is the project's own budget: 40% of scan_clk at each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [8.0, 16.0]
+output_ns = [0.0, 16.0]
+against = "pin"
