@@ -30,7 +30,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include checks.mk
 
-.PHONY: all views synth floorplan scan global place cts image ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth floorplan scan global place cts groute route final layout-image image ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -95,7 +95,47 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.inputs
 	$(call layout_report,flow/clock_report.tcl,5_cts,func)
 	$(call layout_report,flow/clock_report.tcl,5_cts,shift)
 
-# Layout picture
+# Global route with repair and antenna diodes
+groute: $(FLOW_BUILD)/6_groute.odb
+$(FLOW_BUILD)/6_groute.inputs: $(FLOW_BUILD)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/route.tcl
+$(FLOW_BUILD)/6_groute.odb: FLOW_STEP = groute
+$(FLOW_BUILD)/6_groute.odb: $(FLOW_BUILD)/6_groute.inputs
+	$(call layout_stage,flow/route.tcl,$(FLOW_BUILD)/6_groute.log)
+
+# Detailed route, fill and extraction
+route: $(FLOW_BUILD)/7_route.odb
+$(FLOW_BUILD)/7_route.inputs: $(FLOW_BUILD)/6_groute.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/route.tcl
+$(FLOW_BUILD)/7_route.odb: FLOW_STEP = route
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.inputs
+	$(call layout_stage,flow/route.tcl,$(FLOW_BUILD)/7_route.log)
+	$(call layout_report,flow/clock_report.tcl,7_route,func)
+	$(call layout_report,flow/clock_report.tcl,7_route,shift)
+
+# Final files of the last layout stage
+FINAL_STAGE ?= 7_route
+FINAL := $(FLOW_BUILD)/final
+SC_GDS := $(SC_LIB_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+final: $(FINAL)/$(TOP).gds
+$(FINAL)/$(TOP).def: $(FLOW_BUILD)/$(FINAL_STAGE).odb
+	@mkdir -p $(FINAL)
+	cp $(FLOW_BUILD)/$(FINAL_STAGE).def $@
+	cp $(FLOW_BUILD)/$(FINAL_STAGE).odb $(FINAL)/$(TOP).odb
+	cp $(FLOW_BUILD)/$(FINAL_STAGE).v $(FINAL)/$(TOP).v
+
+# GDS, with the kit's cells and the SRAM streamed in from the kit at run time
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py --def $< --top $(TOP) --map $(LAYER_MAP) --out $@ \
+	    $(foreach lef,$(SYNTH_LEFS),--lef $(lef)) --gds $(SC_GDS) --gds $(SRAM_GDS)
+
+# Layout pictures
+layout-image: doc/layout.png
+doc/layout.png: $(FINAL)/$(TOP).def flow/image.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
+
 image: doc/layout_placed.png
 doc/layout_placed.png: $(FLOW_BUILD)/4_detail.odb flow/image.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) IMAGE_DEF=$(FLOW_BUILD)/4_detail.def IMAGE_PNG=$@ \

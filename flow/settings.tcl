@@ -59,3 +59,17 @@ set ::flow(delay_line_tolerance) 0.02
 # Timing repair after the tree
 set ::flow(setup_margin) 0.1
 set ::flow(hold_margin) 0.1
+
+# Routing
+# Global-route capacity is cut most on met1, which the cell pins and rails crowd.
+set ::flow(layer_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set ::flow(diode_cell) sky130_fd_sc_hd__diode_2
+set ::flow(antenna_margin) 30
+set ::flow(route_time_limit) 5400
+set ::flow(fill_cells) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction rules of the kit, one set a corner
+set ::flow(extraction_rules) [list \
+  ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  tt $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  ff $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]

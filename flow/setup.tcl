@@ -73,6 +73,15 @@ proc scene_tns {scene kind} {
   return [format %.3f $total]
 }
 
+# Worst and total slack of every scene, both modes
+proc report_scene_table {} {
+  puts "scene      setup WNS  setup TNS  hold WNS  hold TNS (ns)"
+  foreach scene {ss tt ff ss_shift tt_shift ff_shift} {
+    puts [format "%-9s %10s %10s %9s %9s" $scene [scene_slack $scene max] [scene_tns $scene max] \
+      [scene_slack $scene min] [scene_tns $scene min]]
+  }
+}
+
 # Standard-cell area without taps and fill
 proc standard_cell_area {} {
   set block [ord::get_db_block]
@@ -81,6 +90,19 @@ proc standard_cell_area {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  return $area
+}
+
+# Area of the hold buffers that timing repair names hold*
+proc hold_buffer_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   }
   return $area
