@@ -7,8 +7,10 @@ set stage $::env(FLOW_REPORT_STAGE)
 load_stage $stage
 set ::clock_tree_built 1
 read_constraints
-if {[file exists $build_dir/$stage.spef]} {
-  read_spef $build_dir/$stage.spef
+if {[file exists $build_dir/${stage}_ss.spef]} {
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $build_dir/${stage}_$corner.spef
+  }
 } else {
   estimate_parasitics -placement
 }

@@ -131,11 +131,7 @@ estimate_parasitics -placement
 sta::redirect_file_begin $build_dir/5_cts_timing.rpt
 puts [format "hold repair: %.0f um2 added to %.0f um2 of standard cells (%.2f%%)" \
   [expr {$area_hold - $area_setup}] $area_setup [expr {100.0 * ($area_hold - $area_setup) / $area_setup}]]
-puts "scene      setup WNS  setup TNS  hold WNS  hold TNS (ns)"
-foreach scene {ss tt ff ss_shift tt_shift ff_shift} {
-  puts [format "%-9s %10s %10s %9s %9s" $scene [scene_slack $scene max] [scene_tns $scene max] \
-    [scene_slack $scene min] [scene_tns $scene min]]
-}
+report_scene_table
 foreach corner {ss tt ff} {
   puts "== clock latency at $corner"
   report_clock_latency -corner $corner -digits 3
