@@ -19,8 +19,12 @@ sdc = ["constraints/murter_rft.func.sdc"]
 name = "shift"
 sdc = ["constraints/murter_rft.shift.sdc"]
 
+# The flow's own views: corner Liberty scaled from the kit's typical one, and a LEF copy with
+# antenna gate area on the inputs (scripts/derive_sram_views.py)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { ss_100C_1v60 = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", tt_025C_1v80 = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_tt_025C_1v80.lib", ff_n40C_1v95 = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 
 # Neighbours drive and load every port like a mid-size buffer beside the pin
 [[timing.port]]
@@ -35,3 +39,152 @@ modes = ["shift"]
 input_ns = [8.0, 16.0]
 output_ns = [0.0, 16.0]
 against = "pin"
+
+# The macro asks 0.04 ns at its address and mask pins, which no cell of the kit meets at any load.
+# The SDC holds them to the block-wide 0.5 ns, which a buf_4 beside the macro meets at ss.
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/wmask0"]
+reason = "the macro's 0.04 ns limit on addr0 and wmask0 is below any driver of the kit; the SDC's 0.5 ns holds them"
+
+# The chip grid meets ours at the met5 strap ends on the west and east edges.
+# Feed points written by scripts/power_sources.py from the final DEF.
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+sources.VPWR = [
+  ["met5", 0.80, 24.67],
+  ["met5", 2823.48, 24.67],
+  ["met5", 0.80, 124.67],
+  ["met5", 2823.48, 124.67],
+  ["met5", 0.80, 224.67],
+  ["met5", 2823.48, 224.67],
+  ["met5", 0.80, 324.67],
+  ["met5", 2823.48, 324.67],
+  ["met5", 0.80, 424.67],
+  ["met5", 2823.48, 424.67],
+  ["met5", 0.80, 524.67],
+  ["met5", 2823.48, 524.67],
+  ["met5", 0.80, 624.67],
+  ["met5", 2823.48, 624.67],
+  ["met5", 0.80, 724.67],
+  ["met5", 2823.48, 724.67],
+  ["met5", 0.80, 824.67],
+  ["met5", 2823.48, 824.67],
+  ["met5", 0.80, 924.67],
+  ["met5", 2823.48, 924.67],
+  ["met5", 0.80, 1024.67],
+  ["met5", 2823.48, 1024.67],
+  ["met5", 0.80, 1124.67],
+  ["met5", 2823.48, 1124.67],
+  ["met5", 0.80, 1224.67],
+  ["met5", 2823.48, 1224.67],
+  ["met5", 0.80, 1324.67],
+  ["met5", 2823.48, 1324.67],
+  ["met5", 0.80, 1424.67],
+  ["met5", 2823.48, 1424.67],
+  ["met5", 0.80, 1524.67],
+  ["met5", 2823.48, 1524.67],
+  ["met5", 0.80, 1624.67],
+  ["met5", 2823.48, 1624.67],
+  ["met5", 0.80, 1724.67],
+  ["met5", 2823.48, 1724.67],
+  ["met5", 0.80, 1824.67],
+  ["met5", 2823.48, 1824.67],
+]
+sources.VGND = [
+  ["met5", 0.80, 21.27],
+  ["met5", 2823.48, 21.27],
+  ["met5", 0.80, 121.27],
+  ["met5", 2823.48, 121.27],
+  ["met5", 0.80, 221.27],
+  ["met5", 2823.48, 221.27],
+  ["met5", 0.80, 321.27],
+  ["met5", 2823.48, 321.27],
+  ["met5", 0.80, 421.27],
+  ["met5", 2823.48, 421.27],
+  ["met5", 0.80, 521.27],
+  ["met5", 2823.48, 521.27],
+  ["met5", 0.80, 621.27],
+  ["met5", 2823.48, 621.27],
+  ["met5", 0.80, 721.27],
+  ["met5", 2823.48, 721.27],
+  ["met5", 0.80, 821.27],
+  ["met5", 2823.48, 821.27],
+  ["met5", 0.80, 921.27],
+  ["met5", 2823.48, 921.27],
+  ["met5", 0.80, 1021.27],
+  ["met5", 2823.48, 1021.27],
+  ["met5", 0.80, 1121.27],
+  ["met5", 2823.48, 1121.27],
+  ["met5", 0.80, 1221.27],
+  ["met5", 2823.48, 1221.27],
+  ["met5", 0.80, 1321.27],
+  ["met5", 2823.48, 1321.27],
+  ["met5", 0.80, 1421.27],
+  ["met5", 2823.48, 1421.27],
+  ["met5", 0.80, 1521.27],
+  ["met5", 2823.48, 1521.27],
+  ["met5", 0.80, 1621.27],
+  ["met5", 2823.48, 1621.27],
+  ["met5", 0.80, 1721.27],
+  ["met5", 2823.48, 1721.27],
+  ["met5", 0.80, 1821.27],
+  ["met5", 2823.48, 1821.27],
+]
+
+# Scan: lockup latches between trees, and the chains added by the layout
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, open while the launching clock is low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Ring status into clk_ring, each bit through its own two-flop chain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.window_count", "u_capture.lost_count", "u_capture.burst_count"]
+reason = "Gray counters of clk_sym, so a capture sees a count at most one step old"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_writeback.busy", "u_capture.tag_toggle", "u_capture.tag_live", "u_engine.cfg_req"]
+reason = "single level bits: busy, the tag toggle and live flag, and the configuration request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_ack"]
+reason = "acknowledge of the configuration handshake into clk_dsp"
+
+# Held words taken when a synchronized toggle or acknowledge says they are stable
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.tag_index", "u_capture.tag_lost"]
+reason = "the tag is held in clk_sym and loaded into the ring when the synchronized tag toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_step", "u_ring.cfg_passes"]
+reason = "the configuration copy is held from the request until it falls, and clk_dsp takes it after the synchronized acknowledge"
+
+# Reset state seen on clock edges in both domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_sym.stage[1]", "u_reset_sync_dsp.stage[1]"]
+reason = "each synchronized reset is asserted asynchronously, so u_sync_sym_reset, u_sync_dsp_reset_sym, u_sync_dsp_reset and u_sync_sym_reset_dsp take it through two flops"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n", "rst_dsp_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sym_n", "rst_dsp_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift the synchronizers are bypassed and the ports clear the registers directly; the tester holds them high while the chains shift"
