@@ -1,0 +1,137 @@
+# Checks of netlists and layouts that sign-off does not make: scan shift, clock trees, hold buffers
+
+include tools/checks.mk
+
+CHECKS_BUILD := build/checks
+CHECK_MODES := func shift
+CHECK_CORNERS := ss tt ff
+
+# Stages under check
+# The scan shift runs on the latest stitched database, and the clock and hold reports on the latest one
+# from the clock tree on. Either can be named on the command line (CHECK_STAGE=5_cts).
+latest_stage = $(basename $(notdir $(lastword $(sort $(wildcard $(addprefix $(FLOW_BUILD)/,$(1)))))))
+SCAN_STAGE ?= $(or $(call latest_stage,[3-9]_*.odb),3_global)
+CHECK_STAGE ?= $(call latest_stage,[5-9]_*.odb)
+
+.PHONY: scan-shift scan-shift-bad clock-report clock-report-bad hold-table hold-table-bad check-stage
+
+define newline
+
+
+endef
+
+# Scan shift
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_SRAM_COPY := $(SCAN_BUILD)/$(SRAM).v
+SCAN_NETLIST := $(SCAN_BUILD)/$(SCAN_STAGE).v
+SCAN_BENCH := tb/scan_shift_tb.sv
+
+$(SCAN_SRAM_COPY): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+	@mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+$(SCAN_NETLIST): $(FLOW_BUILD)/$(SCAN_STAGE).odb scripts/checks/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	env CHECK_DB=$< CHECK_NETLIST=$@ $(call layout_check,scripts/checks/write_netlist.tcl,$(SCAN_BUILD)/write_netlist.log)
+
+$(SCAN_BUILD)/lengths.txt: $(FLOW_BUILD)/3_global.odb scripts/checks/chain_lengths.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/checks/chain_lengths.py $(FLOW_BUILD)/3_global.log > $@
+
+# Shift run: $(1) netlist, $(2) log
+scan_run = $(call netlist_sim,scan_shift_tb,$(SCAN_SRAM_COPY) $(1) $(SCAN_BENCH) $$(cat $(SCAN_BUILD)/lengths.txt),$(2))
+
+scan-shift: $(SCAN_SRAM_COPY) $(SCAN_NETLIST) $(SCAN_BUILD)/lengths.txt $(SCAN_BENCH)
+	@$(call scan_run,$(SCAN_NETLIST),$(SCAN_BUILD)/scan_shift.log); status=$$?; \
+	    grep '^chain ' $(SCAN_BUILD)/scan_shift.log; \
+	    last=$$(grep '^SCAN ' $(SCAN_BUILD)/scan_shift.log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "SCAN PASS" ]; then \
+	        echo "scan-shift PASS: 8 chains of $(SCAN_STAGE) shift bit exact"; \
+	    else \
+	        grep -m 10 'ERROR\|FATAL' $(SCAN_BUILD)/scan_shift.log; \
+	        echo "scan-shift FAIL: $(SCAN_STAGE), exit $$status, $${last:-no result line}"; exit 1; \
+	    fi
+
+# Chain 3 cut behind its second flop must show wrong bits on that chain alone.
+scan-shift-bad: $(SCAN_SRAM_COPY) $(SCAN_NETLIST) $(SCAN_BUILD)/lengths.txt $(SCAN_BENCH) tests/cases/scan_cut_chain.py
+	$(PYTHON) tests/cases/scan_cut_chain.py $(SCAN_NETLIST) $(SCAN_BUILD)/cut_chain.v
+	@$(call scan_run,$(SCAN_BUILD)/cut_chain.v,$(SCAN_BUILD)/scan_shift_bad.log); status=$$?; \
+	    grep '^chain ' $(SCAN_BUILD)/scan_shift_bad.log; \
+	    last=$$(grep '^SCAN ' $(SCAN_BUILD)/scan_shift_bad.log | tail -1); \
+	    others=$$(grep '^chain [0-24-7] .* [1-9][0-9]* wrong' $(SCAN_BUILD)/scan_shift_bad.log); \
+	    if [ $$status -eq 1 ] && echo "$$last" | grep -q '^SCAN FAIL' \
+	        && grep -q '^chain 3 .* [1-9][0-9]* wrong' $(SCAN_BUILD)/scan_shift_bad.log && [ -z "$$others" ]; then \
+	        echo "scan-shift-bad PASS: the cut in chain 3 was found, $$last"; \
+	    else \
+	        echo "scan-shift-bad FAIL: exit $$status, $${last:-no result line}"; exit 1; \
+	    fi
+
+# Layout measurements
+# Each mode and corner is read in a session of its own, with the corner's SPEF where routing wrote one.
+# $(1) script, $(2) database, $(3) output folder
+define layout_measure
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	env CHECK_DB=$(2) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(MODE_SDC_$(mode)) \
+	    CHECK_SPEF=$(wildcard $(FLOW_BUILD)/$(CHECK_STAGE)_$(corner).spef) CHECK_VIEWS=$(VIEWS) \
+	    CHECK_RC=$(FLOW_BUILD)/layer_rc.tcl CHECK_OUT=$(3)/$(mode)_$(corner).tsv \
+	    $(call layout_check,$(1),$(3)/$(mode)_$(corner).log)$(newline)))
+endef
+
+CHECK_DB := $(FLOW_BUILD)/$(CHECK_STAGE).odb
+CHECK_INPUTS := $(CHECK_DB) $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_VIEWS) $(FLOW_BUILD)/layer_rc.tcl
+
+check-stage:
+	@test -n "$(CHECK_STAGE)" || { echo "FAIL: no database from the clock tree stage on in $(FLOW_BUILD)"; exit 1; }
+
+# Clock trees
+CLOCK_BUILD := $(CHECKS_BUILD)/clock
+
+clock-report: check-stage $(CHECK_INPUTS) scripts/checks/clock_report.tcl scripts/checks/clock_report.py
+	@rm -rf $(CLOCK_BUILD)
+	@mkdir -p $(CLOCK_BUILD)
+	$(call layout_measure,scripts/checks/clock_report.tcl,$(CHECK_DB),$(CLOCK_BUILD))
+	$(PYTHON) scripts/checks/clock_report.py $(CLOCK_BUILD) --rst $(CHECKS_BUILD)/clock_report.rst
+
+# A delay cell in front of one crossing capture flop must fail the crossing offset.
+clock-report-bad: check-stage $(CHECK_INPUTS) scripts/checks/clock_report.tcl scripts/checks/clock_report.py \
+    tests/cases/clock_late_crossing.tcl
+	@rm -rf $(CLOCK_BUILD)_bad
+	@mkdir -p $(CLOCK_BUILD)_bad
+	env CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CLOCK_BUILD)_bad/bad.odb \
+	    $(call layout_check,tests/cases/clock_late_crossing.tcl,$(CLOCK_BUILD)_bad/bad_db.log)
+	$(call layout_measure,scripts/checks/clock_report.tcl,$(CLOCK_BUILD)_bad/bad.odb,$(CLOCK_BUILD)_bad)
+	@$(PYTHON) scripts/checks/clock_report.py $(CLOCK_BUILD)_bad --rst $(CLOCK_BUILD)_bad/clock_report.rst \
+	    > $(CLOCK_BUILD)_bad/judge.log; status=$$?; \
+	    grep '^FAIL' $(CLOCK_BUILD)_bad/judge.log; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL crossing offset ss: .*u_handoff_command.dst_word\[5\]' $(CLOCK_BUILD)_bad/judge.log; then \
+	        echo "clock-report-bad PASS: the late crossing flop was found"; \
+	    else \
+	        tail -3 $(CLOCK_BUILD)_bad/judge.log; echo "clock-report-bad FAIL: exit $$status"; exit 1; \
+	    fi
+
+# Hold buffers
+HOLD_BUILD := $(CHECKS_BUILD)/hold
+
+hold-table: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl scripts/checks/hold_table.py
+	@rm -rf $(HOLD_BUILD)
+	@mkdir -p $(HOLD_BUILD)
+	$(call layout_measure,scripts/checks/hold_table.tcl,$(CHECK_DB),$(HOLD_BUILD))
+	$(PYTHON) scripts/checks/hold_table.py $(HOLD_BUILD) --rst $(CHECKS_BUILD)/hold_table.rst
+
+# 5,000 extra cells under hold-buffer names must break the 8% bound.
+hold-table-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl scripts/checks/hold_table.py \
+    tests/cases/hold_bloat.tcl
+	@rm -rf $(HOLD_BUILD)_bad
+	@mkdir -p $(HOLD_BUILD)_bad
+	env CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(HOLD_BUILD)_bad/bad.odb \
+	    $(call layout_check,tests/cases/hold_bloat.tcl,$(HOLD_BUILD)_bad/bad_db.log)
+	$(call layout_measure,scripts/checks/hold_table.tcl,$(HOLD_BUILD)_bad/bad.odb,$(HOLD_BUILD)_bad)
+	@$(PYTHON) scripts/checks/hold_table.py $(HOLD_BUILD)_bad --rst $(HOLD_BUILD)_bad/hold_table.rst \
+	    > $(HOLD_BUILD)_bad/judge.log; status=$$?; \
+	    last=$$(tail -1 $(HOLD_BUILD)_bad/judge.log); \
+	    if [ $$status -eq 1 ] && echo "$$last" | grep -q '^hold-table FAIL: .*% of standard-cell area'; then \
+	        echo "hold-table-bad PASS: $$last"; \
+	    else \
+	        echo "$$last"; echo "hold-table-bad FAIL: exit $$status"; exit 1; \
+	    fi

@@ -1,0 +1,88 @@
+# Clock arrivals at every register and crossing pair of a saved stage, one mode and one corner
+
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set corner_libs {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
+set lib_suffix [dict get $corner_libs $corner]
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+# One corner per session, so that no arrival mixes two corners
+define_corners $corner
+read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$lib_suffix.lib
+read_liberty -corner $corner $::env(CHECK_VIEWS)/${sram}_$lib_suffix.lib
+read_db $::env(CHECK_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+
+# Parasitics: the corner's SPEF after routing, else placement estimates from this corner's layer rules
+if {$::env(CHECK_SPEF) ne ""} {
+  read_spef -corner $corner $::env(CHECK_SPEF)
+  set parasitics "spef"
+} else {
+  set rc [open $::env(CHECK_RC)]
+  foreach line [split [read $rc] \n] {
+    if {[string match "*-corner $corner *" $line]} {
+      eval $line
+    }
+  }
+  close $rc
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# Insertion delay is the tree's own figure, so the variation derates of the SDC are taken off.
+unset_timing_derate
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || [string match -nocase *inf* $value]} {
+    return "none"
+  }
+  return [format %.4f $value]
+}
+
+proc clock_pin_of {pin} {
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other is_register_clock]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+set out [open $::env(CHECK_OUT) w]
+puts $out "stage\t[file rootname [file tail $::env(CHECK_DB)]]"
+puts $out "mode\t$mode"
+puts $out "corner\t$corner"
+puts $out "parasitics\t$parasitics"
+
+# Register clock pins by clock
+set clocks [expr {$mode eq "shift" ? {scan_clk} : {clk_sym clk_dsp clk_ring}}]
+foreach clock $clocks {
+  foreach pin [get_pins [all_registers -clock $clock -edge_triggered -clock_pins]] {
+    set master [sta::sta_to_db_master [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    set kind [expr {[$master isBlock] ? "macro" : "flop"}]
+    puts $out "sink\t$clock\t$kind\t[arrival $pin]\t[get_full_name $pin]"
+  }
+}
+
+# Register pairs between clk_sym and clk_dsp, by their clock pins and the data pin at the end
+if {$mode eq "func"} {
+  foreach {from to} {clk_sym clk_dsp clk_dsp clk_sym} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                    -group_path_count 1000000 -endpoint_path_count 16 -unique_paths_to_endpoint] {
+      set launch [clock_pin_of [get_property $path startpoint]]
+      set capture [clock_pin_of [get_property $path endpoint]]
+      if {$launch eq "" || $capture eq ""} {
+        puts $out "unpaired\t$from\t$to\t[get_full_name [get_property $path startpoint]]\t[get_full_name [get_property $path endpoint]]"
+        continue
+      }
+      set data_pin [get_property [get_property $path endpoint] lib_pin_name]
+      puts $out "pair\t$from\t$to\t[arrival $launch]\t[arrival $capture]\t[get_full_name $launch]\t[get_full_name $capture]\t$data_pin"
+    }
+  }
+}
+
+puts $out "end"
+close $out
