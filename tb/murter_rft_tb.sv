@@ -121,7 +121,7 @@ module murter_rft_tb;
   bit          tag_lost;
   logic [3:0]  step_shift;
   logic [3:0]  pass_count;
-  bit          index_slack;
+  int          index_slack;
   logic [71:0] status;
 
   // Capture bus bookkeeping
@@ -308,7 +308,8 @@ module murter_rft_tb;
     check_count(where, "lost_count", status[23:16], windows_lost);
     check_count(where, "burst_count", status[31:24], bursts);
     start_read = status[63:32];
-    if (!(index_slack && tag_start >= 2 && start_read == tag_start - 32'd2))
+    if (!(index_slack > 0 && start_read <= tag_start && tag_start - start_read <= 32'(2 * index_slack)
+          && !start_read[0]))
       check_field(where, "last_start_index", start_read, tag_start);
     check_field(where, "last_lost", status[64], tag_lost);
     check_field(where, "busy", status[65], busy);
@@ -499,7 +500,7 @@ module murter_rft_tb;
 
   // Data resets
 
-  task automatic data_reset(int which, bit beats_run_through, string where);
+  task automatic data_reset(int which, bit beats_run_through, string where, int settle);
     logic        req_before;
     logic        ack_before;
     logic [25:0] fields_before;
@@ -539,13 +540,13 @@ module murter_rft_tb;
     if ({tap_we, tap_addr, tap_wdata} !== 26'h0)
       fail($sformatf("%s: tap_we, tap_addr, tap_wdata not cleared in reset", where));
 
-    // Release, with a cap_start in the first cycle after it
+    // Release, with a cap_start in the first and the fourth cycle after it
     abort_beats = 1;
     @(posedge clk_sym);
     #(DRIVE_NS);
     if (which == 0) begin
       rst_sym_n = 1'b1;
-      index_slack = 1;
+      index_slack = 2;
     end else begin
       rst_dsp_n = 1'b1;
     end
@@ -553,10 +554,16 @@ module murter_rft_tb;
     @(posedge clk_sym);
     #(DRIVE_NS);
     drive_idle();
+    sym_cycles(2);
+    #(DRIVE_NS);
+    drive_beat(1, 1'b1);
+    @(posedge clk_sym);
+    #(DRIVE_NS);
+    drive_idle();
     abort_beats = 0;
-    sym_cycles(40);
+    sym_cycles(settle);
     if (tap_req !== 1'b0)
-      fail($sformatf("%s: cap_start right after the release was taken", where));
+      fail($sformatf("%s: cap_start in the not-ready cycles was taken", where));
   endtask
 
   // point: 0 mid-window, 1 mid-tap-read, 2 mid-pass, 3 mid-writeback
@@ -614,7 +621,7 @@ module murter_rft_tb;
           tag_start = window_start;
           tag_lost = 1;
         end
-        data_reset(which, which == 1 && point == 0, where);
+        data_reset(which, which == 1 && point == 0, where, 40);
       end
     join
     canc.slow_transfer = -1;
@@ -646,6 +653,20 @@ module murter_rft_tb;
       reset_scenario(which, point);
       recovery_burst($sformatf("window after reset %0d", point));
     end
+
+    // Idle reset; ready for a window whose start is sampled 20 cycles after the release
+    phase = "window 20 cycles after an idle reset";
+    canc.frozen = 1;
+    sym_cycles(5);
+    #(sym_period_ns * 0.3);
+    data_reset(which, 0, phase, 15);
+    if (which == 0) begin
+      windows_complete = 0;
+      windows_lost = 0;
+      bursts = 0;
+    end
+    run_burst(phase, WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
+    check_status(phase, 0);
   endtask
 
   // Ring reset
@@ -886,6 +907,7 @@ module murter_rft_tb;
     check_status("after two updates", 0);
     configure(4'd2, 4'd9);
     configure(4'd15, 4'd15);
+    check_status("after four updates", 0);
     configure(4'd4, 4'd1);
     check_status("after five updates", 0);
     configure(4'd8, 4'd0);
