@@ -79,7 +79,7 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 endef
 
 CHECK_DB := $(FLOW_BUILD)/$(CHECK_STAGE).odb
-CHECK_INPUTS := $(CHECK_DB) $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_VIEWS) $(FLOW_BUILD)/layer_rc.tcl
+CHECK_INPUTS := $(CHECK_DB) $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_VIEWS) $(FLOW_BUILD)/layer_rc.tcl scripts/checks/layout_setup.tcl
 
 check-stage:
 	@test -n "$(CHECK_STAGE)" || { echo "FAIL: no database from the clock tree stage on in $(FLOW_BUILD)"; exit 1; }
@@ -93,7 +93,7 @@ clock-report: check-stage $(CHECK_INPUTS) scripts/checks/clock_report.tcl script
 	$(call layout_measure,scripts/checks/clock_report.tcl,$(CHECK_DB),$(CLOCK_BUILD))
 	$(PYTHON) scripts/checks/clock_report.py $(CLOCK_BUILD) --rst $(CHECKS_BUILD)/clock_report.rst
 
-# A delay cell in front of one crossing capture flop must fail the crossing offset.
+# A delay cell as the leaf clock buffer of crossing capture flops must fail the crossing offset.
 clock-report-bad: check-stage $(CHECK_INPUTS) scripts/checks/clock_report.tcl scripts/checks/clock_report.py \
     tests/cases/clock_late_crossing.tcl
 	@rm -rf $(CLOCK_BUILD)_bad
@@ -104,8 +104,8 @@ clock-report-bad: check-stage $(CHECK_INPUTS) scripts/checks/clock_report.tcl sc
 	@$(PYTHON) scripts/checks/clock_report.py $(CLOCK_BUILD)_bad --rst $(CLOCK_BUILD)_bad/clock_report.rst \
 	    > $(CLOCK_BUILD)_bad/judge.log; status=$$?; \
 	    grep '^FAIL' $(CLOCK_BUILD)_bad/judge.log; \
-	    if [ $$status -eq 1 ] && grep -q '^FAIL crossing offset ss: .*u_handoff_command.dst_word\[5\]' $(CLOCK_BUILD)_bad/judge.log; then \
-	        echo "clock-report-bad PASS: the late crossing flop was found"; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL crossing offset ss: .* to u_handoff_command.dst_word' $(CLOCK_BUILD)_bad/judge.log; then \
+	        echo "clock-report-bad PASS: the late crossing flops were found"; \
 	    else \
 	        tail -3 $(CLOCK_BUILD)_bad/judge.log; echo "clock-report-bad FAIL: exit $$status"; exit 1; \
 	    fi

@@ -1,35 +1,6 @@
 # Clock arrivals at every register and crossing pair of a saved stage, one mode and one corner
 
-set corner $::env(CHECK_CORNER)
-set mode $::env(CHECK_MODE)
-set corner_libs {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
-set lib_suffix [dict get $corner_libs $corner]
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
-
-# One corner per session, so that no arrival mixes two corners
-define_corners $corner
-read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$lib_suffix.lib
-read_liberty -corner $corner $::env(CHECK_VIEWS)/${sram}_$lib_suffix.lib
-read_db $::env(CHECK_DB)
-
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-
-# Parasitics: the corner's SPEF after routing, else placement estimates from this corner's layer rules
-if {$::env(CHECK_SPEF) ne ""} {
-  read_spef -corner $corner $::env(CHECK_SPEF)
-  set parasitics "spef"
-} else {
-  set rc [open $::env(CHECK_RC)]
-  foreach line [split [read $rc] \n] {
-    if {[string match "*-corner $corner *" $line]} {
-      eval $line
-    }
-  }
-  close $rc
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
+source [file join [file dirname [info script]] layout_setup.tcl]
 
 # Insertion delay is the tree's own figure, so the variation derates of the SDC are taken off.
 unset_timing_derate
@@ -50,12 +21,6 @@ proc clock_pin_of {pin} {
   }
   return ""
 }
-
-set out [open $::env(CHECK_OUT) w]
-puts $out "stage\t[file rootname [file tail $::env(CHECK_DB)]]"
-puts $out "mode\t$mode"
-puts $out "corner\t$corner"
-puts $out "parasitics\t$parasitics"
 
 # Register clock pins by clock
 set clocks [expr {$mode eq "shift" ? {scan_clk} : {clk_sym clk_dsp clk_ring}}]

@@ -1,39 +1,6 @@
 # Hold buffers and the worst hold slack of each path class of a saved stage, one mode and one corner
 
-set corner $::env(CHECK_CORNER)
-set mode $::env(CHECK_MODE)
-set corner_libs {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
-set lib_suffix [dict get $corner_libs $corner]
-set sram sky130_sram_2kbyte_1rw1r_32x512_8
-
-define_corners $corner
-read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$lib_suffix.lib
-read_liberty -corner $corner $::env(CHECK_VIEWS)/${sram}_$lib_suffix.lib
-read_db $::env(CHECK_DB)
-
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-
-if {$::env(CHECK_SPEF) ne ""} {
-  read_spef -corner $corner $::env(CHECK_SPEF)
-  set parasitics "spef"
-} else {
-  set rc [open $::env(CHECK_RC)]
-  foreach line [split [read $rc] \n] {
-    if {[string match "*-corner $corner *" $line]} {
-      eval $line
-    }
-  }
-  close $rc
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
-}
-
-set out [open $::env(CHECK_OUT) w]
-puts $out "stage\t[file rootname [file tail $::env(CHECK_DB)]]"
-puts $out "mode\t$mode"
-puts $out "corner\t$corner"
-puts $out "parasitics\t$parasitics"
+source [file join [file dirname [info script]] layout_setup.tcl]
 
 # Cell areas
 # Timing repair names its hold buffers hold<number>. Taps, fill and decap cells are not standard-cell area.

@@ -1,6 +1,6 @@
-# Bad database for the clock report: a delay cell in front of the clock pin of one crossing capture flop
+# Bad database for the clock report: the leaf clock buffer of one crossing capture flop becomes a delay cell
+# The cell keeps its pins and nets, so the stage's SPEF still fits.
 
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_db $::env(CHECK_DB)
 
 set flop {u_handoff_command.dst_word[5]$_DFF_P_}
@@ -8,9 +8,18 @@ set inst [[ord::get_db_block] findInst $flop]
 if {$inst eq "NULL"} {
   error "no flop $flop"
 }
-lassign [$inst getLocation] x y
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-insert_buffer -buffer_cell sky130_fd_sc_hd__dlymetal6s6s_1 -load_pins [get_pins "$flop/CLK"] \
-  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-  -buffer_name bad_clock_delay -net_name bad_clock_delay_net
+set driver ""
+foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set driver [$iterm getInst]
+  }
+}
+if {$driver eq "" || ![string match *buf* [[$driver getMaster] getName]]} {
+  error "the clock pin of $flop is not driven by a buffer"
+}
+set delay_cell [[ord::get_db] findMaster sky130_fd_sc_hd__dlymetal6s6s_1]
+if {![$driver swapMaster $delay_cell]} {
+  error "[$driver getName] can't take [$delay_cell getName]"
+}
+puts "clock_late_crossing: [$driver getName] is now [$delay_cell getName]"
 write_db $::env(CHECK_BAD_DB)
