@@ -9,7 +9,7 @@ BENCH_VECTORS := $(wildcard tests/cases/*.hex)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
 
 # Runs, one word each, commas between plusargs
-BENCH_RUNS := test=workload test=stress,seed=3 test=handshake,seed=5 test=reset_sym \
+BENCH_RUNS := test=workload test=stress,seed=3 test=handshake,seed=5 test=handshake,seed=6 test=reset_sym \
     test=reset_dsp test=reset_ring test=collisions test=ring,seed=2
 
 # The kit model prints every access unless VERBOSE is 0, so the bench runs a quiet copy

@@ -1,4 +1,4 @@
-// murter_rft bench: workload, stress, handshake, reset_sym, reset_dsp, reset_ring, collisions, ring
+// murter_rft bench runs: workload, stress, handshake, reset_sym, reset_dsp, reset_ring, collisions, ring
 
 `timescale 1ns/1ps
 
@@ -723,6 +723,31 @@ module murter_rft_tb;
     tag_lost = 0;
     wait_burst_end("window across a ring reset", 0);
     check_status("window across a ring reset", 0);
+
+    // Held in reset across the window start: the burst waits and takes 8 and 8
+    phase = "ring reset across the window start";
+    configure(4'd7, 4'd1);
+    sym_cycles(20);
+    #(7.0);
+    rst_ring_n = 1'b0;
+    load_burst(WORKLOAD_TAPS, WORKLOAD_8PASS);
+    send_window();
+    windows_complete++;
+    wait_reads_acked(TRANSFERS);
+    sym_cycles(1000);
+    if (canc.writes != 0)
+      fail("writeback began while the ring was in reset");
+    @(posedge clk_ring);
+    #(DRIVE_NS);
+    rst_ring_n = 1'b1;
+    step_shift = 4'd8;
+    pass_count = 4'd8;
+    ring.idle(6);
+    tag_start = 0;
+    tag_lost = 0;
+    check_status(phase, 1);
+    wait_burst_end(phase, 8);
+    check_status(phase, 0);
   endtask
 
   // Collisions on the capture bus
