@@ -10,9 +10,9 @@
 // Schedule of one pair at 56 lanes, where a symbol takes two cycles and the
 // residual comes back 4 symbols late:
 //   stream  2052 symbols (2048 and 4 to drain the history)  4104 cycles
-//           with the tap load running in the first 114
-//   drain   last gradient into the accumulators                4 cycles
-//   update  56 words read, rounded and written back          114 cycles
+//           with the tap load running in the first 115
+//   drain   last gradient into the accumulators                2 cycles
+//   update  56 words read, rounded and written back          116 cycles
 // A pair takes 4222 cycles and a pass 16888.
 
 module rft_engine #(
@@ -92,16 +92,16 @@ module rft_engine #(
     localparam int PAD          = (TAPS_PER_LANE - (2 + TREE_STAGES) % TAPS_PER_LANE) % TAPS_PER_LANE;
     localparam int DELAY        = (TAPS_PER_LANE + 2 + TREE_STAGES + PAD) / TAPS_PER_LANE;
     localparam int LAST_EVENT   = SYMBOLS - 1 + DELAY;
-    localparam int MAIN_DEPTH   = ECHO_TAPS + DELAY;
-    localparam int NEXT_DEPTH   = NEXT_TAPS + DELAY;
+    localparam int ECHO_DEPTH   = ECHO_TAPS + DELAY;
+    localparam int CROSSTALK_DEPTH   = NEXT_TAPS + DELAY;
 
     // The tap load must finish before the products of symbol 63, so with one
     // cycle per symbol the stream starts later than the load.
     localparam int LOAD_READS   = 2 * WORDS;
-    localparam int LOAD_LEAD    = (LOAD_READS + 1 > FIRST_SYMBOL * TAPS_PER_LANE)
-                                ? LOAD_READS + 1 - FIRST_SYMBOL * TAPS_PER_LANE : 0;
-    localparam int DRAIN_CYCLES = 4;
-    localparam int UPDATE_LAST  = 2 * WORDS + 1;
+    localparam int LOAD_LEAD    = (LOAD_READS + 2 > FIRST_SYMBOL * TAPS_PER_LANE)
+                                ? LOAD_READS + 2 - FIRST_SYMBOL * TAPS_PER_LANE : 0;
+    localparam int DRAIN_CYCLES = 2;
+    localparam int UPDATE_LAST  = 2 * WORDS + 3;
 
     typedef struct packed {
         logic negative;
@@ -113,35 +113,49 @@ module rft_engine #(
         symbol_t value;
         value = '0;
         case (code)
-            3'b001:  value.one = 1'b1;
-            3'b010:  value.two = 1'b1;
-            3'b111:  value = '{negative: 1'b1, two: 1'b0, one: 1'b1};
-            3'b110:  value = '{negative: 1'b1, two: 1'b1, one: 1'b0};
-            default: value = '0;
+            3'b001: begin
+                value.one = 1'b1;
+            end
+            3'b010: begin
+                value.two = 1'b1;
+            end
+            3'b111: begin
+                value.negative = 1'b1;
+                value.one      = 1'b1;
+            end
+            3'b110: begin
+                value.negative = 1'b1;
+                value.two      = 1'b1;
+            end
+            default: begin
+                value = '0;
+            end
         endcase
         return value;
     endfunction
 
+    // Products by a symbol are returned inverted for a negative symbol, with
+    // the negate's +1 left to the adder that takes them as a carry in.
     function automatic logic [PRODUCT_WIDTH-1:0] scale_tap(input logic [16:0] tap, input symbol_t x);
-        logic signed [PRODUCT_WIDTH-1:0] magnitude;
+        logic [PRODUCT_WIDTH-1:0] magnitude;
         magnitude = '0;
         if (x.two) begin
             magnitude = PRODUCT_WIDTH'($signed(tap)) <<< 1;
         end else if (x.one) begin
             magnitude = PRODUCT_WIDTH'($signed(tap));
         end
-        return x.negative ? -magnitude : magnitude;
+        return x.negative ? ~magnitude : magnitude;
     endfunction
 
     function automatic logic [11:0] scale_residual(input logic [9:0] residual, input symbol_t x);
-        logic signed [11:0] magnitude;
+        logic [11:0] magnitude;
         magnitude = '0;
         if (x.two) begin
             magnitude = 12'($signed(residual)) <<< 1;
         end else if (x.one) begin
             magnitude = 12'($signed(residual));
         end
-        return x.negative ? -magnitude : magnitude;
+        return x.negative ? ~magnitude : magnitude;
     endfunction
 
     // The bit below the kept ones, which decides round_s for s of 1 and above
@@ -151,19 +165,33 @@ module rft_engine #(
         return extended[{1'b0, shift}];
     endfunction
 
-    function automatic logic [15:0] update_tap(input logic [15:0] tap, input logic [23:0] quotient,
+    // A quotient beyond 17 bits saturates the tap whatever its value, so it is
+    // clamped there to keep the update adder short.
+    function automatic logic [16:0] clamp_quotient(input logic [23:0] quotient);
+        if (!quotient[23] && quotient[22:16] != 7'h00) begin
+            return 17'h0ffff;
+        end else if (quotient[23] && quotient[22:16] != 7'h7f) begin
+            return 17'h10000;
+        end
+        return quotient[16:0];
+    endfunction
+
+    function automatic logic [15:0] update_tap(input logic [15:0] tap, input logic [16:0] quotient,
                                                input logic round_bit);
-        logic signed [24:0] total;
-        total = 25'($signed(tap)) + 25'($signed(quotient)) + 25'(round_bit);
-        if (total > 25'sd32767) begin
+        logic signed [17:0] total;
+        total = 18'($signed(tap)) + 18'($signed(quotient)) + 18'(round_bit);
+        if (total > 18'sd32767) begin
             return 16'h7fff;
-        end else if (total < -25'sd32768) begin
+        end else if (total < -18'sd32768) begin
             return 16'h8000;
         end
         return total[15:0];
     endfunction
 
     // Configuration handshake
+    // A window start while the request is out makes its answer stale, so we
+    // take that answer without using it and ask again once cfg_ack falls. A
+    // window start during the passes is ignored.
     logic       need_config;
     logic       stale_config;
     logic       config_valid;
@@ -324,22 +352,21 @@ module rft_engine #(
     end
 
     // Symbol events, one per cycle of the stream
+    // An event is issued with the window read of its word, waits a cycle, has
+    // its word arrive in the next, and meets the lanes in the history stage.
     logic                 stream_event;
-    logic                 ev_valid;
-    logic [SLOT_BITS-1:0] ev_slot;
-    logic [1:0]           ev_sub;
-    logic                 ev_gradient;
-    logic                 ev_first;
-    logic                 ev1_valid;
-    logic [SLOT_BITS-1:0] ev1_slot;
-    logic [1:0]           ev1_sub;
-    logic                 ev1_gradient;
-    logic                 ev1_first;
-    logic                 ev2_valid;
-    logic [SLOT_BITS-1:0] ev2_slot;
-    logic [1:0]           ev2_sub;
-    logic                 ev2_gradient;
-    logic                 ev2_first;
+    logic                 issue_valid;
+    logic [SLOT_BITS-1:0] issue_slot;
+    logic [1:0]           issue_offset;
+    logic                 issue_gradient;
+    logic                 wait_valid;
+    logic [SLOT_BITS-1:0] wait_slot;
+    logic [1:0]           wait_offset;
+    logic                 wait_gradient;
+    logic                 arrive_valid;
+    logic [SLOT_BITS-1:0] arrive_slot;
+    logic [1:0]           arrive_offset;
+    logic                 arrive_gradient;
     logic                 history_valid;
     logic [SLOT_BITS-1:0] history_slot;
 
@@ -347,54 +374,48 @@ module rft_engine #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ev_valid      <= 1'b0;
-            ev_slot       <= '0;
-            ev_sub        <= 2'd0;
-            ev_gradient   <= 1'b0;
-            ev_first      <= 1'b0;
+            issue_valid      <= 1'b0;
+            issue_slot       <= '0;
+            issue_offset        <= 2'd0;
+            issue_gradient   <= 1'b0;
             eng_read      <= 1'b0;
             eng_read_addr <= 9'd0;
-            ev1_valid     <= 1'b0;
-            ev1_slot      <= '0;
-            ev1_sub       <= 2'd0;
-            ev1_gradient  <= 1'b0;
-            ev1_first     <= 1'b0;
-            ev2_valid     <= 1'b0;
-            ev2_slot      <= '0;
-            ev2_sub       <= 2'd0;
-            ev2_gradient  <= 1'b0;
-            ev2_first     <= 1'b0;
+            wait_valid     <= 1'b0;
+            wait_slot      <= '0;
+            wait_offset       <= 2'd0;
+            wait_gradient  <= 1'b0;
+            arrive_valid     <= 1'b0;
+            arrive_slot      <= '0;
+            arrive_offset       <= 2'd0;
+            arrive_gradient  <= 1'b0;
             history_valid <= 1'b0;
             history_slot  <= '0;
         end else if (clear) begin
-            ev_valid      <= 1'b0;
+            issue_valid      <= 1'b0;
             eng_read      <= 1'b0;
-            ev1_valid     <= 1'b0;
-            ev2_valid     <= 1'b0;
+            wait_valid     <= 1'b0;
+            arrive_valid     <= 1'b0;
             history_valid <= 1'b0;
         end else begin
-            ev_valid    <= stream_event;
-            ev_slot     <= slot;
-            ev_sub      <= symbol[1:0];
-            ev_gradient <= stream_event && symbol >= 12'(FIRST_SYMBOL + DELAY) && symbol <= 12'(LAST_EVENT);
-            ev_first    <= symbol == 12'(FIRST_SYMBOL + DELAY);
+            issue_valid    <= stream_event;
+            issue_slot     <= slot;
+            issue_offset      <= symbol[1:0];
+            issue_gradient <= stream_event && symbol >= 12'(FIRST_SYMBOL + DELAY) && symbol <= 12'(LAST_EVENT);
             eng_read    <= stream_event && slot == '0 && symbol[1:0] == 2'd0 && symbol < 12'(SYMBOLS);
             if (stream_event) begin
                 eng_read_addr <= symbol[10:2];
             end
 
-            ev1_valid     <= ev_valid;
-            ev1_slot      <= ev_slot;
-            ev1_sub       <= ev_sub;
-            ev1_gradient  <= ev_gradient;
-            ev1_first     <= ev_first;
-            ev2_valid     <= ev1_valid;
-            ev2_slot      <= ev1_slot;
-            ev2_sub       <= ev1_sub;
-            ev2_gradient  <= ev1_gradient;
-            ev2_first     <= ev1_first;
-            history_valid <= ev2_valid;
-            history_slot  <= ev2_slot;
+            wait_valid     <= issue_valid;
+            wait_slot      <= issue_slot;
+            wait_offset       <= issue_offset;
+            wait_gradient  <= issue_gradient;
+            arrive_valid     <= wait_valid;
+            arrive_slot      <= wait_slot;
+            arrive_offset       <= wait_offset;
+            arrive_gradient  <= wait_gradient;
+            history_valid <= arrive_valid;
+            history_slot  <= arrive_slot;
         end
     end
 
@@ -406,8 +427,8 @@ module rft_engine #(
     logic [3:0][2:0]   pair_code;
     logic              history_load;
     logic [7:0]        error_in;
-    symbol_t           main_history [MAIN_DEPTH];
-    symbol_t           next_history [3][NEXT_DEPTH];
+    symbol_t           echo_history [ECHO_DEPTH];
+    symbol_t           crosstalk_history [3][CROSSTALK_DEPTH];
     logic [7:0]        error_delay [DELAY];
 
     assign err_word[0]  = err_rdata0;
@@ -416,23 +437,23 @@ module rft_engine #(
     assign err_word[3]  = err_rdata3;
     assign tx_word[0]   = tx_rdata0;
     assign tx_word[1]   = tx_rdata1;
-    assign history_load = ev2_valid && ev2_slot == '0;
-    assign error_in     = err_word[pair][8*ev2_sub +: 8];
+    assign history_load = arrive_valid && arrive_slot == '0;
+    assign error_in     = err_word[pair][8*arrive_offset +: 8];
 
     for (genvar source = 0; source < 4; source++) begin : symbol_code
-        assign pair_code[source] = tx_word[source / 2][16*ev2_sub[1] + 6*(source % 2) + 3*ev2_sub[0] +: 3];
+        assign pair_code[source] = tx_word[source / 2][16*arrive_offset[1] + 6*(source % 2) + 3*arrive_offset[0] +: 3];
     end
 
     always_ff @(posedge clk) begin
         if (history_load) begin
-            main_history[0] <= decode_symbol(pair_code[pair]);
-            for (int position = 1; position < MAIN_DEPTH; position++) begin
-                main_history[position] <= main_history[position - 1];
+            echo_history[0] <= decode_symbol(pair_code[pair]);
+            for (int position = 1; position < ECHO_DEPTH; position++) begin
+                echo_history[position] <= echo_history[position - 1];
             end
             for (int history = 0; history < 3; history++) begin
-                next_history[history][0] <= decode_symbol(pair_code[pair + 2'(history + 1)]);
-                for (int position = 1; position < NEXT_DEPTH; position++) begin
-                    next_history[history][position] <= next_history[history][position - 1];
+                crosstalk_history[history][0] <= decode_symbol(pair_code[pair + 2'(history + 1)]);
+                for (int position = 1; position < CROSSTALK_DEPTH; position++) begin
+                    crosstalk_history[history][position] <= crosstalk_history[history][position - 1];
                 end
             end
             error_delay[0] <= error_in;
@@ -448,24 +469,36 @@ module rft_engine #(
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : tap_source
         if (tap < ECHO_TAPS) begin : echo
-            assign tap_symbol[tap]      = main_history[tap];
-            assign tap_symbol_late[tap] = main_history[tap + DELAY];
+            assign tap_symbol[tap]      = echo_history[tap];
+            assign tap_symbol_late[tap] = echo_history[tap + DELAY];
         end else begin : crosstalk
             localparam int HISTORY = (tap - ECHO_TAPS) / NEXT_TAPS;
             localparam int POSITION = (tap - ECHO_TAPS) % NEXT_TAPS;
-            assign tap_symbol[tap]      = next_history[HISTORY][POSITION];
-            assign tap_symbol_late[tap] = next_history[HISTORY][POSITION + DELAY];
+            assign tap_symbol[tap]      = crosstalk_history[HISTORY][POSITION];
+            assign tap_symbol_late[tap] = crosstalk_history[HISTORY][POSITION + DELAY];
         end
     end
 
+    // Lane taps, products and gradients seen from outside the lanes
+    logic [TAPS-1:0][16:0]                 tap_delta;
+    logic [TAPS-1:0][GRADIENT_WIDTH-1:0]   tap_gradient;
+    logic [LANES-1:0][PRODUCT_WIDTH-1:0]   lane_product;
+    logic [LANES-1:0]                      lane_negative;
+
     // Tap memory port
+    // The port reaches the memory through the tap store unchanged, with the
+    // read word two cycles after the read. We register the word on arrival,
+    // so a read in port cycle P is used in P+3. An update word is read in P,
+    // rounded in P+2, summed in P+3 and written in P+5, which keeps the writes
+    // on the other parity from the reads.
     logic        port_load_even;
     logic        port_load_odd;
     logic        port_update;
-    logic        load_even_wait;
-    logic        load_odd_wait;
-    logic [1:0]  update_wait;
-    logic [8:0]  tap_addr_wait [2];
+    logic [2:0]  load_even_wait;
+    logic [1:0]  load_odd_wait;
+    logic [3:0]  update_wait;
+    logic [8:0]  tap_addr_wait [4];
+    logic [31:0] tap_word;
     logic        next_enable;
     logic        next_write;
     logic [8:0]  next_addr;
@@ -474,8 +507,9 @@ module rft_engine #(
     logic        next_load_odd;
     logic        next_update;
     logic [8:0]  pair_base;
-    logic [23:0] rounded_quotient [2];
+    logic [16:0] rounded_quotient [2];
     logic        rounded_bit [2];
+    logic [31:0] update_word;
 
     assign pair_base = 9'(pair) * 9'd56;
 
@@ -492,12 +526,11 @@ module rft_engine #(
             next_addr      = {load_count[0], 8'd0} + pair_base + 9'(load_count[6:1]);
             next_load_even = ~load_count[0];
             next_load_odd  = load_count[0];
-        end else if (update_wait[1]) begin
+        end else if (update_wait[3]) begin
             next_enable = 1'b1;
             next_write  = 1'b1;
-            next_addr   = tap_addr_wait[1];
-            next_wdata  = {update_tap(eng_tap_rdata[31:16], rounded_quotient[1], rounded_bit[1]),
-                           update_tap(eng_tap_rdata[15:0], rounded_quotient[0], rounded_bit[0])};
+            next_addr   = tap_addr_wait[3];
+            next_wdata  = update_word;
         end else if (state == UPDATE && !update_count[0] && update_count < 7'(2 * WORDS)) begin
             next_enable = 1'b1;
             next_addr   = pair_base + 9'(update_count[6:1]);
@@ -513,18 +546,18 @@ module rft_engine #(
             port_load_even <= 1'b0;
             port_load_odd  <= 1'b0;
             port_update    <= 1'b0;
-            load_even_wait <= 1'b0;
-            load_odd_wait  <= 1'b0;
-            update_wait    <= 2'b00;
+            load_even_wait <= '0;
+            load_odd_wait  <= '0;
+            update_wait    <= '0;
         end else if (clear) begin
             eng_tap_enable <= 1'b0;
             eng_tap_write  <= 1'b0;
             port_load_even <= 1'b0;
             port_load_odd  <= 1'b0;
             port_update    <= 1'b0;
-            load_even_wait <= 1'b0;
-            load_odd_wait  <= 1'b0;
-            update_wait    <= 2'b00;
+            load_even_wait <= '0;
+            load_odd_wait  <= '0;
+            update_wait    <= '0;
         end else begin
             eng_tap_enable <= next_enable;
             eng_tap_write  <= next_write;
@@ -532,86 +565,84 @@ module rft_engine #(
             port_load_even <= next_load_even;
             port_load_odd  <= next_load_odd;
             port_update    <= next_update;
-            load_even_wait <= port_load_even;
-            load_odd_wait  <= port_load_odd;
-            update_wait    <= {update_wait[0], port_update};
+            load_even_wait <= {load_even_wait[1:0], port_load_even};
+            load_odd_wait  <= {load_odd_wait[0], port_load_odd};
+            update_wait    <= {update_wait[2:0], port_update};
         end
     end
 
     always_ff @(posedge clk) begin
         eng_tap_wdata    <= next_wdata;
+        tap_word         <= eng_tap_rdata;
         tap_addr_wait[0] <= eng_tap_addr;
-        tap_addr_wait[1] <= tap_addr_wait[0];
+        for (int stage = 1; stage < 4; stage++) begin
+            tap_addr_wait[stage] <= tap_addr_wait[stage - 1];
+        end
     end
 
     // Tap load, d = w - c of the word pair arriving from the memory
     logic [31:0] current_word;
     logic [16:0] load_even;
     logic [16:0] load_odd;
-    logic        load_capture;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            load_capture <= 1'b0;
-        end else begin
-            load_capture <= load_even_wait;
-        end
-    end
 
     always_ff @(posedge clk) begin
-        if (load_capture) begin
-            current_word <= eng_tap_rdata;
+        if (load_even_wait[2]) begin
+            current_word <= tap_word;
         end
     end
 
-    assign load_even = 17'($signed(current_word[15:0])) - 17'($signed(eng_tap_rdata[15:0]));
-    assign load_odd  = 17'($signed(current_word[31:16])) - 17'($signed(eng_tap_rdata[31:16]));
+    assign load_even = 17'($signed(current_word[15:0])) - 17'($signed(tap_word[15:0]));
+    assign load_odd  = 17'($signed(current_word[31:16])) - 17'($signed(tap_word[31:16]));
+
+    // Tap update, w + round_s(g) saturated
+    always_ff @(posedge clk) begin
+        if (update_wait[1]) begin
+            for (int index = 0; index < 2; index++) begin
+                rounded_quotient[index] <= clamp_quotient($signed(tap_gradient[index]) >>> step_shift);
+                rounded_bit[index]      <= half_bit(tap_gradient[index], step_shift);
+            end
+        end
+        if (update_wait[2]) begin
+            update_word <= {update_tap(tap_word[31:16], rounded_quotient[1], rounded_bit[1]),
+                            update_tap(tap_word[15:0], rounded_quotient[0], rounded_bit[0])};
+        end
+    end
 
     // Lane control, one copy per group
     logic                 lanes_enable;
     logic [GROUPS-1:0]    group_load;
-    logic [GROUPS-1:0]    group_unload;
+    logic [GROUPS-1:0]    group_shift;
+    // group_slot is not read with one tap per lane
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [SLOT_BITS-1:0] group_slot [GROUPS];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [GROUPS-1:0]    group_gradient;
-    logic [GROUPS-1:0]    group_first;
-    logic [SLOT_BITS-1:0] group_add_slot [GROUPS];
     logic [GROUPS-1:0]    group_add;
-    logic [GROUPS-1:0]    group_add_first;
     logic [9:0]           group_residual [GROUPS];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lanes_enable    <= 1'b0;
-            group_load      <= '0;
-            group_unload    <= '0;
-            group_gradient  <= '0;
-            group_first     <= '0;
-            group_add       <= '0;
-            group_add_first <= '0;
+            lanes_enable   <= 1'b0;
+            group_load     <= '0;
+            group_shift    <= '0;
+            group_gradient <= '0;
+            group_add      <= '0;
             for (int group = 0; group < GROUPS; group++) begin
-                group_slot[group]     <= '0;
-                group_add_slot[group] <= '0;
+                group_slot[group] <= '0;
             end
         end else begin
             lanes_enable <= running;
             for (int group = 0; group < GROUPS; group++) begin
-                group_load[group]      <= load_odd_wait;
-                group_unload[group]    <= next_update;
-                group_slot[group]      <= ev2_slot;
-                group_gradient[group]  <= ev2_valid & ev2_gradient;
-                group_first[group]     <= ev2_first;
-                group_add_slot[group]  <= group_slot[group];
-                group_add[group]       <= group_gradient[group];
-                group_add_first[group] <= group_first[group];
+                group_load[group]     <= load_odd_wait[1];
+                group_shift[group]    <= load_odd_wait[1] | update_wait[0];
+                group_slot[group]     <= arrive_slot;
+                group_gradient[group] <= arrive_valid & arrive_gradient;
+                group_add[group]      <= group_gradient[group];
             end
         end
     end
 
     // Lanes
-    logic [TAPS-1:0][16:0]                 tap_delta;
-    logic [TAPS-1:0][GRADIENT_WIDTH-1:0]   tap_gradient;
-    logic [LANES-1:0][PRODUCT_WIDTH-1:0]   lane_product;
-
     for (genvar group = 0; group < GROUPS; group++) begin : lane_group
         logic group_clk;
 
@@ -630,40 +661,65 @@ module rft_engine #(
                 logic [16:0]               delta;
                 symbol_t                   symbol_now;
                 symbol_t                   symbol_late;
-                logic [GRADIENT_WIDTH-1:0] accumulated;
                 logic [PRODUCT_WIDTH-1:0]  product;
+                logic                      product_negative;
                 logic [11:0]               correlation;
+                logic                      correlation_negative;
+                logic [GRADIENT_WIDTH-1:0] head;
+                logic [12:0]               low_sum;
+                logic [11:0]               high_sum;
                 logic [GRADIENT_WIDTH-1:0] gradient_sum;
 
                 if (TAPS_PER_LANE == 1) begin : single
                     assign delta       = tap_delta[BASE];
                     assign symbol_now  = tap_symbol[BASE];
                     assign symbol_late = tap_symbol_late[BASE];
-                    assign accumulated = tap_gradient[BASE];
                 end else begin : shared
                     assign delta       = tap_delta[BASE + int'(group_slot[group])];
                     assign symbol_now  = tap_symbol[BASE + int'(group_slot[group])];
                     assign symbol_late = tap_symbol_late[BASE + int'(group_slot[group])];
-                    assign accumulated = tap_gradient[BASE + int'(group_add_slot[group])];
                 end
 
                 // Products, registered ahead of the tree and the accumulators
                 always_ff @(posedge group_clk) begin
-                    product     <= scale_tap(delta, symbol_now);
-                    correlation <= scale_residual(group_residual[group], symbol_late);
+                    product              <= scale_tap(delta, symbol_now);
+                    product_negative     <= symbol_now.negative;
+                    correlation          <= scale_residual(group_residual[group], symbol_late);
+                    correlation_negative <= symbol_late.negative;
                 end
 
-                assign lane_product[LANE] = product;
-                assign gradient_sum = (group_add_first[group] ? '0 : accumulated)
-                                    + GRADIENT_WIDTH'($signed(correlation));
+                assign lane_product[LANE]  = product;
+                assign lane_negative[LANE] = product_negative;
+
+                // Accumulator add
+                // The lane's gradients rotate by one tap for every add, so the
+                // adder always takes the first and no operand mux sits in the
+                // loop. The upper half is picked from its value minus one, plus
+                // zero or plus one by the lower half's carry and the sign of
+                // the product, which leaves a 12-bit carry chain in the loop.
+                assign head    = tap_gradient[BASE];
+                assign low_sum = {1'b0, head[11:0]} + {1'b0, correlation} + 13'(correlation_negative);
+
+                always_comb begin
+                    case ({low_sum[12], correlation[11]})
+                        2'b10:   high_sum = head[23:12] + 12'd1;
+                        2'b01:   high_sum = head[23:12] - 12'd1;
+                        default: high_sum = head[23:12];
+                    endcase
+                end
+
+                assign gradient_sum = {high_sum, low_sum[11:0]};
 
                 // Tap registers, shifted two taps a word during load and update
+                // The load shifts zeros into the gradients, which clears them
+                // before the pair's first residual.
                 for (genvar index = 0; index < TAPS_PER_LANE; index++) begin : tap
                     localparam int TAP = BASE + index;
                     logic [16:0]               delta_register;
                     logic [GRADIENT_WIDTH-1:0] gradient_register;
                     logic [16:0]               delta_next;
                     logic [GRADIENT_WIDTH-1:0] gradient_next;
+                    logic [GRADIENT_WIDTH-1:0] gradient_turn;
 
                     if (TAP + 2 < TAPS) begin : inner
                         assign delta_next    = tap_delta[TAP + 2];
@@ -673,14 +729,20 @@ module rft_engine #(
                         assign gradient_next = '0;
                     end
 
+                    if (index == TAPS_PER_LANE - 1) begin : last
+                        assign gradient_turn = gradient_sum;
+                    end else begin : rest
+                        assign gradient_turn = tap_gradient[TAP + 1];
+                    end
+
                     always_ff @(posedge group_clk) begin
                         if (group_load[group]) begin
                             delta_register <= delta_next;
                         end
-                        if (group_unload[group]) begin
+                        if (group_shift[group]) begin
                             gradient_register <= gradient_next;
-                        end else if (group_add[group] && int'(group_add_slot[group]) == index) begin
-                            gradient_register <= gradient_sum;
+                        end else if (group_add[group]) begin
+                            gradient_register <= gradient_turn;
                         end
                     end
 
@@ -713,6 +775,9 @@ module rft_engine #(
                 for (int input_index = 0; input_index < 4; input_index++) begin
                     if (4 * index + input_index < INPUTS) begin
                         total[index] = total[index] + WIDTH'($signed(operand[4 * index + input_index]));
+                        if (stage == 1) begin
+                            total[index] = total[index] + WIDTH'(lane_negative[4 * index + input_index]);
+                        end
                     end
                 end
             end
@@ -773,16 +838,6 @@ module rft_engine #(
         if (residual_load) begin
             for (int group = 0; group < GROUPS; group++) begin
                 group_residual[group] <= residual;
-            end
-        end
-    end
-
-    // Gradient rounding for the update, taps 0 and 1 of the gradient chain
-    always_ff @(posedge clk) begin
-        if (port_update) begin
-            for (int index = 0; index < 2; index++) begin
-                rounded_quotient[index] <= $signed(tap_gradient[index]) >>> step_shift;
-                rounded_bit[index]      <= half_bit(tap_gradient[index], step_shift);
             end
         end
     end

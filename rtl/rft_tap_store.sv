@@ -5,7 +5,9 @@
 // (address pair*56 + tap/2) and in the next cycle to the burst-time copy
 // (256 higher). The memory port goes to, in fixed priority, these copy writes,
 // the engine's port and a writeback read. The burst order keeps the three
-// apart, so a lower-priority access is never held off in practice.
+// apart, so a lower-priority access is never held off in practice. The engine
+// drives its port as the memory's own (one access a cycle, whole words) and
+// gets the read word two cycles after a read.
 
 module rft_tap_store (
     input  logic        clk,
