@@ -609,6 +609,8 @@ module rft_engine #(
     end
 
     // Lane control, one copy per group
+    // The copies, like the residual's, bound the fan-out of each bit to one
+    // group of seven lanes, so synthesis must keep them apart.
     logic                 lanes_enable;
     logic [GROUPS-1:0]    group_load;
     logic [GROUPS-1:0]    group_shift;
