@@ -45,6 +45,13 @@ $(EQUIV_BUILD)/bad/in/net.v: $(EQUIV_BUILD)/ci/in/net.v tests/cases/equiv_swap_o
 	@mkdir -p $(dir $@)
 	$(PYTHON) tests/cases/equiv_swap_outputs.py $< $@
 
+# The flow's content stamp holds the hashes of the RTL that the netlist was synthesized from. A make call
+# that keeps the layout stages (-o) can leave them behind the RTL, and the check then fails at once.
+define equiv_fresh
+	@grep ' rtl/' $(FLOW_BUILD)/synth.inputs | sha256sum --check --quiet > /dev/null 2>&1 \
+	    || { echo "$(1) FAIL: $(NETLIST) was synthesized from other RTL than rtl/ holds"; exit 1; }
+endef
+
 # Job and run: $(1) run folder, $(2) expected exit code, $(3) name of the check
 # eqcheck refuses paths through the build link and inputs in its working folder, so each run works in the
 # real folder with its inputs one level below. With four clocks control_rule is off, so glitches and
@@ -92,11 +99,14 @@ endef
 
 # Only exit 0 is a proof: 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input or a crash.
 equiv-ci: $(EQUIV_BUILD)/in/ref.v $(EQUIV_BUILD)/in/stages/hints.lec $(EQUIV_BUILD)/ci/in/net.v
+	$(call equiv_fresh,equiv-ci)
 	$(call equiv_run,$(EQUIV_BUILD)/ci,0,equiv-ci)
 
 equiv-synth: $(EQUIV_BUILD)/in/ref.v $(EQUIV_BUILD)/in/stages/hints.lec $(EQUIV_BUILD)/synth_net/in/net.v
+	$(call equiv_fresh,equiv-synth)
 	$(call equiv_run,$(EQUIV_BUILD)/synth_net,0,equiv-synth)
 
 # Two output bits swapped in the stitched netlist must be found as a difference (exit 1).
 equiv-ci-bad: $(EQUIV_BUILD)/in/ref.v $(EQUIV_BUILD)/in/stages/hints.lec $(EQUIV_BUILD)/bad/in/net.v
+	$(call equiv_fresh,equiv-ci-bad)
 	$(call equiv_run,$(EQUIV_BUILD)/bad,1,equiv-ci-bad)
