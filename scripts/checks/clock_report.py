@@ -132,12 +132,15 @@ def main():
                     groups = {}
                     for pair in data["pairs"]:
                         group = next((name for name, mark in CROSSING_GROUPS if mark in pair[5]), "other")
-                        groups[group] = groups.get(group, 0) + 1
+                        offset = pair[3] - pair[2]
+                        count, worst_offset = groups.get(group, (0, 0.0))
+                        groups[group] = (count + 1, offset if abs(offset) > abs(worst_offset) else worst_offset)
                         if group == "other":
                             print(f"note: {corner}: crossing pair outside the handoffs and synchronizers: "
                                   f"{pair[4]} to {pair[5]}")
-                    print(f"{mode} {corner}: crossing pairs " + ", ".join(f"{count} {name}"
-                          for name, count in sorted(groups.items()))
+                    print(f"{mode} {corner}: crossing pairs " + ", ".join(
+                          f"{count} {name} (worst {worst_offset:+.3f} ns)"
+                          for name, (count, worst_offset) in sorted(groups.items()))
                           + f", and {data['scan_pairs']} scan links left out")
                     offsets = [(capture - launch, launch_pin, capture_pin)
                                for source, target, launch, capture, launch_pin, capture_pin in data["pairs"]]
