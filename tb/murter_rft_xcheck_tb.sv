@@ -6,6 +6,10 @@ module murter_rft_xcheck_tb;
 
   localparam int SETTLE_CYCLES = 40;
   localparam int BEATS = 1024;
+  localparam int TAPS = 448;
+  localparam int BURST_CYCLES = 12000;
+  // pass_count 0 and step_shift 8, so the burst goes from the tap reads straight to the writeback
+  localparam logic [71:0] CONFIG = 72'h08;
 
   logic        clk_dsp = 1'b0;
   logic        clk_sym = 1'b0;
@@ -33,6 +37,8 @@ module murter_rft_xcheck_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  int          writes = 0;
+  logic        request_seen = 1'b0;
   logic        checking = 1'b0;
   logic        checking_ring = 1'b0;
   int          errors = 0;
@@ -79,6 +85,14 @@ module murter_rft_xcheck_tb;
     tap_rdata <= #1 {7'd0, tap_addr};
   end
 
+  // Tap writes, counted at the rise of each request
+  always @(posedge clk_sym) begin
+    if (tap_req === 1'b1 && !request_seen && tap_we === 1'b1) begin
+      writes++;
+    end
+    request_seen <= tap_req === 1'b1;
+  end
+
   // Output checks
   always @(negedge clk_sym) begin
     if (checking) begin
@@ -122,6 +136,21 @@ module murter_rft_xcheck_tb;
     rst_ring_n = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge clk_sym);
 
+    // Configuration, least significant bit first
+    @(posedge clk_ring);
+    #1;
+    ring_in_ctrl = 2'b10;
+    for (int position = 0; position < 72; position++) begin
+      ring_in_data = CONFIG[position];
+      @(posedge clk_ring);
+      #1;
+    end
+    ring_in_ctrl = 2'b11;
+    ring_in_data = 1'b0;
+    @(posedge clk_ring);
+    #1;
+    ring_in_ctrl = 2'b00;
+
     repeat (100) @(posedge clk_sym);
     #1;
     cap_valid = 1'b1;
@@ -144,12 +173,25 @@ module murter_rft_xcheck_tb;
     repeat (72) @(posedge clk_ring);
     #1;
     ring_in_ctrl = 2'b00;
+
+    // Writeback of the burst-time taps
+    fork
+      wait (writes == TAPS && tap_req === 1'b0);
+      repeat (BURST_CYCLES) @(posedge clk_sym);
+    join_any
+    disable fork;
+    if (writes != TAPS) begin
+      errors++;
+      $error("the burst wrote %0d of %0d taps within %0d clk_sym cycles", writes, TAPS, BURST_CYCLES);
+    end else begin
+      $display("writeback of %0d taps ended at %0t", writes, $time);
+    end
     repeat (200) @(posedge clk_sym);
 
     if (errors == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $display("XCHECK FAIL %0d unknown outputs", errors);
+      $display("XCHECK FAIL %0d errors", errors);
     end
     $finish;
   end
