@@ -33,6 +33,7 @@ xcheck: $(XCHECK_SRAM_COPY) $(RTL_FILES) $(XCHECK_BENCH)
 	@$(call xcheck_run,$(RTL_FILES),$(XCHECK_BUILD)/xcheck.log); status=$$?; \
 	    last=$$(grep '^XCHECK ' $(XCHECK_BUILD)/xcheck.log | tail -1); \
 	    if [ $$status -eq 0 ] && [ "$$last" = "XCHECK PASS" ]; then \
+	        grep '^writeback' $(XCHECK_BUILD)/xcheck.log; \
 	        echo "xcheck PASS: every output known once the resets have acted"; \
 	    else \
 	        grep -m 10 -i 'error' $(XCHECK_BUILD)/xcheck.log; \
