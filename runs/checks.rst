@@ -90,12 +90,17 @@ VERBOSE at 0. The bench drives every functional input unknown while the resets
 are asserted. It checks the ring outputs from the first clk_ring edge, since
 they have an asynchronous reset, and the clk_sym outputs from the sixth clk_sym
 edge, once the reset state has passed the synchronizers. After the release it
-runs one 1,024-beat window with its tap reads, a ring capture and 72 shifts.
+sets pass_count to 0 over the ring and runs one 1,024-beat window, a ring
+capture with 72 shifts, and the whole burst up to the writeback of all 448
+taps, which ended at 114 us. A burst that writes fewer taps within 12,000
+clk_sym cycles is a FAIL, so the run can't pass without reaching the
+writeback.
 
-The first version of the bench held the inputs at 0 in reset and checked only
-from 40 cycles after the release. A probe that takes the reset off ring_out_ctrl
-survived it, because the flop follows a known ring_in_ctrl on every edge. The
-bench was changed as above, and both patches under ``tests/cases/`` now fail.
+The first version of the bench held the inputs at 0 in reset, checked only
+from 40 cycles after the release and ended during the tap reads. A probe that
+takes the reset off ring_out_ctrl survived it, because the flop follows a known
+ring_in_ctrl on every edge. The bench was changed as above, and both patches
+under ``tests/cases/`` now fail.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +110,7 @@ bench was changed as above, and both patches under ``tests/cases/`` now fail.
      - current bench
    * - ``xcheck_unreset_tap_we.patch``
      - FAIL, 103 unknown outputs
-     - FAIL, 166 unknown outputs, first at 128 ns
+     - FAIL, 394 unknown outputs, first at 128 ns
    * - ``xcheck_unreset_ring_out.patch``
      - PASS (survived)
      - FAIL, 10 unknown outputs, first at 53 ns
@@ -306,8 +311,8 @@ Times are wall-clock, with at most three threads.
      - 12
      -
    * - ``xcheck``
-     - 0.2
      - 0.3
+     - 0.5
    * - ``scan-shift``
      - 1.6
      - 3.1
@@ -323,8 +328,8 @@ Unchecked and weak points
 
 * The equivalence proof holds scan_en at 0, so the scan paths are shown only by
   the shift simulation. Glitches on clocks and resets are not looked for.
-* The four-state bench runs one seed and one window, and it ends during the
-  448 tap reads. The passes, the writeback and tap_we at 1 are not reached.
+* The four-state bench runs one seed and one burst with pass_count at 0, so
+  the engine's passes run only with known values from the other benches.
 * The scan simulation has no delays, so shift hold is covered only by the scan
   row of the hold table. Capture mode is not simulated.
 * Hold buffers are found by name. A buffer that a later step renames would be
