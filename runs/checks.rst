@@ -329,7 +329,7 @@ Unchecked and weak points
 * The equivalence proof holds scan_en at 0, so the scan paths are shown only by
   the shift simulation. Glitches on clocks and resets are not looked for.
 * The four-state bench runs one seed and one burst with pass_count at 0, so
-  the engine's passes run only with known values from the other benches.
+  the engine's passes are not run in four states.
 * The scan simulation has no delays, so shift hold is covered only by the scan
   row of the hold table. Capture mode is not simulated.
 * Hold buffers are found by name. A buffer that a later step renames would be
