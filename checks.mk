@@ -31,11 +31,12 @@ $(SCAN_SRAM_COPY): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRA
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
 
-$(SCAN_NETLIST): $(FLOW_BUILD)/$(SCAN_STAGE).odb scripts/checks/write_netlist.tcl
+# Netlist and lengths are written anew on every run, since a run may point FLOW_BUILD at another build.
+$(SCAN_NETLIST): $(FLOW_BUILD)/$(SCAN_STAGE).odb scripts/checks/write_netlist.tcl FORCE
 	@mkdir -p $(dir $@)
 	env CHECK_DB=$< CHECK_NETLIST=$@ $(call layout_check,scripts/checks/write_netlist.tcl,$(SCAN_BUILD)/write_netlist.log)
 
-$(SCAN_BUILD)/lengths.txt: $(FLOW_BUILD)/3_global.odb scripts/checks/chain_lengths.py
+$(SCAN_BUILD)/lengths.txt: $(FLOW_BUILD)/3_global.odb scripts/checks/chain_lengths.py FORCE
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/checks/chain_lengths.py $(FLOW_BUILD)/3_global.log > $@
 
