@@ -30,7 +30,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include checks.mk
 
-.PHONY: all views synth floorplan scan global place cts groute route final layout-image image ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view layout-image image ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -111,8 +111,27 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.inputs
 	$(call layout_report,flow/clock_report.tcl,7_route,func)
 	$(call layout_report,flow/clock_report.tcl,7_route,shift)
 
+# ECO on the routed layout
+# A sign-off run empties its folder, so `make signoff-spef` keeps its parasitics with a stamp of the
+# DEF it judged. The ECO takes them only when that DEF is the routed layout it starts from.
+SIGNOFF_SPEF ?= $(FLOW_BUILD)/signoff_spef
+signoff-spef:
+	@mkdir -p $(SIGNOFF_SPEF)
+	cp build/signoff/murter_rft/parasitics/*.spef $(SIGNOFF_SPEF)/
+	sha256sum $(FINAL)/$(TOP).def > $(SIGNOFF_SPEF)/layout.sha256
+
+eco: $(FLOW_BUILD)/8_eco.odb
+$(FLOW_BUILD)/8_eco.inputs: $(FLOW_BUILD)/7_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/eco.tcl flow/clocks.tcl \
+    $(wildcard $(SIGNOFF_SPEF)/*)
+$(FLOW_BUILD)/8_eco.odb: FLOW_STEP = eco
+$(FLOW_BUILD)/8_eco.odb: export FLOW_SIGNOFF_SPEF = $(SIGNOFF_SPEF)
+$(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.inputs
+	$(call layout_stage,flow/eco.tcl,$(FLOW_BUILD)/8_eco.log)
+	$(call layout_report,flow/clock_report.tcl,8_eco,func)
+	$(call layout_report,flow/clock_report.tcl,8_eco,shift)
+
 # Final files of the last layout stage
-FINAL_STAGE ?= 7_route
+FINAL_STAGE ?= 8_eco
 FINAL := $(FLOW_BUILD)/final
 SC_GDS := $(SC_LIB_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
@@ -130,6 +149,32 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/stream_gds.py
 	$(PYTHON) scripts/stream_gds.py --def $< --top $(TOP) --map $(LAYER_MAP) --out $@ \
 	    $(foreach lef,$(SYNTH_LEFS),--lef $(lef)) --gds $(SC_GDS) --gds $(SRAM_GDS)
 
+# Hand-off views
+# Each corner's timing model is written in a session of its own, from an SDC without driving cells.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SDC := $(HANDOFF)/$(TOP).views.sdc
+corner_lib_ss := ss_100C_1v60
+corner_lib_tt := tt_025C_1v80
+corner_lib_ff := ff_n40C_1v95
+
+handoff: $(FINAL)/$(TOP).gds
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_SDC)
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(MAKE) --no-print-directory handoff-view HANDOFF_CORNER=$$corner || exit 1; done
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_VIEWS) $(HANDOFF)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_BUILD)/$(FINAL_STAGE)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner_lib_$(corner)).spef;)
+	ls -l $(HANDOFF)
+
+handoff-view: FLOW_SDC = $(HANDOFF_SDC)
+handoff-view: export FLOW_CORNERS = $(HANDOFF_CORNER)
+handoff-view: export FLOW_HANDOFF = $(HANDOFF)
+handoff-view: export FLOW_FINAL_ODB = $(FINAL)/$(TOP).odb
+handoff-view: export FLOW_FINAL_SPEF = $(FLOW_BUILD)/$(FINAL_STAGE)_$(HANDOFF_CORNER).spef
+handoff-view:
+	$(call layout_stage,flow/views.tcl,$(HANDOFF)/views_$(HANDOFF_CORNER).log)
+
 # Layout pictures
 layout-image: doc/layout.png
 doc/layout.png: $(FINAL)/$(TOP).def flow/image.tcl
@@ -138,7 +183,7 @@ doc/layout.png: $(FINAL)/$(TOP).def flow/image.tcl
 
 image: doc/layout_placed.png
 doc/layout_placed.png: $(FLOW_BUILD)/4_detail.odb flow/image.tcl
-	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) IMAGE_DEF=$(FLOW_BUILD)/4_detail.def IMAGE_PNG=$@ \
+	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) IMAGE_DEF=$(FLOW_BUILD)/4_detail.def IMAGE_PNG=$@ IMAGE_DENSITY=1 \
 	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
 
 # Checks

@@ -32,6 +32,11 @@ if {$::env(FLOW_STEP) eq "detail"} {
   read_constraints
   estimate_parasitics -placement
 
+  # Input buffers
+  # Every input gets a buffer at its pin, so that no long wire hangs on a port without a driver's
+  # diffusion. scan_clk is not a clock in this SDC, so it gets one too.
+  buffer_ports -inputs
+
   # Electrical repair
   repair_design
 

@@ -55,6 +55,8 @@ set ::flow(delay_line_cells) {
   sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
 }
 set ::flow(delay_line_tolerance) 0.02
+# clk_sym and clk_dsp arrivals of the two registers of a crossing path may differ this much
+set ::flow(crossing_offset) 0.1
 
 # Timing repair after the tree
 set ::flow(setup_margin) 0.1
@@ -64,7 +66,9 @@ set ::flow(hold_margin) 0.1
 # Global-route capacity is cut most on met1, which the cell pins and rails crowd.
 set ::flow(layer_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set ::flow(diode_cell) sky130_fd_sc_hd__diode_2
-set ::flow(antenna_margin) 30
+# The router's antenna check reads side-area ratios three to eight times lower than sign-off's
+# check, so repair starts at a tenth of the limit.
+set ::flow(antenna_margin) 90
 set ::flow(route_time_limit) 5400
 set ::flow(fill_cells) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 

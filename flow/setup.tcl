@@ -10,13 +10,16 @@ set views $::env(FLOW_VIEWS)
 set_thread_count $::flow(threads)
 
 # Corners
-define_corners ss tt ff
-read_liberty -corner ss $sc_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner ss $views/$::flow(sram_master)_ss_100C_1v60.lib
-read_liberty -corner tt $sc_lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-read_liberty -corner tt $views/$::flow(sram_master)_tt_025C_1v80.lib
-read_liberty -corner ff $sc_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner ff $views/$::flow(sram_master)_ff_n40C_1v95.lib
+# A timing view is written with one corner loaded (FLOW_CORNERS), since a view written
+# with several takes the slow corner's clock-to-output at the fast one.
+set corner_libs {ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95}
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {ss tt ff}}]
+define_corners {*}$corners
+foreach corner $corners {
+  set lib [dict get $corner_libs $corner]
+  read_liberty -corner $corner $sc_lib/sky130_fd_sc_hd__$lib.lib
+  read_liberty -corner $corner $views/$::flow(sram_master)_$lib.lib
+}
 
 proc read_physical {} {
   global pdk_ref views
@@ -30,9 +33,20 @@ proc load_stage {name} {
   read_db $build_dir/$name.odb
 }
 
+# Wire values of the loaded corners
+proc read_layer_rc {} {
+  set rc [open $::env(FLOW_BUILD)/layer_rc.tcl]
+  foreach line [split [read $rc] "\n"] {
+    if {[regexp -- {-corner (\S+)} $line -> corner] && $corner in $::corners} {
+      eval $line
+    }
+  }
+  close $rc
+}
+
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
-  source $::env(FLOW_BUILD)/layer_rc.tcl
+  read_layer_rc
   set_dont_use $::flow(dont_use)
 }
 
