@@ -484,10 +484,10 @@ module murter_rft_tb;
     $finish;
   end
 
-  // Forbid new requests from the second edge after a loss. The loss is
-  // sampled `edges - 2` edges after the edge that drives beat count-1.
-  // Requests raised on the loss edge and the next one are let through
-  // because the capture inputs are registered before the controller.
+  // Forbid new requests after a loss. The loss is sampled `edges - 1` edges
+  // after the edge that drives beat count-1. A request raised on the loss
+  // edge itself is let through, because the block can't know of the loss
+  // before it has registered the beat.
   task automatic freeze_after_beats(int count, int edges);
     do begin
       @(posedge clk_sym);
@@ -809,7 +809,7 @@ module murter_rft_tb;
         beats_sent = 0;
         send_beats(BEATS, -1, 501);
       end
-      freeze_after_beats(502, 3);
+      freeze_after_beats(502, 2);
     join
     windows_lost += 2;
     tag_start = restart_start;
@@ -826,7 +826,7 @@ module murter_rft_tb;
         beats_sent = 0;
         send_beats(BEATS, 701, -1);
       end
-      freeze_after_beats(701, 4);
+      freeze_after_beats(701, 3);
     join
     windows_lost++;
     tag_start = window_start;
@@ -834,6 +834,24 @@ module murter_rft_tb;
     sym_cycles(40);
     check_status("one-cycle gap", 0);
     recovery_burst("window after a gap");
+
+    // Windows cut at each phase of the read handshake
+    phase = "windows cut at each handshake phase";
+    for (int cut = 600; cut < 606; cut++) begin
+      load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
+      fork
+        begin
+          beats_sent = 0;
+          send_beats(cut, -1, -1);
+        end
+        freeze_after_beats(cut, 3);
+      join
+      windows_lost++;
+      tag_start = window_start;
+      tag_lost = 1;
+      sym_cycles(30);
+    end
+    check_status(phase, 0);
 
     // Window that stops after 1,000 beats, then a new start much later
     phase = "window stopped after 1000 beats";
@@ -843,7 +861,7 @@ module murter_rft_tb;
         beats_sent = 0;
         send_beats(1000, -1, -1);
       end
-      freeze_after_beats(1000, 4);
+      freeze_after_beats(1000, 3);
     join
     windows_lost++;
     tag_start = window_start;
