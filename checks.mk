@@ -136,3 +136,34 @@ hold-table-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl script
 	    else \
 	        echo "$$last"; echo "hold-table-bad FAIL: exit $$status"; exit 1; \
 	    fi
+
+# Continuous integration
+# Every step runs even after a failure, so one landing shows all that is broken.
+# The last line is the count of steps that passed and failed.
+CI_BUILD := build/ci
+CI_STEPS := model-test check-views signoff-function ci-flow equiv-ci signoff-early xcheck
+
+.PHONY: ci model-test signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
+
+model-test:
+	$(PYTHON) tests/test_model.py
+
+signoff-function:
+	signoff run signoff/murter_rft.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_function
+
+signoff-early: $(FLOW_BUILD)/3_global.odb
+	signoff run signoff/murter_rft.toml --early $(FLOW_BUILD)/3_global.def --out $(CI_BUILD)/signoff_early
+
+ci:
+	@mkdir -p $(CI_BUILD)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step > $(CI_BUILD)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step"; tail -25 $(CI_BUILD)/$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
