@@ -350,8 +350,10 @@ out and first in.
 
 The counters count in Gray code in clk_sym and wrap at 256. A captured field
 shows its clk_sym value of two to four clk_ring cycles before the capture.
-The tag fields change together, within four clk_ring cycles after the window
-ends.
+The tag fields change together, within 10 clk_ring cycles after the window
+ends. The tag is sent to the ring at most once every 16 clk_sym cycles, so when
+several windows end close together (an early start, windows while busy) only
+the last one's tag may be seen.
 
 Configuration in force
   Each burst takes step_shift and pass_count once, at its start, and holds
@@ -405,7 +407,10 @@ Withdrawn transfer
   later edge. A canceller that samples tap_req high therefore always sees the
   transfer's own address, data and direction, and a withdrawn write may or may
   not have been done. The next request waits for tap_ack low as usual.
-  Outside a transfer, tap_req stays low in reset.
+  The clk_sym side learns of rst_dsp_n through a synchronizer, so a request
+  can still rise in the first 3 clk_sym cycles after rst_dsp_n falls. It is
+  then withdrawn in the same way. Outside a transfer, tap_req stays low in
+  reset.
 
 No reset produces a tap write that is not the write of a burst's writeback
 with its own address and value.
