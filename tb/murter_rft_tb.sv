@@ -130,6 +130,7 @@ module murter_rft_tb;
   logic [31:0] restart_start;
   realtime     last_beat_time;
   bit          abort_beats;
+  realtime     start_times [$];
   int          beats_sent;
 
   // Clocks: clk_sym is 4/3 of clk_dsp, rising edges aligned every 4 clk_dsp periods
@@ -174,6 +175,22 @@ module murter_rft_tb;
       last_beat_time <= $realtime;
     end
   end
+
+  function automatic int starts_before(realtime limit);
+    int count = 0;
+    foreach (start_times[i])
+      if (start_times[i] <= limit)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int gray_to_count(logic [7:0] code);
+    logic [7:0] binary;
+    binary[7] = code[7];
+    for (int i = 6; i >= 0; i--)
+      binary[i] = binary[i+1] ^ code[i];
+    return int'(binary);
+  endfunction
 
   function automatic logic [7:0] gray(int count);
     logic [7:0] binary;
@@ -271,6 +288,7 @@ module murter_rft_tb;
       #(DRIVE_NS);
       last_index = symbol_index;
       drive_beat(i % BEATS, 1'b1);
+      start_times.push_back($realtime - DRIVE_NS + sym_period_ns);
     end
     @(posedge clk_sym);
     #(DRIVE_NS);
@@ -754,6 +772,8 @@ module murter_rft_tb;
 
   task automatic run_collisions();
     logic [31:0] last_index;
+    int          lowest;
+    int          highest;
     configure(4'd8, 4'd1);
 
     // Windows while busy are lost at once and never stored
@@ -761,8 +781,9 @@ module murter_rft_tb;
     load_burst(WORKLOAD_TAPS, WORKLOAD_1PASS);
     send_window();
     windows_complete++;
-    tag_start = window_start;
-    tag_lost = 0;
+    sym_cycles(10);
+    send_starts(1, last_index);
+    windows_lost++;
     wait_reads_acked(TRANSFERS);
     sym_cycles(200);
     select_window(STRESS);
@@ -770,10 +791,33 @@ module murter_rft_tb;
     windows_lost++;
     tag_start = window_start;
     tag_lost = 1;
-    send_starts(259, last_index);
-    windows_lost += 259;
+    // A capture while lost_count moves every cycle shows a value of two to
+    // four clk_ring cycles before it, at most one step older. Three more
+    // clk_sym cycles cover the input and counter registers.
+    start_times.delete();
+    fork
+      send_starts(200, last_index);
+      begin
+        sym_cycles(60);
+        ring.read(status);
+        lowest = windows_lost + starts_before(ring.capture_time - 200.0 - 3 * sym_period_ns) - 1;
+        highest = windows_lost + starts_before(ring.capture_time - 100.0);
+        if (((gray_to_count(status[23:16]) - lowest) & 255) > highest - lowest)
+          fail($sformatf("lost_count read %0d during the starts, expected %0d to %0d",
+                         gray_to_count(status[23:16]), lowest, highest));
+        check_field("capture during the starts", "busy", status[65], 1);
+      end
+    join
+    windows_lost += 200;
     tag_start = last_index;
-    check_status("windows while busy", 1);
+
+    // Tag of the last of a run of starts, for sixteen run lengths
+    for (int run = 59; run < 75; run++) begin
+      send_starts(run, last_index);
+      windows_lost += run;
+      tag_start = last_index;
+      check_status($sformatf("tag after %0d starts in a row", run), 1);
+    end
     wait_burst_end("burst under windows while busy", 1);
     check_status("after windows while busy", 0);
 

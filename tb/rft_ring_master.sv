@@ -22,6 +22,7 @@ module rft_ring_master (
   int         settle;
   longint     edges;
   logic [1:0] ctrl_prev;
+  realtime    capture_time;
   bit         shifted_out [$];
 
   task automatic fail(string what);
@@ -81,6 +82,7 @@ module rft_ring_master (
     settle = 0;
     edges = 0;
     ctrl_prev = IDLE;
+    capture_time = 0;
 
     forever begin
       @(posedge clk_ring);
@@ -98,6 +100,8 @@ module rft_ring_master (
         fail("ring_out_data unknown");
       if (ctrl_prev == SHIFT)
         shifted_out.push_back(ring_out_data);
+      if (ring_in_ctrl == CAPTURE)
+        capture_time = $realtime;
       ctrl_prev = ring_in_ctrl;
     end
   end
