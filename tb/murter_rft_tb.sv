@@ -970,6 +970,7 @@ module murter_rft_tb;
     logic [71:0] third;
     logic [71:0] shifted;
     int          delay;
+    string       where;
 
     check_status("after reset", 0);
 
@@ -1019,32 +1020,37 @@ module murter_rft_tb;
     run_burst("burst after the update", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7, 1);
 
     // Update while the burst takes its configuration: this burst or the next
-    ring.shift({64'h0, 4'd0, 4'd8}, shifted);
-    load_burst(WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7);
-    allow_alternative(WORKLOAD_TAPS);
-    delay = seed % 7;
-    fork
-      send_window();
-      begin
-        while (beats_sent < 1)
-          @(posedge clk_sym);
-        repeat (delay) @(posedge clk_ring);
-        ring.update();
-        step_shift = 4'd8;
-        pass_count = 4'd0;
-      end
-    join
-    windows_complete++;
-    tag_start = window_start;
-    tag_lost = 0;
-    wait_burst_end("update at the window start", 1);
-    if (canc.alternative_ok)
-      $display("update %0d clk_ring cycles into the window applied to the next burst", delay);
-    else
-      $display("update %0d clk_ring cycles into the window applied to this burst", delay);
-    sym_cycles(20);
-    run_burst("burst after the update at the start", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
-    check_status("after the update at the start", 0);
+    for (int offset = 0; offset < 8; offset += 2) begin
+      delay = offset + seed % 2;
+      where = $sformatf("update %0d clk_ring cycles into the window", delay);
+      if (pass_count != 4'd1)
+        configure(4'd7, 4'd1);
+      ring.shift({64'h0, 4'd0, 4'd8}, shifted);
+      load_burst(WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7);
+      allow_alternative(WORKLOAD_TAPS);
+      fork
+        send_window();
+        begin
+          while (beats_sent < 1)
+            @(posedge clk_sym);
+          repeat (delay) @(posedge clk_ring);
+          ring.update();
+          step_shift = 4'd8;
+          pass_count = 4'd0;
+        end
+      join
+      windows_complete++;
+      tag_start = window_start;
+      tag_lost = 0;
+      wait_burst_end(where, 1);
+      if (canc.expected_ok)
+        $display("%s applied to the next burst", where);
+      else
+        $display("%s applied to this burst", where);
+      sym_cycles(20);
+      run_burst({where, ", next burst"}, WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
+      check_status(where, 0);
+    end
   endtask
 
   // Workload and figures
