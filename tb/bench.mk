@@ -48,7 +48,8 @@ bench: $(BENCH_BIN) $(BENCH_VECTORS)
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
-	    printf '%-28s %6.1f s  %s\n' "$$run" "$$seconds" "$$last"; \
+	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	    printf '%-28s %6.1f s  %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}"; \
 	    grep '^FIGURE' $$log || true; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
 	        grep -m 20 'ERROR\|Error' $$log; exit 1; \
