@@ -166,7 +166,7 @@ module murter_rft_tb;
     $finish;
   end
 
-  // Symbol index as the specification counts it
+  // Symbol index model
   always @(posedge clk_sym) begin
     if (!rst_sym_n) begin
       symbol_index <= 32'd0;
@@ -410,7 +410,7 @@ module murter_rft_tb;
                      PASS_BUDGET * passes + WRITE_BUDGET));
   endtask
 
-  // Cycle that the block takes its 16th clk_sym edge after the last write ack
+  // Return so that the next start beat is sampled `cycles` edges after the last write ack
   task automatic wait_after_end(int cycles);
     while ($realtime < canc.last_write_ack_time + (cycles - 2) * sym_period_ns - 0.01)
       @(posedge clk_sym);
