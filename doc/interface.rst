@@ -144,7 +144,8 @@ x_p(n) for its error and transmit symbol.
 Symbol index
   A 32-bit count of symbols (per pair) seen on the bus. It increases by 2 on
   every beat, whether or not a window is open, wraps at 2^32, and is cleared by
-  rst_sym_n.
+  rst_sym_n. Beats in the first 3 clk_sym cycles after rst_sym_n rises may go
+  uncounted, because the count starts when the reset synchronizer releases.
 
 Window start
   A beat with cap_start at 1, while the block is idle and ready, opens a
@@ -195,8 +196,10 @@ A burst is what follows a window start. Its steps, in this order, are:
 
 The burst ends when tap_ack is sampled high for the last write, and
 burst_count then increases by 1. If the window is lost, the burst is abandoned:
-the tap transfer in progress completes normally, no further reads are issued,
-the passes do not run and no tap is written. With pass_count 0 the writeback
+the tap transfer in progress completes normally, the passes do not run and no
+tap is written. A read request can still rise on the clk_sym edge that samples
+the gap or the early cap_start, because that edge registers the port, but no
+request rises on a later edge. With pass_count 0 the writeback
 writes back the burst-time taps unchanged.
 
 The block is busy from the window start until the burst ends or is abandoned.
