@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=stress +seed=3",
       "+test=handshake +seed=5",
+      "+test=handshake +seed=6",
       "+test=reset_sym",
       "+test=reset_dsp",
       "+test=reset_ring",
