@@ -112,12 +112,14 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.inputs
 	$(call layout_report,flow/clock_report.tcl,7_route,shift)
 
 # ECO on the routed layout
-# A sign-off run empties its folder, so `make signoff-spef` keeps its parasitics with a stamp of the
-# DEF it judged. The ECO takes them only when that DEF is the routed layout it starts from.
+# A sign-off run empties its folder, so `make signoff-spef` keeps its parasitics and antenna report
+# with a stamp of the DEF it judged. The ECO takes them only when that DEF is the routed layout it
+# starts from.
 SIGNOFF_SPEF ?= $(FLOW_BUILD)/signoff_spef
+SIGNOFF_OUT ?= build/signoff/murter_rft
 signoff-spef:
 	@mkdir -p $(SIGNOFF_SPEF)
-	cp build/signoff/murter_rft/parasitics/*.spef $(SIGNOFF_SPEF)/
+	cp $(SIGNOFF_OUT)/parasitics/*.spef $(SIGNOFF_OUT)/antenna/antenna.rpt $(SIGNOFF_SPEF)/
 	sha256sum $(FINAL)/$(TOP).def > $(SIGNOFF_SPEF)/layout.sha256
 
 eco: $(FLOW_BUILD)/8_eco.odb

@@ -105,6 +105,84 @@ proc crossing_pairs {from to} {
   return $pairs
 }
 
+# Clock mux at the root of a tree
+proc clock_mux {name} {
+  set inst [[ord::get_db_block] findInst "u_clock_mux_${name}.u_mux"]
+  if {$inst eq "NULL"} {
+    error "no clock mux u_clock_mux_${name}.u_mux"
+  }
+  return $inst
+}
+
+# Delay line after a clock mux, sized from the built tree: each new cell and the one before it
+# take the pair of sizes that brings the mean arrival closest to target, and the line ends when
+# a further cell would not bring it closer. On a routed layout (estimate 0) the new nets are
+# timed without wires, and the parasitics read from SPEF stay.
+proc size_delay_line {name pins target {estimate 1}} {
+  set mux [clock_mux $name]
+  set cells $::flow(delay_line_cells)
+  set mux_box [$mux getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
+  set error [expr {$target - [mean_arrival $pins]}]
+  set line {}
+  while {$error > $::flow(delay_line_tolerance)} {
+    set count [llength $line]
+    set net [[$mux findITerm X] getNet]
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net [$net getName] -location $location \
+                  -buffer_name "clock_delay_${name}_$count" -net_name "clock_delay_${name}_${count}_net"]
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set previous [lindex $line end]
+    set previous_choices [expr {$previous eq "" ? [list ""] : $cells}]
+    # A choice that stays short of the target leaves room for a further cell, so it wins over
+    # one that passes the target, as long as it brings the mean closer.
+    set best ""
+    set best_error $error
+    set best_short 0
+    foreach previous_cell $previous_choices {
+      if {$previous_cell ne ""} {
+        replace_cell [lindex $previous 0] $previous_cell
+      }
+      foreach cell $cells {
+        replace_cell $buffer $cell
+        set trial [expr {$target - [mean_arrival $pins]}]
+        set short [expr {$trial >= -$::flow(delay_line_tolerance)}]
+        if {abs($trial) >= abs($error) - 0.001 || $short < $best_short} continue
+        if {$short > $best_short || abs($trial) < abs($best_error) - 0.001} {
+          set best_error $trial
+          set best_short $short
+          set best [list $previous_cell $cell]
+        }
+      }
+    }
+    if {$previous ne ""} {
+      replace_cell [lindex $previous 0] [lindex $previous 1]
+    }
+    if {$best eq ""} {
+      remove_buffers $buffer
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      break
+    }
+    lassign $best previous_cell cell
+    if {$previous_cell ne ""} {
+      replace_cell [lindex $previous 0] $previous_cell
+      lset line end 1 $previous_cell
+    }
+    replace_cell $buffer $cell
+    lappend line [list $buffer $cell]
+    set error $best_error
+  }
+  foreach entry $line {
+    set_dont_touch [lindex $entry 0]
+  }
+  puts [format "clock: %s line of %s, mean arrival %.3f ns against %.3f" $name \
+    [lmap entry $line {lindex $entry 1}] [mean_arrival $pins] $target]
+}
+
 # Mean and spread of each tree, the crossing registers and the SRAM clock pins
 proc report_clock_arrivals {file} {
   set trees {}

@@ -7,85 +7,26 @@ load_stage 4_detail
 read_constraints
 estimate_parasitics -placement
 
-# Clock muxes at the tree roots
-proc clock_mux {name} {
-  set inst [[ord::get_db_block] findInst "u_clock_mux_${name}.u_mux"]
-  if {$inst eq "NULL"} {
-    error "no clock mux u_clock_mux_${name}.u_mux"
-  }
-  return $inst
-}
-
 # Trees
 # The clock muxes stay by the clock pins, so that scan_clk reaches all three at once in shift mode.
 foreach name {dsp sym ring} {
   set mux [clock_mux $name]
   $mux setPlacementStatus LOCKED
 }
+
+# scan_clk is no clock in the func SDC, so neither the input buffers nor the tree builder give
+# its pin a buffer. One clock buffer at the pin drives the three muxes.
+set scan_clock [[[ord::get_db_block] findBTerm scan_clk] getNet]
+insert_buffer -buffer_cell $::flow(scan_clock_buffer) -net [$scan_clock getName] \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered
+
 set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
 clock_tree_synthesis -apply_ndr none -sink_clustering_size $::flow(cts_cluster_size)
 estimate_parasitics -placement
 
 # Root delay lines
-# Every tree gets a line of delay cells right after its clock mux, so that all three
-# reach their registers at the same insertion at ss. The lines are sized from the built
-# trees: each new cell and the one before it take the pair of sizes that brings the mean
-# arrival closest to target, and the line ends when a further cell would not bring it closer.
-proc size_delay_line {name pins target} {
-  set mux [clock_mux $name]
-  set cells $::flow(delay_line_cells)
-  set mux_box [$mux getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
-  set error [expr {$target - [mean_arrival $pins]}]
-  set line {}
-  while {$error > $::flow(delay_line_tolerance)} {
-    set count [llength $line]
-    set net [[$mux findITerm X] getNet]
-    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net [$net getName] -location $location \
-                  -buffer_name "clock_delay_${name}_$count" -net_name "clock_delay_${name}_${count}_net"]
-    estimate_parasitics -placement
-    set previous [lindex $line end]
-    set previous_choices [expr {$previous eq "" ? [list ""] : $cells}]
-    set best ""
-    set best_error $error
-    foreach previous_cell $previous_choices {
-      if {$previous_cell ne ""} {
-        replace_cell [lindex $previous 0] $previous_cell
-      }
-      foreach cell $cells {
-        replace_cell $buffer $cell
-        set trial [expr {$target - [mean_arrival $pins]}]
-        if {abs($trial) < abs($best_error) - 0.001} {
-          set best_error $trial
-          set best [list $previous_cell $cell]
-        }
-      }
-    }
-    if {$previous ne ""} {
-      replace_cell [lindex $previous 0] [lindex $previous 1]
-    }
-    if {$best eq ""} {
-      remove_buffers $buffer
-      estimate_parasitics -placement
-      break
-    }
-    lassign $best previous_cell cell
-    if {$previous_cell ne ""} {
-      replace_cell [lindex $previous 0] $previous_cell
-      lset line end 1 $previous_cell
-    }
-    replace_cell $buffer $cell
-    lappend line [list $buffer $cell]
-    set error $best_error
-  }
-  foreach entry $line {
-    set_dont_touch [lindex $entry 0]
-  }
-  puts [format "clock: %s line of %s, mean arrival %.3f ns against %.3f" $name \
-    [lmap entry $line {lindex $entry 1}] [mean_arrival $pins] $target]
-}
-
+# Every tree gets a line of delay cells right after its clock mux, so that all three reach their
+# registers at the same insertion at ss (size_delay_line in clocks.tcl).
 # Measurements go without derates; the SDC is read again after the lines are in.
 unset_timing_derate
 set dsp_pins [tree_clock_pins dsp]
@@ -112,7 +53,7 @@ read_modes
 estimate_parasitics -placement
 
 # Repair
-repair_design
+repair_electrical
 repair_timing -setup -skip_pin_swap -setup_margin $::flow(setup_margin)
 set area_setup [standard_cell_area]
 repair_timing -hold -hold_margin $::flow(hold_margin)

@@ -38,7 +38,9 @@ if {$::env(FLOW_STEP) eq "detail"} {
   buffer_ports -inputs
 
   # Electrical repair
-  repair_design
+  # scan_mode is held by case analysis in both modes, but still drives every clock gate's test
+  # enable and the reset bypass, so its net is buffered too.
+  repair_design -case_ports
 
   # Setup repair with ideal clocks
   repair_timing -setup -skip_pin_swap

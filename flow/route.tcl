@@ -21,7 +21,7 @@ if {$::env(FLOW_STEP) eq "groute"} {
 
   # Repair on routed estimates
   global_route -start_incremental
-  repair_design
+  repair_electrical
   repair_timing -setup -skip_pin_swap -setup_margin $::flow(setup_margin)
   repair_timing -hold -hold_margin $::flow(hold_margin)
   set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
@@ -30,9 +30,8 @@ if {$::env(FLOW_STEP) eq "groute"} {
 
   # Antennas
   # The SRAM view carries gate area on its inputs, so nets into the macros are judged too.
-  # Diodes only: load gates with open outputs would stand in the netlist as dead logic.
   global_route -start_incremental
-  repair_antennas $::flow(diode_cell) -diode_only -ratio_margin $::flow(antenna_margin)
+  repair_antennas $::flow(diode_cell) {*}$::flow(antenna_options) -ratio_margin $::flow(antenna_margin)
   detailed_placement
   global_route -end_incremental
   check_antennas -report_file $build_dir/6_groute_antennas.rpt

@@ -42,10 +42,12 @@ set ::flow(scan_en_fanout) 24
 set ::flow(place_density) 0.60
 set ::flow(place_padding) 1
 
+
 # Clock trees
 # clk_dsp reaches its registers at this insertion at ss (3.0 to 3.5 ns after the pin),
 # and the other trees follow it through their root delay lines.
 set ::flow(cts_cluster_size) 40
+set ::flow(scan_clock_buffer) sky130_fd_sc_hd__clkbuf_4
 set ::flow(clock_insertion) 3.25
 set ::flow(delay_line_cells) {
   sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -57,6 +59,9 @@ set ::flow(delay_line_cells) {
 set ::flow(delay_line_tolerance) 0.02
 # clk_sym and clk_dsp arrivals of the two registers of a crossing path may differ this much
 set ::flow(crossing_offset) 0.1
+# The ECO trims the trees on extracted wires in rounds until clk_dsp is this close to its target
+set ::flow(clock_insertion_tolerance) 0.05
+set ::flow(eco_clock_rounds) 3
 
 # Timing repair after the tree
 set ::flow(setup_margin) 0.1
@@ -69,6 +74,12 @@ set ::flow(diode_cell) sky130_fd_sc_hd__diode_2
 # The router's antenna check reads side-area ratios three to eight times lower than sign-off's
 # check, so repair starts at a tenth of the limit.
 set ::flow(antenna_margin) 90
+# Diodes only: the load gates that the repair may add otherwise leave open outputs, which end
+# the reset ports' bounded paths.
+set ::flow(antenna_options) {-diode_only}
+# A long wire into a small gate breaks the side-area rule with any number of diodes. The ECO puts
+# this buffer (input gate 0.74 um2, six times a dlygate4sd3_1's) in front of each such gate.
+set ::flow(antenna_buffer) sky130_fd_sc_hd__buf_8
 set ::flow(route_time_limit) 5400
 set ::flow(fill_cells) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 

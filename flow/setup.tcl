@@ -69,6 +69,24 @@ proc read_modes {} {
   set_dont_use $::flow(dont_use)
 }
 
+# Electrical repair in both modes
+# A net held by case analysis carries no transition in the timer, so the scan_mode tree (every
+# clock gate's test enable and the reset bypass) would keep any slew. It is repaired with scan_mode
+# free, and each mode's SDC value is set again.
+proc repair_electrical {} {
+  set port [get_ports scan_mode]
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $port
+  }
+  repair_design -case_ports
+  foreach {mode value} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $value $port
+  }
+  set_mode func
+}
+
 # Worst slack of one scene, late or early
 proc scene_slack {scene kind} {
   set paths [find_timing_paths -scenes $scene -path_delay $kind -group_path_count 1 -sort_by_slack]
