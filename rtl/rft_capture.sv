@@ -138,12 +138,14 @@ module rft_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
-      window_lost <= 1'b0;
     end else begin
       window_open <= open_now;
-      window_lost <= lost_now;
     end
   end
+
+  // The loss goes out unregistered, because the writeback must stop read
+  // requests from the very next edge on.
+  assign window_lost = lost_now;
 
   // Gray counters
   // An early start loses two windows in one cycle, so the second count is

@@ -76,7 +76,11 @@ module rft_writeback (
   assign next_addr     = (tap_addr[6:0] == LAST_TAP) ? {tap_addr[8:7] + 2'd1, 7'd0} : tap_addr + 9'd1;
   assign engine_done   = reply_valid && reply_word[16];
   assign value_arrived = reply_valid && !reply_word[16];
-  assign abandon_now   = state != IDLE && state != ABANDON && (window_lost || !dsp_running);
+
+  // window_lost is capture's decision of this cycle, so no request rises after
+  // the edge that sampled the loss. A window lost just after its start finds
+  // the sequencer still in IDLE, hence the window_open term.
+  assign abandon_now = (window_open || (state != IDLE && state != ABANDON)) && (window_lost || !dsp_running);
 
   always_ff @(posedge clk) begin
     ack_armed <= tap_req && (ack_armed || !ack_q);
