@@ -67,33 +67,45 @@ module murter_rft (
 
   // Resets
   // The clk_sym and clk_dsp resets also feed synchronizers as data, so that
-  // both domains see every reset on their own clock edges.
+  // both domains see every reset on their own clock edges. The other domain
+  // takes a separate copy from the reset synchronizer.
   // verilator lint_off SYNCASYNCNET
   logic dsp_rst_n;
   logic sym_rst_n;
   // verilator lint_on SYNCASYNCNET
+  logic dsp_rst_n_crossing;
+  logic sym_rst_n_crossing;
   logic ring_rst_n;
 
-  rft_reset_sync u_reset_sync_dsp (
-      .clk      (dsp_clock),
-      .rst_n_in (rst_dsp_n),
-      .test_mode(scan_mode),
-      .rst_n_out(dsp_rst_n)
+  rft_reset_sync #(
+      .CROSSING_COPY(1'b1)
+  ) u_reset_sync_dsp (
+      .clk           (dsp_clock),
+      .rst_n_in      (rst_dsp_n),
+      .test_mode     (scan_mode),
+      .rst_n_out     (dsp_rst_n),
+      .rst_n_crossing(dsp_rst_n_crossing)
   );
 
-  rft_reset_sync u_reset_sync_sym (
-      .clk      (sym_clock),
-      .rst_n_in (rst_sym_n),
-      .test_mode(scan_mode),
-      .rst_n_out(sym_rst_n)
+  rft_reset_sync #(
+      .CROSSING_COPY(1'b1)
+  ) u_reset_sync_sym (
+      .clk           (sym_clock),
+      .rst_n_in      (rst_sym_n),
+      .test_mode     (scan_mode),
+      .rst_n_out     (sym_rst_n),
+      .rst_n_crossing(sym_rst_n_crossing)
   );
 
+  // verilator lint_off PINCONNECTEMPTY
   rft_reset_sync u_reset_sync_ring (
-      .clk      (ring_clock),
-      .rst_n_in (rst_ring_n),
-      .test_mode(scan_mode),
-      .rst_n_out(ring_rst_n)
+      .clk           (ring_clock),
+      .rst_n_in      (rst_ring_n),
+      .test_mode     (scan_mode),
+      .rst_n_out     (ring_rst_n),
+      .rst_n_crossing()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // Reset state seen on clock edges
   // These chains have no reset of their own, so that a reset reaches the port
@@ -113,7 +125,7 @@ module murter_rft (
   rft_sync u_sync_dsp_reset_sym (
       .clk     (sym_clock),
       .rst_n   (1'b1),
-      .data_in (dsp_rst_n),
+      .data_in (dsp_rst_n_crossing),
       .data_out(dsp_running_sym)
   );
 
@@ -127,7 +139,7 @@ module murter_rft (
   rft_sync u_sync_sym_reset_dsp (
       .clk     (dsp_clock),
       .rst_n   (1'b1),
-      .data_in (sym_rst_n),
+      .data_in (sym_rst_n_crossing),
       .data_out(sym_running_dsp)
   );
 
