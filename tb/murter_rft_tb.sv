@@ -9,6 +9,7 @@ module murter_rft_tb;
   localparam int PASS_BUDGET = 17400;
   localparam int WRITE_BUDGET = 500;
   localparam real DRIVE_NS = 1.0;
+  localparam int DSP_SYNC_EDGES = 3;
   localparam real WATCHDOG_NS = 6.0e6;
 
   // Vector sets
@@ -122,6 +123,8 @@ module murter_rft_tb;
   logic [3:0]  step_shift;
   logic [3:0]  pass_count;
   int          index_slack;
+  int          release_edges;
+  int          latest_rise;
   logic [71:0] status;
 
   // Capture bus bookkeeping
@@ -166,13 +169,22 @@ module murter_rft_tb;
     $finish;
   end
 
-  // Symbol index model
+  // Symbol index model. Beats on the first 3 edges after rst_sym_n rises may
+  // be missed by the block, so index_slack counts them.
   always @(posedge clk_sym) begin
     if (!rst_sym_n) begin
       symbol_index <= 32'd0;
-    end else if (cap_valid === 1'b1) begin
-      symbol_index <= symbol_index + 32'd2;
-      last_beat_time <= $realtime;
+      index_slack <= 0;
+      release_edges <= 0;
+    end else begin
+      if (release_edges < 3)
+        release_edges <= release_edges + 1;
+      if (cap_valid === 1'b1) begin
+        symbol_index <= symbol_index + 32'd2;
+        last_beat_time <= $realtime;
+        if (release_edges < 3)
+          index_slack <= index_slack + 1;
+      end
     end
   end
 
@@ -459,6 +471,8 @@ module murter_rft_tb;
     step_shift = 4'd8;
     pass_count = 4'd8;
     index_slack = 0;
+    release_edges = 0;
+    latest_rise = 0;
     symbol_index = 0;
     window_start = 0;
     restart_start = 0;
@@ -522,7 +536,7 @@ module murter_rft_tb;
     logic        req_before;
     logic        ack_before;
     logic [25:0] fields_before;
-    bit          fell;
+    int          last_rise;
 
     if (!beats_run_through)
       abort_beats = 1;
@@ -530,31 +544,33 @@ module murter_rft_tb;
       rst_sym_n = 1'b0;
     else
       rst_dsp_n = 1'b0;
+    canc.withdraw_allowed = 1;
     req_before = tap_req;
     ack_before = tap_ack;
     fields_before = {tap_we, tap_addr, tap_wdata};
-    fell = 0;
 
-    // Withdrawn transfer
+    // Withdrawn transfer. The canceller model first sees a request on the
+    // edge after it rises, so it refuses new ones one edge after the last
+    // edge where one may rise (none for rst_sym_n, 3 for rst_dsp_n).
+    last_rise = which == 0 ? 0 : DSP_SYNC_EDGES;
     for (int edge_number = 1; edge_number <= 12; edge_number++) begin
       @(posedge clk_sym);
-      if (req_before && !ack_before && !tap_req && !fell) begin
-        fell = 1;
-        if ({tap_we, tap_addr, tap_wdata} != fields_before)
-          fail($sformatf("%s: tap_we, tap_addr or tap_wdata changed on the edge the transfer was withdrawn", where));
-      end
+      if (req_before && !ack_before && !tap_req && {tap_we, tap_addr, tap_wdata} != fields_before)
+        fail($sformatf("%s: tap_we, tap_addr or tap_wdata changed on the edge the transfer was withdrawn", where));
+      if (tap_req && !req_before && edge_number - 1 > latest_rise)
+        latest_rise = edge_number - 1;
       if (edge_number >= 5 && tap_req !== 1'b0)
         fail($sformatf("%s: tap_req high %0d edges into reset", where, edge_number));
       req_before = tap_req;
       ack_before = tap_ack;
       fields_before = {tap_we, tap_addr, tap_wdata};
       #(DRIVE_NS);
-      if (edge_number == 1) begin
+      if (edge_number == last_rise + 1)
         canc.frozen = 1;
-        if (!beats_run_through)
-          drive_idle();
-      end
+      if (edge_number == 1 && !beats_run_through)
+        drive_idle();
     end
+    canc.withdraw_allowed = 0;
     if ({tap_we, tap_addr, tap_wdata} !== 26'h0)
       fail($sformatf("%s: tap_we, tap_addr, tap_wdata not cleared in reset", where));
 
@@ -564,7 +580,6 @@ module murter_rft_tb;
     #(DRIVE_NS);
     if (which == 0) begin
       rst_sym_n = 1'b1;
-      index_slack = 2;
     end else begin
       rst_dsp_n = 1'b1;
     end
@@ -584,14 +599,18 @@ module murter_rft_tb;
       fail($sformatf("%s: cap_start in the not-ready cycles was taken", where));
   endtask
 
-  // point: 0 mid-window, 1 mid-tap-read, 2 mid-pass, 3 mid-writeback
+  // point: 0 mid-window, 1 mid-tap-read, 2 mid-pass, 3 mid-writeback, and
+  // from 4 on mid-window at read handshake phase point - 4
   task automatic reset_scenario(int which, int point);
     string where;
+    bit    window_open;
+    window_open = point == 0 || point >= 4;
     case (point)
       0:       where = "mid-window";
       1:       where = "mid-tap-read";
       2:       where = "mid-pass";
-      default: where = "mid-writeback";
+      3:       where = "mid-writeback";
+      default: where = $sformatf("mid-window at read phase %0d", point - 4);
     endcase
     where = {which == 0 ? "rst_sym_n " : "rst_dsp_n ", where};
     phase = where;
@@ -621,7 +640,7 @@ module murter_rft_tb;
             sym_cycles(3750);
             #(sym_period_ns * 0.3);
           end
-          default: begin
+          3: begin
             canc.slow_transfer = TRANSFERS + 101;
             canc.slow_delay = 12;
             do begin
@@ -629,8 +648,14 @@ module murter_rft_tb;
               #(sym_period_ns * 0.3);
             end while (canc.writes < 102);
           end
+          default: begin
+            while (canc.reads < 40)
+              @(posedge clk_sym);
+            sym_cycles(point - 4);
+            #(sym_period_ns * 0.3);
+          end
         endcase
-        if (point != 0) begin
+        if (!window_open) begin
           windows_complete++;
           tag_start = window_start;
           tag_lost = 0;
@@ -639,7 +664,7 @@ module murter_rft_tb;
           tag_start = window_start;
           tag_lost = 1;
         end
-        data_reset(which, which == 1 && point == 0, where, 40);
+        data_reset(which, which == 1 && window_open, where, 40);
       end
     join
     canc.slow_transfer = -1;
@@ -671,6 +696,13 @@ module murter_rft_tb;
       reset_scenario(which, point);
       recovery_burst($sformatf("window after reset %0d", point));
     end
+
+    // Reset at six phases of the read handshake, so that a request can rise
+    // on each edge of the synchronizer delay
+    for (int point = 4; point < 10; point++)
+      reset_scenario(which, point);
+    recovery_burst("window after the read phase resets");
+    $display("latest request rise seen in reset: edge %0d after the reset fell", latest_rise);
 
     // Idle reset; ready for a window whose start is sampled 20 cycles after the release
     phase = "window 20 cycles after an idle reset";
@@ -944,6 +976,18 @@ module murter_rft_tb;
       end
     join
     check_status("acknowledge without request", 0);
+
+    // Acknowledge that rises with the request, or is still high when the next
+    // request is due. Neither may complete a transfer.
+    phase = "acknowledge racing the request";
+    canc.race_every = 5;
+    run_burst(phase, WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
+    canc.race_every = 0;
+    $display("%0d acknowledges rose with a request, %0d were held past a transfer",
+             canc.races, canc.held_acks);
+    if (canc.races == 0 || canc.held_acks == 0)
+      fail("the acknowledge never raced a request or was never held");
+    check_status(phase, 0);
   endtask
 
   // Invalid codes and saturation

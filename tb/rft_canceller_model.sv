@@ -26,6 +26,8 @@ module rft_canceller_model (
   logic [15:0] alternative [0:TRANSFERS-1];
   bit          frozen;
   bit          checking;
+  bit          withdraw_allowed;
+  int          race_every;
 
   // Progress of the current burst
   int      reads;
@@ -43,10 +45,14 @@ module rft_canceller_model (
   int          countdown;
   bit          req_prev;
   bit          ack_prev;
+  bit          ack_before_prev;
   bit          taken;
   logic [25:0] held;
   logic [15:0] answer;
   int          spurious_cycles;
+  int          completed;
+  int          races;
+  int          held_acks;
 
   function automatic logic [8:0] address_of(int index);
     return 9'((index / 112) << 7 | (index % 112));
@@ -137,10 +143,16 @@ module rft_canceller_model (
     countdown = 0;
     req_prev = 0;
     ack_prev = 0;
+    ack_before_prev = 0;
     taken = 0;
     held = '0;
     answer = '0;
     spurious_cycles = 0;
+    withdraw_allowed = 0;
+    race_every = 0;
+    completed = 0;
+    races = 0;
+    held_acks = 0;
     start_burst();
 
     forever begin
@@ -149,17 +161,25 @@ module rft_canceller_model (
       // Four-phase rules as the block saw them
       if (!checking) begin
         req_prev = 0;
+        ack_before_prev = ack_prev;
         ack_prev = tap_ack;
         continue;
       end
       if (tap_req === 1'bx || tap_we === 1'bx || ^tap_addr === 1'bx || ^tap_wdata === 1'bx)
         fail("unknown value on the tap port");
-      if (tap_req && !req_prev && ack_prev)
+      // The block acts on the edge after it samples tap_ack, so a request may
+      // rise on the edge where tap_ack is first sampled high, but not later
+      if (tap_req && !req_prev && ack_prev && ack_before_prev)
         fail("tap_req raised while tap_ack was high");
       if (tap_req && req_prev && {tap_we, tap_addr, tap_wdata} != held)
         fail("tap_we, tap_addr or tap_wdata changed while tap_req was high");
       if (tap_req)
         held = {tap_we, tap_addr, tap_wdata};
+      if (tap_req && !req_prev) begin
+        taken = 0;
+        if (ack_prev && !ack_before_prev)
+          races++;
+      end
 
       // Block takes the acknowledge on this edge
       if (state == ACKED && tap_ack && !taken) begin
@@ -175,6 +195,11 @@ module rft_canceller_model (
         end
       end
 
+      // Only a reset may take a request back before its acknowledge
+      if (!tap_req && req_prev && !taken && !withdraw_allowed)
+        fail("tap_req fell before an acknowledge was taken");
+
+      ack_before_prev = ack_prev;
       ack_prev = tap_ack;
       req_prev = tap_req;
 
@@ -197,8 +222,20 @@ module rft_canceller_model (
             state = ACKED;
         end
         ACKED: begin
-          if (!tap_req && (max_delay == 0 || $urandom % 4 != 0))
+          if (!tap_req && (max_delay == 0 || $urandom % 4 != 0)) begin
             state = IDLE;
+            completed++;
+            if (race_every > 0 && completed % race_every == 0) begin
+              spurious_cycles = 1 + completed / race_every % 3;
+              // Even turns keep tap_ack high past the transfer. Odd turns drop
+              // it for one cycle, so that it rises again just as the block
+              // raises its next request.
+              if (completed / race_every % 2 == 0) begin
+                state = SPURIOUS;
+                held_acks++;
+              end
+            end
+          end
         end
         SPURIOUS: begin
           spurious_cycles--;
