@@ -9,6 +9,8 @@ module murter_rft_tb;
   localparam int PASS_BUDGET = 17400;
   localparam int WRITE_BUDGET = 500;
   localparam real DRIVE_NS = 1.0;
+  localparam real RING_PERIOD_NS = 50.0;
+  localparam int TAG_CYCLES = 10;
   localparam int DSP_SYNC_EDGES = 3;
   localparam real WATCHDOG_NS = 6.0e6;
 
@@ -158,7 +160,7 @@ module murter_rft_tb;
   initial begin
     clk_ring = 1'b0;
     #7.3;
-    forever #25.0 clk_ring = ~clk_ring;
+    forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
   end
 
   initial begin
@@ -344,6 +346,20 @@ module murter_rft_tb;
     check_field(where, "last_lost", status[64], tag_lost);
     check_field(where, "busy", status[65], busy);
     check_field(where, "bits 71:66", status[71:66], 0);
+  endtask
+
+  // The tag may take 10 clk_ring cycles to reach the ring, so capture on the
+  // first clk_ring edge at least that long after the window ended. A status
+  // read captures on the eighth clk_ring edge after it is called.
+  task automatic check_tag(string where, realtime window_end, bit busy);
+    do
+      @(posedge clk_ring);
+    while ($realtime < window_end + (TAG_CYCLES - 8) * RING_PERIOD_NS);
+    check_status(where, busy);
+    if (ring.capture_time < window_end + TAG_CYCLES * RING_PERIOD_NS
+        || ring.capture_time >= window_end + (TAG_CYCLES + 1) * RING_PERIOD_NS)
+      fail($sformatf("%s: tag captured %0.1f ns after the window end", where,
+                     ring.capture_time - window_end));
   endtask
 
   // Tap port
@@ -848,7 +864,7 @@ module murter_rft_tb;
       send_starts(run, last_index);
       windows_lost += run;
       tag_start = last_index;
-      check_status($sformatf("tag after %0d starts in a row", run), 1);
+      check_tag($sformatf("tag after %0d starts in a row", run), start_times[$], 1);
     end
     wait_burst_end("burst under windows while busy", 1);
     check_status("after windows while busy", 0);
