@@ -234,7 +234,11 @@ above 111 are never used. tap_wdata is 0 during reads. A transfer takes at
 least four clk_sym cycles, so the 448 reads or writes take at least 28.7 us.
 
 A tap_ack that rises while tap_req is low is ignored, apart from delaying the
-next request until it falls.
+next request until it falls. The block decides to raise tap_req from the value
+of tap_ack that it sampled on the previous edge, so tap_req can rise on the
+edge that first samples a spurious tap_ack high. That acknowledge belongs to
+no transfer: tap_req then stays high until the block has sampled tap_ack low
+and high again.
 
 Tap numbering
   For pair p, taps 0 to 63 are the echo canceller and multiply x_p(n - k) for
@@ -392,11 +396,13 @@ synchronizer in its own domain. Any of them may be asserted alone, at any time.
        is withdrawn. The clk_sym counters keep their values.
      - As for rst_sym_n, counted in clk_sym cycles from the release.
    * - rst_ring_n
-     - step_shift and pass_count return to 8 and 8. ring_out_ctrl is idle and
-       ring_out_data is 0. Commands are ignored. A burst in progress continues
-       with the configuration it has taken; a burst that is waiting for its
-       configuration waits for the ring to leave reset.
-     - Commands are ignored for at least 1 and at most 4 clk_ring cycles. The
+     - step_shift and pass_count return to 8 and 8. Commands are ignored.
+       ring_out_ctrl and ring_out_data change only on clk_ring edges: from the
+       third edge after rst_ring_n falls they are idle and 0. A burst in
+       progress continues with the configuration it has taken; a burst that
+       is waiting for its configuration waits for the ring to leave reset.
+     - Commands are ignored, and not passed on, for at least 3 and at most 6
+       clk_ring cycles. The
        last window's tag reads 0 until the next window ends. The counters show
        their clk_sym values again within 4 cycles.
 

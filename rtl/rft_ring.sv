@@ -9,7 +9,10 @@
 
 module rft_ring (
     input  logic        clk,
+    // The reset also feeds a synchronizer as data, for the outgoing flops.
+    // verilator lint_off SYNCASYNCNET
     input  logic        rst_n,
+    // verilator lint_on SYNCASYNCNET
 
     input  logic [1:0]  ring_in_ctrl,
     input  logic        ring_in_data,
@@ -95,17 +98,36 @@ module rft_ring (
     end
   end
 
+  // Reset state seen on clock edges
+  // The outgoing command and bit change only on clk_ring edges, so a reset
+  // never shows the next segment a command that was not sent.
+  logic ring_live;
+
+  rft_sync u_sync_ring_reset (
+      .clk     (clk),
+      .rst_n   (1'b1),
+      .data_in (rst_n),
+      .data_out(ring_live)
+  );
+
+  // Outgoing command and bit
+  always_ff @(posedge clk) begin
+    if (!ring_live) begin
+      ring_out_ctrl <= 2'b00;
+      ring_out_data <= 1'b0;
+    end else begin
+      ring_out_ctrl <= ring_in_ctrl;
+      ring_out_data <= shift_register[0];
+    end
+  end
+
   // Commands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_register <= '0;
       step_shift     <= 4'd8;
       pass_count     <= 4'd8;
-      ring_out_ctrl  <= 2'b00;
-      ring_out_data  <= 1'b0;
-    end else begin
-      ring_out_ctrl <= ring_in_ctrl;
-      ring_out_data <= shift_register[0];
+    end else if (ring_live) begin
       case (ring_in_ctrl)
         CAPTURE: begin
           shift_register <= {6'd0, busy_sync, tag_copy, counts_sync, pass_count, step_shift};

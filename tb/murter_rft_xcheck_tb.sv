@@ -115,13 +115,20 @@ module murter_rft_xcheck_tb;
 
   // Stimulus
   // The functional inputs are unknown while the resets are asserted, since no output may depend on them
-  // then. The ring outputs have an asynchronous reset and are checked from the first clk_ring edge. The
-  // clk_sym outputs are checked once the reset state has passed the two-flop synchronizers.
+  // then. The ring outputs go idle on the third clk_ring edge after the reset reaches the ring's
+  // synchronizers, and the first edge is where a reset that was low from time zero does so. The clk_sym
+  // outputs are checked once the reset state has passed the two-flop synchronizers.
   initial begin
-    @(posedge clk_ring);
-    checking_ring = 1'b1;
-    repeat (6) @(posedge clk_sym);
-    checking = 1'b1;
+    fork
+      begin
+        repeat (4) @(posedge clk_ring);
+        checking_ring = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge clk_sym);
+        checking = 1'b1;
+      end
+    join
     repeat (8) @(posedge clk_ring);
     @(posedge clk_sym);
     #1;
