@@ -1,0 +1,330 @@
+Murter-RFT design plan
+======================
+
+Murter-RFT is the refresh tracker of our 1000BASE-T PHY. During low-power idle
+the echo and NEXT cancellers and timing recovery are frozen, and about every
+20 ms a refresh burst gives the tracker a window of slicer error and transmitted
+symbols. The tracker captures a 2,048-symbol window for each of the four pairs,
+replays it eight times through a gradient engine and writes the corrected echo
+and NEXT taps back to the cancellers over the tap port.
+
+The block is one flat sky130hd level, ``murter_rft``, signed off at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 in the modes ``func`` and
+``shift``. We keep it flat because its standard cells and seven SRAMs fit one
+layout run, and because the clk_sym/clk_dsp crossings and the insertion window
+are easier to hold with both trees built in one run.
+
+The ports, register fields and every outcome that a testbench checks are in
+the interface specification. This document gives the structure behind them and
+derives the main sizes and margins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - clocks
+   * - clk_dsp
+     - 12.0 ns
+     - 250 MHz PLL divided by 3, outside the block
+     - rate buffer read side, window writer, the seven SRAMs, engine, tap store
+   * - clk_sym
+     - 16.0 ns
+     - the same PLL divided by 4
+     - capture, rate buffer write side, writeback and tap port, status counters
+   * - clk_ring
+     - 50.0 ns
+     - ring master, asynchronous
+     - ring segment
+   * - scan_clk
+     - 40.0 ns
+     - test pad
+     - every tree, in shift only
+
+clk_sym and clk_dsp are synchronous, with rising edges aligned every 48 ns, so
+paths between them are timed and never synchronized. The requirements allow at
+most one mux between the two flops of such a path. The narrowest setup window
+is 4 ns (a clk_dsp edge at 12 ns to the clk_sym edge at 16 ns, and a clk_sym
+edge at 32 ns to the clk_dsp edge at 36 ns), and hold is checked on the aligned
+edge. The two trees enter on separate pins and share no cells, so OCV gets no
+common-path credit.
+
+We therefore make every crossing a held register with a toggle bit, launched on
+one edge and sampled by a plain flop on the other side, with no logic between
+them. The receiver takes the word one cycle later when its sampled toggle
+differs from its stored copy. A clk_sym word is held for 16 ns and clk_dsp
+samples every 12 ns, so no word is missed. A clk_dsp word is held for at least
+two clk_dsp cycles for the same reason.
+
+clk_dsp comes from a divide-by-3, so we do not count on a 50% duty cycle. The
+SDC gives it a high phase of 8 ns, the worst case for the SRAM read that starts
+at the falling edge.
+
+The ring is the only asynchronous crossing. Status counters are counted in Gray
+code in clk_sym and each bit is synchronized into clk_ring. The last window's
+tag is held in clk_sym and taken by the ring when a synchronized toggle
+changes. The configuration moves from clk_ring to clk_dsp by a request and
+acknowledge pair, each through a two-flop synchronizer. The ring copies step
+size and pass count into a separate register when the request arrives and holds
+only that copy, so that update commands are never blocked or lost.
+
+Resets
+------
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a reset synchronizer in that domain. A domain learns that
+another is in reset through a two-flop synchronizer of that domain's
+synchronized reset.
+
+Registers that launch a clk_sym/clk_dsp crossing, and their toggles, have no
+asynchronous reset. They are cleared on a clock edge by their domain's reset,
+synchronized on assertion as well as release, so a reset changes a crossing
+only on an edge that timing covers. While either domain is in reset, each
+receiver loads its stored toggle copy from the incoming toggle and takes no
+word. Without this, a reset of one side after an odd number of words makes the
+receiver take the last old word as a new one.
+
+The tap port flops are treated the same way. Nothing at the port changes
+asynchronously, tap_req falls first on a reset and the address, data and
+direction follow at a later edge, so a canceller never samples a request with a
+partly cleared address. The specification gives the outcome of each reset alone
+in mid-traffic, and of the first access after it ends.
+
+Modes
+-----
+
+In ``func`` scan_mode and scan_en are held at 0. In ``shift`` scan_mode is held
+at 1 and scan_en is free, with an input delay against scan_clk, so that the
+scan_en tree, the shift paths and the functional paths are all timed under
+scan_clk. With scan_mode at 1, the clock mux at the root of each of the three
+trees selects scan_clk, every clock gate is forced open through its test
+enable, the reset synchronizers are bypassed so that the reset ports hold the
+registers, and the SRAM selects are forced inactive. Setup uncertainty is 3% of
+each period and hold uncertainty is 50 ps in both modes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - domain
+     - job
+   * - rft_capture
+     - clk_sym
+     - registers the bus, counts symbols, frames the window, decides loss
+   * - rft_rate_buffer
+     - clk_sym to clk_dsp
+     - held beat register with a toggle, sampled by clk_dsp into a two-beat
+       buffer
+   * - rft_window_writer
+     - clk_dsp
+     - packs beats into words and writes the six window SRAMs
+   * - rft_engine
+     - clk_dsp
+     - sequencer, transmit history, lanes, adder tree, residual, broadcast,
+       tap update
+   * - rft_tap_store
+     - clk_dsp
+     - owns the tap SRAM and serves the burst-time taps, the engine and the
+       writeback
+   * - rft_writeback
+     - clk_sym
+     - runs the burst in clk_sym and the tap port
+   * - rft_ring
+     - clk_ring
+     - ring segment, configuration and status registers
+   * - rft_handoff
+     - clk_sym and clk_dsp
+     - one held word with a toggle, used for every timed crossing
+   * - rft_sram_512x32, rft_clock_gate, rft_clock_mux, rft_sync,
+       rft_reset_sync
+     -
+     - wrappers around the SRAM, sky130_fd_sc_hd__sdlclkp, the clock mux
+       cell and the synchronizers
+
+A burst runs as follows. When a window opens, rft_writeback starts reading all
+448 taps of the frozen cancellers, and rft_tap_store pairs them into words and
+writes each word both as the current copy and as the burst-time copy. The
+window flows through the rate buffer into the SRAMs at the symbol rate. Once
+the window and the taps are complete, and the configuration has arrived from
+the ring, the engine runs the programmed number of passes, and rft_writeback
+then writes the 448 current taps back.
+
+Engine
+------
+
+The engine works pair by pair. For pair p it loads the tap change
+d = w - c (current minus burst-time copy) for all 112 taps into the lanes, two
+taps per lane, and then streams the pair's 2,048 symbols at one pair-symbol
+every two clk_dsp cycles. The transmit history is a shift register holding 64
+symbols of pair p and 16 of each other pair. The first 63 symbols only fill the
+history, and the tap load runs during that fill. For each symbol the lanes form
+d(k) x(n-k), a pipelined adder tree sums the 112 terms, and the residual is
+broadcast back through one replicated register for each group of seven lanes.
+Each lane adds r(n) x(n-k) to its 24-bit gradient accumulators, using history
+delayed by the residual's latency. At the end of the pair the update is
+written to the current copy. The arithmetic is defined bit for bit in the
+interface specification.
+
+The gradient fits 24 bits because |r x| is at most 1,024 and a pair has 1,985
+residuals, so |g| is at most 2,032,640, below 2^23. The accumulator loop is
+one cycle of select, 24-bit add and hold mux, with the product registered ahead
+of it.
+
+Lane count. LANES must divide 112, so 56 (two cycles per pair-symbol) and 112
+(one) are the values in the accepted range.
+
+Throughput. Eight passes must end within 2 ms of the burst end, which is
+166,666 clk_dsp cycles, or 20,833 a pass. At LANES = 56 a pass streams
+4 x 4,096 = 16,384 cycles and the specification bounds it at 17,400, which
+leaves about 1,000 cycles for the tap update of four pairs, pipeline drains and
+the crossing into clk_sym.
+
+Memories
+--------
+
+All seven SRAMs are sky130_sram_2kbyte_1rw1r_32x512_8, used through port 0
+only. Port 1 is tied inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - word
+   * - u_err_sram0 to u_err_sram3
+     - error window of pair 0 to 3
+     - four 8-bit errors, symbol 4a+i in byte i of address a
+   * - u_tx_sram0, u_tx_sram1
+     - transmit window of pairs 0 and 1, and of pairs 2 and 3
+     - four symbols of both pairs, 24 of 32 bits
+   * - u_tap_sram
+     - taps
+     - current copy at addresses 0 to 223, burst-time copy at 256 to 479, two
+       taps a word
+
+Each SRAM has its own clock gate, open only for cycles with an access. The
+macro gives read data after the falling edge, so the wrapper registers it on
+the next rising edge, right beside the macro.
+
+The SRAMs have a typical Liberty view only. We derive an ss view with delays
+and setup constraints scaled by 1.35 and an ff view with delays scaled by 0.75
+and hold constraints made 25% tighter, and no constraint of a derived view is
+looser than the typical one. The derived views leave out the typical view's
+0.04 ns transition limit on addr0 and wmask0, which no cell meets. The SDC
+holds those pins to a transition that a strong buffer beside the macro meets at
+ss. The 5% OCV applies on top, and sign-off adds its 10% derate for a
+typical-only view as well. Timing figures that involve an SRAM pin are
+therefore estimates resting on a scaled typical model.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The capture bus enters on the west edge
+and the window SRAMs stand along the west and south, the engine sits in the
+middle of the band between the SRAM rows, and the tap store and the tap port
+are at the east end. The ring pins are on the north edge between u_tx_sram1
+and u_tap_sram, and the clocks, resets and scan pins enter at the middle of the
+south edge through a 60 um channel between u_err_sram1 and u_err_sram2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - port 0 faces
+   * - u_tx_sram0, u_tx_sram1
+     - north row, west and middle
+     - south, into the band
+   * - u_tap_sram
+     - north row, east end
+     - south
+   * - u_err_sram1, u_err_sram2
+     - south row, either side of the clock channel
+     - north
+   * - u_err_sram0
+     - south-west corner, upright
+     - east
+   * - u_err_sram3
+     - south-east corner, upright
+     - west
+
+Every macro edge with used pins faces a channel of at least 60 um, and edges
+with only tie-off pins keep at least 20 um or lie on the core edge. The outline
+is 1.5:1, and its area is the standard-cell and SRAM area over the starting
+utilization of 46%. At the first synthesis of the full RTL (36,009 cells,
+418,929 um2 of standard cells) this gives::
+
+   core area = (418,929 + 7 x 683.1 x 416.54) / 0.46 = 5.24 mm2
+   core      = 2,804 x 1,880 um
+
+The derivation in detail, the orientation of each SRAM as the LEF requires it,
+the pin spans, the power grid and the scan chains are in the physical design
+note.
+
+Clock trees
+-----------
+
+clk_sym and clk_dsp must reach their registers 3.0 to 3.5 ns after the block
+pin at ss, to balance the neighbours' 3.2 ns trees, with at most 0.6 ns of skew
+in each domain. A tree over this die reaches the registers in about 2.2 to
+3.0 ns at ss, so each tree gets a short line of delay cells after its clock
+mux, sized from the built tree. clk_ring gets one too, although no insertion is
+asked of it, because in shift scan_clk drives all three trees and they must
+meet there. The crossing registers of clk_sym and clk_dsp are balanced within
+0.1 ns at ss, because the trees share no cells and every offset between them
+comes straight out of the 4 ns setup window or the hold margin at ff.
+
+Power and test
+--------------
+
+Power is on met4 (vertical) and met5 (horizontal) straps over met1 rails, and
+met5 crosses the SRAMs and joins their met4 rings. Signals route on met1 to
+met4. Static IR drop must stay within 3% of the supply on each rail at the
+workload's power with 5 mW added for each SRAM. The grid is fed where the
+chip's grid meets it, at the met5 strap ends on the west and east edges. The
+3% limit is the block's share of the chip's drop, which adds to ours.
+
+Scan flops replace every flop after the floorplan, except the SRAM wrappers'
+read registers, and eight chains are stitched by location after global
+placement. A chain changes tree only through a lockup latch, and no chain ends
+on the first stage of a synchronizer. scan_en gets a buffer tree.
+
+Main budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at ss unless noted
+   * - clk_sym/clk_dsp crossing, setup
+     - 4.0 ns window less 0.48 ns uncertainty, about 0.33 ns of OCV on two
+       3.25 ns trees with no shared cells, a 0.1 ns offset, 0.5 ns
+       clock-to-output and 0.15 ns setup, which leaves about 2.4 ns for wire
+       and one delay cell for hold
+   * - clk_sym/clk_dsp crossing, hold at ff
+     - aligned edges, so the 0.1 ns offset and the OCV on 1.2 ns trees must
+       be covered by the path's own delay
+   * - capture inputs
+     - 16 + 3.25 - 7.2 - 0.48 leaves about 11.5 ns for setup, and hold needs
+       about 1.3 ns of delay at ss because the 2.0 ns minimum is below our
+       3.25 ns tree
+   * - tap and ring inputs
+     - taken at 0 ns minimum, so about 3.3 ns of delay at ss and 1.3 ns at ff
+       on each input, inside the 11.5 ns left by setup
+   * - tap outputs
+     - 16 - 8.0 - 0.48 - 3.41 leaves about 4.1 ns after the launch clock
+   * - SRAM read
+     - falling edge at 8 ns plus the derated read time, then about 2.4 ns to
+       the register beside the macro
+   * - lane accumulator loop
+     - select, 24-bit add and hold mux in one 12 ns cycle
+   * - hold buffers
+     - at most 8% of standard-cell area
