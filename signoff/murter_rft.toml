@@ -6,10 +6,14 @@ patience = 3
 # clk_sym and clk_dsp come from one PLL, rising edges aligned every 48 ns
 related_clocks = [["clk_dsp", "clk_sym"]]
 
+# The layout's build folder; -D flow=build/other judges another run of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/murter_rft.v"
-def = "build/flow/final/murter_rft.def"
-gds = "build/flow/final/murter_rft.gds"
+synth = "$flow/synth/murter_rft.v"
+def = "$flow/final/murter_rft.def"
+gds = "$flow/final/murter_rft.gds"
 
 [[mode]]
 name = "func"
@@ -23,8 +27,8 @@ sdc = ["constraints/murter_rft.shift.sdc"]
 # antenna gate area on the inputs (scripts/derive_sram_views.py)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = { ss_100C_1v60 = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", tt_025C_1v80 = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_tt_025C_1v80.lib", ff_n40C_1v95 = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { ss_100C_1v60 = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", tt_025C_1v80 = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_tt_025C_1v80.lib", ff_n40C_1v95 = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 
 # Neighbours drive and load every port like a mid-size buffer beside the pin
 [[timing.port]]
@@ -170,11 +174,9 @@ scheme = "qualified"
 from = ["u_ring.cfg_step", "u_ring.cfg_passes"]
 reason = "the configuration copy is held from the request until it falls, and clk_dsp takes it after the synchronized acknowledge"
 
-# Reset state seen on clock edges in both domains
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_sync_sym.stage[1]", "u_reset_sync_dsp.stage[1]"]
-reason = "each synchronized reset is asserted asynchronously, so u_sync_sym_reset, u_sync_dsp_reset_sym, u_sync_dsp_reset and u_sync_sym_reset_dsp take it through two flops"
+# The reset-state chains (u_sync_sym_reset, u_sync_dsp_reset_sym, u_sync_dsp_reset, u_sync_sym_reset_dsp)
+# take a synchronized reset of clk_sym or clk_dsp, which are related and timed together, so in func
+# they are timed paths and need no entry. In shift the bypass makes them reset-port paths (below).
 
 # Reset synchronizers
 [[crossing]]
