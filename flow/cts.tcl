@@ -20,15 +20,42 @@ set scan_clock [[[ord::get_db_block] findBTerm scan_clk] getNet]
 insert_buffer -buffer_cell $::flow(scan_clock_buffer) -net [$scan_clock getName] \
   -buffer_name scan_clk_buffer -net_name scan_clk_buffered
 
+# The builder's latency moves by up to 0.6 ns from one placement to the next, and the delay lines
+# can only add to it. Each cluster size of the list is tried and taken back, and the one whose
+# slowest tree comes soonest is built. A second tree over a first one does not come out the same,
+# so every try starts from the placed design.
+proc slowest_tree {} {
+  set slowest 0.0
+  foreach root {dsp sym ring} {
+    set slowest [expr {max($slowest, [mean_arrival [tree_clock_pins $root]])}]
+  }
+  return $slowest
+}
+
 set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
-clock_tree_synthesis -apply_ndr none -sink_clustering_size $::flow(cts_cluster_size)
+unset_timing_derate
+set best_size ""
+foreach size $::flow(cts_cluster_sizes) {
+  begin_trial
+  clock_tree_synthesis -apply_ndr none -no_gate_clones -sink_clustering_size $size
+  estimate_parasitics -placement
+  set slowest [slowest_tree]
+  end_trial -undo
+  puts [format "clock: cluster size %d, slowest tree %.3f ns" $size $slowest]
+  if {$best_size eq "" || $slowest < $best_slowest} {
+    set best_size $size
+    set best_slowest $slowest
+  }
+}
+unset_timing_derate
+clock_tree_synthesis -apply_ndr none -no_gate_clones -sink_clustering_size $best_size
 estimate_parasitics -placement
+puts [format "clock: trees built with cluster size %d" $best_size]
 
 # Root delay lines
 # Every tree gets a line of delay cells right after its clock mux, so that all three reach their
 # registers at the same insertion at ss (size_delay_line in clocks.tcl).
 # Measurements go without derates; the SDC is read again after the lines are in.
-unset_timing_derate
 set dsp_pins [tree_clock_pins dsp]
 set sym_pins [tree_clock_pins sym]
 set ring_pins [tree_clock_pins ring]

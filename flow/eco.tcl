@@ -207,28 +207,11 @@ foreach {layer adjustment} $::flow(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set ::routed [cell_places]
-for {set round 1} {$round <= $::flow(eco_clock_rounds)} {incr round} {
-  unset_timing_derate
-  set crossings [crossing_clock_pins clk_dsp clk_sym [crossing_clock_pins clk_sym clk_dsp]]
-  set dsp_error [expr {$::flow(clock_insertion) - [mean_arrival [tree_clock_pins dsp]]}]
-  set crossing [worst_crossing]
-  puts [format "eco: round %d, clk_dsp %.3f ns off target, worst crossing pair %.3f ns apart" $round $dsp_error $crossing]
-  if {abs($dsp_error) <= $::flow(clock_insertion_tolerance) && $crossing <= $::flow(crossing_offset)} {
-    break
-  }
-  if {abs($dsp_error) > $::flow(clock_insertion_tolerance)} {
-    trim_line dsp [tree_clock_pins dsp] $::flow(clock_insertion)
-    trim_line ring [tree_clock_pins ring] [mean_arrival [tree_clock_pins dsp]]
-  }
-  trim_line sym [dict values [dict get $crossings clk_sym]] [mean_arrival [dict values [dict get $crossings clk_dsp]]]
-  even_crossings
-  route_again
-  extract_corners 8_eco_round {ss}
-}
 
 # Antenna misses that sign-off reported on this layout
 # Each gate that sign-off found at the end of a wire with too much side area gets a buffer with a
 # large input in front of it. Tied SRAM pins are left out, since no row lies near their edges.
+# These go in ahead of the clock rounds, because some stand in clock paths.
 proc antenna_sinks {} {
   set report $::env(FLOW_SIGNOFF_SPEF)/antenna.rpt
   if {![signoff_spef_matches] || ![file exists $report]} {
@@ -273,6 +256,36 @@ foreach name [antenna_sinks] {
   incr count
 }
 puts "eco: $count antenna buffers"
+if {$count} {
+  route_again
+  extract_corners 8_eco_round {ss}
+}
+
+for {set round 1} {$round <= $::flow(eco_clock_rounds)} {incr round} {
+  unset_timing_derate
+  set crossings [crossing_clock_pins clk_dsp clk_sym [crossing_clock_pins clk_sym clk_dsp]]
+  set dsp_error [expr {$::flow(clock_insertion) - [mean_arrival [tree_clock_pins dsp]]}]
+  set crossing [worst_crossing]
+  puts [format "eco: round %d, clk_dsp %.3f ns off target, worst crossing pair %.3f ns apart" $round $dsp_error $crossing]
+  if {abs($dsp_error) <= $::flow(clock_insertion_tolerance) && $crossing <= $::flow(crossing_offset)} {
+    break
+  }
+  # The lines move whole trees, so a round that changes them leaves the single registers to the
+  # next round, which sees the new trees on extracted wires.
+  set sym_error [expr {[mean_arrival [dict values [dict get $crossings clk_dsp]]] - \
+                       [mean_arrival [dict values [dict get $crossings clk_sym]]]}]
+  if {abs($dsp_error) > $::flow(clock_insertion_tolerance)} {
+    trim_line dsp [tree_clock_pins dsp] $::flow(clock_insertion)
+    trim_line ring [tree_clock_pins ring] [mean_arrival [tree_clock_pins dsp]]
+    trim_line sym [dict values [dict get $crossings clk_sym]] [mean_arrival [dict values [dict get $crossings clk_dsp]]]
+  } elseif {abs($sym_error) > $::flow(delay_line_tolerance)} {
+    trim_line sym [dict values [dict get $crossings clk_sym]] [mean_arrival [dict values [dict get $crossings clk_dsp]]]
+  } else {
+    even_crossings
+  }
+  route_again
+  extract_corners 8_eco_round {ss}
+}
 
 # Timing repair in both modes
 read_modes

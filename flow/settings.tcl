@@ -46,7 +46,7 @@ set ::flow(place_padding) 1
 # Clock trees
 # clk_dsp reaches its registers at this insertion at ss (3.0 to 3.5 ns after the pin),
 # and the other trees follow it through their root delay lines.
-set ::flow(cts_cluster_size) 40
+set ::flow(cts_cluster_sizes) {40 24 32 48 64}
 set ::flow(scan_clock_buffer) sky130_fd_sc_hd__clkbuf_4
 set ::flow(clock_insertion) 3.25
 set ::flow(delay_line_cells) {
