@@ -167,3 +167,27 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off
+# Rebuilds the layout from the sources to GDS, runs the sign-off command on it and then the project's
+# own checks of what the command does not measure. Each step runs even after a failure.
+SIGNOFF_STEPS := signoff-run xcheck scan-shift clock-report hold-table check-floorplan
+
+.PHONY: signoff signoff-run
+
+signoff-run: final
+	signoff run signoff/murter_rft.toml
+
+signoff:
+	@mkdir -p build
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$step"; tail -3 build/$$step.log; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step"; tail -25 build/$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
