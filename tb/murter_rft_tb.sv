@@ -328,9 +328,14 @@ module murter_rft_tb;
   endtask
 
   task automatic check_status(string where, bit busy);
+    ring.idle(6);
+    check_read(where, busy);
+  endtask
+
+  // Status read whose capture is the next command on the ring
+  task automatic check_read(string where, bit busy);
     logic [31:0] start_read;
     phase = {where, ", status read"};
-    ring.idle(6);
     ring.read(status);
     if (^status === 1'bx)
       fail($sformatf("%s: status has unknown bits %h", where, status));
@@ -737,19 +742,29 @@ module murter_rft_tb;
 
   // Ring reset
 
-  task automatic ring_reset(string where);
-    #(7.0);
+  // rst_ring_n falls offset_ns after a clk_ring edge and is low for `held`
+  // edges, under random commands that must all be ignored. It rises
+  // release_ns after an edge. The command `early` is driven in release cycles
+  // 1 and 2 and idle in cycles 3 to 6, so the caller's next ring command
+  // falls in cycle 7, the first in which it must be executed.
+  task automatic ring_reset(real offset_ns, int held, real release_ns, logic [1:0] early, logic early_data);
+    @(posedge clk_ring);
+    #(offset_ns);
     rst_ring_n = 1'b0;
-    repeat (10) @(posedge clk_ring);
-    fork
-      ring.command(2'b11, 1'b0);
-      begin
-        @(posedge clk_ring);
-        #(DRIVE_NS);
-        rst_ring_n = 1'b1;
-      end
-    join
-    ring.idle(1);
+    ring.drive(2'($urandom), 1'($urandom));
+    repeat (held) begin
+      @(posedge clk_ring);
+      #(DRIVE_NS);
+      ring.drive(2'($urandom), 1'($urandom));
+    end
+    #(release_ns - DRIVE_NS);
+    rst_ring_n = 1'b1;
+    ring.drive(early, early_data);
+    @(posedge clk_ring);
+    #(DRIVE_NS);
+    ring.drive(early, early_data);
+    ring.idle(4);
+
     step_shift = 4'd8;
     pass_count = 4'd8;
     tag_start = 0;
@@ -757,21 +772,26 @@ module murter_rft_tb;
   endtask
 
   task automatic run_ring_reset();
-    configure(4'd7, 4'd1);
+    logic [71:0] kept_after_ones;
+    logic [71:0] kept_after_zeros;
 
-    // In mid-pass: the burst keeps its configuration
+    // In mid-pass: the burst keeps its configuration. The SR still holds 7
+    // and 1, so an update in release cycle 1 or 2 would show.
+    configure(4'd7, 4'd1);
     select_window(WORKLOAD);
     load_burst(WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7);
     send_window();
     windows_complete++;
     wait_reads_acked(TRANSFERS);
     sym_cycles(3000);
-    ring_reset("ring reset mid-pass");
-    check_status("ring reset mid-pass", 1);
+    phase = "ring reset mid-pass";
+    ring_reset(17.0, 10, 3.0, 2'b11, 1'b0);
+    check_read("capture in release cycle 7, mid-pass", 1);
     wait_burst_end("burst across a ring reset", 1);
     check_status("burst across a ring reset", 0);
 
-    // In mid-window: the window ends after the reset and tags again
+    // In mid-window: the window ends after the reset and tags again. Shifts
+    // in release cycles 1 and 2 must leave the SR as it was.
     configure(4'd8, 4'd0);
     load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
     fork
@@ -781,7 +801,9 @@ module murter_rft_tb;
           @(posedge clk_sym);
           #(sym_period_ns * 0.3);
         end while (beats_sent < 333);
-        ring_reset("ring reset mid-window");
+        phase = "ring reset mid-window";
+        ring_reset(41.0, 4, 24.0, 2'b10, 1'b1);
+        ring.shift(72'h0, kept_after_ones);
       end
     join
     windows_complete++;
@@ -789,6 +811,27 @@ module murter_rft_tb;
     tag_lost = 0;
     wait_burst_end("window across a ring reset", 0);
     check_status("window across a ring reset", 0);
+
+    // Same SR, zeros offered in release cycles 1 and 2
+    phase = "ring reset with shifts of zeros";
+    configure(4'd8, 4'd0);
+    ring_reset(2.0, 3, 47.0, 2'b10, 1'b0);
+    ring.shift(72'h0, kept_after_zeros);
+    if (kept_after_ones !== kept_after_zeros)
+      fail($sformatf("shifts in release cycles 1 and 2 reached the SR: %h after ones, %h after zeros",
+                     kept_after_ones, kept_after_zeros));
+    check_status(phase, 0);
+
+    // Shifts from release cycle 7 on are all taken
+    phase = "configuration from release cycle 7";
+    ring_reset(30.0, 6, 12.0, 2'b11, 1'b0);
+    configure(4'd5, 4'd3);
+    check_status(phase, 0);
+
+    // Reset held over a single edge still restores 8 and 8
+    phase = "ring reset over one edge";
+    ring_reset(9.0, 1, 35.0, 2'b00, 1'b0);
+    check_status(phase, 0);
 
     // Held in reset across the window start: the burst waits and takes 8 and 8
     phase = "ring reset across the window start";

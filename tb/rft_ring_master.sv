@@ -17,11 +17,15 @@ module rft_ring_master (
   localparam logic [1:0] UPDATE = 2'b11;
   localparam real DRIVE_NS = 1.0;
 
+  localparam real SAMPLE_NS = 2.0;
+
   int         errors;
   bit         checking;
-  int         settle;
   longint     edges;
-  logic [1:0] ctrl_prev;
+  int         since_fall;
+  int         since_rise;
+  bit         resumed;
+  realtime    edge_time;
   realtime    capture_time;
   bit         shifted_out [$];
 
@@ -34,6 +38,12 @@ module rft_ring_master (
   task automatic command(logic [1:0] ctrl, logic data);
     @(posedge clk_ring);
     #(DRIVE_NS);
+    ring_in_ctrl = ctrl;
+    ring_in_data = data;
+  endtask
+
+  // A command in force at the very next clk_ring edge
+  task automatic drive(logic [1:0] ctrl, logic data);
     ring_in_ctrl = ctrl;
     ring_in_data = data;
   endtask
@@ -73,36 +83,87 @@ module rft_ring_master (
     update();
   endtask
 
-  // Outputs follow the inputs by one edge
+  // Outputs follow the inputs by one edge, sampled just after each edge.
+  // After a reset held for three edges or more, commands of release cycles 1
+  // and 2 must not pass and those of cycles 3 to 6 may pass or not.
   initial begin
+    logic [1:0] ctrl_in;
+    logic [1:0] ctrl_out;
+    logic       data_out;
+    bit         long_reset;
+
     ring_in_ctrl = IDLE;
     ring_in_data = 1'b0;
     errors = 0;
     checking = 0;
-    settle = 0;
     edges = 0;
-    ctrl_prev = IDLE;
+    since_fall = 0;
+    since_rise = 0;
+    resumed = 0;
+    edge_time = 0;
     capture_time = 0;
 
     forever begin
       @(posedge clk_ring);
       edges++;
+      edge_time = $realtime;
+      ctrl_in = ring_in_ctrl;
       if (!rst_ring_n) begin
-        if (checking && edges > 1 && (ring_out_ctrl !== IDLE || ring_out_data !== 1'b0))
-          fail("ring outputs not idle and 0 in reset");
-        settle = 5;
-      end else if (settle > 0) begin
-        settle--;
-      end else if (checking && ring_out_ctrl !== ctrl_prev) begin
-        fail($sformatf("ring_out_ctrl %b, ring_in_ctrl was %b", ring_out_ctrl, ctrl_prev));
+        if (since_rise > 0)
+          since_fall = 0;
+        since_fall++;
+        since_rise = 0;
+        resumed = 0;
+      end else begin
+        since_rise++;
       end
-      if (checking && ring_out_data === 1'bx)
-        fail("ring_out_data unknown");
-      if (ctrl_prev == SHIFT)
-        shifted_out.push_back(ring_out_data);
-      if (ring_in_ctrl == CAPTURE)
-        capture_time = $realtime;
-      ctrl_prev = ring_in_ctrl;
+      long_reset = since_fall >= 3;
+
+      #(SAMPLE_NS);
+      ctrl_out = ring_out_ctrl;
+      data_out = ring_out_data;
+      if (checking) begin
+        if (^ctrl_out === 1'bx || data_out === 1'bx)
+          fail($sformatf("ring outputs unknown (%b, %b)", ctrl_out, data_out));
+        if (!rst_ring_n) begin
+          if (since_fall >= 3 && (ctrl_out !== IDLE || data_out !== 1'b0))
+            fail($sformatf("ring outputs %b and %b on edge %0d of the reset, expected idle and 0",
+                           ctrl_out, data_out, since_fall));
+        end else if (since_rise <= 2) begin
+          if (long_reset && ctrl_out !== IDLE)
+            fail($sformatf("command %b of release cycle %0d passed on", ctrl_in, since_rise));
+        end else if (since_rise <= 6) begin
+          if (long_reset && ctrl_out !== IDLE && ctrl_out !== ctrl_in)
+            fail($sformatf("ring_out_ctrl %b in release cycle %0d, ring_in_ctrl was %b",
+                           ctrl_out, since_rise, ctrl_in));
+          if (long_reset && resumed && ctrl_out !== ctrl_in)
+            fail($sformatf("command %b of release cycle %0d dropped after commands resumed",
+                           ctrl_in, since_rise));
+          if (ctrl_in != IDLE && ctrl_out === ctrl_in)
+            resumed = 1;
+        end else if (ctrl_out !== ctrl_in) begin
+          fail($sformatf("ring_out_ctrl %b, ring_in_ctrl was %b", ctrl_out, ctrl_in));
+        end
+      end
+
+      if (ctrl_in == SHIFT)
+        shifted_out.push_back(data_out);
+      if (ctrl_in == CAPTURE)
+        capture_time = edge_time;
+    end
+  end
+
+  // Outputs move only with a clk_ring edge. Any other change is seen 1 ps
+  // later, when the edge of its own time step would have been recorded.
+  initial begin
+    realtime changed;
+    forever begin
+      @(ring_out_ctrl or ring_out_data);
+      changed = $realtime;
+      #0.001;
+      if (checking && edge_time != changed)
+        fail($sformatf("ring outputs changed to %b and %b away from a clk_ring edge",
+                       ring_out_ctrl, ring_out_data));
     end
   end
 
