@@ -56,83 +56,83 @@ reason = "the macro's 0.04 ns limit on addr0 and wmask0 is below any driver of t
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 sources.VPWR = [
   ["met5", 0.80, 24.67],
-  ["met5", 2823.48, 24.67],
+  ["met5", 2811.98, 24.67],
   ["met5", 0.80, 124.67],
-  ["met5", 2823.48, 124.67],
+  ["met5", 2811.98, 124.67],
   ["met5", 0.80, 224.67],
-  ["met5", 2823.48, 224.67],
+  ["met5", 2811.98, 224.67],
   ["met5", 0.80, 324.67],
-  ["met5", 2823.48, 324.67],
+  ["met5", 2811.98, 324.67],
   ["met5", 0.80, 424.67],
-  ["met5", 2823.48, 424.67],
+  ["met5", 2811.98, 424.67],
   ["met5", 0.80, 524.67],
-  ["met5", 2823.48, 524.67],
+  ["met5", 2811.98, 524.67],
   ["met5", 0.80, 624.67],
-  ["met5", 2823.48, 624.67],
+  ["met5", 2811.98, 624.67],
   ["met5", 0.80, 724.67],
-  ["met5", 2823.48, 724.67],
+  ["met5", 2811.98, 724.67],
   ["met5", 0.80, 824.67],
-  ["met5", 2823.48, 824.67],
+  ["met5", 2811.98, 824.67],
   ["met5", 0.80, 924.67],
-  ["met5", 2823.48, 924.67],
+  ["met5", 2811.98, 924.67],
   ["met5", 0.80, 1024.67],
-  ["met5", 2823.48, 1024.67],
+  ["met5", 2811.98, 1024.67],
   ["met5", 0.80, 1124.67],
-  ["met5", 2823.48, 1124.67],
+  ["met5", 2811.98, 1124.67],
   ["met5", 0.80, 1224.67],
-  ["met5", 2823.48, 1224.67],
+  ["met5", 2811.98, 1224.67],
   ["met5", 0.80, 1324.67],
-  ["met5", 2823.48, 1324.67],
+  ["met5", 2811.98, 1324.67],
   ["met5", 0.80, 1424.67],
-  ["met5", 2823.48, 1424.67],
+  ["met5", 2811.98, 1424.67],
   ["met5", 0.80, 1524.67],
-  ["met5", 2823.48, 1524.67],
+  ["met5", 2811.98, 1524.67],
   ["met5", 0.80, 1624.67],
-  ["met5", 2823.48, 1624.67],
+  ["met5", 2811.98, 1624.67],
   ["met5", 0.80, 1724.67],
-  ["met5", 2823.48, 1724.67],
+  ["met5", 2811.98, 1724.67],
   ["met5", 0.80, 1824.67],
-  ["met5", 2823.48, 1824.67],
+  ["met5", 2811.98, 1824.67],
 ]
 sources.VGND = [
   ["met5", 0.80, 21.27],
-  ["met5", 2823.48, 21.27],
+  ["met5", 2811.98, 21.27],
   ["met5", 0.80, 121.27],
-  ["met5", 2823.48, 121.27],
+  ["met5", 2811.98, 121.27],
   ["met5", 0.80, 221.27],
-  ["met5", 2823.48, 221.27],
+  ["met5", 2811.98, 221.27],
   ["met5", 0.80, 321.27],
-  ["met5", 2823.48, 321.27],
+  ["met5", 2811.98, 321.27],
   ["met5", 0.80, 421.27],
-  ["met5", 2823.48, 421.27],
+  ["met5", 2811.98, 421.27],
   ["met5", 0.80, 521.27],
-  ["met5", 2823.48, 521.27],
+  ["met5", 2811.98, 521.27],
   ["met5", 0.80, 621.27],
-  ["met5", 2823.48, 621.27],
+  ["met5", 2811.98, 621.27],
   ["met5", 0.80, 721.27],
-  ["met5", 2823.48, 721.27],
+  ["met5", 2811.98, 721.27],
   ["met5", 0.80, 821.27],
-  ["met5", 2823.48, 821.27],
+  ["met5", 2811.98, 821.27],
   ["met5", 0.80, 921.27],
-  ["met5", 2823.48, 921.27],
+  ["met5", 2811.98, 921.27],
   ["met5", 0.80, 1021.27],
-  ["met5", 2823.48, 1021.27],
+  ["met5", 2811.98, 1021.27],
   ["met5", 0.80, 1121.27],
-  ["met5", 2823.48, 1121.27],
+  ["met5", 2811.98, 1121.27],
   ["met5", 0.80, 1221.27],
-  ["met5", 2823.48, 1221.27],
+  ["met5", 2811.98, 1221.27],
   ["met5", 0.80, 1321.27],
-  ["met5", 2823.48, 1321.27],
+  ["met5", 2811.98, 1321.27],
   ["met5", 0.80, 1421.27],
-  ["met5", 2823.48, 1421.27],
+  ["met5", 2811.98, 1421.27],
   ["met5", 0.80, 1521.27],
-  ["met5", 2823.48, 1521.27],
+  ["met5", 2811.98, 1521.27],
   ["met5", 0.80, 1621.27],
-  ["met5", 2823.48, 1621.27],
+  ["met5", 2811.98, 1621.27],
   ["met5", 0.80, 1721.27],
-  ["met5", 2823.48, 1721.27],
+  ["met5", 2811.98, 1721.27],
   ["met5", 0.80, 1821.27],
-  ["met5", 2823.48, 1821.27],
+  ["met5", 2811.98, 1821.27],
 ]
 
 # Scan: lockup latches between trees, and the chains added by the layout
