@@ -37,7 +37,7 @@ unset_timing_derate
 set best_size ""
 foreach size $::flow(cts_cluster_sizes) {
   begin_trial
-  clock_tree_synthesis -apply_ndr none -no_gate_clones -sink_clustering_size $size
+  clock_tree_synthesis -apply_ndr none -no_gate_clones -max_slew $::flow(clock_slew) -sink_clustering_size $size
   estimate_parasitics -placement
   set slowest [slowest_tree]
   end_trial -undo
@@ -48,7 +48,7 @@ foreach size $::flow(cts_cluster_sizes) {
   }
 }
 unset_timing_derate
-clock_tree_synthesis -apply_ndr none -no_gate_clones -sink_clustering_size $best_size
+clock_tree_synthesis -apply_ndr none -no_gate_clones -max_slew $::flow(clock_slew) -sink_clustering_size $best_size
 estimate_parasitics -placement
 puts [format "clock: trees built with cluster size %d" $best_size]
 

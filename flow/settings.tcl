@@ -47,6 +47,9 @@ set ::flow(place_padding) 1
 # clk_dsp reaches its registers at this insertion at ss (3.0 to 3.5 ns after the pin),
 # and the other trees follow it through their root delay lines.
 set ::flow(cts_cluster_sizes) {40 24 32 48 64}
+# Slew aimed at the register clock pins at ss. Sign-off allows 150 ps at tt, and the builder's
+# own aim (163 ps at ss) left 657 pins at up to 160 ps at tt.
+set ::flow(clock_slew) 0.15
 set ::flow(scan_clock_buffer) sky130_fd_sc_hd__clkbuf_4
 set ::flow(clock_insertion) 3.25
 set ::flow(delay_line_cells) {
