@@ -218,3 +218,165 @@ over 100 um bands, ordered by clock tree (ring, sym, dsp). A dlxtn_1 lockup
 latch on the launching tree sits at each change of tree (two in all), and no
 chain ends on a synchronizer's first stage. scan_en gets a two-level tree of
 buf_8 cells, 24 loads each.
+
+Clock trees
+-----------
+
+The integration notes ask for clk_sym and clk_dsp to reach their registers 3.0
+to 3.5 ns after the block pins at ss, to line up with the neighbours' 3.2 ns
+trees. We aim every tree at 3.25 ns, the middle of that window, measured at ss
+without the 5% OCV derate. The late derate then gives at most
+1.05 x 3.25 = 3.41 ns and the early one at least 0.95 x 3.25 = 3.09 ns, both
+inside the window, as long as the skew within a tree stays small.
+
+The tree builder alone reaches the registers sooner, because the die is small
+against the delay of a clock buffer at ss (0.35 to 0.5 ns a stage)::
+
+   clk_dsp   8,251 registers  2.93 to 3.01 ns   (seven to eight levels)
+   clk_sym     465 registers  2.68 to 2.71 ns
+   clk_ring    185 registers  2.19 to 2.21 ns
+
+``flow/cts.tcl`` therefore puts a short line of delay cells between each clock
+mux and the root of its tree. The lines are sized from the built trees, not
+typed in: a cell is added, it and the cell before it are tried in every size of
+the list in ``flow/settings.tcl``, and the pair that brings the mean arrival
+closest to target is kept. The line ends when one more cell would not bring it
+closer (or within 20 ps). Each tree has its own target:
+
+* clk_dsp aims at 3.25 ns over all its registers,
+* clk_sym aims at the mean of the clk_dsp registers that its crossing registers
+  talk to, so that the two sides of every crossing are clocked together,
+* clk_ring aims at the mean of clk_dsp, so that all three trees meet under
+  scan_clk in shift mode.
+
+The clock muxes are locked at the clock pins before the trees are built. The
+tree builder otherwise moves them toward the middle of their trees, and in the
+first run (run 01) that left scan_clk 0.35 ns apart at the three trees.
+
+Crossings between clk_sym and clk_dsp have a 4 ns setup window and are held at
+ff on the aligned edge, so the launch and capture registers of each crossing
+path must be clocked within 0.1 ns of each other at ss. The 141 register pairs
+are found from the timing graph (every flop-to-flop path between the two
+clocks), and the clock reports list the largest offset of any pair. Routing
+moves the trees by up to 0.2 ns against the placement estimate, so the ECO
+stage sizes the lines again on extracted wires, in rounds that each end with
+routing and extraction. Only when the lines are right does a round give a
+register of a pair that is still more than 0.1 ns early a clock buffer of its
+own.
+
+The final layout (run 09) measures, at ss without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - registers
+     - mean arrival (func)
+     - spread
+     - mean arrival (shift)
+   * - clk_dsp
+     - 8,410
+     - 3.296 ns
+     - 0.292 ns
+     - 3.625 ns
+   * - clk_sym
+     - 466
+     - 3.219 ns
+     - 0.213 ns
+     - 3.502 ns
+   * - clk_ring
+     - 187
+     - 3.307 ns
+     - 0.021 ns
+     - 3.692 ns
+
+The 141 crossing pairs lie within 0.086 ns of each other, and in shift all
+registers lie within 0.30 ns. scan_clk passes an extra clock buffer at its pin,
+which puts the shift trees about 0.3 ns later than the func ones.
+
+The SRAM clock pins sit behind their clock gates, and the tree balances them
+with the flops. On the final layout (run 09) they are clocked 3.15 to 3.40 ns
+after the pin, against a mean of 3.30 ns for the clk_dsp registers, so no SRAM
+is clocked more than 0.15 ns early.
+
+The tree builder's own latency moves by up to 0.6 ns from one placement to the
+next (run 08), and the lines can only add delay. The stage therefore tries
+five cluster sizes, each on the placed design and taken back, and builds the
+one whose slowest tree comes soonest. The trees aim at 150 ps of slew at the
+register clock pins at ss, since sign-off allows 150 ps at tt and the builder's
+own aim of 163 ps left 657 pins over that.
+
+Timing repair
+-------------
+
+After the trees are built the SDCs are read again with ``::clock_tree_built``
+set, so every clock is propagated, and both modes are loaded at once: func in
+the scenes ss, tt and ff, and shift in ss_shift, tt_shift and ff_shift. Setup is
+repaired with 0.1 ns in hand and hold with a margin of 0.1 ns, in all six
+scenes, after the tree, after global routing and in the ECO. The SRAM views of
+each corner are the derived ones.
+
+Most hold buffers sit on the port paths. tap_ack and tap_rdata may change 0 ns
+after the clk_sym edge at the pin, while the registers are clocked 3.25 ns
+later, so each of those 17 inputs needs about 3.3 ns of delay at ss. The
+capture bus (2.0 ns earliest) and the ring inputs (0 ns) need the same kind of
+padding. The requirement is that hold buffers take at most 8% of the
+standard-cell area. The timing reports of the route and ECO stages give their
+share, which is about 1%.
+
+Routing
+-------
+
+Signals route on met1 to met4, and the power grid uses met4 and met5. Global
+routing cuts the capacity of met1 by 45%, met2 by 35% and met3 and met4 by 10%,
+because the rails and cell pins crowd the two lower layers. With these
+adjustments the first routes overflow by 2,000 to 2,400 tracks around the SRAM
+channel mouths, and the router clears that within three extra passes, so the
+tightest place ends at 79 to 80% of what detailed routing can fill. Detailed
+routing then ends with no violation.
+
+Every input gets a buffer at its pin before timing repair, so that no long wire
+hangs on a port with no diffusion to drain it. Antenna diodes are added after
+global routing. The router's own antenna check reads the met3 and met4
+side-area ratios three to eight times lower than sign-off's check does, so the
+repair starts at a tenth of each limit. That adds about 8,000 diodes (diode_2),
+mostly on long nets into hold buffers and SRAM pins.
+
+Diodes can't cure a long wire that ends at one small gate, because each
+diode_2 raises the side-area limit by only 174. The ECO therefore takes
+sign-off's antenna report of the routed layout and puts a buf_8 in front of
+each gate it names, which divides the ratio by the ratio of the gate areas
+(0.74 against 0.126 um2 for a hold buffer). Tied pins of SRAM port 1 are the
+exception. They sit on SRAM edges against the core edge, the nearest row is up
+to 420 um away, and their met4 wires stay over the limit (run 07).
+
+Fill cells (fill_1 to fill_8) close the rows after routing. They carry no
+metal but the rails, so they cannot break spacing to the wires.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` starts from the routed layout and its extracted parasitics.
+When ``make signoff-spef`` has kept sign-off's parasitics of that same layout,
+they are used instead, and a stamp of the DEF tells the two apart. The stage
+puts in the antenna buffers, resizes the delay lines and evens out the crossing
+pairs in rounds, repairs setup, hold and slew in both modes, legalizes,
+destroys the wires of every net whose cells moved or changed, and routes those
+nets again. The stage takes about a minute.
+
+The scan_mode port is held by case analysis in both modes, so the timer sees no
+transition on its tree (every clock gate's test enable and the reset bypass).
+Each electrical repair after the tree lifts that case analysis, repairs, and
+sets each mode's value back. Without that the test enables saw a 2.9 ns slew at
+ss.
+
+Hand-off views
+--------------
+
+``make handoff`` writes into ``build/handoff/``: the GDS, an abstract LEF, a
+Liberty model for each corner, the final netlist, a SPEF for each corner, both
+SDCs and the derived SRAM views. Each timing model is written in a session of
+its own with only that corner's libraries loaded, since with several loaded the
+fast view takes the slow clock-to-output. The SDC given to it has no
+``set_driving_cell`` lines, which would otherwise be counted into every arc
+of the model.

@@ -1,0 +1,107 @@
+Layout runs
+===========
+
+Each row is a layout run that decided something. Slacks are the flow's own, on
+its extraction of the routed layout (on placement estimates for run 01), at ss
+for setup and at the worst corner and mode for hold. Area is the standard-cell
+area without taps and fill, and utilization counts cells, taps and SRAMs over
+the core. Sign-off's own figures are in each run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 9 7 9 10 6 11 8
+
+   * - run
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - 01 clock trees, free muxes
+     - cts
+     - +0.872
+     - 0
+     - +0.098
+     -
+     -
+     - 520,359
+     - 48%
+   * - 02 first route and sign-off
+     - route
+     - +0.595
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 532,761
+     - 48.9%
+   * - 03 ECO trim
+     - eco
+     - +0.854
+     - 0
+     - +0.154
+     - 0
+     - 0
+     - 535,427
+     - 49%
+   * - 04 input buffers, antenna margin
+     - eco
+     - +0.418
+     - 0
+     - +0.158
+     - 0
+     - 0
+     - 563,034
+     - 50%
+   * - 05 antenna load gates
+     - eco
+     - -0.062
+     - -0.062
+     - +0.149
+     - 0
+     - 0
+     - 570,465
+     - 50%
+   * - 06 wire-length limit
+     - eco
+     - -2.011
+     - -19.618
+     - +0.156
+     - 0
+     - 0
+     - 586,878
+     - 50%
+   * - 07 antenna buffers from sign-off
+     - eco
+     - +0.458
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 582,600
+     - 50%
+   * - 08 tree trials
+     - eco
+     - +0.295
+     - 0
+     - +0.152
+     - 0
+     - 0
+     - 582,776
+     - 50%
+   * - 09 final
+     - eco
+     - +0.760
+     - 0
+     - +0.156
+     - 0
+     - 0
+     - 553,958
+     - 50%
+
+Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
+the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
+other domain. The build folders of the runs are not kept.
