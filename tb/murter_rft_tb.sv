@@ -10,6 +10,7 @@ module murter_rft_tb;
   localparam int WRITE_BUDGET = 500;
   localparam real DRIVE_NS = 1.0;
   localparam real RING_PERIOD_NS = 50.0;
+  localparam real SCAN_PERIOD_NS = 40.0;
   localparam int TAG_CYCLES = 10;
   localparam int DSP_SYNC_EDGES = 3;
   localparam real WATCHDOG_NS = 6.0e6;
@@ -28,6 +29,8 @@ module murter_rft_tb;
   logic        clk_sym;
   logic        clk_ring;
   logic        scan_clk;
+  logic        ring_clock;
+  bit          scan_clock_on;
   logic        rst_sym_n;
   logic        rst_dsp_n;
   logic        rst_ring_n;
@@ -88,8 +91,11 @@ module murter_rft_tb;
     .tap_rdata (tap_rdata)
   );
 
+  // The ring master follows whichever clock the segment runs on
+  assign ring_clock = scan_mode ? scan_clk : clk_ring;
+
   rft_ring_master ring (
-    .clk_ring      (clk_ring),
+    .clk_ring      (ring_clock),
     .rst_ring_n    (rst_ring_n),
     .ring_in_ctrl  (ring_in_ctrl),
     .ring_in_data  (ring_in_data),
@@ -161,6 +167,16 @@ module murter_rft_tb;
     clk_ring = 1'b0;
     #7.3;
     forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
+  end
+
+  // scan_clk stays low until a run asks for it
+  initial begin
+    scan_clk = 1'b0;
+    scan_clock_on = 0;
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+    end
   end
 
   initial begin
@@ -453,7 +469,6 @@ module murter_rft_tb;
     rst_sym_n = 1'b0;
     rst_dsp_n = 1'b0;
     rst_ring_n = 1'b0;
-    scan_clk = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'h0;
@@ -953,6 +968,27 @@ module murter_rft_tb;
     check_status("early start", 0);
     recovery_burst("window after an early start");
 
+    // Early start on the second to fourth beat, before the burst is under
+    // way, with the rest of the window sent as if it had opened again. The
+    // beats after the early start open nothing and complete nothing.
+    for (int restart = 1; restart < 4; restart++) begin
+      phase = $sformatf("early start on beat %0d", restart);
+      load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
+      fork
+        begin
+          beats_sent = 0;
+          send_beats(BEATS, -1, restart);
+        end
+        freeze_after_beats(restart + 1, 2);
+      join
+      windows_lost += 2;
+      tag_start = restart_start;
+      tag_lost = 1;
+      sym_cycles(40);
+      check_status(phase, 0);
+    end
+    recovery_burst("window after early starts on the first beats");
+
     // One-cycle gap
     phase = "one-cycle gap";
     load_burst(WORKLOAD_TAPS, WORKLOAD_TAPS);
@@ -1154,6 +1190,46 @@ module murter_rft_tb;
       run_burst({where, ", next burst"}, WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
       check_status(where, 0);
     end
+
+    // Scan mode with scan_en low: the segment runs on scan_clk and takes
+    // rst_ring_n with no synchronizer. The data resets are held, so the
+    // status reads its reset values apart from the configuration.
+    phase = "ring on scan_clk";
+    rst_sym_n = 1'b0;
+    rst_dsp_n = 1'b0;
+    windows_complete = 0;
+    windows_lost = 0;
+    bursts = 0;
+    tag_start = 0;
+    tag_lost = 0;
+    index_slack = 0;
+    ring.idle(2);
+    #(DRIVE_NS);
+    rst_ring_n = 1'b0;
+    ring.checking = 0;
+
+    // Switch while clk_ring and scan_clk are both low, so that no clock sees
+    // a short pulse
+    @(negedge clk_ring);
+    scan_mode = 1'b1;
+    scan_clock_on = 1;
+    ring.idle(8);
+    ring.checking = 1;
+    ring.idle(4);
+    #(DRIVE_NS);
+    rst_ring_n = 1'b1;
+    step_shift = 4'd8;
+    pass_count = 4'd8;
+    ring.idle(8);
+    check_read("first read on scan_clk", 0);
+    configure(4'd3, 4'd12);
+    check_status("configuration on scan_clk", 0);
+
+    ring.checking = 0;
+    @(negedge scan_clk);
+    scan_clock_on = 0;
+    @(negedge clk_ring);
+    scan_mode = 1'b0;
   endtask
 
   // Workload and figures
