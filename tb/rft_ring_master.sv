@@ -16,12 +16,10 @@ module rft_ring_master (
   localparam logic [1:0] SHIFT = 2'b10;
   localparam logic [1:0] UPDATE = 2'b11;
   localparam real DRIVE_NS = 1.0;
-
   localparam real SAMPLE_NS = 2.0;
 
   int         errors;
   bit         checking;
-  longint     edges;
   int         since_fall;
   int         since_rise;
   bit         resumed;
@@ -96,7 +94,6 @@ module rft_ring_master (
     ring_in_data = 1'b0;
     errors = 0;
     checking = 0;
-    edges = 0;
     since_fall = 0;
     since_rise = 0;
     resumed = 0;
@@ -105,7 +102,6 @@ module rft_ring_master (
 
     forever begin
       @(posedge clk_ring);
-      edges++;
       edge_time = $realtime;
       ctrl_in = ring_in_ctrl;
       if (!rst_ring_n) begin
