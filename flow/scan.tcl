@@ -191,6 +191,28 @@ proc stitch_scan_chains {} {
       error "chain $chain ends on a synchronizer first stage"
     }
 
+    # Nor does a lockup latch follow a first stage, since the latch's data pin is a second load
+    # on the stage, which sign-off's synchronizer check counts. The first stage trades places
+    # with the nearest other flop of its tree.
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+      set root [lindex $members $index 4]
+      if {$root eq [lindex $members [expr {$index + 1}] 4]} continue
+      if {![is_first_stage [[lindex $members $index 3] getName]]} continue
+      for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+        if {[lindex $members $other 4] ne $root} {
+          set other -1
+          break
+        }
+        if {![is_first_stage [[lindex $members $other 3] getName]]} break
+      }
+      if {$other < 0} {
+        error "chain $chain changes tree after a synchronizer first stage"
+      }
+      set stage [lindex $members $index]
+      lset members $index [lindex $members $other]
+      lset members $other $stage
+    }
+
     set previous [port_net $block "scan_in\[$chain\]"]
     set previous_root ""
     set previous_clock ""
