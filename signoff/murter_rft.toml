@@ -42,7 +42,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [8.0, 16.0]
 output_ns = [0.0, 16.0]
-against = "pin"
 
 # The macro asks 0.04 ns at its address and mask pins, which no cell of the kit meets at any load.
 # The SDC holds them to the block-wide 0.5 ns, which a buf_4 beside the macro meets at ss.
@@ -190,3 +189,11 @@ scheme = "other"
 from = ["rst_sym_n", "rst_dsp_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "in shift the synchronizers are bypassed and the ports clear the registers directly; the tester holds them high while the chains shift"
+
+# Synthesis rebuilds the lanes' product and correlation selects and the first adder tree level across
+# their registers, which the register-by-register comparison with the RTL can't follow. The equivalence
+# checker proves the synthesized netlist equal to the RTL (make equiv-synth), and sign-off's equiv
+# check proves the final netlist equal to the synthesized one.
+[[retimed]]
+registers = ["u_engine.lane_group*", "u_engine.tree*"]
+reason = "synthesis moves the lanes' product and correlation selects and the adder tree's first level across their registers; the equivalence checker proves the synthesized netlist equal to the RTL, and the equiv check the final netlist equal to it"
