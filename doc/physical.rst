@@ -276,28 +276,28 @@ The final layout (run 09) measures, at ss without derates:
      - mean arrival (shift)
    * - clk_dsp
      - 8,410
-     - 3.296 ns
-     - 0.292 ns
-     - 3.625 ns
+     - 3.286 ns
+     - 0.320 ns
+     - 3.783 ns
    * - clk_sym
      - 466
-     - 3.219 ns
-     - 0.213 ns
-     - 3.502 ns
+     - 3.192 ns
+     - 0.102 ns
+     - 3.527 ns
    * - clk_ring
      - 187
-     - 3.307 ns
-     - 0.021 ns
-     - 3.692 ns
+     - 3.258 ns
+     - 0.026 ns
+     - 3.865 ns
 
-The 141 crossing pairs lie within 0.086 ns of each other, and in shift all
-registers lie within 0.30 ns. scan_clk passes an extra clock buffer at its pin,
-which puts the shift trees about 0.3 ns later than the func ones.
+The 141 crossing pairs lie within 0.080 ns of each other, and in shift all
+registers lie within 0.46 ns. scan_clk passes an extra clock buffer at its pin,
+which puts the shift trees 0.3 to 0.6 ns later than the func ones.
 
 The SRAM clock pins sit behind their clock gates, and the tree balances them
-with the flops. On the final layout (run 09) they are clocked 3.15 to 3.40 ns
-after the pin, against a mean of 3.30 ns for the clk_dsp registers, so no SRAM
-is clocked more than 0.15 ns early.
+with the flops. On the final layout (run 09) they are clocked 3.18 to 3.36 ns
+after the pin, against a mean of 3.29 ns for the clk_dsp registers, so no SRAM
+is clocked more than 0.11 ns early.
 
 The tree builder's own latency moves by up to 0.6 ns from one placement to the
 next (run 08), and the lines can only add delay. The stage therefore tries

@@ -94,12 +94,12 @@ the core. Sign-off's own figures are in each run's record.
      - 50%
    * - 09 final
      - eco
-     - +0.760
+     - +0.810
      - 0
-     - +0.156
+     - +0.158
      - 0
      - 0
-     - 553,958
+     - 553,371
      - 50%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
