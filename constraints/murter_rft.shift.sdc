@@ -33,19 +33,23 @@ set_load 0.015 [all_outputs]
 
 # Scan ports
 # The tester changes scan_in and scan_en from 8 ns (20%) to 16 ns (40%) after the scan_clk edge,
-# and strobes scan_out 16 ns (40%) before the next edge.
-set_input_delay -clock scan_clk -max 16.0 [get_ports {scan_en scan_in[*]}]
-set_input_delay -clock scan_clk -min 8.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay -clock scan_clk -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
+# and strobes scan_out 16 ns (40%) before the next edge. The shift budgets count from the mean
+# arrival of scan_clk at the registers, so once the tree is built they refer to the register
+# clock pin nearest that mean.
+source constraints/clock_reference.tcl
+set scan_reference [clock_reference scan_clk]
+set_input_delay {*}$scan_reference -max 16.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$scan_reference -min 8.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$scan_reference -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_reference -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional ports, held by the tester with the same budget
 set functional_inputs [get_ports {cap_valid cap_start cap_err[*] cap_tx[*] tap_ack tap_rdata[*] ring_in_ctrl[*] ring_in_data}]
 set functional_outputs [get_ports {tap_req tap_we tap_addr[*] tap_wdata[*] ring_out_ctrl[*] ring_out_data}]
-set_input_delay -clock scan_clk -max 16.0 $functional_inputs
-set_input_delay -clock scan_clk -min 8.0 $functional_inputs
-set_output_delay -clock scan_clk -max 16.0 $functional_outputs
-set_output_delay -clock scan_clk -min 0.0 $functional_outputs
+set_input_delay {*}$scan_reference -max 16.0 $functional_inputs
+set_input_delay {*}$scan_reference -min 8.0 $functional_inputs
+set_output_delay {*}$scan_reference -max 16.0 $functional_outputs
+set_output_delay {*}$scan_reference -min 0.0 $functional_outputs
 
 # Resets
 # With the synchronizers bypassed the reset ports clear the registers directly, and the tester holds them
