@@ -149,7 +149,7 @@ straps take about 2.5% of the met4 tracks.
 Port budgets and board side
 ---------------------------
 
-All port delays count from the clock at the block pin. Inputs are driven by a
+The func port delays count from the clock at the block pin. Inputs are driven by a
 sky130_fd_sc_hd__buf_4, a mid-size driver (drive 4) that stands for the buffer
 of the neighbouring block, and outputs see 15 fF, which is a neighbour's input
 pin and about 80 um of wire.
@@ -199,7 +199,11 @@ pin and about 80 um of wire.
      - 0.0 / 16.0
 
 In shift mode the tester changes inputs 8 to 16 ns (20 to 40% of scan_clk)
-after the edge and strobes outputs 16 ns before the next one. The reset ports
+after the edge and strobes outputs 16 ns before the next one. These budgets
+count from the mean arrival of scan_clk at the registers, as the sign-off
+configuration states them. Once the tree is built the shift SDC refers them to
+the register clock pin nearest that mean (``constraints/clock_reference.tcl``),
+about 3.8 ns after the pin at ss. The reset ports
 are asynchronous and bounded (3 ns in func, where only the synchronizers see
 them, 20 ns in shift, where they reach every register through the bypass).
 
