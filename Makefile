@@ -165,7 +165,7 @@ handoff: $(FINAL)/$(TOP).gds
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_SDC)
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(MAKE) --no-print-directory handoff-view HANDOFF_CORNER=$$corner || exit 1; done
-	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_VIEWS) $(HANDOFF)/
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SDC_FUNC) $(SDC_SHIFT) constraints/clock_reference.tcl $(SRAM_VIEWS) $(HANDOFF)/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_BUILD)/$(FINAL_STAGE)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner_lib_$(corner)).spef;)
 	ls -l $(HANDOFF)
 
