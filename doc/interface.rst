@@ -171,7 +171,10 @@ Window while busy
 Window tag
   Every window that ends, complete or lost, leaves a tag of its start index and
   a loss flag (1 for lost), readable on the ring as last_start_index and
-  last_lost. The counters window_count and lost_count count complete and lost
+  last_lost. This follows the capture of the MAX2771 processor-free raw
+  Ethernet recorder (README, section "What is generic and what is
+  board-specific?"), which gives every captured word an index and counts
+  loss. The counters window_count and lost_count count complete and lost
   windows.
 
 A cap_start while the block is not ready (during and just after a reset, see
