@@ -149,7 +149,7 @@ model-test:
 	$(PYTHON) tests/test_model.py
 
 signoff-function:
-	signoff run signoff/murter_rft.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_function
+	signoff run signoff/murter_rft.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
 
 signoff-early: $(FLOW_BUILD)/3_global.odb
 	signoff run signoff/murter_rft.toml --early $(FLOW_BUILD)/3_global.def --out $(CI_BUILD)/signoff_early
