@@ -178,7 +178,13 @@ one cycle of select, 24-bit add and hold mux, with the product registered ahead
 of it.
 
 Lane count. LANES must divide 112, so 56 (two cycles per pair-symbol) and 112
-(one) are the values in the accepted range.
+(one) are the values in the accepted range. The first synthesis of the full
+RTL at 56 lanes gave 36,009 cells, the nearest of the two to the planned
+36,000, so LANES is 56. A later rework of the lanes (rotating gradients, a
+split accumulator carry and a shared tap update) brought the synthesized count
+down to 28,376. The engine alone synthesizes to about 13,000 more cells at 112
+lanes, and the placed block at 56 lanes already holds about 41,000 cells once
+scan, clock trees, hold buffers and port buffers are in, so we kept 56.
 
 Throughput. Eight passes must end within 2 ms of the burst end, which is
 166,666 clk_dsp cycles, or 20,833 a pass. At LANES = 56 a pass streams
@@ -328,3 +334,20 @@ Main budgets
      - select, 24-bit add and hold mux in one 12 ns cycle
    * - hold buffers
      - at most 8% of standard-cell area
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0d483d5, after the first full sign-off runs in both
+modes at the three corners and the fixes that they and the testbench called
+for. From then on an RTL change needs a reason from a report, a review or a
+failing test.
+
+At the freeze, synthesis at ss gives 28,376 cells, 9,063 of them registers,
+and 399,148 um2 of standard cells. With 1,991,769 um2 of SRAM the starting
+utilization of 46% gives::
+
+   core area = (399,148 + 1,991,769) / 0.46 = 5.20 mm2
+   core      = 2,793 x 1,866 um (1.50:1)
+
+which is the outline that the floorplan script derives from this netlist.
