@@ -183,8 +183,9 @@ RTL at 56 lanes gave 36,009 cells, the nearest of the two to the planned
 36,000, so LANES is 56. A later rework of the lanes (rotating gradients, a
 split accumulator carry and a shared tap update) brought the synthesized count
 down to 28,376. The engine alone synthesizes to about 13,000 more cells at 112
-lanes, and the placed block at 56 lanes already holds about 41,000 cells once
-scan, clock trees, hold buffers and port buffers are in, so we kept 56.
+lanes, and the placed block at 56 lanes already holds 49,830 cells (taps and
+fill aside) once scan, clock trees, hold and port buffers and antenna diodes
+are in (run 09), so we kept 56.
 
 Throughput. Eight passes must end within 2 ms of the burst end, which is
 166,666 clk_dsp cycles, or 20,833 a pass. At LANES = 56 a pass streams
