@@ -80,9 +80,16 @@ The three failures:
   slack, constrained, exceptions and clocks on this layout passed all six
   (shift setup +8.29 ns and hold +0.11 ns at ff by the flow's own timing).
 * rtl, 1,848 of 9,070 registers (the engine lanes' product and correlation
-  registers) differ from the RTL as sign-off reads it. equiv (final against
-  synthesized netlist) passes, so the difference lies between the RTL and
-  synthesis, not in the layout.
+  registers) differed from the RTL as sign-off reads it, while equiv (final
+  against synthesized netlist) passed. Synthesis moves logic across those
+  registers. With the lanes and the adder tree listed as retimed in the
+  configuration, a later run of rtl and antenna on this layout passed rtl and
+  left antenna open on its pending row.
+
+Checks not run again after these two changes: the whole run has not been
+repeated, and build/flow now holds a rebuild with the new shift SDC (clk_dsp
+3.337 ns, worst crossing pair 0.084 ns, setup +0.800 ns, hold +0.158 ns by the
+flow) that only antenna, electrical and slack have judged, at its routed stage.
 
 Not checked by the flow: the crossing pairs and tree means are measured on the
 flow's extraction, which differed from sign-off's by up to 0.05 ns on single
