@@ -151,8 +151,9 @@ model-test:
 signoff-function:
 	signoff run signoff/murter_rft.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
 
-signoff-early: $(FLOW_BUILD)/3_global.odb
-	signoff run signoff/murter_rft.toml --early $(FLOW_BUILD)/3_global.def --out $(CI_BUILD)/signoff_early
+# The tap rule needs legal places, so the early run reads the detailed placement, not the global one.
+signoff-early: $(FLOW_BUILD)/4_detail.odb
+	signoff run signoff/murter_rft.toml --early $(FLOW_BUILD)/4_detail.def --out $(CI_BUILD)/signoff_early
 
 ci:
 	@mkdir -p $(CI_BUILD)
