@@ -20,12 +20,14 @@ times wider than tall::
 ``flow/floorplan.tcl`` computes this from the netlist on every run. The height
 is then rounded to whole rows (2.72 um) so that the SRAM top edges land close to
 0.8 um above a multiple of 6.9 um, which routed cleanly on an earlier sky130
-block. The run gives a core of 2,804.2 x 1,879.5 um with a 10 um margin to the
-die, so the outline is 1.49:1.
+block. On the final netlist (399,148 um2 of standard cells) the run gives a
+core of 2,792.7 x 1,846.9 um with a 10 um margin to the die, so the outline is
+1.51:1.
 
-The south row sets the least width: two upright SRAMs, two flat ones and three
-60 um channels need 2 x (683.1 + 416.54) + 3 x 60 = 2,379 um. The script stops
-if the derived core is narrower than that, or too low to leave a band above the
+The south row sets the least width: two upright SRAMs, two flat ones, three
+60 um channels and the two tie-off bands at the ends need
+2 x (683.1 + 416.54) + 3 x 60 + 2 x 20.24 = 2,420 um. The script stops if the
+derived core is narrower than that, or too low to leave a band above the
 upright SRAMs.
 
 SRAM placement
@@ -86,9 +88,17 @@ control pins of those two against the core edge (west and south). We mirror
 them instead (FN and FE), which keeps both SRAMs flush with the core edge and
 their tied-off edges outward.
 
-Every SRAM touches the core edge on its tied-off sides, since rows under 14 um
-get no taps. Edges with used pins face a channel of at least 60 um, and
-tie-off edges that don't touch the core keep at least 20 um. The narrow channel
+Port 1 is tied off by one tie cell for each pin (csb1 high, clk1 and addr1
+low). Every SRAM keeps a band of rows between its tied-off sides and the core
+edge, so that those tie cells are placed right beside their pins. The band is
+the tie-off margin of 20 um rounded up to whole rows at the top and bottom
+(8 rows, 21.76 um) and to whole sites at the sides (44 sites, 20.24 um). It
+must not be narrower, because rows under 14 um beside a macro get no taps. Up
+to run 09 the SRAMs sat flush with the core edge, and the tie wires of clk1 and
+csb1 ran up to 420 um on met4 through the die margin, which no diode can bring
+under the antenna limit. With the band they are under 30 um (run 10). Edges
+with used pins face a channel of at least 60 um, and every tie-off edge keeps
+at least 20 um to the core edge or the next SRAM. The narrow channel
 between u_err_sram1 and u_err_sram2 (60 um) is a hard placement blockage with
 its taps removed, and a 60 um soft blockage lines every edge with used pins.
 The wider gaps in both rows (190 to 375 um) hold logic.
@@ -129,7 +139,7 @@ pitch) and met5 straps across (1.6 um, 100 um pitch). met5 runs over every
 SRAM. The flat SRAMs' met4 rings are vertical, so every met5 strap lands on
 them. The upright SRAMs' rings turn horizontal, and a crossing strap would miss
 them, so the met5 pattern starts on their bottom ring bars (VGND 2.23 um and
-VPWR 5.63 um above the core bottom). The grid is fed at the met5 strap ends on
+VPWR 5.63 um above the SRAM's lower edge, one band above the core bottom). The grid is fed at the met5 strap ends on
 the west and east edges, and those points are the sources for the IR check.
 
 We sized the straps for 3% (54 mV) static drop per rail. The power is an
@@ -139,7 +149,7 @@ add 5 mW for each SRAM that the burst accesses (all seven), so about 65 mW or
 and width w, fed at both ends of a core of width X, drops at its middle::
 
    V = J x R(met5) x X^2 x p / (8 w)
-     = 6.8e-9 x 0.0151 ohm x (2,804 um)^2 x 100 / (8 x 1.6) = 6.3 mV
+     = 6.8e-9 x 0.0151 ohm x (2,793 um)^2 x 100 / (8 x 1.6) = 6.3 mV
 
 The met4 straps (150 um apart, each collecting 100 um of met5 pitch) and the
 met1 rails add well under 1 mV, so the estimate is about 0.4% of the supply,
@@ -350,9 +360,9 @@ Diodes can't cure a long wire that ends at one small gate, because each
 diode_2 raises the side-area limit by only 174. The ECO therefore takes
 sign-off's antenna report of the routed layout and puts a buf_8 in front of
 each gate it names, which divides the ratio by the ratio of the gate areas
-(0.74 against 0.126 um2 for a hold buffer). Tied pins of SRAM port 1 are the
-exception. They sit on SRAM edges against the core edge, the nearest row is up
-to 420 um away, and their met4 wires stay over the limit (run 07).
+(0.74 against 0.126 um2 for a hold buffer). Tied pins of SRAM port 1 get no
+buffer. Their tie cells stand in the band beside the pin, so the wire is short
+and a diode covers it.
 
 Fill cells (fill_1 to fill_8) close the rows after routing. They carry no
 metal but the rails, so they cannot break spacing to the wires.

@@ -210,7 +210,7 @@ set ::routed [cell_places]
 
 # Antenna misses that sign-off reported on this layout
 # Each gate that sign-off found at the end of a wire with too much side area gets a buffer with a
-# large input in front of it. Tied SRAM pins are left out, since no row lies near their edges.
+# large input in front of it. Tied SRAM pins are left out, since their tie cells sit beside them.
 # These go in ahead of the clock rounds, because some stand in clock paths.
 proc antenna_sinks {} {
   set report $::env(FLOW_SIGNOFF_SPEF)/antenna.rpt

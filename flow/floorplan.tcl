@@ -39,27 +39,35 @@ set core_area [expr {($cell_area + $macro_area) / $::flow(utilization)}]
 set core_height [expr {sqrt($core_area / $::flow(aspect))}]
 set core_width [expr {$::flow(aspect) * $core_height}]
 
-# The south row needs two upright SRAMs, two flat ones and three channels.
-set south_row [expr {2 * ($sram_width + $sram_height) + 3 * $channel}]
+# Tie-off bands
+# Every SRAM keeps a band of rows between its port-1 edges and the core edge, so that the tie cells
+# of csb1 and clk1 sit beside their pins. Flush with the core edge, those tie wires ran up to 420 um
+# through the die margin and broke the antenna rule. The band is whole rows and whole sites, and at
+# least as wide as the tie-off margin, since rows under 14 um get no taps.
+set row_height 2.72
+set site_width 0.46
+set band_x [expr {ceil($::flow(tie_margin) / $site_width - 1e-6) * $site_width}]
+set band_y [expr {ceil($::flow(tie_margin) / $row_height - 1e-6) * $row_height}]
+
+# The south row needs two upright SRAMs, two flat ones, three channels and two bands.
+set south_row [expr {2 * ($sram_width + $sram_height) + 3 * $channel + 2 * $band_x}]
 if {$core_width < $south_row} {
   error [format "core width %.1f um is less than the south row's %.1f um" $core_width $south_row]
 }
-if {$core_height < $sram_width + $channel + $sram_height} {
+if {$core_height < $sram_width + $channel + $sram_height + 2 * $band_y} {
   error [format "core height %.1f um leaves no band above the upright SRAMs" $core_height]
 }
 
 # Rows and SRAM top edges
 # SRAM top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly in the past.
-# The core bottom is chosen for the south row, whose flat SRAMs sit on it, and the
-# row count for the north row, whose top edges are the core top.
-set row_height 2.72
-set site_width 0.46
+# The core bottom is chosen for the south row, whose flat SRAMs sit one band above it, and the
+# row count for the north row, whose top edges sit one band below the core top.
 set grid $::flow(sram_top_grid)
 set offset $::flow(sram_top_offset)
 # The core corner snaps to the site grid, so the bottom is searched among whole rows.
 set best_error $grid
 for {set row [expr {int(ceil($::flow(die_margin) / $row_height))}]} {$row < [expr {int(ceil($::flow(die_margin) / $row_height)) + 12}]} {incr row} {
-  set top [expr {$row * $row_height + $sram_height}]
+  set top [expr {$row * $row_height + $band_y + $sram_height}]
   set error [expr {abs(fmod($top - $offset + $grid, $grid))}]
   set error [expr {min($error, $grid - $error)}]
   if {$error < $best_error - 0.01} {
@@ -71,7 +79,7 @@ set rows [expr {int(round($core_height / $row_height))}]
 set best_rows $rows
 set best_error $grid
 for {set candidate [expr {$rows - 5}]} {$candidate <= $rows + 5} {incr candidate} {
-  set top [expr {$core_bottom + $candidate * $row_height}]
+  set top [expr {$core_bottom + $candidate * $row_height - $band_y}]
   set error [expr {abs(fmod($top - $offset + $grid, $grid))}]
   set error [expr {min($error, $grid - $error)}]
   if {$error < $best_error} {
@@ -102,16 +110,19 @@ puts [format "floorplan: core %.2f x %.2f um at (%.2f, %.2f), die %.2f x %.2f um
 # North row: port 0 faces south into the band, the control pins of tx_sram0 and tx_sram1 share the channel between them.
 # South row: flat SRAMs face north either side of the clock channel, the upright corner SRAMs face the band to east, west and north.
 set middle [expr {($x0 + $x1) / 2.0}]
-set north_y [expr {$y1 - $sram_height}]
-set north_gap [expr {($x1 - $x0 - 3 * $sram_width) / 2.0}]
+set west [expr {$x0 + $band_x}]
+set east [expr {$x1 - $band_x}]
+set south_y [expr {$y0 + $band_y}]
+set north_y [expr {$y1 - $band_y - $sram_height}]
+set north_gap [expr {($east - $west - 3 * $sram_width) / 2.0}]
 set placements [list \
-  u_tx_sram0  MY $x0 $north_y \
-  u_tx_sram1  R0 [expr {$x0 + $sram_width + $north_gap}] $north_y \
-  u_tap_sram  R0 [expr {$x1 - $sram_width}] $north_y \
-  u_err_sram0 MYR90 $x0 $y0 \
-  u_err_sram1 MX [expr {$middle - $channel / 2.0 - $sram_width}] $y0 \
-  u_err_sram2 MX [expr {$middle + $channel / 2.0}] $y0 \
-  u_err_sram3 R270 [expr {$x1 - $sram_height}] $y0]
+  u_tx_sram0  MY $west $north_y \
+  u_tx_sram1  R0 [expr {$west + $sram_width + $north_gap}] $north_y \
+  u_tap_sram  R0 [expr {$east - $sram_width}] $north_y \
+  u_err_sram0 MYR90 $west $south_y \
+  u_err_sram1 MX [expr {$middle - $channel / 2.0 - $sram_width}] $south_y \
+  u_err_sram2 MX [expr {$middle + $channel / 2.0}] $south_y \
+  u_err_sram3 R270 [expr {$east - $sram_height}] $south_y]
 
 foreach {name orient x y} $placements {
   set matches [lsearch -all -inline -glob [lmap inst $srams {$inst getName}] "*${name}*"]
@@ -119,7 +130,7 @@ foreach {name orient x y} $placements {
     error "SRAM $name matches [llength $matches] instances"
   }
   set inst [$block findInst [lindex $matches 0]]
-  if {$x > $x0 && $x < $x1 - $sram_width} {
+  if {$x > $west && $x < $east - $sram_width} {
     set x [expr {round(($x - $x0) / $site_width) * $site_width + $x0}]
   }
   $inst setOrient $orient

@@ -17,9 +17,10 @@ define_pdn_grid -name core -starts_with GROUND
 add_pdn_stripe -grid core -layer met1 -width $::flow(rail_width) -followpins
 add_pdn_stripe -grid core -layer met4 -width $::flow(met4_width) -pitch $::flow(met4_pitch) -offset 20
 # The first met5 pair is centred on the bottom ring bars of the upright SRAMs (vssd1 at 2.23 um, vccd1 at 5.63 um
-# from their lower edge), because their rings turn horizontal and a crossing strap would miss them.
+# from their lower edge, which sits one tie-off band above the core), because their rings turn horizontal
+# and a crossing strap would miss them.
 add_pdn_stripe -grid core -layer met5 -width $::flow(met5_width) -pitch $::flow(met5_pitch) \
-  -offset 2.23 -spacing 1.8 -extend_to_boundary
+  -offset [expr {$band_y + 2.23}] -spacing 1.8 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

@@ -188,7 +188,7 @@ def check_floorplan(design, sizes, lef_pins, settings, checker):
             overlap = box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]
             checker.check(not overlap, "%s and %s do not overlap" % (short, short_name(other)))
 
-    # Edges: used pins face a channel, tie-off edges keep a margin or sit on the core edge
+    # Edges: used pins face a channel, tie-off edges keep a band of rows for their tie cells
     for name, box in boxes.items():
         comp = design["components"][name]
         width, height = sizes[MACRO]
@@ -210,9 +210,8 @@ def check_floorplan(design, sizes, lef_pins, settings, checker):
                 strip = blockage_beside(design["blockages"], box, side)
                 checker.check(strip, "%s %s edge has a blockage in its channel" % (short, side))
             else:
-                flush = space < 0.01
-                checker.check(flush or space >= margin - 0.5,
-                              "%s %s edge has tie-offs only and %s" % (short, side, "sits on the core edge" if flush else "%.1f um of margin (at least %.0f)" % (space, margin)))
+                checker.check(space >= margin - 0.01,
+                              "%s %s edge has tie-offs only and %.1f um of margin (at least %.0f)" % (short, side, space, margin))
     checker.check(any(kind == "hard" for kind, _ in design["blockages"]), "hard blockage present between SRAMs")
     checker.check(any(kind in ("soft", "partial") for kind, _ in design["blockages"]), "soft or partial blockages present at pin edges")
     return boxes, core

@@ -29,7 +29,9 @@ def main():
     parser.add_argument("--dbu", type=float, default=1000.0)
     options = parser.parse_args()
     with open(options.def_file) as handle:
-        found = straps(handle.read(), options.nets)
+        text = handle.read()
+    found = straps(text, options.nets)
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     for net in options.nets:
         points = []
         for width, x0, y0, x1, y1 in sorted(found[net], key=lambda s: s[2]):
@@ -37,7 +39,10 @@ def main():
                 continue
             # A point half a strap width in from each end lies on the wire.
             inset = width / 2.0
-            for x in (min(x0, x1) + inset, max(x0, x1) - inset):
+            # Straps that stop short of the die edge are fed through the grid, not from outside.
+            for end, x in ((min(x0, x1), min(x0, x1) + inset), (max(x0, x1), max(x0, x1) - inset)):
+                if end not in (die[0], die[2]):
+                    continue
                 points.append('["met5", %.2f, %.2f]' % (x / options.dbu, y0 / options.dbu))
         if not points:
             print("no horizontal met5 strap of %s in %s" % (net, options.def_file), file=sys.stderr)

@@ -54,84 +54,84 @@ reason = "the macro's 0.04 ns limit on addr0 and wmask0 is below any driver of t
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 sources.VPWR = [
-  ["met5", 0.80, 24.67],
-  ["met5", 2811.98, 24.67],
-  ["met5", 0.80, 124.67],
-  ["met5", 2811.98, 124.67],
-  ["met5", 0.80, 224.67],
-  ["met5", 2811.98, 224.67],
-  ["met5", 0.80, 324.67],
-  ["met5", 2811.98, 324.67],
-  ["met5", 0.80, 424.67],
-  ["met5", 2811.98, 424.67],
-  ["met5", 0.80, 524.67],
-  ["met5", 2811.98, 524.67],
-  ["met5", 0.80, 624.67],
-  ["met5", 2811.98, 624.67],
-  ["met5", 0.80, 724.67],
-  ["met5", 2811.98, 724.67],
-  ["met5", 0.80, 824.67],
-  ["met5", 2811.98, 824.67],
-  ["met5", 0.80, 924.67],
-  ["met5", 2811.98, 924.67],
-  ["met5", 0.80, 1024.67],
-  ["met5", 2811.98, 1024.67],
-  ["met5", 0.80, 1124.67],
-  ["met5", 2811.98, 1124.67],
-  ["met5", 0.80, 1224.67],
-  ["met5", 2811.98, 1224.67],
-  ["met5", 0.80, 1324.67],
-  ["met5", 2811.98, 1324.67],
-  ["met5", 0.80, 1424.67],
-  ["met5", 2811.98, 1424.67],
-  ["met5", 0.80, 1524.67],
-  ["met5", 2811.98, 1524.67],
-  ["met5", 0.80, 1624.67],
-  ["met5", 2811.98, 1624.67],
-  ["met5", 0.80, 1724.67],
-  ["met5", 2811.98, 1724.67],
-  ["met5", 0.80, 1824.67],
-  ["met5", 2811.98, 1824.67],
+  ["met5", 0.80, 38.27],
+  ["met5", 2811.98, 38.27],
+  ["met5", 0.80, 138.27],
+  ["met5", 2811.98, 138.27],
+  ["met5", 0.80, 238.27],
+  ["met5", 2811.98, 238.27],
+  ["met5", 0.80, 338.27],
+  ["met5", 2811.98, 338.27],
+  ["met5", 0.80, 438.27],
+  ["met5", 2811.98, 438.27],
+  ["met5", 0.80, 538.27],
+  ["met5", 2811.98, 538.27],
+  ["met5", 0.80, 638.27],
+  ["met5", 2811.98, 638.27],
+  ["met5", 0.80, 738.27],
+  ["met5", 2811.98, 738.27],
+  ["met5", 0.80, 838.27],
+  ["met5", 2811.98, 838.27],
+  ["met5", 0.80, 938.27],
+  ["met5", 2811.98, 938.27],
+  ["met5", 0.80, 1038.27],
+  ["met5", 2811.98, 1038.27],
+  ["met5", 0.80, 1138.27],
+  ["met5", 2811.98, 1138.27],
+  ["met5", 0.80, 1238.27],
+  ["met5", 2811.98, 1238.27],
+  ["met5", 0.80, 1338.27],
+  ["met5", 2811.98, 1338.27],
+  ["met5", 0.80, 1438.27],
+  ["met5", 2811.98, 1438.27],
+  ["met5", 0.80, 1538.27],
+  ["met5", 2811.98, 1538.27],
+  ["met5", 0.80, 1638.27],
+  ["met5", 2811.98, 1638.27],
+  ["met5", 0.80, 1738.27],
+  ["met5", 2811.98, 1738.27],
+  ["met5", 0.80, 1838.27],
+  ["met5", 2811.98, 1838.27],
 ]
 sources.VGND = [
-  ["met5", 0.80, 21.27],
-  ["met5", 2811.98, 21.27],
-  ["met5", 0.80, 121.27],
-  ["met5", 2811.98, 121.27],
-  ["met5", 0.80, 221.27],
-  ["met5", 2811.98, 221.27],
-  ["met5", 0.80, 321.27],
-  ["met5", 2811.98, 321.27],
-  ["met5", 0.80, 421.27],
-  ["met5", 2811.98, 421.27],
-  ["met5", 0.80, 521.27],
-  ["met5", 2811.98, 521.27],
-  ["met5", 0.80, 621.27],
-  ["met5", 2811.98, 621.27],
-  ["met5", 0.80, 721.27],
-  ["met5", 2811.98, 721.27],
-  ["met5", 0.80, 821.27],
-  ["met5", 2811.98, 821.27],
-  ["met5", 0.80, 921.27],
-  ["met5", 2811.98, 921.27],
-  ["met5", 0.80, 1021.27],
-  ["met5", 2811.98, 1021.27],
-  ["met5", 0.80, 1121.27],
-  ["met5", 2811.98, 1121.27],
-  ["met5", 0.80, 1221.27],
-  ["met5", 2811.98, 1221.27],
-  ["met5", 0.80, 1321.27],
-  ["met5", 2811.98, 1321.27],
-  ["met5", 0.80, 1421.27],
-  ["met5", 2811.98, 1421.27],
-  ["met5", 0.80, 1521.27],
-  ["met5", 2811.98, 1521.27],
-  ["met5", 0.80, 1621.27],
-  ["met5", 2811.98, 1621.27],
-  ["met5", 0.80, 1721.27],
-  ["met5", 2811.98, 1721.27],
-  ["met5", 0.80, 1821.27],
-  ["met5", 2811.98, 1821.27],
+  ["met5", 0.80, 34.87],
+  ["met5", 2811.98, 34.87],
+  ["met5", 0.80, 134.87],
+  ["met5", 2811.98, 134.87],
+  ["met5", 0.80, 234.87],
+  ["met5", 2811.98, 234.87],
+  ["met5", 0.80, 334.87],
+  ["met5", 2811.98, 334.87],
+  ["met5", 0.80, 434.87],
+  ["met5", 2811.98, 434.87],
+  ["met5", 0.80, 534.87],
+  ["met5", 2811.98, 534.87],
+  ["met5", 0.80, 634.87],
+  ["met5", 2811.98, 634.87],
+  ["met5", 0.80, 734.87],
+  ["met5", 2811.98, 734.87],
+  ["met5", 0.80, 834.87],
+  ["met5", 2811.98, 834.87],
+  ["met5", 0.80, 934.87],
+  ["met5", 2811.98, 934.87],
+  ["met5", 0.80, 1034.87],
+  ["met5", 2811.98, 1034.87],
+  ["met5", 0.80, 1134.87],
+  ["met5", 2811.98, 1134.87],
+  ["met5", 0.80, 1234.87],
+  ["met5", 2811.98, 1234.87],
+  ["met5", 0.80, 1334.87],
+  ["met5", 2811.98, 1334.87],
+  ["met5", 0.80, 1434.87],
+  ["met5", 2811.98, 1434.87],
+  ["met5", 0.80, 1534.87],
+  ["met5", 2811.98, 1534.87],
+  ["met5", 0.80, 1634.87],
+  ["met5", 2811.98, 1634.87],
+  ["met5", 0.80, 1734.87],
+  ["met5", 2811.98, 1734.87],
+  ["met5", 0.80, 1834.87],
+  ["met5", 2811.98, 1834.87],
 ]
 
 # Scan: lockup latches between trees, and the chains added by the layout
