@@ -117,14 +117,29 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.inputs
 # starts from.
 SIGNOFF_SPEF ?= $(FLOW_BUILD)/signoff_spef
 SIGNOFF_OUT ?= build/signoff/murter_rft
+SIGNOFF_SPEF_FILES := $(addprefix $(SIGNOFF_SPEF)/,layout.sha256 antenna.rpt \
+    ss_100C_1v60.spef tt_025C_1v80.spef ff_n40C_1v95.spef)
 signoff-spef:
 	@mkdir -p $(SIGNOFF_SPEF)
 	cp $(SIGNOFF_OUT)/parasitics/*.spef $(SIGNOFF_OUT)/antenna/antenna.rpt $(SIGNOFF_SPEF)/
 	sha256sum $(FINAL)/$(TOP).def > $(SIGNOFF_SPEF)/layout.sha256
 
+# Sign-off's antenna check and extraction of the routed stage, for the ECO
+# The router reads side-area ratios far below sign-off's, so the gates that only a buffer can
+# cure are known only from sign-off's report. The check fails on them here, so its exit status is
+# not taken, but its report must be there.
+ROUTED_SIGNOFF := $(FLOW_BUILD)/signoff_routed
+$(SIGNOFF_SPEF_FILES) &: $(FLOW_BUILD)/7_route.odb
+	rm -f $(FINAL)/$(TOP).def
+	$(MAKE) --no-print-directory final FINAL_STAGE=7_route
+	-signoff run signoff/murter_rft.toml -D flow=$(FLOW_BUILD) --only antenna,parasitics --out $(ROUTED_SIGNOFF) \
+	    > $(ROUTED_SIGNOFF).log 2>&1
+	tail -4 $(ROUTED_SIGNOFF).log
+	$(MAKE) --no-print-directory signoff-spef FINAL_STAGE=7_route SIGNOFF_OUT=$(ROUTED_SIGNOFF)
+
 eco: $(FLOW_BUILD)/8_eco.odb
 $(FLOW_BUILD)/8_eco.inputs: $(FLOW_BUILD)/7_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/eco.tcl flow/clocks.tcl \
-    $(wildcard $(SIGNOFF_SPEF)/*)
+    $(SIGNOFF_SPEF_FILES)
 $(FLOW_BUILD)/8_eco.odb: FLOW_STEP = eco
 $(FLOW_BUILD)/8_eco.odb: export FLOW_SIGNOFF_SPEF = $(SIGNOFF_SPEF)
 $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.inputs
