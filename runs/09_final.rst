@@ -47,7 +47,10 @@ Sign-off
 The full run (26 minutes, with ``-D flow=`` pointing at this run's build folder
 and ``--record``) passed 26 checks, DRC and LVS among them, and failed three::
 
-   SIGNOFF FAIL murter_rft (not signed off): 26 passed; failed: rtl, antenna, sdc
+   FAIL  antenna      0 of 1 items passed, 109 s
+   FAIL  sdc          21 of 23 items passed, 243 s
+   FAIL  rtl          5 of 6 items passed, 935 s
+   SIGNOFF FAIL murter_rft (not signed off): 26 passed; failed: rtl, antenna, sdc; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -101,7 +101,27 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 553,371
      - 50%
+   * - 10 tie-off bands
+     - eco
+     - +0.846
+     - 0
+     - +0.153
+     - 0
+     - 0
+     - 577,785
+     - 51%
+   * - 10 clean checkout
+     - signoff
+     - not recorded
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
-other domain. The build folders of the runs are not kept.
+other domain. Run 10 has the same RTL as run 09, and its clean checkout row is
+filled in from that build once its sign-off has ended. The build folders of the
+runs are not kept.
