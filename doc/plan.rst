@@ -263,7 +263,9 @@ south edge through a 60 um channel between u_err_sram1 and u_err_sram2.
      - west
 
 Every macro edge with used pins faces a channel of at least 60 um, and edges
-with only tie-off pins keep at least 20 um or lie on the core edge. The outline
+with only tie-off pins keep at least 20 um, toward the core edge too. That band
+holds rows with taps, so the tie cells of port 1 stand beside their pins
+instead of driving long wires through the die margin (run 10). The outline
 is 1.5:1, and its area is the standard-cell and SRAM area over the starting
 utilization of 46%. At the first synthesis of the full RTL (36,009 cells,
 418,929 um2 of standard cells) this gives::
