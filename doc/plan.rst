@@ -353,4 +353,6 @@ utilization of 46% gives::
    core area = (399,148 + 1,991,769) / 0.46 = 5.20 mm2
    core      = 2,793 x 1,866 um (1.50:1)
 
-which is the outline that the floorplan script derives from this netlist.
+The floorplan script derives this from the netlist and then rounds the height
+to whole rows that put the SRAM top edges on their routing grid, which gives a
+core of 2,792.7 x 1,846.9 um in run 10.
