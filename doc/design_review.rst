@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone,
-by reviewers who had no part in it. A second set of cases came later from a
-reading of the plan and the requirements. Each finding below is a failing case
-that was worked through the plan, the fix that the plan or the design now
-carries, and the test or run that covers it. "Not yet covered" means exactly
-that: the run that would show it has not been made.
+The plan was reviewed against the requirements alone before any design work,
+and a second set of cases came later from a reading of the plan and the
+requirements. Each finding below is a failing case that was worked through the
+plan, the fix that the plan or the design now carries, and the test or run
+that covers it.
 
 First review
 ------------
@@ -28,8 +27,9 @@ First review
      - Two SRAMs in the south row around a 60 um clock channel, three in the
        north row and an upright SRAM in each south corner. Pin edges get
        60 um channels, tie-off edges 20 um.
-     - The floorplan check in CI (channel widths, orientation, pin sides).
-       Global route with no overflow at the channels: not yet covered.
+     - The floorplan check in CI (channel widths, orientation, pin sides),
+       and global and detailed routing of runs 02 to 11, which ended with no
+       overflow and no violation.
    * - R2
      - serious
      - A flop to mux4 to flop crossing between clk_sym and clk_dsp uses 3.2
@@ -39,8 +39,9 @@ First review
      - Every crossing is flop to flop with a held word and a toggle. The
        crossing registers sit in two small regions with arrivals matched to
        0.1 ns, and one delay cell per bit is allowed for hold.
-     - RTL structure of rft_handoff. Routed timing of the crossing class at
-       ss and ff and the arrival-offset check: not yet covered.
+     - RTL structure of rft_handoff, sign-off slack of run 11 (crossing hold
+       slack 0.226 ns at ff) and ``make clock-report``, whose 0.1 ns offset is
+       missed by run 11 (0.146 ns) and listed as open.
    * - R3
      - serious
      - With a canceller that registers its answer, completing a transfer when
@@ -74,15 +75,17 @@ First review
        untimed, and sign-off rejects an enable that keeps one value in every
        mode.
      - In shift, scan_en is free with an input delay against scan_clk.
-     - The shift-mode SDC and sign-off timing in shift: not yet covered.
+     - The shift-mode SDC and sign-off timing in shift at all three corners
+       in run 11.
    * - R7
      - serious
      - In shift, scan_clk reaches the ring registers 1.5 to 2 ns before the
        clk_sym and clk_dsp registers, because only those trees had a root
        delay line. Ring to clk_dsp shift paths then miss hold.
      - All three trees get a root delay line.
-     - Sign-off timing in shift and the scan shift simulation: not yet
-       covered.
+     - Sign-off timing in shift in run 11, the scan_clk skew of 0.350 ns over
+       all three trees (``make clock-report``) and the scan shift simulation
+       through all eight chains (``make scan-shift``).
    * - R8
      - medium
      - The derived SRAM views kept the 0.04 ns transition limit that no cell
@@ -97,13 +100,14 @@ First review
        that starts at the falling edge has about 2.4 ns to its register.
      - The SDC gives clk_dsp an 8 ns high phase, and read data is registered
        next to the macro.
-     - Placed timing of the SRAM read paths at ss.
+     - Sign-off setup slack at ss in run 11, SRAM read paths included.
    * - R10
      - medium
      - A 24-bit accumulator built as a ripple of full adders takes about 19 ns
        at ss against a 12 ns loop.
      - A fast adder on registered operands, checked at the first synthesis.
-     - First synthesis and placed timing of the lane loop.
+     - First synthesis (the loop met with 2.0 ns to spare at the floorplan)
+       and sign-off setup slack at ss in run 11.
    * - R11
      - low
      - Holding d in the lanes makes the update re-read w, so each pair uses
