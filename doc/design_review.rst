@@ -185,3 +185,50 @@ carried the fixes below, and the runs named in the last column show them.
        registers.
      - Bench run ring: updates 0 to 7 clk_ring cycles after a window start,
        each of which must apply to that burst or the next.
+
+Found during the work
+---------------------
+
+These came up while the RTL and the testbench were written, and are kept here
+with the review's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - medium
+     - rst_ring_n cleared ring_out_ctrl asynchronously. Going from update (11)
+       to idle, the next segment could sample 01 or 10 and run a capture or
+       shift that nobody sent.
+     - The outgoing command and bit change only on clk_ring edges, idle from
+       the third edge after the reset falls.
+     - Bench run reset_ring, which fails on any output change away from an
+       edge, and the four-state check.
+   * - W2
+     - medium
+     - After a gap, the writeback saw the registered loss one cycle late and
+       could raise one more read.
+     - The writeback takes capture's loss decision in the cycle it is made.
+     - Bench run collisions (a window cut after 602 beats).
+   * - W3
+     - low
+     - A tap_ack that rises in the cycle before a request is sampled only on
+       the edge that raises tap_req.
+     - The specification says that such an acknowledge belongs to no
+       transfer, and the block waits for it to fall and rise again.
+     - Bench handshake runs, which race the acknowledge against the request
+       45 times each.
+   * - W4
+     - low
+     - The specification allows readiness anywhere from 4 to 20 clk_sym
+       cycles after a reset, so a change of the settle count inside that
+       window is invisible at the ports.
+     - None: the window is the specification's, and the design is ready after
+       11 to 12 cycles.
+     - Not covered by any test, by construction.
