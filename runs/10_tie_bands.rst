@@ -1,5 +1,5 @@
-Run 10: tie-off bands and clean sign-off
-========================================
+Run 10: tie-off bands
+=====================
 
 Cause
 -----
@@ -85,10 +85,5 @@ the result, so this stands until the trees are tuned again.
 Clean sign-off
 --------------
 
-The final sign-off was started with ``make signoff`` in a fresh clone of
-commit 881dff5, which builds the layout from the sources, runs the sign-off
-command and then the project's own checks. It had not ended when this record
-was written, so its verdict, its figures for runs/signoff.csv and any check
-that it fails are not recorded here yet. Checks not judged on the run 10 layout
-so far: every sign-off check but antenna, placement, slack and electrical,
-and the project's scan, clock and hold checks.
+The same flow was then built from a clean checkout by ``make signoff`` and
+judged by whole sign-off runs. That is run 11 (``runs/11_clean_signoff.rst``).

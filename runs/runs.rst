@@ -110,18 +110,18 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 577,785
      - 51%
-   * - 10 clean checkout
+   * - 11 clean checkout, sign-off
      - signoff
-     - not recorded
-     -
-     -
-     -
-     -
-     -
-     -
+     - +0.880
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 577,785
+     - 50.8%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
-other domain. Run 10 has the same RTL as run 09, and its clean checkout row is
-filled in from that build once its sign-off has ended. The build folders of the
+other domain. Runs 10 and 11 have the same RTL as run 09. Run 11 is run 10's flow built by
+``make signoff`` from a clean checkout, and its slacks are sign-off's. The build folders of the
 runs are not kept.
