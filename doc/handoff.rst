@@ -29,9 +29,9 @@ Hand-off
 Hold buffers and hold slack
 ---------------------------
 
-The table below comes from ``make hold-table`` on the final layout of run 09
-(``runs/09_final.rst``), with the flow's extracted parasitics and the derates
-of each mode's SDC. Hold buffers are the cells that the hold repair inserted.
+The tables below come from ``make hold-table`` on the final layout of run 11,
+built by ``make signoff`` from a clean checkout (``runs/11_clean_signoff.rst``),
+with the flow's extracted parasitics and the derates of each mode's SDC. Hold buffers are the cells that the hold repair inserted.
 The repair does not tag them by path class, so they are counted for the block
 as a whole. Slacks are the worst hold slack in ns of each path class.
 
@@ -43,10 +43,10 @@ as a whole. Slacks are the worst hold slack in ns of each path class.
      - standard-cell area (um2)
      - share (%)
      - limit (%)
-   * - 1112
-     - 6758
-     - 553371
-     - 1.22
+   * - 991
+     - 6193
+     - 577785
+     - 1.07
      - 8
 
 .. list-table::
@@ -55,25 +55,25 @@ as a whole. Slacks are the worst hold slack in ns of each path class.
    * - hold buffer cell
      - count
    * - sky130_fd_sc_hd__clkbuf_1
-     - 600
+     - 499
    * - sky130_fd_sc_hd__dlygate4sd3_1
-     - 284
+     - 286
    * - sky130_fd_sc_hd__buf_2
-     - 112
+     - 74
+   * - sky130_fd_sc_hd__dlygate4sd1_1
+     - 36
    * - sky130_fd_sc_hd__clkdlybuf4s50_1
-     - 79
+     - 35
+   * - sky130_fd_sc_hd__clkbuf_2
+     - 22
+   * - sky130_fd_sc_hd__clkbuf_4
+     - 19
    * - sky130_fd_sc_hd__dlygate4sd2_1
      - 15
-   * - sky130_fd_sc_hd__dlygate4sd1_1
-     - 14
-   * - sky130_fd_sc_hd__clkbuf_2
-     - 3
-   * - sky130_fd_sc_hd__clkbuf_4
-     - 3
-   * - sky130_fd_sc_hd__clkdlybuf4s25_2
-     - 1
    * - sky130_fd_sc_hd__clkdlybuf4s25_1
-     - 1
+     - 3
+   * - sky130_fd_sc_hd__buf_1
+     - 2
 
 .. list-table::
    :header-rows: 1
@@ -86,51 +86,51 @@ as a whole. Slacks are the worst hold slack in ns of each path class.
      - shift tt
      - shift ff
    * - crossing clk_sym to clk_dsp
-     - 1.003
-     - 0.465
-     - 0.264
+     - 0.770
+     - 0.381
+     - 0.226
      - n/a
      - n/a
      - n/a
    * - crossing clk_dsp to clk_sym
-     - 0.816
-     - 0.383
-     - 0.230
+     - 0.977
+     - 0.432
+     - 0.236
      - n/a
      - n/a
      - n/a
    * - SRAM input pins
-     - 0.730
-     - 0.374
-     - 0.230
-     - 0.730
-     - 0.374
-     - 0.230
+     - 0.668
+     - 0.351
+     - 0.218
+     - 0.668
+     - 0.351
+     - 0.218
    * - scan inputs (SCD)
      - n/a
      - n/a
      - n/a
-     - 0.644
-     - 0.297
-     - 0.159
+     - 0.642
+     - 0.290
+     - 0.158
    * - from input ports
-     - 1.345
-     - 0.548
-     - 0.398
-     - 4.895
-     - 6.245
-     - 6.817
+     - 1.254
+     - 0.515
+     - 0.350
+     - 8.467
+     - 8.136
+     - 8.053
    * - to output ports
-     - 3.663
-     - 1.815
-     - 1.072
-     - 4.281
-     - 2.291
-     - 1.490
+     - 3.794
+     - 1.920
+     - 1.169
+     - 0.712
+     - 0.347
+     - 0.206
    * - all paths
-     - 0.628
-     - 0.293
-     - 0.159
-     - 0.628
-     - 0.293
-     - 0.159
+     - 0.642
+     - 0.290
+     - 0.153
+     - 0.642
+     - 0.290
+     - 0.153
