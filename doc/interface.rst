@@ -265,7 +265,7 @@ For each pass, for each pair p in order 0, 1, 2, 3:
    * r(n) = sat_10(e_p(n) - round_8(S(n))).
 
 3. g(t) = sum over n = 63 to 2047 of r(n) x(t, n). It fits 24 bits, since
-   |r x| is at most 1,024 over 1,985 symbols.
+   the magnitude of r x is at most 1,024 over 1,985 symbols.
 4. w(t) = sat_16(w(t) + round_s(g(t))), with s the step_shift taken for the
    burst.
 

@@ -172,8 +172,8 @@ delayed by the residual's latency. At the end of the pair the update is
 written to the current copy. The arithmetic is defined bit for bit in the
 interface specification.
 
-The gradient fits 24 bits because |r x| is at most 1,024 and a pair has 1,985
-residuals, so |g| is at most 2,032,640, below 2^23. The accumulator loop is
+The gradient fits 24 bits because the magnitude of r x is at most 1,024 and a pair has 1,985
+residuals, so the magnitude of g is at most 2,032,640, below 2^23. The accumulator loop is
 one cycle of select, 24-bit add and hold mux, with the product registered ahead
 of it.
 
