@@ -86,3 +86,9 @@ max = 166666
 [[goal]]
 figure = "macro_area_um2"
 min = 1991769
+
+# Outline at RTL freeze: (399,148 um2 of cells + 1,991,769 um2 of SRAM) / 0.46 gives a
+# 5.20 mm2 core of 2,792 x 1,862 um (1.5:1), and a 10 um die margin gives 2,812 x 1,882 um
+[[goal]]
+figure = "die_area_um2"
+max = 5300000
