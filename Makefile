@@ -30,7 +30,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include checks.mk
 
-.PHONY: all views synth floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view layout-image image ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view layout-image image ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -58,6 +58,21 @@ $(FLOW_BUILD)/synth.inputs: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SRAM_VIEW
 $(NETLIST): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(dir $@)
 	$(call synthesize,$(FLOW_BUILD)/synth,$@)
+
+# Trial synthesis at another lane count
+# LANES is a localparam of the top, so a copy of the top with the new value is synthesized in
+# place of rtl/murter_rft.sv. The trial has its own build folder and never feeds the layout.
+LANES ?= 56
+LANES_BUILD ?= build/lanes$(LANES)
+LANES_TOP := $(LANES_BUILD)/rtl/$(TOP).sv
+
+synth-lanes:
+	@mkdir -p $(dir $(LANES_TOP))
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(LANES);/' rtl/$(TOP).sv > $(LANES_TOP)
+	grep -q 'localparam int LANES = $(LANES);' $(LANES_TOP)
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(LANES_BUILD) \
+	    RTL_FILES="$(filter-out rtl/$(TOP).sv,$(RTL_FILES)) $(LANES_TOP)"
+	cat $(LANES_BUILD)/synth/results.rpt
 
 # Floorplan
 floorplan: $(FLOW_BUILD)/1_floorplan.odb

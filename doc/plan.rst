@@ -178,14 +178,23 @@ one cycle of select, 24-bit add and hold mux, with the product registered ahead
 of it.
 
 Lane count. LANES must divide 112, so 56 (two cycles per pair-symbol) and 112
-(one) are the values in the accepted range. The first synthesis of the full
-RTL at 56 lanes gave 36,009 cells, the nearest of the two to the planned
-36,000, so LANES is 56. A later rework of the lanes (rotating gradients, a
-split accumulator carry and a shared tap update) brought the synthesized count
-down to 28,376. The engine alone synthesizes to about 13,000 more cells at 112
-lanes, and the placed block at 56 lanes already holds 49,830 cells (taps and
-fill aside) once scan, clock trees, hold and port buffers and antenna diodes
-are in (run 09), so we kept 56.
+(one) are the values in the accepted range. LANES was set at the trial
+synthesis of the full RTL, where 56 lanes gave 36,009 cells, nearest the
+planned 36,000. A later rework of the lanes (rotating gradients, a split
+accumulator carry and a shared tap update) brought the 56-lane design down to
+28,376 synthesized cells with the same function, and the planned size is
+corrected to that figure. No function was cut and no logic was added to reach
+it. Cell counts here include the seven SRAMs.
+
+The frozen RTL at 112 lanes synthesizes to 43,093 cells, 11,472 of them
+registers, and 523,188 um2 of standard cells (run 12, synthesis only), which is
+52% more cells and 31% more area than at 56. At the starting utilization of 46%
+that needs a core of 5.47 mm2 (2,864 x 1,909 um) instead of 5.20 mm2, and with
+the 10 um margin a die of 5.56 mm2, over the 5.30 mm2 goal. Kept in the present
+core, it would raise the utilization from 46.4% to 48.8%. Its residual path
+also misses the clock by 2.1 ns before repair, against 0.9 ns for the worst
+path at 56. A pass at 56 lanes already fits the 2 ms budget, so halving it buys
+nothing, and LANES stays at 56.
 
 Throughput. Eight passes must end within 2 ms of the burst end, which is
 166,666 clk_dsp cycles, or 20,833 a pass. At LANES = 56 a pass streams
@@ -267,12 +276,7 @@ with only tie-off pins keep at least 20 um, toward the core edge too. That band
 holds rows with taps, so the tie cells of port 1 stand beside their pins
 instead of driving long wires through the die margin (run 10). The outline
 is 1.5:1, and its area is the standard-cell and SRAM area over the starting
-utilization of 46%. At the first synthesis of the full RTL (36,009 cells,
-418,929 um2 of standard cells) this gives::
-
-   core area = (418,929 + 7 x 683.1 x 416.54) / 0.46 = 5.24 mm2
-   core      = 2,804 x 1,880 um
-
+utilization of 46%, as derived from the frozen netlist under RTL freeze below.
 The derivation in detail, the orientation of each SRAM as the LEF requires it,
 the pin spans, the power grid and the scan chains are in the physical design
 note.

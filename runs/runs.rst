@@ -119,9 +119,19 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 577,785
      - 50.8%
+   * - 12 112 lanes, synthesis-only trial
+     - synth
+     -
+     -
+     -
+     -
+     -
+     - 523,188
+     -
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
 other domain. Runs 10 and 11 have the same RTL as run 09. Run 11 is run 10's flow built by
-``make signoff`` from a clean checkout, and its slacks are sign-off's. The build folders of the
-runs are not kept.
+``make signoff`` from a clean checkout, and its slacks are sign-off's. Run 12 synthesizes the
+frozen RTL at 112 lanes and stops there, so its area is synthesis's and it has no layout figures.
+The build folders of the runs are not kept.
