@@ -1,66 +1,360 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``murter_rft`` in the PHY. The
-port behaviour is in the interface specification, and the state of sign-off is
-in the README.
+``murter_rft`` is a flat sky130hd block of 2,812.8 x 1,867.8 um with seven
+512 x 32 SRAMs. It takes two synchronous clocks from the PHY's PLL, a ring
+clock and a scan clock, has one reset for each functional clock and eight scan
+chains. These notes give what the chip team needs to place, feed and time the
+block. Port behaviour is in the interface specification, and the views that go
+with the block are in the hand-off document.
+
+Figures are from run 11, the layout that ``make signoff`` built from a clean
+checkout, with its sign-off reports and the project's checks, unless a line
+says otherwise. They will be refreshed from the closing run.
 
 Clocks
 ------
 
-clk_sym and clk_dsp must come from the same PLL, divided by 4 and by 3, with
-rising edges aligned every 48 ns at the block pins. The block times every path
-between them as a synchronous path with a 4 ns setup window, so a skew between
-the two pins directly eats into that window. The clock pins stand together at
-the middle of the south edge, and the two nets should be routed to them as a
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - waveform at the pin
+     - source
+     - relation
+   * - clk_dsp
+     - 12.0 ns (83.33 MHz)
+     - rises at 0, falls at 8 ns
+     - 250 MHz PLL divided by 3
+     - synchronous to clk_sym
+   * - clk_sym
+     - 16.0 ns (62.5 MHz)
+     - rises at 0, falls at 8 ns
+     - the same PLL divided by 4
+     - rising edges aligned with clk_dsp every 48 ns
+   * - clk_ring
+     - 50.0 ns (20 MHz) or longer
+     - any
+     - ring master
+     - asynchronous to both
+   * - scan_clk
+     - 40.0 ns (25 MHz)
+     - rises at 0, falls at 20 ns
+     - tester
+     - used only with scan_mode at 1
+
+Paths between clk_sym and clk_dsp are timed as synchronous paths and are not
+synchronized. The narrowest setup window is 4 ns (a clk_dsp edge at 12 ns to the
+clk_sym edge at 16 ns), and hold is checked on the aligned edge. The SDC takes
+the two pins as aligned, so any skew between them at the block pins comes
+straight out of the crossing slack. Run 11 leaves 0.880 ns of setup at ss and
+0.226 ns of hold at ff on the crossings. The two clock pins stand 2.8 um apart
+at the middle of the south edge, and the nets should be routed to them as a
 matched pair from the divider.
 
-clk_dsp is timed with a high phase of 8 ns, which covers the duty cycle of a
-divide-by-3. clk_ring may have any phase and frequency up to 20 MHz, but it must
-run while a burst starts, because the passes wait for the configuration from
-the ring. scan_clk is used only with scan_mode at 1.
+clk_dsp is timed with its falling edge 8 ns after the rising edge, which is the
+longer phase of a divide-by-3. The SRAM reads start at that edge, so at the
+block pin the falling edge must come no later than 8 ns after the rising edge.
 
-Insertion delay. The block's trees for clk_sym and clk_dsp are built to reach
-their registers 3.0 to 3.5 ns after the block pin at ss, to balance the
-neighbours' 3.2 ns trees. Port budgets are referred to the clock at the block
-pin.
+clk_ring may have any phase and a frequency up to 20 MHz. It must run while a
+burst starts, because the passes wait for the configuration from the ring.
+scan_clk should be held low in functional operation.
+
+The clock selection at the root of each tree is a plain mux cell. scan_mode
+must therefore change only while clk_sym, clk_dsp, clk_ring and scan_clk are
+stopped low, otherwise a tree can see a short pulse.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's trees for clk_sym and clk_dsp reach their registers 3.0 to 3.5 ns
+after the block pin at ss, so that they line up with the neighbours' 3.2 ns
+trees. The chip should deliver each edge to the block pin at the same time as
+to the neighbours' clock pins. clk_ring gets the same delay, because all three
+trees meet under scan_clk in shift. The figures below are the clock report's,
+without the OCV derates, and count the seven SRAM clock pins with clk_dsp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - ss min to max (mean)
+     - tt mean
+     - ff mean
+   * - clk_sym
+     - 466
+     - 3.150 to 3.284 ns (3.234)
+     - 1.798 ns
+     - 1.215 ns
+   * - clk_dsp
+     - 8,417
+     - 3.054 to 3.404 ns (3.239)
+     - 1.770 ns
+     - 1.184 ns
+   * - clk_ring
+     - 187
+     - 3.112 to 3.226 ns (3.192)
+     - 1.803 ns
+     - 1.214 ns
+   * - scan_clk, shift
+     - 9,070
+     - 3.530 to 3.879 ns (3.714)
+     - 2.028 ns
+     - 1.356 ns
+
+The neighbours' 3.2 ns is a figure at ss. At tt and ff the block's trees should
+be compared with the neighbours' own trees at those corners.
+
+Port budgets
+------------
+
+In functional mode every port budget is referred to the clock at the block
+pin. An input delay of 7.2 ns means that the data reaches the block pin at most
+7.2 ns after the clock edge reaches the block's own clock pin. An output delay
+of 8.0 ns means that the receiver needs the data 8.0 ns before the next edge at
+that pin, and -0.3 ns that it needs it held 0.3 ns after the edge. The block's
+own tree delay is timed inside the block and needs no allowance from the chip.
+Inputs are taken as driven by a
+sky130_fd_sc_hd__buf_4, and outputs as loaded with 15 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay min / max (ns)
+     - output delay min / max (ns)
+     - worst setup / hold slack (ns)
+   * - cap_valid, cap_start, cap_err, cap_tx
+     - clk_sym
+     - 2.0 / 7.2
+     -
+     - 6.775 / 1.647
+   * - tap_ack, tap_rdata
+     - clk_sym
+     - 0.0 / 7.2
+     -
+     - 3.998 / 0.620
+   * - tap_req, tap_we, tap_addr, tap_wdata
+     - clk_sym
+     -
+     - -0.3 / 8.0
+     - 2.523 / 1.189
+   * - ring_in_ctrl, ring_in_data
+     - clk_ring
+     - 0.0 / 20.0
+     -
+     - 17.820 / 0.713
+   * - ring_out_ctrl, ring_out_data
+     - clk_ring
+     -
+     - 0.0 / 20.0
+     - 23.682 / 1.516
+   * - scan_in
+     - clk_dsp, bounded to 12 ns
+     - 0.0 / 0.0
+     -
+     - 4.776 / 0.326
+   * - scan_out
+     - bounded to 12 ns, no hold
+     -
+     -
+     - 9.416 / not timed
+
+Slacks are sign-off's worst over the three corners in func mode, setup at ss
+and hold at ss or ff. The reset ports are asynchronous and have no budget
+against a clock.
+
+In shift mode the tester changes scan_en, scan_in and every functional input
+8 to 16 ns (20 to 40% of scan_clk) after the edge and strobes the outputs 16 ns
+before the next edge. These budgets count from the mean arrival of scan_clk at
+the registers, as ``constraints/clock_reference.tcl`` states them, which is
+about 3.7 ns after the pin at ss, 2.0 ns at tt and 1.4 ns at ff (the scan_clk
+row above). A tester program that counts from the scan_clk pin must add that
+arrival. The worst shift slacks are 8.660 ns for setup (ring_in_ctrl at ss)
+and 0.342 ns for hold (tap_wdata at ff).
 
 Resets
 ------
 
-The three resets may be asserted and released in any order, and each may be
-pulsed alone. Each is synchronized inside the block, so the chip only needs to
-hold one low for at least two cycles of its clock for it to take effect. The
-block is ready for a new window at most 20 clk_sym cycles after the later of
-rst_sym_n and rst_dsp_n is released.
+rst_sym_n, rst_dsp_n and rst_ring_n are active low, asserted asynchronously and
+released through a two-flop synchronizer in their own domain. Each one may be
+asserted alone at any time, and they may be released in any order. The chip
+only needs to hold a reset low for at least two cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - reset
+     - while asserted
+     - after release
+   * - rst_sym_n
+     - Capture and the tap port stop. A window in progress is dropped without
+       a tag, a burst in progress is abandoned and a tap transfer is
+       withdrawn. The status counters, the tag and the symbol index are
+       cleared.
+     - A window is taken at most 20 clk_sym cycles after the later of the
+       rst_sym_n and rst_dsp_n releases.
+   * - rst_dsp_n
+     - A window in progress is counted as lost, a burst in progress is
+       abandoned and a tap transfer is withdrawn. The counters keep their
+       values.
+     - As for rst_sym_n.
+   * - rst_ring_n
+     - step_shift and pass_count return to 8. Ring commands are ignored, and
+       from the third clk_ring edge ring_out_ctrl and ring_out_data are idle
+       and 0. A running burst keeps its configuration, and a burst that waits
+       for one waits for the ring.
+     - Commands are ignored, and not passed on, for 3 to 6 clk_ring cycles.
+
+A withdrawn transfer lowers tap_req within 4 clk_sym cycles and keeps the
+address, data and direction until a later edge, so a canceller never samples a
+request with a partly cleared address. A withdrawn write may or may not have
+been done. No reset causes a tap write other than the writeback of a burst.
+
+At power-up we suggest asserting all three resets, starting the clocks, and
+releasing rst_ring_n first, so that the ring master can program step_shift and
+pass_count before the first window. Any other order works, and a burst that
+starts before the ring is out of reset waits for it.
+
+In shift mode the synchronizers are bypassed, so the reset ports reach the
+registers directly. The tester must hold them high while shifting.
+
+Scan
+----
+
+scan_mode is static. It is 0 in functional operation and 1 for scan, and it is
+a constant in the timing of both modes, so no path from it is timed. With
+scan_mode at 1, scan_clk drives all three trees, every clock gate is open, the
+reset synchronizers are bypassed and the SRAMs are deselected. scan_en selects
+shift. It is held at 0 in functional mode and timed against scan_clk in shift,
+through a tree of 385 buf_8 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - from, to
+     - flops each
+     - lockup latches
+   * - 0 to 7
+     - scan_in[i] to scan_out[i]
+     - 1,106 (8,848 in all)
+     - two dlxtn_1 on chain 0, where it passes from the clk_ring tree to
+       clk_sym and from clk_sym to clk_dsp
+
+Every flop is on a chain except the 215 flops of the SRAM wrappers, whose read
+registers would capture a deselected macro. No chain ends on the first stage of a
+synchronizer. The routed netlist of run 11 shifts bit exact on all eight chains
+in simulation (``make scan-shift``, without timing). No test patterns were
+generated and fault coverage was not measured.
+
+Power
+-----
+
+The block has VPWR and VGND only. The grid is fed where the chip's grid meets
+it, at the ends of the met5 straps on the west and east edges. Each rail has 19
+horizontal met5 straps, 1.6 um wide at a 100 um pitch, and so 38 feed points.
+VPWR straps are centred at y = 38.27 + 100k um and VGND straps at
+y = 34.87 + 100k um (k = 0 to 18), and each ends at x = 0 to 1.6 um and
+x = 2,811.2 to 2,812.8 um.
+
+Static IR drop must stay within 3% of the supply on each rail. This is the
+block's share of the chip's drop, with ideal supplies at all 38 points, and the
+chip's own grid drop adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst static drop
+     - limit
+   * - VPWR
+     - 23.3 mV (1.30%)
+     - 3%
+   * - VGND
+     - 21.9 mV (1.21%)
+     - 3%
+
+The drop was computed at the workload's power of 119.9 mW at tt, with 5 mW
+assumed for each SRAM. A chip grid that
+meets only one edge, or only some of the straps, was not analysed.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span (um)
+     - layer
+   * - west
+     - cap_err
+     - y = 776.9 to 862.6
+     - met3
+   * - west
+     - cap_valid, cap_tx, cap_start
+     - y = 1,325.0 to 1,359.0
+     - met3
+   * - east
+     - tap_we, tap_wdata, tap_req, tap_rdata, tap_ack, tap_addr
+     - y = 1,300.5 to 1,359.0
+     - met3
+   * - north
+     - ring_in_data, ring_in_ctrl, ring_out_data, ring_out_ctrl
+     - x = 2,023.3 to 2,038.5
+     - met2
+   * - south
+     - scan_en, scan_in, scan_out, scan_clk, clk_sym, clk_ring, clk_dsp
+     - x = 1,378.9 to 1,414.7
+     - met2
+   * - south
+     - scan_mode, rst_sym_n, rst_ring_n, rst_dsp_n
+     - x = 1,429.9 to 1,434.1
+     - met2
+
+The south pins enter through a 60 um channel between two SRAMs. Signals inside
+the block use met1 to met4, and the power grid uses met4 and met5.
 
 Cancellers
 ----------
 
 The tap port is a four-phase handshake. A canceller may take any number of
 cycles to answer, but must keep tap_rdata valid while tap_ack is high and must
-lower tap_ack only after tap_req has fallen. A request withdrawn by a reset
-falls without an acknowledge, and the canceller may or may not have done it.
-Its address, data and direction are valid while tap_req is high.
+lower tap_ack only after tap_req has fallen. tap_we, tap_addr and tap_wdata are
+valid while tap_req is high.
 
-Timing budgets
---------------
+Open items
+----------
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
-   * - interface
-     - clock
-     - budget at the block pin
-   * - capture bus (west edge)
-     - clk_sym
-     - input delay 7.2 ns max, 2.0 ns min
-   * - tap port outputs (east edge)
-     - clk_sym
-     - output delay 8.0 ns, held 0.3 ns
-   * - tap port inputs (east edge)
-     - clk_sym
-     - input delay 7.2 ns max, 0 ns min
-   * - ring (north edge)
-     - clk_ring
-     - 20 ns in and out, 0 ns min
+   * - item
+     - state
+   * - clk_sym/clk_dsp crossing offset
+     - The worst crossing pair is clocked 0.146 ns apart at ss, against the
+       plan's 0.1 ns, so ``make clock-report`` fails on run 11. The crossing
+       paths still meet timing with 0.226 ns of hold at ff and 0.880 ns of
+       setup at ss.
+   * - skew between clk_sym and clk_dsp at the pins
+     - No budget has been agreed. It is taken from the crossing slack above.
+   * - readiness after a reset
+     - The specification allows 4 to 20 clk_sym cycles and the design is
+       ready after 11 to 12, but no test tells those apart. The chip should
+       wait the full 20.
+   * - SRAM timing and power
+     - The macro has a typical Liberty view only. Every timing figure that
+       involves an SRAM pin rests on derived ss and ff views, and power and IR
+       drop on 5 mW for each SRAM, so they are estimates.
+   * - metal density
+     - Sign-off did not check density, and DRC and LVS take the SRAMs as the
+       kit's black boxes.
+   * - scan test
+     - Only shifting was simulated. No patterns and no fault coverage.
