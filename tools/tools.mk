@@ -25,3 +25,6 @@ define layout_report
 	    $(LAYPNR) -exit $(1) > $(FLOW_BUILD)/$(2)_$(basename $(notdir $(1)))_$(3).log 2>&1 \
 	    || (tail -30 $(FLOW_BUILD)/$(2)_$(basename $(notdir $(1)))_$(3).log; false)
 endef
+
+# Script on files outside the flow's databases, with its inputs in the environment: $(1) script, $(2) log
+view_session = timeout 900 $(LAYPNR) -exit $(1) > $(2) 2>&1
