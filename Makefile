@@ -30,7 +30,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include checks.mk
 
-.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view layout-image image ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -195,7 +195,9 @@ handoff: $(FINAL)/$(TOP).gds
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_SDC)
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(MAKE) --no-print-directory handoff-view HANDOFF_CORNER=$$corner || exit 1; done
-	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SDC_FUNC) $(SDC_SHIFT) constraints/clock_reference.tcl $(SRAM_VIEWS) $(HANDOFF)/
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_VIEWS) $(HANDOFF)/
+	@mkdir -p $(HANDOFF)/constraints
+	cp constraints/clock_reference.tcl $(HANDOFF)/constraints/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_BUILD)/$(FINAL_STAGE)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner_lib_$(corner)).spef;)
 	ls -l $(HANDOFF)
 
@@ -206,6 +208,42 @@ handoff-view: export FLOW_FINAL_ODB = $(FINAL)/$(TOP).odb
 handoff-view: export FLOW_FINAL_SPEF = $(FLOW_BUILD)/$(FINAL_STAGE)_$(HANDOFF_CORNER).spef
 handoff-view:
 	$(call layout_stage,flow/views.tcl,$(HANDOFF)/views_$(HANDOFF_CORNER).log)
+
+# Every view is read once by the tool that takes it: LEF and netlist by the router, Liberty, SPEF and SDC
+# by its timer, and the GDS by KLayout. The Python step judges what the two sessions saw.
+HANDOFF_CHECK ?= build/checks/handoff
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+# $(1) hand-off folder, $(2) output folder
+define handoff_check_run
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@for part in design_ss design_tt design_ff abstract; do \
+	    env HANDOFF_DIR=$(1) HANDOFF_PART=$$part HANDOFF_OUT=$(2) \
+	        $(call view_session,scripts/checks/handoff_views.tcl,$(2)/$$part.log) || tail -5 $(2)/$$part.log; \
+	done
+	@$(KLAYOUT_PYTHON) scripts/checks/handoff_views.py --views $(1) --out $(2)
+endef
+
+handoff-check:
+	$(call handoff_check_run,$(HANDOFF),$(HANDOFF_CHECK))
+
+# A LEF 10 um narrower than the layout and a tt SPEF cut after half of its nets must each be found.
+HANDOFF_BAD := $(HANDOFF_CHECK)_bad
+handoff-check-bad: tests/cases/handoff_damage.py
+	@rm -rf $(HANDOFF_BAD)
+	$(PYTHON) tests/cases/handoff_damage.py $(HANDOFF) $(HANDOFF_BAD)/views
+	@$(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_BAD)/views HANDOFF_CHECK=$(HANDOFF_BAD)/check \
+	    > $(HANDOFF_BAD)/judge.log 2>&1; status=$$?; \
+	    grep '^FAIL' $(HANDOFF_BAD)/judge.log; \
+	    if [ $$status -ne 0 ] && grep -q '^handoff-check FAIL' $(HANDOFF_BAD)/judge.log \
+	        && grep -q '^FAIL spef tt: [1-9]' $(HANDOFF_BAD)/judge.log \
+	        && grep -q '^FAIL gds: bounding box' $(HANDOFF_BAD)/judge.log \
+	        && ! grep -q '^FAIL spef \(ss\|ff\)' $(HANDOFF_BAD)/judge.log; then \
+	        echo "handoff-check-bad PASS: the narrow LEF and the cut tt SPEF were found"; \
+	    else \
+	        tail -3 $(HANDOFF_BAD)/judge.log; echo "handoff-check-bad FAIL: exit $$status"; exit 1; \
+	    fi
 
 # Layout pictures
 layout-image: doc/layout.png

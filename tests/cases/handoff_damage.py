@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+"""Copy the hand-off views with a LEF 10 um narrower than the layout and a tt SPEF cut after half of its nets."""
+
+import re
+import shutil
+import sys
+from pathlib import Path
+
+source, target = Path(sys.argv[1]).resolve(), Path(sys.argv[2])
+lef_name = "murter_rft.lef"
+spef_name = "murter_rft_tt_025C_1v80.spef"
+
+if not (source / lef_name).is_file() or not (source / spef_name).is_file():
+    sys.exit(f"no hand-off views in {source}")
+if target.exists():
+    shutil.rmtree(target)
+target.mkdir(parents=True)
+for path in source.iterdir():
+    if path.name not in (lef_name, spef_name):
+        (target / path.name).symlink_to(path)
+
+# SIZE of the block macro, 10 um short in x
+text = (source / lef_name).read_text()
+text, count = re.subn(r"(MACRO murter_rft\b.*?SIZE )([\d.]+)( BY [\d.]+ ;)",
+                      lambda match: f"{match.group(1)}{float(match.group(2)) - 10:.3f}{match.group(3)}",
+                      text, count=1, flags=re.S)
+if count != 1:
+    sys.exit(f"no SIZE of murter_rft in {source / lef_name}")
+(target / lef_name).write_text(text)
+
+# The header, the name map and the first half of the nets, cut at a net boundary so that the file still parses
+text = (source / spef_name).read_text()
+starts = [match.start() for match in re.finditer(r"^\*D_NET ", text, flags=re.M)]
+if len(starts) < 2:
+    sys.exit(f"no nets in {source / spef_name}")
+(target / spef_name).write_text(text[:starts[len(starts) // 2]])
+print(f"{target}: {lef_name} 10 um narrow, {spef_name} cut after {len(starts) // 2} of {len(starts)} nets")
