@@ -121,7 +121,7 @@ if {[regexp {^design_(ss|tt|ff)$} $part -> corner]} {
     if {[$master getName] eq $sram} {
       dict incr counts sram
     }
-    if {[string match sky130_fd_sc_hd__sdf* [$master getName]]} {
+    if {[$master findMTerm SCD] ne "NULL"} {
       dict incr counts scan_flops
     }
     if {[llength [get_lib_cells -quiet */[$master getName]]]} {
