@@ -2,7 +2,12 @@ Hand-off
 ========
 
 ``make handoff`` writes the views that chip integration takes, into
-``build/handoff/``, from the final layout:
+``build/handoff/``, from the final layout. The timing model of each corner is
+written in a session of its own, with only that corner's libraries and
+parasitics loaded. A model written with several corners loaded takes the slow
+corner's clock-to-output into its fast view, which would hide hold misses at
+the top. ``make handoff-check`` reads every view back in the tool that takes
+it and ends with a PASS or FAIL line.
 
 .. list-table::
    :header-rows: 1
@@ -12,19 +17,311 @@ Hand-off
    * - ``murter_rft.gds``
      - the layout, with the kit's cells and the SRAMs merged
    * - ``murter_rft.lef``
-     - abstract view, pins on met2 and met3, obstructions to met4
+     - abstract view, signal pins on met2 and met3, power pins on met5, every
+       layer from nwell to met5 obstructed over the whole block
    * - ``murter_rft_<corner>.lib``
-     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each
-       written with only that corner's libraries loaded
+     - timing model of the func mode at ss_100C_1v60, tt_025C_1v80 and
+       ff_n40C_1v95
    * - ``murter_rft.v``
-     - final netlist, with scan
+     - final netlist after the ECO, with the scan chains, fill and tap cells
    * - ``murter_rft_<corner>.spef``
-     - parasitics of the final layout at each corner
+     - parasitics of the final layout at each corner, from the router's
+       extraction
    * - ``murter_rft.func.sdc``, ``murter_rft.shift.sdc``
      - constraints of both modes
+   * - ``constraints/clock_reference.tcl``
+     - the procedure that the shift SDC sources by this relative path
+   * - ``murter_rft.views.sdc``
+     - the func SDC without its driving cells, from which the timing models
+       were written
    * - ``sky130_sram_2kbyte_1rw1r_32x512_8_<corner>.lib``, ``.lef``
      - the derived SRAM views (scaled from the typical view, so estimates) and
        the LEF copy with antenna gate areas
+
+What each view models
+---------------------
+
+The figures in this section come from ``make handoff`` and ``make
+handoff-check`` on the final layout of run 11, the one that ``make signoff``
+built from a clean checkout. They will be refreshed from the release run.
+
+The check reads the netlist with the kit's and the derived SRAM libraries, one
+corner at a time. Each session loads that corner's SPEF and both SDCs, runs
+check_setup in each mode, counts the drivers that the SPEF leaves without
+parasitics and reports the worst slack of both modes. A further session reads
+the abstract LEF and the three timing models, and times a top that holds the
+block as one cell with the func SDC. KLayout reads the GDS. What each view
+showed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - view
+     - read by
+     - seen on run 11
+   * - ``murter_rft.v``
+     - the router, with the kit's LEF and the SRAM LEF
+     - 422,633 instances: 51,999 with a timing view (7 SRAMs and 8,848 scan
+       flops among them) and 370,634 fill and tap cells, 42,166 nets, 165
+       ports
+   * - ``murter_rft_<corner>.spef``
+     - the timer, with the netlist and that corner's libraries
+     - 41,919 nets in each file, and every driver with a load annotated
+   * - ``murter_rft.func.sdc``
+     - the timer, at each corner
+     - 3 clocks, 19 check_setup warnings, all expected (below)
+   * - ``murter_rft.shift.sdc``
+     - the timer, at each corner
+     - 1 clock, 16 check_setup warnings, all expected (below)
+   * - ``murter_rft.lef``
+     - the router
+     - 2,812.78 x 1,867.76 um, 165 signal pins with the names and directions
+       of the netlist's ports, VPWR and VGND with 38 shapes each
+   * - ``murter_rft_<corner>.lib``
+     - the timer, with the kit's libraries of the same corner
+     - 327 arcs at each corner, the same set at all three, pins named as the
+       netlist's ports
+   * - ``murter_rft.gds``
+     - KLayout
+     - one top cell, murter_rft, with the LEF's size as its bounding box, 51
+       layer and datatype pairs, 7 SRAMs and 422,626 standard cells of 218
+       kinds placed in the top (the netlist's count), no empty cell
+
+The flat timing that the check reports on these views, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ss setup
+     - ss hold
+     - tt setup
+     - tt hold
+     - ff setup
+     - ff hold
+   * - func
+     - +0.846
+     - +0.642
+     - +2.079
+     - +0.290
+     - +2.391
+     - +0.153
+   * - shift
+     - +8.533
+     - +0.642
+     - +15.628
+     - +0.290
+     - +17.811
+     - +0.153
+
+Sign-off times the same layout on its own extraction and reports +0.880 ns of
+setup and +0.141 ns of hold. The hand-off SPEF is the router's extraction, and
+at ff it gives 12 ps more hold slack than sign-off does. A chip-level hold
+margin should allow for that.
+
+Netlist
+~~~~~~~
+
+The netlist is the one written after the ECO, the same that sign-off judged.
+It holds the eight stitched chains (8,848 scan flops and two lockup latches),
+the hold and antenna buffers and every fill and tap cell, but no power
+connections. The fill and tap cells have no timing view, and a tool that
+wants one for every instance must be told to skip them.
+
+Parasitics
+~~~~~~~~~~
+
+Each SPEF holds 41,919 of the netlist's 42,166 nets, clock nets included, with
+resistance, ground capacitance and coupling capacitance. The router extracted
+them with the kit's rules, the maximum set at ss, the nominal at tt and the
+minimum at ff. Power nets are not in it, and our timer counts the coupling
+capacitance to ground. Of the drivers that no SPEF annotates, 103 are tie
+cells, whose nets carry constants, and 257 are outputs that drive nothing,
+most of them the data outputs of the unused SRAM read port. Any other driver
+without parasitics fails the check, which is how a truncated SPEF is caught
+(``make handoff-check-bad``, below).
+
+Constraints
+~~~~~~~~~~~
+
+Both SDCs set propagated clocks only when the Tcl variable
+``clock_tree_built`` is 1 before they are read, so the chip team must set it
+(``set ::clock_tree_built 1``), or the clocks stay ideal. The shift SDC
+sources ``constraints/clock_reference.tcl`` and takes its budgets from the
+register clock pin nearest the mean scan_clk arrival. It must therefore be
+read from the hand-off folder, after the netlist and the parasitics.
+
+check_setup warns about the following in both SDCs, and the check fails on
+any other warning:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - mode
+     - warning
+     - reason
+   * - func
+     - no input delay on rst_sym_n, rst_dsp_n, rst_ring_n and scan_clk
+     - the resets carry only a 3 ns bound, and scan_clk is no clock in func
+   * - func
+     - no output delay on scan_out[7:0]
+     - scan_out carries only a 12 ns bound
+   * - func, shift
+     - clk1 of the seven SRAMs unclocked
+     - the second port is unused and its clock tied off
+   * - shift
+     - no input delay on clk_sym, clk_dsp, clk_ring and the three resets
+     - the functional clocks are no clocks in shift, and the resets are held
+   * - shift
+     - D of the three reset synchronizers' first stages unconstrained
+     - the synchronizers are bypassed in shift
+
+Timing models
+~~~~~~~~~~~~~
+
+The models stand for the func mode only. They were written from the func SDC
+without its driving cells, so every arc starts at the block pin, and they hold
+no derates, which the chip's own SDC applies. Each model has these arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - pins
+     - clock
+     - arcs
+   * - cap_valid, cap_start, cap_err[63:0], cap_tx[23:0], tap_ack,
+       tap_rdata[15:0]
+     - clk_sym
+     - setup and hold
+   * - ring_in_ctrl[1:0], ring_in_data
+     - clk_ring
+     - setup and hold
+   * - scan_in[7:1]
+     - clk_dsp
+     - setup and hold
+   * - scan_in[0]
+     - clk_ring
+     - setup and hold
+   * - rst_sym_n, rst_dsp_n, rst_ring_n
+     - clk_sym, clk_dsp, clk_ring
+     - setup only
+   * - tap_req, tap_we, tap_addr[8:0], tap_wdata[15:0]
+     - clk_sym
+     - clock-to-output
+   * - ring_out_ctrl[1:0], ring_out_data
+     - clk_ring
+     - clock-to-output
+   * - scan_out[7:0]
+     - clk_dsp
+     - clock-to-output
+   * - clk_sym, clk_dsp, clk_ring
+     -
+     - period, pulse width, early and late insertion
+   * - scan_clk, scan_en, scan_mode
+     -
+     - none
+
+The func SDC bounds each reset from its pin to its synchronizer at 3 ns and
+drops its hold check, and the model keeps that bound as a setup arc against
+the synchronizer's clock. There are no hold, recovery or removal arcs at the
+resets, because in func mode they reach only synchronizer inputs. The scan
+inputs are launched at clk_dsp with a 12 ns bound, and each becomes a check
+against the clock of the first flop of its chain. Chain 0 starts in the
+clk_ring tree, so scan_in[0] is checked against clk_ring.
+
+The router leaves exceptions with ``-to`` out of a model, so the 12 ns bound
+and the dropped hold check on scan_out are missing, and scan_out is timed as a
+plain clk_dsp output. That is tighter than the SDC and harmless in func mode,
+where nothing reads scan_out. Each output has a late and an early
+clock-to-output group, and the early one carries ``sdf_cond : "1'b1"``, as
+the file's header says. Our timer reads it as the early times. A timer that
+takes it as a condition sees two late arcs instead, which on run 11 differ by
+well under 1 ps (tap_req at ff).
+
+scan_mode and scan_en are held at 0 in func mode, so shift has no model at
+all. The chip must time shift flat, from the netlist, the SPEF and the shift
+SDC, as the check does. Every figure that involves an SRAM pin rests on the
+SRAM views scaled from the typical one (see the design plan, Memories), so it
+is an estimate.
+
+To see that each model carries its own corner's delays, the check times the
+block as one cell at each corner and compares the worst slack of the
+functional port paths (capture bus, tap port and ring) with the flat
+netlist's. They agree within 0.004 ns, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - inputs setup
+     - inputs hold
+     - outputs setup
+     - outputs hold
+   * - ss, model
+     - 3.915
+     - 1.689
+     - 2.510
+     - 3.791
+   * - ss, netlist
+     - 3.915
+     - 1.688
+     - 2.514
+     - 3.794
+   * - tt, model
+     - 6.406
+     - 0.715
+     - 4.805
+     - 1.918
+   * - tt, netlist
+     - 6.406
+     - 0.715
+     - 4.807
+     - 1.920
+   * - ff, model
+     - 7.111
+     - 0.482
+     - 5.718
+     - 1.166
+   * - ff, netlist
+     - 7.111
+     - 0.482
+     - 5.720
+     - 1.169
+
+Abstract
+~~~~~~~~
+
+The LEF is a CLASS BLOCK macro of 2,812.78 x 1,867.76 um with its origin at
+0 0. Its 165 signal pins sit on met3 on the west and east edges (134) and on
+met2 on the north and south edges (31), each with antenna areas for the chip's
+antenna check. VPWR and VGND have 38 met5 shapes each, as many as the feed
+points in the integration notes (Power). One rectangle over the
+whole block obstructs each of nwell, pwell, li1 and met1 to met5, so the chip
+can route nothing across the block, not even on met5. The abstract leaves out
+the block's own wiring and any routing track over it.
+
+Layout
+~~~~~~
+
+The GDS holds the layout with the kit's standard cells and the SRAM macro
+merged in, one top cell, murter_rft, whose bounding box is the LEF's size. It
+holds no metal fill, and sign-off did not check density (see the integration
+notes, Open items).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The views were read only by the router, its timer and KLayout. No other timer
+has read the models or the SDCs, and the ``sdf_cond`` groups above are the
+likeliest place for a difference. The GDS was not compared with the netlist
+here, but sign-off's LVS ran on the same layout in run 11. Shift has no timing
+model. ``make handoff-check-bad`` feeds the check a LEF 10 um narrower than
+the layout and a tt SPEF cut after half of its nets. It finds both (20,857
+drivers with loads but no parasitics at tt, the GDS box against the LEF's
+size), and the ss and ff SPEFs stay clean.
 
 Hold buffers and hold slack
 ---------------------------
