@@ -13,7 +13,8 @@ latest_stage = $(basename $(notdir $(lastword $(sort $(wildcard $(addprefix $(FL
 SCAN_STAGE ?= $(or $(call latest_stage,[3-9]_*.odb),3_global)
 CHECK_STAGE ?= $(call latest_stage,[5-9]_*.odb)
 
-.PHONY: scan-shift scan-shift-bad clock-report clock-report-bad hold-table hold-table-bad check-stage
+.PHONY: scan-shift scan-shift-bad clock-report clock-report-bad hold-table hold-table-bad hold-table-class-bad \
+    check-stage
 
 define newline
 
@@ -135,6 +136,27 @@ hold-table-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl script
 	        echo "hold-table-bad PASS: $$last"; \
 	    else \
 	        echo "$$last"; echo "hold-table-bad FAIL: exit $$status"; exit 1; \
+	    fi
+
+# A hold buffer whose load times nothing (its output cut) must fail the path classes, by name.
+hold-table-class-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl scripts/checks/hold_table.py \
+    tests/cases/hold_cut_load.tcl
+	@rm -rf $(HOLD_BUILD)_class_bad
+	@mkdir -p $(HOLD_BUILD)_class_bad
+	env CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(HOLD_BUILD)_class_bad/bad.odb \
+	    $(call layout_check,tests/cases/hold_cut_load.tcl,$(HOLD_BUILD)_class_bad/bad_db.log)
+	$(call layout_measure,scripts/checks/hold_table.tcl,$(HOLD_BUILD)_class_bad/bad.odb,$(HOLD_BUILD)_class_bad)
+	@$(PYTHON) scripts/checks/hold_table.py $(HOLD_BUILD)_class_bad --rst $(HOLD_BUILD)_class_bad/hold_table.rst \
+	    > $(HOLD_BUILD)_class_bad/judge.log; status=$$?; \
+	    grep '^hold_cut_load: ' $(HOLD_BUILD)_class_bad/bad_db.log; \
+	    hold=$$(sed -n 's/^hold_cut_load: \(hold[0-9]*\) drives .*/\1/p' $(HOLD_BUILD)_class_bad/bad_db.log); \
+	    grep '^FAIL' $(HOLD_BUILD)_class_bad/judge.log; \
+	    last=$$(tail -1 $(HOLD_BUILD)_class_bad/judge.log); \
+	    if [ $$status -eq 1 ] && [ -n "$$hold" ] && grep -q "^FAIL hold buffer $$hold " $(HOLD_BUILD)_class_bad/judge.log \
+	        && echo "$$last" | grep -q '^hold-table FAIL: [0-9]* of [0-9]* hold buffers in no path class$$'; then \
+	        echo "hold-table-class-bad PASS: $$hold was found in no path class, $$last"; \
+	    else \
+	        echo "$$last"; echo "hold-table-class-bad FAIL: exit $$status"; exit 1; \
 	    fi
 
 # Continuous integration

@@ -326,11 +326,16 @@ size), and the ss and ff SPEFs stay clean.
 Hold buffers and hold slack
 ---------------------------
 
-The tables below come from ``make hold-table`` on the final layout of run 11,
-built by ``make signoff`` from a clean checkout (``runs/11_clean_signoff.rst``),
-with the flow's extracted parasitics and the derates of each mode's SDC. Hold buffers are the cells that the hold repair inserted.
-The repair does not tag them by path class, so they are counted for the block
-as a whole. Slacks are the worst hold slack in ns of each path class.
+The tables below come from ``make hold-table`` on the final layout of run 11
+(``8_eco``), built by ``make signoff`` from a clean checkout
+(``runs/11_clean_signoff.rst``), with the flow's extracted parasitics and the
+derates of each mode's SDC, one mode and one corner per session. Hold buffers
+are the cells that the hold repair inserted and named hold<number>: in run 11,
+334 at the clock-tree stage, 423 at global routing and 234 in the ECO stage.
+Each of these repairs ran in one session with the three corners of both modes
+loaded, so a buffer belongs to no single corner or mode: the count and area of
+each path class below are one figure for the layout, the same in every column,
+and stand beside the worst hold slack of that class at each mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -372,62 +377,181 @@ as a whole. Slacks are the worst hold slack in ns of each path class.
    * - sky130_fd_sc_hd__buf_1
      - 2
 
+Each hold buffer is given the path classes of the paths through it. The check
+traces the buffer back to its startpoints (input ports, register clock pins)
+and forward to its endpoints (register data and scan pins, SRAM pins, output
+ports), in each mode over the arcs that the timer uses there, through any
+logic, since hold buffers also sit at input ports and ahead of gates, not only
+ahead of buffers and register pins. Every startpoint and endpoint found make a
+path through the buffer. A path to an output port, an SRAM input or a scan pin
+(SCD, SCE) is of that class; else a path from an input port is a port path;
+else the launching and capturing clocks of the func mode decide: clk_sym to
+clk_dsp or clk_dsp to clk_sym is a crossing, one clock is "register, one
+clock", clk_ring with either other clock is a crossing with clk_ring. A
+register pin that the func mode does not reach from the buffer is taken from
+the shift mode, where every register runs on scan_clk (one clock). A buffer
+whose paths fall in several classes is counted once, in a row of its own for
+that combination. A buffer that reaches a load of none of these kinds, or no
+endpoint at all, fails the check (``make hold-table-class-bad`` shows this on
+a copy of the layout with one hold buffer's load cut off). For run 11, the
+classes of the timer's own paths through each buffer (both modes, ss) were
+compared once with this tracing and agree for all 991 buffers.
+
+The slack columns give the worst hold slack in ns of all paths of the class,
+with or without a hold buffer, by the same definitions: the crossing rows run
+from the registers of one clock to the register data pins of the other, and
+"from input ports" ends on register data pins only. The last column is the
+worst setup slack of the crossing paths at ss in func mode: the clk_sym and
+clk_dsp edges are 4 ns apart, and every hold buffer on a crossing path takes
+its delay out of that window. With these parasitics the clk_dsp to clk_sym
+crossing, at 0.846 ns, holds the block's worst setup slack at ss.
+
 .. list-table::
    :header-rows: 1
 
    * - path class
+     - hold buffers
+     - area (um2)
      - func ss
      - func tt
      - func ff
      - shift ss
      - shift tt
      - shift ff
+     - setup, func ss
    * - crossing clk_sym to clk_dsp
+     - 287
+     - 1131
      - 0.770
      - 0.381
      - 0.226
      - n/a
      - n/a
      - n/a
+     - 1.232
    * - crossing clk_dsp to clk_sym
+     - 60
+     - 294
      - 0.977
      - 0.432
      - 0.236
      - n/a
      - n/a
      - n/a
+     - 0.846
+   * - register, one clock
+     - 66
+     - 338
+     - 0.644
+     - 0.296
+     - 0.153
+     - 0.644
+     - 0.296
+     - 0.153
+     -
+   * - crossing with clk_ring
+     - 58
+     - 254
+     - no hold check
+     - no hold check
+     - no hold check
+     - n/a
+     - n/a
+     - n/a
+     -
    * - SRAM input pins
+     - 0
+     - 0
      - 0.668
      - 0.351
      - 0.218
      - 0.668
      - 0.351
      - 0.218
-   * - scan inputs (SCD)
-     - n/a
-     - n/a
-     - n/a
+     -
+   * - scan pins (SCD, SCE)
+     - 105
+     - 579
      - 0.642
      - 0.290
      - 0.158
+     - 0.642
+     - 0.290
+     - 0.158
+     -
    * - from input ports
-     - 1.254
-     - 0.515
-     - 0.350
-     - 8.467
-     - 8.136
-     - 8.053
+     - 343
+     - 3283
+     - 1.688
+     - 0.715
+     - 0.482
+     - 10.727
+     - 9.362
+     - 8.898
+     -
    * - to output ports
+     - 31
+     - 123
      - 3.794
      - 1.920
      - 1.169
      - 0.712
      - 0.347
      - 0.206
-   * - all paths
+     -
+   * - several: register, one clock + crossing with clk_ring
+     - 31
+     - 116
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + from input ports
+     - 10
+     - 75
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - all hold buffers, all paths
+     - 991
+     - 6193
      - 0.642
      - 0.290
      - 0.153
      - 0.642
      - 0.290
      - 0.153
+     -
+
+What the attribution does not do:
+
+* It does not say which path or which mode and corner a buffer was inserted
+  for: the repair records none of this. A buffer counts in every class that
+  a path through it belongs to, whether or not that path needed it. A buffer
+  that feeds both a crossing and a same-clock endpoint goes into the
+  combination row, not into both rows and not split by area; run 11 has no
+  such buffer, but 31 buffers serve one clock and a crossing with clk_ring,
+  and 10 one clock and an input port.
+* It follows the timer's arcs with each mode's case analysis, but not the
+  SDC's exceptions. Hold between clk_ring and the other two clocks is dropped
+  in func mode, so the 58 buffers on clk_ring crossings alone serve only the
+  shift mode, where those paths run on scan_clk; the 31 of the combination
+  also serve a one-clock path that func mode checks.
+* In shift mode every register runs on scan_clk, so the crossing paths are
+  timed there too, as one clock: the shift columns of "register, one clock"
+  include them, and the crossing rows have func figures only.
+* The scan pins keep their hold checks in func mode (scan_en low only
+  selects D), so the scan row has func figures, and the block's worst hold
+  path at func ss ends on a scan pin. The earlier table's "from input
+  ports" row also held the paths from scan_in to the first scan pins (its
+  1.254 ns at func ss and 8.467 ns at shift ss); they are now in the scan
+  row only.
+* Hold buffers are found by their names; a buffer that a later step renames
+  is not counted.
