@@ -161,6 +161,7 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.inputs
 	$(call layout_stage,flow/eco.tcl,$(FLOW_BUILD)/8_eco.log)
 	$(call layout_report,flow/clock_report.tcl,8_eco,func)
 	$(call layout_report,flow/clock_report.tcl,8_eco,shift)
+	@grep '^8_eco: ' $(FLOW_BUILD)/8_eco_clock_report_func.log
 
 # Final files of the last layout stage
 FINAL_STAGE ?= 8_eco

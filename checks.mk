@@ -13,7 +13,7 @@ latest_stage = $(basename $(notdir $(lastword $(sort $(wildcard $(addprefix $(FL
 SCAN_STAGE ?= $(or $(call latest_stage,[3-9]_*.odb),3_global)
 CHECK_STAGE ?= $(call latest_stage,[5-9]_*.odb)
 
-.PHONY: scan-shift scan-shift-bad clock-report clock-report-bad hold-table hold-table-bad hold-table-class-bad \
+.PHONY: scan-shift scan-shift-bad clock-report clock-report-bad clock-pairs hold-table hold-table-bad hold-table-class-bad \
     check-stage
 
 define newline
@@ -94,6 +94,17 @@ clock-report: check-stage $(CHECK_INPUTS) scripts/checks/clock_report.tcl script
 	@mkdir -p $(CLOCK_BUILD)
 	$(call layout_measure,scripts/checks/clock_report.tcl,$(CHECK_DB),$(CLOCK_BUILD))
 	$(PYTHON) scripts/checks/clock_report.py $(CLOCK_BUILD) --rst $(CHECKS_BUILD)/clock_report.rst
+
+# Clock branches of the worst crossing pairs at ss, a report for diagnosis with no pass or fail
+CLOCK_PAIRS ?= 20
+
+clock-pairs: check-stage $(CHECK_INPUTS) scripts/checks/crossing_branches.tcl
+	@mkdir -p $(CLOCK_BUILD)
+	env CHECK_DB=$(CHECK_DB) CHECK_MODE=func CHECK_CORNER=ss CHECK_SDC=$(SDC_FUNC) CHECK_PAIRS=$(CLOCK_PAIRS) \
+	    CHECK_SPEF=$(wildcard $(FLOW_BUILD)/$(CHECK_STAGE)_ss.spef) CHECK_VIEWS=$(VIEWS) \
+	    CHECK_RC=$(FLOW_BUILD)/layer_rc.tcl CHECK_OUT=$(CLOCK_BUILD)/pairs_ss.tsv \
+	    $(call layout_check,scripts/checks/crossing_branches.tcl,$(CLOCK_BUILD)/pairs_ss.log)
+	@grep -c '^pair' $(CLOCK_BUILD)/pairs_ss.tsv
 
 # A delay cell as the leaf clock buffer of crossing capture flops must fail the crossing offset.
 clock-report-bad: check-stage $(CHECK_INPUTS) scripts/checks/clock_report.tcl scripts/checks/clock_report.py \

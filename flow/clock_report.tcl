@@ -18,3 +18,6 @@ if {[file exists $build_dir/${stage}_ss.spef]} {
 # Arrivals without derates, at ss, the latest corner
 unset_timing_derate
 report_clock_arrivals $build_dir/${stage}_clocks_$::env(FLOW_REPORT_MODE).rpt
+if {$::env(FLOW_REPORT_MODE) eq "func"} {
+  crossing_summary $stage
+}

@@ -128,8 +128,14 @@ proc size_delay_line {name pins target {estimate 1}} {
   set line {}
   while {$error > $::flow(delay_line_tolerance)} {
     set count [llength $line]
-    set net [[$mux findITerm X] getNet]
-    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -net [$net getName] -location $location \
+    # The crossing branch on the same mux output keeps its own line.
+    set loads {}
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match crossing_* [[$iterm getInst] getName]]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $loads -location $location \
                   -buffer_name "clock_delay_${name}_$count" -net_name "clock_delay_${name}_${count}_net"]
     if {$estimate} {
       estimate_parasitics -placement
@@ -231,4 +237,542 @@ proc report_clock_arrivals {file} {
     puts [format "  %.3f %s" {*}$pin]
   }
   sta::redirect_file_end
+}
+
+# Crossing branches
+# Both ends of every clk_sym/clk_dsp crossing are clocked from branches of their own, one a clock, which
+# are built as mirror images: the same cells at the same places, a leaf pair beside each group of
+# crossing registers, a middle pair over each group of leaves, a hub pair and a root pair by the clock
+# muxes. The pairs' offset then rests only on the routed wires, at every corner, since both sides take
+# the same cells. A line of delay cells, sized for both branches alike, brings them to the trees' mean.
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Crossing registers by clock, grouped into sets that no pair leaves
+proc crossing_components {} {
+  set clock_of {}
+  set parent {}
+  foreach {from to} {clk_sym clk_dsp clk_dsp clk_sym} {
+    foreach pair [crossing_pairs $from $to] {
+      lassign $pair launch capture
+      set names [list [get_full_name $launch] [get_full_name $capture]]
+      dict set clock_of [lindex $names 0] [string range $from 4 end]
+      dict set clock_of [lindex $names 1] [string range $to 4 end]
+      set roots {}
+      foreach name $names {
+        if {![dict exists $parent $name]} {
+          dict set parent $name $name
+        }
+        while {[dict get $parent $name] ne $name} {
+          set name [dict get $parent $name]
+        }
+        lappend roots $name
+      }
+      dict set parent [lindex $roots 1] [lindex $roots 0]
+    }
+  }
+  set components {}
+  dict for {name clock} $clock_of {
+    set root $name
+    while {[dict get $parent $root] ne $root} {
+      set root [dict get $parent $root]
+    }
+    dict lappend components $root [list $clock $name]
+  }
+  return [dict values $components]
+}
+
+# Leaf groups: components joined while they stay within the radius and under the fanout on both clocks
+proc crossing_leaf_groups {components} {
+  set block [ord::get_db_block]
+  set items {}
+  foreach component $components {
+    set points {}
+    foreach member $component {
+      set inst [$block findInst [file dirname [lindex $member 1]]]
+      lappend points [instance_center $inst]
+    }
+    lappend items [list [centroid $points] $component $points]
+  }
+  set groups {}
+  foreach item [lsort -real -index {0 0} $items] {
+    lassign $item center component points
+    set chosen -1
+    set best_distance $::flow(crossing_leaf_radius)
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_center members group_points
+      set distance [manhattan $center $group_center]
+      if {$distance > $best_distance} continue
+      set counts {sym 0 dsp 0}
+      foreach member [concat $members $component] {
+        dict incr counts [lindex $member 0]
+      }
+      if {max([dict get $counts sym], [dict get $counts dsp]) > $::flow(crossing_leaf_fanout)} continue
+      set chosen $index
+      set best_distance $distance
+    }
+    if {$chosen < 0} {
+      lappend groups [list $center $component $points]
+    } else {
+      lassign [lindex $groups $chosen] group_center members group_points
+      set members [concat $members $component]
+      set group_points [concat $group_points $points]
+      lset groups $chosen [list [centroid $group_points] $members $group_points]
+    }
+  }
+  return $groups
+}
+
+# Points split into k groups by a few rounds of k-means, seeded along x
+proc split_points {points count} {
+  set sorted [lsort -real -index 0 $points]
+  set centers {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centers [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach point $points {
+      set best 0
+      for {set index 1} {$index < $count} {incr index} {
+        if {[manhattan $point [lindex $centers $index]] < [manhattan $point [lindex $centers $best]]} {
+          set best $index
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set centers [lmap group $members center $centers {expr {[llength $group] ? [centroid $group] : $center}}]
+  }
+  set indices [lrepeat $count {}]
+  for {set point 0} {$point < [llength $points]} {incr point} {
+    set best 0
+    for {set index 1} {$index < $count} {incr index} {
+      if {[manhattan [lindex $points $point] [lindex $centers $index]] < [manhattan [lindex $points $point] [lindex $centers $best]]} {
+        set best $index
+      }
+    }
+    lset indices $best [concat [lindex $indices $best] $point]
+  }
+  return [list $centers $indices]
+}
+
+proc crossing_buffer {master name location input output} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign $location x y
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc crossing_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Buffers of the built trees left without loads, up to the clock muxes
+proc remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc build_crossing_branches {} {
+  set block [ord::get_db_block]
+  set groups [crossing_leaf_groups [crossing_components]]
+
+  # Leaf pairs
+  set leaves {}
+  set centers {}
+  set index 0
+  foreach group $groups {
+    lassign $group center members
+    set counts {sym 0 dsp 0}
+    foreach member $members {
+      dict incr counts [lindex $member 0]
+    }
+    set fanout [expr {max([dict get $counts sym], [dict get $counts dsp])}]
+    foreach {limit master} $::flow(crossing_leaf_cells) {
+      if {$fanout <= $limit} break
+    }
+    foreach clock {sym dsp} {
+      set net [crossing_net crossing_leaf_${clock}_$index]
+      foreach member $members {
+        lassign $member member_clock pin
+        if {$member_clock ne $clock} continue
+        set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      dict set leaves $clock $index [list $master $net]
+    }
+    lappend centers $center
+    incr index
+  }
+  puts "clock: [llength $groups] crossing leaf pairs, [remove_idle_clock_buffers] idle tree buffers removed"
+
+  # Levels of middle pairs over the leaves, up to one hub pair, and the root pair by the muxes.
+  # Each level groups the one below by place, at most the middle fanout a group.
+  set levels [list $centers]
+  set groupings {}
+  while {[llength [lindex $levels end]] > 1} {
+    set below [lindex $levels end]
+    lassign [split_points $below [expr {int(ceil([llength $below] / double($::flow(crossing_middle_fanout))))}]] \
+      above members
+    lappend levels $above
+    lappend groupings $members
+  }
+  foreach clock {sym dsp} {
+    set mux [clock_mux $clock]
+    set mux_net [[$mux findITerm X] getNet]
+    set root_net [crossing_net crossing_root_${clock}]
+    crossing_buffer $::flow(crossing_root_cell) crossing_root_$clock [instance_center $mux] $mux_net $root_net
+    set inputs [list $root_net]
+    for {set level [expr {[llength $groupings] - 1}]} {$level >= 0} {incr level -1} {
+      set outputs {}
+      foreach center [lindex $levels [expr {$level + 1}]] group [lindex $groupings $level] input $inputs {
+        set index [llength $outputs]
+        set name crossing_middle${level}_${clock}_$index
+        set net [crossing_net $name]
+        crossing_buffer $::flow(crossing_middle_cell) $name $center $input $net
+        foreach member $group {
+          dict set feeds $member $net
+        }
+        lappend outputs $net
+      }
+      set inputs {}
+      for {set member 0} {$member < [llength [lindex $levels $level]]} {incr member} {
+        lappend inputs [dict get $feeds $member]
+      }
+    }
+    for {set leaf 0} {$leaf < [llength $centers]} {incr leaf} {
+      lassign [dict get $leaves $clock $leaf] master net
+      crossing_buffer $master crossing_leaf_${clock}_$leaf [lindex $centers $leaf] [lindex $inputs $leaf] $net
+    }
+  }
+  set middle_centers [concat {*}[lrange $levels 1 end]]
+  global_connect
+  puts "clock: crossing branches of [llength $middle_centers] middle and [llength $centers] leaf pairs"
+}
+
+# Crossing lines: delay cells between each clock mux and its crossing root, the same cells on both
+proc crossing_line {clock} {
+  set line {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^crossing_line_${clock}_(\\d+)\$" [$inst getName]]} {
+      lappend line $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $line]
+}
+
+proc crossing_branch_pins {} {
+  set pins {}
+  foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [string match crossing_leaf_* [$net getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Registers of a tree that hang on its main branch
+proc main_tree_pins {root} {
+  set pins {}
+  foreach pin [tree_clock_pins $root] {
+    if {![string match crossing_leaf_* [[[sta::sta_to_db_pin $pin] getNet] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The line grows from the mux end, one cell on each branch at a time, while a cell brings the mean of
+# the crossing registers closer to the target. Every cell of the list is tried in both lines at once.
+proc size_crossing_lines {target {estimate 1}} {
+  set cells $::flow(delay_line_cells)
+  set pins [crossing_branch_pins]
+  set error [expr {$target - [mean_arrival $pins]}]
+  while {$error > $::flow(delay_line_tolerance)} {
+    set count [llength [crossing_line sym]]
+    set buffers {}
+    foreach clock {sym dsp} {
+      set first [expr {$count ? [lindex [crossing_line $clock] 0] : [[ord::get_db_block] findInst crossing_root_$clock]}]
+      lassign [instance_center [clock_mux $clock]] x y
+      set location [list $x [expr {$y + $::flow(crossing_line_offset)}]]
+      unset_dont_touch [get_cells [$first getName]]
+      lappend buffers [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins [$first getName]/A] \
+                         -location $location -buffer_name [format "crossing_line_%s_%02d" $clock [expr {99 - $count}]] \
+                         -net_name [format "crossing_line_%s_%02d_net" $clock [expr {99 - $count}]]]
+      set_dont_touch [get_cells [$first getName]]
+    }
+    set best ""
+    set best_error $error
+    foreach cell $cells {
+      foreach buffer $buffers {
+        replace_cell $buffer $cell
+      }
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set trial [expr {$target - [mean_arrival $pins]}]
+      if {abs($trial) < abs($best_error) - 0.001} {
+        set best $cell
+        set best_error $trial
+      }
+    }
+    if {$best eq ""} {
+      remove_buffers $buffers
+      break
+    }
+    foreach buffer $buffers {
+      replace_cell $buffer $best
+      set_dont_touch $buffer
+    }
+    set error $best_error
+  }
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  puts [format "clock: crossing lines of %s, mean arrival %.3f ns against %.3f" \
+    [lmap inst [crossing_line sym] {[$inst getMaster] getName}] [mean_arrival $pins] $target]
+}
+
+# Branch cells and nets are left alone by timing repair
+proc protect_crossing_branches {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match crossing_* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match crossing_* [$net getName]]} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
+
+# Worst pair, tree means and spreads
+proc crossing_summary {tag} {
+  set worst 0.0
+  set worst_pair ""
+  foreach pair [concat [crossing_pairs clk_sym clk_dsp] [crossing_pairs clk_dsp clk_sym]] {
+    lassign $pair launch capture
+    set offset [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pair "[get_full_name $launch] to [get_full_name $capture]"
+    }
+  }
+  puts [format "%s: worst crossing pair %.3f ns, %s" $tag $worst $worst_pair]
+  foreach root {dsp sym ring} {
+    set pins [tree_clock_pins $root]
+    puts [format "%s: %s tree mean %.3f ns, spread %.3f ns" $tag $root [mean_arrival $pins] [spread $pins]]
+  }
+  set pins [crossing_branch_pins]
+  if {[llength $pins]} {
+    puts [format "%s: crossing branches mean %.3f ns, spread %.3f ns" $tag [mean_arrival $pins] [spread $pins]]
+  }
+  return $worst
+}
+
+# Branch pairs balanced: level by level from the top, each pair takes the cell, the same on both
+# clocks, that brings its registers closest to the earliest arrival that every pair of the level can
+# reach. On the leaves the slew at the registers must stay within the tree's aim.
+# Register clock pins below a branch buffer, both clocks' copies
+proc branch_pins {name} {
+  set pins {}
+  foreach clock {sym dsp} {
+    set pending [list [string map [list _sym_ _${clock}_] $name]]
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      foreach iterm [[[[[ord::get_db_block] findInst $current] findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match crossing_* [$inst getName]]} {
+          lappend pending [$inst getName]
+        } else {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+}
+
+proc balance_level {level {estimate 1}} {
+  set block [ord::get_db_block]
+  set pairs {}
+  for {set index 0} {[$block findInst crossing_${level}_sym_$index] ne "NULL"} {incr index} {
+    lappend pairs $index
+  }
+  if {[llength $pairs] < 2} {
+    return
+  }
+  # Slew is judged at the registers only on the leaves, which buffer the levels above again.
+  set slew_limit [expr {$level eq "leaf" ? $::flow(clock_slew) : 1e9}]
+
+  # Arrival of each pair with every cell whose slew at the registers stays within the aim
+  set choices {}
+  foreach index $pairs {
+    set pins [branch_pins crossing_${level}_sym_$index]
+    set buffers [list [get_cells crossing_${level}_sym_$index] [get_cells crossing_${level}_dsp_$index]]
+    foreach buffer $buffers {
+      unset_dont_touch $buffer
+    }
+    set kept [get_property [lindex $buffers 0] ref_name]
+    set options [list $kept [mean_arrival $pins]]
+    foreach cell $::flow(crossing_balance_cells) {
+      foreach buffer $buffers {
+        replace_cell $buffer $cell
+      }
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      if {[worst_slew $pins] <= $slew_limit} {
+        lappend options $cell [mean_arrival $pins]
+      }
+    }
+    foreach buffer $buffers {
+      replace_cell $buffer $kept
+    }
+    dict set choices $index $options
+  }
+
+  # The target is the earliest arrival that every pair can reach, or half-way where the ranges miss
+  set earliest_end ""
+  set latest_start ""
+  dict for {index options} $choices {
+    set arrivals [dict values $options]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set earliest_end [expr {$earliest_end eq "" ? $high : min($earliest_end, $high)}]
+    set latest_start [expr {$latest_start eq "" ? $low : max($latest_start, $low)}]
+  }
+  set target [expr {$earliest_end >= $latest_start ? $latest_start : ($earliest_end + $latest_start) / 2.0}]
+  dict for {index options} $choices {
+    set best ""
+    foreach {cell arrival} $options {
+      if {$best eq "" || abs($arrival - $target) < $best_error} {
+        set best $cell
+        set best_error [expr {abs($arrival - $target)}]
+      }
+    }
+    foreach clock {sym dsp} {
+      replace_cell [get_cells crossing_${level}_${clock}_$index] $best
+      set_dont_touch [get_cells crossing_${level}_${clock}_$index]
+    }
+  }
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  set pins [crossing_branch_pins]
+  puts [format "clock: crossing %s pairs balanced to %.3f ns, branch mean %.3f ns, spread %.3f ns" $level $target \
+    [mean_arrival $pins] [spread $pins]]
+}
+
+proc balance_crossing_branches {{estimate 1}} {
+  set block [ord::get_db_block]
+  for {set level 0} {[$block findInst crossing_middle${level}_sym_0] ne "NULL"} {incr level} {}
+  for {incr level -1} {$level >= 0} {incr level -1} {
+    balance_level middle$level $estimate
+  }
+  balance_level leaf $estimate
+}
+
+# Root evening
+# The two muxes drive different loads, so the branches start a few tens of ps apart. The root cells are
+# the one place where the branches may differ: each clock's root takes the cell of the list that gives
+# the smallest worst offset over all pairs.
+proc worst_pair_offset {} {
+  set worst 0.0
+  foreach pair [concat [crossing_pairs clk_sym clk_dsp] [crossing_pairs clk_dsp clk_sym]] {
+    lassign $pair launch capture
+    set worst [expr {max($worst, abs([get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]))}]
+  }
+  return $worst
+}
+
+proc even_crossing_roots {{estimate 1}} {
+  set roots [list [get_cells crossing_root_sym] [get_cells crossing_root_dsp]]
+  foreach root $roots {
+    unset_dont_touch $root
+  }
+  set kept [lmap root $roots {get_property $root ref_name}]
+  set start [worst_pair_offset]
+  set best $start
+  foreach sym_cell $::flow(crossing_root_cells) {
+    foreach dsp_cell $::flow(crossing_root_cells) {
+      replace_cell [lindex $roots 0] $sym_cell
+      replace_cell [lindex $roots 1] $dsp_cell
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set worst [worst_pair_offset]
+      if {$worst < $best - 0.001} {
+        set best $worst
+        set kept [list $sym_cell $dsp_cell]
+      }
+    }
+  }
+  foreach root $roots cell $kept {
+    replace_cell $root $cell
+    set_dont_touch $root
+  }
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  puts [format "clock: crossing roots %s, worst pair from %.3f to %.3f ns" $kept $start $best]
 }

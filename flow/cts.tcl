@@ -9,9 +9,15 @@ estimate_parasitics -placement
 
 # Trees
 # The clock muxes stay by the clock pins, so that scan_clk reaches all three at once in shift mode.
+# The muxes take the strongest size, so that the wires after them, which every repair routes again,
+# move the trees little.
 foreach name {dsp sym ring} {
-  set mux [clock_mux $name]
-  $mux setPlacementStatus LOCKED
+  replace_cell [get_cells [[clock_mux $name] getName]] $::flow(clock_mux_cell)
+}
+set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+detailed_placement
+foreach name {dsp sym ring} {
+  [clock_mux $name] setPlacementStatus LOCKED
 }
 
 # scan_clk is no clock in the func SDC, so neither the input buffers nor the tree builder give
@@ -52,27 +58,33 @@ clock_tree_synthesis -apply_ndr none -no_gate_clones -max_slew $::flow(clock_sle
 estimate_parasitics -placement
 puts [format "clock: trees built with cluster size %d" $best_size]
 
+# Crossing branches
+# The registers of the clk_sym/clk_dsp crossings leave the built trees for mirrored branches of their
+# own (build_crossing_branches in clocks.tcl), so that both ends of a pair are clocked alike.
+unset_timing_derate
+build_crossing_branches
+estimate_parasitics -placement
+balance_crossing_branches
+
 # Root delay lines
 # Every tree gets a line of delay cells right after its clock mux, so that all three reach their
-# registers at the same insertion at ss (size_delay_line in clocks.tcl).
+# registers at the same insertion at ss (size_delay_line in clocks.tcl). clk_dsp sets the insertion,
+# and clk_sym, clk_ring and the crossing branches follow its mean.
 # Measurements go without derates; the SDC is read again after the lines are in.
-set dsp_pins [tree_clock_pins dsp]
-set sym_pins [tree_clock_pins sym]
+set dsp_pins [main_tree_pins dsp]
+set sym_pins [main_tree_pins sym]
 set ring_pins [tree_clock_pins ring]
-foreach {root pins} [list dsp $dsp_pins sym $sym_pins ring $ring_pins] {
+foreach {root pins} [list dsp $dsp_pins sym $sym_pins ring $ring_pins crossing [crossing_branch_pins]] {
   puts [format "clock: %s built tree, %d registers, mean arrival %.3f ns, spread %.3f ns" $root [llength $pins] \
     [mean_arrival $pins] [spread $pins]]
 }
-
-# clk_dsp sets the insertion, the crossing registers of clk_sym follow their clk_dsp partners,
-# and clk_ring follows clk_dsp as a whole so that the three trees meet under scan_clk.
 size_delay_line dsp $dsp_pins $::flow(clock_insertion)
-set crossings [crossing_clock_pins clk_dsp clk_sym [crossing_clock_pins clk_sym clk_dsp]]
-set dsp_crossing [dict values [dict get $crossings clk_dsp]]
-set sym_crossing [dict values [dict get $crossings clk_sym]]
-puts "clock: [llength $sym_crossing] clk_sym and [llength $dsp_crossing] clk_dsp registers on crossings"
-size_delay_line sym $sym_crossing [mean_arrival $dsp_crossing]
+size_delay_line sym $sym_pins [mean_arrival $dsp_pins]
 size_delay_line ring $ring_pins [mean_arrival $dsp_pins]
+size_crossing_lines [mean_arrival $dsp_pins]
+even_crossing_roots
+protect_crossing_branches
+crossing_summary clock
 
 # Constraints with propagated clocks, both modes
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
-# ECO on the routed layout: delay lines trimmed to the extracted trees, crossing pairs evened,
-# timing repair on extracted parasitics, incremental route and fill
+# ECO on the routed layout: delay lines trimmed to the extracted trees, timing repair on extracted
+# parasitics, the crossing roots evened, incremental route and fill
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clocks.tcl
@@ -57,9 +57,11 @@ remove_fillers
 proc trim_line {name pins target} {
   set cells $::flow(delay_line_cells)
   set line {}
+  set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match "clock_delay_${name}_*" [$inst getName]]} {
       lappend line [get_cells [$inst getName]]
+      lappend before [[$inst getMaster] getName]
     }
   }
   set error [expr {$target - [mean_arrival $pins]}]
@@ -82,71 +84,95 @@ proc trim_line {name pins target} {
     [lmap buffer $line {get_property $buffer ref_name}] [expr {-$start}] [expr {-$error}]]
   # A line that no choice of sizes brings within tolerance is built again, cell by cell.
   if {abs($error) > $::flow(delay_line_tolerance)} {
+    # The new cells take the old names, so their nets are marked for routing by name.
     foreach buffer $line {
       unset_dont_touch $buffer
+      dict unset ::routed [get_full_name $buffer]
     }
     remove_buffers $line
     size_delay_line $name $pins $target 0
   }
+  set after {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "clock_delay_${name}_*" [$inst getName]]} {
+      lappend after [[$inst getMaster] getName]
+    }
+  }
+  return [expr {$after ne $before}]
 }
 
-# Clock rounds
-# Each round trims the lines and evens out the crossing pairs, routes the touched nets again and
-# extracts them at ss, until the trees and pairs are within their limits on extracted wires.
-proc even_crossings {} {
-  set pairs [concat [crossing_pairs clk_sym clk_dsp] [crossing_pairs clk_dsp clk_sym]]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] crossing_delay_*]]
-  foreach pair $pairs {
-    lassign $pair launch capture
-    set offset [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
-    if {abs($offset) <= $::flow(crossing_offset)} continue
-    set early [expr {$offset < 0 ? $capture : $launch}]
-    set worst [pin_offset $pairs $early]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $early]]]
-    lassign [$inst getLocation] x y
-    set buffer [insert_buffer -buffer_cell [lindex $::flow(delay_line_cells) 0] -load_pins [list $early] \
-                  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                  -buffer_name crossing_delay_$count -net_name crossing_delay_${count}_net]
-    set kept ""
-    set best $worst
+proc crossing_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match crossing_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Crossing lines trimmed together: each position takes the same cell on both branches
+proc trim_crossing_lines {target} {
+  set pins [crossing_branch_pins]
+  set before [lmap inst [concat [crossing_line sym] [crossing_line dsp]] {[$inst getMaster] getName}]
+  set error [expr {$target - [mean_arrival $pins]}]
+  set start $error
+  foreach sym [crossing_line sym] dsp [crossing_line dsp] {
+    set buffers [list [get_cells [$sym getName]] [get_cells [$dsp getName]]]
+    foreach buffer $buffers {
+      unset_dont_touch $buffer
+    }
+    set kept [get_property [lindex $buffers 0] ref_name]
     foreach cell $::flow(delay_line_cells) {
-      replace_cell $buffer $cell
-      set trial [pin_offset $pairs $early]
-      if {$trial < $best - 0.001} {
-        set best $trial
+      foreach buffer $buffers {
+        replace_cell $buffer $cell
+      }
+      set trial [expr {$target - [mean_arrival $pins]}]
+      if {abs($trial) < abs($error) - 0.001} {
+        set error $trial
         set kept $cell
       }
     }
-    if {$kept eq ""} {
-      remove_buffers $buffer
-      puts [format "eco: %s stays %.3f ns from its partner" [get_full_name $early] $worst]
-      continue
+    foreach buffer $buffers {
+      replace_cell $buffer $kept
+      set_dont_touch $buffer
     }
-    replace_cell $buffer $kept
-    set_dont_touch $buffer
-    incr count
-    puts [format "eco: %s gets a %s, worst pair from %.3f to %.3f ns" [get_full_name $early] $kept $worst $best]
   }
-}
-
-proc worst_crossing {} {
-  set worst 0.0
-  foreach pair [concat [crossing_pairs clk_sym clk_dsp] [crossing_pairs clk_dsp clk_sym]] {
-    lassign $pair launch capture
-    set offset [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
-    set worst [expr {max($worst, abs($offset))}]
+  puts [format "eco: crossing lines %s, mean arrival off target by %.3f ns, now %.3f ns" \
+    [lmap inst [crossing_line sym] {[$inst getMaster] getName}] [expr {-$start}] [expr {-$error}]]
+  # Branches still early get more cells at the mux end.
+  if {$error > $::flow(delay_line_tolerance)} {
+    size_crossing_lines $target 0
   }
-  return $worst
+  set after [lmap inst [concat [crossing_line sym] [crossing_line dsp]] {[$inst getMaster] getName}]
+  return [expr {$after ne $before}]
 }
 
 # Legal placement, and the wires of every net whose cells moved or changed since the last route
+# Cells that are neither new nor resized since the last route are locked while the new ones are
+# legalized, so that no routed neighbour moves. A moved clock buffer would have its whole branch
+# routed again, which shifts the tree by more than the trims that caused it.
+proc legalize_changed {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $::routed $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc route_again {} {
   global build_dir
   set block [ord::get_db_block]
-  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
-  detailed_placement
+  legalize_changed
   set after [cell_places]
   set touched {}
   dict for {name place} $after {
@@ -171,7 +197,7 @@ proc route_again {} {
   # Antennas of the rerouted nets
   global_route -start_incremental
   repair_antennas $::flow(diode_cell) {*}$::flow(antenna_options) -ratio_margin $::flow(antenna_margin)
-  detailed_placement
+  legalize_changed
   global_route -end_incremental
   detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_time_limit $::flow(route_time_limit)
   set ::routed [cell_places]
@@ -261,27 +287,44 @@ if {$count} {
   extract_corners 8_eco_round {ss}
 }
 
-for {set round 1} {$round <= $::flow(eco_clock_rounds)} {incr round} {
+# Clock rounds
+# Each round trims the root lines on extracted wires: clk_dsp to the insertion target, and clk_sym,
+# clk_ring and the crossing lines to the clk_dsp mean. The crossing pairs are not touched here, since
+# their branches are mirrored. The rounds end when a round changes no cell; a line that no size brings
+# closer leaves its cells as they are, so every round after the first changes fewer cells.
+set round 0
+while 1 {
+  incr round
   unset_timing_derate
-  set crossings [crossing_clock_pins clk_dsp clk_sym [crossing_clock_pins clk_sym clk_dsp]]
-  set dsp_error [expr {$::flow(clock_insertion) - [mean_arrival [tree_clock_pins dsp]]}]
-  set crossing [worst_crossing]
-  puts [format "eco: round %d, clk_dsp %.3f ns off target, worst crossing pair %.3f ns apart" $round $dsp_error $crossing]
-  if {abs($dsp_error) <= $::flow(clock_insertion_tolerance) && $crossing <= $::flow(crossing_offset)} {
+  crossing_summary "eco: round $round"
+  set dsp_main [main_tree_pins dsp]
+  set changed 0
+
+  # The branch levels were balanced on placement estimates, so the first round balances them again
+  # on extracted wires.
+  if {$round == 1} {
+    set before [lmap inst [crossing_cells] {[$inst getMaster] getName}]
+    balance_crossing_branches 0
+    incr changed [expr {[lmap inst [crossing_cells] {[$inst getMaster] getName}] ne $before}]
+  }
+  if {abs($::flow(clock_insertion) - [mean_arrival $dsp_main]) > $::flow(clock_insertion_tolerance)} {
+    incr changed [trim_line dsp $dsp_main $::flow(clock_insertion)]
+  }
+  set target [mean_arrival $dsp_main]
+  foreach {name pins} [list sym [main_tree_pins sym] ring [tree_clock_pins ring]] {
+    if {abs($target - [mean_arrival $pins]) > $::flow(delay_line_tolerance)} {
+      incr changed [trim_line $name $pins $target]
+    }
+  }
+  if {abs($target - [mean_arrival [crossing_branch_pins]]) > $::flow(delay_line_tolerance)} {
+    incr changed [trim_crossing_lines $target]
+  }
+  if {!$changed} {
+    puts "eco: round $round changed no line cell, clock rounds end"
     break
   }
-  # The lines move whole trees, so a round that changes them leaves the single registers to the
-  # next round, which sees the new trees on extracted wires.
-  set sym_error [expr {[mean_arrival [dict values [dict get $crossings clk_dsp]]] - \
-                       [mean_arrival [dict values [dict get $crossings clk_sym]]]}]
-  if {abs($dsp_error) > $::flow(clock_insertion_tolerance)} {
-    trim_line dsp [tree_clock_pins dsp] $::flow(clock_insertion)
-    trim_line ring [tree_clock_pins ring] [mean_arrival [tree_clock_pins dsp]]
-    trim_line sym [dict values [dict get $crossings clk_sym]] [mean_arrival [dict values [dict get $crossings clk_dsp]]]
-  } elseif {abs($sym_error) > $::flow(delay_line_tolerance)} {
-    trim_line sym [dict values [dict get $crossings clk_sym]] [mean_arrival [dict values [dict get $crossings clk_dsp]]]
-  } else {
-    even_crossings
+  if {$round >= $::flow(eco_clock_rounds)} {
+    error "eco: clock rounds changed cells in each of $round rounds"
   }
   route_again
   extract_corners 8_eco_round {ss}
@@ -295,6 +338,30 @@ repair_timing -setup -skip_pin_swap -setup_margin $::flow(setup_margin)
 repair_timing -hold -hold_margin $::flow(hold_margin)
 
 # Route the repairs
+route_again
+
+# Crossing evening
+# With hold repair routed, the root pair of the crossing branches is sized once more on extracted
+# wires, and only those two cells change before the last route. Arrivals are read without derates,
+# which are then set again from each mode's SDC.
+proc restore_derates {} {
+  foreach {mode sdc} [list func $::env(FLOW_SDC) shift $::env(FLOW_SDC_SHIFT)] {
+    set_mode $mode
+    set file [open $sdc]
+    foreach line [split [read $file] "\n"] {
+      if {[string match set_timing_derate* $line]} {
+        eval $line
+      }
+    }
+    close $file
+  }
+  set_mode func
+}
+
+extract_corners 8_eco_even {ss}
+unset_timing_derate
+even_crossing_roots 0
+restore_derates
 route_again
 
 # Fill

@@ -51,7 +51,7 @@ set ::flow(cts_cluster_sizes) {40 24 32 48 64}
 # own aim (163 ps at ss) left 657 pins at up to 160 ps at tt.
 set ::flow(clock_slew) 0.15
 set ::flow(scan_clock_buffer) sky130_fd_sc_hd__clkbuf_4
-set ::flow(clock_insertion) 3.25
+set ::flow(clock_insertion) 3.30
 set ::flow(delay_line_cells) {
   sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_2
   sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
@@ -62,9 +62,31 @@ set ::flow(delay_line_cells) {
 set ::flow(delay_line_tolerance) 0.02
 # clk_sym and clk_dsp arrivals of the two registers of a crossing path may differ this much
 set ::flow(crossing_offset) 0.1
-# The ECO trims the trees on extracted wires in rounds until clk_dsp is this close to its target
+# Crossing branches: leaf groups within this Manhattan radius (um) and fanout a clock, leaf cells by
+# fanout, middle buffers over this many leaves, hub and root cells
+set ::flow(crossing_leaf_radius) 50.0
+set ::flow(crossing_leaf_fanout) 8
+set ::flow(crossing_leaf_cells) {4 sky130_fd_sc_hd__clkbuf_2 8 sky130_fd_sc_hd__clkbuf_4}
+set ::flow(crossing_middle_fanout) 4
+set ::flow(crossing_middle_cell) sky130_fd_sc_hd__clkbuf_8
+set ::flow(crossing_root_cell) sky130_fd_sc_hd__clkbuf_16
+set ::flow(clock_mux_cell) sky130_fd_sc_hd__mux2_8
+# Crossing line cells sit this far north of the muxes (um), clear of the main lines
+set ::flow(crossing_line_offset) 15.0
+set ::flow(crossing_root_cells) {
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+  sky130_fd_sc_hd__buf_16
+}
+set ::flow(crossing_balance_cells) {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+# The ECO trims the trees on extracted wires in rounds until clk_dsp is this close to its target.
+# A round that changes no cell ends them; still changing after this many rounds stops the flow.
 set ::flow(clock_insertion_tolerance) 0.05
-set ::flow(eco_clock_rounds) 3
+set ::flow(eco_clock_rounds) 6
 
 # Timing repair after the tree
 set ::flow(setup_margin) 0.1
