@@ -58,35 +58,10 @@ if {$core_height < $sram_width + $channel + $sram_height + 2 * $band_y} {
   error [format "core height %.1f um leaves no band above the upright SRAMs" $core_height]
 }
 
-# Rows and SRAM top edges
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly in the past.
-# The core bottom is chosen for the south row, whose flat SRAMs sit one band above it, and the
-# row count for the north row, whose top edges sit one band below the core top.
-set grid $::flow(sram_top_grid)
-set offset $::flow(sram_top_offset)
-# The core corner snaps to the site grid, so the bottom is searched among whole rows.
-set best_error $grid
-for {set row [expr {int(ceil($::flow(die_margin) / $row_height))}]} {$row < [expr {int(ceil($::flow(die_margin) / $row_height)) + 12}]} {incr row} {
-  set top [expr {$row * $row_height + $band_y + $sram_height}]
-  set error [expr {abs(fmod($top - $offset + $grid, $grid))}]
-  set error [expr {min($error, $grid - $error)}]
-  if {$error < $best_error - 0.01} {
-    set best_error $error
-    set core_bottom [expr {$row * $row_height}]
-  }
-}
-set rows [expr {int(round($core_height / $row_height))}]
-set best_rows $rows
-set best_error $grid
-for {set candidate [expr {$rows - 5}]} {$candidate <= $rows + 5} {incr candidate} {
-  set top [expr {$core_bottom + $candidate * $row_height - $band_y}]
-  set error [expr {abs(fmod($top - $offset + $grid, $grid))}]
-  set error [expr {min($error, $grid - $error)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_rows $candidate
-  }
-}
+# Rows
+# The core corner snaps to the site grid and the height to whole rows.
+set core_bottom [expr {ceil($::flow(die_margin) / $row_height) * $row_height}]
+set best_rows [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$best_rows * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_left [expr {ceil($::flow(die_margin) / $site_width) * $site_width}]
@@ -124,7 +99,26 @@ set placements [list \
   u_err_sram2 MX [expr {$middle + $channel / 2.0}] $south_y \
   u_err_sram3 R270 [expr {$east - $sram_height}] $south_y]
 
+# Flat SRAMs: met3 pins on met3 tracks
+# The flat SRAMs' port pins on met3 (horizontal) are 0.38 um high, at 0.68k + 0.19 um from the macro
+# origin in every flat orientation, and met3 tracks run at 0.34 + 0.68k um from the die origin. A pin
+# that a track misses can only be reached off track, so the origin is moved up to 0.68 um into the
+# core until the tracks run through the middle of the pins. Upright SRAMs turn these pins across
+# the tracks, which then always reach them.
+proc track_offset {y} {
+  set pitch $::flow(met3_pitch)
+  return [expr {fmod(fmod($::flow(sram_met3_origin) - $y, $pitch) + $pitch, $pitch)}]
+}
+
 foreach {name orient x y} $placements {
+  if {$orient in {R0 MX MY R180}} {
+    set shift [track_offset $y]
+    # The north row moves down, away from the core edge.
+    if {$y == $north_y && $shift > 0} {
+      set shift [expr {$shift - $::flow(met3_pitch)}]
+    }
+    set y [expr {$y + $shift}]
+  }
   set matches [lsearch -all -inline -glob [lmap inst $srams {$inst getName}] "*${name}*"]
   if {[llength $matches] != 1} {
     error "SRAM $name matches [llength $matches] instances"
@@ -137,6 +131,27 @@ foreach {name orient x y} $placements {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
+  if {$orient in {R0 MX MY R180}} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] ne "met3"} continue
+          set center [expr {([$shape yMin] + [$shape yMax]) / 2.0}]
+          lassign [$inst getLocation] origin_x origin_y
+          if {$orient in {MX R180}} {
+            set center [expr {[[$inst getMaster] getHeight] - $center}]
+          }
+          set track [expr {($origin_y + $center) / double($dbu) - 0.34}]
+          set miss [expr {abs($track - round($track / $::flow(met3_pitch)) * $::flow(met3_pitch))}]
+          set worst [expr {max($worst, $miss)}]
+        }
+      }
+    }
+    if {$worst > 0.005} {
+      error [format "SRAM %s met3 pins lie up to %.3f um off the met3 tracks" $name $worst]
+    }
+  }
   puts [format "floorplan: %-12s %-5s at (%.2f, %.2f) to (%.2f, %.2f)" $name $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]

@@ -17,8 +17,9 @@ set ::flow(aspect) 1.5
 set ::flow(die_margin) 10.0
 set ::flow(channel) 60.0
 set ::flow(tie_margin) 20.0
-set ::flow(sram_top_grid) 6.9
-set ::flow(sram_top_offset) 0.8
+# met3 track pitch, and the flat SRAM origin that puts the tracks through the middle of its met3 pins
+set ::flow(met3_pitch) 0.68
+set ::flow(sram_met3_origin) 0.15
 set ::flow(tap_distance) 14
 
 # Power grid
