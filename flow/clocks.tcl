@@ -342,37 +342,29 @@ proc crossing_leaf_groups {components} {
   return $groups
 }
 
-# Points split into k groups by a few rounds of k-means, seeded along x
-proc split_points {points count} {
-  set sorted [lsort -real -index 0 $points]
-  set centers {}
-  for {set index 0} {$index < $count} {incr index} {
-    lappend centers [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set members [lrepeat $count {}]
-    foreach point $points {
-      set best 0
-      for {set index 1} {$index < $count} {incr index} {
-        if {[manhattan $point [lindex $centers $index]] < [manhattan $point [lindex $centers $best]]} {
-          set best $index
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $point]]
+# Points split into groups of at most the fanout by halving each group across its longer side at
+# the median, so that the groups of a level are alike in size and reach. Gives the group centres and
+# the indices of the points in each group.
+proc split_points {points fanout} {
+  set groups [list [lsearch -all -not -exact $points {}]]
+  set done {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    if {[llength $group] <= $fanout} {
+      lappend done $group
+      continue
     }
-    set centers [lmap group $members center $centers {expr {[llength $group] ? [centroid $group] : $center}}]
+    set xs [lmap index $group {lindex $points $index 0}]
+    set ys [lmap index $group {lindex $points $index 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{points axis a b} {
+      expr {[lindex $points $a $axis] < [lindex $points $b $axis] ? -1 : 1}}} $points $axis] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
   }
-  set indices [lrepeat $count {}]
-  for {set point 0} {$point < [llength $points]} {incr point} {
-    set best 0
-    for {set index 1} {$index < $count} {incr index} {
-      if {[manhattan [lindex $points $point] [lindex $centers $index]] < [manhattan [lindex $points $point] [lindex $centers $best]]} {
-        set best $index
-      }
-    }
-    lset indices $best [concat [lindex $indices $best] $point]
-  }
-  return [list $centers $indices]
+  set centers [lmap group $done {centroid [lmap index $group {lindex $points $index}]}]
+  return [list $centers $done]
 }
 
 proc crossing_buffer {master name location input output} {
@@ -463,8 +455,7 @@ proc build_crossing_branches {} {
   set groupings {}
   while {[llength [lindex $levels end]] > 1} {
     set below [lindex $levels end]
-    lassign [split_points $below [expr {int(ceil([llength $below] / double($::flow(crossing_middle_fanout))))}]] \
-      above members
+    lassign [split_points $below $::flow(crossing_middle_fanout)] above members
     lappend levels $above
     lappend groupings $members
   }

@@ -7,6 +7,39 @@ if {$::env(FLOW_STEP) eq "global"} {
   read_constraints
   set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
 
+  # Crossing cluster
+  # Both ends of every clk_sym/clk_dsp crossing are placed in one region at the core centre, so that
+  # the mirrored clock branches that reach them stay short and alike (build_crossing_branches in
+  # clocks.tcl). The region is sized for the registers at the cluster density and is open to other cells.
+  source $flow_dir/clocks.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach component [crossing_components] {
+    foreach member $component {
+      lappend members [$block findInst [file dirname [lindex $member 1]]]
+    }
+  }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  set height [expr {sqrt($area / $::flow(crossing_cluster_density) / $::flow(crossing_cluster_aspect))}]
+  set width [expr {$height * $::flow(crossing_cluster_aspect)}]
+  set core [$block getCoreArea]
+  set center_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+  set center_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set region [odb::dbRegion_create $block crossing_cluster]
+  odb::dbBox_create $region [expr {int(($center_x - $width / 2.0) * $dbu)}] [expr {int(($center_y - $height / 2.0) * $dbu)}] \
+    [expr {int(($center_x + $width / 2.0) * $dbu)}] [expr {int(($center_y + $height / 2.0) * $dbu)}]
+  set group [odb::dbGroup_create $region crossing_cluster]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "place: %d crossing registers in a %.0f x %.0f um region at (%.0f, %.0f)" [llength $members] \
+    $width $height $center_x $center_y]
+
   # Global placement
   # Timing-driven, with no repair inside the placer: the scan nets are not stitched yet.
   global_placement -timing_driven -keep_resize_below_overflow 0 -density $::flow(place_density) \

@@ -42,6 +42,9 @@ set ::flow(scan_en_fanout) 24
 # Placement
 set ::flow(place_density) 0.60
 set ::flow(place_padding) 1
+# Region of the crossing registers: their area over this density, this many times wider than tall
+set ::flow(crossing_cluster_density) 0.3
+set ::flow(crossing_cluster_aspect) 2.0
 
 
 # Clock trees
@@ -69,7 +72,7 @@ set ::flow(crossing_leaf_radius) 50.0
 set ::flow(crossing_leaf_fanout) 8
 set ::flow(crossing_leaf_cells) {4 sky130_fd_sc_hd__clkbuf_2 8 sky130_fd_sc_hd__clkbuf_4}
 set ::flow(crossing_middle_fanout) 4
-set ::flow(crossing_middle_cell) sky130_fd_sc_hd__clkbuf_8
+set ::flow(crossing_middle_cell) sky130_fd_sc_hd__clkbuf_16
 set ::flow(crossing_root_cell) sky130_fd_sc_hd__clkbuf_16
 set ::flow(clock_mux_cell) sky130_fd_sc_hd__mux2_8
 # Crossing line cells sit this far north of the muxes (um), clear of the main lines
