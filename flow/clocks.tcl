@@ -379,8 +379,9 @@ proc crossing_buffer {master name location input output} {
   return $inst
 }
 
+# A net takes its driver's name with a suffix, since a netlist may not give a wire and a cell one name.
 proc crossing_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
   $net setSigType CLOCK
   return $net
 }
