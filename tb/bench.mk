@@ -4,7 +4,12 @@ BENCH_TOP := murter_rft_tb
 BENCH_BUILD ?= build/tb
 BENCH_THREADS ?= 3
 BENCH_PERIOD_NS ?= 12
-BENCH_FILES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/murter_rft_tb.sv
+BENCH_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/murter_rft_tb.sv
+# The clock gate monitor reaches into the design by hierarchical names, which sign-off's own runs
+# of the bench do not allow, so only these builds bind it in.
+BENCH_FILES := $(BENCH_SOURCES) tb/rft_burst_phases.sv tb/rft_gate_monitor.sv
+# A layout's netlist runs the bench with the idle dump in place of the monitor
+BENCH_DUMP_FILES := $(BENCH_SOURCES) tb/rft_burst_phases.sv tb/rft_idle_dump.sv
 BENCH_VECTORS := $(wildcard tests/cases/*.hex)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
 
@@ -23,18 +28,23 @@ BENCH_CELLS := -DFUNCTIONAL -DUNIT_DELAY= -v $(BENCH_CELL_DIR)/primitives.v -v $
 
 bench_comma := ,
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build clock-gates-bad
 
 $(BENCH_SRAM_COPY): $(BENCH_SRAM_MODEL)
 	@mkdir -p $(dir $@) $(BENCH_BUILD)/obj
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
 
-$(BENCH_BIN): $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES)
+# Bench build: $(1) build folder, $(2) RTL files
+define bench_compile
 	verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/obj \
-	    $(BENCH_CELLS) $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
-	    || { tail -40 $(BENCH_BUILD)/build.log; exit 1; }
+	    --top-module $(BENCH_TOP) -Mdir $(1)/obj \
+	    $(BENCH_CELLS) $(BENCH_SRAM_COPY) $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	    || { tail -40 $(1)/build.log; exit 1; }
+endef
+
+$(BENCH_BIN): $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES)
+	$(call bench_compile,$(BENCH_BUILD),$(RTL_FILES))
 
 bench-build: $(BENCH_BIN)
 
@@ -50,8 +60,35 @@ bench: $(BENCH_BIN) $(BENCH_VECTORS)
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
 	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
 	    printf '%-28s %6.1f s  %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}"; \
-	    grep '^FIGURE' $$log || true; \
+	    grep '^FIGURE\|^CLOCK GATES' $$log || true; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
 	        grep -m 20 'ERROR\|Error' $$log; exit 1; \
 	    fi; \
 	done
+
+# Clock gate check on a broken copy of the RTL
+# The patch holds the gate of lane group 3 open, and the workload run must fail on that gate alone.
+CLOCK_GATES_BAD := $(BENCH_BUILD)/clock_gates_bad
+CLOCK_GATES_PATCH := tests/cases/clock_gate_held_open.patch
+CLOCK_GATES_LOG := $(CLOCK_GATES_BAD)/test_workload.log
+
+clock-gates-bad: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS) $(CLOCK_GATES_PATCH)
+	@rm -rf $(CLOCK_GATES_BAD)
+	@mkdir -p $(CLOCK_GATES_BAD)/rtl $(CLOCK_GATES_BAD)/obj
+	cp $(RTL_FILES) $(CLOCK_GATES_BAD)/rtl/
+	patch -s -p1 -d $(CLOCK_GATES_BAD)/rtl < $(CLOCK_GATES_PATCH)
+	$(call bench_compile,$(CLOCK_GATES_BAD),$(addprefix $(CLOCK_GATES_BAD)/rtl/,$(notdir $(RTL_FILES))))
+	@$(CLOCK_GATES_BAD)/obj/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(CLOCK_GATES_LOG) 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep '^BENCH ' $(CLOCK_GATES_LOG) | tail -n 1); \
+	    found=$$(grep -m 1 'clock gate u_engine.lane_group\[3\].u_group_gate toggled .* between the end of a writeback' \
+	        $(CLOCK_GATES_LOG)); \
+	    others=$$(grep '^ERROR' $(CLOCK_GATES_LOG) | grep -v 'clock gate u_engine.lane_group\[3\].u_group_gate toggled'); \
+	    grep '^CLOCK GATES' $(CLOCK_GATES_LOG); \
+	    if [ $$status -ne 0 ] && echo "$$verdict" | grep -q '^BENCH FAIL' && [ -n "$$found" ] && [ -z "$$others" ]; then \
+	        echo "clock-gates-bad PASS: $$verdict"; echo "  $$found"; \
+	    else \
+	        echo "$$others" | head -5; \
+	        echo "clock-gates-bad FAIL: exit $$status, $${verdict:-no verdict}, held gate $${found:+found}$${found:-not found}"; \
+	        exit 1; \
+	    fi

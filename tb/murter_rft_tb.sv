@@ -110,6 +110,7 @@ module murter_rft_tb;
   real     sym_period_ns;
   int      errors;
   string   phase;
+  event    run_end;
 
   // Vectors
   logic [87:0] workload_window [0:BEATS-1];
@@ -541,6 +542,7 @@ module murter_rft_tb;
       default:      fail("unknown +test");
     endcase
 
+    -> run_end;
     sym_cycles(20);
     errors += canc.errors + ring.errors;
     if (errors == 0) begin
