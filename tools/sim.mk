@@ -22,3 +22,10 @@ bench-4state: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS)
 	        grep -m 20 'ERROR\|rror' $$log $$log.stderr; exit 1; \
 	    fi; \
 	done
+
+# Workload run on a layout's netlist, which dumps the first idle stretch between bursts and ends
+# there: $(1) netlist, $(2) dump, $(3) log
+BENCH_DUMP_TIMEOUT_S ?= 1800
+bench_idle_dump = timeout $(BENCH_DUMP_TIMEOUT_S) $(POPPY) sim -nospecify --timescale 1ns/1ps --threads 3 --seed 1 \
+    $(BENCH_CELLS) --top $(BENCH_TOP) $(BENCH_SRAM_COPY) $(1) $(BENCH_DUMP_FILES) \
+    +test=workload +period_ns=$(BENCH_PERIOD_NS) +idle_vcd=$(2) > $(3) 2>&1
