@@ -30,7 +30,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include checks.mk
 
-.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image power-idle power-idle-bad ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -256,6 +256,62 @@ image: doc/layout_placed.png
 doc/layout_placed.png: $(FLOW_BUILD)/4_detail.odb flow/image.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) IMAGE_DEF=$(FLOW_BUILD)/4_detail.def IMAGE_PNG=$@ IMAGE_DENSITY=1 \
 	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/image.log 2>&1
+
+# Idle power
+# The workload run on the final netlist dumps its first idle stretch between bursts, and the power
+# report reads it at tt, the corner of sign-off's power check. The stage's files are taken as they
+# are, so FLOW_BUILD can name a copy of another build.
+POWER_BUILD := $(FLOW_BUILD)/power
+POWER_VCD := $(POWER_BUILD)/idle.vcd
+POWER_LOG := $(FLOW_BUILD)/$(FINAL_STAGE)_power_idle_func.log
+
+$(POWER_VCD): $(BENCH_SRAM_COPY) $(BENCH_DUMP_FILES) $(BENCH_VECTORS) $(FINAL)/$(TOP).v
+	@mkdir -p $(POWER_BUILD)
+	$(call bench_idle_dump,$(FINAL)/$(TOP).v,$@,$(POWER_BUILD)/idle_dump.log) \
+	    || { rm -f $@; grep -v warning $(POWER_BUILD)/idle_dump.log | tail -5; echo "power-idle FAIL: the netlist run stopped"; exit 1; }
+	@if grep -q '^ERROR' $(POWER_BUILD)/idle_dump.log || ! grep -q '^IDLE DUMP' $(POWER_BUILD)/idle_dump.log; then \
+	    rm -f $@; grep -m 5 '^ERROR' $(POWER_BUILD)/idle_dump.log; \
+	    echo "power-idle FAIL: the netlist run failed before or without an idle window"; exit 1; \
+	fi
+
+power-idle: export FLOW_CORNERS = tt
+power-idle: export FLOW_POWER_VCD = $(POWER_VCD)
+power-idle: $(POWER_VCD) flow/power_idle.tcl
+	@for file in $(FLOW_BUILD)/$(FINAL_STAGE).odb $(FLOW_BUILD)/$(FINAL_STAGE)_tt.spef; do \
+	    test -f $$file || { echo "power-idle FAIL: $$file is missing"; exit 1; }; done
+	$(call layout_report,flow/power_idle.tcl,$(FINAL_STAGE),func)
+	@window=$$(grep '^IDLE DUMP' $(POWER_BUILD)/idle_dump.log); \
+	    unannotated=$$(awk '$$1 == "unannotated" {print $$2}' $(POWER_LOG)); \
+	    total=$$(awk '$$1 == "Total" && NF == 6 {printf "%.2f", $$5 * 1000}' $(POWER_LOG)); \
+	    clock=$$(awk '$$1 == "Clock" && NF == 6 {printf "%.2f", $$5 * 1000}' $(POWER_LOG)); \
+	    macro=$$(awk '$$1 == "Macro" && NF == 6 {printf "%.3f", $$5 * 1000}' $(POWER_LOG)); \
+	    if [ -z "$$window" ] || [ -z "$$total" ] || [ -z "$$clock" ] || [ -z "$$macro" ] || [ "$$unannotated" != "0" ]; then \
+	        echo "power-idle FAIL: dump '$${window:-none}', total '$${total:-none}', unannotated pins '$${unannotated:-none}'"; \
+	        exit 1; \
+	    fi; \
+	    echo "power-idle: $$total mW at tt over the $(FINAL_STAGE) layout, $$clock mW of it the clock trees and $$macro mW the SRAMs"; \
+	    echo "  $$window"
+
+# A dump without every other net leaves pins with no activity, and the report must refuse it.
+# It runs in a folder of its own, which links the stage's files.
+POWER_BAD := $(POWER_BUILD)/bad
+
+power-idle-bad: $(POWER_VCD) tests/cases/power_drop_nets.py
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)/final $(POWER_BAD)/power
+	ln -s $(abspath $(FINAL)/$(TOP).v) $(POWER_BAD)/final/$(TOP).v
+	ln -s $(abspath $(VIEWS)) $(POWER_BAD)/views
+	for file in $(FINAL_STAGE).odb $(FINAL_STAGE)_tt.spef layer_rc.tcl; do \
+	    ln -s $(abspath $(FLOW_BUILD))/$$file $(POWER_BAD)/$$file; done
+	$(PYTHON) tests/cases/power_drop_nets.py $(POWER_VCD) $(POWER_BAD)/power/idle.vcd
+	cp $(POWER_BUILD)/idle_dump.log $(POWER_BAD)/power/
+	@$(MAKE) --no-print-directory power-idle FLOW_BUILD=$(POWER_BAD) > $(POWER_BAD)/power_idle.log 2>&1; status=$$?; \
+	    result=$$(grep 'power-idle FAIL' $(POWER_BAD)/power_idle.log); \
+	    if [ $$status -ne 0 ] && echo "$$result" | grep -q "unannotated pins '[1-9]"; then \
+	        echo "power-idle-bad PASS: $$result"; \
+	    else \
+	        tail -5 $(POWER_BAD)/power_idle.log; echo "power-idle-bad FAIL: exit $$status"; exit 1; \
+	    fi
 
 # Checks
 check-floorplan: $(FLOW_BUILD)/3_global.odb
