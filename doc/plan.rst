@@ -304,6 +304,15 @@ workload's power with 5 mW added for each SRAM. The grid is fed where the
 chip's grid meets it, at the met5 strap ends on the west and east edges. The
 3% limit is the block's share of the chip's drop, which adds to ours.
 
+Between bursts the clock gates of the engine's eight lane groups and of the
+seven SRAMs are closed, and the 6,440 registers behind them see no clock edge.
+The testbench's workload run fails if a gated clock has an edge between the ack
+of a burst's last write and the start beat of the next window, or none during
+the passes. Over that idle window the block takes 17.5 mW at tt, against
+119.9 mW averaged over the whole workload (run 14). Most of it goes to the
+clock trees and the 2,623 registers that are not gated. The SRAMs' 0.12 mW is
+leakage from their typical-only view and is an estimate.
+
 Scan flops replace every flop after the floorplan, except the SRAM wrappers'
 read registers, and eight chains are stitched by location after global
 placement. A chain changes tree only through a lockup latch, and no chain ends
