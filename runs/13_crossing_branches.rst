@@ -218,7 +218,7 @@ balancing every group to the slowest one left the branches 0.26 ns later than
 the trees before any delay line. On extracted wires the two mirrored branches
 then differed by 0.07 to 0.11 ns, because the router lays out two long
 "mirrored" wires differently. Routing long branches alike is not something the
-flow controls, so the registers themselves had to come together (run 14).
+flow controls, so the registers themselves had to come together (run 15).
 
 Two measurement faults were found and fixed on the way. Rebuilt delay lines
 kept their cell names, so the ECO did not route their nets again and the
@@ -253,4 +253,4 @@ legalizes.
      - 3.528, 0.441 ns
 
 Not kept: the timing, hold-buffer and area figures of the whole-flow build,
-which was replaced by run 14 in the same build folder before they were read.
+which was replaced by run 15 in the same build folder before they were read.
