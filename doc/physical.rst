@@ -10,19 +10,40 @@ we derived them. The tools behind each make target are listed in
 Outline
 -------
 
-The core is sized from the first synthesis at 46% utilization and made 1.5
-times wider than tall::
+The core is sized from the synthesized netlist at 46% utilization and made 1.5
+times wider than tall. For the frozen netlist::
 
    core area = (standard-cell area + 7 x 683.1 x 416.54 um2) / 0.46
-             = (418,929 + 1,991,769) / 0.46 = 5.24 mm2
-   height    = sqrt(5.24 mm2 / 1.5) = 1,869 um, width = 2,804 um
+             = (399,148 + 1,991,769) / 0.46 = 5.20 mm2
+   height    = sqrt(5.20 mm2 / 1.5) = 1,861 um, width = 2,793 um
 
-``flow/floorplan.tcl`` computes this from the netlist on every run. The height
-is then rounded to whole rows (2.72 um) so that the SRAM top edges land close to
-0.8 um above a multiple of 6.9 um, which routed cleanly on an earlier sky130
-block. On the final netlist (399,148 um2 of standard cells) the run gives a
-core of 2,792.7 x 1,846.9 um with a 10 um margin to the die, so the outline is
-1.51:1.
+``flow/floorplan.tcl`` computes this from the netlist on every run and rounds
+the height to whole rows (2.72 um). On the final netlist (399,148 um2 of
+standard cells) the run gives a core of 2,792.7 x 1,860.5 um (684 rows) with a
+10 um margin to the die, so the die is 2,812.8 x 1,881.4 um, 5,291,800 um2
+against the 5,300,000 um2 that the specification allows, and the outline is
+1.50:1.
+
+Up to run 11 the script chose the row count so that the SRAM top edges sat
+0.8 um above a multiple of 6.9 um, a rule carried over from an earlier sky130
+block. We looked for the grid behind it and found none. The rows (2.72 um), the
+routing tracks (met1 0.34, met2 0.46, met3 0.68, met4 0.92, met5 3.4 um), the
+strap pitches (150 and 100 um) and the SRAM's own pin grid (0.68 um from its
+origin) do not divide 6.9 um, except the met2 tracks (15 x 0.46 um), which run
+upright and do not care where an edge sits in y. Since 6.9 um is 0.10 um more
+than ten met3 pitches, the rule put the met3 pins at a different place against
+the tracks for every multiple it hit. We dropped it.
+
+What does matter in y is the flat SRAMs' port pins on met3, which is routed
+horizontally. They are 0.38 um high, at 0.68k + 0.19 um from the macro origin
+in every flat orientation, and a met3 track (0.34 + 0.68k um from the die
+origin) that misses a pin reaches it only off track. The script therefore moves
+each flat SRAM by up to 0.68 um into the core until its origin sits at 0.15 um
+above a multiple of 0.68 um, so that the tracks run through the middle of every
+met3 pin, and stops if a pin is more than 5 nm off. The upright SRAMs turn these
+pins across the tracks and need nothing. At global route (run 15) the layout
+has no overflow on any layer and its tightest area is 88% full, against no
+overflow and 83% in run 11.
 
 The south row sets the least width: two upright SRAMs, two flat ones, three
 60 um channels and the two tie-off bands at the ends need
@@ -257,11 +278,12 @@ the list in ``flow/settings.tcl``, and the pair that brings the mean arrival
 closest to target is kept. The line ends when one more cell would not bring it
 closer (or within 20 ps). Each tree has its own target:
 
-* clk_dsp aims at 3.25 ns over all its registers,
-* clk_sym aims at the mean of the clk_dsp registers that its crossing registers
-  talk to, so that the two sides of every crossing are clocked together,
-* clk_ring aims at the mean of clk_dsp, so that all three trees meet under
-  scan_clk in shift mode.
+* clk_dsp aims at 3.30 ns over the registers of its own tree. Its registers
+  spread about 0.3 ns, mostly below the mean, so 3.30 ns rather than 3.25 ns
+  centres the earliest and the latest in the window (run 13),
+* clk_sym and clk_ring aim at the mean of clk_dsp, so that all three trees meet
+  under scan_clk in shift mode,
+* the crossing branches (below) aim at the mean of clk_dsp too.
 
 The clock muxes are locked at the clock pins before the trees are built. The
 tree builder otherwise moves them toward the middle of their trees, and in the
@@ -271,47 +293,86 @@ Crossings between clk_sym and clk_dsp have a 4 ns setup window and are held at
 ff on the aligned edge, so the launch and capture registers of each crossing
 path must be clocked within 0.1 ns of each other at ss. The 141 register pairs
 are found from the timing graph (every flop-to-flop path between the two
-clocks), and the clock reports list the largest offset of any pair. Routing
-moves the trees by up to 0.2 ns against the placement estimate, so the ECO
-stage sizes the lines again on extracted wires, in rounds that each end with
-routing and extraction. Only when the lines are right does a round give a
-register of a pair that is still more than 0.1 ns early a clock buffer of its
-own.
+clocks), and the clock reports list the largest offset of any pair.
 
-The final layout (run 09) measures, at ss without derates:
+Up to run 11 both ends of a pair hung on the leaves of their own tree, and the
+clk_sym line matched the mean of the crossing registers only. The beat handoff
+spreads its 89 pairs over most of the die, and its clk_dsp ends sat on lightly
+loaded, early leaves of the big clk_dsp tree, so the worst pair stayed 0.146 ns
+apart (run 13). We now clock the crossings by construction:
+
+* Placement puts all 282 crossing registers into one region at the core centre
+  (242 x 121 um, their area at 30% density, open to other cells), so that the
+  two ends of every pair sit side by side and all pairs sit together
+  (``flow/place.tcl``).
+* After the tree builder has run, the crossing registers leave their trees for
+  two branches of their own, one a clock, built as mirror images
+  (``build_crossing_branches`` in ``flow/clocks.tcl``). Each group of at most
+  eight registers a clock gets a leaf pair, the same cell on both clocks, placed
+  together. The leaves are grouped by halving across the longer side into
+  middle pairs of at most four, level by level, up to a single pair, which a
+  root pair by the two clock muxes drives.
+* Level by level from the top, each pair takes the cell, the same on both
+  clocks, that brings its registers to the earliest arrival that every pair of
+  the level can reach, with the leaves kept to 150 ps of slew. A line of delay
+  cells between each mux and its root, again the same cells on both, brings the
+  branches to the clk_dsp mean.
+* Timing repair leaves the branch cells and nets alone (dont_touch).
+
+Both ends of a pair are then driven by the same cells at the same places with
+the same loads, at every corner alike. What is left is the difference between
+the two clock pins and muxes, which is common to all pairs, and the routing of
+the short wires inside the region. The ECO sizes the two root cells once more on
+extracted wires after hold repair, which takes out the common part. In run 15
+this gave 0.012 ns at the tree stage and 0.027 ns on the final layout.
+
+Routing moves the trees by up to 0.2 ns against the placement estimate, so the
+ECO stage sizes the lines again on extracted wires, in rounds that each end with
+routing and extraction. The first round also balances the branch levels again.
+The rounds end when a round changes no cell, and six rounds that still change
+cells stop the flow. The ECO legalizes with every unchanged cell locked, since a
+clock buffer that moves has its whole branch routed again.
+
+The final layout (run 15, ``make clock-report``) measures, at ss without
+derates:
 
 .. list-table::
    :header-rows: 1
 
    * - tree
      - registers
-     - mean arrival (func)
+     - earliest to latest
+     - mean
      - spread
-     - mean arrival (shift)
-   * - clk_dsp
-     - 8,410
-     - 3.286 ns
-     - 0.320 ns
-     - 3.783 ns
-   * - clk_sym
+   * - clk_dsp (func)
+     - 8,410 and 7 SRAM pins
+     - 3.157 to 3.467 ns
+     - 3.332 ns
+     - 0.310 ns
+   * - clk_sym (func)
      - 466
-     - 3.192 ns
-     - 0.102 ns
-     - 3.527 ns
-   * - clk_ring
+     - 3.205 to 3.380 ns
+     - 3.324 ns
+     - 0.175 ns
+   * - clk_ring (func)
      - 187
-     - 3.258 ns
-     - 0.026 ns
-     - 3.865 ns
+     - 3.188 to 3.330 ns
+     - 3.321 ns
+     - 0.142 ns
+   * - scan_clk (shift)
+     - 9,063 and 7 SRAM pins
+     - 3.839 to 4.149 ns
+     - 4.013 ns
+     - 0.310 ns
 
-The 141 crossing pairs lie within 0.080 ns of each other, and in shift all
-registers lie within 0.46 ns. scan_clk passes an extra clock buffer at its pin,
-which puts the shift trees 0.3 to 0.6 ns later than the func ones.
+The 141 crossing pairs lie within 0.027 ns of each other at ss (0.018 ns at
+tt, 0.010 ns at ff). scan_clk passes an extra clock buffer at its pin, which
+puts the shift trees about 0.7 ns later than the func ones.
 
 The SRAM clock pins sit behind their clock gates, and the tree balances them
-with the flops. On the final layout (run 09) they are clocked 3.18 to 3.36 ns
-after the pin, against a mean of 3.29 ns for the clk_dsp registers, so no SRAM
-is clocked more than 0.11 ns early.
+with the flops. On the final layout (run 15) they are clocked 3.23 to 3.39 ns
+after the pin, against a mean of 3.33 ns for the clk_dsp registers, so no SRAM
+is clocked more than 0.10 ns early.
 
 The tree builder's own latency moves by up to 0.6 ns from one placement to the
 next (run 08), and the lines can only add delay. The stage therefore tries
@@ -373,10 +434,12 @@ ECO stage
 ``flow/eco.tcl`` starts from the routed layout and its extracted parasitics.
 When ``make signoff-spef`` has kept sign-off's parasitics of that same layout,
 they are used instead, and a stamp of the DEF tells the two apart. The stage
-puts in the antenna buffers, resizes the delay lines and evens out the crossing
-pairs in rounds, repairs setup, hold and slew in both modes, legalizes,
-destroys the wires of every net whose cells moved or changed, and routes those
-nets again. The stage takes about a minute.
+puts in the antenna buffers, resizes the delay lines and balances the crossing
+branches in rounds, repairs setup, hold and slew in both modes, routes the
+repairs, sizes the crossing roots, and routes again. Each time it legalizes
+with the unchanged cells locked, destroys the wires of every net whose cells
+are new or changed, and routes those nets again. The stage takes about three
+minutes.
 
 The scan_mode port is held by case analysis in both modes, so the timer sees no
 transition on its tree (every clock gate's test enable and the reset bypass).

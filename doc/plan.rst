@@ -290,9 +290,12 @@ in each domain. A tree over this die reaches the registers in about 2.2 to
 3.0 ns at ss, so each tree gets a short line of delay cells after its clock
 mux, sized from the built tree. clk_ring gets one too, although no insertion is
 asked of it, because in shift scan_clk drives all three trees and they must
-meet there. The crossing registers of clk_sym and clk_dsp are balanced within
-0.1 ns at ss, because the trees share no cells and every offset between them
-comes straight out of the 4 ns setup window or the hold margin at ff.
+meet there. The crossing registers of clk_sym and clk_dsp must be clocked
+within 0.1 ns of each other at ss, because every offset between them comes
+straight out of the 4 ns setup window or the hold margin at ff. They are
+therefore placed together in one region and clocked from two branches of their
+own, built as mirror images from the same cells, so that the offset rests only
+on the wires (see the physical design note, section Clock trees).
 
 Power and test
 --------------
