@@ -37,11 +37,12 @@ First review
        0.5 ns offset between trees are counted, and misses hold at ff by
        0.16 ns.
      - Every crossing is flop to flop with a held word and a toggle. The
-       crossing registers sit in two small regions with arrivals matched to
-       0.1 ns, and one delay cell per bit is allowed for hold.
-     - RTL structure of rft_handoff, sign-off slack of run 11 (crossing hold
-       slack 0.226 ns at ff) and ``make clock-report``, whose 0.1 ns offset is
-       missed by run 11 (0.146 ns) and listed as open.
+       crossing registers sit together in one region at the core centre and
+       are clocked from two mirrored branches of their own, with arrivals
+       matched to 0.1 ns, and hold buffers are allowed on the crossing paths.
+     - RTL structure of rft_handoff, sign-off slack and ``make clock-report``
+       on run 15: worst pair 0.027 ns at ss, crossing hold slack 0.165 ns at
+       ff. Run 11 had missed the offset with 0.146 ns (run 13).
    * - R3
      - serious
      - With a canceller that registers its answer, completing a transfer when
@@ -232,3 +233,26 @@ with the review's cases.
      - None: the window is the specification's, and the design is ready after
        11 to 12 cycles.
      - Not covered by any test, by construction.
+   * - W5
+     - medium
+     - The beat handoff spread its 89 crossing pairs over the die, and their
+       clk_dsp ends sat on early leaves of the clk_dsp tree, 0.146 ns before
+       their clk_sym ends at ss (run 11). The ECO's clock rounds stopped after
+       a count without reaching the pairs.
+     - Crossing registers in one region, clocked from mirrored branches, and
+       clock rounds that end when a round changes nothing (runs 13 and 15).
+     - ``make clock-report``, crossing offset at most 0.1 ns at ss.
+   * - W6
+     - low
+     - The clock gate check of the workload run watches the 15 gates by
+       hierarchical name, which the sign-off command's bench rules forbid, so
+       sign-off's own bench runs leave it out.
+     - The check runs in ``make bench`` and ``make bench-4state``.
+     - ``make clock-gates-bad`` (one gate held open). A gate added later is
+       not watched until the monitor names it.
+   * - W7
+     - low
+     - The block's timing models cover func mode only. scan_clk, scan_en and
+       scan_mode have no arcs, and the resets only their 3 ns setup arc.
+     - Shift mode must be timed flat at the top, with the netlist and SPEF.
+     - Written in the hand-off document. Not covered by a test.
