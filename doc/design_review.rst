@@ -247,7 +247,8 @@ with the review's cases.
      - The clock gate check of the workload run watches the 15 gates by
        hierarchical name, which the sign-off command's bench rules forbid, so
        sign-off's own bench runs leave it out.
-     - The check runs in ``make bench`` and ``make bench-4state``.
+     - The check runs in ``make bench``, which CI runs on every landing, and
+       in ``make bench-4state``.
      - ``make clock-gates-bad`` (one gate held open). A gate added later is
        not watched until the monitor names it.
    * - W7

@@ -20,7 +20,7 @@ times wider than tall. For the frozen netlist::
 ``flow/floorplan.tcl`` computes this from the netlist on every run and rounds
 the height to whole rows (2.72 um). On the final netlist (399,148 um2 of
 standard cells) the run gives a core of 2,792.7 x 1,860.5 um (684 rows) with a
-10 um margin to the die, so the die is 2,812.8 x 1,881.4 um, 5,291,800 um2
+10 um margin to the die, so the die is 2,812.8 x 1,881.4 um, 5,291,852 um2
 against the 5,300,000 um2 that the specification allows, and the outline is
 1.50:1.
 
@@ -44,6 +44,15 @@ met3 pin, and stops if a pin is more than 5 nm off. The upright SRAMs turn these
 pins across the tracks and need nothing. At global route (run 15) the layout
 has no overflow on any layer and its tightest area is 88% full, against no
 overflow and 83% in run 11.
+
+.. image:: layout_placed.png
+   :width: 480
+   :alt: cell density of murter_rft after detailed placement, run 16
+
+The picture shows the cell density after detailed placement in run 16, red
+for dense and blue for empty rows. The logic gathers in one block between the
+SRAMs, and the crossing region at the core centre, which global placement fills
+to 30% only, shows as the lighter patch inside it.
 
 The south row sets the least width: two upright SRAMs, two flat ones, three
 60 um channels and the two tie-off bands at the ends need
