@@ -18,6 +18,9 @@ if {$driver eq "" || ![string match *buf* [[$driver getMaster] getName]]} {
   error "the clock pin of $flop is not driven by a buffer"
 }
 set delay_cell [[ord::get_db] findMaster sky130_fd_sc_hd__dlymetal6s6s_1]
+
+# The layout marks the crossing leaves dont_touch, so the damaged copy lifts that first
+$driver setDoNotTouch 0
 if {![$driver swapMaster $delay_cell]} {
   error "[$driver getName] can't take [$delay_cell getName]"
 }
