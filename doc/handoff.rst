@@ -42,8 +42,10 @@ What each view models
 ---------------------
 
 The figures in this section come from ``make handoff`` and ``make
-handoff-check`` on the final layout of run 11, the one that ``make signoff``
-built from a clean checkout. They will be refreshed from the release run.
+handoff-check`` on the final layout of run 16, the release layout, which
+``make signoff`` built from a clean checkout of commit 6ad3aee. Its sources
+are run 15's, and its ECO prints the same clock rounds and crossing figures as
+run 15's.
 
 The check reads the netlist with the kit's and the derived SRAM libraries, one
 corner at a time. Each session loads that corner's SPEF and both SDCs, runs
@@ -59,15 +61,15 @@ showed:
 
    * - view
      - read by
-     - seen on run 11
+     - seen on run 16
    * - ``murter_rft.v``
      - the router, with the kit's LEF and the SRAM LEF
-     - 422,633 instances: 51,999 with a timing view (7 SRAMs and 8,848 scan
-       flops among them) and 370,634 fill and tap cells, 42,166 nets, 165
+     - 429,689 instances: 51,024 with a timing view (7 SRAMs and 8,848 scan
+       flops among them) and 378,665 fill and tap cells, 39,748 nets, 165
        ports
    * - ``murter_rft_<corner>.spef``
      - the timer, with the netlist and that corner's libraries
-     - 41,919 nets in each file, and every driver with a load annotated
+     - 39,501 nets in each file, and every driver with a load annotated
    * - ``murter_rft.func.sdc``
      - the timer, at each corner
      - 3 clocks, 19 check_setup warnings, all expected (below)
@@ -76,7 +78,7 @@ showed:
      - 1 clock, 16 check_setup warnings, all expected (below)
    * - ``murter_rft.lef``
      - the router
-     - 2,812.78 x 1,867.76 um, 165 signal pins with the names and directions
+     - 2,812.78 x 1,881.36 um, 165 signal pins with the names and directions
        of the netlist's ports, VPWR and VGND with 38 shapes each
    * - ``murter_rft_<corner>.lib``
      - the timer, with the kit's libraries of the same corner
@@ -85,7 +87,7 @@ showed:
    * - ``murter_rft.gds``
      - KLayout
      - one top cell, murter_rft, with the LEF's size as its bounding box, 51
-       layer and datatype pairs, 7 SRAMs and 422,626 standard cells of 218
+       layer and datatype pairs, 7 SRAMs and 429,682 standard cells of 213
        kinds placed in the top (the netlist's count), no empty cell
 
 The flat timing that the check reports on these views, in ns:
@@ -101,24 +103,28 @@ The flat timing that the check reports on these views, in ns:
      - ff setup
      - ff hold
    * - func
-     - +0.846
-     - +0.642
-     - +2.079
-     - +0.290
-     - +2.391
-     - +0.153
+     - +0.711
+     - +0.628
+     - +2.176
+     - +0.280
+     - +2.447
+     - +0.151
    * - shift
-     - +8.533
-     - +0.642
-     - +15.628
-     - +0.290
-     - +17.811
-     - +0.153
+     - +7.618
+     - +0.628
+     - +15.142
+     - +0.280
+     - +17.750
+     - +0.151
 
-Sign-off times the same layout on its own extraction and reports +0.880 ns of
-setup and +0.141 ns of hold. The hand-off SPEF is the router's extraction, and
-at ff it gives 12 ps more hold slack than sign-off does. A chip-level hold
-margin should allow for that.
+Sign-off times the same layout on its own extraction, and on run 16 it
+reports a worst setup slack of +0.808 ns (func, ss) and a worst hold slack
+of +0.151 ns (ff). The hand-off SPEF is the router's extraction. On run 16 it
+gives the same hold slack as sign-off's at ff within 1 ps, 5 ps less at
+ss (+0.628 against +0.633 ns), and 0.097 ns less setup slack at ss (+0.711
+against +0.808 ns, on the engine's gradient registers in both). On run 11 it
+gave 12 ps more hold slack than sign-off's at ff, so a chip-level hold margin
+should allow for a difference of that size.
 
 Netlist
 ~~~~~~~
@@ -132,15 +138,15 @@ wants one for every instance must be told to skip them.
 Parasitics
 ~~~~~~~~~~
 
-Each SPEF holds 41,919 of the netlist's 42,166 nets, clock nets included, with
-resistance, ground capacitance and coupling capacitance. The router extracted
-them with the kit's rules, the maximum set at ss, the nominal at tt and the
-minimum at ff. Power nets are not in it, and our timer counts the coupling
-capacitance to ground. Of the drivers that no SPEF annotates, 103 are tie
-cells, whose nets carry constants, and 257 are outputs that drive nothing,
-most of them the data outputs of the unused SRAM read port. Any other driver
-without parasitics fails the check, which is how a truncated SPEF is caught
-(``make handoff-check-bad``, below).
+Each SPEF of run 16 holds 39,501 of the netlist's 39,748 nets, clock nets
+included, with resistance, ground capacitance and coupling capacitance. The
+router extracted them with the kit's rules, the maximum set at ss, the nominal
+at tt and the minimum at ff. Power nets are not in it, and our timer counts
+the coupling capacitance to ground. Of the drivers that no SPEF annotates, 103
+are tie cells, whose nets carry constants, and 263 are outputs that drive
+nothing, most of them the data outputs of the unused SRAM read port. Any other
+driver without parasitics fails the check, which is how a truncated SPEF is
+caught (``make handoff-check-bad``, below).
 
 Constraints
 ~~~~~~~~~~~
@@ -238,8 +244,11 @@ plain clk_dsp output. That is tighter than the SDC and harmless in func mode,
 where nothing reads scan_out. Each output has a late and an early
 clock-to-output group, and the early one carries ``sdf_cond : "1'b1"``, as
 the file's header says. Our timer reads it as the early times. A timer that
-takes it as a condition sees two late arcs instead, which on run 11 differ by
-well under 1 ps (tap_req at ff).
+takes it as a condition sees two late arcs instead, which on run 11 differed by
+well under 1 ps (tap_req at ff). On run 16 the two groups of tap_req at ff
+differ by up to 1.3 ps, and over every output and corner by up to 5.9 ps
+(scan_out[7] at ss). These run 16 figures were read from the models' tables
+outside the check, which does not compare the two groups.
 
 scan_mode and scan_en are held at 0 in func mode, so shift has no model at
 all. The chip must time shift flat, from the netlist, the SPEF and the shift
@@ -250,7 +259,7 @@ is an estimate.
 To see that each model carries its own corner's delays, the check times the
 block as one cell at each corner and compares the worst slack of the
 functional port paths (capture bus, tap port and ring) with the flat
-netlist's. They agree within 0.004 ns, in ns:
+netlist's. On run 16 they agree within 0.003 ns, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -261,44 +270,44 @@ netlist's. They agree within 0.004 ns, in ns:
      - outputs setup
      - outputs hold
    * - ss, model
-     - 3.915
-     - 1.689
-     - 2.510
-     - 3.791
+     - 4.247
+     - 1.454
+     - 1.665
+     - 4.156
    * - ss, netlist
-     - 3.915
-     - 1.688
-     - 2.514
-     - 3.794
+     - 4.247
+     - 1.454
+     - 1.668
+     - 4.156
    * - tt, model
-     - 6.406
-     - 0.715
-     - 4.805
-     - 1.918
+     - 6.429
+     - 0.669
+     - 4.378
+     - 2.106
    * - tt, netlist
-     - 6.406
-     - 0.715
-     - 4.807
-     - 1.920
+     - 6.429
+     - 0.669
+     - 4.380
+     - 2.108
    * - ff, model
-     - 7.111
-     - 0.482
-     - 5.718
-     - 1.166
+     - 7.049
+     - 0.444
+     - 5.457
+     - 1.281
    * - ff, netlist
-     - 7.111
-     - 0.482
-     - 5.720
-     - 1.169
+     - 7.049
+     - 0.445
+     - 5.458
+     - 1.282
 
 Abstract
 ~~~~~~~~
 
-The LEF is a CLASS BLOCK macro of 2,812.78 x 1,867.76 um with its origin at
-0 0. Its 165 signal pins sit on met3 on the west and east edges (134) and on
-met2 on the north and south edges (31), each with antenna areas for the chip's
-antenna check. VPWR and VGND have 38 met5 shapes each, as many as the feed
-points in the integration notes (Power). One rectangle over the
+The LEF of run 16 is a CLASS BLOCK macro of 2,812.78 x 1,881.36 um with its
+origin at 0 0. Its 165 signal pins sit on met3 on the west and east edges
+(134) and on met2 on the north and south edges (31), each with antenna areas
+for the chip's antenna check. VPWR and VGND have 38 met5 shapes each, as many
+as the feed points in the integration notes (Power). One rectangle over the
 whole block obstructs each of nwell, pwell, li1 and met1 to met5, so the chip
 can route nothing across the block, not even on met5. The abstract leaves out
 the block's own wiring and any routing track over it.
@@ -317,21 +326,26 @@ What was not checked
 The views were read only by the router, its timer and KLayout. No other timer
 has read the models or the SDCs, and the ``sdf_cond`` groups above are the
 likeliest place for a difference. The GDS was not compared with the netlist
-here, but sign-off's LVS ran on the same layout in run 11. Shift has no timing
-model. ``make handoff-check-bad`` feeds the check a LEF 10 um narrower than
-the layout and a tt SPEF cut after half of its nets. It finds both (20,857
-drivers with loads but no parasitics at tt, the GDS box against the LEF's
-size), and the ss and ff SPEFs stay clean.
+here, but sign-off's LVS of run 16 passed on the same GDS (the hand-off copy
+and the one sign-off read are byte for byte equal). Shift has no timing model.
+``make handoff-check-bad`` feeds the check a LEF 10 um narrower than the
+layout and a tt SPEF cut after half of its nets. On run 16 it finds both
+(19,648 drivers with loads but no parasitics at tt, the GDS box against the
+LEF's size), and the ss and ff SPEFs stay clean. The cut SPEF also shows at tt
+as the timer's warning of 19,751 nets without parasitics and as port slacks of
+the netlist that no longer match the model's (inputs setup 6.276 against 6.429
+ns, for one), which the check reports as failures too.
 
 Hold buffers and hold slack
 ---------------------------
 
-The tables below come from ``make hold-table`` on the final layout of run 11
-(``8_eco``), built by ``make signoff`` from a clean checkout
-(``runs/11_clean_signoff.rst``), with the flow's extracted parasitics and the
-derates of each mode's SDC, one mode and one corner per session. Hold buffers
-are the cells that the hold repair inserted and named hold<number>: in run 11,
-334 at the clock-tree stage, 423 at global routing and 234 in the ECO stage.
+The tables below come from ``make hold-table`` on the final layout of run 16
+(``8_eco``), the release layout that ``make signoff`` built from a clean
+checkout, with the flow's extracted parasitics and the derates of each mode's
+SDC, one mode and one corner per session. Hold buffers are the cells that the
+hold repair inserted and named hold<number>: in run 16, 387 at the clock-tree
+stage, 418 at global routing (4 and 414 in its two repairs) and 439 in the ECO
+stage.
 Each of these repairs ran in one session with the three corners of both modes
 loaded, so a buffer belongs to no single corner or mode: the count and area of
 each path class below are one figure for the layout, the same in every column,
@@ -345,10 +359,10 @@ and stand beside the worst hold slack of that class at each mode and corner.
      - standard-cell area (um2)
      - share (%)
      - limit (%)
-   * - 991
-     - 6193
-     - 577785
-     - 1.07
+   * - 1244
+     - 7283
+     - 561335
+     - 1.30
      - 8
 
 .. list-table::
@@ -357,25 +371,27 @@ and stand beside the worst hold slack of that class at each mode and corner.
    * - hold buffer cell
      - count
    * - sky130_fd_sc_hd__clkbuf_1
-     - 499
+     - 724
    * - sky130_fd_sc_hd__dlygate4sd3_1
-     - 286
+     - 249
    * - sky130_fd_sc_hd__buf_2
-     - 74
-   * - sky130_fd_sc_hd__dlygate4sd1_1
-     - 36
+     - 80
    * - sky130_fd_sc_hd__clkdlybuf4s50_1
-     - 35
+     - 64
+   * - sky130_fd_sc_hd__dlygate4sd1_1
+     - 60
    * - sky130_fd_sc_hd__clkbuf_2
-     - 22
+     - 21
    * - sky130_fd_sc_hd__clkbuf_4
-     - 19
+     - 16
+   * - sky130_fd_sc_hd__clkdlybuf4s25_2
+     - 16
    * - sky130_fd_sc_hd__dlygate4sd2_1
-     - 15
+     - 10
    * - sky130_fd_sc_hd__clkdlybuf4s25_1
      - 3
    * - sky130_fd_sc_hd__buf_1
-     - 2
+     - 1
 
 Each hold buffer is given the path classes of the paths through it. The check
 traces the buffer back to its startpoints (input ports, register clock pins)
@@ -393,9 +409,10 @@ the shift mode, where every register runs on scan_clk (one clock). A buffer
 whose paths fall in several classes is counted once, in a row of its own for
 that combination. A buffer that reaches a load of none of these kinds, or no
 endpoint at all, fails the check (``make hold-table-class-bad`` shows this on
-a copy of the layout with one hold buffer's load cut off). For run 11, the
-classes of the timer's own paths through each buffer (both modes, ss) were
-compared once with this tracing and agree for all 991 buffers.
+a copy of the layout with one hold buffer's load cut off, and on run 16 it
+names hold51197). For run 11, the classes of the timer's own paths through each
+buffer (both modes, ss) were compared once with this tracing and agree for all
+991 buffers. That comparison was not repeated on run 16.
 
 The slack columns give the worst hold slack in ns of all paths of the class,
 with or without a hold buffer, by the same definitions: the crossing rows run
@@ -403,8 +420,10 @@ from the registers of one clock to the register data pins of the other, and
 "from input ports" ends on register data pins only. The last column is the
 worst setup slack of the crossing paths at ss in func mode: the clk_sym and
 clk_dsp edges are 4 ns apart, and every hold buffer on a crossing path takes
-its delay out of that window. With these parasitics the clk_dsp to clk_sym
-crossing, at 0.846 ns, holds the block's worst setup slack at ss.
+its delay out of that window. On run 16 the clk_dsp to clk_sym crossing is
+the tighter direction, at 0.878 ns. It no longer holds the block's worst setup
+slack at ss: with these parasitics that is +0.711 ns, on an engine register
+(the flat timing above).
 
 .. list-table::
    :header-rows: 1
@@ -420,38 +439,38 @@ crossing, at 0.846 ns, holds the block's worst setup slack at ss.
      - shift ff
      - setup, func ss
    * - crossing clk_sym to clk_dsp
-     - 287
-     - 1131
-     - 0.770
-     - 0.381
+     - 328
+     - 1276
+     - 0.713
+     - 0.310
+     - 0.165
+     - n/a
+     - n/a
+     - n/a
+     - 1.090
+   * - crossing clk_dsp to clk_sym
+     - 53
+     - 224
+     - 0.904
+     - 0.403
      - 0.226
      - n/a
      - n/a
      - n/a
-     - 1.232
-   * - crossing clk_dsp to clk_sym
-     - 60
-     - 294
-     - 0.977
-     - 0.432
-     - 0.236
-     - n/a
-     - n/a
-     - n/a
-     - 0.846
+     - 0.878
    * - register, one clock
-     - 66
-     - 338
-     - 0.644
-     - 0.296
-     - 0.153
-     - 0.644
-     - 0.296
-     - 0.153
+     - 79
+     - 429
+     - 0.628
+     - 0.280
+     - 0.151
+     - 0.628
+     - 0.280
+     - 0.151
      -
    * - crossing with clk_ring
-     - 58
-     - 254
+     - 84
+     - 340
      - no hold check
      - no hold check
      - no hold check
@@ -462,46 +481,46 @@ crossing, at 0.846 ns, holds the block's worst setup slack at ss.
    * - SRAM input pins
      - 0
      - 0
-     - 0.668
-     - 0.351
-     - 0.218
-     - 0.668
-     - 0.351
-     - 0.218
+     - 0.775
+     - 0.416
+     - 0.260
+     - 0.775
+     - 0.416
+     - 0.260
      -
    * - scan pins (SCD, SCE)
-     - 105
-     - 579
-     - 0.642
-     - 0.290
-     - 0.158
-     - 0.642
-     - 0.290
-     - 0.158
+     - 243
+     - 1125
+     - 0.632
+     - 0.288
+     - 0.159
+     - 0.632
+     - 0.288
+     - 0.159
      -
    * - from input ports
-     - 343
-     - 3283
-     - 1.688
-     - 0.715
-     - 0.482
-     - 10.727
-     - 9.362
-     - 8.898
+     - 362
+     - 3483
+     - 1.454
+     - 0.669
+     - 0.445
+     - 10.591
+     - 9.273
+     - 8.823
      -
    * - to output ports
-     - 31
-     - 123
-     - 3.794
-     - 1.920
-     - 1.169
-     - 0.712
-     - 0.347
-     - 0.206
+     - 6
+     - 23
+     - 4.156
+     - 2.108
+     - 1.282
+     - 0.735
+     - 0.412
+     - 0.255
      -
    * - several: register, one clock + crossing with clk_ring
-     - 31
-     - 116
+     - 73
+     - 282
      -
      -
      -
@@ -510,8 +529,29 @@ crossing, at 0.846 ns, holds the block's worst setup slack at ss.
      -
      -
    * - several: register, one clock + from input ports
-     - 10
-     - 75
+     - 14
+     - 89
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + crossing with clk_ring + scan pins (SCD,
+       SCE)
+     - 1
+     - 4
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + scan pins (SCD, SCE)
+     - 1
+     - 9
      -
      -
      -
@@ -520,14 +560,14 @@ crossing, at 0.846 ns, holds the block's worst setup slack at ss.
      -
      -
    * - all hold buffers, all paths
-     - 991
-     - 6193
-     - 0.642
-     - 0.290
-     - 0.153
-     - 0.642
-     - 0.290
-     - 0.153
+     - 1244
+     - 7283
+     - 0.628
+     - 0.280
+     - 0.151
+     - 0.628
+     - 0.280
+     - 0.151
      -
 
 What the attribution does not do:
@@ -536,21 +576,23 @@ What the attribution does not do:
   for: the repair records none of this. A buffer counts in every class that
   a path through it belongs to, whether or not that path needed it. A buffer
   that feeds both a crossing and a same-clock endpoint goes into the
-  combination row, not into both rows and not split by area; run 11 has no
-  such buffer, but 31 buffers serve one clock and a crossing with clk_ring,
-  and 10 one clock and an input port.
+  combination row, not into both rows and not split by area; run 16 has no
+  such buffer, but 73 buffers serve one clock and a crossing with clk_ring,
+  14 one clock and an input port, one a single clock and a scan pin, and one
+  a single clock, a crossing with clk_ring and a scan pin.
 * It follows the timer's arcs with each mode's case analysis, but not the
   SDC's exceptions. Hold between clk_ring and the other two clocks is dropped
-  in func mode, so the 58 buffers on clk_ring crossings alone serve only the
-  shift mode, where those paths run on scan_clk; the 31 of the combination
-  also serve a one-clock path that func mode checks.
+  in func mode, so the 84 buffers on clk_ring crossings alone serve only the
+  shift mode, where those paths run on scan_clk; the 74 of the combinations
+  with clk_ring crossings also serve a one-clock path that func mode checks.
 * In shift mode every register runs on scan_clk, so the crossing paths are
   timed there too, as one clock: the shift columns of "register, one clock"
   include them, and the crossing rows have func figures only.
 * The scan pins keep their hold checks in func mode (scan_en low only
-  selects D), so the scan row has func figures, and the block's worst hold
-  path at func ss ends on a scan pin. The earlier table's "from input
-  ports" row also held the paths from scan_in to the first scan pins (its
+  selects D), so the scan row has func figures. On run 11 the block's worst
+  hold path at func ss ended on a scan pin; on run 16 it ends on a register
+  data pin of one clock (0.628 ns), with the scan pins 4 ps behind. The
+  earlier table's "from input ports" row also held the paths from scan_in to the first scan pins (its
   1.254 ns at func ss and 8.467 ns at shift ss); they are now in the scan
   row only.
 * Hold buffers are found by their names; a buffer that a later step renames

@@ -1,16 +1,16 @@
 Integration notes
 =================
 
-``murter_rft`` is a flat sky130hd block of 2,812.8 x 1,867.8 um with seven
+``murter_rft`` is a flat sky130hd block of 2,812.8 x 1,881.4 um with seven
 512 x 32 SRAMs. It takes two synchronous clocks from the PHY's PLL, a ring
 clock and a scan clock, has one reset for each functional clock and eight scan
 chains. These notes give what the chip team needs to place, feed and time the
 block. Port behaviour is in the interface specification, and the views that go
 with the block are in the hand-off document.
 
-Figures are from run 11, the layout that ``make signoff`` built from a clean
-checkout, with its sign-off reports and the project's checks, unless a line
-says otherwise. They will be refreshed from the closing run.
+Figures are from run 16, the release layout that ``make signoff`` built from a
+clean checkout of commit 6ad3aee, with its sign-off reports and the project's
+checks, unless a line says otherwise.
 
 Clocks
 ------
@@ -45,13 +45,15 @@ Clocks
      - used only with scan_mode at 1
 
 Paths between clk_sym and clk_dsp are timed as synchronous paths and are not
-synchronized. The narrowest setup window is 4 ns (a clk_dsp edge at 12 ns to the
-clk_sym edge at 16 ns), and hold is checked on the aligned edge. The SDC takes
-the two pins as aligned, so any skew between them at the block pins comes
-straight out of the crossing slack. Run 11 leaves 0.880 ns of setup at ss and
-0.226 ns of hold at ff on the crossings. The two clock pins stand 2.8 um apart
-at the middle of the south edge, and the nets should be routed to them as a
-matched pair from the divider.
+synchronized. The narrowest setup window is 4 ns (a clk_dsp edge at 12 ns to
+the clk_sym edge at 16 ns), and hold is checked on the aligned edge. The SDC
+takes the two pins as aligned, so any skew between them at the block pins comes
+straight out of the crossing slack. Run 16 leaves 0.878 ns of setup at ss and
+0.165 ns of hold at ff on the crossings (the hold table of the hand-off
+document), and its worst crossing pair is clocked -0.027 ns apart at ss, within
+the plan's 0.1 ns (``make clock-report``). The two clock pins stand 2.8 um
+apart at the middle of the south edge, and the nets should be routed to them as
+a matched pair from the divider.
 
 clk_dsp is timed with its falling edge 8 ns after the rising edge, which is the
 longer phase of a divide-by-3. The SRAM reads start at that edge, so at the
@@ -85,27 +87,30 @@ without the OCV derates, and count the seven SRAM clock pins with clk_dsp.
      - ff mean
    * - clk_sym
      - 466
-     - 3.150 to 3.284 ns (3.234)
-     - 1.798 ns
-     - 1.215 ns
+     - 3.205 to 3.380 ns (3.324)
+     - 1.842 ns
+     - 1.232 ns
    * - clk_dsp
      - 8,417
-     - 3.054 to 3.404 ns (3.239)
-     - 1.770 ns
-     - 1.184 ns
+     - 3.157 to 3.467 ns (3.332)
+     - 1.827 ns
+     - 1.226 ns
    * - clk_ring
      - 187
-     - 3.112 to 3.226 ns (3.192)
-     - 1.803 ns
-     - 1.214 ns
+     - 3.188 to 3.330 ns (3.321)
+     - 1.860 ns
+     - 1.257 ns
    * - scan_clk, shift
      - 9,070
-     - 3.530 to 3.879 ns (3.714)
-     - 2.028 ns
-     - 1.356 ns
+     - 3.839 to 4.149 ns (4.013)
+     - 2.200 ns
+     - 1.473 ns
 
 The neighbours' 3.2 ns is a figure at ss. At tt and ff the block's trees should
-be compared with the neighbours' own trees at those corners.
+be compared with the neighbours' own trees at those corners. Sign-off's clock
+check of run 16 gives a clock slew of 110 ps at tt (at most 150 ps), and the
+registers at the clk_sym ports lie within 0.054 ns of each other at ss (at
+most 0.5 ns).
 
 Port budgets
 ------------
@@ -131,50 +136,51 @@ sky130_fd_sc_hd__buf_4, and outputs as loaded with 15 fF.
      - clk_sym
      - 2.0 / 7.2
      -
-     - 6.775 / 1.647
+     - 7.134 / 1.411
    * - tap_ack, tap_rdata
      - clk_sym
      - 0.0 / 7.2
      -
-     - 3.998 / 0.620
+     - 4.276 / 0.601
    * - tap_req, tap_we, tap_addr, tap_wdata
      - clk_sym
      -
      - -0.3 / 8.0
-     - 2.523 / 1.189
+     - 1.697 / 1.295
    * - ring_in_ctrl, ring_in_data
      - clk_ring
      - 0.0 / 20.0
      -
-     - 17.820 / 0.713
+     - 17.059 / 0.622
    * - ring_out_ctrl, ring_out_data
      - clk_ring
      -
      - 0.0 / 20.0
-     - 23.682 / 1.516
+     - 23.540 / 1.559
    * - scan_in
      - clk_dsp, bounded to 12 ns
      - 0.0 / 0.0
      -
-     - 4.776 / 0.326
+     - 4.544 / 0.337
    * - scan_out
      - bounded to 12 ns, no hold
      -
      -
-     - 9.416 / not timed
+     - 8.538 / not timed
 
 Slacks are sign-off's worst over the three corners in func mode, setup at ss
-and hold at ss or ff. The reset ports are asynchronous and have no budget
-against a clock.
+and hold at ss or ff. Over both modes and all paths, sign-off's worst slacks of
+run 16 are +0.808 ns for setup (func, ss) and +0.151 ns for hold (ff). The
+reset ports are asynchronous and have no budget against a clock.
 
 In shift mode the tester changes scan_en, scan_in and every functional input
 8 to 16 ns (20 to 40% of scan_clk) after the edge and strobes the outputs 16 ns
 before the next edge. These budgets count from the mean arrival of scan_clk at
 the registers, as ``constraints/clock_reference.tcl`` states them, which is
-about 3.7 ns after the pin at ss, 2.0 ns at tt and 1.4 ns at ff (the scan_clk
+about 4.0 ns after the pin at ss, 2.2 ns at tt and 1.5 ns at ff (the scan_clk
 row above). A tester program that counts from the scan_clk pin must add that
-arrival. The worst shift slacks are 8.660 ns for setup (ring_in_ctrl at ss)
-and 0.342 ns for hold (tap_wdata at ff).
+arrival. The worst shift slacks at the ports are 7.772 ns for setup
+(ring_in_ctrl at ss) and 0.371 ns for hold (scan_out at ff).
 
 Resets
 ------
@@ -231,7 +237,9 @@ a constant in the timing of both modes, so no path from it is timed. With
 scan_mode at 1, scan_clk drives all three trees, every clock gate is open, the
 reset synchronizers are bypassed and the SRAMs are deselected. scan_en selects
 shift. It is held at 0 in functional mode and timed against scan_clk in shift,
-through a tree of 385 buf_8 cells.
+through a tree of 385 buffers. Placement puts them in as buf_8 cells, and the
+repairs of the clock-tree and global-routing stages resize most of them: on
+run 16, 57 are still buf_8 and 310 are buf_2.
 
 .. list-table::
    :header-rows: 1
@@ -247,10 +255,10 @@ through a tree of 385 buf_8 cells.
        clk_sym and from clk_sym to clk_dsp
 
 Every flop is on a chain except the 215 flops of the SRAM wrappers, whose read
-registers would capture a deselected macro. No chain ends on the first stage of a
-synchronizer. The routed netlist of run 11 shifts bit exact on all eight chains
-in simulation (``make scan-shift``, without timing). No test patterns were
-generated and fault coverage was not measured.
+registers would capture a deselected macro. No chain ends on the first stage of
+a synchronizer. The final netlist of run 16 shifts bit exact on all eight
+chains in simulation (``make scan-shift``, without timing). No test patterns
+were generated and fault coverage was not measured.
 
 Power
 -----
@@ -273,13 +281,13 @@ chip's own grid drop adds to it.
      - worst static drop
      - limit
    * - VPWR
-     - 23.3 mV (1.30%)
+     - 24.2 mV (1.34%)
      - 3%
    * - VGND
-     - 21.9 mV (1.21%)
+     - 22.4 mV (1.24%)
      - 3%
 
-The drop was computed at the workload's power of 119.9 mW at tt, with 5 mW
+The drop was computed at the workload's power of 118.4 mW at tt, with 5 mW
 assumed for each SRAM. A chip grid that
 meets only one edge, or only some of the straps, was not analysed.
 
@@ -299,15 +307,15 @@ Pins
      - met3
    * - west
      - cap_valid, cap_tx, cap_start
-     - y = 1,325.0 to 1,359.0
+     - y = 1,338.6 to 1,372.6
      - met3
    * - east
      - tap_we, tap_wdata, tap_req, tap_rdata, tap_ack, tap_addr
-     - y = 1,300.5 to 1,359.0
+     - y = 1,314.1 to 1,372.6
      - met3
    * - north
      - ring_in_data, ring_in_ctrl, ring_out_data, ring_out_ctrl
-     - x = 2,023.3 to 2,038.5
+     - x = 2,021.9 to 2,038.5
      - met2
    * - south
      - scan_en, scan_in, scan_out, scan_clk, clk_sym, clk_ring, clk_dsp
@@ -338,13 +346,9 @@ Open items
 
    * - item
      - state
-   * - clk_sym/clk_dsp crossing offset
-     - The worst crossing pair is clocked 0.146 ns apart at ss, against the
-       plan's 0.1 ns, so ``make clock-report`` fails on run 11. The crossing
-       paths still meet timing with 0.226 ns of hold at ff and 0.880 ns of
-       setup at ss.
    * - skew between clk_sym and clk_dsp at the pins
-     - No budget has been agreed. It is taken from the crossing slack above.
+     - No budget has been agreed. It is taken from the crossing slack (see
+       Clocks).
    * - readiness after a reset
      - The specification allows 4 to 20 clk_sym cycles and the design is
        ready after 11 to 12, but no test tells those apart. The chip should

@@ -4,15 +4,17 @@ Project checks
 Sign-off judges the final layout with its own checks. Next to it we run a few
 short checks of our own, on what sign-off does not measure: the equivalence of
 the CI netlist, unknown outputs after reset, the scan chains in shift, the
-clock trees at the crossings and the hold buffers. Each target prints one PASS
-or FAIL line with its figures and stops make on a FAIL. A missing input, a
-crash, a time-out or a line that the judging script can't read is a FAIL as
-well. Each check also has a ``-bad`` target that runs it on a broken input and
-passes only when the check fails in the expected way. The tool commands are in
-the make includes under ``tools/``.
+clock trees at the crossings, the hold buffers, the hand-off views, the clock
+gates between bursts and the idle power. Each target prints one PASS or FAIL
+line with its figures and stops make on a FAIL. A missing input, a crash, a
+time-out or a line that the judging script can't read is a FAIL as well. Most
+checks also have a ``-bad`` target that runs them on a broken input and passes
+only when the check fails in the expected way. The tool commands are in the
+make includes under ``tools/``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 24 28 30
 
    * - target
      - input
@@ -21,32 +23,112 @@ the make includes under ``tools/``.
    * - ``equiv-ci``
      - stitched netlist of 3_global
      - equal to the RTL, with scan_en at 0
-     - PASS
+     - PASS in CI, on fresh clones of commits 6ad3aee and 82d9913 (the same
+       RTL and flow as run 16) up to global placement
+   * - ``equiv-ci-bad``
+     - the same netlist with two output drivers swapped
+     - the checker finds the difference
+     - PASS on the frozen RTL, the difference found in 74 s
    * - ``equiv-synth``
      - synthesized netlist
      - equal to the RTL
-     - PASS
+     - run 16: PASS in 15 s
    * - ``xcheck``
      - RTL in four states
      - no unknown output once the resets have acted
-     - PASS
+     - run 16 (its ``make signoff``): PASS, every output known once the
+       resets have acted, the writeback of 448 taps ended at 114 us
+   * - ``xcheck-bad``
+     - RTL with a reset taken off (two patches)
+     - each patch gives unknown outputs
+     - PASS on the frozen RTL: 13 and 402 errors for the two patches
    * - ``scan-shift``
-     - latest stitched netlist (7_route)
+     - latest stitched netlist (8_eco)
      - every chain shifts bit exact after its length
-     - PASS
+     - run 16 (its ``make signoff``): PASS, 8 chains of 1,106 flops shift
+       bit exact
+   * - ``scan-shift-bad``
+     - the same netlist with chain 3 cut
+     - wrong bits on chain 3 alone
+     - run 16: PASS, chain 3 has 65 of 129 bits wrong and the others none
    * - ``clock-report``
-     - latest database from the tree on (7_route), SPEF per corner
+     - latest database from the tree on (8_eco), SPEF per corner
      - insertion, skew and crossing offset
-     - FAIL, 13 of 15 targets met
+     - run 16: PASS, 15 of 15 targets met; crossing offset -0.027 ns at ss
+       over 141 pairs (limit 0.1 ns)
+   * - ``clock-report-bad``
+     - the same database with a delay cell as a crossing leaf buffer
+     - the crossing offset fails at that leaf
+     - run 16: PASS, crossing offset +0.476 ns into that leaf
+   * - ``clock-pairs``
+     - the same database, ss
+     - nothing: a report of the worst crossing pairs' branches, without PASS
+       or FAIL
+     - not run on run 16; last used in run 13
    * - ``hold-table``
      - the same database
-     - hold-buffer area at most 8% of standard-cell area
-     - PASS
+     - hold-buffer area at most 8% of standard-cell area, every hold buffer in
+       a path class
+     - run 16: PASS, 1,244 hold buffers, 7,283 um2, 1.30% of standard-cell
+       area, each in a path class
+   * - ``hold-table-bad``
+     - the same database with 5,000 extra cells under hold-buffer names
+     - the share breaks the 8% bound
+     - run 16: PASS, the share rises to 9.38%
+   * - ``hold-table-class-bad``
+     - the same database with one hold buffer's load cut off
+     - that buffer fails in no path class, by name
+     - run 16: PASS, hold51197 found in no path class
+   * - ``check-floorplan``
+     - DEFs of 1_floorplan and 3_global
+     - utilization, channels, bands, pin sides, orientations, chains
+     - run 16 (its ``make signoff``): PASS, 0 of 99 items failed,
+       utilization 46.0%, 8,848 scan flops each on one chain
+   * - ``check-floorplan-bad``
+     - the floorplan with a turned SRAM and a capture pin on the wrong edge
+     - the floorplan check fails
+     - run 16: PASS, 4 items fail (the turned SRAM, its channel and
+       blockage, cap_valid on the wrong edge); CI runs it too
+   * - ``check-views``
+     - derived SRAM views
+     - no corner view looser than the kit's typical one, and a looser one
+       caught
+     - PASS in CI on fresh clones of commits 6ad3aee and 82d9913
+   * - ``clock-gates-bad``
+     - RTL with the clock gate of lane group 3 held open, workload run
+     - the workload run fails on that gate alone
+     - PASS on the frozen RTL, 2 errors on lane group 3's gate alone (it
+       reads no layout)
+   * - ``handoff-check``
+     - hand-off views of the final layout (8_eco)
+     - every view read back by the tool that takes it
+     - run 16: PASS, 16 views read without error (hand-off document, What
+       each view models)
+   * - ``handoff-check-bad``
+     - the views with a LEF 10 um narrower and a tt SPEF cut in half
+     - both are found, the ss and ff SPEFs stay clean
+     - run 16: PASS, the narrow LEF and the cut tt SPEF were found
+   * - ``power-idle``
+     - final netlist and database (8_eco), tt extraction, idle-window dump
+     - power over the first idle window, every pin annotated
+     - run 16, in its record: 16.99 mW at tt, 7.56 mW of it the clock trees
+       (run 14 gave 17.49 mW on run 11's layout)
+   * - ``power-idle-bad``
+     - the same dump without every other net
+     - the report refuses the dump
+     - run 16: PASS, 80,789 pins without activity
 
-The layout figures below come from the routed stage of the shared build. Its
-netlist was synthesized before the latest change to the engine RTL, so the
-clock and hold figures must be taken again on the next route. The equivalence
-figures come from a private build of the current RTL up to global placement.
+The results of run 16 come from its final layout, the release layout that
+``make signoff`` built from a clean checkout of commit 6ad3aee. Run 16's own
+``make signoff`` ran ``xcheck``, ``scan-shift``, ``clock-report``,
+``hold-table`` and ``check-floorplan`` after the sign-off command, which
+passed all 30 of its checks, and all five passed. ``clock-report``,
+``hold-table``, ``handoff-check``, ``power-idle`` and the bad inputs were also
+run, after ``make handoff``, on a copy of that layout whose DEF, netlist, GDS
+and parasitics are byte for byte run 16's, and the clock and hold reports of
+both are equal. The sections below give the figures of run 16 where a check was run on it,
+and else those of the run named there. ``equiv-ci`` needs the layout only up to
+global placement, so CI runs it on every landing.
 
 Equivalence
 -----------
@@ -59,14 +141,14 @@ does not. The stitched chains end on scan_out, which the RTL ties low, so that
 port is taken off both sides. scan_en is held at 0, and with four clocks the
 rule against glitches on clocks and resets is off, so glitches and the
 crossings are left to sign-off. A proof counts only when the cells that the
-checker dropped are exactly the netlist's cells without pins (43,210 taps).
+checker dropped are exactly the netlist's cells without pins (the taps).
 
-The current RTL was proven equal to both netlists. ``equiv-ci-bad`` swaps the
+The frozen RTL is proven equal to both netlists (CI and run 16). ``equiv-ci-bad`` swaps the
 drivers of tap_addr[0] and tap_addr[1] in the stitched netlist
 (``tests/cases/equiv_swap_outputs.py``), and the checker reported a difference
 at tap_addr[0] with exit 1.
 
-The shared build showed one more way to fail. There the netlist had been
+An earlier build showed one more way to fail. There the netlist had been
 synthesized from older RTL, because the run kept the layout stages with
 ``make -o``, and the checker ran 218 s to an undecided result (exit 2). The
 target now compares the RTL with the hashes in the synthesis stamp first.
@@ -124,7 +206,8 @@ with the kit's functional cell models and no timing. scan_mode and scan_en are
 random pattern of its length plus 128 bits, and every bit at scan_out must equal
 the bit that entered exactly one chain length earlier. The lengths come from
 the stitching log of global placement, not from the netlist. The two lockup
-latches add no cycle.
+latches add no cycle. On the final netlist of run 16 (8_eco), in its
+``make signoff``:
 
 .. list-table::
    :header-rows: 1
@@ -133,18 +216,17 @@ latches add no cycle.
      - flops
      - bits checked
      - wrong
-   * - 0 and 4
-     - 1,085
-     - 130
-     - 0
-   * - 1 to 3 and 5 to 7
-     - 1,086
+   * - 0 to 7
+     - 1,106
      - 129
      - 0
 
-``scan-shift-bad`` ties the scan input of the third flop of chain 3 low
+On the routed netlist of run 02, whose chains had 1,085 and 1,086 flops,
+``scan-shift-bad`` tied the scan input of the third flop of chain 3 low
 (``tests/cases/scan_cut_chain.py``, which follows the chain through buffers and
-latches). Chain 3 then had 63 of 129 bits wrong and the other chains none.
+latches). Chain 3 then had 63 of 129 bits wrong and the other chains none. On
+run 16 it cut chain 3 at lane group 4, and 65 of 129 bits were wrong on chain 3
+alone.
 
 Clock trees
 -----------
@@ -157,6 +239,8 @@ The crossing offset is the capture minus the launch arrival of every register
 pair between clk_sym and clk_dsp. The one scan link between the trees, a lockup
 latch into a scan input, is left out of it.
 
+On the final layout of run 16 (8_eco, with its SPEF at each corner):
+
 .. list-table::
    :header-rows: 1
 
@@ -167,54 +251,60 @@ latch into a scan input, is left out of it.
      - max (ns)
      - skew (ns)
    * - clk_sym
-     - 465
-     - 2.995
-     - 3.038
-     - 3.061
-     - 0.066
+     - 466
+     - 3.205
+     - 3.324
+     - 3.380
+     - 0.175
    * - clk_dsp
-     - 8,251 and 7 SRAMs
-     - 3.040
-     - 3.288
-     - 3.491
-     - 0.451
+     - 8,410 and 7 SRAMs
+     - 3.157
+     - 3.332
+     - 3.467
+     - 0.310
    * - clk_ring
-     - 185
-     - 3.027
-     - 3.195
-     - 3.213
-     - 0.186
+     - 187
+     - 3.188
+     - 3.321
+     - 3.330
+     - 0.142
    * - scan_clk (shift)
-     - 8,901 and 7 SRAMs
-     - 3.005
-     - 3.244
-     - 3.458
-     - 0.453
+     - 9,063 and 7 SRAMs
+     - 3.839
+     - 4.013
+     - 4.149
+     - 0.310
 
-Skew stays under 0.6 ns in every domain at every corner (0.453 ns at most).
-Two targets are missed at ss:
+All 15 targets are met. Skew stays under 0.6 ns in every domain at every
+corner (0.310 ns at most), and clk_sym and clk_dsp reach their registers within
+the 3.0 to 3.5 ns window at ss. The crossing offset is -0.027 ns at ss against
+0.1 ns, over 141 pairs, at ``u_rate_buffer.u_handoff_beat.held_word[57]`` to
+``dst_word[57]``. The 139 handoff pairs hold the worst pair, and the 2 pairs of
+the reset-state synchronizers reach +0.019 ns. At tt and ff the offset is
+-0.018 and -0.010 ns. The figures agree with the flow's own clock report of the
+ECO stage to 1 ps.
 
-* clk_sym insertion starts at 2.995 ns, 5 ps under the 3.0 to 3.5 ns window.
-* The crossing offset reaches -0.236 ns against 0.1 ns, at the reset-state
-  synchronizer from ``u_reset_sync_dsp.stage[1]`` to
-  ``u_sync_dsp_reset_sym.first_stage``. The 139 handoff pairs alone reach
-  +0.200 ns (``u_handoff_command.held_word[22]`` to ``dst_word[22]``). At tt
-  and ff the offset is -0.125 and -0.071 ns.
-
-The figures agree with the flow's own clock report on the same stage to 1 ps.
-``clock-report-bad`` swaps the leaf clock buffer of
+On the routed layout of run 02, before the crossing branches, the same check
+missed two targets at ss: clk_sym insertion started at 2.995 ns, and the
+crossing offset reached -0.236 ns at the reset-state synchronizer. There
+``clock-report-bad`` swapped the leaf clock buffer of
 ``u_handoff_command.dst_word[5]`` for a delay cell
-(``tests/cases/clock_late_crossing.tcl``). The check then reported a crossing
-offset of +1.228 ns into that leaf and a clk_dsp skew of 1.243 ns.
+(``tests/cases/clock_late_crossing.tcl``), and the check reported a crossing
+offset of +1.228 ns into that leaf and a clk_dsp skew of 1.243 ns. On run 16
+that flop hangs on a leaf of the mirrored crossing branches, which the layout
+marks dont_touch, so the damaged copy lifts the mark before the swap. The
+check then reports +0.476 ns at ``u_handoff_command.dst_word[6]`` and a clk_dsp
+skew of 0.671 ns.
 
 Hold buffers
 ------------
 
 ``hold-table`` counts the cells that timing repair named hold<number> and
 compares their area with the standard-cell area without taps, fill and decap.
-It also gives the worst hold slack of each path class in every mode and corner,
-with the derates of each mode's SDC, and writes both tables to
-``build/checks/hold_table.rst``.
+It also gives the worst hold slack of each path class in every mode and
+corner, with the derates of each mode's SDC, puts every hold buffer in the
+path classes of the paths through it, and writes the tables to
+``build/checks/hold_table.rst``. On the final layout of run 16:
 
 .. list-table::
    :header-rows: 1
@@ -223,10 +313,10 @@ with the derates of each mode's SDC, and writes both tables to
      - area (um2)
      - standard-cell area (um2)
      - share
-   * - 777
-     - 5,537
-     - 532,761
-     - 1.04% (limit 8%)
+   * - 1,244
+     - 7,283
+     - 561,335
+     - 1.30% (limit 8%)
 
 .. list-table::
    :header-rows: 1
@@ -239,64 +329,76 @@ with the derates of each mode's SDC, and writes both tables to
      - shift tt
      - shift ff
    * - crossing clk_sym to clk_dsp
-     - 0.474
-     - 0.209
-     - 0.122
+     - 0.713
+     - 0.310
+     - 0.165
      - n/a
      - n/a
      - n/a
    * - crossing clk_dsp to clk_sym
-     - 0.962
-     - 0.433
-     - 0.220
-     - n/a
-     - n/a
-     - n/a
-   * - SRAM input pins
-     - 0.892
-     - 0.467
-     - 0.293
-     - 0.892
-     - 0.467
-     - 0.293
-   * - scan inputs
-     - n/a
-     - n/a
-     - n/a
-     - 0.513
-     - 0.214
-     - 0.090
-   * - from input ports
-     - 1.669
      - 0.904
-     - 0.612
-     - 5.401
-     - 6.506
-     - 6.975
+     - 0.403
+     - 0.226
+     - n/a
+     - n/a
+     - n/a
+   * - register, one clock
+     - 0.628
+     - 0.280
+     - 0.151
+     - 0.628
+     - 0.280
+     - 0.151
+   * - SRAM input pins
+     - 0.775
+     - 0.416
+     - 0.260
+     - 0.775
+     - 0.416
+     - 0.260
+   * - scan pins (SCD, SCE)
+     - 0.632
+     - 0.288
+     - 0.159
+     - 0.632
+     - 0.288
+     - 0.159
+   * - from input ports
+     - 1.454
+     - 0.669
+     - 0.445
+     - 10.591
+     - 9.273
+     - 8.823
    * - to output ports
-     - 3.441
-     - 1.717
-     - 1.026
-     - 3.751
-     - 2.023
-     - 1.331
+     - 4.156
+     - 2.108
+     - 1.282
+     - 0.735
+     - 0.412
+     - 0.255
    * - all paths
-     - 0.474
-     - 0.209
-     - 0.090
-     - 0.513
-     - 0.195
-     - 0.088
+     - 0.628
+     - 0.280
+     - 0.151
+     - 0.628
+     - 0.280
+     - 0.151
 
-The share and the worst slack of each scene match the route stage's own timing
-report. ``hold-table-bad`` adds 5,000 unconnected delay cells under hold-buffer
-names (``tests/cases/hold_bloat.tcl``), and the share rose to 9.54%, which
-failed.
+The table's classes are those of the hand-off document (Hold buffers and hold
+slack), which gives the count and area of the hold buffers in each class too.
+On run 16 the share and the worst hold slack of each scene match the ECO
+stage's own timing report. On the routed layout of run 02 (777 hold buffers,
+1.04% of 532,761 um2), ``hold-table-bad`` added 5,000 unconnected delay cells
+under hold-buffer names (``tests/cases/hold_bloat.tcl``), and the share rose to
+9.54%, which failed. On run 16 the same 5,000 cells give 9.38%, which fails as
+well.
 
 Run times
 ---------
 
-Times are wall-clock, with at most three threads.
+Times in the table are wall-clock, with at most three threads, from the runs
+that first gave this record's figures (run 02's layout for the layout checks).
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +425,11 @@ Times are wall-clock, with at most three threads.
      - 15
      - 17
 
+On run 16, with a sign-off run and a CI run beside them on the same machine,
+``clock-report`` took 34 s, ``hold-table`` 41 s, ``handoff-check`` 29 s (its
+sessions use four threads), ``handoff-check-bad`` 32 s and ``make handoff``
+20 s (the timing models are written with eight threads).
+
 Unchecked and weak points
 -------------------------
 
@@ -340,3 +447,7 @@ Unchecked and weak points
   judges timing.
 * Seven SRAM clock pins (clk1) are tied off and have no arrival. They are
   listed and left out of the clock figures.
+* ``clock-pairs`` was not run on run 16. It judges nothing.
+* The damaged copy of ``clock-report-bad`` stopped on the layout's dont_touch
+  mark at first, when it was run on run 16, so that check's bad input had not
+  been exercised on a layout with the crossing branches before.
