@@ -15,7 +15,7 @@ times wider than tall. For the frozen netlist::
 
    core area = (standard-cell area + 7 x 683.1 x 416.54 um2) / 0.46
              = (399,148 + 1,991,769) / 0.46 = 5.20 mm2
-   height    = sqrt(5.20 mm2 / 1.5) = 1,861 um, width = 2,793 um
+   height    = sqrt(5.20 mm2 / 1.5) = 1,861 um, width = 2,792 um
 
 ``flow/floorplan.tcl`` computes this from the netlist on every run and rounds
 the height to whole rows (2.72 um). On the final netlist (399,148 um2 of

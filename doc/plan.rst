@@ -311,8 +311,9 @@ Between bursts the clock gates of the engine's eight lane groups and of the
 seven SRAMs are closed, and the 6,440 registers behind them see no clock edge.
 The testbench's workload run fails if a gated clock has an edge between the ack
 of a burst's last write and the start beat of the next window, or none during
-the passes. Over that idle window the block takes 17.5 mW at tt, against
-119.9 mW averaged over the whole workload (run 14). Most of it goes to the
+the passes. Over that idle window the release layout takes 17.0 mW at tt,
+against 118.4 mW averaged over the whole workload (run 16, and 17.5 against
+119.9 mW on run 11's layout in run 14). Most of it goes to the
 clock trees and the 2,623 registers that are not gated. The SRAMs' 0.12 mW is
 leakage from their typical-only view and is an estimate.
 
@@ -367,8 +368,9 @@ and 399,148 um2 of standard cells. With 1,991,769 um2 of SRAM the starting
 utilization of 46% gives::
 
    core area = (399,148 + 1,991,769) / 0.46 = 5.20 mm2
-   core      = 2,793 x 1,866 um (1.50:1)
+   core      = 2,792 x 1,861 um (1.50:1)
 
-The floorplan script derives this from the netlist and then rounds the height
-to whole rows that put the SRAM top edges on their routing grid, which gives a
-core of 2,792.7 x 1,846.9 um in run 10.
+The floorplan script derives this from the netlist and rounds the height to
+whole rows of 2.72 um, which gives a core of 2,792.7 x 1,860.5 um and a die of
+5,291,852 um2 in run 16, within the 5,300,000 um2 that the specification
+allows (physical design note, Outline).
