@@ -2,12 +2,16 @@ Run 17: make signoff of the release commit
 ==========================================
 
 Run 16 signed off the layout of commit 6ad3aee. The release commit 58994c3
-(tag v1.0) came after it and changes documents, pictures, run records, a CI
+came after it and changes documents, pictures, run records, a CI
 step and the damaged copy of ``clock-report-bad``, but no file that the layout
 is built from. This run checks that claim: ``make signoff`` in a fresh clone of
 58994c3 with an empty build folder, on 8 threads, from 14:33 to 15:21 (about 9
 minutes to GDS and 38 for the sign-off command, with nothing else on the
 machine).
+
+Release 1.0 is named by that commit alone. An earlier text of this record
+named an annotated tag v1.0 on it, but the repository as it is carried holds
+only the main branch and no tag.
 
 The layout is run 16's. The final DEF and netlist are byte for byte equal to
 run 16's. The GDS has the same size and differs only in the creation and
