@@ -6,6 +6,11 @@ the capture framing, the tap port handshake, the register ring and the outcome
 of every reset and collision. Everything inside the block that is not visible
 here is free to change.
 
+The text describes release 1.1. Release 1.1 adds one ring field,
+next_step_shift, which gives the NEXT taps a step size of their own. Every
+place that release 1.0 differs is marked, and Release 1.0 compatibility below
+says what a ring master sees of either release.
+
 Ports
 -----
 
@@ -266,8 +271,10 @@ For each pass, for each pair p in order 0, 1, 2, 3:
 
 3. g(t) = sum over n = 63 to 2047 of r(n) x(t, n). It fits 24 bits, since
    the magnitude of r x is at most 1,024 over 1,985 symbols.
-4. w(t) = sat_16(w(t) + round_s(g(t))), with s the step_shift taken for the
-   burst.
+4. w(t) = sat_16(w(t) + round_s(g(t))), where s is the step of tap t taken
+   for the burst. The echo taps (t = 0 to 63) take step_shift. The NEXT taps
+   (t = 64 to 111) take next_step_shift where it is not 0, and step_shift
+   where it is 0. Release 1.0 takes step_shift for all 112 taps.
 
 Symbols 0 to 62 of each pair only fill the transmit history. The residual
 uses the taps that were current when the pair's turn began, so an update of
@@ -296,7 +303,8 @@ segment has a 72-bit shift register SR. ring_in_ctrl commands are:
      - SR takes {ring_in_data, SR[71:1]}
    * - 11
      - update
-     - step_shift and pass_count take SR[3:0] and SR[7:4]
+     - step_shift, pass_count and next_step_shift take SR[3:0], SR[7:4]
+       and SR[71:68] (release 1.0: step_shift and pass_count only)
 
 ring_out_ctrl is ring_in_ctrl one clk_ring cycle later, and ring_out_data is
 SR[0] one clk_ring cycle later (a register that follows SR[0] on every edge).
@@ -352,11 +360,17 @@ out and first in.
      - read
      - 0
      - a burst is in progress
-   * - 71:66
+   * - 67:66
      -
      - read
      - 0
      - zero
+   * - 71:68
+     - next_step_shift
+     - read, update
+     - 0
+     - s of the NEXT taps, 0 for step_shift (release 1.1; release 1.0 reads
+       0 and ignores the update)
 
 The counters count in Gray code in clk_sym and wrap at 256. A captured field
 shows its clk_sym value of two to four clk_ring cycles before the capture.
@@ -366,13 +380,21 @@ several windows end close together (an early start, windows while busy) only
 the last one's tag may be seen.
 
 Configuration in force
-  Each burst takes step_shift and pass_count once, at its start, and holds
-  them to its end. The values taken are those the ring reads back at some
-  clk_ring edge from the window start to 8 clk_ring cycles after it. An update
-  in that interval applies to this burst or the next. An update during the
-  rest of the burst applies to the next burst. An update is never lost. The
-  ring must be clocked during the start of a burst, because the passes wait for
-  the configuration.
+  Each burst takes step_shift, pass_count and next_step_shift once, at its
+  start, and holds them to its end. The three values taken are one
+  configuration, the one the ring reads back at some single clk_ring edge from
+  the window start to 8 clk_ring cycles after it, so a burst never mixes
+  fields of two updates. An update in that interval applies to this burst or
+  the next. An update during the rest of the burst applies to the next burst.
+  An update is never lost. The ring must be clocked during the start of a
+  burst, because the passes wait for the configuration.
+
+Release 1.0 compatibility
+  next_step_shift is 0 from reset, and an update takes it from SR[71:68]. A
+  ring master that keeps bits 71:68 at 0 in every update (for example one that
+  shifts in the captured value, or zeros, there) therefore sees release 1.1
+  behave exactly as release 1.0 at every port: the same tap transfers with the
+  same values, the same ring data, and the same timing to the clock cycle.
 
 Resets
 ------
@@ -399,7 +421,8 @@ synchronizer in its own domain. Any of them may be asserted alone, at any time.
        is withdrawn. The clk_sym counters keep their values.
      - As for rst_sym_n, counted in clk_sym cycles from the release.
    * - rst_ring_n
-     - step_shift and pass_count return to 8 and 8. Commands are ignored.
+     - step_shift, pass_count and next_step_shift return to 8, 8 and 0.
+       Commands are ignored.
        ring_out_ctrl and ring_out_data change only on clk_ring edges: from the
        third edge after rst_ring_n falls they are idle and 0. A burst in
        progress continues with the configuration it has taken; a burst that
