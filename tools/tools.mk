@@ -28,3 +28,10 @@ endef
 
 # Script on files outside the flow's databases, with its inputs in the environment: $(1) script, $(2) log
 view_session = timeout 900 $(LAYPNR) -exit $(1) > $(2) 2>&1
+
+# Layout stage in another build folder, from a database that a stage of the main flow saved:
+# $(1) stage script, $(2) build folder, $(3) log
+define layout_stage_in
+	env FLOW_BUILD=$(2) FLOW_VIEWS=$(2)/views FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) FLOW_STEP=$(FLOW_STEP) \
+	    $(LAYPNR) -exit $(1) > $(3) 2>&1 || (tail -30 $(3); false)
+endef
