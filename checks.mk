@@ -37,9 +37,12 @@ $(SCAN_NETLIST): $(FLOW_BUILD)/$(SCAN_STAGE).odb scripts/checks/write_netlist.tc
 	@mkdir -p $(dir $@)
 	env CHECK_DB=$< CHECK_NETLIST=$@ $(call layout_check,scripts/checks/write_netlist.tcl,$(SCAN_BUILD)/write_netlist.log)
 
-$(SCAN_BUILD)/lengths.txt: $(FLOW_BUILD)/3_global.odb scripts/checks/chain_lengths.py FORCE
+# Lengths come from the log of the stage that stitched the chains last (an ECO can name its own).
+SCAN_LOG ?= $(FLOW_BUILD)/3_global.log
+
+$(SCAN_BUILD)/lengths.txt: $(FLOW_BUILD)/$(SCAN_STAGE).odb scripts/checks/chain_lengths.py FORCE
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/checks/chain_lengths.py $(FLOW_BUILD)/3_global.log > $@
+	$(PYTHON) scripts/checks/chain_lengths.py $(SCAN_LOG) > $@
 
 # Shift run: $(1) netlist, $(2) log
 scan_run = $(call netlist_sim,scan_shift_tb,$(SCAN_SRAM_COPY) $(1) $(SCAN_BENCH) $$(cat $(SCAN_BUILD)/lengths.txt),$(2))

@@ -1,0 +1,145 @@
+# Release 1.1: the next_step_shift change as a functional ECO on the release 1.0 layout
+#
+# The released RTL, model and testbench stay as they are. The change is a patch that is applied to a copy of
+# them, the copy is synthesized in full, and the changed registers' cones are built into 1.0's final routed
+# database, which `make final` leaves in build/flow/final.
+
+ECO_NAME := eco1
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCH := eco/next_step_shift.patch
+ECO_REGISTERS := eco/changed_registers.txt
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.sv rtl/*.v)))
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+ECO_RELEASE := build/flow/final
+ECO_RELEASE_NETLIST := build/flow/synth/$(TOP).v
+ECO_START := $(ECO_RELEASE)/$(TOP).odb
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_SC_LIB := $(SC_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: eco-source eco-synth eco-patch eco-route eco-final
+
+$(ECO_BUILD)/%.inputs: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Patched copy of the RTL, model and testbench
+eco-source: $(ECO_SOURCE)/applied
+$(ECO_BUILD)/source.inputs: $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) $(ECO_PATCH)
+$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.inputs
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb $(ECO_SOURCE)/
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	touch $@
+
+# Synthesis of the patched design, with the release's script and constraints
+# The synthesis call is the main flow's own rule in the ECO's folder, which this rule must not shadow.
+eco-synth: $(ECO_NETLIST)
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+# The make of its own decides from the content of the patched sources, so it is always called.
+$(ECO_NETLIST): $(ECO_SOURCE)/applied FORCE
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)"
+	$(MAKE) --no-print-directory $(ECO_BUILD)/layer_rc.tcl FLOW_BUILD=$(ECO_BUILD)
+endif
+
+# Cones of the changed registers
+$(ECO_BUILD)/cones.tcl: $(ECO_RELEASE_NETLIST) $(ECO_NETLIST) $(ECO_REGISTERS) scripts/eco_cones.py
+	$(PYTHON) scripts/eco_cones.py --old $(ECO_RELEASE_NETLIST) --new $(ECO_NETLIST) --registers $(ECO_REGISTERS) \
+	    --lib $(ECO_SC_LIB) --lib $(VIEWS)/$(SRAM)_ss_100C_1v60.lib --prefix $(ECO_NAME) --out $@
+
+# Netlist patch on the released layout
+eco-patch: $(ECO_BUILD)/1_patch.odb
+$(ECO_BUILD)/1_patch.inputs: $(ECO_RELEASE)/$(TOP).def $(ECO_BUILD)/cones.tcl flow/eco_patch.tcl flow/eco_settings.tcl flow/scan.tcl flow/setup.tcl flow/settings.tcl
+$(ECO_BUILD)/1_patch.odb: export FLOW_ECO_START = $(ECO_START)
+$(ECO_BUILD)/1_patch.odb: export FLOW_ECO_CONES = $(ECO_BUILD)/cones.tcl
+$(ECO_BUILD)/1_patch.odb: export FLOW_ECO_PREFIX = $(ECO_NAME)
+$(ECO_BUILD)/1_patch.odb: $(ECO_BUILD)/1_patch.inputs
+	$(call layout_stage_in,flow/eco_patch.tcl,$(ECO_BUILD),$(ECO_BUILD)/1_patch.log)
+
+# Routing, repair and fill
+eco-route: $(ECO_BUILD)/2_route.odb
+$(ECO_BUILD)/2_route.inputs: $(ECO_BUILD)/1_patch.odb flow/eco_route.tcl flow/eco_settings.tcl flow/setup.tcl flow/settings.tcl \
+    $(SDC_FUNC) $(SDC_SHIFT)
+$(ECO_BUILD)/2_route.odb: $(ECO_BUILD)/2_route.inputs
+	$(call layout_stage_in,flow/eco_route.tcl,$(ECO_BUILD),$(ECO_BUILD)/2_route.log)
+
+# Final files and GDS, as the release's
+eco-final: $(ECO_FINAL)/$(TOP).gds
+$(ECO_FINAL)/$(TOP).def: $(ECO_BUILD)/2_route.odb
+	@mkdir -p $(ECO_FINAL)
+	cp $(ECO_BUILD)/2_route.def $@
+	cp $(ECO_BUILD)/2_route.odb $(ECO_FINAL)/$(TOP).odb
+	cp $(ECO_BUILD)/2_route.v $(ECO_FINAL)/$(TOP).v
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py --def $< --top $(TOP) --map $(LAYER_MAP) --out $@ \
+	    $(foreach lef,$(SYNTH_LEFS),--lef $(lef)) --gds $(SC_GDS) --gds $(SRAM_GDS)
+
+# Frozen table of the sign-off configuration, from the patch stage's change list
+ECO_FROZEN := signoff/murter_rft_$(ECO_NAME).frozen.toml
+ECO_FROZEN_ARGS = $(ECO_BUILD)/eco_patch_changes.txt --start $(ECO_RELEASE)/$(TOP).def
+
+.PHONY: eco-frozen eco-frozen-check
+
+eco-frozen: $(ECO_BUILD)/1_patch.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_FROZEN)
+
+# The committed table must be the one that this build's change list gives.
+eco-frozen-check: $(ECO_BUILD)/1_patch.odb scripts/eco_frozen.py
+	@$(PYTHON) scripts/eco_frozen.py $(ECO_FROZEN_ARGS) --out $(ECO_BUILD)/frozen.toml
+	@if cmp -s $(ECO_BUILD)/frozen.toml $(ECO_FROZEN); then \
+	    echo "eco-frozen-check PASS: $(ECO_FROZEN) lists this build's exceptions"; \
+	else \
+	    diff $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml | head -10; \
+	    echo "eco-frozen-check FAIL: $(ECO_FROZEN) differs from this build's change list"; exit 1; \
+	fi
+
+# Sign-off of release 1.1
+# Builds release 1.0 where the build folder lacks it, applies the ECO, runs the sign-off command on the
+# ECO's configuration, and the project's own checks on the ECO layout and the 1.1 RTL. Each step runs even
+# after a failure.
+ECO_CHECKS := $(ECO_BUILD)/checks
+# The checks run in a make of their own on the ECO's folder, which must see the 1.1 RTL as its sources.
+ECO_CHECK_ARGS = FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" CHECKS_BUILD=$(ECO_CHECKS) CHECK_STAGE=2_route
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-xcheck eco-scan-shift eco-clock-report eco-hold-table eco-check-floorplan
+
+.PHONY: eco-signoff eco-signoff-run $(filter-out eco-signoff-run,$(ECO_SIGNOFF_STEPS))
+
+eco-signoff-run: $(ECO_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory eco-frozen-check
+	signoff run signoff/murter_rft_$(ECO_NAME).toml
+
+eco-xcheck: $(ECO_SOURCE)/applied
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL)" XCHECK_BUILD=$(ECO_CHECKS)/xcheck \
+	    XCHECK_BENCH=$(ECO_SOURCE)/tb/murter_rft_xcheck_tb.sv
+
+eco-scan-shift: $(ECO_FINAL)/$(TOP).def
+	$(MAKE) --no-print-directory scan-shift $(ECO_CHECK_ARGS) SCAN_STAGE=2_route SCAN_LOG=$(ECO_BUILD)/1_patch.log
+
+eco-clock-report: $(ECO_FINAL)/$(TOP).def
+	$(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS)
+
+eco-hold-table: $(ECO_FINAL)/$(TOP).def
+	$(MAKE) --no-print-directory hold-table $(ECO_CHECK_ARGS)
+
+# The ECO keeps 1.0's floorplan (the frozen check holds outline, pins and places), so the floorplan rules
+# are read from 1.0's floorplan and the chains from the ECO's final layout.
+eco-check-floorplan: $(ECO_FINAL)/$(TOP).def
+	$(PYTHON) scripts/check_floorplan.py --def $(dir $(ECO_RELEASE))1_floorplan.def --stitched $(ECO_FINAL)/$(TOP).def \
+	    --lef $(ECO_BUILD)/views/$(SRAM).lef
+
+eco-signoff:
+	@mkdir -p $(ECO_BUILD)
+	@passed=0; failed=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step > $(ECO_BUILD)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$step"; tail -3 $(ECO_BUILD)/$$step.log; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step"; tail -25 $(ECO_BUILD)/$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
