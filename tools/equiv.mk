@@ -48,8 +48,11 @@ $(EQUIV_BUILD)/bad/in/net.v: $(EQUIV_BUILD)/ci/in/net.v tests/cases/equiv_swap_o
 # The flow's content stamp holds the hashes of the RTL that the netlist was synthesized from. A make call
 # that keeps the layout stages (-o) can leave them behind the RTL, and the check then fails at once.
 define equiv_fresh
-	@grep ' rtl/' $(FLOW_BUILD)/synth.inputs | sha256sum --check --quiet > /dev/null 2>&1 \
-	    || { echo "$(1) FAIL: $(NETLIST) was synthesized from other RTL than rtl/ holds"; exit 1; }
+	@lines=$$(for file in $(RTL_FILES); do grep "  $$file$$" $(FLOW_BUILD)/synth.inputs; done); \
+	    if [ $$(echo "$$lines" | grep -c .) -ne $(words $(RTL_FILES)) ] \
+	        || ! echo "$$lines" | sha256sum --check --quiet > /dev/null 2>&1; then \
+	        echo "$(1) FAIL: $(NETLIST) was synthesized from other RTL than $(dir $(firstword $(RTL_FILES))) holds"; exit 1; \
+	    fi
 endef
 
 # Job and run: $(1) run folder, $(2) expected exit code, $(3) name of the check
