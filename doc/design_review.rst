@@ -257,3 +257,190 @@ with the review's cases.
        scan_mode have no arcs, and the resets only their 3 ns setup arc.
      - Shift mode must be timed flat at the top, with the netlist and SPEF.
      - Written in the hand-off document. Not covered by a test.
+   * - W8
+     - serious
+     - A burst whose first tap read is answered only after its window has
+       completed (about 1,030 clk_sym cycles after the start in the bench's
+       timing). taps_complete is still set from the previous burst, so the
+       passes start on that burst's taps while the reads go on, and copy
+       writes displace engine reads. With pass_count 0 the engine reports
+       done before the writeback waits for it, and the block stays busy until
+       a reset. With passes the writeback goes ahead with wrong values.
+     - None in release 1.0, which keeps the fault (see the README's release
+       notes). Release 1.1 clears taps_complete on the engine's done, so the
+       passes of the next burst wait for its last tap read.
+     - Release 1.1's handshake run ends with two bursts whose first read is
+       answered 1,500 clk_sym cycles late, one with a pass and one with
+       none. Both pass on 1.1, and the run fails on 1.1's RTL without the
+       fix (wrong values from the second write on). Release 1.0's bench has
+       no such run.
+
+Surviving mutants of release 1.0
+--------------------------------
+
+Sign-off draws 30 mutants over the whole RTL and 20 more in control logic,
+and four of them survive every bench run of release 1.0. Each was worked
+through the Murter-RFT interface and the RTL. None of the four can reach a
+port or a ring field under any input sequence that the specification allows,
+so no bench run was added for them, and the argument in the table stands as
+the proof. The patch of each mutant is kept in tests/cases (for example
+``mutant_7_read_pending.patch``), and every bench run passes on a copy of the
+RTL with it applied.
+
+The equivalence checker can't carry these proofs. Mutants 0 and 95 change
+what the memories hold, which a comparison at the macro pins reports as a
+difference. Mutant 7 holds only through the burst order across both clock
+domains, which a check of the tap store and engine with free inputs lacks.
+For mutant 104 on rft_engine alone, a comparison from reset with free
+registers gave no answer within 1,200 s, and the same job gave none for the
+unpatched engine against its own netlist either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M0
+     - low
+     - Mutant 0, rft_window_writer line 100 (u_window_writer.half_mask): bit 1
+       of the even-half constant inverted, so an even beat is written with
+       all four byte enables and also fills bytes 2 and 3 of its word with
+       its own two symbols.
+     - None, proved unobservable. half_mask only drives the byte enables of
+       the six window memories. window_complete rises only on the write of
+       beat 1,023 after beats 0 to 1,022 of the same window, in order, so
+       the odd beat of every word rewrites bytes 2 and 3 exactly as release
+       1.0 does. The engine reads the memories only in STREAM, which starts
+       from window_complete, and capture sends no beat while the burst is
+       busy (a reset that ends a burst clears the engine before capture is
+       ready again). Every word the engine reads is therefore the same in
+       both designs, and the partial words of a lost window are rewritten
+       by the next complete one before they are read.
+     - ``mutant_0_half_mask.patch`` and the argument. The bench runs pass
+       with it.
+   * - M7
+     - low
+     - Mutant 7, rft_sram_512x32 line 53 (u_tap_sram.read_pending): ``~write``
+       stuck at 1, so the tap memory's read word also loads dout0 in the
+       cycle after a write, where the kit's model drives x.
+     - None, proved unobservable. The macro pins are unchanged, so only
+       rdata differs, and it loads the same dout0 after every read in both
+       designs. Every user takes the word two cycles after a read that it
+       issued itself: rd_value on read_wait[1], and the engine's tap_word on
+       load_even_wait[2], load_odd_wait[1] (through group_load) and
+       update_wait[2]. rdata was last loaded at the end of the cycle after
+       that read in both designs, so the users see the same word. This needs
+       every engine access to reach the memory, which holds because only the
+       tap store's copy writes outrank the engine, and they end before the
+       passes start. W8 breaks that order, and release 1.0 then fails
+       without the mutant.
+     - ``mutant_7_read_pending.patch`` and the argument. The bench runs pass
+       with it.
+   * - M95
+     - low
+     - Mutant 95, rft_engine line 552 (u_engine.update_wait): ``clear`` stuck
+       at 0, so a clear lets the update pipeline drain instead of emptying
+       it. One or two update words already computed can then be written to
+       the current taps (addresses below 224) after a short clear.
+     - None, proved unobservable. While the engine runs, clear can only come
+       from rst_sym_n, because a lost window abandons its burst before the
+       passes and rst_dsp_n resets the engine directly. That burst is
+       abandoned, so no writeback reads the tap memory. The next burst
+       writes all 224 current words through the copy writes before
+       taps_complete rises, and nothing reads them earlier. The extra
+       group_shift pulses move lane gradients that the next pair's load
+       clears.
+     - ``mutant_95_update_wait.patch`` and the argument. The bench runs pass
+       with it.
+   * - M104
+     - low
+     - Mutant 104, rft_engine line 288 (u_engine.pass_index): bit 0 inverted
+       in the hold arm of the start in IDLE, so pass_index[0] toggles on
+       every clk_dsp cycle that the sequencer waits in IDLE.
+     - None, proved unobservable. pass_index is read only in UPDATE, to count
+       the passes after pair 3. The sequencer leaves IDLE only for STREAM,
+       on the edge that loads pass_index with 0, and clear or a reset only
+       returns it to IDLE. From that edge on both designs hold the same
+       pass_index through STREAM, DRAIN and UPDATE, so every read sees the
+       same value.
+     - ``mutant_104_pass_index.patch`` and the argument. The bench runs pass
+       with it.
+
+Review of release 1.1
+---------------------
+
+The next_step_shift change and its ECO plan were reviewed before the last
+ECO run by working cases through the patched RTL, the ECO scripts and the
+sign-off configuration. The field mapping (update_count[6] marks words 32 to
+55, which hold taps 64 to 111), the alignment of the step select with the
+rounding stage, the configuration taken across the start interval, the
+stale-answer path, the 12-bit crossing of the configuration copy, rst_ring_n
+alone in mid-pass, and port traffic with bits 71:68 kept at 0 (byte for byte
+equal to 1.0 on eight bench runs) showed no fault. The findings, and those
+of the first ECO sign-off run (run 18), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The ECO configuration ran the 1.0 testbench on the 1.1 RTL. The ring
+       run (seed 2) shifts random bits into SR[71:64] before an update, and
+       1.1 takes bits 71:68 as a NEXT step, so the check that bits 71:66
+       read 0 fails. No run had a non-zero NEXT step in a burst.
+     - The patch carries testbench runs of its own. The status check reads
+       bits 67:66 as 0 and bits 71:68 as the expected field.
+     - Runs next_step, next_step_ring and next_step_reset, and the ring run,
+       in the ECO's sign-off bench.
+   * - E2
+     - high
+     - The frozen check failed on the first ECO layout: 395 swept cells
+       (placement) and 18 new flops (clock tree), with no exception listed.
+       Fill and diodes are not counted, so listing them would fail too.
+     - scripts/eco_frozen.py writes the 413 exceptions from the patch
+       stage's change list, and a make check holds the committed table to
+       the build's list.
+     - ``make eco-frozen-check`` and sign-off's frozen check.
+   * - E3
+     - medium
+     - The rounding path became the worst clk_dsp path, 0.177 ns at ss on
+       the flow's extraction, against 0.711 ns in 1.0, because update_shift
+       was placed beside its only placed neighbour and its select tree
+       250 um away.
+     - New cells move ten times to the middle of their connections before
+       legalization, and repair runs in rounds on extracted wires.
+     - The ECO's sign-off slack (run 19).
+   * - E4
+     - medium
+     - The scan shift check read chain lengths from the 1.0 stitch log and
+       had no database in the ECO's folder, so it could not run on 1.1.
+     - The patch stage traces every chain and writes the lengths in the
+       stitch log's format, which the check reads.
+     - ``make eco-scan-shift`` (chains of 1,114 and 1,116 flops).
+   * - E5
+     - low
+     - A 1.0 ring master that shifts other data through bits 71:68 (1.0's
+       own testbench does) sets a NEXT step on 1.1.
+     - The interface says that such a master is not covered by the
+       compatibility rule.
+     - The ring run with random bits in 71:68.
+   * - E6
+     - medium
+     - Run 18, the first sign-off of the ECO layout: two 1.0 hold buffers at
+       the end of rerouted met3 wires broke sign-off's antenna rule (ratio
+       10,535 against 2,948), and 8 pins of the patch's nets were over the
+       0.5 ns slew limit after the last route.
+     - A fix stage puts a buffer with a large input in front of each gate in
+       sign-off's antenna report of the routed ECO, and repairs the patch's
+       nets with a 10% slew margin.
+     - Sign-off's antenna and electrical checks (run 19).
