@@ -30,9 +30,16 @@ Engine (clk_dsp)
   where it read step_shift before, so its shifter is fed from a register as in
   1.0.
 
+Tap store (clk_dsp)
+  Release 1.1 also mends fault W8 of 1.0 (see the review). taps_complete
+  falls on the engine's done as well as on the first tap of a burst, so a
+  later burst whose first tap read is answered after its window has completed
+  waits for its own 448 taps.
+
 With next_step_shift at 0, update_shift always equals step_shift, so every
-tap, every port transfer and every cycle count of 1.0 is kept. The ring's
-capture of bits 71:68 then reads 0, as in 1.0.
+tap, every port transfer and every cycle count of 1.0 is kept, except in the
+case of W8, where 1.0 writes wrong taps. The ring's capture of bits 71:68 then
+reads 0, as in 1.0.
 
 Registers
 ---------
@@ -72,8 +79,12 @@ Registers
      - 36 changed
      - clk_dsp
      - none
+   * - u_tap_store.taps_complete
+     - 1 changed
+     - clk_dsp
+     - rst_dsp_n
 
-The 40 changed registers are listed in eco/changed_registers.txt. A register
+The 41 changed registers are listed in eco/changed_registers.txt. A register
 is taken as changed when its next state is a different function of the other
 registers and ports. The equivalence checks at the end decide whether the list
 is right: a register left out keeps its 1.0 cone and fails them.
@@ -85,7 +96,7 @@ ECO steps
    constraints, gives the 1.1 netlist (build/eco1/synth). The whole design is
    synthesized, and register names are the same as in 1.0.
 2. scripts/eco_cones.py walks back from the data and enable pins of the 18
-   new and 40 changed registers through the 1.1 netlist's logic to registers,
+   new and 41 changed registers through the 1.1 netlist's logic to registers,
    clock gates, macros and ports. For the present change the cones hold 509
    cells. Clock and reset pins are not walked.
 3. The patch stage (flow/eco_patch.tcl) starts from 1.0's final routed
@@ -117,6 +128,12 @@ ECO steps
    changes size. Repair buffers are routed the same way, in up to three
    rounds, because the estimate of a repair's own wires runs short. Fill goes
    back into the gaps, and the final extraction gives the reports.
+7. Sign-off's antenna check runs on the routed stage. The router reads
+   side-area ratios far below sign-off's, and a long wire into a small gate
+   breaks the rule with any number of diodes, so the fix stage
+   (flow/eco_fix.tcl) puts a buffer with a large input in front of each gate
+   in that report, as the 1.0 ECO does. It repairs the slew of the patch's
+   nets once more with a 10% margin, routes what changed, fills and extracts.
 
 Timing
 ------

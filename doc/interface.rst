@@ -395,7 +395,9 @@ Release 1.0 compatibility
   shifts in the captured value, or zeros, there) therefore sees release 1.1
   behave exactly as release 1.0 at every port: the same tap transfers with the
   same values, the same ring data, and the same timing to the clock cycle.
-  Release 1.0 ignored bits 71:68 in an update, so a 1.0 ring master that
+  The one exception is a burst whose first tap read is answered after its
+  window has completed, which release 1.0 gets wrong (see the release notes)
+  and release 1.1 handles as Burst says. Release 1.0 ignored bits 71:68 in an update, so a 1.0 ring master that
   shifts other data through them is not covered: on release 1.1 that data
   becomes a NEXT step.
 

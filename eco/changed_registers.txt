@@ -9,3 +9,6 @@ u_ring.shift_register[71]
 # Tap update rounding, now by the step of the word under update
 u_engine.rounded_quotient*
 u_engine.rounded_bit*
+
+# Tap store: the engine's done clears taps_complete (the slow first read of a later burst)
+u_tap_store.taps_complete
