@@ -15,9 +15,10 @@ ECO_RELEASE := build/flow/final
 ECO_RELEASE_NETLIST := build/flow/synth/$(TOP).v
 ECO_START := $(ECO_RELEASE)/$(TOP).odb
 ECO_FINAL := $(ECO_BUILD)/final
+ECO_LAST := 3_fix
 ECO_SC_LIB := $(SC_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-.PHONY: eco-source eco-synth eco-patch eco-route eco-final
+.PHONY: eco-source eco-synth eco-patch eco-route eco-fix eco-final
 
 $(ECO_BUILD)/%.inputs: FORCE
 	@mkdir -p $(dir $@)
@@ -60,22 +61,49 @@ $(ECO_BUILD)/1_patch.odb: $(ECO_BUILD)/1_patch.inputs
 
 # Routing, repair and fill
 eco-route: $(ECO_BUILD)/2_route.odb
-$(ECO_BUILD)/2_route.inputs: $(ECO_BUILD)/1_patch.odb flow/eco_route.tcl flow/eco_settings.tcl flow/setup.tcl flow/settings.tcl \
+$(ECO_BUILD)/2_route.inputs: $(ECO_BUILD)/1_patch.odb flow/eco_route.tcl flow/eco_common.tcl flow/eco_settings.tcl flow/setup.tcl flow/settings.tcl \
     $(SDC_FUNC) $(SDC_SHIFT)
 $(ECO_BUILD)/2_route.odb: $(ECO_BUILD)/2_route.inputs
 	$(call layout_stage_in,flow/eco_route.tcl,$(ECO_BUILD),$(ECO_BUILD)/2_route.log)
 
+# Sign-off's antenna check of the routed ECO
+# The router reads side-area ratios far below sign-off's, so the gates that only a buffer can cure are
+# known only from sign-off's report. The check fails on them here, so its exit status is not taken, but its
+# report must be there. It reads a folder of its own that holds the routed stage as the final layout.
+ECO_ROUTED := $(ECO_BUILD)/routed
+ECO_ANTENNA := $(ECO_BUILD)/signoff_routed/antenna/antenna.rpt
+
+$(ECO_ANTENNA): $(ECO_BUILD)/2_route.odb
+	rm -rf $(ECO_ROUTED) $(ECO_BUILD)/signoff_routed
+	mkdir -p $(ECO_ROUTED)/final
+	cp $(ECO_BUILD)/2_route.def $(ECO_ROUTED)/final/$(TOP).def
+	ln -s ../views ../synth $(ECO_ROUTED)/
+	-signoff run signoff/murter_rft_$(ECO_NAME).toml -D flow=$(ECO_ROUTED) --only antenna --out $(ECO_BUILD)/signoff_routed \
+	    > $(ECO_BUILD)/signoff_routed.log 2>&1
+	tail -3 $(ECO_BUILD)/signoff_routed.log
+	test -f $@
+
+# Antenna buffers and the last repair
+eco-fix: $(ECO_BUILD)/3_fix.odb
+$(ECO_BUILD)/3_fix.inputs: $(ECO_BUILD)/2_route.odb $(ECO_ANTENNA) flow/eco_fix.tcl flow/eco_common.tcl flow/eco_settings.tcl flow/setup.tcl \
+    flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(ECO_BUILD)/3_fix.odb: export FLOW_ECO_ANTENNA = $(ECO_ANTENNA)
+$(ECO_BUILD)/3_fix.odb: $(ECO_BUILD)/3_fix.inputs
+	$(call layout_stage_in,flow/eco_fix.tcl,$(ECO_BUILD),$(ECO_BUILD)/3_fix.log)
+
 # Final files and GDS, as the release's
 eco-final: $(ECO_FINAL)/$(TOP).gds
-$(ECO_FINAL)/$(TOP).def: $(ECO_BUILD)/2_route.odb
+ifneq ($(FLOW_BUILD),$(ECO_BUILD))
+$(ECO_FINAL)/$(TOP).def: $(ECO_BUILD)/$(ECO_LAST).odb
 	@mkdir -p $(ECO_FINAL)
-	cp $(ECO_BUILD)/2_route.def $@
-	cp $(ECO_BUILD)/2_route.odb $(ECO_FINAL)/$(TOP).odb
-	cp $(ECO_BUILD)/2_route.v $(ECO_FINAL)/$(TOP).v
+	cp $(ECO_BUILD)/$(ECO_LAST).def $@
+	cp $(ECO_BUILD)/$(ECO_LAST).odb $(ECO_FINAL)/$(TOP).odb
+	cp $(ECO_BUILD)/$(ECO_LAST).v $(ECO_FINAL)/$(TOP).v
 
 $(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def scripts/stream_gds.py
 	$(PYTHON) scripts/stream_gds.py --def $< --top $(TOP) --map $(LAYER_MAP) --out $@ \
 	    $(foreach lef,$(SYNTH_LEFS),--lef $(lef)) --gds $(SC_GDS) --gds $(SRAM_GDS)
+endif
 
 # Frozen table of the sign-off configuration, from the patch stage's change list
 ECO_FROZEN := signoff/murter_rft_$(ECO_NAME).frozen.toml
@@ -102,8 +130,9 @@ eco-frozen-check: $(ECO_BUILD)/1_patch.odb scripts/eco_frozen.py
 # after a failure.
 ECO_CHECKS := $(ECO_BUILD)/checks
 # The checks run in a make of their own on the ECO's folder, which must see the 1.1 RTL as its sources.
-ECO_CHECK_ARGS = FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" CHECKS_BUILD=$(ECO_CHECKS) CHECK_STAGE=2_route
-ECO_SIGNOFF_STEPS := eco-signoff-run eco-xcheck eco-scan-shift eco-clock-report eco-hold-table eco-check-floorplan
+ECO_CHECK_ARGS = FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" CHECKS_BUILD=$(ECO_CHECKS) CHECK_STAGE=$(ECO_LAST)
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-xcheck eco-scan-shift eco-clock-report eco-hold-table eco-check-floorplan \
+    eco-equiv-synth eco-equiv-layout
 
 .PHONY: eco-signoff eco-signoff-run $(filter-out eco-signoff-run,$(ECO_SIGNOFF_STEPS))
 
@@ -116,7 +145,7 @@ eco-xcheck: $(ECO_SOURCE)/applied
 	    XCHECK_BENCH=$(ECO_SOURCE)/tb/murter_rft_xcheck_tb.sv
 
 eco-scan-shift: $(ECO_FINAL)/$(TOP).def
-	$(MAKE) --no-print-directory scan-shift $(ECO_CHECK_ARGS) SCAN_STAGE=2_route SCAN_LOG=$(ECO_BUILD)/1_patch.log
+	$(MAKE) --no-print-directory scan-shift $(ECO_CHECK_ARGS) SCAN_STAGE=$(ECO_LAST) SCAN_LOG=$(ECO_BUILD)/1_patch.log
 
 eco-clock-report: $(ECO_FINAL)/$(TOP).def
 	$(MAKE) --no-print-directory clock-report $(ECO_CHECK_ARGS)
@@ -143,3 +172,32 @@ eco-signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Equivalence of the 1.1 netlists with the 1.1 RTL
+# The synthesized netlist and the ECO layout's netlist, each against the patched RTL, in the checks'
+# folders of the ECO.
+.PHONY: eco-equiv-synth eco-equiv-layout
+
+eco-equiv-synth: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv-synth $(ECO_CHECK_ARGS) EQUIV_BUILD=$(ECO_CHECKS)/equiv
+
+eco-equiv-layout: $(ECO_FINAL)/$(TOP).def
+	$(MAKE) --no-print-directory equiv-ci $(ECO_CHECK_ARGS) EQUIV_BUILD=$(ECO_CHECKS)/equiv \
+	    EQUIV_CI_DB=$(ECO_BUILD)/$(ECO_LAST).odb
+
+# Hand-off views of release 1.1, and their read-back
+.PHONY: eco-handoff eco-handoff-check
+
+eco-handoff: $(ECO_FINAL)/$(TOP).gds
+	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" FINAL_STAGE=$(ECO_LAST) \
+	    HANDOFF=$(ECO_BUILD)/handoff
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(ECO_BUILD)/handoff HANDOFF_CHECK=$(ECO_CHECKS)/handoff
+
+# Function checks of the ECO's configuration for CI: the patched copy, then sign-off's bench groups
+.PHONY: eco-function
+
+eco-function: $(ECO_SOURCE)/applied
+	signoff run signoff/murter_rft_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants \
+	    --out build/ci/signoff_$(ECO_NAME)_function

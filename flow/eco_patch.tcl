@@ -309,7 +309,7 @@ proc place_near_connections {names} {
 }
 place_near_connections $added_cells
 
-# A few rounds of moving each new cell to the middle of everything it connects to, since the first
+# A few rounds of moving each new cell toward the middle of everything it connects to, since the first
 # places only saw the cells placed before them
 proc relax_places {names rounds} {
   set block [ord::get_db_block]
@@ -328,9 +328,12 @@ proc relax_places {names rounds} {
           lappend ys $y
         }
       }
+      # Half a step each round, so that a group of new cells that connect to each other doesn't
+      # collapse onto one spot
       if {[llength $xs]} {
-        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {round(($x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2)}] \
+          [expr {round(($y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2)}]
       }
     }
   }
@@ -454,6 +457,8 @@ proc legalize_new {names} {
     lappend locked $inst
   }
   set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+  set_placement_padding -instances [lmap name $names {get_cells [string map {\\ {}} $name]}] \
+    -left $::flow(eco_padding) -right $::flow(eco_padding)
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/eco_settings.tcl
+source $flow_dir/eco_common.tcl
 
 load_stage 1_patch
 set block [ord::get_db_block]
@@ -31,48 +32,6 @@ foreach name $new_cells {
   }
 }
 
-# Place and size of every cell, to find what repair adds, moves or resizes
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $places
-}
-
-# Cells that are neither new nor changed since the last route stay locked while the rest are legalized.
-proc legalize_changed {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $::routed $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Nets of cells that changed since the last route
-proc changed_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  dict for {name place} [cell_places] {
-    if {[dict exists $::routed $name] && [dict get $::routed $name] eq $place} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  return $nets
-}
-
 # Route the named nets again, with antenna diodes on them
 set ::rerouted {}
 proc route_nets {names} {
@@ -99,19 +58,6 @@ proc route_nets {names} {
   puts "eco: [llength $names] nets routed again, [dict size $::rerouted] in all"
 }
 
-proc extract_corners {name scenes} {
-  global build_dir
-  foreach {corner rules} $::flow(extraction_rules) {
-    extract_parasitics -ext_model_file $rules
-    write_spef $build_dir/${name}_$corner.spef
-    foreach scene $scenes {
-      if {[string match ${corner}* $scene]} {
-        read_spef -corner $scene $build_dir/${name}_$corner.spef
-      }
-    }
-  }
-}
-
 set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
 foreach {layer adjustment} $::flow(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -119,6 +65,7 @@ foreach {layer adjustment} $::flow(layer_adjustments) {
 
 # The patch's own cells were legalized by the patch stage, so their places count as routed.
 set ::routed [cell_places]
+set patch_places $::routed
 route_nets [dict keys $touched]
 
 # Repair on extracted wires, in both modes
@@ -139,7 +86,7 @@ for {set round 1} {$round <= $::flow(eco_repair_rounds)} {incr round} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
-  repair_electrical
+  repair_patch_electrical 0
   repair_timing -setup -skip_pin_swap -setup_margin $::flow(eco_setup_margin)
   repair_timing -hold -hold_margin $::flow(eco_hold_margin)
   foreach inst $held {
@@ -174,6 +121,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 sta::redirect_file_end
 check_antennas -report_file $build_dir/2_route_antennas.rpt
+set file [open $build_dir/eco_route_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $patch_places [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    puts $file [$inst getName]
+  }
+}
+close $file
 set file [open $build_dir/eco_route_nets.txt w]
 puts $file [join [lsort [dict keys $::rerouted]] "\n"]
 close $file

@@ -1,10 +1,16 @@
 # Settings of the functional ECO on the released layout
 
-# New cells move to the middle of their connections this many times before legalization
-set ::flow(eco_place_rounds) 10
+# New cells move half way to the middle of their connections this many times before legalization,
+# and are legalized with this many free sites at each side, to keep their pins routable
+set ::flow(eco_place_rounds) 6
+set ::flow(eco_padding) 1
 
 # Timing repair of the changed paths. The patch cells are placed beside their loads, not by a timing-driven
 # placer, so setup repair works to a wider margin than the release's.
 set ::flow(eco_setup_margin) 0.4
 set ::flow(eco_hold_margin) 0.1
-set ::flow(eco_repair_rounds) 3
+set ::flow(eco_repair_rounds) 5
+
+# The fix stage's electrical repair aims this far (%) inside the slew and capacitance limits, since a
+# repair's own short routes can add a little to what the estimate saw
+set ::flow(eco_slew_margin) 2
