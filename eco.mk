@@ -136,9 +136,12 @@ ECO_SIGNOFF_STEPS := eco-signoff-run eco-xcheck eco-scan-shift eco-clock-report 
 
 .PHONY: eco-signoff eco-signoff-run $(filter-out eco-signoff-run,$(ECO_SIGNOFF_STEPS))
 
+# ECO_SIGNOFF_ARGS=--record writes the figures that later runs are held to, once for a new layout.
+ECO_SIGNOFF_ARGS ?=
+
 eco-signoff-run: $(ECO_FINAL)/$(TOP).gds
 	$(MAKE) --no-print-directory eco-frozen-check
-	signoff run signoff/murter_rft_$(ECO_NAME).toml
+	signoff run signoff/murter_rft_$(ECO_NAME).toml $(ECO_SIGNOFF_ARGS)
 
 eco-xcheck: $(ECO_SOURCE)/applied
 	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL)" XCHECK_BUILD=$(ECO_CHECKS)/xcheck \

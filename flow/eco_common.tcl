@@ -69,3 +69,31 @@ proc repair_patch_electrical {margin} {
   }
   set_mode func
 }
+
+# Cells of the release stay LOCKED through a stage, so that no legalization, including the one that
+# places antenna diodes, moves them. Their names are those the patch stage did not add.
+proc lock_release_cells {} {
+  set added {}
+  set changes [open $::build_dir/eco_patch_changes.txt]
+  foreach line [split [read $changes] "\n"] {
+    lassign [split $line " "] kind name
+    if {$kind eq "added"} {
+      dict set added $name 1
+    }
+  }
+  close $changes
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $added [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc unlock_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -62,12 +62,13 @@ foreach name [split [string trim [read $changes]] "\n"] {
   dict set patch_cells $name 1
 }
 close $changes
+set release_cells [lock_release_cells]
 set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
 foreach {layer adjustment} $::flow(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Slew repair and route in rounds, until a round on extracted wires changes nothing
+# Repair and route in rounds, until a round on extracted wires changes nothing
 set rerouted {}
 for {set round 1} {$round <= $::flow(eco_repair_rounds)} {incr round} {
   set held {}
@@ -77,10 +78,19 @@ for {set round 1} {$round <= $::flow(eco_repair_rounds)} {incr round} {
     lappend held $inst
   }
   repair_patch_electrical $::flow(eco_slew_margin)
+  repair_timing -setup -skip_pin_swap -setup_margin $::flow(eco_setup_margin)
+  repair_timing -hold -hold_margin $::flow(eco_hold_margin)
   foreach inst $held {
     $inst setDoNotTouch 0
   }
   set touched [changed_nets]
+  # Repair can take the wires off a net that it tried and left as it was
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] 1
+    }
+  }
   puts "eco: fix round $round changed [dict size $touched] nets"
   if {[dict size $touched] == 0} break
   foreach inst [$block getInsts] {
@@ -106,6 +116,8 @@ puts "eco: [dict size $rerouted] nets routed again"
 set file [open $build_dir/eco_fix_nets.txt w]
 puts $file [join [lsort [dict keys $rerouted]] "\n"]
 close $file
+
+unlock_cells $release_cells
 
 filler_placement $::flow(fill_cells)
 global_connect

@@ -309,8 +309,9 @@ proc place_near_connections {names} {
 }
 place_near_connections $added_cells
 
-# A few rounds of moving each new cell toward the middle of everything it connects to, since the first
-# places only saw the cells placed before them
+# New registers were placed beside whichever cell was placed first, so a few rounds move each toward the
+# middle of everything it connects to. The cone cells stay where they are: moved too, the wide muxes of the
+# rounding cones gather into a spot that the router can't wire.
 proc relax_places {names rounds} {
   set block [ord::get_db_block]
   set cells [lmap name $names {$block findInst $name}]
@@ -338,7 +339,7 @@ proc relax_places {names rounds} {
     }
   }
 }
-relax_places $added_cells $::flow(eco_place_rounds)
+relax_places [lmap entry $new_registers {[lindex $entry 0] getName}] $::flow(eco_place_rounds)
 
 step_done "first places"
 

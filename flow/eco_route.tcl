@@ -58,6 +58,7 @@ proc route_nets {names} {
   puts "eco: [llength $names] nets routed again, [dict size $::rerouted] in all"
 }
 
+set release_cells [lock_release_cells]
 set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
 foreach {layer adjustment} $::flow(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -103,6 +104,8 @@ for {set round 1} {$round <= $::flow(eco_repair_rounds)} {incr round} {
   }
   route_nets [dict keys $repaired]
 }
+
+unlock_cells $release_cells
 
 # Fill in the gaps that the patch opened
 filler_placement $::flow(fill_cells)

@@ -1,9 +1,9 @@
 # Settings of the functional ECO on the released layout
 
-# New cells move half way to the middle of their connections this many times before legalization,
-# and are legalized with this many free sites at each side, to keep their pins routable
-set ::flow(eco_place_rounds) 6
-set ::flow(eco_padding) 1
+# New registers move half way to the middle of their connections this many times before legalization,
+# and new cells are legalized with this many free sites at each side
+set ::flow(eco_place_rounds) 0
+set ::flow(eco_padding) 0
 
 # Timing repair of the changed paths. The patch cells are placed beside their loads, not by a timing-driven
 # placer, so setup repair works to a wider margin than the release's.
