@@ -309,38 +309,6 @@ proc place_near_connections {names} {
 }
 place_near_connections $added_cells
 
-# New registers were placed beside whichever cell was placed first, so a few rounds move each toward the
-# middle of everything it connects to. The cone cells stay where they are: moved too, the wide muxes of the
-# rounding cones gather into a spot that the router can't wire.
-proc relax_places {names rounds} {
-  set block [ord::get_db_block]
-  set cells [lmap name $names {$block findInst $name}]
-  for {set round 0} {$round < $rounds} {incr round} {
-    foreach inst $cells {
-      set xs {}
-      set ys {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 50} continue
-        foreach other [$net getITerms] {
-          if {[$other getInst] eq $inst} continue
-          lassign [[$other getInst] getLocation] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-      # Half a step each round, so that a group of new cells that connect to each other doesn't
-      # collapse onto one spot
-      if {[llength $xs]} {
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {round(($x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2)}] \
-          [expr {round(($y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2)}]
-      }
-    }
-  }
-}
-relax_places [lmap entry $new_registers {[lindex $entry 0] getName}] $::flow(eco_place_rounds)
-
 step_done "first places"
 
 # Tree pins of new registers
@@ -458,8 +426,6 @@ proc legalize_new {names} {
     lappend locked $inst
   }
   set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
-  set_placement_padding -instances [lmap name $names {get_cells [string map {\\ {}} $name]}] \
-    -left $::flow(eco_padding) -right $::flow(eco_padding)
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

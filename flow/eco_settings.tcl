@@ -1,10 +1,5 @@
 # Settings of the functional ECO on the released layout
 
-# New registers move half way to the middle of their connections this many times before legalization,
-# and new cells are legalized with this many free sites at each side
-set ::flow(eco_place_rounds) 0
-set ::flow(eco_padding) 0
-
 # Timing repair of the changed paths. The patch cells are placed beside their loads, not by a timing-driven
 # placer, so setup repair works to a wider margin than the release's.
 set ::flow(eco_setup_margin) 0.4
