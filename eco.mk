@@ -204,3 +204,11 @@ eco-handoff-check:
 eco-function: $(ECO_SOURCE)/applied
 	signoff run signoff/murter_rft_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants \
 	    --out build/ci/signoff_$(ECO_NAME)_function
+
+# Layout picture of release 1.1
+.PHONY: eco-layout-image
+
+eco-layout-image: doc/layout_$(ECO_NAME).png
+doc/layout_$(ECO_NAME).png: $(ECO_FINAL)/$(TOP).def flow/image.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(ECO_BUILD)/views IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(ECO_BUILD)/layout_image.log 2>&1

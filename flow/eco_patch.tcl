@@ -311,7 +311,35 @@ place_near_connections $added_cells
 
 step_done "first places"
 
-# Tree pins of new registers
+# Legal places for the new and replaced cells alone
+proc legalize_new {names} {
+  set block [ord::get_db_block]
+  set moving {}
+  foreach name $names {
+    dict set moving $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Fill comes out for the ECO and goes back in the route stage. Fill cells are named by row and site, so
+# only those where cells changed differ from the release's.
+set moving [concat $added_cells $replaced_cells]
+remove_fillers
+legalize_new $moving
+global_connect
+step_done "legalization"
+
+# Tree pins of new registers, from their legal places
 # Clock and reset take the leaf net of the nearest existing register of the same net in synthesis.
 # Registers on the crossing branches are left out, since those branches are mirrored pairs.
 proc distance {a b} {
@@ -412,33 +440,6 @@ puts "eco: [llength $stitched] new flops stitched"
 
 step_done "scan"
 
-# Legal places for the new and replaced cells alone
-proc legalize_new {names} {
-  set block [ord::get_db_block]
-  set moving {}
-  foreach name $names {
-    dict set moving $name 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-# Fill comes out for the ECO and goes back in the route stage. Fill cells are named by row and site, so
-# only those where cells changed differ from the release's.
-set moving [concat $added_cells $replaced_cells]
-remove_fillers
-legalize_new $moving
-global_connect
-
-step_done "legalization"
 
 # Chains as they now run, from each scan output back to its input, in the stitch log's format
 for {set chain 0} {$chain < $::flow(scan_chains)} {incr chain} {
