@@ -212,3 +212,18 @@ eco-layout-image: doc/layout_$(ECO_NAME).png
 doc/layout_$(ECO_NAME).png: $(ECO_FINAL)/$(TOP).def flow/image.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(ECO_BUILD)/views IMAGE_DEF=$< IMAGE_PNG=$@ \
 	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(ECO_BUILD)/layout_image.log 2>&1
+
+# The new flop update_shift[1] with its scan input cut must break chain 7 on the ECO layout.
+.PHONY: eco-check-floorplan-bad
+
+eco-check-floorplan-bad: $(ECO_FINAL)/$(TOP).def tests/cases/def_cut_scan.py
+	$(PYTHON) tests/cases/def_cut_scan.py $(ECO_FINAL)/$(TOP).def $(ECO_BUILD)/bad_chain.def \
+	    'u_engine.update_shift\[1\]$$_DFFE_PP_'
+	@$(PYTHON) scripts/check_floorplan.py --def $(dir $(ECO_RELEASE))1_floorplan.def --stitched $(ECO_BUILD)/bad_chain.def \
+	    --lef $(ECO_BUILD)/views/$(SRAM).lef > $(ECO_BUILD)/bad_chain.log; status=$$?; \
+	    grep '^FAIL' $(ECO_BUILD)/bad_chain.log; \
+	    if [ $$status -ne 0 ] && grep -q '^FAIL scan chain 7 ' $(ECO_BUILD)/bad_chain.log; then \
+	        echo "eco-check-floorplan-bad PASS: the cut chain 7 was found"; \
+	    else \
+	        echo "eco-check-floorplan-bad FAIL: exit $$status"; exit 1; \
+	    fi

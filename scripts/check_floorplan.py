@@ -301,6 +301,25 @@ def check_chains(design, settings, checker):
         for term in terms:
             net_of[term] = net
     scan_flops = {name for name, comp in design["components"].items() if re.search(r"__s(e)?df", comp["master"])}
+    # On a routed layout hold and slew buffers can stand in a chain, so the next chain pin is looked for
+    # behind buffers too (a scan input can pass a long hold buffer chain).
+    def is_buffer(inst):
+        return re.search(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)", design["components"].get(inst, {}).get("master", ""))
+
+    def chain_step(net, chain):
+        nets = [net]
+        for _ in range(40):
+            for current in nets:
+                if ("PIN", "scan_out[%d]" % chain) in readers.get(current, []):
+                    return "end", None
+                step = [(i, p) for i, p in readers.get(current, []) if p == "SCD"
+                        or (p == "D" and "dlxtn" in design["components"].get(i, {}).get("master", ""))]
+                if step:
+                    return "step", step
+            nets = [net_of.get((i, "X")) for current in nets for i, p in readers.get(current, []) if p == "A" and is_buffer(i)]
+            nets = [n for n in nets if n is not None]
+        return "none", []
+
     seen = set()
     for chain in range(count):
         net = design["pins"].get("scan_in[%d]" % chain, {}).get("net")
@@ -309,10 +328,10 @@ def check_chains(design, settings, checker):
         for _ in range(len(scan_flops) + 1000):
             if net is None:
                 break
-            if ("PIN", "scan_out[%d]" % chain) in readers.get(net, []):
+            kind, step = chain_step(net, chain)
+            if kind == "end":
                 reached = True
                 break
-            step = [(i, p) for i, p in readers.get(net, []) if p in ("SCD",) or (p == "D" and "dlxtn" in design["components"].get(i, {}).get("master", ""))]
             if len(step) != 1:
                 break
             inst = step[0][0]
