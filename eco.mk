@@ -227,3 +227,36 @@ eco-check-floorplan-bad: $(ECO_FINAL)/$(TOP).def tests/cases/def_cut_scan.py
 	    else \
 	        echo "eco-check-floorplan-bad FAIL: exit $$status"; exit 1; \
 	    fi
+
+# Testbench of release 1.1 on the patched copy, and its bad inputs
+# Each broken copy of the 1.1 RTL in tests/cases must fail the run named beside it.
+ECO_BENCH_FILES := $(addprefix $(ECO_SOURCE)/tb/,rft_canceller_model.sv rft_ring_master.sv murter_rft_tb.sv \
+    rft_burst_phases.sv rft_gate_monitor.sv)
+ECO_BENCH_RUNS := $(BENCH_RUNS) test=next_step test=next_step_ring test=next_step_reset
+ECO_BENCH_BAD := next_step_wrong_words:test=next_step next_step_zero_taken:test=workload \
+    next_step_live:test=next_step_ring w8_unmended:test=handshake
+
+.PHONY: eco-bench eco-bench-bad
+
+eco-bench: $(ECO_SOURCE)/applied
+	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench RTL_FILES="$(ECO_RTL)" \
+	    BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+eco-bench-bad: $(ECO_SOURCE)/applied $(BENCH_SRAM_COPY)
+	@for case in $(ECO_BENCH_BAD); do \
+	    name=$${case%%:*}; run=$${case#*:}; build=$(ECO_BUILD)/bench_bad/$$name; \
+	    rm -rf $$build; mkdir -p $$build/rtl $$build/obj; \
+	    cp $(ECO_RTL) $$build/rtl/; \
+	    patch -s -p1 -d $$build/rtl < tests/cases/$$name.patch || exit 1; \
+	    $(MAKE) --no-print-directory $$build/obj/V$(BENCH_TOP) BENCH_BUILD=$$build \
+	        RTL_FILES="$$(ls $$build/rtl/*.sv | tr '\n' ' ')" BENCH_FILES="$(ECO_BENCH_FILES)" > $$build/make.log 2>&1 \
+	        || { tail -5 $$build/make.log; exit 1; }; \
+	    $$build/obj/V$(BENCH_TOP) +$$run +period_ns=$(BENCH_PERIOD_NS) > $$build/run.log 2>&1; status=$$?; \
+	    verdict=$$(grep '^BENCH ' $$build/run.log | tail -1); \
+	    if [ $$status -ne 0 ] && echo "$$verdict" | grep -q '^BENCH FAIL'; then \
+	        echo "eco-bench-bad: $$name fails $$run as it must: $$(grep -m 1 '^ERROR' $$build/run.log | cut -c1-120)"; \
+	    else \
+	        echo "eco-bench-bad FAIL: $$name passed $$run (exit $$status, $${verdict:-no verdict})"; exit 1; \
+	    fi; \
+	done; \
+	echo "eco-bench-bad PASS: every broken copy fails its run"
