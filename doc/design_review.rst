@@ -417,8 +417,10 @@ of the first ECO sign-off run (run 18), are:
        the flow's extraction, against 0.711 ns in 1.0, because update_shift
        was placed beside its only placed neighbour and its select tree
        250 um away.
-     - New cells move ten times to the middle of their connections before
-       legalization, and repair runs in rounds on extracted wires.
+     - Repair runs in up to five rounds on extracted wires, and the fix stage
+       repairs setup too. Moving the cone cells to the middle of their
+       connections was tried and dropped, because the rounding muxes then
+       gathered into a spot that the router could not wire.
      - The ECO's sign-off slack (run 19).
    * - E4
      - medium
@@ -444,3 +446,20 @@ of the first ECO sign-off run (run 18), are:
        sign-off's antenna report of the routed ECO, and repairs the patch's
        nets with a 10% slew margin.
      - Sign-off's antenna and electrical checks (run 19).
+   * - E7
+     - high
+     - The project's clock report on a later ECO layout: clk_dsp insertion at
+       ss reached 3.586 ns at u_engine.update_shift[1]. The new flops took the
+       clock leaf nearest their first place, and legalization then moved one
+       137 um away from it.
+     - Clock and reset pins of the new flops are connected after
+       legalization, from the leaf nearest the legal place.
+     - ``make eco-clock-report`` (run 19).
+   * - E8
+     - medium
+     - The floorplan check's chain trace stopped at the first hold buffer, so
+       on any routed layout it found no chain.
+     - The trace passes buffers, up to 40 deep.
+     - ``make eco-check-floorplan``, and ``make eco-check-floorplan-bad``
+       (a new flop's scan input cut breaks chain 7).
+

@@ -97,7 +97,7 @@ ECO steps
    synthesized, and register names are the same as in 1.0.
 2. scripts/eco_cones.py walks back from the data and enable pins of the 18
    new and 41 changed registers through the 1.1 netlist's logic to registers,
-   clock gates, macros and ports. For the present change the cones hold 509
+   clock gates, macros and ports. For the present change the cones hold 491
    cells. Clock and reset pins are not walked.
 3. The patch stage (flow/eco_patch.tcl) starts from 1.0's final routed
    database. It cuts the data and enable pins of the changed registers, builds
@@ -105,35 +105,38 @@ ECO steps
    under new names, and connects them to the registers and ports of the
    layout. An input port's cone leaf is taken behind the port's hold and input
    buffers, as the 1.0 logic is. Cells left driving nothing are swept, back
-   through the old cones, with the diodes of their nets (427 cells: 395 logic
-   cells, among them 45 slew and 7 hold buffers, and 32 diodes).
-4. Each new register is clocked from the leaf net of the nearest existing
-   register on the same clock net in synthesis, and reset the same way.
+   through the old cones, with the diodes of their nets (434 cells: 401 logic
+   cells, among them 46 slew and 7 hold buffers, and 33 diodes).
+4. Once legal, each new register is clocked from the leaf net of the nearest
+   existing register on the same clock net in synthesis, and reset the same
+   way.
    Crossing branches take no new sink. New flops go into the chain of their
    own clock, after the nearest flop of the same clock net whose successor is
    on that net too, so no lockup latch is needed. The 8 ring flops join chain
    0 (1,114 flops) and the 10 engine flops chain 7 (1,116). The stage
    traces every chain and writes the lengths in the stitch log's format for
    the scan shift simulation.
-5. New cells start at the middle of the cells they connect to, and then move
-   ten times to the middle of all their connections, new cells included. Fill
-   comes out, every other cell is locked, and only the new cells are
-   legalized. Fill cells are named by row and site, so when the route stage
-   fills the gaps again only the fill where cells changed differs from 1.0's.
+5. Before step 4, new cells start at the middle of the placed cells they
+   connect to. Fill comes out, every other cell is locked, and only the new
+   cells are legalized. Fill cells are named by row and site, so when the
+   route stage fills the gaps again only the fill where cells changed differs
+   from 1.0's. Cells of 1.0 stay locked through the later stages, so no
+   legalization moves one.
 6. The route stage (flow/eco_route.tcl) routes the nets of new cells and the
    nets that lost a pin, repairs antennas on them, extracts every corner, and
    repairs slew, setup and hold in both modes where the new paths need it.
    The release's cells are marked don't-touch during repair, so repair sizes
    only the patch's cells and adds buffers, and no cell of 1.0 moves or
-   changes size. Repair buffers are routed the same way, in up to three
+   changes size. Repair buffers are routed the same way, in up to five
    rounds, because the estimate of a repair's own wires runs short. Fill goes
    back into the gaps, and the final extraction gives the reports.
 7. Sign-off's antenna check runs on the routed stage. The router reads
    side-area ratios far below sign-off's, and a long wire into a small gate
    breaks the rule with any number of diodes, so the fix stage
    (flow/eco_fix.tcl) puts a buffer with a large input in front of each gate
-   in that report, as the 1.0 ECO does. It repairs the slew of the patch's
-   nets once more with a 10% margin, routes what changed, fills and extracts.
+   in that report, as the 1.0 ECO does. It repairs slew (with a 2% margin),
+   setup and hold of the patch's nets in rounds, routes what changed each
+   time, fills and extracts.
 
 Timing
 ------
@@ -153,13 +156,14 @@ Frozen checks and targets
 The ECO's sign-off configuration (signoff/murter_rft_eco1.toml) includes the
 same locked limits and compares the final layout with 1.0's final DEF. It
 keeps ports, pins, pin order, outline, placement and clock tree. The
-exceptions are the 395 swept logic cells and the 18 new flops as clock tree
+exceptions are the 401 swept logic cells and the 18 new flops as clock tree
 sinks. The frozen check does not count fill cells or antenna diodes, so
 neither is listed. scripts/eco_frozen.py writes the exceptions from the patch
 stage's change list into signoff/murter_rft_eco1.frozen.toml, and
 ``make eco-frozen-check`` fails when the committed file differs from what the
 build gives. Before the first run the ECO's own goals were set from this
-plan:
+plan, whose counts were those of the first 1.1 netlist (509 cone cells, before
+W8 was mended):
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +193,35 @@ field after update and after each reset). Sign-off of the ECO configuration
 runs them with mutants and coverage on the 1.1 RTL. The equivalence checks
 compare the ECO's final netlist with the 1.1 synthesized netlist and with the
 1.1 RTL.
+
+Results
+-------
+
+Run 19 (``make eco-signoff`` from a clean checkout) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - run 19
+   * - cells_added
+     - at most 800
+     - 788
+   * - cells_removed, cells_resized
+     -
+     - 401, 0
+   * - cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - at most 1,600
+     - 1,708 (missed)
+
+The cells added are 18 registers, 491 cone cells and the repair's 279
+buffers (231 for slew, 3 for long wires and 45 for hold). The goal on
+nets routed again is missed: the patch's own nets and those that lost a pin
+come to about 1,090, and five rounds of repair on extracted wires, with their
+routes and the router's rip-up of neighbours, add the rest. It stands in
+``signoff/pending``.
+

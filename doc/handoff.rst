@@ -597,3 +597,28 @@ What the attribution does not do:
   row only.
 * Hold buffers are found by their names; a buffer that a later step renames
   is not counted.
+
+Release 1.1
+-----------
+
+``make eco-handoff`` writes the same set of views for release 1.1 into
+``build/eco1/handoff/``, from the ECO's final layout and with the same
+commands, and ``make eco-handoff-check`` reads them back. The LEF is byte for
+byte 1.0's, since the ECO keeps the outline, pins and obstructions. The
+netlist, the three Liberty models, the SPEF files and the GDS are new. The
+read-back of the views that ``make eco-handoff`` wrote from the working build
+of commit 7af9ccf, whose final DEF is byte for byte run 19's, passed all 16
+views:
+
+.. code-block:: text
+
+   view netlist  murter_rft.v: 429,881 instances, 51,636 with timing (7 SRAMs, 8,866 scan flops) and 378,245 fill and tap cells, 40,135 nets, 165 ports
+   view timing   func: ss setup +0.489, ss hold +0.632, tt setup +2.176, tt hold +0.285, ff setup +2.447, ff hold +0.154 ns
+   view timing   shift: ss setup +6.374, ss hold +0.632, tt setup +14.441, tt hold +0.285, ff setup +17.280, ff hold +0.154 ns
+   view model    func port slacks of the block as one cell: ss hold in +1.453 out +4.158, tt hold in +0.673 out +2.107, ff hold in +0.447 out +1.282 ns, at most 0.004 ns from the netlist's
+   handoff-check PASS: 16 views in build/eco1/handoff read without error
+
+These slacks are the router's extraction read by its timer, as for 1.0, so
+they differ a little from sign-off's. The hold buffer table per path class of
+release 1.1 is in run 19's record.
+

@@ -337,6 +337,56 @@ cycles to answer, but must keep tap_rdata valid while tap_ack is high and must
 lower tap_ack only after tap_req has fallen. tap_we, tap_addr and tap_wdata are
 valid while tap_req is high.
 
+Release 1.1
+-----------
+
+Release 1.1 is the ECO of the Release 1.1 ECO document on the release 1.0
+layout. The frozen check of its sign-off holds the outline, the pins and their
+order, and every cell of 1.0 where it was, so the block is placed, fed and
+connected as 1.0 is, and its LEF abstract is the same. Two things change for
+the chip.
+
+* The ring segment has a field next_step_shift at bits 71:68 (interface, Ring
+  segment). A ring master must shift the NEXT taps' step into those bits, or
+  0 to keep 1.0's behaviour. A master written for 1.0 that shifts other data
+  through them sets a NEXT step on 1.1.
+* Fault W8 of 1.0 is mended. With 1.0 the canceller should answer the first
+  tap read of a burst before the window ends (about 1,000 clk_sym cycles after
+  the start), or the block writes wrong taps. Release 1.1 has no such limit.
+
+Release 1.1's figures, from run 19 (``make eco-signoff`` from a clean
+checkout), where they differ from 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 16)
+     - release 1.1 (run 19)
+   * - setup slack at ss, hold slack at ff
+     - +0.808 ns, +0.151 ns
+     - +0.808 ns, +0.151 ns
+   * - clk_sym insertion at ss
+     - 3.205 to 3.380 ns
+     - 3.206 to 3.381 ns
+   * - clk_dsp insertion at ss
+     - 3.157 to 3.467 ns
+     - 3.157 to 3.467 ns
+   * - crossing offset at ss
+     - 0.027 ns
+     - 0.025 ns (141 pairs)
+   * - hold buffers
+     - 1,244 cells, 1.30%
+     - 1.32% (1,282 cells)
+   * - scan chains
+     - 8 of 1,106 flops
+     - chain 0 of 1,114 and chain 7 of 1,116 flops, the other six of 1,106
+   * - static IR drop, power on the workload at tt
+     - 1.34%, 118.4 mW
+     - 1.35% (24.2 mV, VPWR), 118.7 mW (estimate)
+
+The hand-off views of release 1.1 come from ``make eco-handoff``.
+
 Open items
 ----------
 
@@ -362,3 +412,7 @@ Open items
        kit's black boxes.
    * - scan test
      - Only shifting was simulated. No patterns and no fault coverage.
+   * - fault W8 of release 1.0
+     - Release 1.0 writes wrong taps, or hangs with pass_count 0, when the
+       first tap read of a later burst is answered after its window has
+       completed. Mended in release 1.1.

@@ -430,6 +430,76 @@ On run 16, with a sign-off run and a CI run beside them on the same machine,
 sessions use four threads), ``handoff-check-bad`` 32 s and ``make handoff``
 20 s (the timing models are written with eight threads).
 
+Release 1.1
+-----------
+
+``make eco-signoff`` runs the release 1.0 checks on the ECO layout (``eco-``
+targets, in ``build/eco1/checks/``) and two equivalence checks of the 1.1
+netlists. Run 19 ran them from a clean checkout, after the sign-off command.
+The ``-bad`` targets below ran on the working build of the same commits,
+whose ECO databases are byte for byte run 19's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 26 28
+
+   * - target
+     - input
+     - judged
+     - result
+   * - ``eco-frozen-check``
+     - the patch stage's change list
+     - the committed frozen exceptions are this build's
+     - PASS (run 19)
+   * - ``eco-xcheck``
+     - 1.1 RTL, four states
+     - every output known once the resets have acted
+     - PASS (run 19): every output known once the resets have acted
+   * - ``eco-scan-shift``
+     - netlist of the ECO's final database, chain lengths traced by the patch
+       stage
+     - all 8 chains shift bit exact
+     - PASS (run 19): 8 chains of 3_fix shift bit exact, chains 0 and 7 of 1,114 and 1,116 flops
+   * - ``eco-clock-report``
+     - the ECO's final database and SPEF
+     - insertion, skew and crossing offset
+     - PASS (run 19): 15 of 15 targets met, insertion as in the README, crossing offset -0.025 ns
+   * - ``eco-hold-table``
+     - the same
+     - hold buffers within 8%, each in a path class
+     - PASS (run 19): 1,282 hold buffers, 7,435 um2, 1.32% of standard-cell area
+   * - ``eco-check-floorplan``
+     - 1.0's floorplan DEF, the ECO's final DEF
+     - floorplan rules, and 8 chains through every scan flop
+     - PASS (run 19): 0 failed, 8,866 scan flops on the 8 chains
+   * - ``eco-check-floorplan-bad``
+     - the ECO's final DEF with update_shift[1]'s scan input cut
+     - the check finds chain 7 broken
+     - PASS: ``FAIL scan chain 7 runs from scan_in[7] to scan_out[7] through
+       876 flops``
+   * - ``eco-equiv-synth``
+     - 1.1 synthesized netlist
+     - equal to the 1.1 RTL, scan_en at 0
+     - PASS (run 19): equivalent, 15 s
+   * - ``eco-equiv-layout``
+     - netlist of the ECO's final database, scan_out taken off
+     - equal to the 1.1 RTL, scan_en at 0
+     - PASS (run 19): equivalent, 14 s
+   * - ``eco-bench``
+     - 1.1 RTL, 12 runs
+     - every run passes
+     - PASS, 12 runs (next_step 6.0 s, next_step_ring 8.8 s)
+   * - ``eco-bench-bad``
+     - four broken copies of the 1.1 RTL in tests/cases
+     - each fails the run named for it
+     - PASS: a NEXT step one word early fails next_step at address 03e, a
+       zero NEXT step taken fails the workload run, a live ring field fails
+       next_step_ring, and the W8 mend taken out fails handshake
+   * - ``eco-handoff-check``
+     - the views of ``make eco-handoff``
+     - every view read back
+     - PASS, 16 views (the LEF byte for byte 1.0's)
+
 Unchecked and weak points
 -------------------------
 
@@ -451,3 +521,14 @@ Unchecked and weak points
 * The damaged copy of ``clock-report-bad`` stopped on the layout's dont_touch
   mark at first, when it was run on run 16, so that check's bad input had not
   been exercised on a layout with the crossing branches before.
+
+* The 1.1 checks that judge the chains on a routed layout follow them through
+  buffers. The floorplan check before that change stopped at the first hold
+  buffer and found no chain (review finding E8).
+* The comparison of tap port and ring traffic between 1.0 and 1.1 with bits
+  71:68 at 0 was made once, by hand, on eight bench runs. No make target
+  repeats it.
+* tests/test_model.py has no hand-computed case of the NEXT step, so the
+  model's step selection is checked only by the vectors' own assertions and by
+  the 1.1 bench against the RTL.
+

@@ -173,6 +173,24 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 561,335
      - 50.2%
+   * - 18 first 1.1 ECO, sign-off
+     - signoff
+     - +0.694
+     - 0
+     - +0.143
+     - 0
+     - 0
+     - 563,770
+     - 50.2%
+   * - 19 1.1 ECO, clean checkout
+     - signoff
+     - +0.808
+     - 0
+     - +0.151
+     - 0
+     - 0
+     - 564,570
+     - 50.2%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
@@ -184,4 +202,6 @@ Run 14 reports the power of run 11's final layout over the bench's idle window b
 bursts, and builds no layout of its own. Runs 13, 15 and 16 have the frozen RTL, and the slacks of runs 15 and 16
 are sign-off's. Run 16 is ``make signoff`` of run 15's flow from a clean checkout
 and gives the same layout and figures, and run 17 is the same for the release commit.
-The build folders of the runs are not kept.
+Runs 18 and 19 are release 1.1's ECO on release 1.0's final database, with the
+patched RTL, and their slacks are sign-off's. The build folders of the runs are
+not kept.

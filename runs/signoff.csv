@@ -14,3 +14,18 @@ murter_rft,setup_slack_ns,0.878916
 murter_rft,synth_cells,28369
 murter_rft,timed_endpoints,57785
 murter_rft,wire_length_um,2.17124e+06
+murter_rft-eco1,bench_pass_cycles,16907
+murter_rft-eco1,bench_update_cycles,137341
+murter_rft-eco1,cell_area_um2,564570
+murter_rft-eco1,core_area_um2,5.19569e+06
+murter_rft-eco1,die_area_um2,5.29185e+06
+murter_rft-eco1,excepted_endpoints,1297
+murter_rft-eco1,exceptions,16
+murter_rft-eco1,hold_slack_ns,0.151297
+murter_rft-eco1,max_delays_ns,51
+murter_rft-eco1,period_ns,12
+murter_rft-eco1,power_mw,118.738
+murter_rft-eco1,setup_slack_ns,0.807642
+murter_rft-eco1,synth_cells,28009
+murter_rft-eco1,timed_endpoints,57910
+murter_rft-eco1,wire_length_um,2.21712e+06
