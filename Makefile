@@ -327,5 +327,3 @@ ci-flow: check-views $(FLOW_BUILD)/3_global.odb check-floorplan check-floorplan-
 	$(PYTHON) scripts/check_flow_logs.py $(FLOW_BUILD)/synth/synth.log $(FLOW_BUILD)/1_floorplan.log \
 	    $(FLOW_BUILD)/2_scan.log $(FLOW_BUILD)/3_global.log $(FLOW_BUILD)/3_global_check_setup.rpt
 
-# Release 1.1 ECO
-include eco.mk

@@ -78,7 +78,10 @@
       "+test=reset_dsp",
       "+test=reset_ring",
       "+test=collisions",
-      "+test=ring +seed=2"
+      "+test=ring +seed=2",
+      "+test=next_step",
+      "+test=next_step_ring",
+      "+test=next_step_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -272,8 +272,8 @@ with the review's cases.
      - Release 1.1's handshake run ends with two bursts whose first read is
        answered 1,500 clk_sym cycles late, one with a pass and one with
        none. Both pass on 1.1, and the run fails on 1.1's RTL without the
-       fix (wrong values from the second write on). Release 1.0's bench has
-       no such run.
+       fix (wrong values from the second write on, ``make bench-bad``).
+       Release 1.0's bench has no such run.
 
 Surviving mutants of release 1.0
 --------------------------------
@@ -282,8 +282,9 @@ Sign-off draws 30 mutants over the whole RTL and 20 more in control logic,
 and four of them survive every bench run of release 1.0. Each was worked
 through the Murter-RFT interface and the RTL. None of the four can reach a
 port or a ring field under any input sequence that the specification allows,
-so no bench run was added for them, and the argument in the table stands as
-the proof. The patch of each mutant is kept in tests/cases (for example
+so no bench run was added for them. Each verdict in the table is a written
+argument that the mutant is unobservable, worked by hand through the RTL; it
+is not a proof, and no tool has checked it. The patch of each mutant is kept in tests/cases (for example
 ``mutant_7_read_pending.patch``), and every bench run passes on a copy of the
 RTL with it applied.
 
@@ -310,7 +311,8 @@ unpatched engine against its own netlist either.
        of the even-half constant inverted, so an even beat is written with
        all four byte enables and also fills bytes 2 and 3 of its word with
        its own two symbols.
-     - None, proved unobservable. half_mask only drives the byte enables of
+     - None. Written argument, not a proof, that it is unobservable:
+       half_mask only drives the byte enables of
        the six window memories. window_complete rises only on the write of
        beat 1,023 after beats 0 to 1,022 of the same window, in order, so
        the odd beat of every word rewrites bytes 2 and 3 exactly as release
@@ -327,7 +329,8 @@ unpatched engine against its own netlist either.
      - Mutant 7, rft_sram_512x32 line 53 (u_tap_sram.read_pending): ``~write``
        stuck at 1, so the tap memory's read word also loads dout0 in the
        cycle after a write, where the kit's model drives x.
-     - None, proved unobservable. The macro pins are unchanged, so only
+     - None. Written argument, not a proof, that it is unobservable:
+       The macro pins are unchanged, so only
        rdata differs, and it loads the same dout0 after every read in both
        designs. Every user takes the word two cycles after a read that it
        issued itself: rd_value on read_wait[1], and the engine's tap_word on
@@ -346,7 +349,8 @@ unpatched engine against its own netlist either.
        at 0, so a clear lets the update pipeline drain instead of emptying
        it. One or two update words already computed can then be written to
        the current taps (addresses below 224) after a short clear.
-     - None, proved unobservable. While the engine runs, clear can only come
+     - None. Written argument, not a proof, that it is unobservable:
+       While the engine runs, clear can only come
        from rst_sym_n, because a lost window abandons its burst before the
        passes and rst_dsp_n resets the engine directly. That burst is
        abandoned, so no writeback reads the tap memory. The next burst
@@ -361,7 +365,8 @@ unpatched engine against its own netlist either.
      - Mutant 104, rft_engine line 288 (u_engine.pass_index): bit 0 inverted
        in the hold arm of the start in IDLE, so pass_index[0] toggles on
        every clk_dsp cycle that the sequencer waits in IDLE.
-     - None, proved unobservable. pass_index is read only in UPDATE, to count
+     - None. Written argument, not a proof, that it is unobservable:
+       pass_index is read only in UPDATE, to count
        the passes after pair 3. The sequencer leaves IDLE only for STREAM,
        on the edge that loads pass_index with 0, and clear or a reset only
        returns it to IDLE. From that edge on both designs hold the same
@@ -372,6 +377,13 @@ unpatched engine against its own netlist either.
 
 Review of release 1.1
 ---------------------
+
+Release 1.1 was built as an ECO on release 1.0's layout, and its release
+commit is 38605f3. The ECO's make targets, scripts and sign-off configuration
+named in this section are those of that commit. They built on 1.0's sources,
+so they left this checkout when the change was folded into the RTL, model and
+testbench. The testbench runs that cover E1 and E5, and the broken copies of
+``make bench-bad``, are part of the main testbench and its checks.
 
 The next_step_shift change and its ECO plan were reviewed before the last
 ECO run by working cases through the patched RTL, the ECO scripts and the

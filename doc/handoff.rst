@@ -601,7 +601,7 @@ What the attribution does not do:
 Release 1.1
 -----------
 
-``make eco-handoff`` writes the same set of views for release 1.1 into
+At release 1.1's commit 38605f3, ``make eco-handoff`` writes the same set of views for release 1.1 into
 ``build/eco1/handoff/``, from the ECO's final layout and with the same
 commands, and ``make eco-handoff-check`` reads them back. The LEF is byte for
 byte 1.0's, since the ECO keeps the outline, pins and obstructions. The

@@ -340,8 +340,10 @@ valid while tap_req is high.
 Release 1.1
 -----------
 
-Release 1.1 is the ECO of the Release 1.1 ECO document on the release 1.0
-layout. The frozen check of its sign-off holds the outline, the pins and their
+Release 1.1, commit 38605f3, is a functional ECO on the release 1.0 layout,
+described in that commit's Release 1.1 ECO document. Its function is now part
+of this checkout's sources, and a layout of them is built by the full flow.
+The frozen check of its sign-off holds the outline, the pins and their
 order, and every cell of 1.0 where it was, so the block is placed, fed and
 connected as 1.0 is, and its LEF abstract is the same. Two things change for
 the chip.
@@ -385,7 +387,7 @@ checkout), where they differ from 1.0's:
      - 1.34%, 118.4 mW
      - 1.35% (24.2 mV, VPWR), 118.7 mW (estimate)
 
-The hand-off views of release 1.1 come from ``make eco-handoff``.
+The hand-off views of release 1.1 come from ``make eco-handoff`` at commit 38605f3.
 
 Open items
 ----------

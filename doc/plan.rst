@@ -361,7 +361,9 @@ RTL freeze
 The RTL is frozen at commit 0d483d5, after the first full sign-off runs in both
 modes at the three corners and the fixes that they and the testbench called
 for. From then on an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. The RTL changed after the freeze once: the next_step_shift
+change of release 1.1 and the mend of fault W8 (interface, Ring segment;
+review, W8), written as a patch for the ECO and later applied to the sources.
 
 At the freeze, synthesis at ss gives 28,376 cells, 9,063 of them registers,
 and 399,148 um2 of standard cells. With 1,991,769 um2 of SRAM the starting

@@ -106,13 +106,21 @@ class Stats:
         self.tap_clips = 0
 
 
-def run_burst(c, e, x_codes, passes, step, stats=None):
+def tap_steps(step, next_step):
+    """s of each tap: the echo taps take step, the NEXT taps next_step unless it is 0."""
+    steps = np.full(TAPS, step, dtype=np.int64)
+    steps[ECHO_TAPS:] = next_step if next_step != 0 else step
+    return steps
+
+
+def run_burst(c, e, x_codes, passes, step, stats=None, next_step=0):
     """Current taps w (4, 112) after `passes` passes from burst-time taps c."""
     c = np.asarray(c, dtype=np.int64).reshape(PAIRS, TAPS)
     e = np.asarray(e, dtype=np.int64)
     x = engine_symbol(x_codes)
     w = c.copy()
     histories = [history(x, p) for p in range(PAIRS)]
+    steps = tap_steps(step, next_step)
 
     for _ in range(passes):
         for p in range(PAIRS):
@@ -123,7 +131,7 @@ def run_burst(c, e, x_codes, passes, step, stats=None):
             r = saturate(r_exact, RESIDUAL_BITS)
             g = h.T @ r
             assert np.all(np.abs(g) < (1 << 23)), "g(t) left 24 bits"
-            updated = w[p] + round_shift(g, step)
+            updated = w[p] + np.array([round_shift(int(g[t]), int(steps[t])) for t in range(TAPS)])
             w[p] = saturate(updated, TAP_BITS)
             if stats is not None:
                 stats.residual_clips += int(np.count_nonzero(r != r_exact))

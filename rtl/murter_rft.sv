@@ -289,6 +289,7 @@ module murter_rft (
   logic       cfg_ack;
   logic [3:0] cfg_step;
   logic [3:0] cfg_passes;
+  logic [3:0] cfg_next_step;
 
   rft_ring u_ring (
       .clk          (ring_clock),
@@ -308,7 +309,8 @@ module murter_rft (
       .cfg_req      (cfg_req),
       .cfg_ack      (cfg_ack_ring),
       .cfg_step     (cfg_step),
-      .cfg_passes   (cfg_passes)
+      .cfg_passes   (cfg_passes),
+      .cfg_next_step(cfg_next_step)
   );
 
   rft_sync u_sync_cfg_ack (
@@ -458,6 +460,7 @@ module murter_rft (
       .tapin_addr     (command_word[24:16]),
       .tapin_value    (command_word[15:0]),
       .taps_complete  (taps_complete),
+      .taps_taken     (engine_done),
       .eng_tap_enable (eng_tap_enable),
       .eng_tap_write  (eng_tap_write),
       .eng_tap_addr   (eng_tap_addr),
@@ -504,6 +507,7 @@ module murter_rft (
       .cfg_ack        (cfg_ack),
       .cfg_step       (cfg_step),
       .cfg_passes     (cfg_passes),
+      .cfg_next_step  (cfg_next_step),
       .eng_read       (eng_read),
       .eng_read_addr  (eng_read_addr),
       .err_rdata0     (err_rdata0),

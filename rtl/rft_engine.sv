@@ -33,6 +33,7 @@ module rft_engine #(
     input  logic        cfg_ack,
     input  logic [3:0]  cfg_step,
     input  logic [3:0]  cfg_passes,
+    input  logic [3:0]  cfg_next_step,
 
     output logic        eng_read,
     output logic [8:0]  eng_read_addr,
@@ -196,6 +197,7 @@ module rft_engine #(
     logic       stale_config;
     logic       config_valid;
     logic [3:0] step_shift;
+    logic [3:0] next_step;
     logic [3:0] pass_total;
     logic       running;
 
@@ -206,6 +208,7 @@ module rft_engine #(
             stale_config <= 1'b0;
             config_valid <= 1'b0;
             step_shift   <= 4'd0;
+            next_step    <= 4'd0;
             pass_total   <= 4'd0;
         end else if (clear) begin
             cfg_req      <= 1'b0;
@@ -215,6 +218,7 @@ module rft_engine #(
         end else begin
             if (cfg_req && cfg_ack) begin
                 step_shift   <= cfg_step;
+                next_step    <= cfg_next_step;
                 pass_total   <= cfg_passes;
                 cfg_req      <= 1'b0;
                 need_config  <= stale_config | (window_start & ~running);
@@ -510,6 +514,9 @@ module rft_engine #(
     logic [16:0] rounded_quotient [2];
     logic        rounded_bit [2];
     logic [31:0] update_word;
+    logic        port_update_next;
+    logic        update_next_wait;
+    logic [3:0]  update_shift;
 
     assign pair_base = 9'(pair) * 9'd56;
 
@@ -594,12 +601,22 @@ module rft_engine #(
     assign load_even = 17'($signed(current_word[15:0])) - 17'($signed(tap_word[15:0]));
     assign load_odd  = 17'($signed(current_word[31:16])) - 17'($signed(tap_word[31:16]));
 
+    // Step of the word under update
+    // Words 32 to 55 of a pair hold the NEXT taps, which take next_step unless it is 0.
+    always_ff @(posedge clk) begin
+        port_update_next <= next_update & update_count[6];
+        update_next_wait <= port_update_next;
+        if (update_wait[0]) begin
+            update_shift <= (update_next_wait && next_step != 4'd0) ? next_step : step_shift;
+        end
+    end
+
     // Tap update, w + round_s(g) saturated
     always_ff @(posedge clk) begin
         if (update_wait[1]) begin
             for (int index = 0; index < 2; index++) begin
-                rounded_quotient[index] <= clamp_quotient($signed(tap_gradient[index]) >>> step_shift);
-                rounded_bit[index]      <= half_bit(tap_gradient[index], step_shift);
+                rounded_quotient[index] <= clamp_quotient($signed(tap_gradient[index]) >>> update_shift);
+                rounded_bit[index]      <= half_bit(tap_gradient[index], update_shift);
             end
         end
         if (update_wait[2]) begin

@@ -31,7 +31,8 @@ module rft_ring (
     input  logic        cfg_req,
     output logic        cfg_ack,
     output logic [3:0]  cfg_step,
-    output logic [3:0]  cfg_passes
+    output logic [3:0]  cfg_passes,
+    output logic [3:0]  cfg_next_step
 );
 
   localparam logic [1:0] CAPTURE = 2'b01;
@@ -71,6 +72,7 @@ module rft_ring (
   // Readable fields
   logic [3:0]  step_shift;
   logic [3:0]  pass_count;
+  logic [3:0]  next_step_shift;
   logic [32:0] tag_copy;
   logic        toggle_seen;
   logic        running;
@@ -127,10 +129,11 @@ module rft_ring (
       shift_register <= '0;
       step_shift     <= 4'd8;
       pass_count     <= 4'd8;
+      next_step_shift <= 4'd0;
     end else if (ring_live) begin
       case (ring_in_ctrl)
         CAPTURE: begin
-          shift_register <= {6'd0, busy_sync, tag_copy, counts_sync, pass_count, step_shift};
+          shift_register <= {next_step_shift, 2'd0, busy_sync, tag_copy, counts_sync, pass_count, step_shift};
         end
         SHIFT: begin
           shift_register <= {ring_in_data, shift_register[71:1]};
@@ -138,6 +141,7 @@ module rft_ring (
         UPDATE: begin
           step_shift <= shift_register[3:0];
           pass_count <= shift_register[7:4];
+          next_step_shift <= shift_register[71:68];
         end
         default: begin
         end
@@ -160,7 +164,7 @@ module rft_ring (
 
   always_ff @(posedge clk) begin
     if (request_sync && !cfg_ack && running) begin
-      {cfg_passes, cfg_step} <= {pass_count, step_shift};
+      {cfg_next_step, cfg_passes, cfg_step} <= {next_step_shift, pass_count, step_shift};
     end
   end
 

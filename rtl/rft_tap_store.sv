@@ -18,6 +18,7 @@ module rft_tap_store (
     input  logic [8:0]  tapin_addr,
     input  logic [15:0] tapin_value,
     output logic        taps_complete,
+    input  logic        taps_taken,
 
     input  logic        eng_tap_enable,
     input  logic        eng_tap_write,
@@ -74,7 +75,9 @@ module rft_tap_store (
                 tap_count <= next_count;
             end
 
-            if (tapin_valid && tapin_addr == 9'd0) begin
+            // The engine's done ends the burst's use of the taps, so a slow first read
+            // of the next burst can't find them complete.
+            if ((tapin_valid && tapin_addr == 9'd0) || taps_taken) begin
                 taps_complete <= 1'b0;
             end else if (copy_burst && tap_count == 9'(TAPS_TOTAL)) begin
                 taps_complete <= 1'b1;

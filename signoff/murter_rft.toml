@@ -170,7 +170,7 @@ reason = "the tag is held in clk_sym and loaded into the ring when the synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.cfg_step", "u_ring.cfg_passes"]
+from = ["u_ring.cfg_step", "u_ring.cfg_passes", "u_ring.cfg_next_step"]
 reason = "the configuration copy is held from the request until it falls, and clk_dsp takes it after the synchronized acknowledge"
 
 # The reset-state chains (u_sync_sym_reset, u_sync_dsp_reset_sym, u_sync_dsp_reset, u_sync_sym_reset_dsp)

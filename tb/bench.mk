@@ -15,7 +15,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
 
 # Runs, one word each, commas between plusargs
 BENCH_RUNS := test=workload test=stress,seed=3 test=handshake,seed=5 test=handshake,seed=6 test=reset_sym \
-    test=reset_dsp test=reset_ring test=collisions test=ring,seed=2
+    test=reset_dsp test=reset_ring test=collisions test=ring,seed=2 test=next_step test=next_step_ring \
+    test=next_step_reset
 
 # The kit model prints every access unless VERBOSE is 0, so the bench runs a quiet copy
 BENCH_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -92,3 +93,35 @@ clock-gates-bad: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS)
 	        echo "clock-gates-bad FAIL: exit $$status, $${verdict:-no verdict}, held gate $${found:+found}$${found:-not found}"; \
 	        exit 1; \
 	    fi
+
+# Bench on broken copies of the RTL
+# Each patch in tests/cases breaks one part of the next_step_shift change or the mend of fault W8, and the
+# run named beside it must fail.
+BENCH_BAD := next_step_wrong_words:test=next_step next_step_zero_taken:test=workload \
+    next_step_live:test=next_step_ring w8_unmended:test=handshake
+
+.PHONY: bench-bad
+
+bench-bad: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS)
+	@rm -rf $(BENCH_BUILD)/bench_bad
+	@for case in $(BENCH_BAD); do \
+	    name=$${case%%:*}; run=$${case#*:}; build=$(BENCH_BUILD)/bench_bad/$$name; \
+	    mkdir -p $$build/rtl $$build/obj; \
+	    cp $(RTL_FILES) $$build/rtl/; \
+	    patch -s -p1 -d $$build/rtl < tests/cases/$$name.patch || exit 1; \
+	    ( $(MAKE) --no-print-directory $$build/obj/V$(BENCH_TOP) BENCH_BUILD=$$build \
+	        RTL_FILES="$$(ls $$build/rtl/*.sv | tr '\n' ' ')" > $$build/make.log 2>&1 \
+	      && $$build/obj/V$(BENCH_TOP) +$$run +period_ns=$(BENCH_PERIOD_NS) > $$build/run.log 2>&1; \
+	      echo $$? > $$build/status ) & \
+	done; wait; \
+	for case in $(BENCH_BAD); do \
+	    name=$${case%%:*}; run=$${case#*:}; build=$(BENCH_BUILD)/bench_bad/$$name; \
+	    if [ ! -f $$build/obj/V$(BENCH_TOP) ]; then tail -5 $$build/make.log; echo "bench-bad FAIL: $$name did not build"; exit 1; fi; \
+	    status=$$(cat $$build/status); verdict=$$(grep '^BENCH ' $$build/run.log | tail -1); \
+	    if [ "$$status" != 0 ] && echo "$$verdict" | grep -q '^BENCH FAIL'; then \
+	        echo "bench-bad: $$name fails $$run as it must: $$(grep -m 1 '^ERROR' $$build/run.log | cut -c1-120)"; \
+	    else \
+	        echo "bench-bad FAIL: $$name passed $$run (exit $$status, $${verdict:-no verdict})"; exit 1; \
+	    fi; \
+	done; \
+	echo "bench-bad PASS: every broken copy fails its run"

@@ -1,4 +1,5 @@
-// murter_rft bench runs: workload, stress, handshake, reset_sym, reset_dsp, reset_ring, collisions, ring
+// murter_rft bench runs: workload, stress, handshake, reset_sym, reset_dsp, reset_ring, collisions, ring,
+// next_step, next_step_ring, next_step_reset
 
 `timescale 1ns/1ps
 
@@ -13,7 +14,7 @@ module murter_rft_tb;
   localparam real SCAN_PERIOD_NS = 40.0;
   localparam int TAG_CYCLES = 10;
   localparam int DSP_SYNC_EDGES = 3;
-  localparam real WATCHDOG_NS = 6.0e6;
+  localparam real WATCHDOG_NS = 1.0e7;
 
   // Vector sets
   localparam int WORKLOAD_TAPS = 0;
@@ -22,6 +23,9 @@ module murter_rft_tb;
   localparam int WORKLOAD_1PASS_STEP7 = 3;
   localparam int STRESS_TAPS = 4;
   localparam int STRESS_2PASS = 5;
+  localparam int NEXT_STEP_1PASS = 6;
+  localparam int NEXT_STEP_8PASS = 7;
+  localparam int NEXT_STEP_2PASS_STEP7_NEXT10 = 8;
   localparam int WORKLOAD = 0;
   localparam int STRESS = 1;
 
@@ -121,6 +125,9 @@ module murter_rft_tb;
   logic [15:0] workload_1pass_step7 [0:TRANSFERS-1];
   logic [15:0] stress_taps [0:TRANSFERS-1];
   logic [15:0] stress_2pass [0:TRANSFERS-1];
+  logic [15:0] next_step_1pass [0:TRANSFERS-1];
+  logic [15:0] next_step_8pass [0:TRANSFERS-1];
+  logic [15:0] next_step_2pass_step7_next10 [0:TRANSFERS-1];
   logic [87:0] window [0:BEATS-1];
 
   // What the ring should read back
@@ -131,6 +138,7 @@ module murter_rft_tb;
   bit          tag_lost;
   logic [3:0]  step_shift;
   logic [3:0]  pass_count;
+  logic [3:0]  next_step_shift;
   int          index_slack;
   int          release_edges;
   int          latest_rise;
@@ -207,6 +215,30 @@ module murter_rft_tb;
     end
   end
 
+  // Digests of the tap port and the ring outputs, to compare two builds or
+  // two runs. They are sampled on falling edges, where these outputs never move.
+  longint unsigned tap_digest;
+  longint unsigned ring_digest;
+  int              sym_edges;
+  int              ring_edges;
+
+  initial begin
+    tap_digest = 64'hcbf29ce484222325;
+    ring_digest = 64'hcbf29ce484222325;
+    sym_edges = 0;
+    ring_edges = 0;
+  end
+
+  always @(negedge clk_sym) begin
+    tap_digest = (tap_digest ^ 64'({tap_req, tap_we, tap_addr, tap_wdata})) * 64'h100000001b3;
+    sym_edges++;
+  end
+
+  always @(negedge ring_clock) begin
+    ring_digest = (ring_digest ^ 64'({ring_out_ctrl, ring_out_data})) * 64'h100000001b3;
+    ring_edges++;
+  end
+
   function automatic int starts_before(realtime limit);
     int count = 0;
     foreach (start_times[i])
@@ -236,7 +268,10 @@ module murter_rft_tb;
       WORKLOAD_1PASS:       return workload_1pass[index];
       WORKLOAD_1PASS_STEP7: return workload_1pass_step7[index];
       STRESS_TAPS:          return stress_taps[index];
-      default:              return stress_2pass[index];
+      STRESS_2PASS:         return stress_2pass[index];
+      NEXT_STEP_1PASS:      return next_step_1pass[index];
+      NEXT_STEP_8PASS:      return next_step_8pass[index];
+      default:              return next_step_2pass_step7_next10[index];
     endcase
   endfunction
 
@@ -328,10 +363,11 @@ module murter_rft_tb;
 
   // Ring access
 
-  task automatic configure(logic [3:0] step, logic [3:0] passes);
-    ring.configure(step, passes);
+  task automatic configure(logic [3:0] step, logic [3:0] passes, logic [3:0] next_step = 4'd0);
+    ring.configure(step, passes, next_step);
     step_shift = step;
     pass_count = passes;
+    next_step_shift = next_step;
   endtask
 
   task automatic check_field(string where, string name, longint got, longint want);
@@ -367,7 +403,8 @@ module murter_rft_tb;
       check_field(where, "last_start_index", start_read, tag_start);
     check_field(where, "last_lost", status[64], tag_lost);
     check_field(where, "busy", status[65], busy);
-    check_field(where, "bits 71:66", status[71:66], 0);
+    check_field(where, "bits 67:66", status[67:66], 0);
+    check_field(where, "next_step_shift", status[71:68], next_step_shift);
   endtask
 
   // The tag may take 10 clk_ring cycles to reach the ring, so capture on the
@@ -507,6 +544,7 @@ module murter_rft_tb;
     tag_lost = 0;
     step_shift = 4'd8;
     pass_count = 4'd8;
+    next_step_shift = 4'd0;
     index_slack = 0;
     release_edges = 0;
     latest_rise = 0;
@@ -525,25 +563,38 @@ module murter_rft_tb;
     $readmemh("tests/cases/workload_1pass_step7.hex", workload_1pass_step7);
     $readmemh("tests/cases/stress_taps.hex", stress_taps);
     $readmemh("tests/cases/stress_2pass.hex", stress_2pass);
-    if (^workload_window[BEATS-1] === 1'bx || ^stress_2pass[TRANSFERS-1] === 1'bx)
+    $readmemh("tests/cases/next_step_1pass.hex", next_step_1pass);
+    $readmemh("tests/cases/next_step_8pass.hex", next_step_8pass);
+    $readmemh("tests/cases/next_step_2pass_step7_next10.hex", next_step_2pass_step7_next10);
+    if (^workload_window[BEATS-1] === 1'bx || ^stress_2pass[TRANSFERS-1] === 1'bx
+        || ^next_step_1pass[TRANSFERS-1] === 1'bx || ^next_step_8pass[TRANSFERS-1] === 1'bx
+        || ^next_step_2pass_step7_next10[TRANSFERS-1] === 1'bx)
       fail("vectors not read from tests/cases");
 
     power_on();
 
     case (test)
-      "workload":   run_workload();
-      "stress":     run_stress();
-      "handshake":  run_handshake();
-      "reset_sym":  run_data_resets(0);
-      "reset_dsp":  run_data_resets(1);
-      "reset_ring": run_ring_reset();
-      "collisions": run_collisions();
-      "ring":       run_ring();
-      default:      fail("unknown +test");
+      "workload":        run_workload(0);
+      "stress":          run_stress();
+      "handshake":       run_handshake();
+      "reset_sym":       run_data_resets(0);
+      "reset_dsp":       run_data_resets(1);
+      "reset_ring":      run_ring_reset();
+      "collisions":      run_collisions();
+      "ring":            run_ring();
+      "next_step": begin
+        run_workload(1);
+        run_next_step();
+      end
+      "next_step_ring":  run_next_step_ring();
+      "next_step_reset": run_next_step_reset();
+      default:           fail("unknown +test");
     endcase
 
     -> run_end;
     sym_cycles(20);
+    $display("PORTS tap port %h over %0d clk_sym edges, ring %h over %0d clk_ring edges",
+             tap_digest, sym_edges, ring_digest, ring_edges);
     errors += canc.errors + ring.errors;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -784,6 +835,7 @@ module murter_rft_tb;
 
     step_shift = 4'd8;
     pass_count = 4'd8;
+    next_step_shift = 4'd0;
     tag_start = 0;
     tag_lost = 0;
   endtask
@@ -868,6 +920,7 @@ module murter_rft_tb;
     rst_ring_n = 1'b1;
     step_shift = 4'd8;
     pass_count = 4'd8;
+    next_step_shift = 4'd0;
     ring.idle(6);
     tag_start = 0;
     tag_lost = 0;
@@ -1085,6 +1138,18 @@ module murter_rft_tb;
     if (canc.races == 0 || canc.held_acks == 0)
       fail("the acknowledge never raced a request or was never held");
     check_status(phase, 0);
+
+    // First tap read of a later burst answered only after its window has
+    // completed: the passes must wait for the last read, with and without passes
+    canc.slow_transfer = 0;
+    canc.slow_delay = 1500;
+    configure(4'd8, 4'd1);
+    run_burst("slow first read, one pass", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_1PASS, 1);
+    check_status("slow first read, one pass", 0);
+    configure(4'd8, 4'd0);
+    run_burst("slow first read, no pass", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_TAPS, 0);
+    canc.slow_transfer = -1;
+    check_status("slow first read, no pass", 0);
   endtask
 
   // Invalid codes and saturation
@@ -1131,6 +1196,7 @@ module murter_rft_tb;
     ring.update();
     step_shift = 4'd5;
     pass_count = 4'd3;
+    next_step_shift = third[71:68];
     check_status("after one update", 0);
     configure(4'd7, 4'd0);
     check_status("after two updates", 0);
@@ -1222,6 +1288,7 @@ module murter_rft_tb;
     rst_ring_n = 1'b1;
     step_shift = 4'd8;
     pass_count = 4'd8;
+    next_step_shift = 4'd0;
     ring.idle(8);
     check_read("first read on scan_clk", 0);
     configure(4'd3, 4'd12);
@@ -1236,7 +1303,10 @@ module murter_rft_tb;
 
   // Workload and figures
 
-  task automatic run_workload();
+  // With write_back the update in the passes shifts in the captured status
+  // with new step and passes and 0 in bits 71:68, which must leave the taps,
+  // the figures and the port digests as they are without it
+  task automatic run_workload(bit write_back);
     realtime window_end;
     int      update_cycles;
     int      pass_cycles;
@@ -1253,7 +1323,13 @@ module murter_rft_tb;
     tag_lost = 0;
     wait_reads_acked(TRANSFERS);
     check_status("8-pass burst", 1);
-    configure(4'd8, 4'd1);
+    if (write_back) begin
+      ring.load({4'd0, status[67:8], 4'd1, 4'd8});
+      step_shift = 4'd8;
+      pass_count = 4'd1;
+    end else begin
+      configure(4'd8, 4'd1);
+    end
     wait_burst_end("8-pass burst", 8);
     update_cycles = dsp_cycles(canc.first_write_time - sym_period_ns - window_end);
     if (update_cycles > 8 * PASS_BUDGET + WRITE_BUDGET)
@@ -1267,6 +1343,145 @@ module murter_rft_tb;
 
     $display("FIGURE update_cycles %0d", update_cycles);
     $display("FIGURE pass_cycles %0d", pass_cycles);
+  endtask
+
+  // NEXT step
+
+  task automatic run_next_step();
+    int cycles;
+    check_status("before the NEXT step bursts", 0);
+
+    configure(4'd8, 4'd1, 4'd5);
+    check_status("next_step_shift 5", 0);
+    run_burst("1-pass burst, NEXT step 5", WORKLOAD, WORKLOAD_TAPS, NEXT_STEP_1PASS, 1);
+    check_budget("1-pass burst, NEXT step 5", 1, cycles);
+    check_status("1-pass burst, NEXT step 5", 0);
+
+    configure(4'd8, 4'd8, 4'd5);
+    run_burst("8-pass burst, NEXT step 5", WORKLOAD, WORKLOAD_TAPS, NEXT_STEP_8PASS, 8);
+    check_budget("8-pass burst, NEXT step 5", 8, cycles);
+    check_status("8-pass burst, NEXT step 5", 0);
+
+    // 0 written over 5 puts the NEXT taps back on step_shift
+    configure(4'd8, 4'd1, 4'd0);
+    check_status("next_step_shift 0 after 5", 0);
+    run_burst("1-pass burst, next_step_shift 0 after 5", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_1PASS, 1);
+    check_status("1-pass burst, next_step_shift 0 after 5", 0);
+  endtask
+
+  task automatic run_next_step_ring();
+    logic [71:0] shifted;
+    logic [71:0] fill;
+    int          edges;
+    realtime     start_time;
+    realtime     update_time;
+    string       where;
+
+    check_status("after reset", 0);
+
+    // Read-back, with ones and random bits in the read-only bits
+    for (int turn = 0; turn < 4; turn++) begin
+      fill = turn % 2 == 0 ? '1 : {8'($urandom), $urandom, $urandom};
+      fill[3:0] = 4'(turn * 5 + 1);
+      fill[7:4] = 4'(turn * 3);
+      fill[71:68] = turn == 3 ? 4'd0 : 4'(15 - turn * 7);
+      ring.load(fill);
+      step_shift = fill[3:0];
+      pass_count = fill[7:4];
+      next_step_shift = fill[71:68];
+      check_status($sformatf("after update %0d with next_step_shift %0d", turn + 1, next_step_shift), 0);
+    end
+
+    // Update on one of the first 8 clk_ring edges of the window, from
+    // step_shift 7, pass_count 2 and next_step_shift 10 to 8, 1 and 5. This
+    // burst takes one of the two whole, and the next burst takes 8, 1 and 5.
+    for (edges = 1; edges <= 8; edges++) begin
+      where = $sformatf("update on clk_ring edge %0d of the window", edges);
+      configure(4'd7, 4'd2, 4'd10);
+
+      // New configuration waits in the SR
+      ring.shift({4'd5, 60'h0, 4'd1, 4'd8}, shifted);
+      select_window(WORKLOAD);
+      load_burst(WORKLOAD_TAPS, NEXT_STEP_2PASS_STEP7_NEXT10);
+      allow_alternative(NEXT_STEP_1PASS);
+      fork
+        send_window();
+        begin
+          // The loop ends on the edge that samples the start beat. The
+          // update is driven 0.1 ns after edges, because a clk_ring edge can
+          // follow a clk_sym edge by 0.3 ns.
+          while (beats_sent < 1)
+            @(posedge clk_sym);
+          start_time = $realtime;
+          repeat (edges - 1) @(posedge clk_ring);
+          #0.1;
+          ring.drive(2'b11, 1'b0);
+          @(posedge clk_ring);
+          update_time = $realtime;
+          #(DRIVE_NS);
+          ring.drive(2'b00, 1'b0);
+          step_shift = 4'd8;
+          pass_count = 4'd1;
+          next_step_shift = 4'd5;
+        end
+      join
+      if (update_time - start_time > edges * RING_PERIOD_NS
+          || update_time - start_time <= (edges - 1) * RING_PERIOD_NS)
+        fail($sformatf("%s: update %0.1f ns after the window start", where, update_time - start_time));
+      windows_complete++;
+      tag_start = window_start;
+      tag_lost = 0;
+      wait_burst_end(where, 2);
+      if (canc.expected_ok)
+        $display("%s applied to the next burst", where);
+      else if (canc.alternative_ok)
+        $display("%s applied to this burst", where);
+      else
+        $display("%s: the burst matched neither configuration", where);
+      sym_cycles(20);
+      run_burst({where, ", next burst"}, WORKLOAD, WORKLOAD_TAPS, NEXT_STEP_1PASS, 1);
+      check_status(where, 0);
+    end
+  endtask
+
+  task automatic run_next_step_reset();
+    configure(4'd8, 4'd1, 4'd5);
+    check_status("next_step_shift 5", 0);
+
+    // Data resets leave the ring fields alone
+    phase = "idle rst_sym_n";
+    canc.frozen = 1;
+    sym_cycles(5);
+    #(sym_period_ns * 0.3);
+    data_reset(0, 0, phase, 30);
+    windows_complete = 0;
+    windows_lost = 0;
+    bursts = 0;
+    check_status(phase, 0);
+
+    phase = "idle rst_dsp_n";
+    canc.frozen = 1;
+    sym_cycles(5);
+    #(sym_period_ns * 0.3);
+    data_reset(1, 0, phase, 30);
+    check_status(phase, 0);
+
+    // rst_ring_n alone in mid-pass: the burst keeps 8, 1 and 5, the ring reads 8, 8 and 0
+    select_window(WORKLOAD);
+    load_burst(WORKLOAD_TAPS, NEXT_STEP_1PASS);
+    send_window();
+    windows_complete++;
+    wait_reads_acked(TRANSFERS);
+    sym_cycles(3000);
+    phase = "ring reset mid-pass, NEXT step 5";
+    ring_reset(17.0, 10, 3.0, 2'b11, 1'b0);
+    check_read("capture in release cycle 7, mid-pass", 1);
+    wait_burst_end("burst across a ring reset, NEXT step 5", 1);
+    check_status("burst across a ring reset, NEXT step 5", 0);
+
+    // No update since the reset, so 8 passes with the NEXT taps on step_shift
+    run_burst("burst after the ring reset", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_8PASS, 8);
+    check_status("burst after the ring reset", 0);
   endtask
 
 endmodule

@@ -74,10 +74,17 @@ module rft_ring_master (
     idle(1);
   endtask
 
-  // Load step_shift and pass_count, keeping the read-only bits at 0
-  task automatic configure(logic [3:0] step_shift, logic [3:0] pass_count);
+  // Load step_shift, pass_count and next_step_shift, keeping the read-only bits at 0
+  task automatic configure(logic [3:0] step_shift, logic [3:0] pass_count, logic [3:0] next_step_shift = 4'd0);
     logic [71:0] unused;
-    shift({64'h0, pass_count, step_shift}, unused);
+    shift({next_step_shift, 60'h0, pass_count, step_shift}, unused);
+    update();
+  endtask
+
+  // Shift in a whole segment value and update
+  task automatic load(logic [71:0] value);
+    logic [71:0] unused;
+    shift(value, unused);
     update();
   endtask
 

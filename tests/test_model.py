@@ -121,6 +121,27 @@ def test_invalid_symbol_is_zero():
     assert np.all(m.run_burst(c, e, x, 2, 0)[0, :64] == 396)
 
 
+def test_next_step():
+    # One symbol x_p(200) = 2 on every pair and e_0 = 100, so g(k) = 200 at every tap of
+    # pair 0: its echo taps correlate with its own symbols and its NEXT taps with those of
+    # pairs 1 to 3. Echo step 8 gives round_8(200) = 1; NEXT step 3 gives round_3(200) = 25.
+    x0 = np.zeros(m.SYMBOLS, dtype=np.int64)
+    x0[200] = 2
+    x = np.tile(x0, (m.PAIRS, 1))
+    e = np.zeros((m.PAIRS, m.SYMBOLS), dtype=np.int64)
+    e[0] = 100
+    c = np.zeros((m.PAIRS, m.TAPS), dtype=np.int64)
+    w = m.run_burst(c, e, x, 1, 8, next_step=3)
+    assert np.all(w[0, :m.ECHO_TAPS] == 1) and np.all(w[0, m.ECHO_TAPS:] == 25)
+    assert np.count_nonzero(w[1:]) == 0
+    # Field 0 takes the echo step for every tap, which is release 1.0's update.
+    w = m.run_burst(c, e, x, 1, 8, next_step=0)
+    assert np.all(w[0] == 1) and np.count_nonzero(w[1:]) == 0
+    assert np.array_equal(w, m.run_burst(c, e, x, 1, 8))
+    assert list(m.tap_steps(8, 0)) == [8] * m.TAPS
+    assert list(m.tap_steps(8, 3)) == [8] * m.ECHO_TAPS + [3] * (m.TAPS - m.ECHO_TAPS)
+
+
 if __name__ == "__main__":
     for name, func in list(globals().items()):
         if name.startswith("test_"):
