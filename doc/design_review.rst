@@ -345,7 +345,7 @@ unpatched engine against its own netlist either.
        with it.
    * - M95
      - low
-     - Mutant 95, rft_engine line 552 (u_engine.update_wait): ``clear`` stuck
+     - Mutant 95, rft_engine line 552 of release 1.0, line 559 since the fold of release 1.1 (u_engine.update_wait): ``clear`` stuck
        at 0, so a clear lets the update pipeline drain instead of emptying
        it. One or two update words already computed can then be written to
        the current taps (addresses below 224) after a short clear.
@@ -362,7 +362,7 @@ unpatched engine against its own netlist either.
        with it.
    * - M104
      - low
-     - Mutant 104, rft_engine line 288 (u_engine.pass_index): bit 0 inverted
+     - Mutant 104, rft_engine line 288 of release 1.0, line 292 since the fold of release 1.1 (u_engine.pass_index): bit 0 inverted
        in the hold arm of the start in IDLE, so pass_index[0] toggles on
        every clk_dsp cycle that the sequencer waits in IDLE.
      - None. Written argument, not a proof, that it is unobservable:

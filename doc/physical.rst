@@ -133,6 +133,15 @@ between u_err_sram1 and u_err_sram2 (60 um) is a hard placement blockage with
 its taps removed, and a 60 um soft blockage lines every edge with used pins.
 The wider gaps in both rows (190 to 375 um) hold logic.
 
+The tap cells stand every 27.6 um in each row, offset by half of that from
+one row to the next. A row that a macro or its halo cuts into pieces can leave
+a piece, or the end of a row, farther than that from its last tap, and
+sign-off wants every cell within 15 um of a tap on both of its wells. After
+the taps are placed, the floorplan script walks each row and puts one more tap
+into every stretch of it that lies more than 14 um from a tap of the same row.
+The first layout of the sources with release 1.1's function placed a buffer
+into such a piece south of u_err_sram2, 26 um from its nearest tap.
+
 Pins
 ----
 
@@ -445,7 +454,13 @@ When ``make signoff-spef`` has kept sign-off's parasitics of that same layout,
 they are used instead, and a stamp of the DEF tells the two apart. The stage
 puts in the antenna buffers, resizes the delay lines and balances the crossing
 branches in rounds, repairs setup, hold and slew in both modes, routes the
-repairs, sizes the crossing roots, and routes again. Each time it legalizes
+repairs, sizes the crossing roots, and routes again. A delay line cell is
+kept only where the slew on the nets of its line stays within 0.45 ns at ss,
+since the slowest delay cells that meet the insertion target can leave the
+tree's root buffer with a slow edge (0.71 ns on the first layout of the sources
+with release 1.1's function). The electrical repair runs once more after the
+hold repair, and hold after it, because a small hold buffer was left driving
+a long wire at 0.89 ns on that layout. Each time it legalizes
 with the unchanged cells locked, destroys the wires of every net whose cells
 are new or changed, and routes those nets again. The stage takes about three
 minutes.

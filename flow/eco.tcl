@@ -45,6 +45,60 @@ proc cell_places {} {
   return $places
 }
 
+# Worst slew on the nets that the given line cells drive, at their outputs and at every load. A trim
+# keeps a cell only where this stays within line_slew, below the 0.5 ns limit that sign-off reads on
+# its own extraction: a slow delay cell that meets the insertion target can leave the tree's root
+# buffer with a slow edge.
+proc line_slew {buffers} {
+  set worst 0.0
+  foreach buffer $buffers {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+# Cell for one position of a line (one buffer, or the same position of both crossing branches): the
+# one that brings the mean arrival of pins nearest the target with line_slew met on the nets of the
+# cells in watched. The present cell stays unless another is better by 1 ps. Where no cell meets the
+# slew, the one with the least slew is taken. The error variable of the caller is updated.
+proc pick_line_cell {buffers watched pins target error_name} {
+  upvar $error_name error
+  set kept ""
+  set best 1e9
+  if {[line_slew $watched] <= $::flow(line_slew)} {
+    set kept [get_property [lindex $buffers 0] ref_name]
+    set best $error
+  }
+  set fallback ""
+  set fallback_slew 1e9
+  foreach cell $::flow(delay_line_cells) {
+    foreach buffer $buffers {
+      replace_cell $buffer $cell
+    }
+    set trial [expr {$target - [mean_arrival $pins]}]
+    set slew [line_slew $watched]
+    if {$slew <= $::flow(line_slew) && abs($trial) < abs($best) - 0.001} {
+      set best $trial
+      set kept $cell
+    }
+    if {$slew < $fallback_slew} {
+      set fallback_slew $slew
+      set fallback $cell
+    }
+  }
+  if {$kept eq ""} {
+    set kept $fallback
+    puts [format "eco: no line cell meets %.2f ns of slew, %s leaves %.3f ns" $::flow(line_slew) $kept $fallback_slew]
+  }
+  foreach buffer $buffers {
+    replace_cell $buffer $kept
+  }
+  set error [expr {$target - [mean_arrival $pins]}]
+  return $kept
+}
+
 set ::clock_tree_built 1
 read_constraints
 read_parasitics {ss tt ff}
@@ -68,15 +122,7 @@ proc trim_line {name pins target} {
   set start $error
   foreach buffer $line {
     unset_dont_touch $buffer
-    set kept [get_property $buffer ref_name]
-    foreach cell $cells {
-      replace_cell $buffer $cell
-      set trial [expr {$target - [mean_arrival $pins]}]
-      if {abs($trial) < abs($error) - 0.001} {
-        set error $trial
-        set kept $cell
-      }
-    }
+    set kept [pick_line_cell [list $buffer] $line $pins $target error]
     replace_cell $buffer $kept
     set_dont_touch $buffer
   }
@@ -122,17 +168,7 @@ proc trim_crossing_lines {target} {
     foreach buffer $buffers {
       unset_dont_touch $buffer
     }
-    set kept [get_property [lindex $buffers 0] ref_name]
-    foreach cell $::flow(delay_line_cells) {
-      foreach buffer $buffers {
-        replace_cell $buffer $cell
-      }
-      set trial [expr {$target - [mean_arrival $pins]}]
-      if {abs($trial) < abs($error) - 0.001} {
-        set error $trial
-        set kept $cell
-      }
-    }
+    set kept [pick_line_cell $buffers $buffers $pins $target error]
     foreach buffer $buffers {
       replace_cell $buffer $kept
       set_dont_touch $buffer
@@ -335,6 +371,10 @@ read_modes
 extract_corners 8_eco_repair {ss tt ff ss_shift tt_shift ff_shift}
 repair_electrical
 repair_timing -setup -skip_pin_swap -setup_margin $::flow(setup_margin)
+repair_timing -hold -hold_margin $::flow(hold_margin)
+# Hold buffers are small and can be left driving a long wire, so the electrical repair runs again on
+# what the hold repair added, and hold after it.
+repair_electrical
 repair_timing -hold -hold_margin $::flow(hold_margin)
 
 # Route the repairs

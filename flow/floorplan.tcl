@@ -192,6 +192,59 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 1
 # Taps
 tapcell -distance $::flow(tap_distance) -tapcell_master $::flow(tap_cell)
 
+# Taps in the gaps of cut rows
+# tapcell spaces the taps of a row twice tap_distance apart, alternating with the rows above and
+# below, so a piece of a row that a macro cuts off can end farther than that from its last tap.
+# Sign-off wants each cell within 15 um of a tap of its own row. Every stretch of a row that lies
+# more than tap_distance from the taps of that row gets one more tap in its middle or at its end.
+proc fill_tap_gaps {block} {
+  set master [[ord::get_db] findMaster $::flow(tap_cell)]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::flow(tap_distance) * $dbu)}]
+  set width [$master getWidth]
+  array set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::flow(tap_cell)} {
+      set box [$inst getBBox]
+      lappend taps([$box yMin]) [$box xMin]
+    }
+  }
+  set added 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [$box xMin]
+    set high [$box xMax]
+    set y [$box yMin]
+    set step [$row getSpacing]
+    set row_taps {}
+    if {[info exists taps($y)]} {
+      foreach x $taps($y) {
+        if {$x >= $low && $x + $width <= $high} {
+          lappend row_taps $x
+        }
+      }
+    }
+    # Walk the row from its west end; covered is the first point that no tap reaches yet. A gap
+    # narrower than a tap is left, since its points are still within 15 um of the next tap.
+    set covered $low
+    foreach x [concat [lsort -integer $row_taps] [list [expr {$high + $reach}]]] {
+      while {$x - $reach > $covered + $width} {
+        set place [expr {min($covered + $reach, $high - $width)}]
+        set place [expr {$low + (($place - $low) / $step) * $step}]
+        set tap [odb::dbInst_create $block $master "TAP_GAP_$added"]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $place $y
+        $tap setPlacementStatus FIRM
+        incr added
+        set covered [expr {$place + $width + $reach}]
+      }
+      set covered [expr {max($covered, $x + $width + $reach)}]
+    }
+  }
+  puts "floorplan: $added taps added in the gaps of cut rows"
+}
+fill_tap_gaps $block
+
 # Power grid
 source [file join $flow_dir pdn.tcl]
 

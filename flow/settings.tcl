@@ -91,6 +91,8 @@ set ::flow(crossing_balance_cells) {
 # A round that changes no cell ends them; still changing after this many rounds stops the flow.
 set ::flow(clock_insertion_tolerance) 0.05
 set ::flow(eco_clock_rounds) 6
+# Worst slew that a delay line trim may leave on the nets of the line, in ns (sign-off's limit is 0.5)
+set ::flow(line_slew) 0.45
 
 # Timing repair after the tree
 set ::flow(setup_margin) 0.1
