@@ -30,7 +30,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include checks.mk
 
-.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image power-idle power-idle-bad ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image power-idle power-idle-bad power-spell power-spell-bad ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -312,6 +312,88 @@ power-idle-bad: $(POWER_VCD) tests/cases/power_drop_nets.py
 	    else \
 	        tail -5 $(POWER_BAD)/power_idle.log; echo "power-idle-bad FAIL: exit $$status"; exit 1; \
 	    fi
+
+# Idle spell between bursts
+# The power run (tb/rft_power_tb.sv) runs one eight-pass burst on the final netlist and then an idle
+# spell of POWER_IDLE_US with the ring master polling. The simulator counts activity from a given time
+# to the end of a run, so the stretch of POWER_STRETCH_US in the middle of the spell is the difference
+# of two runs, one counted from its start and one from its end (scripts/saif_window.py). A first run
+# without counts gives the time of the burst end. The runs are the same but for what they count.
+POWER_IDLE_US ?= 60
+POWER_STRETCH_US ?= 30
+POWER_RUN_FILES := tb/rft_canceller_model.sv tb/rft_burst_phases.sv tb/rft_power_tb.sv
+SPELL_START_LOG := $(POWER_BUILD)/spell_start.log
+SPELL_ACTIVITY := $(POWER_BUILD)/spell_middle_activity.tcl
+
+$(SPELL_START_LOG): $(BENCH_SRAM_COPY) $(POWER_RUN_FILES) $(BENCH_VECTORS) $(FINAL)/$(TOP).v
+	@mkdir -p $(POWER_BUILD)
+	$(call power_run,$(FINAL)/$(TOP).v,$@.new,$(POWER_IDLE_US),) \
+	    || { grep -v warning $@.new | tail -5; echo "power-spell FAIL: the power run failed"; exit 1; }
+	@grep -q '^POWER RUN PASS' $@.new || { echo "power-spell FAIL: no pass line in $@.new"; exit 1; }
+	mv $@.new $@
+
+$(SPELL_ACTIVITY): $(SPELL_START_LOG) scripts/saif_window.py
+	@start=$$(sed -n 's/^POWER IDLE from \([0-9.]*\) ns to \([0-9.]*\) ns.*/\1/p' $<); \
+	    end=$$(sed -n 's/^POWER IDLE from \([0-9.]*\) ns to \([0-9.]*\) ns.*/\2/p' $<); \
+	    if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power-spell FAIL: no idle line in $<"; exit 1; fi; \
+	    awk -v s=$$start -v e=$$end -v w=$(POWER_STRETCH_US) 'BEGIN { \
+	        if (e - s < 1000 * w) { print "power-spell FAIL: the spell is shorter than the stretch"; exit 1 } \
+	        m = (s + e) / 2; printf "%d %d\n", (m - 500 * w) * 1000, (m + 500 * w) * 1000 }' > $(POWER_BUILD)/spell_times.txt
+	@from=$$(cut -d' ' -f1 $(POWER_BUILD)/spell_times.txt); to=$$(cut -d' ' -f2 $(POWER_BUILD)/spell_times.txt); \
+	    echo "power-spell: counting activity from $$from ps and from $$to ps"; \
+	    ( $(call power_run,$(FINAL)/$(TOP).v,$(POWER_BUILD)/spell_from_start.log,$(POWER_IDLE_US),$(call power_activity,$(POWER_BUILD)/spell_from_start.saif,$$from)) ) & \
+	    ( $(call power_run,$(FINAL)/$(TOP).v,$(POWER_BUILD)/spell_from_end.log,$(POWER_IDLE_US),$(call power_activity,$(POWER_BUILD)/spell_from_end.saif,$$to)) ) & \
+	    wait; \
+	    for run in spell_from_start spell_from_end; do \
+	        grep -q '^POWER RUN PASS' $(POWER_BUILD)/$$run.log || { echo "power-spell FAIL: $$run did not pass"; exit 1; }; \
+	        test -s $(POWER_BUILD)/$$run.saif || { echo "power-spell FAIL: $$run wrote no activity"; exit 1; }; \
+	    done
+	$(PYTHON) scripts/saif_window.py --from-start $(POWER_BUILD)/spell_from_start.saif \
+	    --from-end $(POWER_BUILD)/spell_from_end.saif --out $@
+
+# $(1) activity file, $(2) output name
+define power_breakdown_run
+	env FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(VIEWS) FLOW_SDC=$(SDC_FUNC) FLOW_CORNERS=tt \
+	    FLOW_REPORT_STAGE=$(FINAL_STAGE) FLOW_POWER_ACTIVITY=$(1) FLOW_POWER_OUT=$(POWER_BUILD)/$(2) \
+	    $(call view_session,flow/power_breakdown.tcl,$(POWER_BUILD)/$(2).log) \
+	    || { tail -20 $(POWER_BUILD)/$(2).log; echo "power-spell FAIL: the power report of $(2) stopped"; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py --cells $(POWER_BUILD)/$(2).cells --power $(POWER_BUILD)/$(2).json \
+	    --log $(POWER_BUILD)/$(2).log --title "$(2)" --summary $(POWER_BUILD)/$(2)_summary.json \
+	    | tee $(POWER_BUILD)/$(2).txt
+endef
+
+.PHONY: power-spell
+power-spell: $(SPELL_ACTIVITY) flow/power_breakdown.tcl scripts/power_breakdown.py
+	@for file in $(FLOW_BUILD)/$(FINAL_STAGE).odb $(FLOW_BUILD)/$(FINAL_STAGE)_tt.spef; do \
+	    test -f $$file || { echo "power-spell FAIL: $$file is missing"; exit 1; }; done
+	$(call power_breakdown_run,$(SPELL_ACTIVITY),spell_middle)
+	@grep '^POWER' $(SPELL_START_LOG)
+	@echo "power-spell: the middle stretch is $$(cat $(POWER_BUILD)/spell_times.txt) ps of the run"
+
+# The stretch and breakdown scripts must refuse activity files given the wrong way round, a cell pin
+# without activity, and a cell without a class, each a copy of power-spell's own files.
+POWER_SPELL_BAD := $(POWER_BUILD)/bad_spell
+
+.PHONY: power-spell-bad
+power-spell-bad: tests/cases/power_damage.py
+	@for file in spell_from_start.saif spell_from_end.saif spell_middle.cells spell_middle.json spell_middle.log; do \
+	    test -f $(POWER_BUILD)/$$file || { echo "power-spell-bad FAIL: $$file is missing, run make power-spell"; exit 1; }; done
+	@rm -rf $(POWER_SPELL_BAD); mkdir -p $(POWER_SPELL_BAD)
+	@if $(PYTHON) scripts/saif_window.py --from-start $(POWER_BUILD)/spell_from_end.saif \
+	        --from-end $(POWER_BUILD)/spell_from_start.saif --out $(POWER_SPELL_BAD)/swapped.tcl > $(POWER_SPELL_BAD)/swapped.log 2>&1; then \
+	    echo "power-spell-bad FAIL: swapped activity files were taken"; exit 1; fi
+	@grep -q 'saif-window FAIL' $(POWER_SPELL_BAD)/swapped.log && cat $(POWER_SPELL_BAD)/swapped.log
+	@$(PYTHON) tests/cases/power_damage.py pin $(POWER_BUILD)/spell_middle.log $(POWER_SPELL_BAD)/pin.log
+	@if $(PYTHON) scripts/power_breakdown.py --cells $(POWER_BUILD)/spell_middle.cells --power $(POWER_BUILD)/spell_middle.json \
+	        --log $(POWER_SPELL_BAD)/pin.log > $(POWER_SPELL_BAD)/pin.out 2>&1; then \
+	    echo "power-spell-bad FAIL: a cell pin without activity was taken"; exit 1; fi
+	@grep -q 'cell pins without activity' $(POWER_SPELL_BAD)/pin.out && cat $(POWER_SPELL_BAD)/pin.out
+	@$(PYTHON) tests/cases/power_damage.py unclassed $(POWER_BUILD)/spell_middle.cells $(POWER_SPELL_BAD)/unclassed.cells
+	@if $(PYTHON) scripts/power_breakdown.py --cells $(POWER_SPELL_BAD)/unclassed.cells --power $(POWER_BUILD)/spell_middle.json \
+	        --log $(POWER_BUILD)/spell_middle.log > $(POWER_SPELL_BAD)/unclassed.out 2>&1; then \
+	    echo "power-spell-bad FAIL: cells without a class were taken"; exit 1; fi
+	@grep -q 'has power but no class' $(POWER_SPELL_BAD)/unclassed.out && cat $(POWER_SPELL_BAD)/unclassed.out
+	@echo "power-spell-bad PASS: each damaged input was refused"
 
 # Checks
 check-floorplan: $(FLOW_BUILD)/3_global.odb
