@@ -29,3 +29,11 @@ BENCH_DUMP_TIMEOUT_S ?= 1800
 bench_idle_dump = timeout $(BENCH_DUMP_TIMEOUT_S) $(POPPY) sim -nospecify --timescale 1ns/1ps --threads 3 --seed 1 \
     $(BENCH_CELLS) --top $(BENCH_TOP) $(BENCH_SRAM_COPY) $(1) $(BENCH_DUMP_FILES) \
     +test=workload +period_ns=$(BENCH_PERIOD_NS) +idle_vcd=$(2) > $(3) 2>&1
+
+# Power run on a layout's netlist: one burst and an idle spell: $(1) netlist, $(2) log, $(3) idle spell
+# in us, $(4) more options (power_activity below)
+power_run = timeout $(BENCH_DUMP_TIMEOUT_S) $(POPPY) sim -nospecify --timescale 1ns/1ps --threads 3 --seed 1 \
+    $(BENCH_CELLS) --top rft_power_tb $(BENCH_SRAM_COPY) $(1) $(POWER_RUN_FILES) \
+    +period_ns=$(BENCH_PERIOD_NS) +idle_us=$(3) $(4) > $(2) 2>&1
+# Activity of the block's nets from time $(2) in ps to the end of the run, into the file $(1)
+power_activity = --activity $(1) --activity-scope rft_power_tb.dut --activity-from $(2)
