@@ -111,6 +111,7 @@ module rft_power_tb;
   string       vcd_name;
   int          errors;
   realtime     idle_start;
+  realtime     burst_start;
   logic [87:0] window [0:BEATS-1];
   logic [15:0] taps [0:TRANSFERS-1];
   logic [15:0] result [0:TRANSFERS-1];
@@ -250,6 +251,8 @@ module rft_power_tb;
 
     // One burst with the reset configuration: eight passes, step 8
     canc.start_burst();
+    @(posedge clk_sym);
+    burst_start = $realtime + (period_ns * 4.0 / 3.0);
     send_window();
     @(posedge idle);
     idle_start = $realtime;
@@ -257,6 +260,8 @@ module rft_power_tb;
       errors++;
     $display("POWER BURST END at %0.1f ns: %0d reads, %0d writes, %0d canceller errors", idle_start, canc.reads,
              canc.writes, canc.errors);
+    $display("POWER BURST from the start beat at %0.1f ns to the burst end, %0.1f us", burst_start,
+             (idle_start - burst_start) / 1000.0);
     if (vcd_name != "") begin
       $dumpfile(vcd_name);
       $dumpvars(1, rft_power_tb.dut);
