@@ -143,13 +143,97 @@ module murter_rft (
       .data_out(sym_running_dsp)
   );
 
+  // Clocks between bursts
+  // Between bursts the two burst gates stop every clk_sym and clk_dsp register
+  // but the reset synchronizers, the reset-state chains, the registers of the
+  // three crossings and the burst enables here (plan, Power between bursts).
+  // sym_burst_on rises on the edge that samples cap_valid high, so the gate,
+  // which also takes the cap_valid port, passes that edge and every later one,
+  // and it falls 16 edges after the last of: a beat, work left in the capture
+  // unit, a burst, a tap transfer, and either domain's reset. clk_dsp takes it
+  // flop to flop, and dsp_hold keeps its gate open through the configuration
+  // handshake, either domain's reset and 16 edges after them.
+  localparam logic [3:0] BURST_TAIL = 4'd15;
+
+  logic       capture_active;
+  logic       burst_busy;
+  logic       sym_activity;
+  logic [3:0] sym_tail;
+  logic       sym_burst_on;
+  logic       sym_gated_clock;
+
+  assign sym_activity = cap_valid || capture_active || burst_busy || tap_req || tap_ack || !sym_running ||
+                        !dsp_running_sym;
+
+  always_ff @(posedge sym_clock or negedge sym_rst_n) begin
+    if (!sym_rst_n) begin
+      sym_tail <= BURST_TAIL;
+    end else if (sym_activity) begin
+      sym_tail <= BURST_TAIL;
+    end else if (sym_tail != '0) begin
+      sym_tail <= sym_tail - 4'd1;
+    end
+  end
+
+  // A crossing launch flop, so its reset comes on a clock edge only
+  always_ff @(posedge sym_clock) begin
+    sym_burst_on <= sym_activity || (sym_tail != '0);
+  end
+
+  rft_clock_gate #(
+      .OPEN_CYCLES (0),
+      .CLOSE_CYCLES(64)
+  ) u_burst_gate_sym (
+      .clk        (sym_clock),
+      .enable     (sym_burst_on || cap_valid),
+      .test_enable(scan_mode),
+      .gated_clk  (sym_gated_clock)
+  );
+
+  logic       cfg_req;
+  logic       cfg_ack;
+  logic       dsp_burst_on;
+  logic       dsp_activity;
+  logic [3:0] dsp_tail;
+  logic       dsp_hold;
+  logic       dsp_gated_clock;
+
+  always_ff @(posedge dsp_clock) begin
+    dsp_burst_on <= sym_burst_on;
+  end
+
+  assign dsp_activity = dsp_burst_on || cfg_req || cfg_ack || !dsp_running || !sym_running_dsp;
+
+  always_ff @(posedge dsp_clock or negedge dsp_rst_n) begin
+    if (!dsp_rst_n) begin
+      dsp_tail <= BURST_TAIL;
+      dsp_hold <= 1'b1;
+    end else begin
+      if (dsp_activity) begin
+        dsp_tail <= BURST_TAIL;
+      end else if (dsp_tail != '0) begin
+        dsp_tail <= dsp_tail - 4'd1;
+      end
+      dsp_hold <= dsp_activity || (dsp_tail != '0);
+    end
+  end
+
+  rft_clock_gate #(
+      .OPEN_CYCLES (2),
+      .CLOSE_CYCLES(64)
+  ) u_burst_gate_dsp (
+      .clk        (dsp_clock),
+      .enable     (dsp_burst_on || dsp_hold),
+      .test_enable(scan_mode),
+      .gated_clk  (dsp_gated_clock)
+  );
+
   // Capture and status
   logic        beat_send;
   logic        beat_send_first;
   logic [87:0] beat_send_data;
   logic        window_open;
   logic        window_lost;
-  logic        burst_busy;
   logic        burst_end;
   logic [7:0]  window_count;
   logic [7:0]  lost_count;
@@ -160,7 +244,7 @@ module murter_rft (
   logic        tag_live;
 
   rft_capture u_capture (
-      .clk         (sym_clock),
+      .clk         (sym_gated_clock),
       .rst_n       (sym_rst_n),
       .sym_running (sym_running),
       .dsp_running (dsp_running_sym),
@@ -181,7 +265,8 @@ module murter_rft (
       .tag_index   (tag_index),
       .tag_lost    (tag_lost),
       .tag_toggle  (tag_toggle),
-      .tag_live    (tag_live)
+      .tag_live    (tag_live),
+      .active      (capture_active)
   );
 
   // Beats into clk_dsp
@@ -197,6 +282,7 @@ module murter_rft (
       .first       (beat_send_first),
       .data        (beat_send_data),
       .clk_dsp     (dsp_clock),
+      .stage_clk   (dsp_gated_clock),
       .rst_dsp_n   (dsp_rst_n),
       .dsp_hold    (!dsp_running),
       .beat_valid  (beat_valid),
@@ -212,7 +298,7 @@ module murter_rft (
   logic [16:0] reply_word;
 
   rft_writeback u_writeback (
-      .clk         (sym_clock),
+      .clk         (sym_gated_clock),
       .rst_n       (sym_rst_n),
       .sym_running (sym_running),
       .dsp_running (dsp_running_sym),
@@ -257,7 +343,7 @@ module murter_rft (
   assign abandon     = command_valid && command_word[25];
   assign tapin_valid = command_valid && !command_word[26] && !command_word[25];
 
-  always_ff @(posedge dsp_clock or negedge dsp_rst_n) begin
+  always_ff @(posedge dsp_gated_clock or negedge dsp_rst_n) begin
     if (!dsp_rst_n) begin
       clear <= 1'b1;
     end else begin
@@ -284,9 +370,7 @@ module murter_rft (
   );
 
   // Ring segment
-  logic       cfg_req;
   logic       cfg_ack_ring;
-  logic       cfg_ack;
   logic [3:0] cfg_step;
   logic [3:0] cfg_passes;
   logic [3:0] cfg_next_step;
@@ -314,7 +398,7 @@ module murter_rft (
   );
 
   rft_sync u_sync_cfg_ack (
-      .clk     (dsp_clock),
+      .clk     (dsp_gated_clock),
       .rst_n   (dsp_rst_n),
       .data_in (cfg_ack_ring),
       .data_out(cfg_ack)
@@ -337,7 +421,7 @@ module murter_rft (
   logic [8:0]   eng_read_addr;
 
   rft_window_writer u_window_writer (
-      .clk            (dsp_clock),
+      .clk            (dsp_gated_clock),
       .rst_n          (dsp_rst_n),
       .clear          (clear),
       .beat_valid     (beat_valid),
@@ -367,7 +451,7 @@ module murter_rft (
   logic [31:0] tx_rdata1;
 
   rft_sram_512x32 u_err_sram0 (
-      .clk        (dsp_clock),
+      .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
       .test_enable(scan_mode),
       .enable     (err_sram_enable[0]),
@@ -379,7 +463,7 @@ module murter_rft (
   );
 
   rft_sram_512x32 u_err_sram1 (
-      .clk        (dsp_clock),
+      .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
       .test_enable(scan_mode),
       .enable     (err_sram_enable[1]),
@@ -391,7 +475,7 @@ module murter_rft (
   );
 
   rft_sram_512x32 u_err_sram2 (
-      .clk        (dsp_clock),
+      .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
       .test_enable(scan_mode),
       .enable     (err_sram_enable[2]),
@@ -403,7 +487,7 @@ module murter_rft (
   );
 
   rft_sram_512x32 u_err_sram3 (
-      .clk        (dsp_clock),
+      .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
       .test_enable(scan_mode),
       .enable     (err_sram_enable[3]),
@@ -415,7 +499,7 @@ module murter_rft (
   );
 
   rft_sram_512x32 u_tx_sram0 (
-      .clk        (dsp_clock),
+      .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
       .test_enable(scan_mode),
       .enable     (tx_sram_enable[0]),
@@ -427,7 +511,7 @@ module murter_rft (
   );
 
   rft_sram_512x32 u_tx_sram1 (
-      .clk        (dsp_clock),
+      .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
       .test_enable(scan_mode),
       .enable     (tx_sram_enable[1]),
@@ -453,7 +537,7 @@ module murter_rft (
   logic [31:0] tap_sram_rdata;
 
   rft_tap_store u_tap_store (
-      .clk            (dsp_clock),
+      .clk            (dsp_gated_clock),
       .rst_n          (dsp_rst_n),
       .clear          (clear),
       .tapin_valid    (tapin_valid),
@@ -479,7 +563,7 @@ module murter_rft (
   );
 
   rft_sram_512x32 u_tap_sram (
-      .clk        (dsp_clock),
+      .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
       .test_enable(scan_mode),
       .enable     (tap_sram_enable),
@@ -494,7 +578,7 @@ module murter_rft (
   rft_engine #(
       .LANES(LANES)
   ) u_engine (
-      .clk            (dsp_clock),
+      .clk            (dsp_gated_clock),
       .rst_n          (dsp_rst_n),
       .clear          (clear),
       .test_enable    (scan_mode),

@@ -6,7 +6,9 @@
 // 1,024th completes it or a gap, an early start or a clk_dsp reset loses it.
 // Window ends leave a tag and count in Gray code. The tag reaches the ring
 // through a held register and toggle, launched at most once every 16 cycles
-// so that the ring never takes it while it changes.
+// so that the ring never takes it while it changes. active is high while any
+// register here still has work to do on a coming edge, so that the clk_sym
+// burst gate may stop them only where an edge would change nothing.
 
 module rft_capture (
     input  logic        clk,
@@ -34,7 +36,9 @@ module rft_capture (
     output logic [31:0] tag_index,
     output logic        tag_lost,
     output logic        tag_toggle,
-    output logic        tag_live
+    output logic        tag_live,
+
+    output logic        active
 );
 
   localparam int WINDOW_BEATS = 1024;
@@ -214,5 +218,11 @@ module rft_capture (
       end
     end
   end
+
+  // Work left for a coming edge: a registered beat, the settling count, an
+  // open window, a carried loss count, a tag waiting for its launch or its
+  // spacing, and the live flag after a reset. Between windows none is set,
+  // and every register above then holds on its edges.
+  assign active = valid_q || !ready || window_active || lost_carry || tag_pending || (tag_quiet != '0) || !tag_live;
 
 endmodule

@@ -1,6 +1,17 @@
 // Clock gate on the kit's scan-enabled latch cell
+//
+// OPEN_CYCLES and CLOSE_CYCLES state when the gate passes edges; the cell does
+// not read them, and the testbench's gate check holds every instance to them.
+// OPEN_CYCLES: the gate passes an edge of its clock within this many of its
+// cycles after the clk_sym edge that samples a window's start beat (0: that
+// edge itself), or -1 for a gate that first opens later in the burst.
+// CLOSE_CYCLES: the gate passes no edge from this many clk_sym cycles after
+// the ack of a burst's last write until the next window's start beat.
 
-module rft_clock_gate (
+module rft_clock_gate #(
+    parameter int OPEN_CYCLES  = -1,
+    parameter int CLOSE_CYCLES = 0
+) (
     input  logic clk,
     input  logic enable,
     input  logic test_enable,

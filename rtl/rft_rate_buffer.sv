@@ -1,4 +1,7 @@
 // Beat crossing from the capture port to the window writer
+//
+// The crossing itself runs on the free clocks, clk_sym and clk_dsp, and the
+// output stage on stage_clk, the clk_dsp of the burst gate.
 
 module rft_rate_buffer (
     input  logic        clk_sym,
@@ -8,6 +11,7 @@ module rft_rate_buffer (
     input  logic [87:0] data,
 
     input  logic        clk_dsp,
+    input  logic        stage_clk,
     input  logic        rst_dsp_n,
     input  logic        dsp_hold,
     output logic        beat_valid,
@@ -33,7 +37,7 @@ module rft_rate_buffer (
   );
 
   // Output stage
-  always_ff @(posedge clk_dsp or negedge rst_dsp_n) begin
+  always_ff @(posedge stage_clk or negedge rst_dsp_n) begin
     if (!rst_dsp_n) begin
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
@@ -43,7 +47,7 @@ module rft_rate_buffer (
     end
   end
 
-  always_ff @(posedge clk_dsp) begin
+  always_ff @(posedge stage_clk) begin
     beat_data <= arrived_word[87:0];
   end
 
