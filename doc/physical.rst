@@ -387,6 +387,34 @@ The 141 crossing pairs lie within 0.027 ns of each other at ss (0.018 ns at
 tt, 0.010 ns at ff). scan_clk passes an extra clock buffer at its pin, which
 puts the shift trees about 0.7 ns later than the func ones.
 
+Clock gates of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a burst gate at the root of the clk_sym and the clk_dsp tree
+(plan, Power between bursts). They change where each tree's delay goes, not
+what it must reach: every clk_sym and clk_dsp register, gated or not, is
+clocked 3.0 to 3.5 ns after its pin at ss, within 0.6 ns of the others of its
+tree, and every crossing pair within 0.1 ns.
+
+* Each burst gate takes the strongest size of the gate cell and is placed
+  beside its clock mux in the south channel, then locked, as the muxes are.
+  The tree builder builds the gated tree from the gate's output, as it built
+  it from the mux before, and the root delay line goes between the mux and the
+  gate. What the gate adds to the path (about 0.3 ns at ss) comes out of the
+  line, which is sized from the built tree as before.
+* The registers that keep running (reset synchronizers, reset-state chains,
+  the burst enables, about 30 in all) join the crossing registers. The floorplan
+  puts them in the crossing region, and the tree step hangs them on the
+  mirrored crossing branches, which no gate stops and whose line brings them
+  to the mean of the gated trees. A register that traces to a clock mux
+  through no gate cell is found this way, so no list of names is kept.
+* The crossing branches themselves are unchanged, and the crossing offset
+  still rests only on their wires.
+
+In shift, scan_mode opens both gates through their test enables. A gated and
+an ungated branch of one tree are the same clock, balanced as one tree, and
+need no lockup latch between them.
+
 The SRAM clock pins sit behind their clock gates, and the tree balances them
 with the flops. On the final layout (run 15) they are clocked 3.23 to 3.39 ns
 after the pin, against a mean of 3.33 ns for the clk_dsp registers, so no SRAM

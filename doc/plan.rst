@@ -308,19 +308,235 @@ chip's grid meets it, at the met5 strap ends on the west and east edges. The
 3% limit is the block's share of the chip's drop, which adds to ours.
 
 Between bursts the clock gates of the engine's eight lane groups and of the
-seven SRAMs are closed, and the 6,440 registers behind them see no clock edge.
-The testbench's workload run fails if a gated clock has an edge between the ack
-of a burst's last write and the start beat of the next window, or none during
-the passes. Over that idle window the release layout takes 17.0 mW at tt,
-against 118.4 mW averaged over the whole workload (run 16, and 17.5 against
-119.9 mW on run 11's layout in run 14). Most of it goes to the
-clock trees and the 2,623 registers that are not gated. The SRAMs' 0.12 mW is
-leakage from their typical-only view and is an estimate.
+seven SRAMs are closed, and the registers behind them see no clock edge. The
+rest of the block, and the whole of each clock tree above those gates, keeps
+running. Release 1.2 stops it too; the next section gives the plan.
 
 Scan flops replace every flop after the floorplan, except the SRAM wrappers'
 read registers, and eight chains are stitched by location after global
 placement. A chain changes tree only through a lockup latch, and no chain ends
 on the first stage of a synchronizer. scan_en gets a buffer tree.
+
+Power between bursts
+--------------------
+
+A burst takes about 1.74 ms of every 20 ms. The rest of the time the block
+waits for the next window, and with the 15 gates of release 1.1 it draws about
+17.5 mW at tt there, against about 120 mW during a burst, so the wait is more
+than half of the block's average power. Release 1.2 stops the clocks of
+everything that need not run between bursts. Nothing changes at a port or a
+ring field.
+
+Idle power is measured by ``make power-spell`` (``tb/rft_power_tb.sv``): one
+eight-pass burst on the final netlist, then 60 us with the capture bus idle
+(cap_valid and cap_start low, data held), the tap port quiet and the ring master
+polling as a live chip's would (a capture, 288 shifts, an update that writes
+this segment's configuration again, and 10 idle cycles, every 15 us). The
+simulator counts every net's activity over the middle 30 us, and the report
+reads it at tt with the flow's tt extraction and breaks it down cell by cell
+(``scripts/power_breakdown.py``). The baseline is the layout of the folded
+sources through the unchanged flow (run 20):
+
+.. list-table:: Idle power of the baseline at tt, middle 30 us of the spell (run 20)
+   :header-rows: 1
+
+   * - part
+     - mW
+     - registers (stopped)
+   * - clk_sym tree (no gate)
+     - 1.481
+     -
+   * - clk_dsp tree above its 15 gates
+     - 6.345
+     -
+   * - clk_dsp gates, and the tree below them
+     - 0.034
+     -
+   * - clk_ring tree
+     - 0.172
+     -
+   * - registers, capture
+     - 0.751
+     - 267
+   * - registers, rate buffer
+     - 0.886
+     - 274
+   * - registers, window writer
+     - 0.456
+     - 112
+   * - registers, tap store
+     - 0.396
+     - 97
+   * - registers, engine
+     - 4.899
+     - 7,753 (6,440)
+   * - registers, writeback
+     - 0.143
+     - 49
+   * - registers, ring
+     - 0.197
+     - 193
+   * - registers, handoff
+     - 0.326
+     - 100
+   * - registers, reset and handshake synchronizers
+     - 0.061
+     - 20
+   * - registers, SRAM wrappers
+     - 0.811
+     - 215
+   * - registers, other (lockup latches, top level)
+     - 0.006
+     - 3
+   * - logic
+     - 0.454
+     -
+   * - SRAM leakage (typical-only view, an estimate)
+     - 0.124
+     -
+   * - other leakage
+     - 0.000
+     -
+   * - total
+     - 17.541
+     - 9,083 (6,440)
+
+The 240 ns window after the writeback that run 14 used gives 17.62 mW on the
+same layout.
+
+Of the 17.5 mW, 7.8 mW is the clk_sym and clk_dsp trees above the 15 gates
+and 9.1 mW is registers that still see every edge, most of them with nothing
+to do. Only a few registers have work between bursts:
+
+* clk_ring, all of it. The ring master may capture, shift or update at any
+  time, the status synchronizers must hold current values when it captures,
+  and the configuration copy answers the engine's request. The ring's
+  registers and tree take 0.37 mW, and a live master shifts most of
+  the time, so a gate there would save little.
+* The reset synchronizers and the reset-state chains of clk_sym and clk_dsp.
+  They must follow a reset at any time, and the burst enables below read
+  them.
+* The registers of the three clk_sym/clk_dsp crossings (beat, command and
+  reply): the held words, toggles and live bits, and the registers that sample
+  them. They hang on the mirrored crossing branches, whose only purpose is to
+  clock both ends of every pair alike, and a gate in a branch would have to be
+  the same on both sides. They hold still between bursts, so their edges cost
+  only clock power.
+* The burst enables themselves.
+
+Everything else stops. Two gates, instances of the clock gate wrapper
+(``rft_clock_gate``) written into the top level, sit at the roots of the
+clk_sym and clk_dsp trees, and every other register of those domains hangs
+below them, the 15 gates of release 1.1 included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - enable
+   * - clk_sym burst gate
+     - rft_capture and rft_writeback
+     - sym_burst_on or the cap_valid port
+   * - clk_dsp burst gate
+     - the rate buffer's output stage, the clear register, the acknowledge
+       synchronizer of the configuration, rft_window_writer, rft_tap_store,
+       rft_engine (its eight group gates below it) and the seven SRAM wrappers
+       (their gates below them)
+     - dsp_burst_on or dsp_hold
+
+sym_burst_on is a clk_sym register that is high while any of these was seen
+on one of the last 16 edges: cap_valid, work left in rft_capture (a registered
+beat, the settling count, an open window, a carried loss count, a tag waiting
+for its launch or spacing, the tag's live flag still low), a burst
+(rft_writeback busy), tap_req, tap_ack, and clk_sym or clk_dsp in reset as
+clk_sym sees it. A canceller may hold tap_ack for any number of cycles, so the
+port itself is one of the causes. sym_burst_on launches a crossing, so it has
+no reset of its own; its hold count is set by the clk_sym reset, and the
+reset-state chain holds it high from the third edge of a reset.
+
+dsp_burst_on takes sym_burst_on flop to flop on every clk_dsp edge (a timed
+crossing of the two related clocks). dsp_hold is a clk_dsp register that is
+high while any of these was seen on one of the last 16 edges: dsp_burst_on,
+the configuration request or its synchronized acknowledge (the handshake must
+end while clk_dsp runs, or a stale acknowledge would meet the next request),
+and clk_dsp or clk_sym in reset as clk_dsp sees it. The clk_dsp reset sets it.
+
+Each gate's enable is a register, or two registers and a port through an OR
+gate, and is timed as a clock-gating check at the gate. Both gates stand by
+their clock muxes at the top of the trees, about 1 ns after the pin at ss,
+and their enable registers about 3.3 ns after it, so the check has
+about 9 ns at clk_dsp and 13 ns at clk_sym. cap_valid arrives at most 7.2 ns
+after the pin, and at least 2.0 ns after it, so the check of the clk_sym gate
+holds on both sides.
+
+The first beat of an unannounced window. cap_valid opens the clk_sym gate for
+the very edge S0 that samples it, so the port registers take the first beat on
+S0 as before, and sym_burst_on rises on S0 and keeps the gate open from S1 on.
+The beat goes to the beat crossing's held word on S1, as in release 1.1. With
+the rising edges aligned every 48 ns, S0 falls at 0, 16 or 32 ns. dsp_burst_on
+rises on the first clk_dsp edge after S0 (12, 24 or 36 ns), and the clk_dsp
+gate passes every edge after that one (24, 36 or 48 ns). The crossing's
+sampled toggle changes on the first clk_dsp edge after S1 (24, 36 or 60 ns),
+which is never before the first edge that the gate passes. The registers
+behind the gate therefore see every change of the crossing as they would with
+a free clock, and rft_window_writer takes the first beat on the same edge as in
+release 1.1. The testbench's workload run, whose windows start unannounced,
+checks this at the ports (the taps written), and the gate check below checks
+the edges.
+
+Each reset alone with the gates closed. rst_sym_n, rst_dsp_n and rst_ring_n
+are asserted asynchronously, and every register with an asynchronous reset
+clears without an edge. The reset synchronizers and reset-state chains run on
+the free clocks, so within three edges of a clk_sym or clk_dsp reset both
+burst enables are high, and they stay high for 16 edges after the reset-state
+chains see the release. Every register that clears on clock edges
+(rft_handoff's toggles, the clear register, the settling count) then clears
+as in release 1.1, and the capture unit is not ready before both domains have
+settled for 8 edges, within the 16. A clk_ring reset needs no clk_dsp edge:
+between bursts the configuration request and acknowledge are both low. The
+testbench's reset runs (reset_sym, reset_dsp, reset_ring, with a window or a
+ring access in the first cycles after the release) cover this at the ports.
+
+In shift, scan_mode opens every gate through its test enable, so every scan
+flop sees scan_clk.
+
+The gate check. ``make bench`` binds a checker into every instance of the
+clock gate wrapper, so the check finds the gates from the RTL. The wrapper
+states, for each instance, how many cycles after a window's start beat it must
+pass its first edge (0 for the clk_sym burst gate, two clk_dsp cycles for the
+clk_dsp one) and how many clk_sym cycles after the ack of a burst's last write
+it must be closed (64 for the burst gates, whose enables hold for 16 edges
+after the last tap transfer, and 0 for the others). The workload run fails on
+any edge of a gate between that point and the next window's start beat, on a
+gate with no edge in the passes, and on a burst gate that opens late.
+``make clock-gates-bad`` holds the clk_dsp burst gate open, opens the clk_sym
+burst gate one edge late, and holds a lane group's gate open, and each must
+fail on that gate.
+
+Targets of release 1.2, each measured by ``make power-spell`` at tt against the
+baseline on the same spell:
+
+* idle power at most 25% of the baseline's. The table above leaves about
+  2.6 mW, 15% of the baseline: the clk_ring tree and registers, the crossing branches and
+  registers, the top of the clk_sym and clk_dsp trees above their gates, the
+  synchronizers and leakage.
+* sign-off's workload power no higher than the baseline's (a goal in
+  ``signoff/murter_rft.toml``);
+* average power over a 20 ms refresh period, below.
+
+Average power over a refresh period. Sign-off's power check reads the
+workload run, which holds one eight-pass burst, one one-pass burst and the
+stretch between them, and gives its average power P_w with 5 mW added for each
+SRAM. An eight-pass burst lasts T_b = 1.736 ms from its start beat to the ack
+of its last write (the power run's figure). We take its energy as P_w x T_b,
+and idle power P_i for the rest of the period::
+
+   P_avg = (P_w x T_b + P_i x (20 ms - T_b)) / 20 ms
+
+P_w x T_b slightly overstates the burst, since the one-pass burst in the
+workload adds little idle time. The formula is the same for both releases, so
+the comparison holds.
 
 Main budgets
 ------------
