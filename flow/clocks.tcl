@@ -267,7 +267,50 @@ proc manhattan {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Crossing registers by clock, grouped into sets that no pair leaves
+# Registers of clk_sym and clk_dsp that trace to their clock mux through no gate cell: the reset
+# synchronizers, the reset-state chains and the burst enables, which run between bursts
+proc free_running_registers {} {
+  set registers {}
+  foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    set root ""
+    set gated 0
+    for {set depth 0} {$depth < 40 && $net ne "NULL" && $root eq ""} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+          break
+        }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {[regexp {u_clock_mux_([a-z]+)\.} [$inst getName] -> root]} break
+      if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      set next "NULL"
+      foreach name {CLK A} {
+        set input [$inst findITerm $name]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+      set net $next
+    }
+    if {!$gated && ($root eq "sym" || $root eq "dsp")} {
+      lappend registers [list $root [get_full_name $pin]]
+    }
+  }
+  return $registers
+}
+
+# Crossing registers by clock, grouped into sets that no pair leaves. The free-running registers
+# join them, one to a set, since they share the crossing branches, which no gate stops.
 proc crossing_components {} {
   set clock_of {}
   set parent {}
@@ -298,7 +341,16 @@ proc crossing_components {} {
     }
     dict lappend components $root [list $clock $name]
   }
-  return [dict values $components]
+  set components [dict values $components]
+  set free 0
+  foreach register [free_running_registers] {
+    if {![dict exists $clock_of [lindex $register 1]]} {
+      lappend components [list $register]
+      incr free
+    }
+  }
+  set ::free_running_count $free
+  return $components
 }
 
 # Leaf groups: components joined while they stay within the radius and under the fanout on both clocks
@@ -527,45 +579,84 @@ proc main_tree_pins {root} {
 }
 
 # The line grows from the mux end, one cell on each branch at a time, while a cell brings the mean of
-# the crossing registers closer to the target. Every cell of the list is tried in both lines at once.
+# the crossing registers closer to the target. Every cell of the list is tried in both lines at once,
+# and the pair before it is chosen again with it, as in size_delay_line, so that the line can end
+# close to the target instead of past it.
 proc size_crossing_lines {target {estimate 1}} {
   set cells $::flow(delay_line_cells)
   set pins [crossing_branch_pins]
   set error [expr {$target - [mean_arrival $pins]}]
   while {$error > $::flow(delay_line_tolerance)} {
     set count [llength [crossing_line sym]]
+    set previous {}
     set buffers {}
     foreach clock {sym dsp} {
       set first [expr {$count ? [lindex [crossing_line $clock] 0] : [[ord::get_db_block] findInst crossing_root_$clock]}]
+      if {$count} {
+        lappend previous $first
+      }
       lassign [instance_center [clock_mux $clock]] x y
       set location [list $x [expr {$y + $::flow(crossing_line_offset)}]]
       unset_dont_touch [get_cells [$first getName]]
       lappend buffers [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins [$first getName]/A] \
                          -location $location -buffer_name [format "crossing_line_%s_%02d" $clock [expr {99 - $count}]] \
                          -net_name [format "crossing_line_%s_%02d_net" $clock [expr {99 - $count}]]]
-      set_dont_touch [get_cells [$first getName]]
     }
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set previous_master [expr {$count ? [[[lindex $previous 0] getMaster] getName] : ""}]
+    set previous_choices [expr {$count ? $cells : [list ""]}]
     set best ""
     set best_error $error
-    foreach cell $cells {
-      foreach buffer $buffers {
-        replace_cell $buffer $cell
+    set best_short 0
+    foreach previous_cell $previous_choices {
+      foreach inst $previous {
+        replace_cell [get_cells [$inst getName]] $previous_cell
       }
-      if {$estimate} {
-        estimate_parasitics -placement
+      foreach cell $cells {
+        foreach buffer $buffers {
+          replace_cell $buffer $cell
+        }
+        set trial [expr {$target - [mean_arrival $pins]}]
+        set short [expr {$trial >= -$::flow(delay_line_tolerance)}]
+        if {abs($trial) >= abs($error) - 0.001 || $short < $best_short} continue
+        if {$short > $best_short || abs($trial) < abs($best_error) - 0.001} {
+          set best_error $trial
+          set best_short $short
+          set best [list $previous_cell $cell]
+        }
       }
-      set trial [expr {$target - [mean_arrival $pins]}]
-      if {abs($trial) < abs($best_error) - 0.001} {
-        set best $cell
-        set best_error $trial
-      }
+    }
+    foreach inst $previous {
+      replace_cell [get_cells [$inst getName]] $previous_master
     }
     if {$best eq ""} {
       remove_buffers $buffers
+      foreach inst $previous {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+      if {$count == 0} {
+        foreach clock {sym dsp} {
+          set_dont_touch [get_cells crossing_root_$clock]
+        }
+      }
       break
     }
+    lassign $best previous_cell cell
+    foreach inst $previous {
+      if {$previous_cell ne ""} {
+        replace_cell [get_cells [$inst getName]] $previous_cell
+      }
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    if {$count == 0} {
+      foreach clock {sym dsp} {
+        set_dont_touch [get_cells crossing_root_$clock]
+      }
+    }
     foreach buffer $buffers {
-      replace_cell $buffer $best
+      replace_cell $buffer $cell
       set_dont_touch $buffer
     }
     set error $best_error

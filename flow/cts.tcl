@@ -14,10 +14,29 @@ estimate_parasitics -placement
 foreach name {dsp sym ring} {
   replace_cell [get_cells [[clock_mux $name] getName]] $::flow(clock_mux_cell)
 }
+
+# Burst gates
+# Each burst gate roots the gated tree of its domain, so it takes the strongest gate cell and
+# stands beside its mux, north of it, where the root delay line will join the two.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach name {dsp sym} {
+  set gate [$block findInst "u_burst_gate_${name}.u_cell"]
+  if {$gate eq "NULL"} {
+    error "no burst gate u_burst_gate_${name}.u_cell"
+  }
+  replace_cell [get_cells [$gate getName]] $::flow(burst_gate_cell)
+  set mux_box [[clock_mux $name] getBBox]
+  $gate setLocation [$mux_box xMin] [expr {[$mux_box yMin] + int($::flow(burst_gate_offset) * $dbu)}]
+  $gate setPlacementStatus PLACED
+}
 set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
 detailed_placement
 foreach name {dsp sym ring} {
   [clock_mux $name] setPlacementStatus LOCKED
+}
+foreach name {dsp sym} {
+  [$block findInst "u_burst_gate_${name}.u_cell"] setPlacementStatus LOCKED
 }
 
 # scan_clk is no clock in the func SDC, so neither the input buffers nor the tree builder give

@@ -10,7 +10,8 @@ if {$::env(FLOW_STEP) eq "global"} {
   # Crossing cluster
   # Both ends of every clk_sym/clk_dsp crossing are placed in one region at the core centre, so that
   # the mirrored clock branches that reach them stay short and alike (build_crossing_branches in
-  # clocks.tcl). The region is sized for the registers at the cluster density and is open to other cells.
+  # clocks.tcl). The free-running registers share those branches and join them. The region is sized
+  # for the registers at the cluster density and is open to other cells.
   source $flow_dir/clocks.tcl
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -37,8 +38,8 @@ if {$::env(FLOW_STEP) eq "global"} {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "place: %d crossing registers in a %.0f x %.0f um region at (%.0f, %.0f)" [llength $members] \
-    $width $height $center_x $center_y]
+  puts [format "place: %d crossing and %d free-running registers in a %.0f x %.0f um region at (%.0f, %.0f)" \
+    [expr {[llength $members] - $::free_running_count}] $::free_running_count $width $height $center_x $center_y]
 
   # Global placement
   # Timing-driven, with no repair inside the placer: the scan nets are not stitched yet.

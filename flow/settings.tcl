@@ -75,6 +75,9 @@ set ::flow(crossing_middle_fanout) 4
 set ::flow(crossing_middle_cell) sky130_fd_sc_hd__clkbuf_16
 set ::flow(crossing_root_cell) sky130_fd_sc_hd__clkbuf_16
 set ::flow(clock_mux_cell) sky130_fd_sc_hd__mux2_8
+# Burst gates at the roots of clk_sym and clk_dsp, this far north of their muxes (um)
+set ::flow(burst_gate_cell) sky130_fd_sc_hd__sdlclkp_4
+set ::flow(burst_gate_offset) 8.0
 # Crossing line cells sit this far north of the muxes (um), clear of the main lines
 set ::flow(crossing_line_offset) 15.0
 set ::flow(crossing_root_cells) {
