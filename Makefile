@@ -89,7 +89,7 @@ $(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/2_scan.inputs
 
 # Global placement and chain stitching
 global: $(FLOW_BUILD)/3_global.odb
-$(FLOW_BUILD)/3_global.inputs: $(FLOW_BUILD)/2_scan.odb $(SDC_FUNC) $(FLOW_LIB) flow/scan.tcl flow/place.tcl
+$(FLOW_BUILD)/3_global.inputs: $(FLOW_BUILD)/2_scan.odb $(SDC_FUNC) $(FLOW_LIB) flow/scan.tcl flow/place.tcl flow/clocks.tcl
 $(FLOW_BUILD)/3_global.odb: FLOW_STEP = global
 $(FLOW_BUILD)/3_global.odb: $(FLOW_BUILD)/3_global.inputs
 	$(call layout_stage,flow/place.tcl,$(FLOW_BUILD)/3_global.log)
@@ -320,6 +320,9 @@ power-idle-bad: $(POWER_VCD) tests/cases/power_drop_nets.py
 # of two runs, one counted from its start and one from its end (scripts/saif_window.py). A first run
 # without counts gives the time of the burst end. The runs are the same but for what they count.
 POWER_IDLE_US ?= 60
+# Release 1.2's target: the middle stretch at most this share of the baseline layout's (run 20)
+POWER_SPELL_BASELINE_MW := 17.541
+POWER_SPELL_MAX_PERCENT := 25
 POWER_STRETCH_US ?= 30
 POWER_RUN_FILES := tb/rft_canceller_model.sv tb/rft_burst_phases.sv tb/rft_power_tb.sv
 SPELL_START_LOG := $(POWER_BUILD)/spell_start.log
@@ -358,20 +361,22 @@ define power_breakdown_run
 	    $(call view_session,flow/power_breakdown.tcl,$(POWER_BUILD)/$(2).log) \
 	    || { tail -20 $(POWER_BUILD)/$(2).log; echo "power-spell FAIL: the power report of $(2) stopped"; exit 1; }
 	$(PYTHON) scripts/power_breakdown.py --cells $(POWER_BUILD)/$(2).cells --power $(POWER_BUILD)/$(2).json \
-	    --log $(POWER_BUILD)/$(2).log --title "$(2)" --summary $(POWER_BUILD)/$(2)_summary.json \
-	    | tee $(POWER_BUILD)/$(2).txt
+	    --log $(POWER_BUILD)/$(2).log --title "$(2)" --summary $(POWER_BUILD)/$(2)_summary.json $(3) \
+	    > $(POWER_BUILD)/$(2).txt; status=$$?; cat $(POWER_BUILD)/$(2).txt; exit $$status
 endef
 
 .PHONY: power-spell
 power-spell: $(SPELL_ACTIVITY) flow/power_breakdown.tcl scripts/power_breakdown.py
 	@for file in $(FLOW_BUILD)/$(FINAL_STAGE).odb $(FLOW_BUILD)/$(FINAL_STAGE)_tt.spef; do \
 	    test -f $$file || { echo "power-spell FAIL: $$file is missing"; exit 1; }; done
-	$(call power_breakdown_run,$(SPELL_ACTIVITY),spell_middle)
 	@grep '^POWER' $(SPELL_START_LOG)
+	$(call power_breakdown_run,$(SPELL_ACTIVITY),spell_middle,--baseline-mw $(POWER_SPELL_BASELINE_MW) \
+	    --max-percent $(POWER_SPELL_MAX_PERCENT))
 	@echo "power-spell: the middle stretch is $$(cat $(POWER_BUILD)/spell_times.txt) ps of the run"
 
 # The stretch and breakdown scripts must refuse activity files given the wrong way round, a cell pin
-# without activity, and a cell without a class, each a copy of power-spell's own files.
+# without activity, and a cell without a class, each a copy of power-spell's own files, and the target
+# must refuse the stretch against a baseline of a fifth of it.
 POWER_SPELL_BAD := $(POWER_BUILD)/bad_spell
 
 .PHONY: power-spell-bad
@@ -393,6 +398,12 @@ power-spell-bad: tests/cases/power_damage.py
 	        --log $(POWER_BUILD)/spell_middle.log > $(POWER_SPELL_BAD)/unclassed.out 2>&1; then \
 	    echo "power-spell-bad FAIL: cells without a class were taken"; exit 1; fi
 	@grep -q 'has power but no class' $(POWER_SPELL_BAD)/unclassed.out && cat $(POWER_SPELL_BAD)/unclassed.out
+	@baseline=$$($(PYTHON) -c "import json; print(json.load(open('$(POWER_BUILD)/spell_middle_summary.json'))['total_mw'] / 5)"); \
+	if $(PYTHON) scripts/power_breakdown.py --cells $(POWER_BUILD)/spell_middle.cells --power $(POWER_BUILD)/spell_middle.json \
+	        --log $(POWER_BUILD)/spell_middle.log --baseline-mw $$baseline --max-percent $(POWER_SPELL_MAX_PERCENT) \
+	        > $(POWER_SPELL_BAD)/target.out 2>&1; then \
+	    echo "power-spell-bad FAIL: a stretch at five times the baseline passed the target"; exit 1; fi
+	@grep 'power target: .*FAIL' $(POWER_SPELL_BAD)/target.out
 	@echo "power-spell-bad PASS: each damaged input was refused"
 
 # Checks

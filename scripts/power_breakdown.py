@@ -33,10 +33,15 @@ UNITS = [
     ("u_tap_sram", "SRAM wrappers"),
     ("scan_lockup_", "scan lockup latches"),
     ("clear", "top level"),
+    ("sym_burst_on", "burst enables"),
+    ("sym_tail", "burst enables"),
+    ("dsp_burst_on", "burst enables"),
+    ("dsp_tail", "burst enables"),
+    ("dsp_hold", "burst enables"),
 ]
 UNIT_ORDER = ["capture", "rate buffer", "window writer", "tap store", "engine", "writeback", "ring",
-              "handoff", "reset and handshake synchronizers", "SRAM wrappers", "scan lockup latches", "top level",
-              "other"]
+              "handoff", "reset and handshake synchronizers", "SRAM wrappers", "burst enables", "scan lockup latches",
+              "top level", "other"]
 DOMAINS = ["clk_sym", "clk_dsp", "clk_ring", "scan_clk"]
 STOPPED_W = 1e-9
 
@@ -75,6 +80,8 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--title", default="idle stretch")
     parser.add_argument("--summary", help="write the figures as JSON here")
+    parser.add_argument("--baseline-mw", type=float, help="judge the total against this baseline")
+    parser.add_argument("--max-percent", type=float, default=25.0, help="largest share of the baseline")
     args = parser.parse_args()
 
     report_total, unannotated, names = read_report_total(args.log)
@@ -169,6 +176,14 @@ def main():
     all_stopped = sum(stopped.values())
     print(f"  registers stopped: {all_stopped} of {all_registers}")
 
+    verdict = 0
+    if args.baseline_mw is not None:
+        percent = 100.0 * total * 1e3 / args.baseline_mw
+        passed = percent <= args.max_percent
+        print(f"power target: {total * 1e3:.3f} mW is {percent:.1f}% of the baseline's {args.baseline_mw:.3f} mW "
+              f"(at most {args.max_percent:g}%): {'PASS' if passed else 'FAIL'}")
+        verdict = 0 if passed else 1
+
     if args.summary:
         summary = {
             "title": args.title,
@@ -180,7 +195,8 @@ def main():
         }
         with open(args.summary, "w") as handle:
             json.dump(summary, handle, indent=1)
+    return verdict
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -197,3 +197,9 @@ reason = "in shift the synchronizers are bypassed and the ports clear the regist
 [[retimed]]
 registers = ["u_engine.lane_group*", "u_engine.tree*"]
 reason = "synthesis moves the lanes' product and correlation selects and the adder tree's first level across their registers; the equivalence checker proves the synthesized netlist equal to the RTL, and the equiv check the final netlist equal to it"
+
+# Release 1.2 stops the clocks between bursts, and the workload, which is mostly bursts, must cost no
+# more than on the baseline layout of the same function with release 1.1's gates (run 20)
+[[goal]]
+figure = "power_mw"
+max = 120.04

@@ -8,11 +8,15 @@ pins, output ports), over the timer's arcs in that mode. Every such startpoint r
 through the buffer, so each pair is a path through it. A pair's class:
 
 - to an output port: port (to output ports); to an SRAM input: macro pin; to a scan pin (SCD, SCE): scan;
+  to a clock gate's enable: gate enable;
 - else from an input port: port (from input ports);
 - else register to register, by the launching and capturing clocks of the func mode: clk_sym to clk_dsp or
   clk_dsp to clk_sym is a crossing, one clock is "register, one clock", clk_ring with either other clock
   is a clk_ring crossing. In shift mode every register runs on scan_clk, so a register pin decides there
   only if the func mode does not reach it from the buffer (then it is one clock).
+
+An input of a combinational cell whose arcs case analysis cuts in one mode (a reset bypass mux) ends the
+search there; it is passed over in that mode when the buffer has a class in the other mode.
 
 A buffer with pairs of several classes is counted once, in a row of its own for that combination. A load
 that is none of these endpoints, a register endpoint with no clocked or port startpoint, a clock pair
@@ -41,6 +45,7 @@ CLASSES = (
     ("scan", "scan pins (SCD, SCE)", MODES),
     ("port_in", "from input ports", MODES),
     ("port_out", "to output ports", MODES),
+    ("gate_enable", "clock gate enables", MODES),
 )
 TITLES = {name: title for name, title, modes in CLASSES}
 SETUP_CLASSES = ("crossing_sym_dsp", "crossing_dsp_sym")
@@ -149,9 +154,14 @@ def attribute(func, shift):
         problems = []
         func_registers = {pin for kind, pin, clocks in func["loads"][buffer]
                           if kind.startswith("register:") and kind.split(":", 1)[1] not in SCAN_PINS}
+        blocked = []
         for mode, data in (("func", func), ("shift", shift)):
             for kind, pin, clocks in data["loads"][buffer]:
-                if kind == "output_port":
+                if kind.startswith("blocked:"):
+                    blocked.append(f"{pin} ({kind.split(':', 1)[1]}) ends every path in {mode} mode")
+                elif kind == "gate_enable":
+                    classes.add("gate_enable")
+                elif kind == "output_port":
                     classes.add("port_out")
                 elif kind == "macro_pin":
                     classes.add("macro_pin")
@@ -166,6 +176,8 @@ def attribute(func, shift):
                 else:
                     what = kind.split(":", 1)[1] if ":" in kind else kind
                     problems.append(f"load {pin} ({what}) is no register data or scan pin, SRAM pin or output port")
+        if blocked and not classes:
+            problems.extend(blocked)
         if not func["loads"][buffer] and not shift["loads"][buffer]:
             problems.append("reaches no timing endpoint (only antenna diodes or nothing on its output)")
         result[buffer] = (frozenset(classes), tuple(sorted(set(problems))))

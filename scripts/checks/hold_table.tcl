@@ -65,6 +65,18 @@ proc clocks_of {table name} {
   return "-"
 }
 
+# Register cells, and clock gate enables, timed by the gating checks of the gate cells
+set register_cells [dict create]
+foreach cell [all_registers -cells] {
+  dict set register_cells [get_full_name $cell] 1
+}
+set gate_enables [dict create]
+foreach inst [$block getInsts] {
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    dict set gate_enables "[$inst getName]/GATE" 1
+  }
+}
+
 # Antenna diodes hang on many nets and time nothing.
 set antenna_masters {}
 foreach lib [[ord::get_db] getLibs] {
@@ -122,6 +134,11 @@ foreach {inst area} $hold_buffers {
           set kind macro_pin
         } elseif {[dict exists $data_clocks $full]} {
           set kind register:$port
+        } elseif {[dict exists $gate_enables $full]} {
+          set kind gate_enable
+        } elseif {[get_property $pin direction] eq "input" && ![dict exists $register_cells [get_full_name $cell]]} {
+          # An input whose arcs case analysis cuts in this mode, such as a reset bypass mux's
+          set kind blocked:$ref/$port
         } else {
           set kind other:$ref/$port
         }
@@ -208,6 +225,7 @@ worst_path min macro_pin [list [list -to $sram_inputs]]
 worst_path min scan [list [list -to [register_data $clock_names 1]]]
 worst_path min port_in [list [list -from [all_inputs -no_clocks] -to [register_data $clock_names 0]]]
 worst_path min port_out [list [list -to [all_outputs]]]
+worst_path min gate_enable [list [list -to [get_pins [dict keys $gate_enables]]]]
 
 puts $out "end"
 close $out
