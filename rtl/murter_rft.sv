@@ -114,6 +114,8 @@ module murter_rft (
   logic dsp_running;
   logic dsp_running_sym;
   logic sym_running_dsp;
+  logic dsp_running_sym_first;
+  logic sym_running_dsp_first;
 
   rft_sync u_sync_sym_reset (
       .clk     (sym_clock),
@@ -123,10 +125,11 @@ module murter_rft (
   );
 
   rft_sync u_sync_dsp_reset_sym (
-      .clk     (sym_clock),
-      .rst_n   (1'b1),
-      .data_in (dsp_rst_n_crossing),
-      .data_out(dsp_running_sym)
+      .clk       (sym_clock),
+      .rst_n     (1'b1),
+      .data_in   (dsp_rst_n_crossing),
+      .data_out  (dsp_running_sym),
+      .data_first(dsp_running_sym_first)
   );
 
   rft_sync u_sync_dsp_reset (
@@ -137,10 +140,11 @@ module murter_rft (
   );
 
   rft_sync u_sync_sym_reset_dsp (
-      .clk     (dsp_clock),
-      .rst_n   (1'b1),
-      .data_in (sym_rst_n_crossing),
-      .data_out(sym_running_dsp)
+      .clk       (dsp_clock),
+      .rst_n     (1'b1),
+      .data_in   (sym_rst_n_crossing),
+      .data_out  (sym_running_dsp),
+      .data_first(sym_running_dsp_first)
   );
 
   // Clocks between bursts
@@ -153,6 +157,9 @@ module murter_rft (
   // unit, a burst, a tap transfer, and either domain's reset. clk_dsp takes it
   // flop to flop, and dsp_hold keeps its gate open through the configuration
   // handshake, either domain's reset and 16 edges after them.
+  // The other domain's reset is taken from the first stage of its reset-state
+  // chain, one edge ahead of the gated registers that read the chain, so that
+  // they see a view of a short reset that lasts a single edge.
   localparam logic [3:0] BURST_TAIL = 4'd15;
 
   logic       capture_active;
@@ -163,7 +170,7 @@ module murter_rft (
   logic       sym_gated_clock;
 
   assign sym_activity = cap_valid || capture_active || burst_busy || tap_req || tap_ack || !sym_running ||
-                        !dsp_running_sym;
+                        !dsp_running_sym || !dsp_running_sym_first;
 
   always_ff @(posedge sym_clock or negedge sym_rst_n) begin
     if (!sym_rst_n) begin
@@ -202,7 +209,8 @@ module murter_rft (
     dsp_burst_on <= sym_burst_on;
   end
 
-  assign dsp_activity = dsp_burst_on || cfg_req || cfg_ack || !dsp_running || !sym_running_dsp;
+  assign dsp_activity = dsp_burst_on || cfg_req || cfg_ack || !dsp_running || !sym_running_dsp ||
+                        !sym_running_dsp_first;
 
   always_ff @(posedge dsp_clock or negedge dsp_rst_n) begin
     if (!dsp_rst_n) begin

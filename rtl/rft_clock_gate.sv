@@ -6,7 +6,8 @@
 // cycles after the clk_sym edge that samples a window's start beat (0: that
 // edge itself), or -1 for a gate that first opens later in the burst.
 // CLOSE_CYCLES: the gate passes no edge from this many clk_sym cycles after
-// the ack of a burst's last write until the next window's start beat.
+// the ack of a burst's last write, or after the last clk_sym edge that samples
+// tap_ack high if that comes later, until the next window's start beat.
 
 module rft_clock_gate #(
     parameter int OPEN_CYCLES  = -1,

@@ -7,7 +7,8 @@ module rft_sync #(
     input  logic             clk,
     input  logic             rst_n,
     input  logic [WIDTH-1:0] data_in,
-    output logic [WIDTH-1:0] data_out
+    output logic [WIDTH-1:0] data_out,
+    output logic [WIDTH-1:0] data_first
 );
 
   logic [WIDTH-1:0] first_stage;
@@ -21,5 +22,8 @@ module rft_sync #(
       data_out    <= first_stage;
     end
   end
+
+  // The first stage is read only where its clocks are timed together
+  assign data_first = first_stage;
 
 endmodule
