@@ -475,3 +475,100 @@ of the first ECO sign-off run (run 18), are:
      - ``make eco-check-floorplan``, and ``make eco-check-floorplan-bad``
        (a new flop's scan input cut breaks chain 7).
 
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds burst gates at the roots of clk_sym and clk_dsp (plan, Power
+between bursts). The plan's section on it, with the physical note's section
+on the gates, was reviewed against the requirements alone, by working the
+cases through it. The RTL had been drafted beside the plan and was changed
+for the findings below before its layout was signed off. The first beat at
+each of the three edge phases, the clock-gating checks from the port and the
+enable registers, resets of 16 ns and longer with the gates closed, an access
+in the first cycle after each reset, the configuration handshake across a
+burst's end, a canceller holding tap_ack (for function), cap_valid outside a
+window and during a burst, scan shift and capture, the insertion, skew and
+crossing budgets, and the power table and estimate showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - A reset of one domain shorter than a cycle of the other, with the gates
+       closed, gives the other domain a view of it for a single edge, and the
+       gate passes its first edge two edges after the view rises. A gated
+       receiver that reads the view misses it (in the plan as reviewed, the
+       handoffs' stored toggle copies and the clear register).
+     - The handoffs stay whole on the free clocks. The burst enables take the
+       other domain's reset from the first stage of its reset-state chain as
+       well, so the gate passes the first edge on which a gated register
+       reads the view.
+     - ``make bench-gates``: short resets of each domain at each edge phase
+       with the gates closed, after an odd number of words on every crossing,
+       then a burst checked from its first beat.
+   * - P2
+     - serious
+     - dsp_hold has no cause for a working engine. A clk_sym reset in
+       mid-pass ends the burst on the clk_sym side, and the clk_dsp gate
+       could close on an engine with passes left.
+     - None in the design. A clk_sym reset abandons the burst in any step, and
+       the clear register clears every clk_dsp unit on the edges that the
+       same reset opens, as in release 1.1. The plan now says so.
+     - The bench's reset_sym run (a reset in mid-pass, then a burst), and
+       ``make bench-gates`` (a reset in mid-pass, 2 us of closed gates, then a
+       burst checked at the tap port).
+   * - P3
+     - serious
+     - The workload run holds two unannounced windows, so it can start a
+       window with the gates closed at two of the three edge phases at most.
+     - A run that starts a window with the gates closed at each phase.
+     - ``make bench-gates``, whose gate check reports the phases it saw.
+   * - P4
+     - minor
+     - The gate check's deadline counted from the ack of a burst's last write,
+       but the burst enables hold from the last edge that samples tap_ack
+       high, so a canceller that holds tap_ack more than about 33 cycles would
+       fail a correct design.
+     - For the burst gates the deadline counts from the later of the two.
+     - ``make bench-gates``, with a canceller that holds tap_ack after the
+       last write.
+   * - P5
+     - minor
+     - The average power formula takes the workload's average, which holds
+       a one-pass burst and 35 mW of SRAM power added over the whole run, as
+       the eight-pass burst's power, and the plan set no limit on it.
+     - The plan states what P_w holds and the SRAM share (3.04 mW of the
+       average in both releases). The 240 ns between the workload's bursts is
+       under 0.01% of the run, so gating it moves P_w by far less than the
+       goal's resolution. The average is reported, with no limit.
+     - Run 20 and the release run's record.
+   * - P6
+     - minor
+     - The plan argued a clk_ring reset with the gates closed for clk_dsp only,
+       not for the tag that crosses from clk_sym.
+     - None in the design: no clk_sym register reads the ring's reset, and
+       the ring clears its own copy of the tag. The plan now says so.
+     - The bench's reset_ring run, and ``make bench-gates`` (a ring reset
+       with the gates closed, then the tag field read).
+   * - P7
+     - minor
+     - The physical note found the free-running registers as those that trace
+       to a clock mux through no gate, which takes in all of clk_ring, and
+       called the crossing branches unchanged although they gain leaves.
+     - The flow takes only clk_sym and clk_dsp registers, and the note says
+       how the branches take the added leaves.
+     - ``make clock-report`` on the release layout (crossing offset at ss, tt
+       and ff).
+   * - P8
+     - minor
+     - The baseline's registers take 8.93 mW, not 9.1 mW.
+     - Corrected in the plan.
+     -

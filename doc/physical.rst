@@ -402,14 +402,18 @@ tree, and every crossing pair within 0.1 ns.
   it from the mux before, and the root delay line goes between the mux and the
   gate. What the gate adds to the path (about 0.3 ns at ss) comes out of the
   line, which is sized from the built tree as before.
-* The registers that keep running (reset synchronizers, reset-state chains,
-  the burst enables, about 30 in all) join the crossing registers. The floorplan
+* The clk_sym and clk_dsp registers that keep running and do not cross
+  (reset synchronizers, reset-state chains, the handoffs' other registers and
+  the burst enables, 27 in all) join the crossing registers. The floorplan
   puts them in the crossing region, and the tree step hangs them on the
   mirrored crossing branches, which no gate stops and whose line brings them
-  to the mean of the gated trees. A register that traces to a clock mux
-  through no gate cell is found this way, so no list of names is kept.
-* The crossing branches themselves are unchanged, and the crossing offset
-  still rests only on their wires.
+  to the mean of the gated trees. A clk_sym or clk_dsp register that traces to
+  its clock mux through no gate cell is found this way, so no list of names
+  is kept. clk_ring keeps its own tree.
+* The crossing branches are built as before, with the added registers as
+  further leaves of the groups that they fall into. The mirror pairs take the
+  same cells on both clocks, so the crossing offset still rests only on their
+  wires, and the clock report gives it at ss, tt and ff for every layout.
 
 In shift, scan_mode opens both gates through their test enables. A gated and
 an ungated branch of one tree are the same clock, balanced as one tree, and

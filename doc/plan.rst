@@ -405,7 +405,7 @@ The 240 ns window after the writeback that run 14 used gives 17.62 mW on the
 same layout.
 
 Of the 17.5 mW, 7.8 mW is the clk_sym and clk_dsp trees above the 15 gates
-and 9.1 mW is registers that still see every edge, most of them with nothing
+and 8.9 mW is registers that still see every edge, most of them with nothing
 to do. Only a few registers have work between bursts:
 
 * clk_ring, all of it. The ring master may capture, shift or update at any
@@ -416,12 +416,15 @@ to do. Only a few registers have work between bursts:
 * The reset synchronizers and the reset-state chains of clk_sym and clk_dsp.
   They must follow a reset at any time, and the burst enables below read
   them.
-* The registers of the three clk_sym/clk_dsp crossings (beat, command and
-  reply): the held words, toggles and live bits, and the registers that sample
-  them. They hang on the mirrored crossing branches, whose only purpose is to
-  clock both ends of every pair alike, and a gate in a branch would have to be
-  the same on both sides. They hold still between bursts, so their edges cost
-  only clock power.
+* The three clk_sym/clk_dsp crossings (beat, command and reply), each an
+  instance of rft_handoff, all of it: the held word, toggle and live bits,
+  the registers that sample them and the stored copy of the toggle. The
+  crossing registers hang on the mirrored crossing branches, whose only
+  purpose is to clock both ends of every pair alike, and a gate in a branch
+  would have to be the same on both sides. A receiver must also follow a
+  reset of the other side on the edges where it happens (see the resets
+  below), so no part of a handoff is gated. The handoffs hold still between
+  bursts, so their edges cost only clock power.
 * The burst enables themselves.
 
 Everything else stops. Two gates, instances of the clock gate wrapper
@@ -450,7 +453,9 @@ on one of the last 16 edges: cap_valid, work left in rft_capture (a registered
 beat, the settling count, an open window, a carried loss count, a tag waiting
 for its launch or spacing, the tag's live flag still low), a burst
 (rft_writeback busy), tap_req, tap_ack, and clk_sym or clk_dsp in reset as
-clk_sym sees it. A canceller may hold tap_ack for any number of cycles, so the
+clk_sym sees it. The clk_dsp reset is taken from the first stage of its
+reset-state chain as well, one edge before the gated registers read the
+chain's output, so that they see even a view of a single edge. A canceller may hold tap_ack for any number of cycles, so the
 port itself is one of the causes. sym_burst_on launches a crossing, so it has
 no reset of its own; its hold count is set by the clk_sym reset, and the
 reset-state chain holds it high from the third edge of a reset.
@@ -460,7 +465,14 @@ crossing of the two related clocks). dsp_hold is a clk_dsp register that is
 high while any of these was seen on one of the last 16 edges: dsp_burst_on,
 the configuration request or its synchronized acknowledge (the handshake must
 end while clk_dsp runs, or a stale acknowledge would meet the next request),
-and clk_dsp or clk_sym in reset as clk_dsp sees it. The clk_dsp reset sets it.
+and clk_dsp or clk_sym in reset as clk_dsp sees it, the latter again from the
+first stage of its chain as well. The clk_dsp reset sets it.
+
+The engine and the tap store need no cause of their own. They work only
+while rft_writeback is busy, and every end of a burst that can leave them
+working is a reset: a clk_sym reset abandons the burst in any step, and the
+clear register, which reads the clk_sym reset from its chain, clears every
+clk_dsp unit on the gated edges that the same reset opens, as in release 1.1.
 
 Each gate's enable is a register, or two registers and a port through an OR
 gate, and is timed as a clock-gating check at the gate. Both gates stand by
@@ -487,16 +499,21 @@ the edges.
 
 Each reset alone with the gates closed. rst_sym_n, rst_dsp_n and rst_ring_n
 are asserted asynchronously, and every register with an asynchronous reset
-clears without an edge. The reset synchronizers and reset-state chains run on
-the free clocks, so within three edges of a clk_sym or clk_dsp reset both
-burst enables are high, and they stay high for 16 edges after the reset-state
-chains see the release. Every register that clears on clock edges
-(rft_handoff's toggles, the clear register, the settling count) then clears
-as in release 1.1, and the capture unit is not ready before both domains have
-settled for 8 edges, within the 16. A clk_ring reset needs no clk_dsp edge:
-between bursts the configuration request and acknowledge are both low. The
-testbench's reset runs (reset_sym, reset_dsp, reset_ring, with a window or a
-ring access in the first cycles after the release) cover this at the ports.
+clears without an edge. The reset synchronizers, the reset-state chains and
+the handoffs run on the free clocks, so they follow a reset exactly as in
+release 1.1, however short it is. A gated register that reads the other
+domain's reset-state chain (the clear register, the settling count, the
+writeback's abandon) first reads it on the edge after the chain's output
+changes. Its burst enable has been set one edge earlier from the chain's first
+stage, so its gate passes that edge, even when the view lasts a single edge.
+Both burst enables stay high for 16 edges after the chains see the release,
+and the capture unit is not ready before both domains have settled for 8
+edges, within the 16. A clk_ring reset needs no clk_sym or clk_dsp edge. No
+clk_sym register reads the ring's reset, the ring clears its own copy of the
+tag, and between bursts the configuration request and acknowledge are both
+low. The testbench's reset runs (reset_sym, reset_dsp, reset_ring, with a
+window or a ring access in the first cycles after the release) cover this at
+the ports with the gates open, and the gate runs below with them closed.
 
 In shift, scan_mode opens every gate through its test enable, so every scan
 flop sees scan_clk.
@@ -507,7 +524,9 @@ states, for each instance, how many cycles after a window's start beat it must
 pass its first edge (0 for the clk_sym burst gate, two clk_dsp cycles for the
 clk_dsp one) and how many clk_sym cycles after the ack of a burst's last write
 it must be closed (64 for the burst gates, whose enables hold for 16 edges
-after the last tap transfer, and 0 for the others). The workload run fails on
+after the last tap transfer, and 0 for the others). A canceller may hold
+tap_ack after that ack, so for the burst gates the count starts at the last
+clk_sym edge that samples tap_ack high, if that comes later. The workload run fails on
 any edge of a gate between that point and the next window's start beat, on a
 gate with no edge in the passes, and on a burst gate that opens late.
 ``make clock-gates-bad`` holds the clk_dsp burst gate open, opens the clk_sym
@@ -534,9 +553,13 @@ and idle power P_i for the rest of the period::
 
    P_avg = (P_w x T_b + P_i x (20 ms - T_b)) / 20 ms
 
-P_w x T_b slightly overstates the burst, since the one-pass burst in the
-workload adds little idle time. The formula is the same for both releases, so
-the comparison holds.
+P_w is the average over the whole workload run: the eight-pass burst, the
+240 ns between the bursts and the one-pass burst, with the 5 mW of each SRAM
+added over the whole run as sign-off's power check does. It is therefore not
+exactly the eight-pass burst's own power, and the SRAM figure adds
+35 mW x T_b / 20 ms = 3.04 mW to the average of either release. The formula,
+run and figures are the same for both releases, so their comparison holds,
+and no limit is set on the average itself.
 
 Main budgets
 ------------
