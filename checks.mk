@@ -208,12 +208,14 @@ ci:
 # Sign-off
 # Rebuilds the layout from the sources to GDS, runs the sign-off command on it and then the project's
 # own checks of what the command does not measure. Each step runs even after a failure.
-SIGNOFF_STEPS := signoff-run xcheck scan-shift clock-report hold-table check-floorplan
+SIGNOFF_STEPS := signoff-run xcheck scan-shift clock-report hold-table check-floorplan power-spell
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run
 
 signoff-run: final
-	signoff run signoff/murter_rft.toml
+	signoff run signoff/murter_rft.toml $(SIGNOFF_ARGS)
 
 signoff:
 	@mkdir -p build
