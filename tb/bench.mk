@@ -67,32 +67,57 @@ bench: $(BENCH_BIN) $(BENCH_VECTORS)
 	    fi; \
 	done
 
-# Clock gate check on a broken copy of the RTL
-# The patch holds the gate of lane group 3 open, and the workload run must fail on that gate alone.
+# Clock gate check on broken copies of the RTL
+# Each case is patch:gate:message:errors. The workload run must fail with that message on that gate and
+# with no other message of the clock gate check. Other errors are let through only where the case says
+# data: the clk_sym gate that opens late loses the start beat, so the run has no burst at all.
 CLOCK_GATES_BAD := $(BENCH_BUILD)/clock_gates_bad
-CLOCK_GATES_PATCH := tests/cases/clock_gate_held_open.patch
-CLOCK_GATES_LOG := $(CLOCK_GATES_BAD)/test_workload.log
+CLOCK_GATES_THREADS := 2
+CLOCK_GATES_CASES := clock_gate_held_open:u_engine.lane_group[3].u_group_gate:toggled:none \
+    clock_gate_dsp_burst_open:u_burst_gate_dsp:toggled:none \
+    clock_gate_sym_burst_late:u_burst_gate_sym:did_not_open:data
+CLOCK_GATES_PATCHES := $(foreach case,$(CLOCK_GATES_CASES),tests/cases/$(firstword $(subst :, ,$(case))).patch)
 
-clock-gates-bad: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS) $(CLOCK_GATES_PATCH)
+# The gate names hold brackets, so the shell must not expand the cases as file patterns
+clock-gates-bad: $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS) $(CLOCK_GATES_PATCHES)
 	@rm -rf $(CLOCK_GATES_BAD)
-	@mkdir -p $(CLOCK_GATES_BAD)/rtl $(CLOCK_GATES_BAD)/obj
-	cp $(RTL_FILES) $(CLOCK_GATES_BAD)/rtl/
-	patch -s -p1 -d $(CLOCK_GATES_BAD)/rtl < $(CLOCK_GATES_PATCH)
-	$(call bench_compile,$(CLOCK_GATES_BAD),$(addprefix $(CLOCK_GATES_BAD)/rtl/,$(notdir $(RTL_FILES))))
-	@$(CLOCK_GATES_BAD)/obj/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(CLOCK_GATES_LOG) 2>&1; \
-	    status=$$?; \
-	    verdict=$$(grep '^BENCH ' $(CLOCK_GATES_LOG) | tail -n 1); \
-	    found=$$(grep -m 1 'clock gate u_engine.lane_group\[3\].u_group_gate toggled .* between the end of a writeback' \
-	        $(CLOCK_GATES_LOG)); \
-	    others=$$(grep '^ERROR' $(CLOCK_GATES_LOG) | grep -v 'clock gate u_engine.lane_group\[3\].u_group_gate toggled'); \
-	    grep '^CLOCK GATES' $(CLOCK_GATES_LOG); \
-	    if [ $$status -ne 0 ] && echo "$$verdict" | grep -q '^BENCH FAIL' && [ -n "$$found" ] && [ -z "$$others" ]; then \
-	        echo "clock-gates-bad PASS: $$verdict"; echo "  $$found"; \
+	@set -f; for case in $(CLOCK_GATES_CASES); do \
+	    name=$${case%%:*}; build=$(CLOCK_GATES_BAD)/$$name; \
+	    mkdir -p $$build/rtl; \
+	    cp $(RTL_FILES) $$build/rtl/; \
+	    patch -s -p1 -d $$build/rtl < tests/cases/$$name.patch || exit 1; \
+	    ( $(MAKE) --no-print-directory $$build/obj/V$(BENCH_TOP) BENCH_BUILD=$$build BENCH_THREADS=$(CLOCK_GATES_THREADS) \
+	        RTL_FILES="$(addprefix $$build/rtl/,$(notdir $(RTL_FILES)))" > $$build/make.log 2>&1 \
+	      && $$build/obj/V$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $$build/test_workload.log 2>&1; \
+	      echo $$? > $$build/status ) & \
+	done; wait; \
+	failed=0; \
+	for case in $(CLOCK_GATES_CASES); do \
+	    name=$${case%%:*}; rest=$${case#*:}; gate=murter_rft_tb.dut.$${rest%%:*}; rest=$${rest#*:}; \
+	    message="clock gate $$gate $$(echo $${rest%%:*} | tr _ ' ')"; errors=$${rest#*:}; \
+	    build=$(CLOCK_GATES_BAD)/$$name; log=$$build/test_workload.log; \
+	    if [ ! -x $$build/obj/V$(BENCH_TOP) ]; then \
+	        tail -5 $$build/make.log; echo "clock-gates-bad FAIL $$name: did not build"; failed=1; continue; \
+	    fi; \
+	    status=$$(cat $$build/status); \
+	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	    found=$$(grep -m 1 -F "$$message" $$log); \
+	    gate_others=$$(grep '^ERROR' $$log | grep -F 'workload: clock gate' | grep -v -F "$$message"); \
+	    data=$$(grep '^ERROR' $$log | grep -v -F 'workload: clock gate'); \
+	    grep -m 1 '^CLOCK GATES' $$log; \
+	    if [ $$status -ne 0 ] && echo "$$verdict" | grep -q '^BENCH FAIL' && [ -n "$$found" ] && [ -z "$$gate_others" ] \
+	        && { [ -z "$$data" ] || [ $$errors = data ]; }; then \
+	        echo "clock-gates-bad PASS $$name: $$verdict"; echo "  $$found"; \
+	        if [ -n "$$data" ]; then \
+	            echo "  and $$(echo "$$data" | wc -l) other errors, the first:"; echo "$$data" | head -n 1 | sed 's/^/  /'; \
+	        fi; \
 	    else \
-	        echo "$$others" | head -5; \
-	        echo "clock-gates-bad FAIL: exit $$status, $${verdict:-no verdict}, held gate $${found:+found}$${found:-not found}"; \
-	        exit 1; \
-	    fi
+	        { echo "$$gate_others"; echo "$$data"; } | grep . | head -n 5; \
+	        echo "clock-gates-bad FAIL $$name: exit $$status, $${verdict:-no verdict}, $$message $$([ -n "$$found" ] && echo seen || echo not seen)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
 
 # Bench on broken copies of the RTL
 # Each patch in tests/cases breaks one part of the next_step_shift change or the mend of fault W8, and the

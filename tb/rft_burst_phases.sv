@@ -25,6 +25,20 @@ module rft_burst_phases (
   bit  done_before;
   bit  idle_next;
   bit  passing_next;
+  bit  start_beat;
+  bit  ack_next;
+
+  // Kept for the clock gate checks. ack_time is the later of the clk_sym edge
+  // that takes the last write ack and the last edge that samples tap_ack high
+  // after it, and idle_cycles counts the edges since (0 at the look after it).
+  // start_time is the edge that samples the latest start beat, known one look
+  // ahead of it.
+  int      idle_cycles;
+  realtime ack_time;
+  int      starts;
+  realtime start_time;
+  realtime edge_time;
+  realtime sym_period;
 
   // The ports are looked at a quarter clk_dsp period after every clk_sym edge.
   // No clock edge falls there, and the ports already hold what the block
@@ -42,25 +56,43 @@ module rft_burst_phases (
     done_before = 0;
     idle_next = 0;
     passing_next = 0;
+    ack_next = 0;
+    idle_cycles = 0;
+    ack_time = 0;
+    starts = 0;
+    start_time = 0;
+    edge_time = 0;
+    sym_period = 0;
 
     forever begin
       @(posedge clk_sym);
+      sym_period = $realtime - edge_time;
+      edge_time = $realtime;
       #(period_ns / 4.0);
 
+      start_beat = !busy && cap_valid === 1'b1 && cap_start === 1'b1;
+      if (idle === 1'b1 && !start_beat)
+        idle_cycles++;
       if (idle_next)
         idle = 1'b1;
+      if (ack_next) begin
+        idle_cycles = 0;
+        ack_time = edge_time;
+      end
       if (passing_next)
         passing = 1'b1;
       idle_next = 0;
       passing_next = 0;
 
-      // Window start
-      if (!busy && cap_valid === 1'b1 && cap_start === 1'b1) begin
+      // Window start, sampled on the next clk_sym edge
+      if (start_beat) begin
         idle = 1'b0;
         busy = 1;
         beats = 0;
         reads = 0;
         writes = 0;
+        starts++;
+        start_time = edge_time + sym_period;
       end
 
       // Beats and transfers taken
@@ -90,6 +122,7 @@ module rft_burst_phases (
         end
       end
       done_before = done;
+      ack_next = (idle === 1'b1 || idle_next) && tap_ack === 1'b1;
     end
   end
 
