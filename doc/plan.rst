@@ -525,8 +525,8 @@ pass its first edge (0 for the clk_sym burst gate, two clk_dsp cycles for the
 clk_dsp one) and how many clk_sym cycles after the ack of a burst's last write
 it must be closed (64 for the burst gates, whose enables hold for 16 edges
 after the last tap transfer, and 0 for the others). A canceller may hold
-tap_ack after that ack, so for the burst gates the count starts at the last
-clk_sym edge that samples tap_ack high, if that comes later. The workload run fails on
+tap_ack after that ack, so the count starts at the last clk_sym edge that
+samples tap_ack high, if that comes later. The workload run fails on
 any edge of a gate between that point and the next window's start beat, on a
 gate with no edge in the passes, and on a burst gate that opens late.
 ``make clock-gates-bad`` holds the clk_dsp burst gate open, opens the clk_sym

@@ -125,6 +125,9 @@ proc size_delay_line {name pins target {estimate 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
   set error [expr {$target - [mean_arrival $pins]}]
+  # On a routed layout the new nets have no wires yet, so the cell that drives the tree (the first one
+  # inserted) takes no single-strength size, whose slew on the old wire the timer would not see.
+  set driver_cells [expr {$estimate ? $cells : [lsearch -all -inline -not $cells *_1]}]
   set line {}
   while {$error > $::flow(delay_line_tolerance)} {
     set count [llength $line]
@@ -141,7 +144,8 @@ proc size_delay_line {name pins target {estimate 1}} {
       estimate_parasitics -placement
     }
     set previous [lindex $line end]
-    set previous_choices [expr {$previous eq "" ? [list ""] : $cells}]
+    set previous_choices [expr {$previous eq "" ? [list "" ] : ($count == 1 ? $driver_cells : $cells)}]
+    set new_choices [expr {$count == 0 ? $driver_cells : $cells}]
     # A choice that stays short of the target leaves room for a further cell, so it wins over
     # one that passes the target, as long as it brings the mean closer.
     set best ""
@@ -151,7 +155,7 @@ proc size_delay_line {name pins target {estimate 1}} {
       if {$previous_cell ne ""} {
         replace_cell [lindex $previous 0] $previous_cell
       }
-      foreach cell $cells {
+      foreach cell $new_choices {
         replace_cell $buffer $cell
         set trial [expr {$target - [mean_arrival $pins]}]
         set short [expr {$trial >= -$::flow(delay_line_tolerance)}]

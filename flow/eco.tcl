@@ -104,6 +104,17 @@ read_constraints
 read_parasitics {ss tt ff}
 remove_fillers
 
+# Cells of a root delay line
+proc root_line {name} {
+  set line {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "clock_delay_${name}_*" [$inst getName]]} {
+      lappend line [get_cells [$inst getName]]
+    }
+  }
+  return $line
+}
+
 # Delay line trim
 # The extracted trees differ from the placement estimate, so each line cell is sized again on
 # routed parasitics: clk_dsp to the insertion target, the clk_sym crossing registers to their
@@ -343,16 +354,22 @@ while 1 {
     balance_crossing_branches 0
     incr changed [expr {[lmap inst [crossing_cells] {[$inst getMaster] getName}] ne $before}]
   }
-  if {abs($::flow(clock_insertion) - [mean_arrival $dsp_main]) > $::flow(clock_insertion_tolerance)} {
+  # A line is also trimmed when its nets break the slew bound: one built again in the round before
+  # was sized without the wires of its new nets.
+  if {abs($::flow(clock_insertion) - [mean_arrival $dsp_main]) > $::flow(clock_insertion_tolerance)
+      || [line_slew [root_line dsp]] > $::flow(line_slew)} {
     incr changed [trim_line dsp $dsp_main $::flow(clock_insertion)]
   }
   set target [mean_arrival $dsp_main]
   foreach {name pins} [list sym [main_tree_pins sym] ring [tree_clock_pins ring]] {
-    if {abs($target - [mean_arrival $pins]) > $::flow(delay_line_tolerance)} {
+    if {abs($target - [mean_arrival $pins]) > $::flow(delay_line_tolerance)
+        || [line_slew [root_line $name]] > $::flow(line_slew)} {
       incr changed [trim_line $name $pins $target]
     }
   }
-  if {abs($target - [mean_arrival [crossing_branch_pins]]) > $::flow(delay_line_tolerance)} {
+  set crossing_lines [lmap inst [concat [crossing_line sym] [crossing_line dsp]] {get_cells [$inst getName]}]
+  if {abs($target - [mean_arrival [crossing_branch_pins]]) > $::flow(delay_line_tolerance)
+      || [line_slew $crossing_lines] > $::flow(line_slew)} {
     incr changed [trim_crossing_lines $target]
   }
   if {!$changed} {
