@@ -247,8 +247,11 @@ handoff-check-bad: tests/cases/handoff_damage.py
 	    fi
 
 # Layout pictures
-layout-image: doc/layout.png
-doc/layout.png: $(FINAL)/$(TOP).def flow/image.tcl
+# Release 1.0's picture is doc/layout.png and release 1.1's doc/layout_eco1.png, kept as they were.
+LAYOUT_PNG ?= doc/layout_rel12.png
+
+layout-image: $(LAYOUT_PNG)
+$(LAYOUT_PNG): $(FINAL)/$(TOP).def flow/image.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) IMAGE_DEF=$< IMAGE_PNG=$@ \
 	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
 

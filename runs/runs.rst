@@ -209,6 +209,24 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 586,594
      - 50.7%
+   * - 22 crossing lines, first gated sign-off
+     - signoff (to ir)
+     - +0.151
+     - 0
+     - +0.156
+     - 0
+     - 0
+     - 593,213
+     - 50.8%
+   * - 23 RTL after the 1.2 review
+     - signoff (to ir)
+     - +0.496
+     - 0
+     - +0.155
+     - 0
+     - 0
+     - 594,984
+     - 50.8%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
