@@ -5,9 +5,9 @@ BENCH_BUILD ?= build/tb
 BENCH_THREADS ?= 3
 BENCH_PERIOD_NS ?= 12
 BENCH_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/murter_rft_tb.sv
-# The clock gate monitor reaches into the design by hierarchical names, which sign-off's own runs
+# The clock gate check reaches into the design by hierarchical names, which sign-off's own runs
 # of the bench do not allow, so only these builds bind it in.
-BENCH_FILES := $(BENCH_SOURCES) tb/rft_burst_phases.sv tb/rft_gate_monitor.sv
+BENCH_FILES := $(BENCH_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_murter_rft_tb.sv
 # A layout's netlist runs the bench with the idle dump in place of the monitor
 BENCH_DUMP_FILES := $(BENCH_SOURCES) tb/rft_burst_phases.sv tb/rft_idle_dump.sv
 BENCH_VECTORS := $(wildcard tests/cases/*.hex)
@@ -150,3 +150,91 @@ bench-bad: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS)
 	    fi; \
 	done; \
 	echo "bench-bad PASS: every broken copy fails its run"
+
+# Clock gating bench in Verilator, with the clock gate check in every run. Sign-off runs
+# GATES_SOURCES alone, for the same reason as above.
+GATES_TOP := rft_gates_tb
+GATES_BUILD ?= build/bench_gates
+GATES_THREADS ?= 3
+GATES_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/rft_gates_tb.sv
+GATES_FILES := $(GATES_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_rft_gates_tb.sv
+GATES_RUNS := test=phases test=short_resets test=reset_mid_pass test=ring_reset test=slow_ack
+GATES_SRAM_COPY := $(GATES_BUILD)/$(notdir $(BENCH_SRAM_MODEL))
+GATES_BIN := $(GATES_BUILD)/obj/V$(GATES_TOP)
+
+.PHONY: bench-gates bench-gates-bad
+
+$(GATES_SRAM_COPY): $(BENCH_SRAM_MODEL)
+	@mkdir -p $(dir $@) $(GATES_BUILD)/obj
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+$(GATES_BIN): $(GATES_SRAM_COPY) $(RTL_FILES) $(GATES_FILES)
+	verilator --binary --timing --timescale 1ns/1ps -j $(GATES_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(GATES_TOP) -Mdir $(GATES_BUILD)/obj \
+	    $(BENCH_CELLS) $(GATES_SRAM_COPY) $(RTL_FILES) $(GATES_FILES) > $(GATES_BUILD)/build.log 2>&1 \
+	    || { tail -40 $(GATES_BUILD)/build.log; exit 1; }
+
+# One line for each run, with the phases at which its windows started on closed gates
+bench-gates: $(GATES_BIN) $(BENCH_VECTORS)
+	@mkdir -p $(GATES_BUILD)/logs
+	@failed=0; \
+	for run in $(GATES_RUNS); do \
+	    args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g')"; \
+	    log=$(GATES_BUILD)/logs/$$(echo $$run | tr '=,' '_-').log; \
+	    start=$$(date +%s.%N); \
+	    $(GATES_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	    starts=$$(grep -m 1 '^CLOCK GATES start beats' $$log | sed 's/.*: //'); \
+	    printf '%-20s %6.1f s  %s, start beats on closed gates %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" \
+	        "$${starts:-not reported}"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ -z "$$starts" ]; then \
+	        grep -m 10 'ERROR' $$log; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# Clock gating bench on broken copies of the RTL
+# Each case is patch:run:gate:words. The run must fail with an error that holds the words (underscores
+# for spaces), after "clock gate rft_gates_tb.dut.GATE" where a gate is named.
+GATES_BAD_THREADS := 2
+GATES_BAD := clock_gate_sym_burst_late:test=phases:u_burst_gate_sym:did_not_open \
+    clock_gate_reset_first_dropped:test=short_resets:-:edge_4_after_the_release \
+    clock_gate_dsp_burst_open:test=phases:u_burst_gate_dsp:toggled
+GATES_BAD_PATCHES := $(foreach case,$(GATES_BAD),tests/cases/$(firstword $(subst :, ,$(case))).patch)
+
+bench-gates-bad: $(RTL_FILES) $(GATES_FILES) $(BENCH_VECTORS) $(GATES_BAD_PATCHES)
+	@rm -rf $(GATES_BUILD)/bad
+	@for case in $(GATES_BAD); do \
+	    name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; build=$(GATES_BUILD)/bad/$$name; \
+	    mkdir -p $$build/rtl; \
+	    cp $(RTL_FILES) $$build/rtl/; \
+	    patch -s -p1 -d $$build/rtl < tests/cases/$$name.patch || exit 1; \
+	    ( $(MAKE) --no-print-directory $$build/obj/V$(GATES_TOP) GATES_BUILD=$$build GATES_THREADS=$(GATES_BAD_THREADS) \
+	        RTL_FILES="$(addprefix $$build/rtl/,$(notdir $(RTL_FILES)))" > $$build/make.log 2>&1 \
+	      && $$build/obj/V$(GATES_TOP) +$$run +period_ns=$(BENCH_PERIOD_NS) > $$build/run.log 2>&1; \
+	      echo $$? > $$build/status ) & \
+	done; wait; \
+	failed=0; \
+	for case in $(GATES_BAD); do \
+	    name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; rest=$${rest#*:}; gate=$${rest%%:*}; \
+	    words=$$(echo $${rest#*:} | tr _ ' '); build=$(GATES_BUILD)/bad/$$name; log=$$build/run.log; \
+	    if [ "$$gate" = - ]; then message="$$words"; else message="clock gate $(GATES_TOP).dut.$$gate $$words"; fi; \
+	    if [ ! -x $$build/obj/V$(GATES_TOP) ]; then \
+	        tail -5 $$build/make.log; echo "bench-gates-bad FAIL $$name: did not build"; failed=1; continue; \
+	    fi; \
+	    status=$$(cat $$build/status); \
+	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	    found=$$(grep '^ERROR' $$log | grep -m 1 -F "$$message"); \
+	    if [ $$status -ne 0 ] && echo "$$verdict" | grep -q '^BENCH FAIL' && [ -n "$$found" ]; then \
+	        echo "bench-gates-bad PASS $$name fails $$run: $$verdict"; echo "  $$found" | cut -c1-200; \
+	    else \
+	        grep -m 5 '^ERROR' $$log; \
+	        echo "bench-gates-bad FAIL $$name: $$run exit $$status, $${verdict:-no verdict}, \"$$message\" $$([ -n "$$found" ] && echo seen || echo not seen)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed

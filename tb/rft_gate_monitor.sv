@@ -1,37 +1,288 @@
-// Clock gate check of the workload run, on every instance of rft_clock_gate
+// Clock gate check: burst phases from the ports, and a checker in every rft_clock_gate
 
 `timescale 1ns/1ps
 
-module rft_gate_monitor (
+// Each bench binds this into its top as u_gate_monitor, where the checkers find it by an upward name,
+// and forwards its failures and the end of the run (see the bench's own bind file).
+module rft_gate_monitor #(
+  parameter string JUDGED_RUN    = "",
+  parameter string PHASES_RUN    = "",
+  parameter string RESETS_RUN    = "",
+  parameter bit    CLOSED_STARTS = 1'b0
+) (
   input logic clk_sym,
+  input logic clk_dsp,
+  input logic rst_sym_n,
+  input logic rst_dsp_n,
   input logic cap_valid,
   input logic cap_start,
   input logic tap_req,
   input logic tap_we,
-  input logic tap_ack
+  input logic tap_ack,
+  input logic passes_on
 );
 
-  logic idle;
-  logic passing;
+  localparam int BEATS = 1024;
+  localparam int TRANSFERS = 448;
+  localparam int NOT_READY_EDGES = 4;
 
-  rft_burst_phases phases (
-    .clk_sym   (clk_sym),
-    .cap_valid (cap_valid),
-    .cap_start (cap_start),
-    .tap_req   (tap_req),
-    .tap_we    (tap_we),
-    .tap_ack   (tap_ack),
-    .idle      (idle),
-    .passing   (passing)
-  );
+  string test;
+  bit    judging;
+  real   period_ns;
+  event  run_end;
 
-  bit judging;
+  // Failures, which the bench's bind file passes on to the bench
+  event  failed;
+  string messages [$];
+
+  function automatic void fail(string what);
+    messages.push_back(what);
+    -> failed;
+  endfunction
+
+  function automatic string next_message();
+    return messages.pop_front();
+  endfunction
 
   initial begin
-    string test;
     test = "workload";
     void'($value$plusargs("test=%s", test));
-    judging = test == "workload";
+    judging = JUDGED_RUN == "" || test == JUDGED_RUN;
+  end
+
+  // Gates closed at a start beat or a reset
+  // The checkers answer these events with any edge they passed in the last quiet_ns before the time
+  // judged, and the monitor counts the result by the phase of the clk_sym edge in the 48 ns pattern.
+  event    start_judged;
+  event    reset_judged;
+  bit      judge_start_next;
+  realtime quiet_ns;
+  string   near_gate;
+  realtime near_edge;
+  int      closed_starts [3];
+  int      open_starts;
+  int      closed_resets [2][3];
+  int      resets_seen;
+
+  initial begin
+    judge_start_next = 0;
+    quiet_ns = 1000.0;
+    near_gate = "";
+    open_starts = 0;
+    resets_seen = 0;
+    foreach (closed_starts[phase])
+      closed_starts[phase] = 0;
+    foreach (closed_resets[kind, phase])
+      closed_resets[kind][phase] = 0;
+  end
+
+  // Burst phases
+  // The ports are looked at a quarter clk_dsp period after every clk_sym edge, where no clock edge
+  // falls and the ports already hold what the block samples on the next edge, so a phase that a
+  // sampled value opens starts at the following look. idle runs from the ack of a burst's last
+  // write to the next start beat, and passing from the later of the window's last beat and the last
+  // read ack to the first write request. A lost window or a clk_sym or clk_dsp reset ends the
+  // burst without an idle stretch, and a reset ends an idle stretch at once.
+  logic    idle;
+  logic    passing;
+  string   idle_ending;
+  bit      busy;
+  int      beats;
+  int      reads;
+  int      writes;
+  bit      done;
+  bit      done_before;
+  bit      idle_next;
+  bit      passing_next;
+  bit      start_beat;
+  bit      ack_next;
+  int      release_edges;
+  bit      released;
+
+  // Kept for the checkers. ack_time is the later of the clk_sym edge that takes the last write ack
+  // and the last edge that samples tap_ack high after it, and idle_cycles counts the edges since (0
+  // at the look after it). start_time is the edge that samples the latest start beat, known one
+  // look ahead of it.
+  int      idle_cycles;
+  realtime ack_time;
+  int      starts;
+  realtime start_time;
+  realtime edge_time;
+  realtime sym_period;
+  realtime dsp_rise;
+  realtime aligned_time;
+
+  always @(posedge clk_dsp)
+    dsp_rise = $realtime;
+
+  initial begin
+    period_ns = 12.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    idle = 1'b0;
+    passing = 1'b0;
+    idle_ending = "the next window";
+    busy = 0;
+    beats = 0;
+    reads = 0;
+    writes = 0;
+    done_before = 0;
+    idle_next = 0;
+    passing_next = 0;
+    ack_next = 0;
+    release_edges = 0;
+    released = 0;
+    idle_cycles = 0;
+    ack_time = 0;
+    starts = 0;
+    start_time = 0;
+    edge_time = 0;
+    sym_period = 0;
+    dsp_rise = -1.0;
+    aligned_time = 0;
+
+    forever begin
+      @(posedge clk_sym);
+      sym_period = $realtime - edge_time;
+      edge_time = $realtime;
+      if (rst_sym_n !== 1'b1 || rst_dsp_n !== 1'b1)
+        release_edges = 0;
+      else if (release_edges < NOT_READY_EDGES)
+        release_edges++;
+      #(period_ns / 4.0);
+      if (dsp_rise == edge_time)
+        aligned_time = edge_time;
+      if (judge_start_next) begin
+        judge_start_next = 0;
+        -> start_judged;
+      end
+
+      // A cap_start in the first cycles after a reset opens nothing
+      start_beat = !busy && cap_valid === 1'b1 && cap_start === 1'b1 && release_edges >= NOT_READY_EDGES;
+      if (idle === 1'b1 && !start_beat)
+        idle_cycles++;
+      if (idle_next)
+        idle = 1'b1;
+      if (ack_next) begin
+        idle_cycles = 0;
+        ack_time = edge_time;
+      end
+      if (passing_next)
+        passing = 1'b1;
+      idle_next = 0;
+      passing_next = 0;
+
+      // Window start, sampled on the next clk_sym edge
+      if (start_beat) begin
+        idle_ending = "the next window";
+        idle = 1'b0;
+        busy = 1;
+        beats = 0;
+        reads = 0;
+        writes = 0;
+        starts++;
+        start_time = edge_time + sym_period;
+        judge_start_next = 1;
+      end
+
+      // Gap or early start in the window
+      if (busy && !start_beat && beats < BEATS && (cap_valid !== 1'b1 || cap_start === 1'b1))
+        busy = 0;
+
+      // Beats and transfers taken
+      done = tap_req === 1'b1 && tap_ack === 1'b1;
+      if (busy) begin
+        if (cap_valid === 1'b1 && beats < BEATS)
+          beats++;
+        if (done && !done_before) begin
+          if (tap_we === 1'b1)
+            writes++;
+          else
+            reads++;
+        end
+
+        // Passes, from the later of the last beat and the last read ack to the first write request
+        if (!passing && writes == 0 && beats == BEATS && reads == TRANSFERS && passes_on === 1'b1)
+          passing_next = 1;
+        if (tap_req === 1'b1 && tap_we === 1'b1) begin
+          passing = 1'b0;
+          passing_next = 0;
+        end
+
+        // Burst end on the ack of the last write
+        if (writes == TRANSFERS) begin
+          busy = 0;
+          idle_next = 1;
+        end
+      end
+      done_before = done;
+      ack_next = (idle === 1'b1 || idle_next) && tap_ack === 1'b1;
+    end
+  end
+
+  // Data resets
+  // Only a fall after the first release is judged, since a four-state run starts the ports at X.
+  int      reset_kind;
+  realtime reset_time;
+
+  always @(posedge rst_sym_n or posedge rst_dsp_n)
+    if (rst_sym_n === 1'b1 && rst_dsp_n === 1'b1)
+      released = 1;
+
+  always @(negedge rst_sym_n or negedge rst_dsp_n) begin
+    release_edges = 0;
+    busy = 0;
+    passing = 1'b0;
+    passing_next = 0;
+    idle_next = 0;
+    reset_kind = rst_dsp_n !== 1'b1 ? 1 : 0;
+    idle_ending = reset_kind == 1 ? "rst_dsp_n falling" : "rst_sym_n falling";
+    idle = 1'b0;
+    if (released) begin
+      reset_time = $realtime;
+      -> reset_judged;
+    end
+  end
+
+  function automatic void gate_near(string name, realtime rise);
+    if (near_gate == "") begin
+      near_gate = name;
+      near_edge = rise;
+    end
+  endfunction
+
+  function automatic int phase_of(realtime edge_at);
+    return $rtoi((edge_at - aligned_time) / sym_period + 0.5) % 3;
+  endfunction
+
+  function automatic void judge_quiet(realtime judged, bit is_reset);
+    int phase;
+    if (is_reset) begin
+      phase = phase_of(edge_time);
+      resets_seen++;
+      if (near_gate == "")
+        closed_resets[reset_kind][phase]++;
+    end else begin
+      phase = phase_of(judged);
+      if (near_gate == "")
+        closed_starts[phase]++;
+      else begin
+        open_starts++;
+        if (judging && CLOSED_STARTS)
+          fail($sformatf("clock gate %s passed an edge at %0.1f ns, within %0.0f ns before the start beat at %0.1f ns",
+                         near_gate, near_edge, quiet_ns, judged));
+      end
+    end
+    near_gate = "";
+  endfunction
+
+  always @(start_judged) begin
+    #0.01;
+    judge_quiet(start_time, 0);
+  end
+
+  always @(reset_judged) begin
+    #0.01;
+    judge_quiet(reset_time, 1);
   end
 
   // Gates, as their checkers report in
@@ -60,10 +311,10 @@ module rft_gate_monitor (
     return names.size() - 1;
   endfunction
 
-  function automatic void gate_judged(int gate, int windows, int passes, int starts, longint toggles);
+  function automatic void gate_judged(int gate, int windows, int passes, int start_beats, longint toggles);
     idle_judged[gate] = windows;
     passes_judged[gate] = passes;
-    starts_judged[gate] = starts;
+    starts_judged[gate] = start_beats;
     reported[gate] = 1;
     pass_toggles += toggles;
   endfunction
@@ -101,6 +352,10 @@ module rft_gate_monitor (
     passes_open = 0;
   end
 
+  function automatic string phase_counts(int at_0, int at_1, int at_2);
+    return $sformatf("%0d at 0 ns, %0d at %0.0f ns and %0d at %0.0f ns", at_0, at_1, sym_period, at_2, 2 * sym_period);
+  endfunction
+
   // Summary before the verdict
   // The checkers close their own windows on run_end, so the summary waits for the next clk_sym edge.
   // A run without idle windows, passes or start beats is failed once, and a gate only for what the
@@ -110,30 +365,30 @@ module rft_gate_monitor (
     bit missed;
     int order [$];
     int place;
-    @(murter_rft_tb.run_end);
+    @(run_end);
     @(posedge clk_sym);
     if (judging) begin
       if (idle_open)
         idle_windows++;
       if (names.size() == 0)
-        murter_rft_tb.fail("clock gate check found no instance of rft_clock_gate");
+        fail("clock gate check found no instance of rft_clock_gate");
       foreach (name_count[name])
         if (name_count[name] > 1)
-          murter_rft_tb.fail($sformatf("clock gate name %s reported by %0d checkers", name, name_count[name]));
-      if (idle_windows == 0 || pass_stretches == 0 || phases.starts == 0)
-        murter_rft_tb.fail($sformatf("the run had %0d idle windows, %0d pass stretches and %0d start beats, so the clock gates went unjudged",
-                                     idle_windows, pass_stretches, phases.starts));
+          fail($sformatf("clock gate name %s reported by %0d checkers", name, name_count[name]));
+      if (idle_windows == 0 || pass_stretches == 0 || starts == 0)
+        fail($sformatf("the run had %0d idle windows, %0d pass stretches and %0d start beats, so the clock gates went unjudged",
+                       idle_windows, pass_stretches, starts));
 
       checked = 0;
       foreach (names[gate]) begin
         missed = idle_judged[gate] == 0 || passes_judged[gate] == 0
                  || (open_cycles[gate] >= 0 && starts_judged[gate] == 0);
         if (!reported[gate])
-          murter_rft_tb.fail($sformatf("clock gate %s did not report at the end of the run", names[gate]));
+          fail($sformatf("clock gate %s did not report at the end of the run", names[gate]));
         else if ((idle_windows > 0 && idle_judged[gate] == 0) || (pass_stretches > 0 && passes_judged[gate] == 0)
-                 || (phases.starts > 0 && open_cycles[gate] >= 0 && starts_judged[gate] == 0))
-          murter_rft_tb.fail($sformatf("clock gate %s was never judged: %0d idle windows, %0d pass stretches, %0d start beats",
-                                       names[gate], idle_judged[gate], passes_judged[gate], starts_judged[gate]));
+                 || (starts > 0 && open_cycles[gate] >= 0 && starts_judged[gate] == 0))
+          fail($sformatf("clock gate %s was never judged: %0d idle windows, %0d pass stretches, %0d start beats",
+                         names[gate], idle_judged[gate], passes_judged[gate], starts_judged[gate]));
         if (reported[gate] && !missed)
           checked++;
       end
@@ -147,11 +402,29 @@ module rft_gate_monitor (
       end
 
       $display("CLOCK GATES %0d gates found, %0d checked, %0d idle windows and %0d start beats checked, %0d rising edges seen in passes",
-               names.size(), checked, idle_windows, phases.starts, pass_toggles);
+               names.size(), checked, idle_windows, starts, pass_toggles);
       foreach (order[i])
         $display("CLOCK GATES   %s OPEN_CYCLES %0d, CLOSE_CYCLES %0d, idle windows %0d, pass stretches %0d, start beats %0d",
                  names[order[i]], open_cycles[order[i]], close_cycles[order[i]], idle_judged[order[i]],
                  passes_judged[order[i]], starts_judged[order[i]]);
+      $display("CLOCK GATES start beats with every gate closed for %0.0f ns: %s; %0d with a gate open",
+               quiet_ns, phase_counts(closed_starts[0], closed_starts[1], closed_starts[2]), open_starts);
+      if (resets_seen > 0)
+        $display("CLOCK GATES resets with every gate closed: rst_sym_n %s; rst_dsp_n %s; %0d in all",
+                 phase_counts(closed_resets[0][0], closed_resets[0][1], closed_resets[0][2]),
+                 phase_counts(closed_resets[1][0], closed_resets[1][1], closed_resets[1][2]), resets_seen);
+
+      // Runs that must cover every phase of the pattern
+      if (test == PHASES_RUN)
+        foreach (closed_starts[phase])
+          if (closed_starts[phase] == 0)
+            fail($sformatf("clock gates: no window started with the gates closed at %0.0f ns of the pattern",
+                           phase * sym_period));
+      if (test == RESETS_RUN)
+        foreach (closed_resets[kind, phase])
+          if (closed_resets[kind][phase] == 0)
+            fail($sformatf("clock gates: no %s fell with the gates closed at %0.0f ns of the pattern",
+                           kind == 1 ? "rst_dsp_n" : "rst_sym_n", phase * sym_period));
     end
   end
 
@@ -180,6 +453,7 @@ module rft_gate_check #(
   int      starts_judged;
   int      edges_after;
   realtime rises [$];
+  realtime latest [$];
 
   // The gate's name, without this checker's own
   initial begin
@@ -189,7 +463,7 @@ module rft_gate_check #(
         name = name.substr(0, i - 1);
         break;
       end
-    gate = murter_rft_tb.u_gate_monitor.add_gate(name, OPEN_CYCLES, CLOSE_CYCLES);
+    gate = u_gate_monitor.add_gate(name, OPEN_CYCLES, CLOSE_CYCLES);
     idle_edges = 0;
     idle_from = 0;
     pass_edges = 0;
@@ -203,87 +477,105 @@ module rft_gate_check #(
     edges_after = 0;
   end
 
-  // Rising edges in the closed stretch, in the passes, and the latest few for the start check
+  // Rising edges in the closed stretch, in the passes, and the latest few for the start checks
   // A later tap_ack moves the start of the closed stretch, and the edges before it no longer count.
   always @(posedge gated_clk) begin
-    if (murter_rft_tb.u_gate_monitor.idle === 1'b1
-        && murter_rft_tb.u_gate_monitor.phases.idle_cycles >= CLOSE_CYCLES) begin
-      if (idle_from != murter_rft_tb.u_gate_monitor.phases.ack_time)
+    if (u_gate_monitor.idle === 1'b1 && u_gate_monitor.idle_cycles >= CLOSE_CYCLES) begin
+      if (idle_from != u_gate_monitor.ack_time)
         idle_edges = 0;
-      idle_from = murter_rft_tb.u_gate_monitor.phases.ack_time;
+      idle_from = u_gate_monitor.ack_time;
       idle_edges++;
     end
-    if (murter_rft_tb.u_gate_monitor.passing === 1'b1)
+    if (u_gate_monitor.passing === 1'b1)
       pass_edges++;
     if (OPEN_CYCLES >= 0) begin
       rises.push_back($realtime);
       if (rises.size() > OPEN_CYCLES + 2)
         void'(rises.pop_front());
     end
+    latest.push_back($realtime);
+    if (latest.size() > 2)
+      void'(latest.pop_front());
   end
 
   // Closed stretch
   task automatic close_idle(string ending);
-    if (murter_rft_tb.u_gate_monitor.phases.idle_cycles >= CLOSE_CYCLES) begin
+    if (u_gate_monitor.idle_cycles >= CLOSE_CYCLES) begin
       idle_windows++;
-      if (idle_edges != 0 && idle_from == murter_rft_tb.u_gate_monitor.phases.ack_time)
-        murter_rft_tb.fail($sformatf("clock gate %s toggled %0d times between %0d clk_sym cycles after a burst's last tap_ack (%0.1f ns) and %s",
-                                     name, idle_edges, CLOSE_CYCLES, idle_from, ending));
+      if (idle_edges != 0 && idle_from == u_gate_monitor.ack_time)
+        u_gate_monitor.fail($sformatf("clock gate %s toggled %0d times between %0d clk_sym cycles after a burst's last tap_ack (%0.1f ns) and %s",
+                                      name, idle_edges, CLOSE_CYCLES, idle_from, ending));
     end
     idle_edges = 0;
   endtask
 
-  always @(posedge murter_rft_tb.u_gate_monitor.idle)
+  always @(posedge u_gate_monitor.idle)
     idle_open = 1;
 
-  always @(negedge murter_rft_tb.u_gate_monitor.idle) begin
-    if (murter_rft_tb.u_gate_monitor.judging && idle_open)
-      close_idle("the next window");
+  always @(negedge u_gate_monitor.idle) begin
+    if (u_gate_monitor.judging && idle_open)
+      close_idle(u_gate_monitor.idle_ending);
     idle_edges = 0;
     idle_open = 0;
   end
 
   // Passes
-  always @(posedge murter_rft_tb.u_gate_monitor.passing)
+  always @(posedge u_gate_monitor.passing)
     passes_open = 1;
 
-  always @(negedge murter_rft_tb.u_gate_monitor.passing) begin
-    if (murter_rft_tb.u_gate_monitor.judging && passes_open) begin
+  always @(negedge u_gate_monitor.passing) begin
+    if (u_gate_monitor.judging && passes_open) begin
       pass_stretches++;
       if (pass_edges == 0)
-        murter_rft_tb.fail($sformatf("clock gate %s did not toggle in the passes of burst %0d", name,
-                                     pass_stretches));
+        u_gate_monitor.fail($sformatf("clock gate %s did not toggle in the passes of burst %0d", name,
+                                      pass_stretches));
       pass_toggles += pass_edges;
     end
     pass_edges = 0;
     passes_open = 0;
   end
 
+  // Edge shortly before a start beat or a reset
+  function automatic void answer_quiet(realtime judged);
+    for (int i = latest.size() - 1; i >= 0; i--)
+      if (latest[i] < judged) begin
+        if (latest[i] >= judged - u_gate_monitor.quiet_ns)
+          u_gate_monitor.gate_near(name, latest[i]);
+        break;
+      end
+  endfunction
+
+  always @(u_gate_monitor.start_judged)
+    answer_quiet(u_gate_monitor.start_time);
+
+  always @(u_gate_monitor.reset_judged)
+    answer_quiet(u_gate_monitor.reset_time);
+
   // Opening after a start beat
-  // The tracker names the start beat's clk_sym edge one look ahead, and this gate's clock may have an
-  // edge at that same time, so edges are judged by their times and not by the order of events within
-  // a time step. The gate must pass an edge at or after the start edge and before its clock's edge
-  // OPEN_CYCLES + 1 after it.
+  // The monitor names the start beat's clk_sym edge one look ahead, and this gate's clock may have
+  // an edge at that same time, so edges are judged by their times and not by the order of events
+  // within a time step. The gate must pass an edge at or after the start edge and before its clock's
+  // edge OPEN_CYCLES + 1 after it.
   task automatic check_start(string ending);
     realtime start;
     bit      opened;
-    start = murter_rft_tb.u_gate_monitor.phases.start_time;
+    start = u_gate_monitor.start_time;
     opened = 0;
     foreach (rises[i])
       if (rises[i] >= start && rises[i] < $realtime)
         opened = 1;
-    starts_done = murter_rft_tb.u_gate_monitor.phases.starts;
+    starts_done = u_gate_monitor.starts;
     starts_judged++;
     edges_after = 0;
     if (!opened)
-      murter_rft_tb.fail($sformatf("clock gate %s did not open within %0d cycles of its clock after the start beat at %0.1f ns%s",
-                                   name, OPEN_CYCLES, start, ending));
+      u_gate_monitor.fail($sformatf("clock gate %s did not open within %0d cycles of its clock after the start beat at %0.1f ns%s",
+                                    name, OPEN_CYCLES, start, ending));
   endtask
 
   always @(posedge clk) begin
-    if (OPEN_CYCLES >= 0 && murter_rft_tb.u_gate_monitor.judging
-        && starts_done < murter_rft_tb.u_gate_monitor.phases.starts
-        && $realtime > murter_rft_tb.u_gate_monitor.phases.start_time) begin
+    if (OPEN_CYCLES >= 0 && u_gate_monitor.judging
+        && starts_done < u_gate_monitor.starts
+        && $realtime > u_gate_monitor.start_time) begin
       edges_after++;
       if (edges_after > OPEN_CYCLES)
         check_start("");
@@ -292,27 +584,18 @@ module rft_gate_check #(
 
   // End of the run
   initial begin
-    @(murter_rft_tb.run_end);
-    if (murter_rft_tb.u_gate_monitor.judging) begin
+    @(u_gate_monitor.run_end);
+    if (u_gate_monitor.judging) begin
       if (idle_open)
         close_idle("the end of the run");
-      if (OPEN_CYCLES >= 0 && starts_done < murter_rft_tb.u_gate_monitor.phases.starts
-          && $realtime > murter_rft_tb.u_gate_monitor.phases.start_time)
+      if (OPEN_CYCLES >= 0 && starts_done < u_gate_monitor.starts
+          && $realtime > u_gate_monitor.start_time)
         check_start(", by the end of the run");
     end
-    murter_rft_tb.u_gate_monitor.gate_judged(gate, idle_windows, pass_stretches, starts_judged, pass_toggles);
+    u_gate_monitor.gate_judged(gate, idle_windows, pass_stretches, starts_judged, pass_toggles);
   end
 
 endmodule
-
-bind murter_rft_tb rft_gate_monitor u_gate_monitor (
-  .clk_sym   (clk_sym),
-  .cap_valid (cap_valid),
-  .cap_start (cap_start),
-  .tap_req   (tap_req),
-  .tap_we    (tap_we),
-  .tap_ack   (tap_ack)
-);
 
 bind rft_clock_gate rft_gate_check #(
   .OPEN_CYCLES  (OPEN_CYCLES),
