@@ -203,3 +203,12 @@ reason = "synthesis moves the lanes' product and correlation selects and the add
 [[goal]]
 figure = "power_mw"
 max = 120.04
+
+# The gate testbench: windows and short resets with both burst gates closed, every run under the clock
+# gate check, which the bench binds into each gate wrapper and which sign-off's own bench leaves out
+[[extra_bench]]
+top = "rft_gates_tb"
+files = ["tb/rft_canceller_model.sv", "tb/rft_ring_master.sv", "tb/rft_gates_tb.sv", "tb/rft_gate_monitor.sv",
+         "tb/rft_gate_bind_rft_gates_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=phases", "+test=short_resets", "+test=reset_mid_pass", "+test=ring_reset", "+test=slow_ack"]
