@@ -177,7 +177,7 @@ hold-table-class-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl 
 # Every step runs even after a failure, so one landing shows all that is broken.
 # The last line is the count of steps that passed and failed.
 CI_BUILD := build/ci
-CI_STEPS := model-test check-views signoff-function bench bench-bad ci-flow equiv-ci signoff-early xcheck
+CI_STEPS := model-test check-views signoff-function bench bench-gates bench-bad ci-flow equiv-ci signoff-early xcheck
 
 .PHONY: ci model-test signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
 

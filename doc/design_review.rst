@@ -244,13 +244,17 @@ with the review's cases.
      - ``make clock-report``, crossing offset at most 0.1 ns at ss.
    * - W6
      - low
-     - The clock gate check of the workload run watches the 15 gates by
+     - The clock gate check of the workload run watched the 15 gates by
        hierarchical name, which the sign-off command's bench rules forbid, so
-       sign-off's own bench runs leave it out.
-     - The check runs in ``make bench``, which CI runs on every landing, and
-       in ``make bench-4state``.
-     - ``make clock-gates-bad`` (one gate held open). A gate added later is
-       not watched until the monitor names it.
+       sign-off's own bench runs left it out.
+     - Since release 1.2 the check is bound into every instance of the gate
+       wrapper, so a new gate is watched without a name. It runs in ``make
+       bench`` and ``make bench-gates`` (both in CI) and in ``make
+       bench-4state``, and sign-off runs the gate testbench, with the check,
+       as a second bench for coverage and mutants. Sign-off's own bench and
+       gate-level runs still go without it.
+     - ``make clock-gates-bad`` and ``make bench-gates-bad`` (gates held open
+       or opened late).
    * - W7
      - low
      - The block's timing models cover func mode only. scan_clk, scan_en and
@@ -274,6 +278,23 @@ with the review's cases.
        none. Both pass on 1.1, and the run fails on 1.1's RTL without the
        fix (wrong values from the second write on, ``make bench-bad``).
        Release 1.0's bench has no such run.
+   * - W9
+     - medium
+     - Found by the gate testbench of release 1.2. A rst_dsp_n pulse shorter
+       than about 30 ns ends before the clk_sym side sees it through the
+       reset copy and its synchronizer, so a cap_start sampled on the first
+       clk_sym edge after the release (and on the second, for pulses under
+       about 10 ns) opens a window, which is then counted lost, where the
+       specification asked 4 cycles of not ready. Pulses of 40 ns and more
+       were seen correct. The clock gating does not cause it (a beat opens the
+       clk_sym gate by itself), and releases 1.0 and 1.1 have the same
+       synchronizers, but they were not simulated with such pulses.
+     - No change to the design, which keeps release 1.1's function. The
+       specification now asks each reset to be held low for four cycles of
+       its own clock, and says what a shorter rst_dsp_n pulse does.
+     - ``make bench-gates`` (short_resets: 3 ns and 9 ns pulses at each
+       phase, then a cap_start on the fourth edge after the release, ignored,
+       and a burst checked from its first beat).
 
 Surviving mutants of release 1.0
 --------------------------------

@@ -405,7 +405,13 @@ Resets
 ------
 
 Each reset port is asserted asynchronously and released through a
-synchronizer in its own domain. Any of them may be asserted alone, at any time.
+synchronizer in its own domain. Any of them may be asserted alone, at any time,
+and must be held low for at least four cycles of its own clock. A shorter
+pulse still resets its domain, and the block then runs on as after a full
+reset, with one difference: after a rst_dsp_n pulse shorter than about 30 ns
+the clk_sym side may not yet see the reset on the first two clk_sym edges after
+the release, so a cap_start sampled there can open a window, which is then
+counted lost.
 
 .. list-table::
    :header-rows: 1
