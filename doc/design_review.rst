@@ -250,9 +250,10 @@ with the review's cases.
      - Since release 1.2 the check is bound into every instance of the gate
        wrapper, so a new gate is watched without a name. It runs in ``make
        bench`` and ``make bench-gates`` (both in CI) and in ``make
-       bench-4state``, and sign-off runs the gate testbench, with the check,
-       as a second bench for coverage and mutants. Sign-off's own bench and
-       gate-level runs still go without it.
+       bench-4state``. Sign-off runs the gate testbench as a second bench
+       for coverage and mutants, but without the check, since the mutation
+       check reads the RTL with the wrapper's instances dissolved. Sign-off's
+       own runs therefore see the gates only at the ports.
      - ``make clock-gates-bad`` and ``make bench-gates-bad`` (gates held open
        or opened late).
    * - W7
