@@ -397,6 +397,59 @@ unpatched engine against its own netlist either.
      - ``mutant_104_pass_index.patch`` and the argument. The bench runs pass
        with it.
 
+Surviving mutants of release 1.2
+--------------------------------
+
+Sign-off's draw on the release 1.2 RTL leaves seven survivors. Mutants 0, 7
+and 95 are release 1.0's, and 105 is release 1.0's 104 under a new number
+(above). Three fall on the burst enables. Each changes only when a burst gate
+opens or closes, which no port or ring field shows, and sign-off's runs see
+the gates only at the ports. The patch of each is kept in tests/cases, and
+every run of ``make bench`` and ``make bench-gates`` was run on a copy of the
+RTL with it applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - mutant
+     - verdict
+     - covered by
+   * - M1
+     - low
+     - Mutant 1, murter_rft line 181 (sym_tail): bit 3 inverted on the count
+       down, so the clk_sym hold lasts 8 edges after the last cause in place
+       of 16.
+     - None. Written argument, not a proof, that it is unobservable: the
+       hold is a margin. Every register behind the clk_sym gate that still
+       has work sets one of the causes (the capture unit's work left, the
+       writeback's busy, tap_req, tap_ack, the reset views), so when all are
+       low for 8 edges no gated register would change on a further edge.
+     - ``mutant_1_sym_tail.patch``. Every run of both benches passes with
+       it, the gate check included.
+   * - M24
+     - low
+     - Mutant 24, murter_rft line 221 (dsp_tail): bit 0 of the next hold
+       count stuck at 0, so the clk_dsp hold lasts 8 edges in place of 16.
+     - None. Written argument, not a proof, as for M1: the causes of the
+       clk_dsp hold (dsp_burst_on, the configuration handshake, the reset
+       views) cover every clk_dsp register with work left.
+     - ``mutant_24_dsp_tail.patch``. Every run of both benches passes with
+       it.
+   * - M102
+     - low
+     - Mutant 102, rft_capture line 226 (active): the work-left term inverted
+       but for the live flag, so between windows the capture unit reports
+       work and holds the clk_sym burst gate, and through dsp_burst_on the
+       clk_dsp one, open.
+     - None in the design: the gates stay open, and nothing else changes.
+       Sign-off's runs carry no gate check, so they can't fail it.
+     - ``mutant_102_capture_active.patch``. The gate check fails the
+       workload run of ``make bench`` on both burst gates, and every run of
+       ``make bench-gates``.
+
 Review of release 1.1
 ---------------------
 
