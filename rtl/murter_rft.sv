@@ -197,6 +197,23 @@ module murter_rft (
       .gated_clk  (sym_gated_clock)
   );
 
+  // The capture unit needs edges only for a beat, its own work left, the
+  // burst end that steps its count and a reset view that clears its settling
+  // count, so a second gate below the burst gate stops it through the passes.
+  logic burst_end;
+  logic capture_clock;
+
+  rft_clock_gate #(
+      .OPEN_CYCLES (0),
+      .CLOSE_CYCLES(64),
+      .PASSES      (1'b0)
+  ) u_capture_gate (
+      .clk        (sym_gated_clock),
+      .enable     (cap_valid || capture_active || burst_end || !sym_running || !dsp_running_sym),
+      .test_enable(scan_mode),
+      .gated_clk  (capture_clock)
+  );
+
   logic       cfg_req;
   logic       cfg_ack;
   logic       dsp_burst_on;
@@ -242,7 +259,6 @@ module murter_rft (
   logic [87:0] beat_send_data;
   logic        window_open;
   logic        window_lost;
-  logic        burst_end;
   logic [7:0]  window_count;
   logic [7:0]  lost_count;
   logic [7:0]  burst_count;
@@ -252,7 +268,7 @@ module murter_rft (
   logic        tag_live;
 
   rft_capture u_capture (
-      .clk         (sym_gated_clock),
+      .clk         (capture_clock),
       .rst_n       (sym_rst_n),
       .sym_running (sym_running),
       .dsp_running (dsp_running_sym),

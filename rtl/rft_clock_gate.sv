@@ -8,10 +8,13 @@
 // CLOSE_CYCLES: the gate passes no edge from this many clk_sym cycles after
 // the ack of a burst's last write, or after the last clk_sym edge that samples
 // tap_ack high if that comes later, until the next window's start beat.
+// PASSES: 1 for a gate that passes edges during a burst's passes, 0 for one
+// that stays closed through them.
 
 module rft_clock_gate #(
     parameter int OPEN_CYCLES  = -1,
-    parameter int CLOSE_CYCLES = 0
+    parameter int CLOSE_CYCLES = 0,
+    parameter bit PASSES       = 1'b1
 ) (
     input  logic clk,
     input  logic enable,
