@@ -30,7 +30,7 @@ foreach name {dsp sym} {
   $gate setLocation [$mux_box xMin] [expr {[$mux_box yMin] + int($::flow(burst_gate_offset) * $dbu)}]
   $gate setPlacementStatus PLACED
 }
-set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1
 detailed_placement
 foreach name {dsp sym ring} {
   [clock_mux $name] setPlacementStatus LOCKED
@@ -57,7 +57,7 @@ proc slowest_tree {} {
   return $slowest
 }
 
-set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1
 unset_timing_derate
 set best_size ""
 foreach size $::flow(cts_cluster_sizes) {
@@ -120,7 +120,7 @@ puts [format "cts: hold repair added %.0f um2, %.2f%% of %.0f um2 of standard ce
   [expr {$area_hold - $area_setup}] [expr {100.0 * ($area_hold - $area_setup) / $area_setup}] $area_setup]
 
 # Legal placement
-set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -209,7 +209,7 @@ proc legalize_changed {} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+  set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

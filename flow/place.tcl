@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] scan.tcl]
 if {$::env(FLOW_STEP) eq "global"} {
   load_stage 2_scan
   read_constraints
-  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+  set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1
 
   # Crossing cluster
   # Both ends of every clk_sym/clk_dsp crossing are placed in one region at the core centre, so that
@@ -80,7 +80,7 @@ if {$::env(FLOW_STEP) eq "detail"} {
   repair_timing -setup -skip_pin_swap
 
   # Legal placement
-  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+  set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1
   detailed_placement
   optimize_mirroring
   check_placement -verbose

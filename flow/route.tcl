@@ -24,7 +24,7 @@ if {$::env(FLOW_STEP) eq "groute"} {
   repair_electrical
   repair_timing -setup -skip_pin_swap -setup_margin $::flow(setup_margin)
   repair_timing -hold -hold_margin $::flow(hold_margin)
-  set_placement_padding -masters $::flow(tie_cell) -left 1 -right 1
+  set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion_repair.rpt
 
