@@ -410,6 +410,10 @@ tree, and every crossing pair within 0.1 ns.
   to the mean of the gated trees. A clk_sym or clk_dsp register that traces to
   its clock mux through no gate cell is found this way, so no list of names
   is kept. clk_ring keeps its own tree.
+* The capture gate, below the clk_sym burst gate, is placed by the placer
+  among the capture registers, and the tree builder balances the branch
+  below it with the rest of the gated clk_sym tree, as it does the 15 gates
+  of release 1.1 in clk_dsp.
 * The crossing branches are built as before, with the added registers as
   further leaves of the groups that they fall into. The mirror pairs take the
   same cells on both clocks, so the crossing offset still rests only on their

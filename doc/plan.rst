@@ -430,7 +430,10 @@ to do. Only a few registers have work between bursts:
 Everything else stops. Two gates, instances of the clock gate wrapper
 (``rft_clock_gate``) written into the top level, sit at the roots of the
 clk_sym and clk_dsp trees, and every other register of those domains hangs
-below them, the 15 gates of release 1.1 included:
+below them, the 15 gates of release 1.1 included. A third gate below the
+clk_sym burst gate stops the capture unit through a burst's passes, which
+are about 93% of an eight-pass burst, so that the workload's power does not
+rise with the added gates and hold buffers:
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +442,12 @@ below them, the 15 gates of release 1.1 included:
      - registers behind it
      - enable
    * - clk_sym burst gate
-     - rft_capture and rft_writeback
+     - rft_writeback, and the capture gate
      - sym_burst_on or the cap_valid port
+   * - capture gate, below the clk_sym burst gate
+     - rft_capture
+     - the cap_valid port, work left in rft_capture, the burst end, or
+       clk_sym or clk_dsp in reset as clk_sym sees it
    * - clk_dsp burst gate
      - the rate buffer's output stage, the clear register, the acknowledge
        synchronizer of the configuration, rft_window_writer, rft_tap_store,
@@ -482,8 +489,14 @@ about 9 ns at clk_dsp and 13 ns at clk_sym. cap_valid arrives at most 7.2 ns
 after the pin, and at least 2.0 ns after it, so the check of the clk_sym gate
 holds on both sides.
 
-The first beat of an unannounced window. cap_valid opens the clk_sym gate for
-the very edge S0 that samples it, so the port registers take the first beat on
+The capture gate's enable is combinational, so the gate passes every edge on
+which one of its causes is seen and no other. Each register of rft_capture
+changes only on such an edge: the port registers and the symbol count on a
+beat, the framing, loss and tag registers while the unit reports work left,
+the burst count on the burst end, and the settling count in a reset.
+
+The first beat of an unannounced window. cap_valid opens the clk_sym gate and
+the capture gate for the very edge S0 that samples it, so the port registers take the first beat on
 S0 as before, and sym_burst_on rises on S0 and keeps the gate open from S1 on.
 The beat goes to the beat crossing's held word on S1, as in release 1.1. With
 the rising edges aligned every 48 ns, S0 falls at 0, 16 or 32 ns. dsp_burst_on
