@@ -558,7 +558,12 @@ Release 1.2 adds burst gates at the roots of clk_sym and clk_dsp (plan, Power
 between bursts). The plan's section on it, with the physical note's section
 on the gates, was reviewed against the requirements alone, by working the
 cases through it. The RTL had been drafted beside the plan and was changed
-for the findings below before its layout was signed off. The first beat at
+for the findings below before its layout was signed off. After the review,
+the first complete sign-off of the gated layout (run 24) found the workload's
+power 0.35% over the baseline's, and a third gate was added below the clk_sym
+burst gate to stop the capture unit through the passes. That change was not
+put to an outside reviewer. Its cases are worked in the plan, and the two
+testbenches and the gate check cover it. The first beat at
 each of the three edge phases, the clock-gating checks from the port and the
 enable registers, resets of 16 ns and longer with the gates closed, an access
 in the first cycle after each reset, the configuration handshake across a
