@@ -68,14 +68,16 @@ bench: $(BENCH_BIN) $(BENCH_VECTORS)
 	done
 
 # Clock gate check on broken copies of the RTL
-# Each case is patch:gate:message:errors. The workload run must fail with that message on that gate and
-# with no other message of the clock gate check. Other errors are let through only where the case says
-# data: the clk_sym gate that opens late loses the start beat, so the run has no burst at all.
+# Each case is patch:gate:message:errors, and optionally :below. The workload run must fail with that
+# message on that gate and with no other message of the clock gate check. Other errors are let through
+# only where the case says data: the clk_sym gate that opens late loses the start beat, so the run has no
+# burst at all. below names a gate clocked by the broken one, whose message of the same words is let
+# through, because u_capture_gate runs on the clk_sym burst gate's output and misses the start beat with it.
 CLOCK_GATES_BAD := $(BENCH_BUILD)/clock_gates_bad
 CLOCK_GATES_THREADS := 2
 CLOCK_GATES_CASES := clock_gate_held_open:u_engine.lane_group[3].u_group_gate:toggled:none \
     clock_gate_dsp_burst_open:u_burst_gate_dsp:toggled:none \
-    clock_gate_sym_burst_late:u_burst_gate_sym:did_not_open:data
+    clock_gate_sym_burst_late:u_burst_gate_sym:did_not_open:data:u_capture_gate
 CLOCK_GATES_PATCHES := $(foreach case,$(CLOCK_GATES_CASES),tests/cases/$(firstword $(subst :, ,$(case))).patch)
 
 # The gate names hold brackets, so the shell must not expand the cases as file patterns
@@ -94,7 +96,9 @@ clock-gates-bad: $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS) $(CLOCK_GATES_PATC
 	failed=0; \
 	for case in $(CLOCK_GATES_CASES); do \
 	    name=$${case%%:*}; rest=$${case#*:}; gate=murter_rft_tb.dut.$${rest%%:*}; rest=$${rest#*:}; \
-	    message="clock gate $$gate $$(echo $${rest%%:*} | tr _ ' ')"; errors=$${rest#*:}; \
+	    words=$$(echo $${rest%%:*} | tr _ ' '); message="clock gate $$gate $$words"; rest=$${rest#*:}; \
+	    errors=$${rest%%:*}; below=$${rest#$$errors}; below=$${below#:}; \
+	    below_message="$$message"; [ -z "$$below" ] || below_message="clock gate murter_rft_tb.dut.$$below $$words"; \
 	    build=$(CLOCK_GATES_BAD)/$$name; log=$$build/test_workload.log; \
 	    if [ ! -x $$build/obj/V$(BENCH_TOP) ]; then \
 	        tail -5 $$build/make.log; echo "clock-gates-bad FAIL $$name: did not build"; failed=1; continue; \
@@ -102,12 +106,14 @@ clock-gates-bad: $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS) $(CLOCK_GATES_PATC
 	    status=$$(cat $$build/status); \
 	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
 	    found=$$(grep -m 1 -F "$$message" $$log); \
-	    gate_others=$$(grep '^ERROR' $$log | grep -F 'workload: clock gate' | grep -v -F "$$message"); \
+	    gate_others=$$(grep '^ERROR' $$log | grep -F 'workload: clock gate' | grep -v -F "$$message" | grep -v -F "$$below_message"); \
+	    below_found=$$([ -z "$$below" ] || grep '^ERROR' $$log | grep -m 1 -F "$$below_message"); \
 	    data=$$(grep '^ERROR' $$log | grep -v -F 'workload: clock gate'); \
 	    grep -m 1 '^CLOCK GATES' $$log; \
 	    if [ $$status -ne 0 ] && echo "$$verdict" | grep -q '^BENCH FAIL' && [ -n "$$found" ] && [ -z "$$gate_others" ] \
 	        && { [ -z "$$data" ] || [ $$errors = data ]; }; then \
 	        echo "clock-gates-bad PASS $$name: $$verdict"; echo "  $$found"; \
+	        if [ -n "$$below_found" ]; then echo "  and on the gate below:"; echo "  $$below_found"; fi; \
 	        if [ -n "$$data" ]; then \
 	            echo "  and $$(echo "$$data" | wc -l) other errors, the first:"; echo "$$data" | head -n 1 | sed 's/^/  /'; \
 	        fi; \

@@ -289,6 +289,7 @@ module rft_gate_monitor #(
   string  names [$];
   int     open_cycles [$];
   int     close_cycles [$];
+  bit     passes [$];
   int     idle_judged [$];
   int     passes_judged [$];
   int     starts_judged [$];
@@ -296,7 +297,7 @@ module rft_gate_monitor #(
   int     name_count [string];
   longint pass_toggles;
 
-  function automatic int add_gate(string name, int open_limit, int close_delay);
+  function automatic int add_gate(string name, int open_limit, int close_delay, bit passes_edges);
     if (name_count.exists(name))
       name_count[name]++;
     else
@@ -304,6 +305,7 @@ module rft_gate_monitor #(
     names.push_back(name);
     open_cycles.push_back(open_limit);
     close_cycles.push_back(close_delay);
+    passes.push_back(passes_edges);
     idle_judged.push_back(0);
     passes_judged.push_back(0);
     starts_judged.push_back(0);
@@ -404,9 +406,9 @@ module rft_gate_monitor #(
       $display("CLOCK GATES %0d gates found, %0d checked, %0d idle windows and %0d start beats checked, %0d rising edges seen in passes",
                names.size(), checked, idle_windows, starts, pass_toggles);
       foreach (order[i])
-        $display("CLOCK GATES   %s OPEN_CYCLES %0d, CLOSE_CYCLES %0d, idle windows %0d, pass stretches %0d, start beats %0d",
-                 names[order[i]], open_cycles[order[i]], close_cycles[order[i]], idle_judged[order[i]],
-                 passes_judged[order[i]], starts_judged[order[i]]);
+        $display("CLOCK GATES   %s OPEN_CYCLES %0d, CLOSE_CYCLES %0d, PASSES %0d, idle windows %0d, pass stretches %0d, start beats %0d",
+                 names[order[i]], open_cycles[order[i]], close_cycles[order[i]], passes[order[i]],
+                 idle_judged[order[i]], passes_judged[order[i]], starts_judged[order[i]]);
       $display("CLOCK GATES start beats with every gate closed for %0.0f ns: %s; %0d with a gate open",
                quiet_ns, phase_counts(closed_starts[0], closed_starts[1], closed_starts[2]), open_starts);
       if (resets_seen > 0)
@@ -433,7 +435,8 @@ endmodule
 // Checker of one gate
 module rft_gate_check #(
   parameter int OPEN_CYCLES  = -1,
-  parameter int CLOSE_CYCLES = 0
+  parameter int CLOSE_CYCLES = 0,
+  parameter bit PASSES       = 1'b1
 ) (
   input logic clk,
   input logic gated_clk
@@ -444,6 +447,7 @@ module rft_gate_check #(
   int      idle_edges;
   realtime idle_from;
   int      pass_edges;
+  realtime pass_first;
   bit      idle_open;
   bit      passes_open;
   int      idle_windows;
@@ -463,10 +467,11 @@ module rft_gate_check #(
         name = name.substr(0, i - 1);
         break;
       end
-    gate = u_gate_monitor.add_gate(name, OPEN_CYCLES, CLOSE_CYCLES);
+    gate = u_gate_monitor.add_gate(name, OPEN_CYCLES, CLOSE_CYCLES, PASSES);
     idle_edges = 0;
     idle_from = 0;
     pass_edges = 0;
+    pass_first = 0;
     idle_open = 0;
     passes_open = 0;
     idle_windows = 0;
@@ -486,8 +491,11 @@ module rft_gate_check #(
       idle_from = u_gate_monitor.ack_time;
       idle_edges++;
     end
-    if (u_gate_monitor.passing === 1'b1)
+    if (u_gate_monitor.passing === 1'b1) begin
+      if (pass_edges == 0)
+        pass_first = $realtime;
       pass_edges++;
+    end
     if (OPEN_CYCLES >= 0) begin
       rises.push_back($realtime);
       if (rises.size() > OPEN_CYCLES + 2)
@@ -520,15 +528,19 @@ module rft_gate_check #(
   end
 
   // Passes
+  // A gate with PASSES 1 must pass an edge in the passes of every burst, and one with PASSES 0 none.
   always @(posedge u_gate_monitor.passing)
     passes_open = 1;
 
   always @(negedge u_gate_monitor.passing) begin
     if (u_gate_monitor.judging && passes_open) begin
       pass_stretches++;
-      if (pass_edges == 0)
+      if (PASSES && pass_edges == 0)
         u_gate_monitor.fail($sformatf("clock gate %s did not toggle in the passes of burst %0d", name,
                                       pass_stretches));
+      if (!PASSES && pass_edges != 0)
+        u_gate_monitor.fail($sformatf("clock gate %s toggled %0d times in the passes of burst %0d, first at %0.1f ns",
+                                      name, pass_edges, pass_stretches, pass_first));
       pass_toggles += pass_edges;
     end
     pass_edges = 0;
@@ -599,7 +611,8 @@ endmodule
 
 bind rft_clock_gate rft_gate_check #(
   .OPEN_CYCLES  (OPEN_CYCLES),
-  .CLOSE_CYCLES (CLOSE_CYCLES)
+  .CLOSE_CYCLES (CLOSE_CYCLES),
+  .PASSES       (PASSES)
 ) u_gate_check (
   .clk       (clk),
   .gated_clk (gated_clk)
