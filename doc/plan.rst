@@ -539,9 +539,13 @@ clk_dsp one) and how many clk_sym cycles after the ack of a burst's last write
 it must be closed (64 for the burst gates, whose enables hold for 16 edges
 after the last tap transfer, and 0 for the others). A canceller may hold
 tap_ack after that ack, so the count starts at the last clk_sym edge that
-samples tap_ack high, if that comes later. The workload run fails on
-any edge of a gate between that point and the next window's start beat, on a
-gate with no edge in the passes, and on a burst gate that opens late.
+samples tap_ack high, if that comes later. The wrapper also states whether the gate passes edges in a burst's passes
+(the capture gate does not). The workload run fails on any edge of a gate
+between that point and the next window's start beat, on a gate with no edge
+in the passes or, for the capture gate, with any, and on a gate that opens
+late for the start beat. The capture gate hangs below the clk_sym burst gate,
+so when that one opens late the capture gate does too, and the check names
+both.
 ``make clock-gates-bad`` holds the clk_dsp burst gate open, opens the clk_sym
 burst gate one edge late, and holds a lane group's gate open, and each must
 fail on that gate.
