@@ -550,6 +550,16 @@ both.
 burst gate one edge late, and holds a lane group's gate open, and each must
 fail on that gate.
 
+The workload run starts its windows at one or two of the three edge phases,
+with the gates open for the second. ``make bench-gates`` (``tb/rft_gates_tb.sv``)
+runs the cases with both burst gates closed: a window started at each phase
+after 2 us without a burst, short resets of either domain at each phase after
+an odd number of words on every crossing, a clk_sym reset in mid-pass, a ring
+reset and a canceller that holds tap_ack for 400 cycles, each burst checked at
+the tap port and every run under the gate check. ``make bench-gates-bad``
+fails it with the clk_sym burst gate opened late, the first-stage reset terms
+taken out, and the clk_dsp burst gate held open.
+
 Targets of release 1.2, each measured by ``make power-spell`` at tt against the
 baseline on the same spell:
 
