@@ -34,10 +34,13 @@ if {[llength $srams] != 7} {
 }
 
 # Core size
-# core area = (cell area + SRAM area) / utilization, 1.5 times wider than tall
-set core_area [expr {($cell_area + $macro_area) / $::flow(utilization)}]
-set core_height [expr {sqrt($core_area / $::flow(aspect))}]
-set core_width [expr {$::flow(aspect) * $core_height}]
+# The outline is frozen: the chip has placed the block and feeds its grid at the strap ends, so the
+# core is the settings' size, which (cell area + SRAM area) / utilization at 1.5:1 gave the baseline
+# layout of release 1.2. The utilization that it gives this netlist is printed for the check.
+set core_width $::flow(core_width)
+set core_height $::flow(core_height)
+puts [format "floorplan: core %.2f x %.2f um, %.1f%% of it cells and SRAMs" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Tie-off bands
 # Every SRAM keeps a band of rows between its port-1 edges and the core edge, so that the tie cells

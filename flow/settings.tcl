@@ -16,7 +16,9 @@ set ::flow(dont_use) {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_f
 
 # Floorplan
 set ::flow(utilization) 0.46
-set ::flow(aspect) 1.5
+# Frozen core of the baseline layout (run 20): a 2,812.32 x 1,881.36 um die with its margins
+set ::flow(core_width) 2792.20
+set ::flow(core_height) 1860.48
 set ::flow(die_margin) 10.0
 set ::flow(channel) 60.0
 set ::flow(tie_margin) 20.0
