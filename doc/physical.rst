@@ -24,6 +24,14 @@ standard cells) the run gives a core of 2,792.7 x 1,860.5 um (684 rows) with a
 against the 5,300,000 um2 that the specification allows, and the outline is
 1.50:1.
 
+Since release 1.2 the outline is frozen. The netlist of the folded sources
+gave a core of 2,792.20 x 1,860.48 um (die 2,812.32 x 1,881.36 um, run 20),
+and the script now takes that size from the settings and prints the
+utilization that it gives. The first netlist with the capture gate would
+have made the die one site narrower, and its east strap ends would then have
+missed the chip's feed points, which sign-off's IR check reads at
+x = 2,811.98 um.
+
 Up to run 11 the script chose the row count so that the SRAM top edges sat
 0.8 um above a multiple of 6.9 um, a rule carried over from an earlier sky130
 block. We looked for the grid behind it and found none. The rows (2.72 um), the
