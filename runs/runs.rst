@@ -236,6 +236,15 @@ the core. Sign-off's own figures are in each run's record.
      - 1
      - 594,890
      - 50.8%
+   * - 25 capture gate, clean checkout
+     - signoff (to lvs)
+     - +0.452
+     - 0
+     - +0.107
+     - 0
+     -
+     - 591,041
+     - 50.8%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
