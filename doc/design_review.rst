@@ -400,9 +400,11 @@ unpatched engine against its own netlist either.
 Surviving mutants of release 1.2
 --------------------------------
 
-Sign-off's draw on the release 1.2 RTL leaves seven survivors. Mutants 0, 7
-and 95 are release 1.0's, and 105 is release 1.0's 104 under a new number
-(above). Three fall on the burst enables. Each changes only when a burst gate
+Sign-off's draw on the RTL after the review left seven survivors (runs 23
+and 24). Mutants 0, 7 and 95 are release 1.0's, and 105 is release 1.0's 104
+under a new number (above). Three fell on the burst enables. On the release
+RTL, with the capture gate, the same draw leaves six (run 26): mutant 102
+now hangs the reset_dsp run, and mutant 24 sits at line 238. Each changes only when a burst gate
 opens or closes, which no port or ring field shows, and sign-off's runs see
 the gates only at the ports. The patch of each is kept in tests/cases, and
 every run of ``make bench`` and ``make bench-gates`` was run on a copy of the
@@ -431,7 +433,8 @@ RTL with it applied.
        it, the gate check included.
    * - M24
      - low
-     - Mutant 24, murter_rft line 221 (dsp_tail): bit 0 of the next hold
+     - Mutant 24, murter_rft line 221, line 238 on the release RTL
+       (dsp_tail): bit 0 of the next hold
        count stuck at 0, so the clk_dsp hold lasts 8 edges in place of 16.
      - None. Written argument, not a proof, as for M1: the causes of the
        clk_dsp hold (dsp_burst_on, the configuration handshake, the reset
@@ -445,7 +448,10 @@ RTL with it applied.
        work and holds the clk_sym burst gate, and through dsp_burst_on the
        clk_dsp one, open.
      - None in the design: the gates stay open, and nothing else changes.
-       Sign-off's runs carry no gate check, so they can't fail it.
+       Sign-off's runs carry no gate check, so they could not fail it.
+       With the capture gate, whose enable reads the same term, the mutant
+       also changes the capture unit's own edges, and sign-off's reset_dsp
+       run hangs on it (run 26).
      - ``mutant_102_capture_active.patch``. The gate check fails the
        workload run of ``make bench`` on both burst gates, and every run of
        ``make bench-gates``.
