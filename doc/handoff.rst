@@ -622,3 +622,200 @@ These slacks are the router's extraction read by its timer, as for 1.0, so
 they differ a little from sign-off's. The hold buffer table per path class of
 release 1.1 is in run 19's record.
 
+Release 1.2
+-----------
+
+``make handoff`` writes release 1.2's views with the same commands from its
+final layout (run 26, commit 07220a0), and ``make handoff-check`` reads all 16
+back. The outline is the baseline layout's (run 20), 2,812.32 x 1,881.36 um,
+one site (0.46 um) narrower than releases 1.0 and 1.1, whose flow sized the
+core from an earlier netlist (the physical note, Outline). The pins keep their
+edges and order, and the netlist, the timing models, the SPEF files and the
+GDS are new. The burst gates sit inside the block's trees, so the models carry
+them only in their insertion arcs. The read-back:
+
+.. code-block:: text
+
+   view netlist  murter_rft.v: 434,474 instances, 55,347 with timing (7 SRAMs, 8,877 scan flops) and 379,127 fill and tap cells, 44,850 nets, 165 ports
+   view timing   func: ss setup +0.305, ss hold +0.567, tt setup +2.139, tt hold +0.238, ff setup +2.423, ff hold +0.117 ns
+   view timing   shift: ss setup +9.126, ss hold +0.555, tt setup +16.036, tt hold +0.232, ff setup +18.039, ff hold +0.114 ns
+   view lef      murter_rft.lef: 2812.32 x 1881.36 um, 165 signal pins on met2 and met3, power on met5, 8 obstructions (8 over the whole block: nwell pwell li1 met1 met2 met3 met4 met5)
+   view model    func port slacks of the block as one cell: ss hold in +1.432 out +4.270, tt hold in +0.785 out +2.142, ff hold in +0.479 out +1.294 ns, at most 0.003 ns from the netlist's, 15 check_setup warnings, all expected
+   handoff-check PASS: 16 views in build/handoff read without error
+
+These slacks are the router's extraction read by its timer, so they differ a
+little from sign-off's (run 26: setup +0.404 ns at ss, hold +0.103 ns).
+
+Hold buffers and hold slack of release 1.2, from ``make hold-table`` on the
+same layout, with the same definitions as above. Clock gate enables are a
+class of their own since release 1.2: the cap_valid port reaches the enables
+of the clk_sym burst gate and the capture gate, and the hold repair buffers
+that path for the gates' own hold checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers
+     - area (um2)
+     - standard-cell area (um2)
+     - share (%)
+     - limit (%)
+   * - 1223
+     - 6925
+     - 589493
+     - 1.17
+     - 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - hold buffers
+     - area (um2)
+     - func ss
+     - func tt
+     - func ff
+     - shift ss
+     - shift tt
+     - shift ff
+     - setup, func ss
+   * - crossing clk_sym to clk_dsp
+     - 311
+     - 1204
+     - 0.567
+     - 0.238
+     - 0.117
+     - n/a
+     - n/a
+     - n/a
+     - 1.089
+   * - crossing clk_dsp to clk_sym
+     - 61
+     - 250
+     - 1.059
+     - 0.478
+     - 0.272
+     - n/a
+     - n/a
+     - n/a
+     - 0.949
+   * - register, one clock
+     - 126
+     - 826
+     - 0.649
+     - 0.288
+     - 0.151
+     - 0.555
+     - 0.232
+     - 0.114
+     -
+   * - crossing with clk_ring
+     - 52
+     - 329
+     - no hold check
+     - no hold check
+     - no hold check
+     - n/a
+     - n/a
+     - n/a
+     -
+   * - SRAM input pins
+     - 0
+     - 0
+     - 0.722
+     - 0.392
+     - 0.240
+     - 0.722
+     - 0.392
+     - 0.240
+     -
+   * - scan pins (SCD, SCE)
+     - 249
+     - 1132
+     - 0.629
+     - 0.295
+     - 0.159
+     - 0.629
+     - 0.295
+     - 0.159
+     -
+   * - from input ports
+     - 285
+     - 2595
+     - 1.432
+     - 0.785
+     - 0.479
+     - 10.500
+     - 9.268
+     - 8.824
+     -
+   * - to output ports
+     - 0
+     - 0
+     - 4.269
+     - 2.142
+     - 1.294
+     - 0.845
+     - 0.416
+     - 0.244
+     -
+   * - clock gate enables
+     - 0
+     - 0
+     - 1.661
+     - 0.839
+     - 0.521
+     - 1.661
+     - 0.839
+     - 0.521
+     -
+   * - several: register, one clock + crossing with clk_ring
+     - 101
+     - 388
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + from input ports
+     - 29
+     - 154
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + scan pins (SCD, SCE)
+     - 8
+     - 39
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: from input ports + clock gate enables
+     - 1
+     - 9
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - all hold buffers, all paths
+     - 1223
+     - 6925
+     - 0.567
+     - 0.238
+     - 0.117
+     - 0.555
+     - 0.232
+     - 0.114
+     -

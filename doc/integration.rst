@@ -10,7 +10,8 @@ with the block are in the hand-off document.
 
 Figures are from run 16, the release layout that ``make signoff`` built from a
 clean checkout of commit 6ad3aee, with its sign-off reports and the project's
-checks, unless a line says otherwise.
+checks, unless a line says otherwise. Releases 1.1 and 1.2 have sections of
+their own at the end, with the figures in which they differ.
 
 Clocks
 ------
@@ -389,6 +390,98 @@ checkout), where they differ from 1.0's:
 
 The hand-off views of release 1.1 come from ``make eco-handoff`` at commit 38605f3.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function at every port and ring field, on a
+new layout, with the clocks of clk_sym
+and clk_dsp stopped between bursts. Two burst gates at the roots of the two
+trees stop every register of those domains except the reset synchronizers,
+the reset-state chains, the three clk_sym/clk_dsp crossings and the burst
+enables, and a third gate stops the capture unit through a burst's passes
+(plan, Power between bursts). clk_ring runs as before.
+
+The outline is that of the baseline layout (run 20), 2,812.32 x 1,881.36 um,
+one site (0.46 um) narrower than releases 1.0 and 1.1: the flow sized the core
+from the netlist until release 1.2 froze it at the baseline's size. The SRAMs
+and the pins keep their edges and order, but the pin positions were not
+compared with release 1.0's LEF, so a chip floorplan made for 1.0 must take
+its LEF again from release 1.2's views.
+
+For the gating the chip needs to do nothing. clk_sym and clk_dsp must keep running
+between bursts, since the block stops its own trees and must see the next
+window's first beat. These wake the block, and each keeps both gates open
+until 16 edges after it ends:
+
+* cap_valid high. The clk_sym gate passes the very edge that samples it, so
+  a window may start unannounced, as before, and no beat is lost.
+* tap_ack high, which a canceller may hold for any number of cycles.
+* rst_sym_n or rst_dsp_n, for which the gates open within three edges.
+* the configuration handshake between the engine and the ring.
+
+In the testbench's workload run the clk_sym gate passes its last edge 18
+clk_sym cycles after the ack of a burst's last write, and the clk_dsp gate 31,
+and the gate check holds both to 64. Each reset must be held low for at least four cycles
+of its own clock (interface, Resets). This holds for releases 1.0 and 1.1 as
+well, which have the same reset synchronizers.
+
+Power at tt, each figure an estimate since the SRAM view is typical only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - baseline (run 20, release 1.1's function)
+     - release 1.2 (run 26)
+   * - between bursts, middle 30 us of a 60 us spell (``make power-spell``)
+     - 17.54 mW
+     - 2.934 mW (16.7% of the baseline)
+   * - workload, with 5 mW for each SRAM (sign-off power)
+     - 120.04 mW
+     - 119.27 mW
+   * - average over a 20 ms refresh period
+     - 26.44 mW
+     - 13.03 mW
+   * - registers without a clock edge between bursts
+     - 6,440 of 9,083
+     - 8,571 of 9,094
+
+The average takes an eight-pass burst of 1.736 ms at the workload's power
+and the rest of the period at the power between bursts (plan, Power between
+bursts).
+
+Release 1.2's other figures, from run 26 (``make signoff`` from a clean
+checkout of 07220a0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+   * - setup slack at ss, hold slack (worst corner)
+     - +0.404 ns, +0.103 ns
+   * - clk_sym insertion at ss (mean), at tt and ff (mean)
+     - 3.276 to 3.375 ns (3.302), 1.799 ns, 1.199 ns
+   * - clk_dsp insertion at ss (mean), at tt and ff (mean)
+     - 3.131 to 3.397 ns (3.285), 1.779 ns, 1.189 ns
+   * - clk_ring insertion at ss (mean)
+     - 3.214 to 3.290 ns (3.283)
+   * - scan_clk insertion in shift at ss (mean)
+     - 3.824 to 4.090 ns (3.978)
+   * - skew at ss, clk_sym and clk_dsp
+     - 0.100 ns, 0.266 ns
+   * - crossing offset at ss, tt and ff
+     - 0.066, 0.031, 0.020 ns (142 pairs)
+   * - hold buffers
+     - 1,223 cells, 1.17%
+   * - scan chains
+     - 8 chains of 1,109 or 1,110 flops
+   * - static IR drop on the workload at tt
+     - 1.35% (24.4 mV, VPWR), 1.26% (22.7 mV, VGND)
+
+The hand-off views of release 1.2 come from ``make handoff`` on that layout,
+and the hand-off document gives them with the hold table.
+
 Open items
 ----------
 
@@ -414,6 +507,18 @@ Open items
        kit's black boxes.
    * - scan test
      - Only shifting was simulated. No patterns and no fault coverage.
+   * - DRC of release 1.2
+     - Run 26's layout has one npc.2 marker, where an and2_0 abuts a buf_1,
+       so release 1.2 is not signed off. The flow now pads and2_0, and that
+       layout has not been through sign-off.
+   * - outline of release 1.2
+     - One site (0.46 um) narrower than 1.0's and 1.1's. Take the LEF of
+       release 1.2's views.
+   * - short resets
+     - Each reset must be held low for four cycles of its own clock
+       (interface, Resets). A shorter rst_dsp_n pulse can let a cap_start in
+       the first two clk_sym cycles after the release open a window that is
+       counted lost, in every release.
    * - fault W8 of release 1.0
      - Release 1.0 writes wrong taps, or hangs with pass_count 0, when the
        first tap read of a later burst is answered after its window has

@@ -532,3 +532,83 @@ Unchecked and weak points
   model's step selection is checked only by the vectors' own assertions and by
   the 1.1 bench against the RTL.
 
+
+Release 1.2
+-----------
+
+The checks of release 1.2, and where each was last run. Run 26 is ``make
+signoff`` of the release commit from a clean checkout, which runs the first
+six rows itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - target
+     - judged
+     - result
+   * - ``xcheck``
+     - no unknown output once the resets have acted
+     - run 26: PASS
+   * - ``scan-shift``
+     - the eight chains shift bit exact
+     - run 26: PASS, 8 chains of 1,109 or 1,110 flops bit exact
+   * - ``clock-report``
+     - insertion, skew and crossing offset, 15 targets
+     - run 26: PASS, 15 of 15 (crossing offset 0.066 ns at ss)
+   * - ``hold-table``
+     - hold buffers within 8%, each in a path class (now with a class for
+       clock gate enables)
+     - run 26: PASS, 1,223 buffers, 1.17%
+   * - ``check-floorplan``
+     - utilization, SRAMs, keep-outs, pins, chains, layers
+     - run 26: PASS
+   * - ``power-spell``
+     - the idle stretch at most 25% of the baseline's 17.541 mW at tt
+     - run 26: PASS, 2.934 mW, 16.7% of the baseline
+   * - ``power-spell-bad``
+     - swapped activity files, a pin without activity, a cell without a
+       class and a fifth of the stretch as baseline must each be refused
+     - PASS on run 21's files (the same scripts)
+   * - ``bench``
+     - the twelve runs of the locked testbench, and the clock gate check of
+       the workload run on all 18 gates
+     - PASS on the release RTL, in CI on commit 4b482c7
+   * - ``bench-gates``
+     - the gate testbench's five runs, every run under the gate check
+     - PASS on the release RTL, in CI on commit 4b482c7
+   * - ``clock-gates-bad``
+     - lane group 3 held open, the clk_dsp burst gate held open, the clk_sym
+       burst gate opened late: each fails the workload run on its gate
+     - PASS on the release RTL (commit 274a2cf)
+   * - ``bench-gates-bad``
+     - the clk_sym burst gate opened late, the first-stage reset terms taken
+       out, the clk_dsp burst gate held open: each fails its named run
+     - PASS on the release RTL (commit 274a2cf)
+   * - ``bench-4state``
+     - the twelve runs in the four-state simulator, with the gate check
+     - PASS on the RTL of commit 20276c8, before the capture gate; not run
+       since
+   * - ``bench-bad``
+     - the four broken copies of release 1.1
+     - PASS in CI on commit 4b482c7
+   * - ``hold-table-class-bad``
+     - a hold buffer whose load is cut fails the hold table
+     - PASS on run 21's layout
+   * - ``handoff``, ``handoff-check``
+     - all 16 views read back
+     - PASS on run 26's layout, through a working build that links its files (16 views)
+
+Not run on release 1.2: ``clock-report-bad``, ``scan-shift-bad``,
+``xcheck-bad``, ``check-floorplan-bad``, ``handoff-check-bad``,
+``equiv-synth`` and ``clock-pairs``. The scripts they test changed only in
+the hold table (a new class) and the power breakdown.
+
+* The gate check runs in ``make bench`` and ``make bench-gates``, not in
+  sign-off's runs: sign-off runs the gate testbench without it, since its
+  mutation check reads the RTL with the gate wrapper's instances dissolved.
+* The gate testbench's readiness check after a short rst_dsp_n pulse looks at
+  the fourth clk_sym edge only (review item W9).
+* The power breakdown counts a register as stopped when it draws under 1 nW.
+  16 registers of the writeback draw 2.3 uW in all between bursts although
+  their clock is gated, and are counted as running.

@@ -245,6 +245,15 @@ the core. Sign-off's own figures are in each run's record.
      -
      - 591,041
      - 50.8%
+   * - 26 release 1.2, clean checkout
+     - signoff
+     - +0.404
+     - 0
+     - +0.103
+     - 0
+     - 1
+     - 589,493
+     - 50.7%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
@@ -252,8 +261,8 @@ other domain. Runs 10 and 11 have the same RTL as run 09. Run 11 is run 10's flo
 ``make signoff`` from a clean checkout, and its slacks are sign-off's. Run 12 synthesizes the
 frozen RTL at 112 lanes and stops there, so its area is synthesis's and it has no layout figures.
 Run 13 kept no timing or area figures (its build was replaced by run 15's before they were read). Run 20 has release 1.1's function in the sources, and its slacks are sign-off's. Runs 21 on have the
-burst gates of release 1.2; where a run did not reach sign-off, its slacks and area are the flow's, and
-runs 24 on are sign-off's.
+burst gates of release 1.2. Runs 21 to 23 and 25 give the flow's slacks and area, and runs 24 and 26
+sign-off's.
 Run 14 reports the power of run 11's final layout over the bench's idle window between two
 bursts, and builds no layout of its own. Runs 13, 15 and 16 have the frozen RTL, and the slacks of runs 15 and 16
 are sign-off's. Run 16 is ``make signoff`` of run 15's flow from a clean checkout
