@@ -587,8 +587,7 @@ six rows itself.
      - PASS on the release RTL (commit 274a2cf)
    * - ``bench-4state``
      - the twelve runs in the four-state simulator, with the gate check
-     - PASS on the RTL of commit 20276c8, before the capture gate; not run
-       since
+     - PASS on the release RTL (twelve runs, 42 s)
    * - ``bench-bad``
      - the four broken copies of release 1.1
      - PASS in CI on commit 4b482c7
