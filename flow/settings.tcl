@@ -8,9 +8,9 @@ set ::flow(seed) 1
 set ::flow(site) unithd
 set ::flow(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
 set ::flow(tie_cell) sky130_fd_sc_hd__conb_1
-# Cells that take a free site on each side at every legalization: the tie cell, and and2_0 and
-# o21ai_0, whose npc shapes broke npc.2 where an and2_0 abutted an o21ai_0 (run 24) and a buf_1 (run 26)
-set ::flow(padded_cells) {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
+# Cells that take a free site on each side at every legalization: the tie cell, and o21ai_0, whose
+# npc layer broke npc.2 beside a mirrored and2_0 (run 24) as it does beside the tie cell
+set ::flow(padded_cells) {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set ::flow(sram_master) sky130_sram_2kbyte_1rw1r_32x512_8
 set ::flow(dont_use) {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sedf*}
 
