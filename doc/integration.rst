@@ -509,8 +509,8 @@ Open items
      - Only shifting was simulated. No patterns and no fault coverage.
    * - DRC of release 1.2
      - Run 26's layout has one npc.2 marker, where an and2_0 abuts a buf_1,
-       so release 1.2 is not signed off. The flow now pads and2_0, and that
-       layout has not been through sign-off.
+       so release 1.2 is not signed off. Padding and2_0 is the likely mend,
+       and its first run stopped on a fault of the ECO (run 27).
    * - outline of release 1.2
      - One site (0.46 um) narrower than 1.0's and 1.1's. Take the LEF of
        release 1.2's views.

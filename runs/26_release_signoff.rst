@@ -41,10 +41,9 @@ The project's checks of the same make target:
 The npc.2 marker lies where the and2_0 _33771_ at (1834.94, 677.28) abuts the
 buf_1 rebuffer48151 to its west, both in orientation FS. Run 24's marker was
 an and2_0 beside an o21ai_0, so and2_0 is the cell common to both, and its
-npc shape must come within 0.27 um of its neighbour's. The flow now pads and2_0
-at every legalization (51 cells on this layout, commit b5da9a9); that
-layout had not been through sign-off when this record was written, so the
-marker stays in ``signoff/pending``.
+npc shape must come within 0.27 um of its neighbour's. Padding and2_0 at every
+legalization (51 cells on this layout) was tried in run 27, which stopped in
+the ECO, so the marker stays in ``signoff/pending``.
 
 The record figures were written to runs/signoff.csv by this run (the layout
 moved them, as every new layout does), and the checkout holds them.

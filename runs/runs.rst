@@ -254,6 +254,15 @@ the core. Sign-off's own figures are in each run's record.
      - 1
      - 589,493
      - 50.7%
+   * - 27 and2_0 padding, clean checkout
+     - eco (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
