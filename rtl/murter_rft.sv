@@ -205,7 +205,7 @@ module murter_rft (
 
   rft_clock_gate #(
       .OPEN_CYCLES (0),
-      .CLOSE_CYCLES(64),
+      .CLOSE_CYCLES(2),
       .PASSES      (1'b0)
   ) u_capture_gate (
       .clk        (sym_gated_clock),

@@ -222,7 +222,9 @@ module rft_capture (
   // Work left for a coming edge: a registered beat, the settling count, an
   // open window, a carried loss count, a tag waiting for its launch or its
   // spacing, and the live flag after a reset. Between windows none is set,
-  // and every register above then holds on its edges.
+  // and every register above then holds on its edges, except the port's
+  // start, err and tx copies, which follow the bus but are read only with
+  // valid_q.
   assign active = valid_q || !ready || window_active || lost_carry || tag_pending || (tag_quiet != '0) || !tag_live;
 
 endmodule

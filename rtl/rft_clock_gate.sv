@@ -9,7 +9,8 @@
 // the ack of a burst's last write, or after the last clk_sym edge that samples
 // tap_ack high if that comes later, until the next window's start beat.
 // PASSES: 1 for a gate that passes edges during a burst's passes, 0 for one
-// that stays closed through them.
+// that passes none there, except on the 33 clk_sym edges after a cap_valid
+// beat or a reset, which the capture unit may need for the beat and its tag.
 
 module rft_clock_gate #(
     parameter int OPEN_CYCLES  = -1,

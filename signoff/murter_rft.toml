@@ -211,4 +211,4 @@ max = 120.04
 top = "rft_gates_tb"
 files = ["tb/rft_canceller_model.sv", "tb/rft_ring_master.sv", "tb/rft_gates_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=phases", "+test=short_resets", "+test=reset_mid_pass", "+test=ring_reset", "+test=slow_ack"]
+plusargs = ["+test=phases", "+test=short_resets", "+test=reset_mid_pass", "+test=ring_reset", "+test=slow_ack", "+test=passes_beats"]

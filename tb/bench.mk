@@ -5,9 +5,9 @@ BENCH_BUILD ?= build/tb
 BENCH_THREADS ?= 3
 BENCH_PERIOD_NS ?= 12
 BENCH_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/murter_rft_tb.sv
-# The clock gate check reaches into the design by hierarchical names, which sign-off's own runs
-# of the bench do not allow, so only these builds bind it in.
-BENCH_FILES := $(BENCH_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_murter_rft_tb.sv
+# The clock gate check and the capture shadow reach into the design by hierarchical names, which
+# sign-off's own runs of the bench do not allow, so only these builds bind them in.
+BENCH_FILES := $(BENCH_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_murter_rft_tb.sv tb/rft_capture_shadow.sv
 # A layout's netlist runs the bench with the idle dump in place of the monitor
 BENCH_DUMP_FILES := $(BENCH_SOURCES) tb/rft_burst_phases.sv tb/rft_idle_dump.sv
 BENCH_VECTORS := $(wildcard tests/cases/*.hex)
@@ -62,7 +62,9 @@ bench: $(BENCH_BIN) $(BENCH_VECTORS)
 	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
 	    printf '%-28s %6.1f s  %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}"; \
 	    grep '^FIGURE\|^CLOCK GATES' $$log || true; \
-	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	    shadow=$$(grep -m 1 '^CAPTURE SHADOW' $$log); \
+	    echo "$${shadow:-CAPTURE SHADOW not reported}"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ -z "$$shadow" ]; then \
 	        grep -m 20 'ERROR\|Error' $$log; exit 1; \
 	    fi; \
 	done
@@ -163,8 +165,8 @@ GATES_TOP := rft_gates_tb
 GATES_BUILD ?= build/bench_gates
 GATES_THREADS ?= 3
 GATES_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/rft_gates_tb.sv
-GATES_FILES := $(GATES_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_rft_gates_tb.sv
-GATES_RUNS := test=phases test=short_resets test=reset_mid_pass test=ring_reset test=slow_ack
+GATES_FILES := $(GATES_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_rft_gates_tb.sv tb/rft_capture_shadow.sv
+GATES_RUNS := test=phases test=short_resets test=reset_mid_pass test=ring_reset test=slow_ack test=passes_beats
 GATES_SRAM_COPY := $(GATES_BUILD)/$(notdir $(BENCH_SRAM_MODEL))
 GATES_BIN := $(GATES_BUILD)/obj/V$(GATES_TOP)
 
@@ -181,7 +183,8 @@ $(GATES_BIN): $(GATES_SRAM_COPY) $(RTL_FILES) $(GATES_FILES)
 	    $(BENCH_CELLS) $(GATES_SRAM_COPY) $(RTL_FILES) $(GATES_FILES) > $(GATES_BUILD)/build.log 2>&1 \
 	    || { tail -40 $(GATES_BUILD)/build.log; exit 1; }
 
-# One line for each run, with the phases at which its windows started on closed gates
+# One line for each run, with the phases at which its windows started on closed gates, and the
+# capture shadow's count below it
 bench-gates: $(GATES_BIN) $(BENCH_VECTORS)
 	@mkdir -p $(GATES_BUILD)/logs
 	@failed=0; \
@@ -195,9 +198,11 @@ bench-gates: $(GATES_BIN) $(BENCH_VECTORS)
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
 	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
 	    starts=$$(grep -m 1 '^CLOCK GATES start beats' $$log | sed 's/.*: //'); \
+	    shadow=$$(grep -m 1 '^CAPTURE SHADOW' $$log); \
 	    printf '%-20s %6.1f s  %s, start beats on closed gates %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" \
 	        "$${starts:-not reported}"; \
-	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ -z "$$starts" ]; then \
+	    echo "  $${shadow:-CAPTURE SHADOW not reported}"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ -z "$$starts" ] || [ -z "$$shadow" ]; then \
 	        grep -m 10 'ERROR' $$log; failed=1; \
 	    fi; \
 	done; \
@@ -205,16 +210,22 @@ bench-gates: $(GATES_BIN) $(BENCH_VECTORS)
 
 # Clock gating bench on broken copies of the RTL
 # Each case is patch:run:gate:words. The run must fail with an error that holds the words (underscores
-# for spaces), after "clock gate rft_gates_tb.dut.GATE" where a gate is named.
+# for spaces, two for an underscore), after "clock gate rft_gates_tb.dut.GATE" where a gate is named.
+# GATES_BAD_JOBS cases build and run at a time.
 GATES_BAD_THREADS := 2
+GATES_BAD_JOBS ?= 3
 GATES_BAD := clock_gate_sym_burst_late:test=phases:u_burst_gate_sym:did_not_open \
     clock_gate_reset_first_dropped:test=short_resets:-:edge_4_after_the_release \
-    clock_gate_dsp_burst_open:test=phases:u_burst_gate_dsp:toggled
+    clock_gate_dsp_burst_open:test=phases:u_burst_gate_dsp:toggled \
+    clock_gate_capture_burst_end:test=phases:-:capture_shadow:_burst__count_is_0_on_the_gated_clock \
+    clock_gate_capture_dsp_reset:test=short_resets:-:capture_shadow:_beat__send_is_1_on_the_gated_clock \
+    capture_active_no_tag:test=phases:-:capture_shadow:_tag__live_is_0_on_the_gated_clock \
+    capture_active_no_quiet:test=phases:-:capture_shadow:_tag__quiet_is_f_on_the_gated_clock
 GATES_BAD_PATCHES := $(foreach case,$(GATES_BAD),tests/cases/$(firstword $(subst :, ,$(case))).patch)
 
 bench-gates-bad: $(RTL_FILES) $(GATES_FILES) $(BENCH_VECTORS) $(GATES_BAD_PATCHES)
 	@rm -rf $(GATES_BUILD)/bad
-	@for case in $(GATES_BAD); do \
+	@running=0; for case in $(GATES_BAD); do \
 	    name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; build=$(GATES_BUILD)/bad/$$name; \
 	    mkdir -p $$build/rtl; \
 	    cp $(RTL_FILES) $$build/rtl/; \
@@ -223,11 +234,12 @@ bench-gates-bad: $(RTL_FILES) $(GATES_FILES) $(BENCH_VECTORS) $(GATES_BAD_PATCHE
 	        RTL_FILES="$(addprefix $$build/rtl/,$(notdir $(RTL_FILES)))" > $$build/make.log 2>&1 \
 	      && $$build/obj/V$(GATES_TOP) +$$run +period_ns=$(BENCH_PERIOD_NS) > $$build/run.log 2>&1; \
 	      echo $$? > $$build/status ) & \
+	    running=$$((running + 1)); [ $$running -lt $(GATES_BAD_JOBS) ] || { wait; running=0; }; \
 	done; wait; \
 	failed=0; \
 	for case in $(GATES_BAD); do \
 	    name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; rest=$${rest#*:}; gate=$${rest%%:*}; \
-	    words=$$(echo $${rest#*:} | tr _ ' '); build=$(GATES_BUILD)/bad/$$name; log=$$build/run.log; \
+	    words=$$(echo $${rest#*:} | sed 's/__/\n/g; s/_/ /g; s/\n/_/g'); build=$(GATES_BUILD)/bad/$$name; log=$$build/run.log; \
 	    if [ "$$gate" = - ]; then message="$$words"; else message="clock gate $(GATES_TOP).dut.$$gate $$words"; fi; \
 	    if [ ! -x $$build/obj/V$(GATES_TOP) ]; then \
 	        tail -5 $$build/make.log; echo "bench-gates-bad FAIL $$name: did not build"; failed=1; continue; \

@@ -26,6 +26,19 @@ module rft_gate_monitor #(
   localparam int TRANSFERS = 448;
   localparam int NOT_READY_EDGES = 4;
 
+  // A gate with PASSES 0 may pass edges in the passes up to this many clk_sym edges after a beat or
+  // a reset, because rft_capture, the unit behind u_capture_gate, needs them. Edge 0 is the latest
+  // edge that samples a beat or finds a reset port low, or for a pulse between edges the first edge
+  // after it falls. valid_q takes the beat on edge 0. The symbol index, the framing, the counts and
+  // the tag's value and pending flag step on edge 1, and a carried loss count on edge 2. The last tag
+  // event comes on edge 2 at the latest, where a window open at the beat is lost to the gap, and
+  // where a clk_dsp reset, two flops late on dsp_running, loses it. The tag launches once tag_quiet
+  // is 0, which a launch on edge 2 holds off to edge 18, and tag_quiet then counts down 15 edges to
+  // reach 0 on edge 33. After a clk_sym reset the unit leaves its reset on edge 2, tag_quiet reaches
+  // 0 on edge 17 and tag_live rises on edge 18, and after either reset the settling count is ready
+  // by edge 12.
+  localparam int CAPTURE_TAIL_EDGES = 33;
+
   string test;
   bit    judging;
   real   period_ns;
@@ -112,6 +125,10 @@ module rft_gate_monitor #(
   realtime dsp_rise;
   realtime aligned_time;
 
+  // The clk_sym edge that samples the latest beat, and the latest edge that sees a reset. -1 is none.
+  realtime beat_time;
+  realtime reset_edge_time;
+
   always @(posedge clk_dsp)
     dsp_rise = $realtime;
 
@@ -139,18 +156,23 @@ module rft_gate_monitor #(
     sym_period = 0;
     dsp_rise = -1.0;
     aligned_time = 0;
+    beat_time = -1.0;
+    reset_edge_time = -1.0;
 
     forever begin
       @(posedge clk_sym);
       sym_period = $realtime - edge_time;
       edge_time = $realtime;
-      if (rst_sym_n !== 1'b1 || rst_dsp_n !== 1'b1)
+      if (rst_sym_n !== 1'b1 || rst_dsp_n !== 1'b1) begin
         release_edges = 0;
-      else if (release_edges < NOT_READY_EDGES)
+        reset_edge_time = edge_time;
+      end else if (release_edges < NOT_READY_EDGES)
         release_edges++;
       #(period_ns / 4.0);
       if (dsp_rise == edge_time)
         aligned_time = edge_time;
+      if (cap_valid === 1'b1)
+        beat_time = edge_time + sym_period;
       if (judge_start_next) begin
         judge_start_next = 0;
         -> start_judged;
@@ -230,6 +252,7 @@ module rft_gate_monitor #(
 
   always @(negedge rst_sym_n or negedge rst_dsp_n) begin
     release_edges = 0;
+    reset_edge_time = edge_time + sym_period;
     busy = 0;
     passing = 1'b0;
     passing_next = 0;
@@ -242,6 +265,15 @@ module rft_gate_monitor #(
       -> reset_judged;
     end
   end
+
+  // Whether the capture unit may still need the clk_sym edge at this time for a beat or a reset
+  function automatic bit capture_tail(realtime edge_at);
+    realtime latest;
+    latest = beat_time > reset_edge_time ? beat_time : reset_edge_time;
+    if (latest < 0 || sym_period == 0)
+      return 0;
+    return $rtoi((edge_at - latest) / sym_period + 0.5) <= CAPTURE_TAIL_EDGES;
+  endfunction
 
   function automatic void gate_near(string name, realtime rise);
     if (near_gate == "") begin
@@ -293,6 +325,7 @@ module rft_gate_monitor #(
   int     idle_judged [$];
   int     passes_judged [$];
   int     starts_judged [$];
+  longint tail_judged [$];
   bit     reported [$];
   int     name_count [string];
   longint pass_toggles;
@@ -309,14 +342,17 @@ module rft_gate_monitor #(
     idle_judged.push_back(0);
     passes_judged.push_back(0);
     starts_judged.push_back(0);
+    tail_judged.push_back(0);
     reported.push_back(0);
     return names.size() - 1;
   endfunction
 
-  function automatic void gate_judged(int gate, int windows, int passes, int start_beats, longint toggles);
+  function automatic void gate_judged(int gate, int windows, int passes, int start_beats, longint toggles,
+                                      longint tail_edges);
     idle_judged[gate] = windows;
     passes_judged[gate] = passes;
     starts_judged[gate] = start_beats;
+    tail_judged[gate] = tail_edges;
     reported[gate] = 1;
     pass_toggles += toggles;
   endfunction
@@ -406,9 +442,11 @@ module rft_gate_monitor #(
       $display("CLOCK GATES %0d gates found, %0d checked, %0d idle windows and %0d start beats checked, %0d rising edges seen in passes",
                names.size(), checked, idle_windows, starts, pass_toggles);
       foreach (order[i])
-        $display("CLOCK GATES   %s OPEN_CYCLES %0d, CLOSE_CYCLES %0d, PASSES %0d, idle windows %0d, pass stretches %0d, start beats %0d",
+        $display("CLOCK GATES   %s OPEN_CYCLES %0d, CLOSE_CYCLES %0d, PASSES %0d, idle windows %0d, pass stretches %0d, start beats %0d%s",
                  names[order[i]], open_cycles[order[i]], close_cycles[order[i]], passes[order[i]],
-                 idle_judged[order[i]], passes_judged[order[i]], starts_judged[order[i]]);
+                 idle_judged[order[i]], passes_judged[order[i]], starts_judged[order[i]],
+                 passes[order[i]] ? "" : $sformatf(", edges in passes within %0d of a beat or reset %0d",
+                                                   CAPTURE_TAIL_EDGES, tail_judged[order[i]]));
       $display("CLOCK GATES start beats with every gate closed for %0.0f ns: %s; %0d with a gate open",
                quiet_ns, phase_counts(closed_starts[0], closed_starts[1], closed_starts[2]), open_starts);
       if (resets_seen > 0)
@@ -447,7 +485,9 @@ module rft_gate_check #(
   int      idle_edges;
   realtime idle_from;
   int      pass_edges;
-  realtime pass_first;
+  int      stray_edges;
+  longint  tail_edges;
+  realtime stray_first;
   bit      idle_open;
   bit      passes_open;
   int      idle_windows;
@@ -471,7 +511,9 @@ module rft_gate_check #(
     idle_edges = 0;
     idle_from = 0;
     pass_edges = 0;
-    pass_first = 0;
+    stray_edges = 0;
+    tail_edges = 0;
+    stray_first = 0;
     idle_open = 0;
     passes_open = 0;
     idle_windows = 0;
@@ -484,6 +526,7 @@ module rft_gate_check #(
 
   // Rising edges in the closed stretch, in the passes, and the latest few for the start checks
   // A later tap_ack moves the start of the closed stretch, and the edges before it no longer count.
+  // An edge in the passes that the capture unit may need for a beat or a reset is no stray edge.
   always @(posedge gated_clk) begin
     if (u_gate_monitor.idle === 1'b1 && u_gate_monitor.idle_cycles >= CLOSE_CYCLES) begin
       if (idle_from != u_gate_monitor.ack_time)
@@ -492,9 +535,14 @@ module rft_gate_check #(
       idle_edges++;
     end
     if (u_gate_monitor.passing === 1'b1) begin
-      if (pass_edges == 0)
-        pass_first = $realtime;
       pass_edges++;
+      if (u_gate_monitor.capture_tail($realtime))
+        tail_edges++;
+      else begin
+        if (stray_edges == 0)
+          stray_first = $realtime;
+        stray_edges++;
+      end
     end
     if (OPEN_CYCLES >= 0) begin
       rises.push_back($realtime);
@@ -528,7 +576,8 @@ module rft_gate_check #(
   end
 
   // Passes
-  // A gate with PASSES 1 must pass an edge in the passes of every burst, and one with PASSES 0 none.
+  // A gate with PASSES 1 must pass an edge in the passes of every burst, and one with PASSES 0 none
+  // but those after a beat or a reset.
   always @(posedge u_gate_monitor.passing)
     passes_open = 1;
 
@@ -538,12 +587,14 @@ module rft_gate_check #(
       if (PASSES && pass_edges == 0)
         u_gate_monitor.fail($sformatf("clock gate %s did not toggle in the passes of burst %0d", name,
                                       pass_stretches));
-      if (!PASSES && pass_edges != 0)
-        u_gate_monitor.fail($sformatf("clock gate %s toggled %0d times in the passes of burst %0d, first at %0.1f ns",
-                                      name, pass_edges, pass_stretches, pass_first));
+      if (!PASSES && stray_edges != 0)
+        u_gate_monitor.fail($sformatf("clock gate %s toggled %0d times in the passes of burst %0d more than %0d clk_sym cycles after a beat or a reset, first at %0.1f ns",
+                                      name, stray_edges, pass_stretches, u_gate_monitor.CAPTURE_TAIL_EDGES,
+                                      stray_first));
       pass_toggles += pass_edges;
     end
     pass_edges = 0;
+    stray_edges = 0;
     passes_open = 0;
   end
 
@@ -604,7 +655,8 @@ module rft_gate_check #(
           && $realtime > u_gate_monitor.start_time)
         check_start(", by the end of the run");
     end
-    u_gate_monitor.gate_judged(gate, idle_windows, pass_stretches, starts_judged, pass_toggles);
+    u_gate_monitor.gate_judged(gate, idle_windows, pass_stretches, starts_judged, pass_toggles,
+                               PASSES ? 0 : tail_edges);
   end
 
 endmodule

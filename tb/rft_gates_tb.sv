@@ -20,6 +20,8 @@ module rft_gates_tb;
   localparam int LOST_BEATS = 3;
   localparam int MID_PASS_CYCLES = 3750;
   localparam int HELD_ACK_CYCLES = 400;
+  localparam int PASS_BEAT_CYCLES = 200;
+  localparam int PLAIN_BEATS = 5;
 
   logic        clk_dsp;
   logic        clk_sym;
@@ -256,6 +258,22 @@ module rft_gates_tb;
       #(DRIVE_NS);
       drive_beat(i, 1'b0);
     end
+    @(posedge clk_sym);
+    #(DRIVE_NS);
+    drive_idle();
+    quiet_from = $realtime;
+  endtask
+
+  // Start beats on two edges in a row at this phase, the second an early start in the first one's
+  // window, then a gap. window_start is the second one's index.
+  task automatic send_early_start(int index);
+    edge_before_phase(index);
+    #(DRIVE_NS);
+    drive_beat(0, 1'b1);
+    @(posedge clk_sym);
+    #(DRIVE_NS);
+    window_start = symbol_index;
+    drive_beat(1, 1'b1);
     @(posedge clk_sym);
     #(DRIVE_NS);
     drive_idle();
@@ -513,6 +531,7 @@ module rft_gates_tb;
       "reset_mid_pass": run_reset_mid_pass();
       "ring_reset":     run_ring_reset();
       "slow_ack":       run_slow_ack();
+      "passes_beats":   run_passes_beats();
       default:          fail("unknown +test");
     endcase
 
@@ -638,6 +657,50 @@ module rft_gates_tb;
     if (canc.reads != TRANSFERS || canc.writes_acked != TRANSFERS)
       fail($sformatf("%s: %0d reads and %0d writes answered", where, canc.reads, canc.writes_acked));
     check_status(where);
+  endtask
+
+  // Beats in the passes of a burst: a window while busy, plain beats and an early start. Each start
+  // is a lost window at once with its own tag, the plain beats move the index alone, and the burst
+  // runs on to its writeback. The capture gate stays closed through the passes but for these beats
+  // and their tags.
+  task automatic run_passes_beats();
+    string where;
+    where = "beats in the passes";
+    configure(4'd8, 4'd1);
+    quiet();
+    start_window(where, 0);
+    wait_reads_acked();
+
+    // Window while busy
+    sym_cycles(PASS_BEAT_CYCLES);
+    phase = {where, ", window while busy"};
+    send_beats(1, 1, 1'b1);
+    windows_lost++;
+    tag_start = window_start;
+    tag_lost = 1;
+    sym_cycles(40);
+    check_read({where, ", after a window while busy"}, 1);
+
+    // Plain beats
+    sym_cycles(PASS_BEAT_CYCLES);
+    phase = {where, ", plain beats"};
+    send_beats(PLAIN_BEATS, 2, 1'b0);
+
+    // Early start, two more lost windows
+    sym_cycles(PASS_BEAT_CYCLES);
+    phase = {where, ", early start"};
+    send_early_start(0);
+    windows_lost += 2;
+    tag_start = window_start;
+    tag_lost = 1;
+    sym_cycles(40);
+    check_read({where, ", after an early start"}, 1);
+    if (canc.writes != 0)
+      fail($sformatf("%s: the writeback began before the last beat, so the beats were not in the passes", where));
+
+    wait_burst_end(where);
+    check_status({where, ", after the burst"});
+    run_burst("window after the beats in the passes", 1);
   endtask
 
 endmodule
