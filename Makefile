@@ -30,7 +30,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include checks.mk
 
-.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image power-idle power-idle-bad power-spell power-spell-bad ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco fix signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image power-idle power-idle-bad power-spell power-spell-bad ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -76,7 +76,7 @@ synth-lanes:
 
 # Floorplan
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
-$(FLOW_BUILD)/1_floorplan.inputs: $(NETLIST) $(SDC_FUNC) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/blockages.tcl
+$(FLOW_BUILD)/1_floorplan.inputs: $(NETLIST) $(SDC_FUNC) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/blockages.tcl flow/outline.txt
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.inputs
 	$(call layout_stage,flow/floorplan.tcl,$(FLOW_BUILD)/1_floorplan.log)
 
@@ -153,7 +153,7 @@ $(SIGNOFF_SPEF_FILES) &: $(FLOW_BUILD)/7_route.odb
 	$(MAKE) --no-print-directory signoff-spef FINAL_STAGE=7_route SIGNOFF_OUT=$(ROUTED_SIGNOFF)
 
 eco: $(FLOW_BUILD)/8_eco.odb
-$(FLOW_BUILD)/8_eco.inputs: $(FLOW_BUILD)/7_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/eco.tcl flow/clocks.tcl \
+$(FLOW_BUILD)/8_eco.inputs: $(FLOW_BUILD)/7_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/eco.tcl flow/eco_common.tcl flow/clocks.tcl \
     $(SIGNOFF_SPEF_FILES)
 $(FLOW_BUILD)/8_eco.odb: FLOW_STEP = eco
 $(FLOW_BUILD)/8_eco.odb: export FLOW_SIGNOFF_SPEF = $(SIGNOFF_SPEF)
@@ -162,6 +162,35 @@ $(FLOW_BUILD)/8_eco.odb: $(FLOW_BUILD)/8_eco.inputs
 	$(call layout_report,flow/clock_report.tcl,8_eco,func)
 	$(call layout_report,flow/clock_report.tcl,8_eco,shift)
 	@grep '^8_eco: ' $(FLOW_BUILD)/8_eco_clock_report_func.log
+
+# Sign-off's antenna check of the ECO layout, for the antenna fix
+# Kept with a stamp of the DEF it judged, as for the routed stage. The check fails on the misses that
+# it finds, so its exit status is not taken, but its report must be there.
+ECO_SIGNOFF := $(FLOW_BUILD)/signoff_eco
+ECO_ANTENNA := $(FLOW_BUILD)/antenna_eco
+ECO_ANTENNA_FILES := $(addprefix $(ECO_ANTENNA)/,layout.sha256 antenna.rpt)
+$(ECO_ANTENNA_FILES) &: $(FLOW_BUILD)/8_eco.odb
+	rm -f $(FINAL)/$(TOP).def
+	$(MAKE) --no-print-directory final FINAL_STAGE=8_eco
+	-signoff run signoff/murter_rft.toml -D flow=$(FLOW_BUILD) --only antenna --out $(ECO_SIGNOFF) \
+	    > $(ECO_SIGNOFF).log 2>&1
+	tail -3 $(ECO_SIGNOFF).log
+	@mkdir -p $(ECO_ANTENNA)
+	cp $(ECO_SIGNOFF)/antenna/antenna.rpt $(ECO_ANTENNA)/
+	sha256sum $(FINAL)/$(TOP).def > $(ECO_ANTENNA)/layout.sha256
+	rm -f $(FINAL)/$(TOP).def
+
+# Antenna fix on the ECO layout (not yet the final stage: run 31's fix broke setup at ss on clk_sym)
+fix: $(FLOW_BUILD)/9_fix.odb
+$(FLOW_BUILD)/9_fix.inputs: $(FLOW_BUILD)/8_eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/antenna_fix.tcl \
+    flow/eco_common.tcl $(ECO_ANTENNA_FILES)
+$(FLOW_BUILD)/9_fix.odb: FLOW_STEP = fix
+$(FLOW_BUILD)/9_fix.odb: export FLOW_ANTENNA_REPORT = $(ECO_ANTENNA)
+$(FLOW_BUILD)/9_fix.odb: $(FLOW_BUILD)/9_fix.inputs
+	$(call layout_stage,flow/antenna_fix.tcl,$(FLOW_BUILD)/9_fix.log)
+	$(call layout_report,flow/clock_report.tcl,9_fix,func)
+	$(call layout_report,flow/clock_report.tcl,9_fix,shift)
+	@grep '^9_fix: ' $(FLOW_BUILD)/9_fix_clock_report_func.log
 
 # Final files of the last layout stage
 FINAL_STAGE ?= 8_eco
@@ -223,13 +252,14 @@ define handoff_check_run
 	    env HANDOFF_DIR=$(1) HANDOFF_PART=$$part HANDOFF_OUT=$(2) \
 	        $(call view_session,scripts/checks/handoff_views.tcl,$(2)/$$part.log) || tail -5 $(2)/$$part.log; \
 	done
-	@$(KLAYOUT_PYTHON) scripts/checks/handoff_views.py --views $(1) --out $(2)
+	@$(KLAYOUT_PYTHON) scripts/checks/handoff_views.py --views $(1) --out $(2) --outline flow/outline.txt
 endef
 
 handoff-check:
 	$(call handoff_check_run,$(HANDOFF),$(HANDOFF_CHECK))
 
-# A LEF 10 um narrower than the layout and a tt SPEF cut after half of its nets must each be found.
+# A LEF 10 um narrower than the layout, with tap_ack a track off its place, and a tt SPEF cut after half
+# of its nets must each be found.
 HANDOFF_BAD := $(HANDOFF_CHECK)_bad
 handoff-check-bad: tests/cases/handoff_damage.py
 	@rm -rf $(HANDOFF_BAD)
@@ -240,8 +270,10 @@ handoff-check-bad: tests/cases/handoff_damage.py
 	    if [ $$status -ne 0 ] && grep -q '^handoff-check FAIL' $(HANDOFF_BAD)/judge.log \
 	        && grep -q '^FAIL spef tt: [1-9]' $(HANDOFF_BAD)/judge.log \
 	        && grep -q '^FAIL gds: bounding box' $(HANDOFF_BAD)/judge.log \
+	        && grep -q '^FAIL lef: size .* the outline table' $(HANDOFF_BAD)/judge.log \
+	        && grep -q '^FAIL lef: 1 signal pins differ from the outline table: tap_ack$$' $(HANDOFF_BAD)/judge.log \
 	        && ! grep -q '^FAIL spef \(ss\|ff\)' $(HANDOFF_BAD)/judge.log; then \
-	        echo "handoff-check-bad PASS: the narrow LEF and the cut tt SPEF were found"; \
+	        echo "handoff-check-bad PASS: the narrow LEF, the moved pin and the cut tt SPEF were found"; \
 	    else \
 	        tail -3 $(HANDOFF_BAD)/judge.log; echo "handoff-check-bad FAIL: exit $$status"; exit 1; \
 	    fi
@@ -412,12 +444,21 @@ power-spell-bad: tests/cases/power_damage.py
 # Checks
 check-floorplan: $(FLOW_BUILD)/3_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/1_floorplan.def --stitched $(FLOW_BUILD)/3_global.def \
-	    --lef $(VIEWS)/$(SRAM).lef
+	    --lef $(VIEWS)/$(SRAM).lef --outline flow/outline.txt
 
-# The check must reject a floorplan with a turned SRAM and a capture pin on the wrong edge.
+# The check must reject a floorplan with a turned SRAM and a capture pin on the wrong edge, and one
+# with a tap pin moved a track along its edge.
 check-floorplan-bad: $(FLOW_BUILD)/1_floorplan.odb
 	$(PYTHON) tests/cases/bad_floorplan.py $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/bad_floorplan.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/bad_floorplan.def --lef $(VIEWS)/$(SRAM).lef
+	$(PYTHON) tests/cases/bad_outline.py $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/bad_outline.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/bad_outline.def --lef $(VIEWS)/$(SRAM).lef \
+	    --outline flow/outline.txt > $(FLOW_BUILD)/bad_outline.out; \
+	    status=$$?; grep '^FAIL' $(FLOW_BUILD)/bad_outline.out; \
+	    if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL' $(FLOW_BUILD)/bad_outline.out)" -ne 1 ] \
+	        || ! grep -q '^FAIL .*signal pins at the outline table.*moved: tap_ack$$' $(FLOW_BUILD)/bad_outline.out; then \
+	        echo "check-floorplan-bad FAIL: the moved tap_ack was not the one failure"; exit 1; fi
+	@echo "check-floorplan-bad PASS: the turned SRAM, the capture pin and the moved tap pin were refused"
 
 ci-flow: check-views $(FLOW_BUILD)/3_global.odb check-floorplan check-floorplan-bad
 	$(PYTHON) scripts/check_flow_logs.py $(FLOW_BUILD)/synth/synth.log $(FLOW_BUILD)/1_floorplan.log \

@@ -3,20 +3,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clocks.tcl
+source $flow_dir/eco_common.tcl
+set ::eco_stage 8_eco
 
 load_stage 7_route
 set block [ord::get_db_block]
 
 # Parasitics: sign-off's when it judged this very routed layout, else the route stage's own
 proc signoff_spef_matches {} {
-  set stamp $::env(FLOW_SIGNOFF_SPEF)/layout.sha256
-  if {![file exists $stamp]} {
-    return 0
-  }
-  set file [open $stamp]
-  set expected [lindex [read $file] 0]
-  close $file
-  return [expr {$expected eq [lindex [exec sha256sum $::build_dir/7_route.def] 0]}]
+  return [signoff_stamp_matches $::env(FLOW_SIGNOFF_SPEF) 7_route]
 }
 
 proc read_parasitics {scenes} {
@@ -34,15 +29,6 @@ proc read_parasitics {scenes} {
       }
     }
   }
-}
-
-# Place and size of every cell, to find what the ECO moved
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  return $places
 }
 
 # Worst slew on the nets that the given line cells drive, at their outputs and at every load. A trim
@@ -139,8 +125,11 @@ proc trim_line {name pins target} {
   }
   puts [format "eco: %s line %s, mean arrival off target by %.3f ns, now %.3f ns" $name \
     [lmap buffer $line {get_property $buffer ref_name}] [expr {-$start}] [expr {-$error}]]
-  # A line that no choice of sizes brings within tolerance is built again, cell by cell.
+  # A line that no choice of sizes brings within tolerance is built again, cell by cell. Its cells and
+  # nets are new even when the sizes come out as before, so the round counts a change and routes them.
+  set rebuilt 0
   if {abs($error) > $::flow(delay_line_tolerance)} {
+    set rebuilt 1
     # The new cells take the old names, so their nets are marked for routing by name.
     foreach buffer $line {
       unset_dont_touch $buffer
@@ -155,7 +144,13 @@ proc trim_line {name pins target} {
       lappend after [[$inst getMaster] getName]
     }
   }
-  return [expr {$after ne $before}]
+  # A line built again with the sizes that it had is as close as sizing brings it, and is not trimmed
+  # in later rounds, which would only build it again.
+  if {$rebuilt && $after eq $before} {
+    dict set ::settled_lines $name 1
+    puts "eco: $name line built again with the same cells, routed again and left as it is"
+  }
+  return [expr {$rebuilt || $after ne $before}]
 }
 
 proc crossing_cells {} {
@@ -195,75 +190,6 @@ proc trim_crossing_lines {target} {
   return [expr {$after ne $before}]
 }
 
-# Legal placement, and the wires of every net whose cells moved or changed since the last route
-# Cells that are neither new nor resized since the last route are locked while the new ones are
-# legalized, so that no routed neighbour moves. A moved clock buffer would have its whole branch
-# routed again, which shifts the tree by more than the trims that caused it.
-proc legalize_changed {} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $::routed $name] ne [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-proc route_again {} {
-  global build_dir
-  set block [ord::get_db_block]
-  legalize_changed
-  set after [cell_places]
-  set touched {}
-  dict for {name place} $after {
-    if {[dict exists $::routed $name] && [dict get $::routed $name] eq $place} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  puts "eco: [expr {[dict size $after] - [dict size $::routed]}] cells added, [dict size $touched] nets to route again"
-  global_route -start_incremental
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-
-  # Antennas of the rerouted nets
-  global_route -start_incremental
-  repair_antennas $::flow(diode_cell) {*}$::flow(antenna_options) -ratio_margin $::flow(antenna_margin)
-  legalize_changed
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_time_limit $::flow(route_time_limit)
-  set ::routed [cell_places]
-}
-
-# Extraction of every corner, read by the scenes of that corner
-proc extract_corners {name scenes} {
-  global build_dir
-  foreach {corner rules} $::flow(extraction_rules) {
-    extract_parasitics -ext_model_file $rules
-    write_spef $build_dir/${name}_$corner.spef
-    foreach scene $scenes {
-      if {[string match ${corner}* $scene]} {
-        read_spef -corner $scene $build_dir/${name}_$corner.spef
-      }
-    }
-  }
-}
-
 proc pin_offset {pairs pin} {
   set worst 0.0
   foreach pair $pairs {
@@ -281,55 +207,9 @@ foreach {layer adjustment} $::flow(layer_adjustments) {
 }
 set ::routed [cell_places]
 
-# Antenna misses that sign-off reported on this layout
-# Each gate that sign-off found at the end of a wire with too much side area gets a buffer with a
-# large input in front of it. Tied SRAM pins are left out, since their tie cells sit beside them.
+# Antenna misses that sign-off reported on the routed layout
 # These go in ahead of the clock rounds, because some stand in clock paths.
-proc antenna_sinks {} {
-  set report $::env(FLOW_SIGNOFF_SPEF)/antenna.rpt
-  if {![signoff_spef_matches] || ![file exists $report]} {
-    return {}
-  }
-  set sinks {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-      set current $pin
-    } elseif {[string match *VIOLATED* $line] && $current ni $sinks} {
-      lappend sinks $current
-    }
-  }
-  close $file
-  return $sinks
-}
-
-set count 0
-foreach name [antenna_sinks] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    puts "eco: antenna pin $name is not in the layout"
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set tied 0
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::flow(tie_cell)} {
-      set tied 1
-    }
-  }
-  if {$tied} {
-    puts "eco: antenna pin $name is tied off, left as it is"
-    continue
-  }
-  lassign [$iterm getAvgXY] ok x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $::flow(antenna_buffer) -load_pins [list $pin] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name antenna_buffer_$count -net_name antenna_buffer_${count}_net
-  incr count
-}
-puts "eco: $count antenna buffers"
-if {$count} {
+if {[insert_antenna_buffers [antenna_sinks $::env(FLOW_SIGNOFF_SPEF) 7_route] antenna_buffer]} {
   route_again
   extract_corners 8_eco_round {ss}
 }
@@ -338,8 +218,10 @@ if {$count} {
 # Each round trims the root lines on extracted wires: clk_dsp to the insertion target, and clk_sym,
 # clk_ring and the crossing lines to the clk_dsp mean. The crossing pairs are not touched here, since
 # their branches are mirrored. The rounds end when a round changes no cell; a line that no size brings
-# closer leaves its cells as they are, so every round after the first changes fewer cells.
+# closer leaves its cells as they are, so every round after the first changes fewer cells. A line that
+# is built again with the cells that it had is routed again and then left out of the later rounds.
 set round 0
+set ::settled_lines {}
 while 1 {
   incr round
   unset_timing_derate
@@ -347,23 +229,27 @@ while 1 {
   set dsp_main [main_tree_pins dsp]
   set changed 0
 
-  # The branch levels were balanced on placement estimates, so the first round balances them again
-  # on extracted wires.
-  if {$round == 1} {
+  # The branch levels were balanced on placement estimates, so the first round balances them again on
+  # extracted wires. Resized cells move and take new routes, which can spread the branches again (from
+  # 0.10 to 0.17 ns in the first layout on release 1.0's pins), so a later round balances them once
+  # more while they spread wider than the balancing reaches on routed wires.
+  if {$round == 1 || [spread [crossing_branch_pins]] > $::flow(crossing_spread)} {
     set before [lmap inst [crossing_cells] {[$inst getMaster] getName}]
     balance_crossing_branches 0
     incr changed [expr {[lmap inst [crossing_cells] {[$inst getMaster] getName}] ne $before}]
   }
   # A line is also trimmed when its nets break the slew bound: one built again in the round before
   # was sized without the wires of its new nets.
-  if {abs($::flow(clock_insertion) - [mean_arrival $dsp_main]) > $::flow(clock_insertion_tolerance)
-      || [line_slew [root_line dsp]] > $::flow(line_slew)} {
+  if {![dict exists $::settled_lines dsp]
+      && (abs($::flow(clock_insertion) - [mean_arrival $dsp_main]) > $::flow(clock_insertion_tolerance)
+          || [line_slew [root_line dsp]] > $::flow(line_slew))} {
     incr changed [trim_line dsp $dsp_main $::flow(clock_insertion)]
   }
   set target [mean_arrival $dsp_main]
   foreach {name pins} [list sym [main_tree_pins sym] ring [tree_clock_pins ring]] {
-    if {abs($target - [mean_arrival $pins]) > $::flow(delay_line_tolerance)
-        || [line_slew [root_line $name]] > $::flow(line_slew)} {
+    if {![dict exists $::settled_lines $name]
+        && (abs($target - [mean_arrival $pins]) > $::flow(delay_line_tolerance)
+            || [line_slew [root_line $name]] > $::flow(line_slew))} {
       incr changed [trim_line $name $pins $target]
     }
   }

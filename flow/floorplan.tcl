@@ -161,36 +161,50 @@ foreach {name orient x y} $placements {
 }
 
 # Pins
-# Each interface enters on the edge nearest its logic. Clocks and test pins share the clock channel.
-proc sram_box {block pattern} {
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      set box [$inst getBBox]
-      return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                   [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    }
+# Every signal pin stays where release 1.0 put it, so that the chip top keeps its routes. The outline
+# table was written from that layout, whose pin placer put each interface on the edge nearest its logic.
+set table_file [open $::flow(outline_table)]
+set table [split [string trim [read $table_file]] "\n"]
+close $table_file
+set pin_rows {}
+foreach line $table {
+  if {[lindex $line 0] eq "pin"} {
+    lappend pin_rows [lrange $line 1 end]
   }
-  error "no SRAM matches $pattern"
 }
-set err0 [sram_box $block *err_sram0*]
-set err3 [sram_box $block *err_sram3*]
-set tx1 [sram_box $block *tx_sram1*]
-set tap [sram_box $block *tap_sram*]
-set band_low [expr {[lindex $err0 3] + $channel}]
-set band_high [expr {$north_y - $channel}]
+set table_die [lrange [lsearch -inline -index 0 $table die] 1 end]
+if {abs([lindex $table_die 2] - $die_width) > 0.001 || abs([lindex $table_die 3] - $die_height) > 0.001} {
+  error [format "floorplan: outline table die %.3f x %.3f um, layout die %.3f x %.3f um" \
+    [lindex $table_die 2] [lindex $table_die 3] $die_width $die_height]
+}
+# The shapes are written directly, because place_pin rounds a met2 pin's half height to the grid and
+# would leave these 2 nm off.
+set tech [ord::get_db_tech]
+foreach row $pin_rows {
+  lassign $row name layer px0 py0 px1 py1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: the outline table names $name, which the netlist does not have"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $px0 $py0 $px1 $py1] {
+    expr {round($value * $dbu)}
+  }]
+  $bpin setPlacementStatus PLACED
+}
 
-set_io_pin_constraint -pin_names [get_ports {cap_valid cap_start cap_err[*] cap_tx[*]}] \
-  -region [format "left:%.2f-%.2f" $band_low $band_high]
-set_io_pin_constraint -pin_names [get_ports {tap_req tap_we tap_addr[*] tap_wdata[*] tap_ack tap_rdata[*]}] \
-  -region [format "right:%.2f-%.2f" [expr {[lindex $err3 3] + $channel}] $band_high]
-set_io_pin_constraint -pin_names [get_ports {ring_in_ctrl[*] ring_in_data ring_out_ctrl[*] ring_out_data}] \
-  -region [format "top:%.2f-%.2f" [expr {[lindex $tx1 2] + $::flow(tie_margin)}] [expr {[lindex $tap 0] - $channel}]]
-set_io_pin_constraint -pin_names [get_ports {clk_dsp clk_sym clk_ring scan_clk}] \
-  -region [format "bottom:%.2f-%.2f" [expr {$middle - 6}] [expr {$middle + 6}]]
-set_io_pin_constraint -pin_names [get_ports {rst_sym_n rst_dsp_n rst_ring_n scan_mode scan_en scan_in[*] scan_out[*]}] \
-  -region [format "bottom:%.2f-%.2f" [expr {$middle - $channel / 2.0 + 2}] [expr {$middle + $channel / 2.0 - 2}]]
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 1
+# Pins off the table
+set missing 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    puts "floorplan: pin [$bterm getName] is not in the outline table"
+    incr missing
+  }
+}
+if {$missing} {
+  error "floorplan: $missing signal pins are not in the outline table"
+}
+puts "floorplan: [llength $pin_rows] pins placed from the outline table"
 
 # Taps
 tapcell -distance $::flow(tap_distance) -tapcell_master $::flow(tap_cell)

@@ -8,18 +8,20 @@ set ::flow(seed) 1
 set ::flow(site) unithd
 set ::flow(tap_cell) sky130_fd_sc_hd__tapvpwrvgnd_1
 set ::flow(tie_cell) sky130_fd_sc_hd__conb_1
-# Cells that take a free site on each side at every legalization: the tie cell, and o21ai_0, whose
-# npc layer broke npc.2 beside a mirrored and2_0 (run 24) as it does beside the tie cell
-set ::flow(padded_cells) {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
+# Cells that take a free site on each side at every legalization: the tie cell; o21ai_0, whose npc
+# layer broke npc.2 beside a mirrored and2_0 (run 24) as it does beside the tie cell; and and2_0,
+# which broke it beside a buf_1 (run 26)
+set ::flow(padded_cells) {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 set ::flow(sram_master) sky130_sram_2kbyte_1rw1r_32x512_8
 set ::flow(dont_use) {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sedf*}
 
 # Floorplan
 set ::flow(utilization) 0.46
-# Frozen core of the baseline layout (run 20): a 2,812.32 x 1,881.36 um die with its margins
-set ::flow(core_width) 2792.20
+# Frozen core of release 1.0: a 2,812.78 x 1,881.36 um die with its margins, and its signal pins
+set ::flow(core_width) 2792.66
 set ::flow(core_height) 1860.48
 set ::flow(die_margin) 10.0
+set ::flow(outline_table) flow/outline.txt
 set ::flow(channel) 60.0
 set ::flow(tie_margin) 20.0
 # met3 track pitch, and the flat SRAM origin that puts the tracks through the middle of its met3 pins
@@ -71,6 +73,9 @@ set ::flow(delay_line_cells) {
 set ::flow(delay_line_tolerance) 0.02
 # clk_sym and clk_dsp arrivals of the two registers of a crossing path may differ this much
 set ::flow(crossing_offset) 0.1
+# Balanced on routed wires, the crossing branches spread 0.07 to 0.10 ns at ss (rounds 2 to 6 of the
+# first layout on release 1.0's pins); a wider spread after a round's new routes is balanced again.
+set ::flow(crossing_spread) 0.12
 # Crossing branches: leaf groups within this Manhattan radius (um) and fanout a clock, leaf cells by
 # fanout, middle buffers over this many leaves, hub and root cells
 set ::flow(crossing_leaf_radius) 50.0

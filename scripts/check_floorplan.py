@@ -81,11 +81,18 @@ def read_def(path):
                 continue
             layer = re.search(r"\+ LAYER (\S+)", pin.group(3))
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", pin.group(3))
+            shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", pin.group(3))
+            rect = None
+            if place and shape:
+                x, y = int(place.group(1)), int(place.group(2))
+                x0, y0, x1, y1 = (int(v) for v in shape.groups())
+                rect = tuple(v / unit for v in (x + x0, y + y0, x + x1, y + y1))
             design["pins"][unescape(pin.group(1))] = {
                 "net": unescape(pin.group(2)),
                 "layer": layer.group(1) if layer else None,
                 "x": float(place.group(1)) / unit if place else None,
                 "y": float(place.group(2)) / unit if place else None,
+                "rect": rect,
             }
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for net in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.S | re.M):
@@ -345,11 +352,52 @@ def check_chains(design, settings, checker):
     checker.check(len(seen) == len(scan_flops), "every scan flop is on exactly one chain (%d of %d)" % (len(seen), len(scan_flops)))
 
 
+def check_outline(design, path, checker):
+    """The die, SRAM places and signal pins equal the outline table's, to the nanometre."""
+    die, macros, pins = None, {}, {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "die":
+                die = tuple(float(v) for v in fields[1:5])
+            elif fields[0] == "macro":
+                macros[fields[1]] = (float(fields[2]), float(fields[3]), fields[4])
+            elif fields[0] == "pin":
+                pins[fields[1]] = (fields[2], tuple(float(v) for v in fields[3:7]))
+            else:
+                checker.check(False, "outline table line understood: %s" % line.strip())
+
+    def same(a, b):
+        return all(abs(x - y) < 0.0005 for x, y in zip(a, b))
+
+    checker.check(die is not None and same(design["die"], die),
+                  "die %s as in the outline table (%s)" % (design["die"], die))
+    moved = []
+    for name, (x, y, orient) in sorted(macros.items()):
+        comp = design["components"].get(name)
+        if not comp or comp["x"] is None or not same((comp["x"], comp["y"]), (x, y)) or comp["orient"] != orient:
+            moved.append(name)
+    checker.check(macros and not moved, "%d SRAMs at the outline table's places%s" %
+                  (len(macros), "" if not moved else ", moved: %s" % " ".join(moved)))
+    moved = []
+    for name, (layer, rect) in sorted(pins.items()):
+        pin = design["pins"].get(name)
+        if not pin or pin["layer"] != layer or pin["rect"] is None or not same(pin["rect"], rect):
+            moved.append(name)
+    extra = sorted(set(design["pins"]) - set(pins))
+    checker.check(pins and not moved and not extra, "%d signal pins at the outline table's shapes%s%s" %
+                  (len(pins), "" if not moved else ", moved: %s" % " ".join(moved[:8]),
+                   "" if not extra else ", not in the table: %s" % " ".join(extra[:8])))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="floorplan or placed DEF")
     parser.add_argument("--stitched", help="DEF after chain stitching")
     parser.add_argument("--lef", required=True, help="SRAM LEF used by the flow")
+    parser.add_argument("--outline", help="outline table whose die, SRAM places and pins the layout keeps")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--cell-lef", default=os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"))
     options = parser.parse_args()
@@ -361,6 +409,8 @@ def main():
     boxes, core = check_floorplan(design, sizes, lef_pins, settings, checker)
     check_pins(design, boxes, settings, checker)
     check_layers(design, settings, checker)
+    if options.outline:
+        check_outline(design, options.outline, checker)
     if options.stitched:
         check_chains(read_def(options.stitched), settings, checker)
     print("floorplan check: %s (%d failed)" % ("FAIL" if checker.failures else "PASS", checker.failures))

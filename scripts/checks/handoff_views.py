@@ -300,10 +300,39 @@ def judge_gds(judge, path, size):
     return sum(cells.values()) + placed.get(SRAM, 0)
 
 
+def judge_outline(judge, lef_path, table_path):
+    """The LEF's size and signal pin shapes against the outline table that the floorplan keeps."""
+    die, pins = None, {}
+    for line in table_path.read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "die":
+            die = tuple(float(value) for value in fields[1:5])
+        elif fields and fields[0] == "pin":
+            pins[fields[1]] = (fields[2], tuple(float(value) for value in fields[3:7]))
+    text = lef_path.read_text()
+    block = re.search(r"MACRO %s\b(.*?)END %s\b" % (TOP, TOP), text, re.S)
+    if not judge.expect(block and die and pins, f"lef: no {TOP} macro, or no die and pins in {table_path}"):
+        return
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", block.group(1))
+    judge.expect(size and abs(float(size.group(1)) - (die[2] - die[0])) < 0.0005
+                 and abs(float(size.group(2)) - (die[3] - die[1])) < 0.0005,
+                 f"lef: size {size.groups() if size else None}, the outline table's die {die[2] - die[0]:.3f} x "
+                 f"{die[3] - die[1]:.3f} um")
+    moved = []
+    for name, (layer, rect) in sorted(pins.items()):
+        pin = re.search(r"PIN %s\s(.*?)END %s\s" % (re.escape(name), re.escape(name)), block.group(1), re.S)
+        shapes = re.findall(r"LAYER (\w+) ;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", pin.group(1)) if pin else []
+        if len(shapes) != 1 or shapes[0][0] != layer or any(abs(float(a) - b) >= 0.0005 for a, b in zip(shapes[0][1:], rect)):
+            moved.append(name)
+    judge.expect(not moved, f"lef: {len(moved)} signal pins differ from the outline table: {' '.join(moved[:6])}")
+    print(f"view outline  {lef_path.name}: {len(pins) - len(moved)} of {len(pins)} signal pins at the outline table's shapes")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, required=True, help="hand-off folder")
     parser.add_argument("--out", type=Path, required=True, help="folder of the sessions' logs and tables")
+    parser.add_argument("--outline", type=Path, help="outline table whose die and pins the LEF must keep")
     args = parser.parse_args()
     judge = Judge()
 
@@ -314,6 +343,8 @@ def main():
     design = {corner: sessions[part] for corner, part in DESIGN_PARTS.items()}
     ports, flat_ports = judge_design(judge, design, args.views) if all(design.values()) else ({}, {})
     size = judge_abstract(judge, sessions["abstract"], ports, flat_ports) if sessions["abstract"] else None
+    if args.outline and (args.views / f"{TOP}.lef").is_file():
+        judge_outline(judge, args.views / f"{TOP}.lef", args.outline)
     instances = judge_gds(judge, args.views / f"{TOP}.gds", size) if (args.views / f"{TOP}.gds").exists() else None
     netlist_instances = next((int(row[2]) for row in design["ss"] if row[:2] == ["netlist", "instances"]), None)
     if instances is not None and netlist_instances is not None:

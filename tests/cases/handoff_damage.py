@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the hand-off views with a LEF 10 um narrower than the layout and a tt SPEF cut after half of its nets."""
+"""Copy the hand-off views with a LEF 10 um narrower than the layout and tap_ack a track up, and a tt SPEF cut in half."""
 
 import re
 import shutil
@@ -26,6 +26,14 @@ text, count = re.subn(r"(MACRO murter_rft\b.*?SIZE )([\d.]+)( BY [\d.]+ ;)",
                       text, count=1, flags=re.S)
 if count != 1:
     sys.exit(f"no SIZE of murter_rft in {source / lef_name}")
+
+# tap_ack one met3 track up its edge
+text, count = re.subn(r"(PIN tap_ack\s.*?RECT\s+)([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)",
+                      lambda match: f"{match.group(1)}{match.group(2)} {float(match.group(3)) + 0.68:.3f} "
+                                    f"{match.group(4)} {float(match.group(5)) + 0.68:.3f}",
+                      text, count=1, flags=re.S)
+if count != 1:
+    sys.exit(f"no tap_ack pin in {source / lef_name}")
 (target / lef_name).write_text(text)
 
 # The header, the name map and the first half of the nets, cut at a net boundary so that the file still parses
@@ -34,4 +42,4 @@ starts = [match.start() for match in re.finditer(r"^\*D_NET ", text, flags=re.M)
 if len(starts) < 2:
     sys.exit(f"no nets in {source / spef_name}")
 (target / spef_name).write_text(text[:starts[len(starts) // 2]])
-print(f"{target}: {lef_name} 10 um narrow, {spef_name} cut after {len(starts) // 2} of {len(starts)} nets")
+print(f"{target}: {lef_name} 10 um narrow with tap_ack moved, {spef_name} cut after {len(starts) // 2} of {len(starts)} nets")

@@ -10,28 +10,32 @@ CUT_AT = 2
 
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-# Cells that pass scan data on unchanged: buffers, delay cells and lockup latches, by input and output pin
+# Cells that pass scan data on: buffers, delay cells and lockup latches, and the inverter pairs that
+# timing repair puts in a long net, by input and output pin and whether they invert
 PASS_CELLS = (
-    (re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)"), "A", "X"),
-    (re.compile(r"__dlxtn"), "D", "Q"),
+    (re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)"), "A", "X", False),
+    (re.compile(r"__dlxtn"), "D", "Q", False),
+    (re.compile(r"__(inv|clkinv)_"), "A", "Y", True),
 )
 
 
 def next_scan_input(net, readers, outputs):
-    """Scan input pins reached from a net through buffers and latches."""
+    """Scan input pins reached from a net through buffers, latches and an even number of inverters."""
     found = []
-    queue = deque([net])
-    seen = {net}
+    queue = deque([(net, False)])
+    seen = {(net, False)}
     while queue:
-        current = queue.popleft()
+        current, inverted = queue.popleft()
         for instance, cell, pin in readers.get(current, []):
             if pin == "SCD":
+                if inverted:
+                    raise ValueError(f"{instance} reached through an odd number of inverters from {net}")
                 found.append(instance)
                 continue
-            for pattern, input_pin, output_pin in PASS_CELLS:
+            for pattern, input_pin, output_pin, inverts in PASS_CELLS:
                 if pattern.search(cell) and pin == input_pin:
-                    following = outputs[instance].get(output_pin)
-                    if following and following not in seen:
+                    following = (outputs[instance].get(output_pin), inverted != inverts)
+                    if following[0] and following not in seen:
                         seen.add(following)
                         queue.append(following)
     return found
@@ -45,7 +49,7 @@ def cut_chain(text):
         cell, instance = match.group(1), match.group(2)
         pins = dict(PIN.findall(match.group(3)))
         matches[instance] = match
-        outputs[instance] = {pin: pins[pin] for pin in ("Q", "X") if pin in pins}
+        outputs[instance] = {pin: pins[pin] for pin in ("Q", "X", "Y") if pin in pins}
         for pin, net in pins.items():
             readers.setdefault(net, []).append((instance, cell, pin))
 
