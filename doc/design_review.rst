@@ -658,3 +658,93 @@ crossing budgets, and the power table and estimate showed no fault.
      - The baseline's registers take 8.93 mW, not 9.1 mW.
      - Corrected in the plan.
      -
+
+Review of the capture gate
+--------------------------
+
+The capture gate was added after the review above, so it had a review of its
+own. A reviewer who had no part in the gating got the requirements, the plan,
+the physical note and the RTL of the top, the capture unit, the gate wrapper,
+the handoffs, the synchronizers and the writeback, and worked the cases by
+hand without a simulator. It went through all 267 registers of rft_capture
+against the gate's enable and found no functional fault in the gate. The
+first beat at each of the three edge phases, the last beat of a window,
+windows lost by a gap or a clk_dsp reset, beats outside a window, an early or
+busy start, the burst end and the burst count (an abandoned burst too), the
+settling count after a reset of either domain alone (clk_dsp pulses shorter
+than a clk_sym cycle too), a clk_dsp reset in mid-pass, the tag launch and its
+spacing across a ring reset, glitches on the enable, scan shift through both
+cascaded gates, the unit's own paths to the enable and four-state start-up
+showed no fault. The findings concern the checks and the plan's statements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - The gate check failed the capture gate on any edge in a burst's
+       passes, but a start beat in the passes (a window refused and counted
+       lost) needs the beat's edge and up to 17 more for the loss count, the
+       tag launch and its spacing. The check would fail a correct design, so
+       no run could send such a beat.
+     - The check allows a gate that stays closed through the passes the
+       edges that follow a cap_valid beat or a reset, for as many edges as
+       the capture unit needs after one. A new gate run sends a start beat,
+       plain beats and an early start in the passes.
+     - ``make bench-gates``, run passes_beats, with the lost count, burst
+       count and tag read over the ring after the burst.
+   * - C2
+     - serious
+     - No check would see an edge that the gate wrongly blocks. With
+       burst_end taken out of the enable, the burst count never steps, yet
+       the taps are right and the gate check passes. The same holds with the
+       tag terms taken out of the unit's active.
+     - A reference copy of rft_capture on the free clk_sym, bound into the
+       top in both testbenches, must match the gated unit at every edge in
+       every ring-visible output and in the beat it sends.
+     - ``make bench`` and ``make bench-gates`` (the shadow check), and
+       ``make bench-gates-bad`` with three mutants: burst_end out of the
+       enable, the clk_dsp reset view out of it, and the tag terms out of
+       active.
+   * - C3
+     - minor
+     - The plan said that every register of rft_capture changes only on an
+       edge that the gate passes. The port's start, err and tx copies (89
+       registers) follow the bus on every edge.
+     - None in the design. They are read only together with valid_q, which
+       loads on the same edge. The plan and the unit's comment now say so,
+       and the shadow check leaves the three copies out, comparing the beat
+       only when one is sent.
+     - The shadow check.
+   * - C4
+     - minor
+     - The plan derived the clock-gating check for the two burst gates only.
+       The capture gate is clocked deep in the tree, about 2.4 ns after the
+       pin at ss, and cap_valid may change 2.0 ns after it, so the check's
+       hold side rests on hold repair.
+     - The plan gives the capture gate's check from the release layout.
+     - Sign-off's timing in func at ss, tt and ff, and the figures in the
+       plan.
+   * - C5
+     - minor
+     - The capture gate's close count was 64 clk_sym cycles, so 62 stray
+       edges after a burst would go unflagged. The unit needs exactly one
+       edge after the one that takes the last write's ack.
+     - 2 cycles, as the RTL now states.
+     - ``make bench`` and ``make bench-gates`` (the gate check).
+   * - C6
+     - minor
+     - Every gate's test enable is scan_mode, held at 1 in shift and in
+       capture, so scan test never observes a gate's functional enable. An
+       enable stuck at 0 would pass every pattern.
+     - None in release 1.2. Release 1.0's fifteen gates share it, and a move
+       of the test enable to scan_en changes the shift-mode constraints and
+       timing of every gate. It is listed as an open item in the integration
+       notes.
+     - Not covered.

@@ -24,13 +24,18 @@ standard cells) the run gives a core of 2,792.7 x 1,860.5 um (684 rows) with a
 against the 5,300,000 um2 that the specification allows, and the outline is
 1.50:1.
 
-Since release 1.2 the outline is frozen. The netlist of the folded sources
-gave a core of 2,792.20 x 1,860.48 um (die 2,812.32 x 1,881.36 um, run 20),
-and the script now takes that size from the settings and prints the
-utilization that it gives. The first netlist with the capture gate would
-have made the die one site narrower, and its east strap ends would then have
-missed the chip's feed points, which sign-off's IR check reads at
-x = 2,811.98 um.
+Since release 1.2 the outline is frozen at release 1.0's, because the chip
+has placed the block and routes to its pins. The netlist of the folded sources
+gave a core one site narrower (2,792.20 um, die 2,812.32 x 1,881.36 um, run
+20), and the pin placer, which reads the placement, moved 72 of the 165 signal
+pins along their edges, so the baseline and the 1.2 layouts up to run 27 did
+not fit the chip's footprint of the block. The floorplan now takes the core
+width (2,792.66 um) from the settings and the SRAM places and every signal
+pin from ``flow/outline.txt``, which ``scripts/outline_table.py`` wrote from
+release 1.0's layout. ``make check-floorplan`` holds the floorplan to that
+table to the nanometre, and ``make handoff-check`` the hand-off LEF. The east
+strap ends then meet the chip's feed points, which sign-off's IR check reads
+at x = 2,811.98 um.
 
 Up to run 11 the script chose the row count so that the SRAM top edges sat
 0.8 um above a multiple of 6.9 um, a rule carried over from an earlier sky130
@@ -152,6 +157,9 @@ into such a piece south of u_err_sram2, 26 um from its nearest tap.
 
 Pins
 ----
+
+Release 1.0's pin placer put each interface on the edge nearest its logic,
+and the outline table keeps its result:
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +435,7 @@ tree, and every crossing pair within 0.1 ns.
   same cells on both clocks, so the crossing offset still rests only on their
   wires, and the clock report gives it at ss, tt and ff for every layout.
 
-In shift, scan_mode opens both gates through their test enables. A gated and
+In shift, scan_mode opens every gate through its test enable. A gated and
 an ungated branch of one tree are the same clock, balanced as one tree, and
 need no lockup latch between them.
 

@@ -489,11 +489,23 @@ about 9 ns at clk_dsp and 13 ns at clk_sym. cap_valid arrives at most 7.2 ns
 after the pin, and at least 2.0 ns after it, so the check of the clk_sym gate
 holds on both sides.
 
+The capture gate is placed among the capture registers, below the clk_sym
+burst gate and a level of the tree, and its enable is cap_valid and about 30
+register bits through a few levels of logic. Its clock comes about 1.9 ns
+after the pin at ss, so cap_valid's earliest arrival would miss the hold side
+of the check by itself, and hold repair pads that branch. On the release
+layout (run 29, read with the timer on the flow's extraction) the check has
++2.47 ns of hold slack at ss, +1.51 ns at tt and +0.97 ns at ff, and +6.32 ns
+of setup slack at ss. Sign-off times the check in every corner.
+
 The capture gate's enable is combinational, so the gate passes every edge on
 which one of its causes is seen and no other. Each register of rft_capture
-changes only on such an edge: the port registers and the symbol count on a
-beat, the framing, loss and tag registers while the unit reports work left,
-the burst count on the burst end, and the settling count in a reset.
+changes only on such an edge: valid_q and the symbol count on a beat, the
+framing, loss and tag registers while the unit reports work left, the burst
+count on the burst end, and the settling count in a reset. The port's copies
+of cap_start, cap_err and cap_tx are the exception. They follow the bus on
+every edge that the gate passes and hold otherwise, which is harmless, because
+they are read only together with valid_q, and valid_q loads on the same edge.
 
 The first beat of an unannounced window. cap_valid opens the clk_sym gate and
 the capture gate for the very edge S0 that samples it, so the port registers take the first beat on
@@ -537,15 +549,29 @@ states, for each instance, how many cycles after a window's start beat it must
 pass its first edge (0 for the clk_sym burst gate, two clk_dsp cycles for the
 clk_dsp one) and how many clk_sym cycles after the ack of a burst's last write
 it must be closed (64 for the burst gates, whose enables hold for 16 edges
-after the last tap transfer, and 0 for the others). A canceller may hold
+after the last tap transfer, 2 for the capture gate, which needs only the
+edge that steps its burst count, and 0 for the others). A canceller may hold
 tap_ack after that ack, so the count starts at the last clk_sym edge that
-samples tap_ack high, if that comes later. The wrapper also states whether the gate passes edges in a burst's passes
-(the capture gate does not). The workload run fails on any edge of a gate
-between that point and the next window's start beat, on a gate with no edge
-in the passes or, for the capture gate, with any, and on a gate that opens
-late for the start beat. The capture gate hangs below the clk_sym burst gate,
-so when that one opens late the capture gate does too, and the check names
-both.
+samples tap_ack high, if that comes later. The wrapper also states whether the
+gate passes edges in a burst's passes. The capture gate passes none there,
+except on the 33 clk_sym edges after a cap_valid beat or a reset: a start beat
+in the passes is a window refused and counted lost, and the unit needs the
+beat's edge, the edges that count and tag it, the tag's launch up to 16 edges
+later and the 16 edges of its spacing. The workload run fails on any edge of
+a gate between the close count and the next window's start beat, on a gate
+with no edge in the passes or, for the capture gate, with one outside that
+tail, and on a gate that opens late for the start beat. The capture gate
+hangs below the clk_sym burst gate, so when that one opens late the capture
+gate does too, and the check names both.
+
+The gate check sees only edges, so a gate that wrongly blocks an edge of the
+capture unit would go unseen where the taps do not show it (a burst count that
+does not step, a tag that is never launched). Both testbenches therefore bind
+a copy of rft_capture on the free clk_sym into the top, with every input of
+the gated unit, and fail on the first edge where the two differ in a
+ring-visible output or in a beat sent. ``make bench-gates-bad`` holds three
+capture gate mutants to it: burst_end taken out of the enable, the clk_dsp
+reset view taken out of it, and the tag terms taken out of the unit's active.
 ``make clock-gates-bad`` holds the clk_dsp burst gate open, opens the clk_sym
 burst gate one edge late, and holds a lane group's gate open, and each must
 fail on that gate.
@@ -555,10 +581,17 @@ with the gates open for the second. ``make bench-gates`` (``tb/rft_gates_tb.sv``
 runs the cases with both burst gates closed: a window started at each phase
 after 2 us without a burst, short resets of either domain at each phase after
 an odd number of words on every crossing, a clk_sym reset in mid-pass, a ring
-reset and a canceller that holds tap_ack for 400 cycles, each burst checked at
-the tap port and every run under the gate check. ``make bench-gates-bad``
-fails it with the clk_sym burst gate opened late, the first-stage reset terms
-taken out, and the clk_dsp burst gate held open.
+reset, a canceller that holds tap_ack for 400 cycles, and a refused window,
+plain beats and an early start in a burst's passes (run passes_beats, whose
+loss count, burst count and tag are read over the ring after the burst), each
+burst checked at the tap port and every run under the gate check and the
+capture copy. ``make bench-gates-bad`` fails it with the clk_sym burst gate
+opened late, the first-stage reset terms taken out, the clk_dsp burst gate
+held open, and the three capture gate mutants above.
+
+The gate check assumes that no cap_valid beat comes between bursts. The
+design takes such a beat, and wakes the clk_sym side for it, but the check
+would count the edges after it as a gate left open. No run sends one.
 
 Targets of release 1.2, each measured by ``make power-spell`` at tt against the
 baseline on the same spell:
