@@ -279,3 +279,9 @@ and gives the same layout and figures, and run 17 is the same for the release co
 Runs 18 and 19 are release 1.1's ECO on release 1.0's final database, with the
 patched RTL, and their slacks are sign-off's. The build folders of the runs are
 not kept.
+
+Release 1.2 runs 28 to 31 have records of their own in this folder: run 28 (release 1.0's pins,
+clk_sym insertion 3.513 ns at ss, clock-report failed), run 29 (crossing branches balanced again,
+project checks pass), run 30 (``make signoff`` from a clean checkout: SIGNOFF FAIL, 27 passed, one
+antenna net and the stale npc.2 pending row) and run 31 (the antenna fix stage: antenna passes,
+setup at ss -0.935 ns, not signed off).

@@ -1,0 +1,19 @@
+Run 31: antenna fix stage after the ECO (working build, not signed off)
+=======================================================================
+
+Commit of the stage: the one that adds flow/antenna_fix.tcl. The ECO procedures moved to
+flow/eco_common.tcl; the rebuilt ECO DEF is byte-identical to run 30's (sha256 7b942d9a...).
+
+Sign-off's antenna check of the ECO layout (``signoff run --only antenna``) found run 30's one net,
+net46297 at hold63681/A. Stage 9_fix put one buffer (buf_8) in front of that pin and routed the 2
+touched nets again.
+
+- Sign-off's antenna check of the 9_fix layout: PASS, 1 of 1 items.
+- The stage's own timing report: setup at ss -0.935 ns (TNS -2.746 ns) on clk_sym, at
+  sym_tail[0], sym_tail[1], sym_tail[3], sym_tail[2] and sym_burst_on; tt +2.259 ns, ff +2.507 ns;
+  hold +0.715 / +0.314 / +0.149 ns; shift met. The ECO layout had +0.439 ns at ss.
+
+The fix costs setup on the burst gate's clk_sym logic, and the stage runs no timing repair after the
+buffer. It is therefore not the final stage: FINAL_STAGE stays 8_eco, and the whole sign-off was not
+run on 9_fix. Next: timing repair of the touched paths inside the stage (or a buffer placed at the
+driver end), then a whole sign-off.
