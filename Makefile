@@ -180,7 +180,7 @@ $(ECO_ANTENNA_FILES) &: $(FLOW_BUILD)/8_eco.odb
 	sha256sum $(FINAL)/$(TOP).def > $(ECO_ANTENNA)/layout.sha256
 	rm -f $(FINAL)/$(TOP).def
 
-# Antenna fix on the ECO layout (not yet the final stage: run 31's fix broke setup at ss on clk_sym)
+# Antenna fix on the ECO layout, the final stage
 fix: $(FLOW_BUILD)/9_fix.odb
 $(FLOW_BUILD)/9_fix.inputs: $(FLOW_BUILD)/8_eco.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB) flow/antenna_fix.tcl \
     flow/eco_common.tcl $(ECO_ANTENNA_FILES)
@@ -193,7 +193,7 @@ $(FLOW_BUILD)/9_fix.odb: $(FLOW_BUILD)/9_fix.inputs
 	@grep '^9_fix: ' $(FLOW_BUILD)/9_fix_clock_report_func.log
 
 # Final files of the last layout stage
-FINAL_STAGE ?= 8_eco
+FINAL_STAGE ?= 9_fix
 FINAL := $(FLOW_BUILD)/final
 SC_GDS := $(SC_LIB_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

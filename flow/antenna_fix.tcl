@@ -11,6 +11,8 @@ source $flow_dir/eco_common.tcl
 set ::eco_stage 9_fix
 
 load_stage 8_eco
+# The tree is built, so the clocks are propagated (run 31 read them ideal and reported -0.935 ns at ss)
+set ::clock_tree_built 1
 read_constraints
 read_modes
 set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
