@@ -13,7 +13,21 @@ touched nets again.
   sym_tail[0], sym_tail[1], sym_tail[3], sym_tail[2] and sym_burst_on; tt +2.259 ns, ff +2.507 ns;
   hold +0.715 / +0.314 / +0.149 ns; shift met. The ECO layout had +0.439 ns at ss.
 
-The fix costs setup on the burst gate's clk_sym logic, and the stage runs no timing repair after the
-buffer. It is therefore not the final stage: FINAL_STAGE stays 8_eco, and the whole sign-off was not
-run on 9_fix. Next: timing repair of the touched paths inside the stage (or a buffer placed at the
-driver end), then a whole sign-off.
+The stage ran no timing repair after the buffer, so it was not made the final stage: FINAL_STAGE
+stayed 8_eco, and the whole sign-off was not run on 9_fix.
+
+Cause, read afterwards (commit deaa009): the stage read the SDC without ``::clock_tree_built``, so
+its timer took the clocks as ideal, while the ECO reads them propagated. The -0.935 ns was that
+reading, not the layout. With the clocks propagated the same 9_fix layout reports, in the stage's
+own timing report:
+
+.. code-block:: text
+
+   scene      setup WNS  setup TNS  hold WNS  hold TNS (ns)
+   ss             0.439      0.000     0.654     0.000
+   tt             2.259      0.000     0.236     0.000
+   ff             2.507      0.000     0.090     0.000
+   ss_shift       3.659      0.000     0.654     0.000
+
+which is the ECO layout's +0.439 ns at ss, and sign-off's antenna check of it passes again (1 of 1
+items, 58 s). The stage is now the final one; run 32 signs it off from a clean checkout.
