@@ -404,7 +404,10 @@ Sign-off's draw on the RTL after the review left seven survivors (runs 23
 and 24). Mutants 0, 7 and 95 are release 1.0's, and 105 is release 1.0's 104
 under a new number (above). Three fell on the burst enables. On the release
 RTL, with the capture gate, the same draw leaves six (run 26): mutant 102
-now hangs the reset_dsp run, and mutant 24 sits at line 238. Each changes only when a burst gate
+now hangs the reset_dsp run, and mutant 24 sits at line 238. The signed-off
+RTL (run 32: the capture gate's close count of 2 and its edges after a beat in
+the passes) leaves the same six, 0, 1, 7, 24, 95 and 105, and both benches,
+with the capture shadow, still pass with mutants 1 and 24 applied. Each changes only when a burst gate
 opens or closes, which no port or ring field shows, and sign-off's runs see
 the gates only at the ports. The patch of each is kept in tests/cases, and
 every run of ``make bench`` and ``make bench-gates`` was run on a copy of the

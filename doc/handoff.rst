@@ -626,31 +626,35 @@ Release 1.2
 -----------
 
 ``make handoff`` writes release 1.2's views with the same commands from its
-final layout (run 26, commit 07220a0), and ``make handoff-check`` reads all 16
-back. The outline is the baseline layout's (run 20), 2,812.32 x 1,881.36 um,
-one site (0.46 um) narrower than releases 1.0 and 1.1, whose flow sized the
-core from an earlier netlist (the physical note, Outline). The pins keep their
-edges and order, and the netlist, the timing models, the SPEF files and the
-GDS are new. The burst gates sit inside the block's trees, so the models carry
-them only in their insertion arcs. The read-back:
+signed-off layout (run 32, the layout of commit deaa009; the views were
+written in a working build whose final DEF equals run 32's), and ``make
+handoff-check`` reads all 16 back. Each corner's timing view is written in a
+session of its own, with only that corner loaded. The outline, the SRAM places
+and the 165 signal pins are release 1.0's, to the nanometre (the physical
+note, Outline), and ``make handoff-check`` compares the LEF's size and every
+signal pin shape with the outline table that the floorplan keeps. The
+netlist, the timing models, the SPEF files and the GDS are new. The burst
+gates sit inside the block's trees, so the models carry them only in their
+insertion arcs. The read-back:
 
 .. code-block:: text
 
-   view netlist  murter_rft.v: 434,474 instances, 55,347 with timing (7 SRAMs, 8,877 scan flops) and 379,127 fill and tap cells, 44,850 nets, 165 ports
-   view timing   func: ss setup +0.305, ss hold +0.567, tt setup +2.139, tt hold +0.238, ff setup +2.423, ff hold +0.117 ns
-   view timing   shift: ss setup +9.126, ss hold +0.555, tt setup +16.036, tt hold +0.232, ff setup +18.039, ff hold +0.114 ns
-   view lef      murter_rft.lef: 2812.32 x 1881.36 um, 165 signal pins on met2 and met3, power on met5, 8 obstructions (8 over the whole block: nwell pwell li1 met1 met2 met3 met4 met5)
-   view model    func port slacks of the block as one cell: ss hold in +1.432 out +4.270, tt hold in +0.785 out +2.142, ff hold in +0.479 out +1.294 ns, at most 0.003 ns from the netlist's, 15 check_setup warnings, all expected
+   view netlist  murter_rft.v: 435,222 instances, 56,062 with timing (7 SRAMs, 8,877 scan flops) and 379,160 fill and tap cells, 45,522 nets, 165 ports
+   view timing   func: ss setup +0.439, ss hold +0.654, tt setup +2.259, tt hold +0.236, ff setup +2.507, ff hold +0.090 ns
+   view timing   shift: ss setup +3.717, ss hold +0.654, tt setup +13.087, tt hold +0.236, ff setup +16.407, ff hold +0.090 ns
+   view lef      murter_rft.lef: 2812.78 x 1881.36 um, 165 signal pins on met2 and met3, power on met5, 8 obstructions (8 over the whole block: nwell pwell li1 met1 met2 met3 met4 met5)
+   view model    func port slacks of the block as one cell: ss hold in +1.557 out +4.236, tt hold in +0.711 out +2.109, ff hold in +0.413 out +1.264 ns, at most 0.004 ns from the netlist's, 15 check_setup warnings, all expected
+   view outline  murter_rft.lef: 165 of 165 signal pins at the outline table's shapes
    handoff-check PASS: 16 views in build/handoff read without error
 
 These slacks are the router's extraction read by its timer, so they differ a
-little from sign-off's (run 26: setup +0.404 ns at ss, hold +0.103 ns).
+little from sign-off's (run 32: setup +0.530 ns at ss, hold +0.074 ns at ff).
 
 Hold buffers and hold slack of release 1.2, from ``make hold-table`` on the
-same layout, with the same definitions as above. Clock gate enables are a
-class of their own since release 1.2: the cap_valid port reaches the enables
-of the clk_sym burst gate and the capture gate, and the hold repair buffers
-that path for the gates' own hold checks.
+same layout in run 32, with the same definitions as above. Clock gate enables
+are a class of their own since release 1.2: the cap_valid port reaches the
+enables of the clk_sym burst gate and the capture gate, and the hold repair
+buffers that path for the gates' own hold checks.
 
 .. list-table::
    :header-rows: 1
@@ -660,10 +664,10 @@ that path for the gates' own hold checks.
      - standard-cell area (um2)
      - share (%)
      - limit (%)
-   * - 1223
-     - 6925
-     - 589493
-     - 1.17
+   * - 1425
+     - 7973
+     - 589620
+     - 1.35
      - 8
 
 .. list-table::
@@ -680,38 +684,38 @@ that path for the gates' own hold checks.
      - shift ff
      - setup, func ss
    * - crossing clk_sym to clk_dsp
-     - 311
-     - 1204
-     - 0.567
-     - 0.238
-     - 0.117
+     - 370
+     - 1465
+     - 0.719
+     - 0.314
+     - 0.171
      - n/a
      - n/a
      - n/a
-     - 1.089
+     - 1.053
    * - crossing clk_dsp to clk_sym
-     - 61
-     - 250
-     - 1.059
-     - 0.478
-     - 0.272
+     - 50
+     - 196
+     - 0.965
+     - 0.438
+     - 0.245
      - n/a
      - n/a
      - n/a
-     - 0.949
+     - 0.983
    * - register, one clock
-     - 126
-     - 826
-     - 0.649
-     - 0.288
-     - 0.151
-     - 0.555
-     - 0.232
-     - 0.114
+     - 128
+     - 722
+     - 0.654
+     - 0.236
+     - 0.090
+     - 0.654
+     - 0.236
+     - 0.090
      -
    * - crossing with clk_ring
-     - 52
-     - 329
+     - 57
+     - 342
      - no hold check
      - no hold check
      - no hold check
@@ -722,56 +726,56 @@ that path for the gates' own hold checks.
    * - SRAM input pins
      - 0
      - 0
-     - 0.722
-     - 0.392
-     - 0.240
-     - 0.722
-     - 0.392
-     - 0.240
+     - 0.779
+     - 0.425
+     - 0.265
+     - 0.779
+     - 0.425
+     - 0.265
      -
    * - scan pins (SCD, SCE)
-     - 249
-     - 1132
-     - 0.629
+     - 321
+     - 1431
+     - 0.673
      - 0.295
-     - 0.159
-     - 0.629
+     - 0.158
+     - 0.673
      - 0.295
-     - 0.159
+     - 0.158
      -
    * - from input ports
-     - 285
-     - 2595
-     - 1.432
-     - 0.785
-     - 0.479
-     - 10.500
-     - 9.268
-     - 8.824
+     - 330
+     - 3017
+     - 1.558
+     - 0.712
+     - 0.413
+     - 10.659
+     - 9.373
+     - 8.896
      -
    * - to output ports
      - 0
      - 0
-     - 4.269
-     - 2.142
-     - 1.294
-     - 0.845
-     - 0.416
-     - 0.244
+     - 4.237
+     - 2.109
+     - 1.264
+     - 0.935
+     - 0.490
+     - 0.284
      -
    * - clock gate enables
      - 0
      - 0
-     - 1.661
-     - 0.839
-     - 0.521
-     - 1.661
-     - 0.839
-     - 0.521
+     - 1.948
+     - 0.976
+     - 0.601
+     - 1.948
+     - 0.976
+     - 0.601
      -
    * - several: register, one clock + crossing with clk_ring
-     - 101
-     - 388
+     - 104
+     - 405
      -
      -
      -
@@ -780,8 +784,8 @@ that path for the gates' own hold checks.
      -
      -
    * - several: register, one clock + from input ports
-     - 29
-     - 154
+     - 48
+     - 315
      -
      -
      -
@@ -790,8 +794,18 @@ that path for the gates' own hold checks.
      -
      -
    * - several: register, one clock + scan pins (SCD, SCE)
-     - 8
-     - 39
+     - 11
+     - 48
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: crossing clk_dsp to clk_sym + scan pins (SCD, SCE)
+     - 3
+     - 14
      -
      -
      -
@@ -800,8 +814,18 @@ that path for the gates' own hold checks.
      -
      -
    * - several: from input ports + clock gate enables
+     - 2
+     - 14
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + to output ports
      - 1
-     - 9
+     - 4
      -
      -
      -
@@ -810,12 +834,12 @@ that path for the gates' own hold checks.
      -
      -
    * - all hold buffers, all paths
-     - 1223
-     - 6925
-     - 0.567
-     - 0.238
-     - 0.117
-     - 0.555
-     - 0.232
-     - 0.114
+     - 1425
+     - 7973
+     - 0.654
+     - 0.236
+     - 0.090
+     - 0.654
+     - 0.236
+     - 0.090
      -

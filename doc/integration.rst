@@ -401,12 +401,16 @@ the reset-state chains, the three clk_sym/clk_dsp crossings and the burst
 enables, and a third gate stops the capture unit through a burst's passes
 (plan, Power between bursts). clk_ring runs as before.
 
-The outline is that of the baseline layout (run 20), 2,812.32 x 1,881.36 um,
-one site (0.46 um) narrower than releases 1.0 and 1.1: the flow sized the core
-from the netlist until release 1.2 froze it at the baseline's size. The SRAMs
-and the pins keep their edges and order, but the pin positions were not
-compared with release 1.0's LEF, so a chip floorplan made for 1.0 must take
-its LEF again from release 1.2's views.
+The outline, the SRAM places and every signal pin are release 1.0's, to the
+nanometre: 2,812.78 x 1,881.36 um, with the 165 signal pins at the shapes that
+release 1.0's layout gave them (the physical note, Outline). The floorplan
+takes them from an outline table written from release 1.0's layout,
+``make check-floorplan`` compares the floorplan with it, and ``make
+handoff-check`` compares the hand-off LEF with it: on run 32's views all 165
+pins and the size match. A chip floorplan made for 1.0 takes the block as it
+is, and the power straps end at the same places. The layouts of release 1.2
+up to run 27 had a die one site (0.46 um) narrower, with 72 pins elsewhere
+along their edges; none of them is released.
 
 For the gating the chip needs to do nothing. clk_sym and clk_dsp must keep running
 between bursts, since the block stops its own trees and must see the next
@@ -421,7 +425,8 @@ until 16 edges after it ends:
 
 In the testbench's workload run the clk_sym gate passes its last edge 18
 clk_sym cycles after the ack of a burst's last write, and the clk_dsp gate 31,
-and the gate check holds both to 64. Each reset must be held low for at least four cycles
+and the gate check holds the clk_sym and clk_dsp gates to 64 and the capture
+gate to 2. Each reset must be held low for at least four cycles
 of its own clock (interface, Resets). This holds for releases 1.0 and 1.1 as
 well, which have the same reset synchronizers.
 
@@ -432,16 +437,16 @@ Power at tt, each figure an estimate since the SRAM view is typical only:
 
    * - figure
      - baseline (run 20, release 1.1's function)
-     - release 1.2 (run 26)
+     - release 1.2 (run 32)
    * - between bursts, middle 30 us of a 60 us spell (``make power-spell``)
      - 17.54 mW
-     - 2.934 mW (16.7% of the baseline)
+     - 3.036 mW (17.3% of the baseline)
    * - workload, with 5 mW for each SRAM (sign-off power)
      - 120.04 mW
-     - 119.27 mW
+     - 118.49 mW
    * - average over a 20 ms refresh period
      - 26.44 mW
-     - 13.03 mW
+     - 13.06 mW
    * - registers without a clock edge between bursts
      - 6,440 of 9,083
      - 8,571 of 9,094
@@ -450,34 +455,44 @@ The average takes an eight-pass burst of 1.736 ms at the workload's power
 and the rest of the period at the power between bursts (plan, Power between
 bursts).
 
-Release 1.2's other figures, from run 26 (``make signoff`` from a clean
-checkout of 07220a0):
+Release 1.2's other figures, from run 32 (``make signoff`` from a clean
+checkout of deaa009, ``SIGNOFF PASS``):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2
-   * - setup slack at ss, hold slack (worst corner)
-     - +0.404 ns, +0.103 ns
+   * - setup slack at ss, hold slack (worst corner, ff)
+     - +0.530 ns, +0.074 ns
+   * - setup and hold slack per corner, func
+     - ss +0.530/+0.638, tt +2.250/+0.212, ff +2.500/+0.074 ns
+   * - setup and hold slack per corner, shift
+     - ss +3.906/+0.638, tt +13.161/+0.212, ff +16.444/+0.074 ns
    * - clk_sym insertion at ss (mean), at tt and ff (mean)
-     - 3.276 to 3.375 ns (3.302), 1.799 ns, 1.199 ns
+     - 3.259 to 3.443 ns (3.349), 1.829 ns, 1.220 ns
    * - clk_dsp insertion at ss (mean), at tt and ff (mean)
-     - 3.131 to 3.397 ns (3.285), 1.779 ns, 1.189 ns
-   * - clk_ring insertion at ss (mean)
-     - 3.214 to 3.290 ns (3.283)
-   * - scan_clk insertion in shift at ss (mean)
-     - 3.824 to 4.090 ns (3.978)
+     - 3.111 to 3.451 ns (3.313), 1.818 ns, 1.220 ns
+   * - clk_ring insertion at ss, tt and ff (mean)
+     - 3.335, 1.890, 1.285 ns
+   * - scan_clk insertion in shift at ss, tt and ff (mean)
+     - 3.996, 2.184, 1.463 ns
    * - skew at ss, clk_sym and clk_dsp
-     - 0.100 ns, 0.266 ns
-   * - crossing offset at ss, tt and ff
-     - 0.066, 0.031, 0.020 ns (142 pairs)
+     - 0.184 ns, 0.340 ns
+   * - crossing offset at ss
+     - 0.050 ns (142 pairs)
+   * - clock slew at tt
+     - 114.8 ps
    * - hold buffers
-     - 1,223 cells, 1.17%
+     - 1,425 cells, 1.35%
    * - scan chains
      - 8 chains of 1,109 or 1,110 flops
    * - static IR drop on the workload at tt
-     - 1.35% (24.4 mV, VPWR), 1.26% (22.7 mV, VGND)
+     - 1.34% (24.1 mV, VPWR), 1.25% (22.5 mV, VGND)
+
+Shift setup at ss is +3.906 ns on ring_in_ctrl[0], less than run 26's +9.1 ns,
+since that pin now stands where release 1.0 put it; the port budgets of the
+interface hold.
 
 The hand-off views of release 1.2 come from ``make handoff`` on that layout,
 and the hand-off document gives them with the hold table.
@@ -507,13 +522,18 @@ Open items
        kit's black boxes.
    * - scan test
      - Only shifting was simulated. No patterns and no fault coverage.
-   * - DRC of release 1.2
-     - Run 26's layout has one npc.2 marker, where an and2_0 abuts a buf_1,
-       so release 1.2 is not signed off. Padding and2_0 is the likely mend,
-       and its first run stopped on a fault of the ECO (run 27).
-   * - outline of release 1.2
-     - One site (0.46 um) narrower than 1.0's and 1.1's. Take the LEF of
-       release 1.2's views.
+   * - scan test of the clock gates
+     - Every gate's test enable is scan_mode, held at 1 in shift and in
+       capture, so scan test never observes a gate's functional enable: an
+       enable stuck at 0 would pass every pattern (review item C6, not
+       covered). Releases 1.0 and 1.1 share it. Moving the test enable to
+       scan_en would change the shift constraints and the timing of every
+       gate, and was not done in release 1.2.
+   * - clock gate check between bursts
+     - The project's clock gate check assumes that no cap_valid beat comes
+       between bursts. The design takes such a beat and wakes the clk_sym
+       side for it, but the check would count the edges after it as a gate
+       left open, and no run sends one (the plan, Power between bursts).
    * - short resets
      - Each reset must be held low for four cycles of its own clock
        (interface, Resets). A shorter rst_dsp_n pulse can let a cap_start in

@@ -523,6 +523,23 @@ Each electrical repair after the tree lifts that case analysis, repairs, and
 sets each mode's value back. Without that the test enables saw a 2.9 ns slew at
 ss.
 
+Antenna fix stage
+-----------------
+
+The ECO's hold repair puts in cells after its antenna buffers, which were
+chosen from sign-off's report of the routed layout, so a new long wire into a
+small hold buffer can break the side-area rule (run 30: one net on met3 at a
+hold buffer, ratio 3,097 against at most 2,774). ``flow/antenna_fix.tcl`` is
+the last stage. ``make fix`` first runs sign-off's antenna check on the ECO
+layout and keeps its report with a stamp of the DEF that it judged. The stage
+puts a buf_8 in front of each gate that the report names, legalizes with the
+other cells locked, routes only the new and touched nets again, fills the rows
+and extracts the three corners. The stage reads the clocks propagated, as the
+ECO does. On the release layout it added one buffer and routed two nets again,
+and setup and hold were unchanged (run 32: +0.439 ns at ss and +0.090 ns at ff
+in the flow's report, +0.530 and +0.074 ns in sign-off's). Without a miss in
+the report the ECO layout is saved as it is.
+
 Hand-off views
 --------------
 

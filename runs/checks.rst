@@ -536,9 +536,11 @@ Unchecked and weak points
 Release 1.2
 -----------
 
-The checks of release 1.2, and where each was last run. Run 26 is ``make
-signoff`` of the release commit from a clean checkout, which runs the first
-six rows itself.
+The checks of release 1.2, and where each was last run. Run 32 is ``make
+signoff`` of commit deaa009 from a clean checkout, which runs the first six
+rows itself. CI ran ``make ci`` from a fresh clone of the same commit with an
+empty HOME (10 passed, 0 failed, 12 minutes). The rest ran in the working
+build on commit deaa009, whose final DEF equals run 32's.
 
 .. list-table::
    :header-rows: 1
@@ -549,59 +551,83 @@ six rows itself.
      - result
    * - ``xcheck``
      - no unknown output once the resets have acted
-     - run 26: PASS
+     - run 32: PASS
    * - ``scan-shift``
      - the eight chains shift bit exact
-     - run 26: PASS, 8 chains of 1,109 or 1,110 flops bit exact
+     - run 32: PASS, 8 chains of 9_fix bit exact
    * - ``clock-report``
      - insertion, skew and crossing offset, 15 targets
-     - run 26: PASS, 15 of 15 (crossing offset 0.066 ns at ss)
+     - run 32: PASS, 15 of 15 (crossing offset 0.050 ns at ss)
    * - ``hold-table``
-     - hold buffers within 8%, each in a path class (now with a class for
+     - hold buffers within 8%, each in a path class (with a class for
        clock gate enables)
-     - run 26: PASS, 1,223 buffers, 1.17%
+     - run 32: PASS, 1,425 buffers, 1.35%
    * - ``check-floorplan``
-     - utilization, SRAMs, keep-outs, pins, chains, layers
-     - run 26: PASS
+     - utilization, SRAMs, keep-outs, pins, chains, layers, and the die,
+       SRAM places and signal pins against the outline table
+     - run 32: PASS
    * - ``power-spell``
      - the idle stretch at most 25% of the baseline's 17.541 mW at tt
-     - run 26: PASS, 2.934 mW, 16.7% of the baseline
+     - run 32: PASS, 3.036 mW, 17.3% of the baseline
    * - ``power-spell-bad``
      - swapped activity files, a pin without activity, a cell without a
        class and a fifth of the stretch as baseline must each be refused
-     - PASS on run 21's files (the same scripts)
+     - PASS on run 32's layout (working build, equal DEF)
    * - ``bench``
-     - the twelve runs of the locked testbench, and the clock gate check of
-       the workload run on all 18 gates
-     - PASS on the release RTL, in CI on commit 4b482c7
+     - the twelve runs of the locked testbench, the clock gate check of
+       the workload run on all 18 gates, and the capture shadow
+     - PASS in CI on commit deaa009
    * - ``bench-gates``
-     - the gate testbench's five runs, every run under the gate check
-     - PASS on the release RTL, in CI on commit 4b482c7
+     - the gate testbench's six runs, every run under the gate check and
+       the capture shadow
+     - PASS in CI on commit deaa009
    * - ``clock-gates-bad``
      - lane group 3 held open, the clk_dsp burst gate held open, the clk_sym
-       burst gate opened late: each fails the workload run on its gate
-     - PASS on the release RTL (commit 274a2cf)
+       burst gate opened late: each fails the workload run
+     - PASS on commit deaa009 (each case fails its run)
    * - ``bench-gates-bad``
-     - the clk_sym burst gate opened late, the first-stage reset terms taken
-       out, the clk_dsp burst gate held open: each fails its named run
-     - PASS on the release RTL (commit 274a2cf)
+     - three burst gate and reset cases and four capture gate mutants
+       that only the capture shadow sees: each fails its named run
+     - PASS on commit deaa009 (7 of 7 cases fail as named)
    * - ``bench-4state``
      - the twelve runs in the four-state simulator, with the gate check
-     - PASS on the release RTL (twelve runs, 42 s)
+     - PASS on commit deaa009
    * - ``bench-bad``
      - the four broken copies of release 1.1
-     - PASS in CI on commit 4b482c7
-   * - ``hold-table-class-bad``
-     - a hold buffer whose load is cut fails the hold table
-     - PASS on run 21's layout
-   * - ``handoff``, ``handoff-check``
-     - all 16 views read back
-     - PASS on run 26's layout, through a working build that links its files (16 views)
+     - PASS in CI on commit deaa009
+   * - ``clock-report-bad``
+     - late crossing flops must be found
+     - PASS on run 32's layout (working build)
+   * - ``scan-shift-bad``
+     - a cut chain must be found
+     - PASS on run 32's layout, chain 3 with 67 wrong bits
+   * - ``xcheck-bad``
+     - an unknown output must be found
+     - PASS on commit deaa009
+   * - ``hold-table-bad``, ``hold-table-class-bad``
+     - too many hold buffers, and one in no path class, must fail
+     - PASS on run 32's layout
+   * - ``check-floorplan-bad``
+     - a turned SRAM, a capture pin on the wrong edge and a tap pin moved a
+       track must be refused
+     - PASS in CI on commit deaa009
+   * - ``handoff``, ``handoff-check``, ``handoff-check-bad``
+     - all 16 views read back, the LEF against the outline table; a
+       narrow LEF, a moved pin and a cut SPEF must be found
+     - PASS on run 32's layout (working build, equal DEF)
+   * - ``equiv-synth``, ``equiv-ci-bad``
+     - the synthesized netlist equals the RTL; a broken netlist must not
+     - PASS on commit deaa009
+   * - ``clock-pairs``
+     - the clock branches of the 20 worst crossing pairs at ss, a report for
+       diagnosis with no pass or fail
+     - ran on run 32's layout (20 pairs written)
 
-Not run on release 1.2: ``clock-report-bad``, ``scan-shift-bad``,
-``xcheck-bad``, ``check-floorplan-bad``, ``handoff-check-bad``,
-``equiv-synth`` and ``clock-pairs``. The scripts they test changed only in
-the hold table (a new class) and the power breakdown.
+The benches were also run on copies of the RTL with the surviving mutants 1
+and 24 applied (``tests/cases/mutant_1_sym_tail.patch`` and
+``mutant_24_dsp_tail.patch``): ``make bench`` and ``make bench-gates`` pass
+with each, the gate check and the capture shadow included, so both stay
+survivors (the review, Surviving mutants of release 1.2).
 
 * The gate check runs in ``make bench`` and ``make bench-gates``, not in
   sign-off's runs: sign-off runs the gate testbench without it, since its

@@ -263,6 +263,51 @@ the core. Sign-off's own figures are in each run's record.
      -
      -
      -
+   * - 28 release 1.0's pins
+     - eco
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 29 crossing branches balanced again
+     - eco
+     - +0.439
+     - 0
+     - +0.090
+     - 0
+     -
+     -
+     -
+   * - 30 clean checkout, antenna miss
+     - signoff
+     - +0.530
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 589,610
+     - 50.7%
+   * - 31 antenna fix stage
+     - fix
+     - +0.439
+     - 0
+     - +0.090
+     - 0
+     -
+     - 589,620
+     - 50.7%
+   * - 32 release 1.2 signed off, clean checkout
+     - signoff
+     - +0.530
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 589,620
+     - 50.7%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
@@ -283,5 +328,7 @@ not kept.
 Release 1.2 runs 28 to 31 have records of their own in this folder: run 28 (release 1.0's pins,
 clk_sym insertion 3.513 ns at ss, clock-report failed), run 29 (crossing branches balanced again,
 project checks pass), run 30 (``make signoff`` from a clean checkout: SIGNOFF FAIL, 27 passed, one
-antenna net and the stale npc.2 pending row) and run 31 (the antenna fix stage: antenna passes,
-setup at ss -0.935 ns, not signed off).
+antenna net and the stale npc.2 pending row), run 31 (the antenna fix stage: antenna passes; its
+-0.935 ns at ss came from clocks read as ideal, and the layout has +0.439 ns) and run 32
+(``make signoff`` of commit deaa009 from a clean checkout: SIGNOFF PASS, 28 passed, pending empty,
+every project check passes; the signed-off layout of release 1.2).
