@@ -113,6 +113,21 @@ channel's routes. Over a 20 ms refresh period, with the eight-pass burst's
    baseline:    (120.04 mW x 1.736 ms + 17.541 mW x 18.264 ms) / 20 ms = 26.44 mW
    release 1.2: (118.49 mW x 1.736 ms +  3.036 mW x 18.264 ms) / 20 ms = 13.06 mW
 
+The 240 ns window after the writeback that run 14 used, read with ``make
+power-idle`` in the working build on the same layout after the release
+commit, gives:
+
+.. code-block:: text
+
+   power-idle: 16.22 mW at tt over the 9_fix layout, 7.31 mW of it the clock trees and 0.124 mW the SRAMs
+     IDLE DUMP build/flow/power/idle.vcd from 1741119.0 ns to 1741359.0 ns
+
+against the baseline's 17.62 mW (run 20). That window is the 15 clk_sym
+cycles after the ack of the last write, inside the hold that keeps the clk_sym
+and clk_dsp gates open for 18 and 31 cycles after it (the integration notes,
+Release 1.2), so it shows a burst's tail and not the time between bursts.
+``make power-idle-bad`` passed on it as well.
+
 Before and after
 ----------------
 

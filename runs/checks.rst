@@ -573,6 +573,11 @@ build on commit deaa009, whose final DEF equals run 32's.
      - swapped activity files, a pin without activity, a cell without a
        class and a fifth of the stretch as baseline must each be refused
      - PASS on run 32's layout (working build, equal DEF)
+   * - ``power-idle``, ``power-idle-bad``
+     - run 14's 240 ns window after the writeback, read at tt; a damaged
+       dump must be refused
+     - PASS on run 32's layout: 16.22 mW, inside the gates' hold after the
+       last write (baseline 17.62 mW)
    * - ``bench``
      - the twelve runs of the locked testbench, the clock gate check of
        the workload run on all 18 gates, and the capture shadow
