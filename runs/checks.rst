@@ -639,6 +639,17 @@ survivors (the review, Surviving mutants of release 1.2).
   mutation check reads the RTL with the gate wrapper's instances dissolved.
 * The gate testbench's readiness check after a short rst_dsp_n pulse looks at
   the fourth clk_sym edge only (review item W9).
+* The capture shadow compares the two copies of the capture unit at the
+  falling edges of clk_sym only, so a difference that lasts less than half a
+  cycle is not seen. It reads registers by their RTL names, so it runs on the
+  RTL, not on a layout netlist. The two-state simulator starts both copies at
+  zero, so it cannot tell start-up values apart; unknowns after the resets are
+  the four-state check's (``make xcheck``).
+* The clock gate check assumes that no cap_valid beat comes between bursts;
+  it would count the edges after such a beat as a gate left open, and no run
+  sends one (the plan, Power between bursts).
+* No test observes a clock gate's functional enable in scan test: every test
+  enable is scan_mode (review item C6, not covered).
 * The power breakdown counts a register as stopped when it draws under 1 nW.
   16 registers of the writeback draw 2.3 uW in all between bursts although
   their clock is gated, and are counted as running.
