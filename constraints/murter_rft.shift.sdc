@@ -32,6 +32,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # Scan ports
+# scan_en is also every clock gate's test enable: at 1 (shift) every gate is open, at 0 (capture) each
+# gate follows its functional enable. It stays free here so that both cases are timed, the gates'
+# enable checks against scan_clk included.
 # The tester changes scan_in and scan_en from 8 ns (20%) to 16 ns (40%) after the scan_clk edge,
 # and strobes scan_out 16 ns (40%) before the next edge. The shift budgets count from the mean
 # arrival of scan_clk at the registers, so once the tree is built they refer to the register

@@ -117,7 +117,7 @@ Ports
      - in
      - 1
      - scan_clk
-     - shift enable of the scan chains
+     - shift enable of the scan chains and test enable of every clock gate
    * - scan_in, scan_out
      - in, out
      - 8 each
@@ -478,7 +478,12 @@ Scan mode
 ---------
 
 With scan_mode at 1, scan_clk clocks every register through the clock muxes,
-every clock gate is open, the reset synchronizers are bypassed so that the
-reset ports hold the registers, and the SRAMs are deselected. scan_en selects
-shift. The eight chains run from scan_in[i] to scan_out[i]. In the RTL the
+the reset synchronizers are bypassed so that the reset ports hold the
+registers, and the SRAMs are deselected. scan_en selects shift, and it is also
+the test enable of every clock gate. With scan_en at 1 every gate is open, so
+the chains shift through every register. With scan_en at 0 (capture) each gate
+passes the capture edge only when its functional enable is 1, so a pattern
+sees a stuck enable in the registers behind the gate. The tester must change
+scan_en while scan_clk is high, as for shift, because the gates latch their
+enables while scan_clk is low. The eight chains run from scan_in[i] to scan_out[i]. In the RTL the
 chains are not stitched and scan_out is 0.

@@ -101,10 +101,12 @@ In ``func`` scan_mode and scan_en are held at 0. In ``shift`` scan_mode is held
 at 1 and scan_en is free, with an input delay against scan_clk, so that the
 scan_en tree, the shift paths and the functional paths are all timed under
 scan_clk. With scan_mode at 1, the clock mux at the root of each of the three
-trees selects scan_clk, every clock gate is forced open through its test
-enable, the reset synchronizers are bypassed so that the reset ports hold the
-registers, and the SRAM selects are forced inactive. Setup uncertainty is 3% of
-each period and hold uncertainty is 50 ps in both modes.
+trees selects scan_clk, the reset synchronizers are bypassed so that the reset
+ports hold the registers, and the SRAM selects are forced inactive. Every clock
+gate takes scan_en as its test enable (since release 1.3), so it is open while
+the chains shift and follows its own functional enable on a capture edge
+(scan_mode 1, scan_en 0). Setup uncertainty is 3% of each period and hold
+uncertainty is 50 ps in both modes.
 
 Units
 -----
@@ -540,8 +542,14 @@ low. The testbench's reset runs (reset_sym, reset_dsp, reset_ring, with a
 window or a ring access in the first cycles after the release) cover this at
 the ports with the gates open, and the gate runs below with them closed.
 
-In shift, scan_mode opens every gate through its test enable, so every scan
-flop sees scan_clk.
+In shift, scan_en opens every gate through its test enable, so every scan
+flop sees scan_clk. On a capture edge scan_en is 0 and each gate passes the
+edge only when its functional enable, itself computed from loaded registers,
+is 1. A gate enable stuck at 0 or 1 therefore shows up in the unloaded bits of
+the registers behind it. The SRAM gates are the exception, because scan_mode
+keeps the macros deselected and no register sits behind those gates. Up to
+release 1.2 the test enable was scan_mode, which held every gate open in
+capture too (review item C6).
 
 The gate check. ``make bench`` binds a checker into every instance of the
 clock gate wrapper, so the check finds the gates from the RTL. The wrapper

@@ -27,9 +27,9 @@ module murter_rft (
     output logic        ring_out_data,
 
     input  logic        scan_mode,
+    input  logic        scan_en,
     // verilator lint_off UNUSEDSIGNAL
     // The chains are stitched in the layout, which is the first to read these.
-    input  logic        scan_en,
     input  logic [7:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
     output logic [7:0]  scan_out
@@ -193,7 +193,7 @@ module murter_rft (
   ) u_burst_gate_sym (
       .clk        (sym_clock),
       .enable     (sym_burst_on || cap_valid),
-      .test_enable(scan_mode),
+      .test_enable(scan_en),
       .gated_clk  (sym_gated_clock)
   );
 
@@ -210,7 +210,7 @@ module murter_rft (
   ) u_capture_gate (
       .clk        (sym_gated_clock),
       .enable     (cap_valid || capture_active || burst_end || !sym_running || !dsp_running_sym),
-      .test_enable(scan_mode),
+      .test_enable(scan_en),
       .gated_clk  (capture_clock)
   );
 
@@ -249,7 +249,7 @@ module murter_rft (
   ) u_burst_gate_dsp (
       .clk        (dsp_clock),
       .enable     (dsp_burst_on || dsp_hold),
-      .test_enable(scan_mode),
+      .test_enable(scan_en),
       .gated_clk  (dsp_gated_clock)
   );
 
@@ -477,7 +477,8 @@ module murter_rft (
   rft_sram_512x32 u_err_sram0 (
       .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
-      .test_enable(scan_mode),
+      .test_mode  (scan_mode),
+      .test_enable(scan_en),
       .enable     (err_sram_enable[0]),
       .write      (err_sram_write[0]),
       .addr       (err_sram_addr[8:0]),
@@ -489,7 +490,8 @@ module murter_rft (
   rft_sram_512x32 u_err_sram1 (
       .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
-      .test_enable(scan_mode),
+      .test_mode  (scan_mode),
+      .test_enable(scan_en),
       .enable     (err_sram_enable[1]),
       .write      (err_sram_write[1]),
       .addr       (err_sram_addr[17:9]),
@@ -501,7 +503,8 @@ module murter_rft (
   rft_sram_512x32 u_err_sram2 (
       .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
-      .test_enable(scan_mode),
+      .test_mode  (scan_mode),
+      .test_enable(scan_en),
       .enable     (err_sram_enable[2]),
       .write      (err_sram_write[2]),
       .addr       (err_sram_addr[26:18]),
@@ -513,7 +516,8 @@ module murter_rft (
   rft_sram_512x32 u_err_sram3 (
       .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
-      .test_enable(scan_mode),
+      .test_mode  (scan_mode),
+      .test_enable(scan_en),
       .enable     (err_sram_enable[3]),
       .write      (err_sram_write[3]),
       .addr       (err_sram_addr[35:27]),
@@ -525,7 +529,8 @@ module murter_rft (
   rft_sram_512x32 u_tx_sram0 (
       .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
-      .test_enable(scan_mode),
+      .test_mode  (scan_mode),
+      .test_enable(scan_en),
       .enable     (tx_sram_enable[0]),
       .write      (tx_sram_write[0]),
       .addr       (tx_sram_addr[8:0]),
@@ -537,7 +542,8 @@ module murter_rft (
   rft_sram_512x32 u_tx_sram1 (
       .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
-      .test_enable(scan_mode),
+      .test_mode  (scan_mode),
+      .test_enable(scan_en),
       .enable     (tx_sram_enable[1]),
       .write      (tx_sram_write[1]),
       .addr       (tx_sram_addr[17:9]),
@@ -589,7 +595,8 @@ module murter_rft (
   rft_sram_512x32 u_tap_sram (
       .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
-      .test_enable(scan_mode),
+      .test_mode  (scan_mode),
+      .test_enable(scan_en),
       .enable     (tap_sram_enable),
       .write      (tap_sram_write),
       .addr       (tap_sram_addr),
@@ -605,7 +612,7 @@ module murter_rft (
       .clk            (dsp_gated_clock),
       .rst_n          (dsp_rst_n),
       .clear          (clear),
-      .test_enable    (scan_mode),
+      .test_enable    (scan_en),
       .window_start   (window_start),
       .window_complete(window_complete),
       .taps_complete  (taps_complete),

@@ -8,6 +8,7 @@
 module rft_sram_512x32 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        test_enable,
     input  logic        enable,
     input  logic        write,
@@ -32,7 +33,7 @@ module rft_sram_512x32 (
     /* verilator lint_off PINCONNECTEMPTY */
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (macro_clk),
-        .csb0   (~enable | test_enable),
+        .csb0   (~enable | test_mode),
         .web0   (~write),
         .wmask0 (wmask),
         .addr0  (addr),
