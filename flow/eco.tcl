@@ -233,10 +233,19 @@ while 1 {
   # extracted wires. Resized cells move and take new routes, which can spread the branches again (from
   # 0.10 to 0.17 ns in the first layout on release 1.0's pins), so a later round balances them once
   # more while they spread wider than the balancing reaches on routed wires.
-  if {$round == 1 || [spread [crossing_branch_pins]] > $::flow(crossing_spread)} {
+  # A balancing that narrows the spread by less than crossing_spread_gain is not repeated, because the
+  # leaf wires then bound the spread and each round would only swap cells to and fro.
+  set branch_spread [spread [crossing_branch_pins]]
+  if {$round == 1 || ($branch_spread > $::flow(crossing_spread) && ![info exists ::branches_settled])} {
     set before [lmap inst [crossing_cells] {[$inst getMaster] getName}]
     balance_crossing_branches 0
     incr changed [expr {[lmap inst [crossing_cells] {[$inst getMaster] getName}] ne $before}]
+    set balanced_spread [spread [crossing_branch_pins]]
+    if {$branch_spread - $balanced_spread < $::flow(crossing_spread_gain)} {
+      set ::branches_settled 1
+      puts [format "eco: branch balancing took the spread from %.3f to %.3f ns only, and is left out of later rounds" \
+        $branch_spread $balanced_spread]
+    }
   }
   # A line is also trimmed when its nets break the slew bound: one built again in the round before
   # was sized without the wires of its new nets.

@@ -76,6 +76,8 @@ set ::flow(crossing_offset) 0.1
 # Balanced on routed wires, the crossing branches spread 0.07 to 0.10 ns at ss (rounds 2 to 6 of the
 # first layout on release 1.0's pins); a wider spread after a round's new routes is balanced again.
 set ::flow(crossing_spread) 0.12
+# A balancing round that narrows the spread by less than this (ns) settles the branches.
+set ::flow(crossing_spread_gain) 0.02
 # Crossing branches: leaf groups within this Manhattan radius (um) and fanout a clock, leaf cells by
 # fanout, middle buffers over this many leaves, hub and root cells
 set ::flow(crossing_leaf_radius) 50.0
