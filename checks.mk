@@ -72,6 +72,73 @@ scan-shift-bad: $(SCAN_SRAM_COPY) $(SCAN_NETLIST) $(SCAN_BUILD)/lengths.txt $(SC
 	        echo "scan-shift-bad FAIL: exit $$status, $${last:-no result line}"; exit 1; \
 	    fi
 
+# Scan capture
+# The stage's database is read, never made, so that a check cannot start the flow.
+SCAN_CAPTURE_BUILD ?= $(CHECKS_BUILD)/scan_capture
+SCAN_CAPTURE_DB := $(FLOW_BUILD)/$(SCAN_STAGE).odb
+SCAN_CAPTURE_NETLIST := $(SCAN_CAPTURE_BUILD)/$(SCAN_STAGE).v
+SCAN_CAPTURE_SRAM := $(SCAN_CAPTURE_BUILD)/$(SRAM).v
+SCAN_CAPTURE_BENCH := tb/scan_capture_tb.sv
+SCAN_CAPTURE_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SCAN_CAPTURE_SCRIPTS := scripts/checks/write_netlist.tcl scripts/checks/chain_lengths.py \
+    scripts/checks/scan_capture_tables.py
+
+.PHONY: scan-capture scan-capture-bad scan-capture-inputs
+
+$(SCAN_CAPTURE_SRAM): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+	@mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+scan-capture-inputs: $(SCAN_CAPTURE_SRAM) $(SCAN_CAPTURE_SCRIPTS)
+	@test -f $(SCAN_CAPTURE_DB) || { echo "scan-capture FAIL: no database $(SCAN_CAPTURE_DB)"; exit 1; }
+	@mkdir -p $(SCAN_CAPTURE_BUILD)
+	env CHECK_DB=$(SCAN_CAPTURE_DB) CHECK_NETLIST=$(SCAN_CAPTURE_NETLIST) \
+	    $(call layout_check,scripts/checks/write_netlist.tcl,$(SCAN_CAPTURE_BUILD)/write_netlist.log)
+	$(PYTHON) scripts/checks/chain_lengths.py $(SCAN_LOG) > $(SCAN_CAPTURE_BUILD)/lengths.txt
+
+# Tables and capture run: $(1) netlist, $(2) name of the run's files, $(3) target for the verdict line
+define scan_capture_run
+	$(PYTHON) scripts/checks/scan_capture_tables.py --netlist $(1) --liberty $(SCAN_CAPTURE_LIBERTY) \
+	    --lengths $(SCAN_CAPTURE_BUILD)/lengths.txt --out $(SCAN_CAPTURE_BUILD)/$(2)_map.sv \
+	    > $(SCAN_CAPTURE_BUILD)/$(2)_tables.log 2>&1 \
+	    || { tail -5 $(SCAN_CAPTURE_BUILD)/$(2)_tables.log; echo "$(3) FAIL: no tables"; exit 1; }
+	@grep '^pattern ' $(SCAN_CAPTURE_BUILD)/$(2)_tables.log
+	@$(call netlist_sim,scan_capture_tb,$(SCAN_CAPTURE_SRAM) $(1) $(SCAN_CAPTURE_BUILD)/$(2)_map.sv \
+	    $(SCAN_CAPTURE_BENCH),$(SCAN_CAPTURE_BUILD)/$(2).log); \
+	    echo $$? > $(SCAN_CAPTURE_BUILD)/$(2).status
+	@grep '^gate \|^CAPTURE ' $(SCAN_CAPTURE_BUILD)/$(2).log || true
+endef
+
+scan-capture: scan-capture-inputs $(SCAN_CAPTURE_BENCH)
+	$(call scan_capture_run,$(SCAN_CAPTURE_NETLIST),capture,scan-capture)
+	@status=$$(cat $(SCAN_CAPTURE_BUILD)/capture.status); \
+	    last=$$(grep '^CAPTURE ' $(SCAN_CAPTURE_BUILD)/capture.log | tail -1); \
+	    if [ "$$status" -eq 0 ] && echo "$$last" | grep -q '^CAPTURE PASS '; then \
+	        echo "scan-capture PASS: $(SCAN_STAGE), $${last#CAPTURE PASS }"; \
+	    else \
+	        grep -m 10 'ERROR\|FATAL\|rror' $(SCAN_CAPTURE_BUILD)/capture.log; \
+	        echo "scan-capture FAIL: $(SCAN_STAGE), exit $$status, $${last:-no result line}"; exit 1; \
+	    fi
+
+# The capture gate's test enable put back on scan_mode must fail that gate alone.
+SCAN_CAPTURE_BAD_GATE := u_capture_gate
+
+scan-capture-bad: scan-capture-inputs $(SCAN_CAPTURE_BENCH) tests/cases/scan_capture_sce_mode.py
+	$(PYTHON) tests/cases/scan_capture_sce_mode.py $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_BAD_GATE) \
+	    $(SCAN_CAPTURE_BUILD)/sce_mode.v
+	$(call scan_capture_run,$(SCAN_CAPTURE_BUILD)/sce_mode.v,capture_bad,scan-capture-bad)
+	@status=$$(cat $(SCAN_CAPTURE_BUILD)/capture_bad.status); \
+	    last=$$(grep '^CAPTURE ' $(SCAN_CAPTURE_BUILD)/capture_bad.log | tail -1); \
+	    failed=$$(sed -n 's/^gate \([^ ]*\): .*FAIL.*/\1/p' $(SCAN_CAPTURE_BUILD)/capture_bad.log | tr '\n' ' '); \
+	    if [ "$$status" -eq 1 ] && echo "$$last" | grep -q '^CAPTURE FAIL ' \
+	        && [ "$$failed" = "$(SCAN_CAPTURE_BAD_GATE) " ]; then \
+	        echo "scan-capture-bad PASS: $(SCAN_CAPTURE_BAD_GATE) alone failed, $$last"; \
+	    else \
+	        echo "scan-capture-bad FAIL: exit $$status, gates failed: $${failed:-none}, $${last:-no result line}"; \
+	        exit 1; \
+	    fi
+
 # Layout measurements
 # Each mode and corner is read in a session of its own, with the corner's SPEF where routing wrote one.
 # $(1) script, $(2) database, $(3) output folder
@@ -208,7 +275,7 @@ ci:
 # Sign-off
 # Rebuilds the layout from the sources to GDS, runs the sign-off command on it and then the project's
 # own checks of what the command does not measure. Each step runs even after a failure.
-SIGNOFF_STEPS := signoff-run xcheck scan-shift clock-report hold-table check-floorplan power-spell
+SIGNOFF_STEPS := signoff-run xcheck scan-shift scan-capture clock-report hold-table check-floorplan power-spell
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures
 SIGNOFF_ARGS ?=
 
