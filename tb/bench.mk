@@ -166,7 +166,8 @@ GATES_BUILD ?= build/bench_gates
 GATES_THREADS ?= 3
 GATES_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/rft_gates_tb.sv
 GATES_FILES := $(GATES_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_rft_gates_tb.sv tb/rft_capture_shadow.sv
-GATES_RUNS := test=phases test=short_resets test=reset_mid_pass test=ring_reset test=slow_ack test=passes_beats
+GATES_RUNS := test=phases test=short_resets test=reset_mid_pass test=ring_reset test=slow_ack test=passes_beats \
+    test=lone_beats
 GATES_SRAM_COPY := $(GATES_BUILD)/$(notdir $(BENCH_SRAM_MODEL))
 GATES_BIN := $(GATES_BUILD)/obj/V$(GATES_TOP)
 
@@ -220,7 +221,12 @@ GATES_BAD := clock_gate_sym_burst_late:test=phases:u_burst_gate_sym:did_not_open
     clock_gate_capture_burst_end:test=phases:-:capture_shadow:_burst__count_is_0_on_the_gated_clock \
     clock_gate_capture_dsp_reset:test=short_resets:-:capture_shadow:_beat__send_is_1_on_the_gated_clock \
     capture_active_no_tag:test=phases:-:capture_shadow:_tag__live_is_0_on_the_gated_clock \
-    capture_active_no_quiet:test=phases:-:capture_shadow:_tag__quiet_is_f_on_the_gated_clock
+    capture_active_no_quiet:test=phases:-:capture_shadow:_tag__quiet_is_f_on_the_gated_clock \
+    lone_beat_capture_held:test=lone_beats:u_capture_gate:passed_edges_beyond_its_bound_after_a_lone_beat \
+    lone_beat_sym_tail_idle:test=lone_beats:u_burst_gate_sym:passed_edges_beyond_its_bound_after_a_lone_beat \
+    lone_beat_sram_wake:test=lone_beats:u_err_sram0.u_clock_gate:passed_edges_beyond_its_bound_after_a_lone_beat \
+    mutant_1_sym_tail:test=lone_beats:u_burst_gate_sym:passed_its_last_edge_after_a_lone_beat \
+    mutant_24_dsp_tail:test=lone_beats:u_burst_gate_dsp:passed_its_last_edge_after_a_lone_beat
 GATES_BAD_PATCHES := $(foreach case,$(GATES_BAD),tests/cases/$(firstword $(subst :, ,$(case))).patch)
 
 bench-gates-bad: $(RTL_FILES) $(GATES_FILES) $(BENCH_VECTORS) $(GATES_BAD_PATCHES)

@@ -5,9 +5,10 @@
 // Every window of these runs starts after at least 2 us with no burst, so each must find the gates
 // closed. A burst without passes has no pass stretch to judge.
 bind rft_gates_tb rft_gate_monitor #(
-  .PHASES_RUN    ("phases"),
-  .RESETS_RUN    ("short_resets"),
-  .CLOSED_STARTS (1'b1)
+  .PHASES_RUN     ("phases"),
+  .RESETS_RUN     ("short_resets"),
+  .LONE_BEATS_RUN ("lone_beats"),
+  .CLOSED_STARTS  (1'b1)
 ) u_gate_monitor (
   .clk_sym   (clk_sym),
   .clk_dsp   (clk_dsp),

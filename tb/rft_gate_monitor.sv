@@ -5,10 +5,11 @@
 // Each bench binds this into its top as u_gate_monitor, where the checkers find it by an upward name,
 // and forwards its failures and the end of the run (see the bench's own bind file).
 module rft_gate_monitor #(
-  parameter string JUDGED_RUN    = "",
-  parameter string PHASES_RUN    = "",
-  parameter string RESETS_RUN    = "",
-  parameter bit    CLOSED_STARTS = 1'b0
+  parameter string JUDGED_RUN     = "",
+  parameter string PHASES_RUN     = "",
+  parameter string RESETS_RUN     = "",
+  parameter string LONE_BEATS_RUN = "",
+  parameter bit    CLOSED_STARTS  = 1'b0
 ) (
   input logic clk_sym,
   input logic clk_dsp,
@@ -38,6 +39,29 @@ module rft_gate_monitor #(
   // 0 on edge 17 and tag_live rises on edge 18, and after either reset the settling count is ready
   // by edge 12.
   localparam int CAPTURE_TAIL_EDGES = 33;
+
+  // Between bursts a beat without cap_start, a lone beat, opens three gates, and each may pass edges
+  // from edge 0, the clk_sym edge that samples the beat, up to a bound after it. A run of beats is
+  // judged from its latest beat. The lane group and SRAM gates have no reason to open for one, since
+  // the beat opens no window and nothing crosses to clk_dsp, so they keep a bound of no edge.
+  // u_capture_gate: cap_valid opens it for edge 0, where valid_q takes the beat, and valid_q, then
+  // the unit's only work left, for edge 1, where the symbol count steps. The beat leaves no tag, no
+  // loss and no burst end, so nothing opens the gate after edge 1.
+  localparam int LONE_BEAT_CAPTURE_EDGES = 1;
+  // u_burst_gate_sym: cap_valid opens it for edge 0. sym_burst_on is high after every edge that sees
+  // a cause on one of the last 16 edges, and the causes here are cap_valid on edge 0 and valid_q on
+  // edge 1, so it is high after edges 0 to 16 and the gate passes edges 1 to 17 on it.
+  localparam int LONE_BEAT_SYM_EDGES = 17;
+  // u_burst_gate_dsp: dsp_burst_on copies sym_burst_on on every clk_dsp edge, so it is last set by
+  // the last clk_dsp edge D at or before clk_sym edge 17 and falls on D + 1, which comes at most one
+  // clk_dsp period after edge 17. dsp_hold then holds 16 more edges, to D + 16, and the gate passes
+  // D + 17 last, at most this many clk_dsp periods after clk_sym edge 17. With a 12 ns clk_dsp period
+  // that is 476 ns after the beat, reached when edge 17 falls on a clk_dsp edge.
+  localparam int LONE_BEAT_DSP_EDGES = 17;
+  localparam int LONE_NONE = 0;
+  localparam int LONE_CAPTURE = 1;
+  localparam int LONE_SYM = 2;
+  localparam int LONE_DSP = 3;
 
   string test;
   bit    judging;
@@ -129,6 +153,15 @@ module rft_gate_monitor #(
   realtime beat_time;
   realtime reset_edge_time;
 
+  // Lone beats: the edges that sample the latest two, the count in this idle stretch, and the first
+  // beats of runs by phase
+  realtime lone_time;
+  realtime lone_before;
+  int      lone_beats;
+  int      stretch_beats;
+  int      lone_phases [3];
+  bit      valid_before;
+
   always @(posedge clk_dsp)
     dsp_rise = $realtime;
 
@@ -158,6 +191,13 @@ module rft_gate_monitor #(
     aligned_time = 0;
     beat_time = -1.0;
     reset_edge_time = -1.0;
+    lone_time = -1.0;
+    lone_before = -1.0;
+    lone_beats = 0;
+    stretch_beats = 0;
+    valid_before = 0;
+    foreach (lone_phases[phase])
+      lone_phases[phase] = 0;
 
     forever begin
       @(posedge clk_sym);
@@ -182,8 +222,12 @@ module rft_gate_monitor #(
       start_beat = !busy && cap_valid === 1'b1 && cap_start === 1'b1 && release_edges >= NOT_READY_EDGES;
       if (idle === 1'b1 && !start_beat)
         idle_cycles++;
-      if (idle_next)
+      if (idle_next) begin
         idle = 1'b1;
+        stretch_beats = 0;
+        lone_time = -1.0;
+        lone_before = -1.0;
+      end
       if (ack_next) begin
         idle_cycles = 0;
         ack_time = edge_time;
@@ -192,6 +236,17 @@ module rft_gate_monitor #(
         passing = 1'b1;
       idle_next = 0;
       passing_next = 0;
+
+      // Lone beat between bursts, sampled on the next clk_sym edge
+      if (idle === 1'b1 && cap_valid === 1'b1 && !start_beat) begin
+        lone_before = lone_time;
+        lone_time = edge_time + sym_period;
+        lone_beats++;
+        stretch_beats++;
+        if (!valid_before)
+          lone_phases[phase_of(lone_time)]++;
+      end
+      valid_before = cap_valid === 1'b1;
 
       // Window start, sampled on the next clk_sym edge
       if (start_beat) begin
@@ -275,6 +330,66 @@ module rft_gate_monitor #(
     return $rtoi((edge_at - latest) / sym_period + 0.5) <= CAPTURE_TAIL_EDGES;
   endfunction
 
+  // Bounds after a lone beat, by the gate's own instance name
+  function automatic int lone_beat_kind(string name);
+    string leaf;
+    leaf = name;
+    for (int i = name.len() - 1; i > 0; i--)
+      if (name[i] == ".") begin
+        leaf = name.substr(i + 1, name.len() - 1);
+        break;
+      end
+    case (leaf)
+      "u_capture_gate":   return LONE_CAPTURE;
+      "u_burst_gate_sym": return LONE_SYM;
+      "u_burst_gate_dsp": return LONE_DSP;
+      default:            return LONE_NONE;
+    endcase
+  endfunction
+
+  // The time from edge 0 to the latest edge that the gate may pass, or -1 for none
+  function automatic realtime lone_beat_bound(int kind);
+    case (kind)
+      LONE_CAPTURE: return LONE_BEAT_CAPTURE_EDGES * sym_period;
+      LONE_SYM:     return LONE_BEAT_SYM_EDGES * sym_period;
+      LONE_DSP:     return LONE_BEAT_SYM_EDGES * sym_period + LONE_BEAT_DSP_EDGES * period_ns;
+      default:      return -1.0;
+    endcase
+  endfunction
+
+  function automatic string lone_beat_bound_text(int kind);
+    case (kind)
+      LONE_CAPTURE: return $sformatf("%0.1f ns (clk_sym edge %0d)", lone_beat_bound(kind), LONE_BEAT_CAPTURE_EDGES);
+      LONE_SYM:     return $sformatf("%0.1f ns (clk_sym edge %0d)", lone_beat_bound(kind), LONE_BEAT_SYM_EDGES);
+      LONE_DSP:     return $sformatf("%0.1f ns (%0d clk_dsp periods after clk_sym edge %0d)", lone_beat_bound(kind),
+                                     LONE_BEAT_DSP_EDGES, LONE_BEAT_SYM_EDGES);
+      default:      return "no edge";
+    endcase
+  endfunction
+
+  // The time from the latest lone beat at or before this edge, or -1 for none. Edge 0 may come at the
+  // same time as the gate's edge, so the times are compared with a margin far below a period.
+  function automatic realtime lone_beat_gap(realtime edge_at);
+    if (lone_time >= 0 && edge_at >= lone_time - 0.01)
+      return edge_at - lone_time;
+    if (lone_before >= 0 && edge_at >= lone_before - 0.01)
+      return edge_at - lone_before;
+    return -1.0;
+  endfunction
+
+  // The time from the lone beat whose bound takes this edge, or -1 where none does
+  function automatic realtime lone_beat_reach(int kind, realtime edge_at);
+    realtime bound;
+    bound = lone_beat_bound(kind);
+    if (bound < 0)
+      return -1.0;
+    if (lone_time >= 0 && edge_at >= lone_time - 0.01 && edge_at <= lone_time + bound + 0.01)
+      return edge_at - lone_time;
+    if (lone_before >= 0 && edge_at >= lone_before - 0.01 && edge_at <= lone_before + bound + 0.01)
+      return edge_at - lone_before;
+    return -1.0;
+  endfunction
+
   function automatic void gate_near(string name, realtime rise);
     if (near_gate == "") begin
       near_gate = name;
@@ -326,6 +441,8 @@ module rft_gate_monitor #(
   int     passes_judged [$];
   int     starts_judged [$];
   longint tail_judged [$];
+  longint lone_edges [$];
+  realtime lone_latest [$];
   bit     reported [$];
   int     name_count [string];
   longint pass_toggles;
@@ -343,6 +460,8 @@ module rft_gate_monitor #(
     passes_judged.push_back(0);
     starts_judged.push_back(0);
     tail_judged.push_back(0);
+    lone_edges.push_back(0);
+    lone_latest.push_back(-1.0);
     reported.push_back(0);
     return names.size() - 1;
   endfunction
@@ -355,6 +474,12 @@ module rft_gate_monitor #(
     tail_judged[gate] = tail_edges;
     reported[gate] = 1;
     pass_toggles += toggles;
+  endfunction
+
+  // Edges within a bound after lone beats, and the latest of them from its beat
+  function automatic void gate_lone_beats(int gate, longint edges, realtime latest);
+    lone_edges[gate] = edges;
+    lone_latest[gate] = latest;
   endfunction
 
   // Idle windows and pass stretches of the run
@@ -403,6 +528,9 @@ module rft_gate_monitor #(
     bit missed;
     int order [$];
     int place;
+    int gate_kind;
+    int kinds [4];
+    string lone_text;
     @(run_end);
     @(posedge clk_sym);
     if (judging) begin
@@ -441,14 +569,28 @@ module rft_gate_monitor #(
 
       $display("CLOCK GATES %0d gates found, %0d checked, %0d idle windows and %0d start beats checked, %0d rising edges seen in passes",
                names.size(), checked, idle_windows, starts, pass_toggles);
-      foreach (order[i])
-        $display("CLOCK GATES   %s OPEN_CYCLES %0d, CLOSE_CYCLES %0d, PASSES %0d, idle windows %0d, pass stretches %0d, start beats %0d%s",
+      foreach (order[i]) begin
+        lone_text = "";
+        if (lone_beats > 0) begin
+          gate_kind = lone_beat_kind(names[order[i]]);
+          if (gate_kind == LONE_NONE)
+            lone_text = ", no edge after a lone beat";
+          else
+            lone_text = $sformatf(", %0d edges after lone beats, the latest %0.1f ns after its beat, bound %s",
+                                  lone_edges[order[i]], lone_latest[order[i]], lone_beat_bound_text(gate_kind));
+        end
+        $display("CLOCK GATES   %s OPEN_CYCLES %0d, CLOSE_CYCLES %0d, PASSES %0d, idle windows %0d, pass stretches %0d, start beats %0d%s%s",
                  names[order[i]], open_cycles[order[i]], close_cycles[order[i]], passes[order[i]],
                  idle_judged[order[i]], passes_judged[order[i]], starts_judged[order[i]],
                  passes[order[i]] ? "" : $sformatf(", edges in passes within %0d of a beat or reset %0d",
-                                                   CAPTURE_TAIL_EDGES, tail_judged[order[i]]));
+                                                   CAPTURE_TAIL_EDGES, tail_judged[order[i]]),
+                 lone_text);
+      end
       $display("CLOCK GATES start beats with every gate closed for %0.0f ns: %s; %0d with a gate open",
                quiet_ns, phase_counts(closed_starts[0], closed_starts[1], closed_starts[2]), open_starts);
+      if (lone_beats > 0 || test == LONE_BEATS_RUN)
+        $display("CLOCK GATES lone beats between bursts, the first of each run: %s; %0d beats in all",
+                 phase_counts(lone_phases[0], lone_phases[1], lone_phases[2]), lone_beats);
       if (resets_seen > 0)
         $display("CLOCK GATES resets with every gate closed: rst_sym_n %s; rst_dsp_n %s; %0d in all",
                  phase_counts(closed_resets[0][0], closed_resets[0][1], closed_resets[0][2]),
@@ -460,6 +602,26 @@ module rft_gate_monitor #(
           if (closed_starts[phase] == 0)
             fail($sformatf("clock gates: no window started with the gates closed at %0.0f ns of the pattern",
                            phase * sym_period));
+      // The lone beats run must meet every bound exactly, so that a bound wider than the design needs
+      // shows up as well
+      if (test == LONE_BEATS_RUN) begin
+        foreach (lone_phases[phase])
+          if (lone_phases[phase] == 0)
+            fail($sformatf("clock gates: no run of lone beats between bursts started at %0.0f ns of the pattern",
+                           phase * sym_period));
+        foreach (kinds[k])
+          kinds[k] = 0;
+        foreach (names[gate]) begin
+          gate_kind = lone_beat_kind(names[gate]);
+          kinds[gate_kind]++;
+          if (gate_kind != LONE_NONE && lone_latest[gate] < lone_beat_bound(gate_kind) - 0.01)
+            fail($sformatf("clock gate %s passed its last edge after a lone beat %0.1f ns after it, short of its bound of %s",
+                           names[gate], lone_latest[gate], lone_beat_bound_text(gate_kind)));
+        end
+        if (kinds[LONE_CAPTURE] != 1 || kinds[LONE_SYM] != 1 || kinds[LONE_DSP] != 1)
+          fail($sformatf("clock gates: found %0d u_capture_gate, %0d u_burst_gate_sym and %0d u_burst_gate_dsp, not one of each",
+                         kinds[LONE_CAPTURE], kinds[LONE_SYM], kinds[LONE_DSP]));
+      end
       if (test == RESETS_RUN)
         foreach (closed_resets[kind, phase])
           if (closed_resets[kind][phase] == 0)
@@ -488,6 +650,12 @@ module rft_gate_check #(
   int      stray_edges;
   longint  tail_edges;
   realtime stray_first;
+  int      lone_kind;
+  longint  lone_edges;
+  realtime lone_latest;
+  realtime lone_gap;
+  realtime idle_first;
+  realtime idle_first_beat;
   bit      idle_open;
   bit      passes_open;
   int      idle_windows;
@@ -508,6 +676,11 @@ module rft_gate_check #(
         break;
       end
     gate = u_gate_monitor.add_gate(name, OPEN_CYCLES, CLOSE_CYCLES, PASSES);
+    lone_kind = u_gate_monitor.lone_beat_kind(name);
+    lone_edges = 0;
+    lone_latest = -1.0;
+    idle_first = 0;
+    idle_first_beat = -1.0;
     idle_edges = 0;
     idle_from = 0;
     pass_edges = 0;
@@ -526,13 +699,25 @@ module rft_gate_check #(
 
   // Rising edges in the closed stretch, in the passes, and the latest few for the start checks
   // A later tap_ack moves the start of the closed stretch, and the edges before it no longer count.
-  // An edge in the passes that the capture unit may need for a beat or a reset is no stray edge.
+  // An edge in the passes that the capture unit may need for a beat or a reset is no stray edge, and
+  // nor is an edge in the closed stretch within the gate's bound after a lone beat.
   always @(posedge gated_clk) begin
     if (u_gate_monitor.idle === 1'b1 && u_gate_monitor.idle_cycles >= CLOSE_CYCLES) begin
       if (idle_from != u_gate_monitor.ack_time)
         idle_edges = 0;
       idle_from = u_gate_monitor.ack_time;
-      idle_edges++;
+      lone_gap = u_gate_monitor.lone_beat_reach(lone_kind, $realtime);
+      if (lone_gap >= 0) begin
+        lone_edges++;
+        if (lone_gap > lone_latest)
+          lone_latest = lone_gap;
+      end else begin
+        if (idle_edges == 0) begin
+          idle_first = $realtime;
+          idle_first_beat = u_gate_monitor.lone_beat_gap($realtime);
+        end
+        idle_edges++;
+      end
     end
     if (u_gate_monitor.passing === 1'b1) begin
       pass_edges++;
@@ -558,9 +743,18 @@ module rft_gate_check #(
   task automatic close_idle(string ending);
     if (u_gate_monitor.idle_cycles >= CLOSE_CYCLES) begin
       idle_windows++;
-      if (idle_edges != 0 && idle_from == u_gate_monitor.ack_time)
-        u_gate_monitor.fail($sformatf("clock gate %s toggled %0d times between %0d clk_sym cycles after a burst's last tap_ack (%0.1f ns) and %s",
-                                      name, idle_edges, CLOSE_CYCLES, idle_from, ending));
+      if (idle_edges != 0 && idle_from == u_gate_monitor.ack_time) begin
+        if (u_gate_monitor.stretch_beats == 0)
+          u_gate_monitor.fail($sformatf("clock gate %s toggled %0d times between %0d clk_sym cycles after a burst's last tap_ack (%0.1f ns) and %s",
+                                        name, idle_edges, CLOSE_CYCLES, idle_from, ending));
+        else
+          u_gate_monitor.fail($sformatf("clock gate %s passed edges beyond its bound after a lone beat: %0d between %0d clk_sym cycles after a burst's last tap_ack (%0.1f ns) and %s, the first at %0.1f ns, %s, bound %s",
+                                        name, idle_edges, CLOSE_CYCLES, idle_from, ending, idle_first,
+                                        idle_first_beat < 0 ? "before the stretch's first lone beat"
+                                          : $sformatf("%0.1f ns after the lone beat at %0.1f ns", idle_first_beat,
+                                                      idle_first - idle_first_beat),
+                                        u_gate_monitor.lone_beat_bound_text(lone_kind)));
+      end
     end
     idle_edges = 0;
   endtask
@@ -657,6 +851,7 @@ module rft_gate_check #(
     end
     u_gate_monitor.gate_judged(gate, idle_windows, pass_stretches, starts_judged, pass_toggles,
                                PASSES ? 0 : tail_edges);
+    u_gate_monitor.gate_lone_beats(gate, lone_edges, lone_latest);
   end
 
 endmodule

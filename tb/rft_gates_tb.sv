@@ -23,6 +23,12 @@ module rft_gates_tb;
   localparam int PASS_BEAT_CYCLES = 200;
   localparam int PLAIN_BEATS = 5;
 
+  // Lone beats after a burst: clk_sym edges from the burst end, beats in a row, and the phase
+  localparam int LONE_SPOTS = 11;
+  localparam int LONE_AFTER [LONE_SPOTS] = '{3, 25, 45, 58, 70, 150, 260, 400, 600, 602, 2000};
+  localparam int LONE_COUNT [LONE_SPOTS] = '{1, 1, 2, 1, 1, 3, 1, 2, 1, 1, 1};
+  localparam int LONE_PHASE [LONE_SPOTS] = '{0, 1, 2, 1, 0, 1, 2, 0, 2, 2, 1};
+
   logic        clk_dsp;
   logic        clk_sym;
   logic        clk_ring;
@@ -532,6 +538,7 @@ module rft_gates_tb;
       "ring_reset":     run_ring_reset();
       "slow_ack":       run_slow_ack();
       "passes_beats":   run_passes_beats();
+      "lone_beats":     run_lone_beats();
       default:          fail("unknown +test");
     endcase
 
@@ -701,6 +708,37 @@ module rft_gates_tb;
     wait_burst_end(where);
     check_status({where, ", after the burst"});
     run_burst("window after the beats in the passes", 1);
+  endtask
+
+  // Beats without cap_start between bursts, alone and a few in a row, soon after the burst end and
+  // long after it, at every phase. They open no window and leave no tag, but each steps the symbol
+  // index, so the next window's tag shows that the block took them all.
+  task automatic run_lone_beats();
+    string   where;
+    realtime end_time;
+    realtime first_edge;
+    where = "lone beats between bursts";
+    configure(4'd8, 4'd0);
+    quiet();
+    start_window("burst before the lone beats", 0);
+    wait_burst_end("burst before the lone beats");
+    end_time = $realtime;
+
+    phase = where;
+    for (int spot = 0; spot < LONE_SPOTS; spot++) begin
+      while ($realtime < end_time + (LONE_AFTER[spot] - 2) * sym_period_ns)
+        @(posedge clk_sym);
+      send_beats(LONE_COUNT[spot], LONE_PHASE[spot], 1'b0);
+      first_edge = $realtime - DRIVE_NS - (LONE_COUNT[spot] - 1) * sym_period_ns;
+      $display("- %0d lone beats from the clk_sym edge at %0.1f ns, %0d edges after the burst end, at %s",
+               LONE_COUNT[spot], first_edge, $rtoi((first_edge - end_time) / sym_period_ns + 0.5),
+               phase_name(LONE_PHASE[spot]));
+    end
+    sym_cycles(40);
+    check_read({where, ", after them"}, 0);
+
+    configure(4'd8, 4'd1);
+    run_burst("window after the lone beats", 2);
   endtask
 
 endmodule
