@@ -126,8 +126,10 @@ proc size_delay_line {name pins target {estimate 1}} {
   set location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
   set error [expr {$target - [mean_arrival $pins]}]
   # On a routed layout the new nets have no wires yet, so the cell that drives the tree (the first one
-  # inserted) takes no single-strength size, whose slew on the old wire the timer would not see.
-  set driver_cells [expr {$estimate ? $cells : [lsearch -all -inline -not $cells *_1]}]
+  # inserted) takes a size of 8 or more, whose slew on the old wire the timer would not see. The tree
+  # root can stand far from the mux: on the 443 um to the clk_ring root a buf_2 read 0.84 ns at ss and
+  # a clkbuf_4 0.51 ns, against the 0.5 ns limit.
+  set driver_cells [expr {$estimate ? $cells : [lsearch -all -inline -not -regexp $cells {_[124]$}]}]
   set line {}
   while {$error > $::flow(delay_line_tolerance)} {
     set count [llength $line]

@@ -62,7 +62,7 @@ if {$::env(FLOW_STEP) eq "global"} {
 }
 
 if {$::env(FLOW_STEP) eq "detail"} {
-  load_stage 3_global
+  load_stage 3_spares
   read_constraints
   estimate_parasitics -placement
 
@@ -75,6 +75,11 @@ if {$::env(FLOW_STEP) eq "detail"} {
   # scan_mode is held by case analysis in both modes, but still drives every clock gate's test
   # enable and the reset bypass, so its net is buffered too.
   repair_design -case_ports
+
+  # scan_en is also every clock gate's test enable. Later timing repair would hang a gate straight
+  # on the pin to gain shift slack, and every input needs a buffer at its pin, so the pin's net stays
+  # as it is from here on.
+  set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
   # Setup repair with ideal clocks
   repair_timing -setup -skip_pin_swap
