@@ -432,8 +432,11 @@ RTL with it applied.
        has work sets one of the causes (the capture unit's work left, the
        writeback's busy, tap_req, tap_ack, the reset views), so when all are
        low for 8 edges no gated register would change on a further edge.
-     - ``mutant_1_sym_tail.patch``. Every run of both benches passes with
-       it, the gate check included.
+     - ``mutant_1_sym_tail.patch``. Since release 1.3 the gate testbench's
+       lone_beats run fails it (``make bench-gates-bad``), because the gate
+       check holds the clk_sym burst gate to its 16-edge hold after a lone
+       beat. Sign-off's draw still counts it, since its runs bind no gate
+       check.
    * - M24
      - low
      - Mutant 24, murter_rft line 221, line 238 on the release RTL
@@ -442,8 +445,9 @@ RTL with it applied.
      - None. Written argument, not a proof, as for M1: the causes of the
        clk_dsp hold (dsp_burst_on, the configuration handshake, the reset
        views) cover every clk_dsp register with work left.
-     - ``mutant_24_dsp_tail.patch``. Every run of both benches passes with
-       it.
+     - ``mutant_24_dsp_tail.patch``. Since release 1.3 the lone_beats run
+       fails it as it fails M1 (``make bench-gates-bad``). Sign-off's draw
+       still counts it.
    * - M102
      - low
      - Mutant 102, rft_capture line 226 (active): the work-left term inverted
@@ -746,8 +750,12 @@ showed no fault. The findings concern the checks and the plan's statements.
      - Every gate's test enable is scan_mode, held at 1 in shift and in
        capture, so scan test never observes a gate's functional enable. An
        enable stuck at 0 would pass every pattern.
-     - None in release 1.2. Release 1.0's fifteen gates share it, and a move
-       of the test enable to scan_en changes the shift-mode constraints and
-       timing of every gate. It is listed as an open item in the integration
-       notes.
-     - Not covered.
+     - Release 1.3 moves every gate's test enable to scan_en. In shift every
+       gate is open as before, and on a capture edge each follows its own
+       enable. The SRAM wrappers keep scan_mode on the macro select, so their
+       seven gates stay unobservable by a pattern.
+     - ``make scan-capture`` on the final netlist, in ``make signoff``: every
+       register behind each of the 18 gates compared after a capture edge,
+       with each enable set to 0 and to 1 from the chains.
+       ``make scan-capture-bad`` (one gate's test enable back on scan_mode)
+       and release 1.2's netlist fail it.

@@ -235,10 +235,11 @@ Scan
 
 scan_mode is static. It is 0 in functional operation and 1 for scan, and it is
 a constant in the timing of both modes, so no path from it is timed. With
-scan_mode at 1, scan_clk drives all three trees, every clock gate is open, the
-reset synchronizers are bypassed and the SRAMs are deselected. scan_en selects
-shift. It is held at 0 in functional mode and timed against scan_clk in shift,
-through a tree of 385 buffers. Placement puts them in as buf_8 cells, and the
+scan_mode at 1, scan_clk drives all three trees, the reset synchronizers are
+bypassed and the SRAMs are deselected. scan_en selects shift and is also the
+test enable of every clock gate. It is held at 0 in functional mode and timed
+against scan_clk in shift, through a tree of 385 buffers (run 16; the gates'
+test enables join it from release 1.3). Placement puts them in as buf_8 cells, and the
 repairs of the clock-tree and global-routing stages resize most of them: on
 run 16, 57 are still buf_8 and 310 are buf_2.
 
@@ -260,6 +261,20 @@ registers would capture a deselected macro. No chain ends on the first stage of
 a synchronizer. The final netlist of run 16 shifts bit exact on all eight
 chains in simulation (``make scan-shift``, without timing). No test patterns
 were generated and fault coverage was not measured.
+
+Since release 1.3 a clock gate is open only while scan_en is 1. On a capture
+edge (scan_mode 1, scan_en 0) each gate passes the edge only when its own
+enable is 1, so the chip's patterns see the gate enables: an enable stuck at 0
+leaves the registers behind the gate holding their loaded bits, and one stuck
+at 1 lets them capture when they should hold. This covers the two burst gates,
+the capture gate and the eight lane group gates. The seven SRAM gates clock
+only their macros, which scan_mode keeps deselected, so no pattern sees them.
+The tester must change scan_en while scan_clk is high, as the scan budgets
+already ask, because a gate latches its enables while scan_clk is low.
+``make scan-capture`` shows this on the final netlist in simulation: each gate
+set to 0 and to 1 from the chains, and every register behind it compared after
+one capture edge (the project checks, Scan capture). A pattern set for the
+chip's tester still has to be generated.
 
 Power
 -----
@@ -523,17 +538,22 @@ Open items
    * - scan test
      - Only shifting was simulated. No patterns and no fault coverage.
    * - scan test of the clock gates
-     - Every gate's test enable is scan_mode, held at 1 in shift and in
-       capture, so scan test never observes a gate's functional enable: an
-       enable stuck at 0 would pass every pattern (review item C6, not
-       covered). Releases 1.0 and 1.1 share it. Moving the test enable to
-       scan_en would change the shift constraints and the timing of every
-       gate, and was not done in release 1.2.
+     - Closed in release 1.3 (review item C6). Every gate's test enable is
+       scan_en, so a capture edge sees each gate's functional enable (see
+       Scan). The seven SRAM gates remain unobservable, because scan_mode
+       deselects their macros. Releases 1.0 to 1.2 hold every gate open in
+       capture.
    * - clock gate check between bursts
-     - The project's clock gate check assumes that no cap_valid beat comes
-       between bursts. The design takes such a beat and wakes the clk_sym
-       side for it, but the check would count the edges after it as a gate
-       left open, and no run sends one (the plan, Power between bursts).
+     - Closed. The gate testbench's lone_beats run (``make bench-gates``)
+       sends cap_valid beats without cap_start between bursts, alone and in
+       runs of two or three, at each phase of the 48 ns pattern and from 3 to
+       2,002 clk_sym cycles after a burst's end, and then a burst whose taps
+       and status are checked. Counted from the clk_sym edge that samples the
+       latest beat, the check accepts edges up to clk_sym edge 1 at the
+       capture gate, up to edge 17 at the clk_sym burst gate, and up to 17
+       clk_dsp periods after edge 17 (476 ns) at the clk_dsp burst gate. The
+       lane group and SRAM gates must pass no edge. The run reaches each
+       bound exactly and fails on any edge beyond it.
    * - short resets
      - Each reset must be held low for four cycles of its own clock
        (interface, Resets). A shorter rst_dsp_n pulse can let a cap_start in
