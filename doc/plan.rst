@@ -597,9 +597,22 @@ capture copy. ``make bench-gates-bad`` fails it with the clk_sym burst gate
 opened late, the first-stage reset terms taken out, the clk_dsp burst gate
 held open, and the three capture gate mutants above.
 
-The gate check assumes that no cap_valid beat comes between bursts. The
-design takes such a beat, and wakes the clk_sym side for it, but the check
-would count the edges after it as a gate left open. No run sends one.
+A cap_valid beat without cap_start between bursts (a lone beat) opens the
+clk_sym burst gate and the capture gate on the edge that samples it. The
+capture unit takes the beat there and steps its symbol count on the next
+edge, and nothing else follows, because no window opens. Counted from the
+edge that samples the latest beat, the capture gate may pass edges 0 and 1,
+the clk_sym burst gate edges 0 to 17 (its enable holds for 16 edges after
+the beat's last cause, valid_q on edge 1), and the clk_dsp burst gate up to 17
+clk_dsp periods after clk_sym edge 17 (dsp_burst_on follows sym_burst_on and
+dsp_hold holds 16 edges more). The lane group and SRAM gates pass no edge.
+The gate check holds each gate to exactly these bounds in the gate
+testbench's lone_beats run, which sends single beats and runs of two or three
+at each phase, from 3 to 2,002 clk_sym cycles after a burst, and then a burst
+whose result is checked. ``make bench-gates-bad`` fails it with the capture
+gate held two edges longer, an idle clk_sym hold three edges longer, an SRAM
+selected when the clk_dsp gate wakes, and the shortened holds of mutants 1
+and 24.
 
 Targets of release 1.2, each measured by ``make power-spell`` at tt against the
 baseline on the same spell:
