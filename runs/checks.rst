@@ -228,6 +228,135 @@ latches). Chain 3 then had 63 of 129 bits wrong and the other chains none. On
 run 16 it cut chain 3 at lane group 4, and 65 of 129 bits were wrong on chain 3
 alone.
 
+Scan capture
+------------
+
+Since every clock gate's test enable (SCE) moved from scan_mode to scan_en,
+a gate is forced open only while the chains shift. In a capture cycle
+(scan_mode 1, scan_en 0) each gate follows its functional enable (GATE), so a
+tester pattern can see an enable that is stuck. ``make scan-capture`` shows
+this on a layout's netlist. It loads every chain, drops scan_en for exactly one
+edge of scan_clk, unloads the chains and checks every flop behind a gate
+against what its gate allowed. ``make scan-capture-bad`` puts one gate's SCE
+back on scan_mode and must see that gate fail and no other.
+
+The netlist is written from the saved database of ``SCAN_STAGE``, as for the
+scan shift check, and the check never builds a stage itself. A script then
+reads the netlist and writes the bench's tables. It follows each chain from
+scan_in to scan_out through buffers, inverter pairs and lockup latches, and the
+lengths must match the stitching log. It follows each gate's GCLK through the
+clock tree to the flops, macros and gates that it clocks, so the capture gate
+is found below the clk_sym burst gate and the eight lane group gates and
+seven SRAM gates below the clk_dsp one. Finally it traces each GATE back
+through the logic to chain flops, with the ports at the values that the bench
+holds, and picks the few care bits that set the enable to 0 or 1 whatever the
+other bits are. Every gate must be set to 0 and to 1 with every gate above it
+enabled. On the new netlist three patterns do this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - care bits
+     - enables set
+   * - 0
+     - 3
+     - both burst gates 0
+   * - 1
+     - 22
+     - both burst gates 1, the capture gate, lane group gates and SRAM gates 0
+   * - 2
+     - 6
+     - the capture gate, lane group gates and SRAM gates 1
+
+All other bits are random. The bench drives the pins like a tester. scan_clk
+has a 40 ns period, scan_en and scan_in change 12 ns after a rising edge (so
+scan_en falls and rises while scan_clk is high) and scan_out is strobed 16 ns
+before the next edge. Unloading one pattern loads the next. The resets are
+pulsed low once at the start, which clears the registers that are in no chain,
+and are then held high. clk_dsp, clk_sym and clk_ring are held low, and so is
+every functional input (cap_valid among them).
+
+Just before the capture edge the bench samples each gate's GATE and each
+flop's next state from its own pins. For a plain flop the next state is D, for
+an enable flop it is D or Q as DE selects, and an asserted reset or set gives
+the reset value. A flop is expected to unload its next state if its own gate
+and every gate above it were enabled, and to unload its loaded bit otherwise.
+A bit that should have been held is charged to every closed gate on its way,
+since each of them passed the edge, and a missed capture is charged to the
+flop's own gate. At every gate the bench also counts the edges on CLK and GCLK
+while scan_en is low, and GCLK must carry CLK's edge when GATE is 1 and none
+when it is 0.
+
+A gate counts as seen in a state only when every gate above it was enabled
+and a fault would show. For a gate that clocks flops, at least one of them must
+have had a next state that differs from its loaded bit. For an SRAM gate, its
+CLK must have had the capture edge. The check fails on a wrong bit, on a GCLK
+count that disagrees with GATE, on a gate not seen in both states, and on a
+flop whose Q differs from its loaded bit before the capture edge (which would
+mean that the chain tables are wrong). Each gate gets one line, for example::
+
+   gate u_capture_gate: 267 flops, enable 0 seen in 1 and 1 in 1 patterns, 534 held and
+   267 captured compared (121 and 68 differing from the load), 0 with X on D, 0 wrong
+   bits, GCLK right in 3 of 3 patterns: PASS
+
+The runs below are on the netlists of run 33 (the build with the ECO fix,
+before the scan_en pin and delay line fixes) and of run 32, release 1.2's
+signed-off layout, whose gates still take scan_mode as their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - result
+   * - ``scan-capture``
+     - run 33, 4_detail
+     - PASS: 18 gates, 3 patterns, 25,017 gated flop bits compared (15,078
+       held, 9,939 captured), 0 wrong, 96 bits of 48 flops with X on D, and
+       1,518 bits of the 506 ungated flops captured as expected
+   * - ``scan-capture``
+     - run 33, 7_route and 9_fix
+     - PASS, with the same counts
+   * - ``scan-capture-bad``
+     - run 33, 4_detail and 9_fix
+     - PASS: u_capture_gate alone fails, 57 wrong bits and GCLK wrong in 1 of
+       3 patterns
+   * - ``scan-capture``
+     - run 32, 9_fix and 4_detail
+     - FAIL, as expected: all 18 gates fail. 2,745 wrong bits behind the
+       clk_dsp burst gate, 85 behind the clk_sym one, 58 behind the capture
+       gate, 401 to 702 behind each lane group gate, and GCLK wrong at every
+       SRAM gate
+
+Each run took 10 to 17 s, netlist and tables included.
+
+What the check can't see:
+
+* The seven SRAM gates clock only their macro. The macro is deselected in
+  scan_mode (csb0) and the wrappers' read registers are not in the chains, so
+  a tester cannot observe these gates. The check compares only their GCLK pulse
+  in simulation.
+* 48 flops behind the clk_dsp burst gate read the SRAM wrappers' read data
+  (u_tap_store.rd_value, for example), which is X in simulation because those
+  registers have no reset. Their 96 captured bits are counted apart and not
+  compared. A tester would mask them.
+* The 215 SRAM wrapper flops that are in no chain are clocked but never
+  observed.
+* The eight lane group gates share one enable register, so they are always
+  seen in the same state. The tables trace each gate's own GATE net, so a lane
+  group gate whose enable were wired apart from the others would still be set
+  both ways.
+* GATE is sampled from the netlist, so the check shows that every gate obeys
+  its enable and that every enable can be set both ways from the chains. It
+  does not show that the enable logic is right, which the equivalence check
+  and the testbench cover. An enable tied to a constant fails already when the
+  tables are made, because no pattern can set it both ways.
+* The simulation uses the kit's functional models without timing, so races
+  between the gated and ungated branches at the capture edge and the lockup
+  latches' timing are left to sign-off timing in shift mode. No stuck-at
+  coverage figure is computed.
+
 Clock trees
 -----------
 
