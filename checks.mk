@@ -244,9 +244,15 @@ hold-table-class-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl 
 # Every step runs even after a failure, so one landing shows all that is broken.
 # The last line is the count of steps that passed and failed.
 CI_BUILD := build/ci
-CI_STEPS := model-test check-views signoff-function bench bench-gates bench-bad ci-flow equiv-ci signoff-early xcheck
+CI_STEPS := model-test check-views signoff-function bench bench-gates bench-bad ci-flow equiv-ci signoff-early xcheck \
+    ci-scan-capture
 
-.PHONY: ci model-test signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
+.PHONY: ci ci-scan-capture model-test signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
+
+# Scan capture on the detailed placement that signoff-early reads, and its failing copy
+ci-scan-capture: $(FLOW_BUILD)/4_detail.odb
+	$(MAKE) --no-print-directory scan-capture SCAN_STAGE=4_detail
+	$(MAKE) --no-print-directory scan-capture-bad SCAN_STAGE=4_detail
 
 model-test:
 	$(PYTHON) tests/test_model.py

@@ -72,7 +72,20 @@ size of 8 or more. With both fixes the same three groups pass::
      - 1.35%
      - 1.21%
 
-The other sign-off checks, the project checks and the power figures were not run on this layout,
-which has no spares and is not a release. ``make scan-capture`` passed on the 4_detail, 7_route and
+The project checks but scan capture and the power-spell figure were not run on this layout, which
+has no spares and is not a release. ``make scan-capture`` passed on the 4_detail, 7_route and
 9_fix netlists of the build with the ECO fix, before the two later fixes (the project checks, Scan
 capture).
+
+A whole sign-off run of the final layout (``signoff run`` with its own output folder, 45 minutes,
+drc 1,136 s) then ended::
+
+   SIGNOFF FAIL murter_rft (not signed off): 29 passed; failed: record; not applicable: frozen,
+   rebuilt, levels, faults
+   fail excepted_endpoints: 1256, recorded as 1310 (within 0.02)
+   figures: ... cell_area_um2=5.7872e+05 ... power_mw=116.88 period_ns=12 setup_slack_ns=0.50019
+   hold_slack_ns=0.12469 ...
+
+The record holds run 32's figures, so only the record check failed, on the count of endpoints under
+exceptions, which the new test enables change. Every other group passed, gatesim, equiv, mutants
+and drc included.
