@@ -77,7 +77,7 @@ has no spares and is not a release. ``make scan-capture`` passed on the 4_detail
 9_fix netlists of the build with the ECO fix, before the two later fixes (the project checks, Scan
 capture).
 
-A whole sign-off run of the final layout (``signoff run`` with its own output folder, 45 minutes,
+A whole sign-off run of the final layout (``signoff run`` with its own output folder, 24 minutes,
 drc 1,136 s) then ended::
 
    SIGNOFF FAIL murter_rft (not signed off): 29 passed; failed: record; not applicable: frozen,
