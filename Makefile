@@ -94,9 +94,16 @@ $(FLOW_BUILD)/3_global.odb: FLOW_STEP = global
 $(FLOW_BUILD)/3_global.odb: $(FLOW_BUILD)/3_global.inputs
 	$(call layout_stage,flow/place.tcl,$(FLOW_BUILD)/3_global.log)
 
+# Spare cells
+spares: $(FLOW_BUILD)/3_spares.odb
+$(FLOW_BUILD)/3_spares.inputs: $(FLOW_BUILD)/3_global.odb $(SDC_FUNC) $(FLOW_LIB) flow/spares.tcl flow/spares.txt
+$(FLOW_BUILD)/3_spares.odb: FLOW_STEP = spares
+$(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_spares.inputs
+	$(call layout_stage,flow/spares.tcl,$(FLOW_BUILD)/3_spares.log)
+
 # Detailed placement
 place: $(FLOW_BUILD)/4_detail.odb
-$(FLOW_BUILD)/4_detail.inputs: $(FLOW_BUILD)/3_global.odb $(SDC_FUNC) $(FLOW_LIB) flow/place.tcl
+$(FLOW_BUILD)/4_detail.inputs: $(FLOW_BUILD)/3_spares.odb $(SDC_FUNC) $(FLOW_LIB) flow/place.tcl
 $(FLOW_BUILD)/4_detail.odb: FLOW_STEP = detail
 $(FLOW_BUILD)/4_detail.odb: $(FLOW_BUILD)/4_detail.inputs
 	$(call layout_stage,flow/place.tcl,$(FLOW_BUILD)/4_detail.log)
@@ -459,6 +466,37 @@ check-floorplan-bad: $(FLOW_BUILD)/1_floorplan.odb
 	        || ! grep -q '^FAIL .*signal pins at the outline table.*moved: tap_ack$$' $(FLOW_BUILD)/bad_outline.out; then \
 	        echo "check-floorplan-bad FAIL: the moved tap_ack was not the one failure"; exit 1; fi
 	@echo "check-floorplan-bad PASS: the turned SRAM, the capture pin and the moved tap pin were refused"
+
+# Spare cells against their plan, on the final DEF or another (SPARE_DEF=$(FLOW_BUILD)/4_detail.def).
+# A stage's DEF is written with its database, so the database is what the check waits for.
+.PHONY: spares spare-check spare-check-bad
+SPARE_DEF ?= $(FINAL)/$(TOP).def
+SPARE_SOURCE := $(if $(filter $(FLOW_BUILD)/%.def,$(filter-out $(FINAL)/%,$(SPARE_DEF))),$(SPARE_DEF:.def=.odb),$(SPARE_DEF))
+SPARE_CHECK := $(PYTHON) scripts/checks/spare_check.py --plan flow/spares.txt \
+    --lef $(SC_LIB_DIR)/lef/sky130_fd_sc_hd.lef --lef $(VIEWS)/$(SRAM).lef
+
+spare-check: $(SPARE_SOURCE) scripts/checks/spare_check.py flow/spares.txt
+	@mkdir -p $(CHECKS_BUILD)
+	$(SPARE_CHECK) --def $(SPARE_DEF) --table $(CHECKS_BUILD)/spare_table.rst
+
+# A copy without the cluster beside the clock muxes must fail on that place (the cells that it alone
+# reached fail too), and a copy with one spare input cut from its tie net on that input alone.
+SPARE_BAD := $(CHECKS_BUILD)/spares_bad
+
+spare-check-bad: $(SPARE_SOURCE) scripts/checks/spare_check.py flow/spares.txt tests/cases/spare_damage.py
+	@rm -rf $(SPARE_BAD)
+	$(PYTHON) tests/cases/spare_damage.py --def $(SPARE_DEF) --out $(SPARE_BAD)
+	@$(SPARE_CHECK) --def $(SPARE_BAD)/no_cluster.def > $(SPARE_BAD)/no_cluster.log 2>&1; status=$$?; \
+	    grep -A1 '^FAIL places' $(SPARE_BAD)/no_cluster.log; \
+	    if [ $$status -ne 1 ] || ! grep -q '^  no complete cluster within [0-9]* um of the clock muxes' $(SPARE_BAD)/no_cluster.log \
+	        || grep -q '^FAIL \(plan\|ties\|outputs\|isolation\)' $(SPARE_BAD)/no_cluster.log; then \
+	        tail -3 $(SPARE_BAD)/no_cluster.log; echo "spare-check-bad FAIL: the missing clock cluster was not found, exit $$status"; exit 1; fi
+	@$(SPARE_CHECK) --def $(SPARE_BAD)/open_input.def > $(SPARE_BAD)/open_input.log 2>&1; status=$$?; \
+	    grep -A1 '^FAIL ties' $(SPARE_BAD)/open_input.log; \
+	    if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL' $(SPARE_BAD)/open_input.log)" -ne 1 ] \
+	        || ! grep -q '^  spare_crossing_nand_0/A is open$$' $(SPARE_BAD)/open_input.log; then \
+	        tail -3 $(SPARE_BAD)/open_input.log; echo "spare-check-bad FAIL: the open spare input was not the one failure, exit $$status"; exit 1; fi
+	@echo "spare-check-bad PASS: the missing cluster and the open spare input were refused"
 
 ci-flow: check-views $(FLOW_BUILD)/3_global.odb check-floorplan check-floorplan-bad
 	$(PYTHON) scripts/check_flow_logs.py $(FLOW_BUILD)/synth/synth.log $(FLOW_BUILD)/1_floorplan.log \

@@ -245,14 +245,19 @@ hold-table-class-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl 
 # The last line is the count of steps that passed and failed.
 CI_BUILD := build/ci
 CI_STEPS := model-test check-views signoff-function bench bench-gates bench-bad ci-flow equiv-ci signoff-early xcheck \
-    ci-scan-capture
+    ci-scan-capture ci-spares
 
-.PHONY: ci ci-scan-capture model-test signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
+.PHONY: ci ci-scan-capture ci-spares model-test signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
 
 # Scan capture on the detailed placement that signoff-early reads, and its failing copy
 ci-scan-capture: $(FLOW_BUILD)/4_detail.odb
 	$(MAKE) --no-print-directory scan-capture SCAN_STAGE=4_detail
 	$(MAKE) --no-print-directory scan-capture-bad SCAN_STAGE=4_detail
+
+# Spare clusters on the same placement, and their failing copies
+ci-spares: $(FLOW_BUILD)/4_detail.odb
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(FLOW_BUILD)/4_detail.def
+	$(MAKE) --no-print-directory spare-check-bad SPARE_DEF=$(FLOW_BUILD)/4_detail.def
 
 model-test:
 	$(PYTHON) tests/test_model.py
@@ -281,7 +286,8 @@ ci:
 # Sign-off
 # Rebuilds the layout from the sources to GDS, runs the sign-off command on it and then the project's
 # own checks of what the command does not measure. Each step runs even after a failure.
-SIGNOFF_STEPS := signoff-run xcheck scan-shift scan-capture clock-report hold-table check-floorplan power-spell
+SIGNOFF_STEPS := signoff-run xcheck scan-shift scan-capture clock-report hold-table check-floorplan spare-check \
+    power-spell
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures
 SIGNOFF_ARGS ?=
 

@@ -41,6 +41,8 @@ proc classify_registers {} {
   foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
+    # Spare flops have their clock pins tied and belong to no tree.
+    if {[string match spare_* [[$iterm getInst] getName]]} continue
     set root [tree_root $iterm]
     if {$root eq ""} {
       error "[get_full_name $pin] traces to no clock mux"

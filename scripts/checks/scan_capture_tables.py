@@ -31,6 +31,8 @@ PASS_CELLS = (
 )
 LOCKUP_LATCH = re.compile(r"__dlxtn_")
 CLOCK_GATE = re.compile(r"__sdlclkp_")
+# Spare cells are in no chain and on no clock (make spare-check holds their ties)
+SPARE = re.compile(r"^spare_")
 MACRO = re.compile(r"^sky130_sram_")
 
 # Functional next state of each scan flop family, as a SystemVerilog expression of its pins
@@ -47,6 +49,10 @@ class TableError(Exception):
 
 
 # Liberty
+
+def is_spare(name):
+    return SPARE.match(name) is not None
+
 def parse_liberty(path):
     """Pin directions, output functions and sequential flags of every cell."""
     cells = {}
@@ -293,7 +299,7 @@ def trace_chains(netlist, lengths):
                              "in the stitching log")
         chains.append(members)
     unchained = [name for name, (cell, pins) in netlist.cells.items()
-                 if is_scan_flop(cell, pins) and name not in placed]
+                 if is_scan_flop(cell, pins) and name not in placed and not is_spare(name)]
     if unchained:
         raise TableError(f"{len(unchained)} scan flops in no chain, such as {unchained[:3]}")
     return chains
@@ -306,7 +312,8 @@ def gate_name(instance):
 
 def trace_gate_trees(netlist, liberty):
     """For each clock gate: the gates, flops, macros and lockup latches that its GCLK clocks directly."""
-    gates = sorted(name for name, (cell, pins) in netlist.cells.items() if CLOCK_GATE.search(cell))
+    gates = sorted(name for name, (cell, pins) in netlist.cells.items()
+                   if CLOCK_GATE.search(cell) and not is_spare(name))
     trees = {}
     for gate in gates:
         tree = {"gates": [], "flops": [], "other_flops": [], "macros": [], "latches": []}
