@@ -183,8 +183,11 @@ proc trim_crossing_lines {target} {
   puts [format "eco: crossing lines %s, mean arrival off target by %.3f ns, now %.3f ns" \
     [lmap inst [crossing_line sym] {[$inst getMaster] getName}] [expr {-$start}] [expr {-$error}]]
   # Branches still early get more cells at the mux end.
+  # A try that keeps no new cell still takes its trial cells out again, which leaves the nets that
+  # they cut without wires, so those are routed before the next extraction.
   if {$error > $::flow(delay_line_tolerance)} {
     size_crossing_lines $target 0
+    set ::lines_unrouted 1
   }
   set after [lmap inst [concat [crossing_line sym] [crossing_line dsp]] {[$inst getMaster] getName}]
   return [expr {$after ne $before}]
@@ -233,19 +236,29 @@ while 1 {
   # extracted wires. Resized cells move and take new routes, which can spread the branches again (from
   # 0.10 to 0.17 ns in the first layout on release 1.0's pins), so a later round balances them once
   # more while they spread wider than the balancing reaches on routed wires.
-  # A balancing that narrows the spread by less than crossing_spread_gain is not repeated, because the
-  # leaf wires then bound the spread and each round would only swap cells to and fro.
+  # A balancing that narrows the spread by less than crossing_spread_gain is taken back and not
+  # repeated, because the leaf wires then bound the spread and each round would only swap cells to
+  # and fro (a second balancing widened it from 0.139 to 0.155 ns on the first layout with spares).
   set branch_spread [spread [crossing_branch_pins]]
   if {$round == 1 || ($branch_spread > $::flow(crossing_spread) && ![info exists ::branches_settled])} {
-    set before [lmap inst [crossing_cells] {[$inst getMaster] getName}]
+    set cells [crossing_cells]
+    set before [lmap inst $cells {[$inst getMaster] getName}]
     balance_crossing_branches 0
-    incr changed [expr {[lmap inst [crossing_cells] {[$inst getMaster] getName}] ne $before}]
     set balanced_spread [spread [crossing_branch_pins]]
     if {$branch_spread - $balanced_spread < $::flow(crossing_spread_gain)} {
+      foreach inst $cells master $before {
+        if {[[$inst getMaster] getName] ne $master} {
+          set cell [get_cells [$inst getName]]
+          unset_dont_touch $cell
+          replace_cell $cell $master
+          set_dont_touch $cell
+        }
+      }
       set ::branches_settled 1
-      puts [format "eco: branch balancing took the spread from %.3f to %.3f ns only, and is left out of later rounds" \
+      puts [format "eco: branch balancing took the spread from %.3f to %.3f ns only, so it is taken back and left out of later rounds" \
         $branch_spread $balanced_spread]
     }
+    incr changed [expr {[lmap inst [crossing_cells] {[$inst getMaster] getName}] ne $before}]
   }
   # A line is also trimmed when its nets break the slew bound: one built again in the round before
   # was sized without the wires of its new nets.
@@ -269,6 +282,9 @@ while 1 {
   }
   if {!$changed} {
     puts "eco: round $round changed no line cell, clock rounds end"
+    if {[info exists ::lines_unrouted]} {
+      route_again
+    }
     break
   }
   if {$round >= $::flow(eco_clock_rounds)} {

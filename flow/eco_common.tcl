@@ -59,6 +59,13 @@ proc route_again {} {
       }
     }
   }
+  # Buffers taken out again leave the nets that they joined without wires, though no cell on them moved.
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] $net
+    }
+  }
   puts "eco: [expr {[dict size $after] - [dict size $::routed]}] cells added, [dict size $touched] nets to route again"
   global_route -start_incremental
   dict for {name net} $touched {
@@ -76,6 +83,7 @@ proc route_again {} {
   global_route -end_incremental
   detailed_route -output_drc $build_dir/${::eco_stage}_drc.rpt -droute_time_limit $::flow(route_time_limit)
   set ::routed [cell_places]
+  unset -nocomplain ::lines_unrouted
 }
 
 # Extraction of every corner, read by the scenes of that corner
