@@ -236,6 +236,8 @@ handoff: $(FINAL)/$(TOP).gds
 	@mkdir -p $(HANDOFF)/constraints
 	cp constraints/clock_reference.tcl $(HANDOFF)/constraints/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_BUILD)/$(FINAL_STAGE)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner_lib_$(corner)).spef;)
+	$(MAKE) --no-print-directory spare-check SPARE_ARGS= SPARE_DEF=$(FINAL)/$(TOP).def > $(HANDOFF)/spare_check.log
+	cp $(CHECKS_BUILD)/spare_table.rst $(HANDOFF)/$(TOP)_spares.rst
 	ls -l $(HANDOFF)
 
 handoff-view: FLOW_SDC = $(HANDOFF_SDC)
@@ -472,8 +474,10 @@ check-floorplan-bad: $(FLOW_BUILD)/1_floorplan.odb
 .PHONY: spares spare-check spare-check-bad
 SPARE_DEF ?= $(FINAL)/$(TOP).def
 SPARE_SOURCE := $(if $(filter $(FLOW_BUILD)/%.def,$(filter-out $(FINAL)/%,$(SPARE_DEF))),$(SPARE_DEF:.def=.odb),$(SPARE_DEF))
+# SPARE_ARGS=--placement on a placed DEF, whose area share is reported and judged on the final layout only
+SPARE_ARGS ?=
 SPARE_CHECK := $(PYTHON) scripts/checks/spare_check.py --plan flow/spares.txt \
-    --lef $(SC_LIB_DIR)/lef/sky130_fd_sc_hd.lef --lef $(VIEWS)/$(SRAM).lef
+    --lef $(SC_LIB_DIR)/lef/sky130_fd_sc_hd.lef --lef $(VIEWS)/$(SRAM).lef $(SPARE_ARGS)
 
 spare-check: $(SPARE_SOURCE) scripts/checks/spare_check.py flow/spares.txt
 	@mkdir -p $(CHECKS_BUILD)

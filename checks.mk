@@ -256,8 +256,8 @@ ci-scan-capture: $(FLOW_BUILD)/4_detail.odb
 
 # Spare clusters on the same placement, and their failing copies
 ci-spares: $(FLOW_BUILD)/4_detail.odb
-	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(FLOW_BUILD)/4_detail.def
-	$(MAKE) --no-print-directory spare-check-bad SPARE_DEF=$(FLOW_BUILD)/4_detail.def
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(FLOW_BUILD)/4_detail.def SPARE_ARGS=--placement
+	$(MAKE) --no-print-directory spare-check-bad SPARE_DEF=$(FLOW_BUILD)/4_detail.def SPARE_ARGS=--placement
 
 model-test:
 	$(PYTHON) tests/test_model.py

@@ -72,8 +72,8 @@ if {$::env(FLOW_STEP) eq "detail"} {
   buffer_ports -inputs
 
   # Electrical repair
-  # scan_mode is held by case analysis in both modes, but still drives every clock gate's test
-  # enable and the reset bypass, so its net is buffered too.
+  # scan_mode is held by case analysis in both modes, but still drives the clock muxes, the reset
+  # bypass and the SRAM selects, so its net is buffered too.
   repair_design -case_ports
 
   # scan_en is also every clock gate's test enable. Later timing repair would hang a gate straight

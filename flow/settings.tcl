@@ -55,10 +55,14 @@ set ::flow(crossing_cluster_aspect) 2.0
 
 # Spare cells
 # Contents, reach and places of the clusters are in the plan table. Sites are chosen so that every
-# target lies within the radius (um) of a cluster, 10 um inside the plan's 150 um reach, which leaves
-# room for legalization and for the buffers, hold cells and diodes that later stages add.
+# target lies within the radius (um) of a cluster, 15 um inside the plan's 150 um reach, which leaves
+# room for legalization and for the buffers, hold cells and diodes that later stages add. At 10 um
+# inside it, a diode that routing put beside an east-edge pin stood 150.7 um from its cluster.
 set ::flow(spare_plan) flow/spares.txt
-set ::flow(spare_radius) 140.0
+set ::flow(spare_radius) 135.0
+# A site this close (um) to an SRAM, a hard blockage or the core edge reaches only the edge radius.
+set ::flow(spare_edge_margin) 20.0
+set ::flow(spare_edge_radius) 120.0
 # Targets are counted in bins of this size (um)
 set ::flow(spare_bin) 10.0
 # Candidate sites every step (um) along every few rows (four rows are 10.88 um)
@@ -67,9 +71,9 @@ set ::flow(spare_site_rows) 4
 # A cluster at an SRAM's data pins stands this far out (um), past the 60 um soft strip
 set ::flow(spare_face_offset) 70.0
 # A clock gate or an SRAM face gets a cluster of its own unless one stands this much closer (um)
-# than the plan's near distance. The tree builder puts a gate up to 25 um from the middle of its
-# clock pins, where its cluster is sited.
-set ::flow(spare_anchor_margin) 40.0
+# than the plan's near distance. The tree builder put u_capture_gate 125 um from the nearest cluster
+# where a margin of 40 um had judged one near enough to the middle of its clock pins.
+set ::flow(spare_anchor_margin) 60.0
 # A cluster is laid out in rows up to this wide (um) before legalization
 set ::flow(spare_block_width) 18.0
 

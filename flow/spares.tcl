@@ -272,10 +272,32 @@ proc nearest_candidate {point} {
   return $best
 }
 
-# Target bins within the radius of a point
+# Reach of a site
+# The legalizer pushes a cluster that stands close to an SRAM, a hard blockage or the core edge
+# furthest (14.6 um beside u_tap_sram, where a diode then stood 150.7 um from it), so such a site
+# counts as reaching less far.
+proc site_radius {point} {
+  global radius core blocked
+  lassign $point x y
+  set margin $::flow(spare_edge_margin)
+  lassign $core cx0 cy0 cx1 cy1
+  if {$x - $cx0 < $margin || $cx1 - $x < $margin || $y - $cy0 < $margin || $cy1 - $y < $margin} {
+    return $::flow(spare_edge_radius)
+  }
+  foreach box $blocked {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 - $margin && $x < $bx1 + $margin && $y > $by0 - $margin && $y < $by1 + $margin} {
+      return $::flow(spare_edge_radius)
+    }
+  }
+  return $radius
+}
+
+# Target bins within the reach of a site
 set reach_bins [expr {int(ceil($radius / $bin)) + 1}]
 proc bins_within {point} {
-  global targets bin radius reach_bins
+  global targets bin reach_bins
+  set radius [site_radius $point]
   lassign $point x y
   set ci [expr {int(floor($x / $bin))}]
   set cj [expr {int(floor($y / $bin))}]
@@ -590,8 +612,8 @@ global_connect
 
 set area_after [standard_cell_area]
 set spare_area [expr {$area_after - $area_before}]
-puts [format "spares: %d clusters (%d placed by rule, %d for reach) of %d cells, %d cells in all, %.0f um2, %.2f%% of the %.0f um2 of standard cells at global placement" \
+puts [format "spares: %d clusters (%d placed by rule, %d for reach) of %d cells, %d cells in all, %.0f um2, %.2f%% of the %.0f um2 of standard cells at global placement with them" \
   [llength $sites] $anchors [expr {[llength $sites] - $anchors}] [expr {$created / [llength $sites]}] $created $spare_area \
-  [expr {100.0 * $spare_area / $area_before}] $area_before]
+  [expr {100.0 * $spare_area / $area_after}] $area_after]
 
 save_stage 3_spares
