@@ -39,13 +39,14 @@ EXPECTED_SETUP = {
         "input ports missing set_input_delay": ["rst_dsp_n", "rst_ring_n", "rst_sym_n", "scan_clk"],
         # scan_out carries only a bound in this mode.
         "output ports missing set_output_delay": ["scan_out[[]*[]]"],
-        # Port 1 of every SRAM is unused and its clock tied off.
-        "unclocked register/latch pins": ["*.u_macro/clk1"],
+        # Port 1 of every SRAM is unused and its clock tied off, and the spares' clocks are tied low
+        # until a metal-only fix uses them.
+        "unclocked register/latch pins": ["*.u_macro/clk1", "spare_*/CLK"],
     },
     "shift": {
         "input ports missing set_input_delay": ["clk_dsp", "clk_ring", "clk_sym", "rst_dsp_n", "rst_ring_n",
                                                 "rst_sym_n"],
-        "unclocked register/latch pins": ["*.u_macro/clk1"],
+        "unclocked register/latch pins": ["*.u_macro/clk1", "spare_*/CLK"],
         # The reset synchronizers are bypassed in shift, so their first stages capture nothing.
         "unconstrained endpoints": ["*first_stage*/D"],
     },
