@@ -176,18 +176,20 @@ clock-pairs: check-stage $(CHECK_INPUTS) scripts/checks/crossing_branches.tcl
 	    $(call layout_check,scripts/checks/crossing_branches.tcl,$(CLOCK_BUILD)/pairs_ss.log)
 	@grep -c '^pair' $(CLOCK_BUILD)/pairs_ss.tsv
 
-# A delay cell as the leaf clock buffer of crossing capture flops must fail the crossing offset.
+# A delay cell as the leaf clock buffer of crossing capture flops must fail the crossing offset, on a
+# pair that names a register of that leaf. The leaf also clocks launch flops of the other direction.
 clock-report-bad: check-stage $(CHECK_INPUTS) scripts/checks/clock_report.tcl scripts/checks/clock_report.py \
     tests/cases/clock_late_crossing.tcl
 	@rm -rf $(CLOCK_BUILD)_bad
 	@mkdir -p $(CLOCK_BUILD)_bad
-	env CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CLOCK_BUILD)_bad/bad.odb \
+	env CHECK_DB=$(CHECK_DB) CHECK_BAD_DB=$(CLOCK_BUILD)_bad/bad.odb CHECK_BAD_REGISTERS=$(CLOCK_BUILD)_bad/leaf.txt \
 	    $(call layout_check,tests/cases/clock_late_crossing.tcl,$(CLOCK_BUILD)_bad/bad_db.log)
 	$(call layout_measure,scripts/checks/clock_report.tcl,$(CLOCK_BUILD)_bad/bad.odb,$(CLOCK_BUILD)_bad)
 	@$(PYTHON) scripts/checks/clock_report.py $(CLOCK_BUILD)_bad --rst $(CLOCK_BUILD)_bad/clock_report.rst \
 	    > $(CLOCK_BUILD)_bad/judge.log; status=$$?; \
 	    grep '^FAIL' $(CLOCK_BUILD)_bad/judge.log; \
-	    if [ $$status -eq 1 ] && grep -q '^FAIL crossing offset ss: .* to u_handoff_command.dst_word' $(CLOCK_BUILD)_bad/judge.log; then \
+	    if [ $$status -eq 1 ] && [ -s $(CLOCK_BUILD)_bad/leaf.txt ] \
+	        && grep '^FAIL crossing offset ss: ' $(CLOCK_BUILD)_bad/judge.log | grep -qF -f $(CLOCK_BUILD)_bad/leaf.txt; then \
 	        echo "clock-report-bad PASS: the late crossing flops were found"; \
 	    else \
 	        tail -3 $(CLOCK_BUILD)_bad/judge.log; echo "clock-report-bad FAIL: exit $$status"; exit 1; \

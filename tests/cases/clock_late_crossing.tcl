@@ -25,4 +25,13 @@ if {![$driver swapMaster $delay_cell]} {
   error "[$driver getName] can't take [$delay_cell getName]"
 }
 puts "clock_late_crossing: [$driver getName] is now [$delay_cell getName]"
+
+# Registers on the damaged leaf, one of which the failing pair must name
+set registers [open $::env(CHECK_BAD_REGISTERS) w]
+foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    puts $registers [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+close $registers
 write_db $::env(CHECK_BAD_DB)
