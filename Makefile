@@ -288,8 +288,9 @@ handoff-check-bad: tests/cases/handoff_damage.py
 	    fi
 
 # Layout pictures
-# Release 1.0's picture is doc/layout.png and release 1.1's doc/layout_eco1.png, kept as they were.
-LAYOUT_PNG ?= doc/layout_rel12.png
+# Release 1.0's picture is doc/layout.png, release 1.1's doc/layout_eco1.png and release 1.2's
+# doc/layout_rel12.png, kept as they were.
+LAYOUT_PNG ?= doc/layout_rel13.png
 
 layout-image: $(LAYOUT_PNG)
 $(LAYOUT_PNG): $(FINAL)/$(TOP).def flow/image.tcl

@@ -759,3 +759,99 @@ showed no fault. The findings concern the checks and the plan's statements.
        with each enable set to 0 and to 1 from the chains.
        ``make scan-capture-bad`` (one gate's test enable back on scan_mode)
        and release 1.2's netlist fail it.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 moves every clock gate's test enable to scan_en (item C6) and adds
+spare cells for metal-only fixes. A reviewer who had no part in either got the
+requirements, the plan, the change of the test enable with the plan's text on
+lone beats, and the draft spare plan with its stage and plan table, before the
+release layout. It read the layout builds of the time, including run 33's
+sign-off reports and the first layouts with spares, and ran its own scripts on
+copies. For the test enable it worked shift, capture and the return to shift
+through each cascaded pair of gates with the parent open and closed, the
+timing of scan_en to every gate against the shift budgets, functional mode
+with scan_en at 0, the crossings on scan_clk and the lone-beat bounds, and
+found no fault. The findings concern the spare plan and one sentence of the
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - On the current netlist the spare stage placed 132 clusters, 16,186
+       um2, 3.10% of the 522,431 um2 of function cells at the detailed
+       placement, so the spare check's area rule failed where CI runs it. At
+       3% only about 127 clusters fit, and reach needed 132 to 142.
+     - The strong inverter and buffer and the delay cell are one size
+       smaller (inv_2, buf_2, dlygate4sd1_1, 116.4 um2 a cluster), the spares
+       count in the standard-cell area they are a share of, and the share is
+       judged on the final layout, where the trees and repair have added
+       about 13% of cells. On a placed DEF (CI) the check reports it only.
+     - ``make spare-check`` on the final DEF, in ``make signoff``.
+   * - S2
+     - serious
+     - On the first routed layout with spares, a router diode on the tie
+       net of u_tap_sram's unused port stood 150.7 um from its cluster,
+       because legalization had pushed that cluster 14.6 um away from the
+       SRAM edge. The tree builder put u_capture_gate 125.2 um from the
+       nearest cluster, against the check's 120 um.
+     - The reach radius of the stage is 135 um, and 120 um for a site within
+       20 um of an SRAM, a hard blockage or the core edge. A clock gate gets
+       its own cluster unless one stands within 60 um of where the tree
+       builder will put it.
+     - ``make spare-check`` on the final DEF.
+   * - S3
+     - serious
+     - Every spare output pin is on li1 with no net and no mcon. With mcon
+       frozen, a metal-only fix could reach no spare output, and the
+       router gives a one-pin net no landing.
+     - mcon counts with the metal layers that may change (the physical note,
+       Spare cells). li1 and everything below stay.
+     - None. A statement of method. The script of a metal-only change is
+       later work.
+   * - S4
+     - minor
+     - Each spare tie net carries one mcon per li1 input. Routing it again
+       when a spare is freed removes them, so an XOR of mcon against the base
+       would not be empty.
+     - As S3: mcon may change, and the XOR covers li1 and below.
+     - None, as S3.
+   * - S5
+     - minor
+     - A spare clock gate fed from a leaf of the clk_dsp tree (3.317 ns at ss)
+       adds 0.35 to 0.6 ns, so its registers would arrive at 3.67 ns or later,
+       outside the 3.0 to 3.5 ns insertion window.
+     - The physical note says that its CLK must come from a tree net that
+       arrives by about 3.1 ns at ss.
+     - None. A statement of method.
+   * - S6
+     - note
+     - A spare flop that a fix uses has SCE and SCD tied low, so it sits on
+       no chain and captures its D in shift.
+     - The physical note gives its clock, reset, scan enable and splice into
+       a chain of the same tree.
+     - None. A statement of method.
+   * - S7
+     - note
+     - The interface told the tester to change scan_en while scan_clk is
+       high, which allows 0.5 ns after the edge, where the gates' hold
+       misses by about 2.5 ns. The reason given (the gates latch while
+       scan_clk is low) was backwards.
+     - The interface and the integration notes give the 8 to 16 ns budget
+       of the shift constraints instead.
+     - Sign-off's shift timing (run 33: setup slack 18.36 ns and hold
+       slack 9.13 ns or more at the gates' test enables).
+
+The reviewer did not simulate the capture edge with delays, ran no sign-off
+on a layout with spares, and did not examine equivalence with the spare flops,
+leakage and power of the spares, fixes in the clk_ring domain, or how an ECO
+router reuses pin access.

@@ -37,6 +37,10 @@ it and ends with a PASS or FAIL line.
    * - ``sky130_sram_2kbyte_1rw1r_32x512_8_<corner>.lib``, ``.lef``
      - the derived SRAM views (scaled from the typical view, so estimates) and
        the LEF copy with antenna gate areas
+   * - ``murter_rft_spares.rst``
+     - the spare table (since release 1.3): each kind of spare cell with its
+       count, and the place of every cluster, written by ``make spare-check``
+       from the final DEF
 
 What each view models
 ---------------------
@@ -842,4 +846,282 @@ buffers that path for the gates' own hold checks.
      - 0.654
      - 0.236
      - 0.090
+     -
+
+Release 1.3
+-----------
+
+``make handoff`` writes release 1.3's views with the same commands from its
+signed-off layout (run 34, commit 6a2b575; the views were written in a working
+build whose final DEF equals run 34's), and ``make handoff-check`` reads all
+16 back. The outline, the SRAM places and the 165 signal pins are still
+release 1.0's. The netlist now holds the 2,030 spare cells, so the netlist
+view counts 145 more flops than the chains hold, and the timing sessions
+expect the spares' tied clock pins among the unclocked pins, as they do the
+SRAMs' unused port clocks. The read-back:
+
+.. code-block:: text
+
+   view netlist  murter_rft.v: 435,791 instances, 57,789 with timing (7 SRAMs, 9,022 scan flops) and 378,002 fill and tap cells, 45,458 nets, 165 ports
+   view timing   func: ss setup +0.487, ss hold +0.586, tt setup +2.119, tt hold +0.235, ff setup +2.410, ff hold +0.116 ns
+   view timing   shift: ss setup +8.102, ss hold +0.583, tt setup +15.496, tt hold +0.233, ff setup +17.891, ff hold +0.115 ns
+   view lef      murter_rft.lef: 2812.78 x 1881.36 um, 165 signal pins on met2 and met3, power on met5, 8 obstructions (8 over the whole block: nwell pwell li1 met1 met2 met3 met4 met5)
+   view model    func port slacks of the block as one cell: ss hold in +1.176 out +4.156, tt hold in +0.930 out +2.059, ff hold in +0.623 out +1.228 ns, at most 0.002 ns from the netlist's, 15 check_setup warnings, all expected
+   view outline  murter_rft.lef: 165 of 165 signal pins at the outline table's shapes
+   view gds      murter_rft.gds: top murter_rft, box 0 0 2812.78 1881.36 um, 51 layer/datatype pairs, 7 SRAMs, 435,784 standard cells of 216 kinds, 0 empty cells
+   handoff-check PASS: 16 views in build/handoff read without error
+
+These slacks are the router's extraction read by its timer, so they differ a
+little from sign-off's (run 34: setup +0.581 ns at ss, hold +0.091 ns at ff).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare table is the file ``murter_rft_spares.rst`` of the hand-off folder,
+which make writes from the final DEF. On run 34 it gives 145 clusters of the
+14 cells below, 2,030 cells and 16,872 um2 in all, 2.79% of the standard-cell
+area, with every function cell within 142.8 um of a complete cluster. The
+file also lists the place of every cluster and what it stands beside. How a
+metal-only change uses them is in the physical note (Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a cluster
+     - in all
+   * - inverter, strong inverter
+     - inv_1, inv_2
+     - 1 each
+     - 145 each
+   * - buffer, strong buffer
+     - buf_1, buf_2
+     - 1 each
+     - 145 each
+   * - NAND2, NOR2, AOI21, OAI21
+     - nand2_1, nor2_1, a21oi_1, o21ai_1
+     - 1 each
+     - 145 each
+   * - MUX2, XOR2
+     - mux2_1, xor2_1
+     - 1 each
+     - 145 each
+   * - delay
+     - dlygate4sd1_1
+     - 1
+     - 145
+   * - scan flop with asynchronous reset
+     - sdfrtp_1
+     - 1
+     - 145
+   * - clock gate
+     - sdlclkp_1
+     - 1
+     - 145
+   * - tie
+     - conb_1
+     - 1
+     - 145
+
+Hold buffers and hold slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make hold-table`` on the same layout in run 34, with the same
+definitions as above. The share is of the standard-cell area with the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers
+     - area (um2)
+     - standard-cell area (um2)
+     - share (%)
+     - limit (%)
+   * - 1346
+     - 7712
+     - 604774
+     - 1.28
+     - 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffer cell
+     - count
+   * - sky130_fd_sc_hd__clkbuf_1
+     - 811
+   * - sky130_fd_sc_hd__dlygate4sd3_1
+     - 214
+   * - sky130_fd_sc_hd__buf_2
+     - 102
+   * - sky130_fd_sc_hd__clkdlybuf4s50_1
+     - 70
+   * - sky130_fd_sc_hd__clkdlybuf4s25_1
+     - 50
+   * - sky130_fd_sc_hd__dlygate4sd1_1
+     - 39
+   * - sky130_fd_sc_hd__dlygate4sd2_1
+     - 32
+   * - sky130_fd_sc_hd__clkbuf_2
+     - 14
+   * - sky130_fd_sc_hd__clkdlybuf4s25_2
+     - 10
+   * - sky130_fd_sc_hd__clkbuf_4
+     - 2
+   * - sky130_fd_sc_hd__buf_1
+     - 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - hold buffers
+     - area (um2)
+     - func ss
+     - func tt
+     - func ff
+     - shift ss
+     - shift tt
+     - shift ff
+     - setup, func ss
+   * - crossing clk_sym to clk_dsp
+     - 376
+     - 1508
+     - 0.586
+     - 0.235
+     - 0.116
+     - n/a
+     - n/a
+     - n/a
+     - 0.524
+   * - crossing clk_dsp to clk_sym
+     - 55
+     - 215
+     - 0.975
+     - 0.450
+     - 0.251
+     - n/a
+     - n/a
+     - n/a
+     - 1.037
+   * - register, one clock
+     - 148
+     - 1101
+     - 0.691
+     - 0.301
+     - 0.138
+     - 0.583
+     - 0.233
+     - 0.115
+     -
+   * - crossing with clk_ring
+     - 52
+     - 328
+     - no hold check
+     - no hold check
+     - no hold check
+     - n/a
+     - n/a
+     - n/a
+     -
+   * - SRAM input pins
+     - 0
+     - 0
+     - 0.857
+     - 0.444
+     - 0.272
+     - 0.857
+     - 0.444
+     - 0.272
+     -
+   * - scan pins (SCD, SCE)
+     - 307
+     - 1366
+     - 0.640
+     - 0.289
+     - 0.160
+     - 0.640
+     - 0.289
+     - 0.160
+     -
+   * - from input ports
+     - 278
+     - 2603
+     - 1.176
+     - 0.931
+     - 0.623
+     - 10.261
+     - 9.136
+     - 8.751
+     -
+   * - to output ports
+     - 4
+     - 16
+     - 4.157
+     - 2.059
+     - 1.228
+     - 0.763
+     - 0.392
+     - 0.220
+     -
+   * - clock gate enables
+     - 0
+     - 0
+     - 1.570
+     - 0.769
+     - 0.473
+     - 1.570
+     - 0.769
+     - 0.473
+     -
+   * - several: register, one clock + crossing with clk_ring
+     - 95
+     - 369
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + from input ports
+     - 26
+     - 179
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + scan pins (SCD, SCE)
+     - 4
+     - 23
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: from input ports + clock gate enables
+     - 1
+     - 5
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - all hold buffers, all paths
+     - 1346
+     - 7712
+     - 0.586
+     - 0.235
+     - 0.116
+     - 0.583
+     - 0.233
+     - 0.115
      -

@@ -269,8 +269,9 @@ leaves the registers behind the gate holding their loaded bits, and one stuck
 at 1 lets them capture when they should hold. This covers the two burst gates,
 the capture gate and the eight lane group gates. The seven SRAM gates clock
 only their macros, which scan_mode keeps deselected, so no pattern sees them.
-The tester must change scan_en while scan_clk is high, as the scan budgets
-already ask, because a gate latches its enables while scan_clk is low.
+scan_en keeps the shift budget of 8 to 16 ns after the scan_clk edge (see
+Port budgets), which the timing of every gate's test enable rests on, because
+each gate samples its enables for the next rising edge of scan_clk.
 ``make scan-capture`` shows this on the final netlist in simulation: each gate
 set to 0 and to 1 from the chains, and every register behind it compared after
 one capture edge (the project checks, Scan capture). A pattern set for the
@@ -511,6 +512,26 @@ interface hold.
 
 The hand-off views of release 1.2 come from ``make handoff`` on that layout,
 and the hand-off document gives them with the hold table.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function at every port and ring field, and
+its outline, SRAM places and 165 signal pins to the nanometre, so a chip
+floorplan made for 1.0 or 1.2 takes it as it is. Two things change for the
+chip.
+
+Every clock gate takes scan_en as its test enable (see Scan), so the chip's
+scan patterns now see the enables of the two burst gates, the capture gate
+and the eight lane group gates. Functional mode is unchanged, because scan_en
+is 0 there as before.
+
+The layout carries 145 clusters of spare cells for a later fix in metal only
+(the physical note, Spare cells). The base layers of this release are meant
+to be frozen, and a fix then changes mcon, met1 to met5 and their vias only.
+The spares are tied low and have open outputs, so they draw only leakage, and
+their clock pins stand in no tree. The spare table in the hand-off folder
+gives each kind, its count and the place of every cluster.
 
 Open items
 ----------

@@ -483,7 +483,8 @@ registers, and the SRAMs are deselected. scan_en selects shift, and it is also
 the test enable of every clock gate. With scan_en at 1 every gate is open, so
 the chains shift through every register. With scan_en at 0 (capture) each gate
 passes the capture edge only when its functional enable is 1, so a pattern
-sees a stuck enable in the registers behind the gate. The tester must change
-scan_en while scan_clk is high, as for shift, because the gates latch their
-enables while scan_clk is low. The eight chains run from scan_in[i] to scan_out[i]. In the RTL the
+sees a stuck enable in the registers behind the gate. scan_en keeps the shift
+budget of 8 to 16 ns after the scan_clk edge, because each gate samples its
+enables for the next rising edge of scan_clk, and the gates' hold timing
+rests on the 8 ns. The eight chains run from scan_in[i] to scan_out[i]. In the RTL the
 chains are not stitched and scan_out is 0.

@@ -540,6 +540,350 @@ and setup and hold were unchanged (run 32: +0.439 ns at ss and +0.090 ns at ff
 in the flow's report, +0.530 and +0.074 ns in sign-off's). Without a miss in
 the report the ECO layout is saved as it is.
 
+Spare cells
+-----------
+
+The base layers are frozen from this release on, so a later fix has to be made
+in metal only, by rewiring cells that are already on the die. For that the
+layout carries clusters of spare cells, 14 cells each, spread so that every
+standard cell of the function has a complete cluster within 150 um (145
+clusters on the release layout). The stage ``flow/spares.tcl`` (``make
+spares``, database ``3_spares``) places them after global placement and chain
+stitching, and detailed placement legalizes them with the rest. Every spare
+input is tied low to the tie cell of its own cluster and every output is left
+open. The spares sit on no scan chain and no
+clock net, and the gates and tie nets are ``dont_touch`` so that repair leaves
+them alone. Contents, reach and places are given once, in the plan table
+``flow/spares.txt``, which the stage and ``make spare-check`` both read.
+
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+A metal-only fix here is a small change of logic: a wrong term in an enable, a
+missing qualifier on a crossing or reset path, or a counter that needs one more
+state. We plan for up to about 30 gates and four flops with asynchronous reset
+in any one unit, or a few gates on a reset or crossing path, in clk_sym or
+clk_dsp. A change the size of release 1.1's (18 new and 41 changed registers,
+788 cells) is beyond spares and needs a new base.
+
+The table gives the units that the plan names, their clock and their registers
+on the final layout of run 34, and how many clusters stand within 150 and 250
+um of the middle of their registers. Each cluster holds 11 gates, one flop and
+one clock gate, so the seven or more clusters within 250 um give every unit at
+least 77 gates, seven flops and seven clock gates, with wires no longer than
+those of the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - registers
+     - with asynchronous reset
+     - clusters within 150 um
+     - clusters within 250 um
+   * - u_engine
+     - clk_dsp
+     - 7,753
+     - 154
+     - 4
+     - 9
+   * - u_capture
+     - clk_sym (capture gate)
+     - 267
+     - 69
+     - 4
+     - 7
+   * - u_rate_buffer
+     - clk_sym and clk_dsp
+     - 274
+     - 2
+     - 2
+     - 8
+   * - u_writeback
+     - clk_sym
+     - 49
+     - 4
+     - 2
+     - 7
+   * - u_ring
+     - clk_ring
+     - 193
+     - 120
+     - 4
+     - 7
+   * - u_handoff_command, u_handoff_reply
+     - crossing
+     - 100
+     - 0
+     - 3
+     - 9
+   * - u_tap_store
+     - clk_dsp
+     - 97
+     - 16
+     - 3
+     - 7
+   * - u_window_writer
+     - clk_dsp
+     - 112
+     - 24
+     - 3
+     - 8
+
+The reset synchronizers, the crossing registers and the burst enables sit in
+the crossing region at the core centre, which has a cluster of its own, and
+the reset and clock pins enter beside the clock muxes at the middle of the
+south edge, which has another.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - area (um2)
+     - for
+   * - inverter, inverter_strong
+     - inv_1, inv_2
+     - 1 each
+     - 3.75, 3.75
+     - polarity, and driving a longer new wire
+   * - buffer, buffer_strong
+     - buf_1, buf_2
+     - 1 each
+     - 3.75, 5.00
+     - splitting a load, and a longer new wire
+   * - nand, nor
+     - nand2_1, nor2_1
+     - 1 each
+     - 3.75 each
+     - added or removed terms
+   * - aoi, oai
+     - a21oi_1, o21ai_1
+     - 1 each
+     - 5.00 each
+     - an enable with a qualifier in one cell
+   * - mux
+     - mux2_1
+     - 1
+     - 11.26
+     - a select or a hold loop
+   * - xor
+     - xor2_1
+     - 1
+     - 8.76
+     - a parity, compare or toggle bit
+   * - delay
+     - dlygate4sd1_1
+     - 1
+     - 8.76
+     - hold on a new short path
+   * - flop
+     - sdfrtp_1
+     - 1
+     - 31.28
+     - a new state bit with asynchronous reset
+   * - clock_gate
+     - sdlclkp_1
+     - 1
+     - 18.77
+     - a gated branch, with scan_en on its test enable like every gate here
+   * - tie
+     - conb_1
+     - 1
+     - 3.75
+     - the low level for every input of the cluster
+   * - cluster
+     -
+     - 14
+     - 116.37
+     -
+
+Every input is tied low. A flop with RESET_B low is held in reset, and with
+CLK low it sees no edge, so Q stays at 0 whatever the other inputs do. The
+clock gate with CLK, GATE and SCE low stays closed, and every gate settles to
+a fixed output. No pin needs the high level, so the HI output of the tie cell
+stays open. We chose one cell of each kind over two of the common ones, and
+the strong inverter, the strong buffer and the delay cell one size below the
+first choice (inv_4, buf_4, dlygate4sd3_1). The clusters placed for reach
+along the die edges and channels cost as much as those in the logic, and with
+the larger cells or a second NAND2 and NOR2 the spares took 3.1% of the
+standard-cell area at the detailed placement. A wire longer than a buf_2 can
+drive is split over the buffers of two clusters.
+
+Where the clusters go
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage places clusters by rule first and then for reach. Every position is
+found from the placed design, not typed in.
+
+* The crossing region (``crossing_cluster``) gets a cluster at its centre.
+  Its cells join the region's group, because the legalizer keeps other cells
+  out of the region.
+* The clock muxes get a cluster beside them, where the tree stage later puts
+  the two burst gates.
+* Each unit of the plan gets a cluster among its registers (the middle 80% of
+  them in x and y), unless one is there already.
+* Each SRAM gets a cluster 70 um in front of the middle of its data pins, past
+  the 60 um soft strip, where the wrapper registers sit.
+* Each other clock gate gets a cluster where it stands and one where the tree
+  builder will put it, at the middle of the clock pins it drives, unless one
+  stands within 60 um. With 80 um, the builder put u_capture_gate 125 um from
+  the nearest cluster. In release 1.2 the builder moved the SRAM gates to the
+  SRAM clock pins, up to 930 um from their place after placement, and the lane
+  group gates by 200 to 420 um.
+
+The rest are placed for reach. The targets are every placed cell, every signal
+pin of the block, every connected SRAM pin, and points along both L-shaped
+routes of every connection longer than 140 um, since input buffers, hold
+buffers, the SRAMs' tie cells, diodes and repair buffers land there in later
+stages. A greedy pass on a 10 um grid takes the candidate site that reaches the
+most targets within 135 um until all are reached, and then drops any cluster
+whose targets are all reached twice. The 15 um under the plan's 150 um are for
+legalization, which moved spare cells by 3.4 um on average and 35 um at most
+in a trial on release 1.2's placement, and for cells that later stages add
+outside the targets. A site within 20 um of an SRAM, a hard blockage or the
+core edge counts as reaching 120 um only, because the legalizer pushes a
+cluster there furthest: with 140 um for every site, a cluster beside
+u_tap_sram moved 14.6 um and a router diode ended 150.7 um from it. Candidate
+sites lie every 20 um along every fourth row, outside the SRAMs and the hard
+blockage.
+
+On the release netlist this gives 145 clusters, 36 by rule and 109 for reach.
+Most of those for reach line the channels, the pin edges and the SRAM
+corners, where the SRAMs' tie cells and the port buffers stand, and the rest
+stand in the logic between the SRAMs.
+
+Figures
+~~~~~~~
+
+Run 34, the release layout, gives these figures (``make spare-check`` on the
+final DEF, and on the detailed placement of the same build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - function cells
+     - spare area
+     - share of the standard-cell area
+     - worst distance to a cluster
+   * - detailed placement (4_detail)
+     - 39,700
+     - 16,872 um2
+     - 3.13% (reported, not judged)
+     - 140.1 um
+   * - final layout (9_fix)
+     - 55,752
+     - 16,872 um2
+     - 2.79%
+     - 142.8 um (a router diode)
+
+The stage, the legalizer and the tree builder left all 2,030 spares with the
+masters and ties that the stage gave them, and no spare flop joined a tree.
+The share at the detailed placement is above 3%, because the trees, hold
+buffers and repairs that come after it add about 13% of cells.
+
+The stage and the check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` runs between ``3_global`` and ``4_detail`` and takes about
+10 s. Its settings (radius, grid, face offset, anchor margin) are under Spare
+cells in ``flow/settings.tcl``. It stops if a spare pin ends on any net but
+its cluster's tie net. The flop and the clock gate of each cluster are not
+``dont_touch``, because the tree builder stops on a ``dont_touch`` register
+(ODB-0370). Repair leaves them alone all the same. The tree stage sorts every
+register by the clock mux that its clock pin traces back to and stops on one
+that traces to none, so it leaves out the instances named ``spare_*``, as do
+the tables of the scan capture check.
+
+``make spare-check`` reads a DEF (the final one unless ``SPARE_DEF`` names
+another) and fails unless all of these hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - plan
+     - every spare follows ``spare_<cluster>_<kind>_<n>`` and every cluster has
+       exactly the cells of the plan table
+   * - places
+     - a complete cluster in the crossing region, within 120 um of the clock
+       muxes, in each unit's region (grown by 20 um), within 120 um of each
+       SRAM's data pins and within 120 um of each clock gate
+   * - reach
+     - every function cell within 150 um of a complete cluster, centre to
+       centre
+   * - area
+     - spares between 1% and 3% of the standard-cell area (function cells
+       and spares, without taps, fill, decap and SRAMs), on the final DEF
+   * - ties
+     - every spare input on a net driven only by its cluster's tie cell (LO)
+       and loaded only by that cluster
+   * - outputs
+     - every spare output unconnected, but the LO of the tie cell
+   * - isolation
+     - no spare pin on a scan chain, scan enable or clock net
+
+The trees, hold buffers and repairs add about 13% of cells after placement,
+so the area share is a target of the final layout. CI runs the check on the
+detailed placement with ``SPARE_ARGS=--placement``, which reports the share
+there without judging it, and judges the six other rules. It writes the spare
+table for the hand-off document to ``build/checks/spare_table.rst``, and
+``make handoff`` copies it into the hand-off folder. ``make spare-check-bad`` takes the cluster
+beside the clock muxes out of a copy of the DEF and cuts one spare input from
+its tie net in another, and passes only if the first fails on that place and
+the second on that input alone. On release 1.2's final DEF, which has no
+spares, the check fails on six of its seven rules.
+
+Metal-only changes on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may alter mcon, met1, met2, met3, met4 and met5 and the
+vias between them (via, via2, via3 and via4). Everything at li1 and below
+stays as it is: the wells, diff, tap, poly, the implants, npc, licon1 and li1.
+No cell moves, and no cell is added or removed. Signals route on met1 to met4,
+and met5 carries only the power grid.
+
+The cell pins of sky130_fd_sc_hd are on li1, and the router reaches each one
+through an mcon, so we count mcon with the metal layers that may change. An
+open spare output then takes a new mcon on its li1 pin, and a tied input is
+freed by taking away the mcon and met1 of its tie wiring. If the chip's mask
+plan freezes mcon as well, every spare output needs an mcon and a met1 landing
+before the base is frozen, and this release has none.
+
+A spare is freed from its ties in a scratch session. Its input is disconnected
+from the cluster's tie net and connected to the new net, and the old wire of
+the tie net is routed again among the inputs still tied. Any spare whose
+output is used must have all its inputs freed or driven, since an input left
+on the tie net is a fixed 0. A spare flop joins a clock by a new wire from a
+leaf buffer of its domain's tree (the clk_sym or clk_dsp tree, whose leaves
+stand within reach of every cluster in the logic), and its RESET_B from the
+domain's synchronized reset. Its SCE goes to the local scan_en net and its SCD
+and Q are spliced between two flops of the same tree, or the flop stays off
+the chains and captures its D in shift, which patterns must then mask. A
+splice changes that chain's length for the tester. A spare clock gate must
+take its CLK from a tree net that arrives by about 3.1 ns at ss, above the
+leaves: its own delay is 0.35 to 0.6 ns at ss, so a gate fed from a leaf
+(3.3 ns) puts its registers at 3.67 ns or later, outside the 3.0 to 3.5 ns
+insertion window.
+
+The wires of the other nets must be held, because the router moves
+neighbours and clock trunks even where their wires are FIXED or ``dont_touch``.
+The session therefore reads the final DEF (a session from the database has
+crashed on this), makes every net that does not change special, so that its
+shapes become fixed special wires, routes the changed nets, and splices their
+new wiring into a copy of the patched DEF. The patched layout is then checked
+by an XOR of the frozen layers against the base GDS, which must be empty, and
+by the sign-off checks and timing. A new long wire into a spare input can break
+the antenna rule, and no diode can be added, so such a wire must climb to a
+higher metal close to the input. The script for these steps is later work.
+
 Hand-off views
 --------------
 

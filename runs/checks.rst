@@ -782,3 +782,92 @@ survivors (the review, Surviving mutants of release 1.2).
 * The power breakdown counts a register as stopped when it draws under 1 nW.
   16 registers of the writeback draw 2.3 uW in all between bursts although
   their clock is gated, and are counted as running.
+
+Release 1.3
+-----------
+
+The checks of release 1.3, and where each was last run. Run 34 is ``make
+signoff`` of commit 6a2b575 from a clean checkout, which runs the first eight
+rows itself. CI ran ``make ci`` from a fresh clone of the same commit with an
+empty HOME (12 passed, 0 failed, 13 minutes, beside run 34). The rest ran in
+the working build of that commit, whose final DEF equals run 34's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - target
+     - judged
+     - result
+   * - ``xcheck``
+     - no unknown output once the resets have acted
+     - run 34: PASS
+   * - ``scan-shift``
+     - the eight chains shift bit exact
+     - run 34: PASS, 8 chains of 9_fix bit exact
+   * - ``scan-capture``
+     - every register behind each of the 18 clock gates after one capture
+       edge, each gate set to 0 and to 1 (see Scan capture)
+     - run 34: PASS, 25,017 gated bits in 3 patterns, 0 wrong
+   * - ``clock-report``
+     - insertion, skew and crossing offset, 15 targets
+     - run 34: PASS, 15 of 15 (crossing offset 0.072 ns at ss)
+   * - ``hold-table``
+     - hold buffers within 8%, each in a path class
+     - run 34: PASS, 1,346 buffers, 1.28%
+   * - ``check-floorplan``
+     - utilization, SRAMs, keep-outs, pins, chains, layers, and the outline
+       table
+     - run 34: PASS
+   * - ``spare-check``
+     - clusters and kinds as planned, their places, every function cell
+       within 150 um, 1% to 3% of the standard-cell area, ties, open
+       outputs, no chain or clock net
+     - run 34: PASS, 145 clusters, 2.79%, worst cell 142.8 um
+   * - ``power-spell``
+     - the idle stretch at most 25% of the baseline's 17.541 mW at tt
+     - run 34: PASS, 3.003 mW, 17.1%
+   * - ``ci-scan-capture``, ``ci-spares``
+     - scan capture and the spare check on the detailed placement (the
+       area share reported only), each with its failing copy
+     - PASS in CI on commit 6a2b575
+   * - ``spare-check-bad``
+     - a copy without the cluster beside the clock muxes and one with a
+       spare input cut must fail on exactly those
+     - PASS in CI on commit 6a2b575
+   * - ``scan-capture-bad``
+     - u_capture_gate's test enable back on scan_mode must fail that gate
+       alone
+     - PASS in CI on commit 6a2b575 (detailed placement), and on run 33's
+       layouts
+   * - ``bench-gates``, ``bench-gates-bad``
+     - the gate testbench's seven runs with the lone_beats run; twelve
+       broken copies, five of them for lone beats (mutants 1 and 24 among
+       them), each failing its named run
+     - PASS in CI (bench-gates) and on commit 6a2b575 (bench-gates-bad)
+   * - ``bench``, ``bench-bad``, ``clock-gates-bad``, ``bench-4state``
+     - as in release 1.2
+     - PASS in CI or on commit 6a2b575
+   * - ``handoff``, ``handoff-check``, ``handoff-check-bad``
+     - all 16 views read back, the spares' clock pins expected unclocked
+     - PASS on run 34's layout, after the check learnt the spares' pins
+   * - ``clock-report-bad``, ``scan-shift-bad``, ``hold-table-bad``,
+       ``hold-table-class-bad``, ``xcheck-bad``, ``equiv-synth``,
+       ``equiv-ci-bad``, ``power-idle``, ``power-idle-bad``
+     - as in release 1.2
+     - PASS on run 34's layout or commit; clock-report-bad after its
+       expectation was widened to any register of the damaged leaf
+
+Not run on release 1.3: ``power-spell-bad`` and ``clock-pairs``.
+
+* The scan capture simulation has no delays and runs three patterns, chosen
+  to set every gate's enable both ways. It skips 48 flops whose data comes
+  from an unreset SRAM read register, cannot observe the seven SRAM gates
+  except in simulation, and gives no fault coverage.
+* The gate check's lone-beat bounds are judged only between a burst's last
+  ack and the next window. Beats after a reset and before the first burst are
+  not judged.
+* The spare check measures from cell centres to cluster centres, and it
+  checks no spare against the metal-only method (mcon, landing, chains).
+* The spare share at the detailed placement (3.13%) is only reported.
+

@@ -308,6 +308,24 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 589,620
      - 50.7%
+   * - 33 scan_en test enable, no spares
+     - signoff
+     - +0.500
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 578,720
+     - 50.5%
+   * - 34 release 1.3 signed off, clean checkout
+     - signoff
+     - +0.581
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 604,774
+     - 51.0%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
@@ -332,3 +350,11 @@ antenna net and the stale npc.2 pending row), run 31 (the antenna fix stage: ant
 -0.935 ns at ss came from clocks read as ideal, and the layout has +0.439 ns) and run 32
 (``make signoff`` of commit deaa009 from a clean checkout: SIGNOFF PASS, 28 passed, pending empty,
 every project check passes; the signed-off layout of release 1.2).
+
+Release 1.3 runs have records of their own: run 33 (the clock gates' test enable on scan_en, without
+spares: the ECO rounds that did not end, the scan_en pin and the clk_ring root slew, then 29 of 30
+sign-off groups passing, only the record failing) and run 34 (``make signoff`` of commit 6a2b575 from
+a clean checkout: SIGNOFF PASS, 28 passed, pending empty, every project check passes, the spare check
+and scan capture included; the signed-off layout of release 1.3). The five working builds with spares
+before run 34, none signed off whole, are in run 34's record.
+

@@ -1,19 +1,19 @@
 name,figure,value
 murter_rft,bench_pass_cycles,16907
 murter_rft,bench_update_cycles,137341
-murter_rft,cell_area_um2,589620
+murter_rft,cell_area_um2,604774
 murter_rft,core_area_um2,5.19569e+06
 murter_rft,die_area_um2,5.29185e+06
-murter_rft,excepted_endpoints,1310
+murter_rft,excepted_endpoints,1295
 murter_rft,exceptions,16
-murter_rft,hold_slack_ns,0.074163
+murter_rft,hold_slack_ns,0.090869
 murter_rft,max_delays_ns,51
 murter_rft,period_ns,12
-murter_rft,power_mw,118.492
-murter_rft,setup_slack_ns,0.529551
-murter_rft,synth_cells,27796
-murter_rft,timed_endpoints,57983
-murter_rft,wire_length_um,2.10751e+06
+murter_rft,power_mw,118.842
+murter_rft,setup_slack_ns,0.581122
+murter_rft,synth_cells,27873
+murter_rft,timed_endpoints,57986
+murter_rft,wire_length_um,2.10297e+06
 murter_rft-eco1,bench_pass_cycles,16907
 murter_rft-eco1,bench_update_cycles,137341
 murter_rft-eco1,cell_area_um2,564570

@@ -1,0 +1,344 @@
+Release history
+===============
+
+Murter-RFT had three releases before release 1.3. Release 1.0 was the first
+layout. Release 1.1 gave the NEXT taps a step size of their own, as a
+functional ECO on the 1.0 layout. Release 1.2 kept that function on a new
+layout whose clk_sym and clk_dsp trees stop between refresh bursts. Each
+release is named by one commit on the main branch, since the repository
+carries no tags, and each can be built again from a clean checkout of that
+commit.
+
+Building an earlier release
+---------------------------
+
+A release commit builds the same layout as the commit that its signed-off run
+was made from, because the commits between them change only documents, run
+records, pictures and test targets. The targets below are run in a clean
+checkout of the release commit with an empty ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 36 26
+
+   * - release
+     - release commit
+     - layout commit
+     - targets
+     - signed-off run
+   * - 1.0
+     - 58994c3
+     - 6ad3aee
+     - ``make signoff``, then ``make handoff`` for the views
+     - run 16 (6ad3aee), repeated by run 17 on 58994c3
+   * - 1.1
+     - 38605f3
+     - 7af9ccf
+     - ``make eco-signoff``, then ``make eco-handoff`` for the views
+     - run 19 (7af9ccf)
+   * - 1.2
+     - 239b75d
+     - deaa009
+     - ``make signoff``, then ``make handoff`` for the views
+     - run 32 (deaa009)
+
+``make eco-signoff`` builds release 1.0's layout first when ``build/`` lacks
+it, then applies the ECO and runs the sign-off command and the ``eco-``
+checks on the result. The ECO targets exist only up to release 1.1's commits.
+Release 1.1's function was later folded into the sources, and the ECO
+configuration and its targets were retired at that point.
+
+The baseline of release 1.2 is run 20, ``make signoff`` at commit eb0731f. It
+holds release 1.1's function in the sources and the flow of release 1.0 with
+two mends. The sign-off command, run again alone on that layout with
+``--record``, ended ``SIGNOFF PASS`` (29 passed).
+
+Targets and results
+-------------------
+
+Each column comes from the signed-off run of that release: sign-off and the
+project's checks on its layout. Release 1.1's project checks were the ``eco-``
+targets of the ones named (``make eco-clock-report`` and so on) at its release
+commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 18 18 14
+
+   * - target
+     - limit
+     - release 1.0 (run 16)
+     - release 1.1 (run 19)
+     - release 1.2 (run 32)
+     - source
+   * - setup at ss, func and shift
+     - >= 0
+     - +0.808 ns
+     - +0.808 ns
+     - +0.530 ns
+     - sign-off slack
+   * - hold at ss, tt and ff, func and shift
+     - >= 0
+     - +0.151 ns
+     - +0.151 ns
+     - +0.074 ns
+     - sign-off slack
+   * - hold buffers
+     - <= 8% of cell area
+     - 1.30% (1,244 cells)
+     - 1.32% (1,282 cells)
+     - 1.35% (1,425 cells)
+     - ``make hold-table``
+   * - clk_sym and clk_dsp insertion at ss
+     - 3.0 to 3.5 ns
+     - clk_sym 3.205 to 3.380 ns, clk_dsp 3.157 to 3.467 ns
+     - clk_sym 3.206 to 3.381 ns, clk_dsp 3.157 to 3.467 ns
+     - clk_sym 3.259 to 3.443 ns, clk_dsp 3.111 to 3.451 ns
+     - ``make clock-report``
+   * - skew within a domain at ss
+     - <= 0.6 ns
+     - 0.310 ns (clk_dsp, and scan_clk in shift)
+     - 0.310 ns (clk_dsp, and scan_clk in shift)
+     - 0.340 ns (clk_dsp, and scan_clk in shift)
+     - ``make clock-report``
+   * - clk_sym/clk_dsp crossing offset at ss
+     - <= 0.1 ns
+     - 0.027 ns (141 pairs)
+     - 0.025 ns (141 pairs)
+     - 0.050 ns (142 pairs)
+     - ``make clock-report``
+   * - clock slew at tt
+     - <= 150 ps
+     - 110 ps
+     - 121 ps
+     - 115 ps
+     - sign-off clocks
+   * - static IR drop per rail
+     - <= 3%
+     - 1.34% (24.2 mV, VPWR)
+     - 1.35% (24.2 mV, VPWR)
+     - 1.34% (24.1 mV, VPWR)
+     - sign-off ir
+   * - cycles of one pass
+     - <= 17,400
+     - 16,907
+     - 16,907
+     - 16,907
+     - testbench, workload run
+   * - burst end to first tap write, eight passes
+     - <= 166,666 (2 ms)
+     - 137,341
+     - 137,341
+     - 137,341
+     - testbench, workload run
+   * - die area
+     - <= 5,300,000 um2
+     - 5,291,852 um2 (2,812.78 x 1,881.36 um)
+     - 5,291,852 um2 (outline frozen)
+     - 5,291,852 um2 (release 1.0's outline and pins)
+     - sign-off goals
+   * - cells
+     - at most 72,000 (planned 36,000, corrected to the synthesized 28,376 in
+       the plan)
+     - 28,369 synthesized, 51,017 placed (taps and fill aside)
+     - 28,009 synthesized, 51,629 placed (taps and fill aside)
+     - 27,796 synthesized, 56,055 placed (taps and fill aside)
+     - sign-off size, placement
+   * - SRAM area
+     - seven 512 x 32 macros
+     - 1,991,769 um2
+     - 1,991,769 um2
+     - 1,991,769 um2
+     - sign-off goals
+   * - utilization at the floorplan
+     - 46%
+     - 46.0% at the floorplan, 50.2% placed
+     - 46.0% at the floorplan, 50.2% placed
+     - 46.0% at the floorplan, 50.7% placed
+     - ``make check-floorplan``, sign-off placement
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean (no marker, no open or short, no antenna violation)
+     - clean (no marker, no open or short, no antenna violation)
+     - clean (no marker, no open or short, no antenna violation)
+     - sign-off decks and layout
+   * - power on the workload at tt
+     - none, and from 1.2 at most the baseline's
+     - 118.4 mW (estimate)
+     - 118.7 mW (estimate)
+     - 118.49 mW (estimate, at most the baseline's 120.04 mW)
+     - sign-off power
+   * - power between bursts at tt
+     - from 1.2 at most 25% of the baseline's
+     - 16.99 mW (estimate)
+     - not measured
+     - 3.036 mW (estimate, 17.3% of the baseline's 17.54 mW)
+     - ``make power-idle`` (1.0), ``make power-spell`` (1.2)
+   * - clock gates closed between bursts
+     - no edge from writeback end to next window
+     - 15 gates, 2 idle windows, no edge
+     - 15 gates, 2 idle windows, no edge
+     - 18 gates, no edge between bursts in either testbench, 8,571 of 9,094
+       registers stopped
+     - testbench, workload run, and from 1.2 ``make bench-gates``
+   * - coverage
+     - 90% of lines and branches
+     - 99.7% and 99.6%
+     - 99.7% and 99.6%
+     - 99.7% and 99.6%
+     - sign-off coverage
+   * - mutants
+     - 26 of 30 and 14 of 20
+     - 28 of 30 and 18 of 20
+     - 28 of 30 and 18 of 20 (the same four survivors)
+     - 26 of 30 and 18 of 20 (survivors 0, 1, 7, 24, 95, 105)
+     - sign-off mutants
+   * - ECO cells added (release 1.1 goal)
+     - <= 800
+     -
+     - 788
+     -
+     - sign-off frozen
+   * - ECO cells moved (release 1.1 goal)
+     - 0
+     -
+     - 0
+     -
+     - sign-off frozen
+   * - ECO nets routed again (release 1.1 goal)
+     - <= 1,600
+     -
+     - 1,708 (missed, listed in ``signoff/pending``)
+     -
+     - sign-off frozen
+   * - average power over a 20 ms refresh period at tt
+     - none (reported)
+     -
+     -
+     - 13.06 mW (baseline 26.44 mW)
+     - the plan's formula
+
+Every timing figure that involves an SRAM pin rests on ss and ff views scaled
+from the macro's typical one, and power and IR drop on 5 mW for each SRAM, so
+these are estimates in every release.
+
+Release 1.2
+-----------
+
+.. image:: layout_rel12.png
+   :width: 360
+   :alt: routed layout of murter_rft release 1.2, run 32
+
+The routed layout of release 1.2 (run 32): the seven SRAMs along the north and
+south edges and at the west and east ends, the logic between them, the
+crossing and free-running registers in the marked region at the core centre,
+and the clock pins, clock muxes and burst gates at the middle of the south
+edge.
+
+Release 1.2 is commit 239b75d and was signed off by run 32, ``make signoff
+SIGNOFF_ARGS=--record`` of commit deaa009 from a clean checkout. The sign-off
+command ended ``SIGNOFF PASS murter_rft: 28 passed; not applicable: lock,
+frozen, rebuilt, levels, faults, record`` in modes func and shift at ss, tt
+and ff, with ``signoff/pending`` empty. The project's checks (xcheck,
+scan-shift, clock-report, hold-table, check-floorplan, power-spell) all
+passed. The lock check was not applicable in the clone, which had no lock
+beside it, and in the checkout that has the lock it passed (3 of 3 items). The
+release commit brought the notes to run 32, and between deaa009 and 239b75d
+only documents, run records and the picture changed.
+
+The release kept release 1.1's function at every port and ring field (the
+locked testbench of 1.1 passed unchanged). Two burst gates at the roots of the
+clk_sym and clk_dsp trees stop every register of those domains between bursts
+except the reset synchronizers, the reset-state chains, the three
+clk_sym/clk_dsp crossings and the burst enables. A third gate stops the
+capture unit through a burst's passes. cap_valid, tap_ack, a reset of either
+domain and the configuration handshake open them, and the first beat of an
+unannounced window is taken as before (the plan, Power between bursts). At tt
+the power between bursts fell from 17.54 mW to 3.036 mW (17.3%), the
+workload's from 120.04 mW to 118.49 mW and the average over a 20 ms refresh
+period from 26.44 mW to 13.06 mW, against the baseline of run 20.
+
+Since run 28 the layout has kept release 1.0's outline, SRAM places and signal
+pins to the nanometre, so a chip floorplan made for 1.0 takes it as it is (the
+integration notes, Release 1.2). The interface now asks each reset to be held
+low for four cycles of its own clock (review item W9, which releases 1.0 and
+1.1 share). The flow gained a last stage, the antenna fix, which buffers the
+nets that sign-off's antenna check finds on the ECO layout. The hand-off views
+came from ``make handoff`` on the signed-off layout.
+
+Runs 26 and 30, the earlier clean-checkout sign-offs of 1.2, failed on one
+npc.2 marker and one antenna net. Both were mended in the flow (runs 28 and
+31). The open items at release were a scan test that cannot see a gate's
+functional enable (review item C6, closed in release 1.3) and the clock gate
+check's assumption that no cap_valid beat comes between bursts.
+
+Release 1.1
+-----------
+
+.. image:: layout_eco1.png
+   :width: 360
+   :alt: routed layout of murter_rft release 1.1, run 19
+
+The routed layout of release 1.1 (run 19), the ECO on release 1.0's final
+database.
+
+Release 1.1 is commit 38605f3. It added the ring field next_step_shift (bits
+71:68, read and update, reset 0), which gives the NEXT taps a step of their
+own where it is not 0 (the interface). A ring master that keeps those bits at
+0 sees release 1.0 at every port. Release 1.1 also mended fault W8 of 1.0. A
+burst whose first tap read was answered after its window had completed started
+its passes on the previous burst's taps, and now waits for its own.
+
+The change was a patch of the RTL, model and testbench
+(``eco/next_step_shift.patch`` at that commit), and the layout is an ECO on
+1.0's final database. It has 18 new and 41 changed registers, the changed
+cones built in from the resynthesized netlist, the old cones swept and the new
+flops stitched into chains 0 and 7, and no cell of 1.0 moved (the Release 1.1
+ECO document at that commit). Every target of the specification holds on the
+ECO layout.
+
+It was signed off as an ECO by ``make eco-signoff``, and run 19 is that target
+from a clean checkout of commit 7af9ccf. The sign-off command on the ECO's
+configuration ended ``SIGNOFF OPEN murter_rft-eco1: 28 passed; open: goals``.
+Lock, rebuilt, levels, faults and record were not applicable, because the
+clone had no lock to compare and this first run of the configuration wrote
+its record figures. The project's eight checks on the ECO layout and the 1.1
+RTL all passed. The open item, listed in that commit's ``signoff/pending``,
+was one of the ECO's own goals: 1,708 nets were routed again against 1,600.
+Commit 38605f3 is the release because it builds the same layout as 7af9ccf
+(the commits between them add only documents, run records, the testbench
+targets of the patched copy and a broken copy for them) and holds run 19's
+records and the release notes. The hand-off views came from ``make
+eco-handoff`` at the release commit.
+
+Release 1.0
+-----------
+
+.. image:: layout.png
+   :width: 360
+   :alt: routed layout of murter_rft release 1.0, run 16
+
+The routed layout of release 1.0 (run 16).
+
+Release 1.0 is commit 58994c3, the first release. Its layout is the one that
+the flow builds from commit 6ad3aee, and run 16 is ``make signoff`` of that
+commit from a clean checkout. The whole sign-off run ended ``SIGNOFF PASS
+murter_rft: 30 passed`` in modes func and shift at ss, tt and ff (frozen,
+rebuilt, levels and faults not applicable), and the project's checks (xcheck,
+scan-shift, clock-report, hold-table, check-floorplan) all passed. Run 17
+repeated ``make signoff`` from a clean checkout of the release commit and gave
+the same layout, verdict and figures.
+
+The release commit changes no file that the layout is built from. After
+6ad3aee it brings the documents and pictures to run 16, adds the testbench to
+CI and mends the damaged copy that ``make clock-report-bad`` builds. No tag
+names the release, and an earlier text of these notes and of run 17's record
+that named a tag v1.0 was wrong. The hand-off views came from ``make handoff``
+on the same layout.
+
+Sign-off did not check metal density, and its DRC and LVS took the SRAMs as
+the kit's black boxes. Its equivalence of the layout netlist with the RTL held
+scan_en at 0 and left 83 of its 28,133 compare points to 20,000 random cycles
+instead of a proof (run 16). Fault W8 (a slow first tap read of a later burst)
+was found after the release and is mended in 1.1 only. The mutant survivors
+are explained in the review.
