@@ -41,6 +41,11 @@ checkout of the release commit with an empty ``build/``.
      - deaa009
      - ``make signoff``, then ``make handoff`` for the views
      - run 32 (deaa009)
+   * - 1.3 (current)
+     - c54f335
+     - 6a2b575
+     - ``make signoff``, then ``make handoff`` for the views
+     - run 34 (6a2b575)
 
 ``make eco-signoff`` builds release 1.0's layout first when ``build/`` lacks
 it, then applies the ECO and runs the sign-off command and the ``eco-``
