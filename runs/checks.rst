@@ -789,8 +789,10 @@ Release 1.3
 The checks of release 1.3, and where each was last run. Run 34 is ``make
 signoff`` of commit 6a2b575 from a clean checkout, which runs the first eight
 rows itself. CI ran ``make ci`` from a fresh clone of the same commit with an
-empty HOME (12 passed, 0 failed, 13 minutes, beside run 34). The rest ran in
-the working build of that commit, whose final DEF equals run 34's.
+empty HOME (12 passed, 0 failed, 13 minutes, beside run 34), and again on
+commit 180cf58, which differs from the release commit c54f335 only in the
+README and the release history (12 passed, 0 failed, 11.8 minutes). The rest
+ran in the working build of 6a2b575, whose final DEF equals run 34's.
 
 .. list-table::
    :header-rows: 1
