@@ -29,6 +29,7 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
 -include checks.mk
+-include eco.mk
 
 .PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco fix signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image power-idle power-idle-bad power-spell power-spell-bad ci-flow check-views check-floorplan check-floorplan-bad FORCE
 

@@ -180,7 +180,41 @@ Window tag
   Ethernet recorder (README, section "What is generic and what is
   board-specific?"), which gives every captured word an index and counts
   loss. The counters window_count and lost_count count complete and lost
-  windows.
+  windows. From release 1.4 the tag also carries last_cause, which says what
+  ended the window (Loss cause).
+
+Loss cause
+  last_cause is read together with last_lost. A complete window leaves
+  last_lost 0 and last_cause 00. A lost window leaves last_lost 1 and one of
+  these codes:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 10 90
+
+     * - code
+       - the window was lost by
+     * - 00
+       - rst_dsp_n. The clk_sym side learns of the reset through a
+         synchronizer, so the window ends on the first clk_sym edge that sees
+         it, within 3 clk_sym cycles after rst_dsp_n falls. A gap or an early
+         start on an edge before that one ends the window with its own code.
+     * - 01
+       - a gap
+     * - 10
+       - an early start, a beat with cap_start at 1 inside the window
+     * - 11
+       - a window while busy, a cap_start beat outside any window while the
+         block is busy with a burst
+
+  An early start ends two windows on one edge, the open one and its own, and
+  the tag shows the later one: start index the symbol index before the
+  beat, last_lost 1 and last_cause 10. A window while busy that comes outside
+  a window shows 11, so the two can be told apart on the tag that the ring
+  reads. Where causes meet on one edge, a cap_start beat that is taken as a
+  window while busy decides the tag (10 if a window was open on that edge,
+  11 otherwise). Without one, the open window's cause is 00 if the clk_sym
+  side sees rst_dsp_n asserted, else 01 if cap_valid is 0, else 10.
 
 A cap_start while the block is not ready (during and just after a reset, see
 Resets) is ignored. It opens no window and is not counted.
@@ -361,10 +395,11 @@ out and first in.
      - 0
      - a burst is in progress
    * - 67:66
-     -
+     - last_cause
      - read
      - 0
-     - zero
+     - cause of that window's end, see Loss cause (release 1.4; release 1.3
+       reads 0)
    * - 71:68
      - next_step_shift
      - read, update
@@ -374,8 +409,8 @@ out and first in.
 
 The counters count in Gray code in clk_sym and wrap at 256. A captured field
 shows its clk_sym value of two to four clk_ring cycles before the capture.
-The tag fields change together, within 10 clk_ring cycles after the window
-ends. The tag is sent to the ring at most once every 16 clk_sym cycles, so when
+The tag fields (last_start_index, last_lost and last_cause) change together,
+within 10 clk_ring cycles after the window ends. The tag is sent to the ring at most once every 16 clk_sym cycles, so when
 several windows end close together (an early start, windows while busy) only
 the last one's tag may be seen.
 
@@ -427,7 +462,8 @@ counted lost.
        the tag and the symbol index are cleared.
      - Not ready for at least 4 clk_sym cycles. Ready after at most 20 cycles.
    * - rst_dsp_n
-     - A window in progress is lost (counted, tag with last_lost = 1). A
+     - A window in progress is lost (counted, tag with last_lost = 1 and
+       last_cause = 00). A
        burst in progress is abandoned, in any step. A tap transfer in progress
        is withdrawn. The clk_sym counters keep their values.
      - As for rst_sym_n, counted in clk_sym cycles from the release.
