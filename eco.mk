@@ -41,3 +41,61 @@ eco-bench: eco-sources
 
 eco-bench-gates: eco-sources
 	$(MAKE) -C $(ECO_SRC) bench-gates GATES_BUILD=build/bench_gates
+
+# Synthesis of the patched RTL, the reference of sign-off's equivalence check on the changed layout
+# The change's own stages run in a make call of their own on its build folder, where FLOW_BUILD,
+# FINAL and the views are the change's and METAL_BASE_DEF names release 1.3's final layout.
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+METAL_BASE_DEF ?= $(FLOW_BUILD)/final/$(TOP).def
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" EQUIV_BUILD=$(ECO_BUILD)/equiv \
+    METAL_BASE_DEF=$(METAL_BASE_DEF) FINAL_STAGE=12_metal
+
+.PHONY: eco-synth metal metal-rewire metal-route eco-equiv eco-equiv-run
+
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+
+# Metal-only change on release 1.3's final layout
+metal-rewire: eco-sources $(METAL_BASE_DEF)
+	$(ECO_MAKE) $(ECO_FLOW)/10_rewire.def
+
+metal: eco-synth $(METAL_BASE_DEF)
+	$(ECO_MAKE) final
+
+# Stages, in the change's own make call
+# The base must be the final DEF whose hash release 1.3 recorded.
+METAL_BASE_SHA := 78200127a4fc6da9692348c78d085f07139dc04af83158b1d65f9048e9d66184
+
+$(FLOW_BUILD)/10_rewire.inputs: $(METAL_BASE_DEF) eco/change_list.txt flow/metal_rewire.tcl flow/metal_settings.tcl $(FLOW_LIB)
+$(FLOW_BUILD)/10_rewire.def: export FLOW_BASE_DEF = $(METAL_BASE_DEF)
+$(FLOW_BUILD)/10_rewire.def: export FLOW_CHANGE_LIST = eco/change_list.txt
+$(FLOW_BUILD)/10_rewire.def: $(FLOW_BUILD)/10_rewire.inputs
+	@echo "$(METAL_BASE_SHA)  $(METAL_BASE_DEF)" | sha256sum --check --quiet \
+	    || { echo "metal-rewire: $(METAL_BASE_DEF) is not release 1.3's final layout"; exit 1; }
+	$(call layout_stage,flow/metal_rewire.tcl,$(FLOW_BUILD)/10_rewire.log)
+	grep '^rewire: ' $(FLOW_BUILD)/10_rewire.log
+
+# Equivalence of the rewired netlist with the patched RTL, before any wire is drawn
+eco-equiv: eco-synth metal-rewire
+	$(ECO_MAKE) eco-equiv-run
+
+$(ECO_BUILD)/equiv/metal/in/net.v: $(ECO_FLOW)/10_rewire.def scripts/checks/drop_port.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/checks/drop_port.py --top $(TOP) --port scan_out $(ECO_FLOW)/10_rewire.v $@
+
+eco-equiv-run: $(ECO_BUILD)/equiv/in/ref.v $(ECO_BUILD)/equiv/in/stages/hints.lec $(ECO_BUILD)/equiv/metal/in/net.v
+	$(call equiv_fresh,eco-equiv)
+	$(call equiv_run,$(ECO_BUILD)/equiv/metal,0,eco-equiv)
+
+# Release 1.3's final netlist against the patched RTL must differ (exit 1)
+.PHONY: eco-equiv-bad eco-equiv-bad-run
+eco-equiv-bad: eco-synth
+	$(ECO_MAKE) eco-equiv-bad-run
+
+$(ECO_BUILD)/equiv/base/in/net.v: $(METAL_BASE_DEF) scripts/checks/drop_port.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/checks/drop_port.py --top $(TOP) --port scan_out $(basename $(METAL_BASE_DEF)).v $@
+
+eco-equiv-bad-run: $(ECO_BUILD)/equiv/in/ref.v $(ECO_BUILD)/equiv/in/stages/hints.lec $(ECO_BUILD)/equiv/base/in/net.v
+	$(call equiv_run,$(ECO_BUILD)/equiv/base,1,eco-equiv-bad)
