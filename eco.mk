@@ -76,6 +76,22 @@ $(FLOW_BUILD)/10_rewire.def: $(FLOW_BUILD)/10_rewire.inputs
 	$(call layout_stage,flow/metal_rewire.tcl,$(FLOW_BUILD)/10_rewire.log)
 	grep '^rewire: ' $(FLOW_BUILD)/10_rewire.log
 
+$(FLOW_BUILD)/11_route.inputs: $(FLOW_BUILD)/10_rewire.def flow/metal_route.tcl flow/metal_settings.tcl $(FLOW_LIB)
+$(FLOW_BUILD)/11_route.def: $(FLOW_BUILD)/11_route.inputs
+	$(call layout_stage,flow/metal_route.tcl,$(FLOW_BUILD)/11_route.log)
+	grep '^metal_route: ' $(FLOW_BUILD)/11_route.log
+
+# The changed nets' wires spliced into the base DEF, so that every other net keeps its text
+$(FLOW_BUILD)/12_metal.inputs: $(METAL_BASE_DEF) $(FLOW_BUILD)/11_route.def scripts/def_splice.py flow/metal_final.tcl \
+    flow/eco_common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB)
+$(FLOW_BUILD)/12_metal.odb: FLOW_STEP = metal
+$(FLOW_BUILD)/12_metal.odb: $(FLOW_BUILD)/12_metal.inputs
+	$(PYTHON) scripts/def_splice.py --base $(METAL_BASE_DEF) --routed $(FLOW_BUILD)/11_route.def \
+	    --nets $(FLOW_BUILD)/10_rewire.nets --out $(FLOW_BUILD)/12_metal_spliced.def
+	$(call layout_stage,flow/metal_final.tcl,$(FLOW_BUILD)/12_metal.log)
+	$(call layout_report,flow/clock_report.tcl,12_metal,func)
+	$(call layout_report,flow/clock_report.tcl,12_metal,shift)
+
 # Equivalence of the rewired netlist with the patched RTL, before any wire is drawn
 eco-equiv: eco-synth metal-rewire
 	$(ECO_MAKE) eco-equiv-run

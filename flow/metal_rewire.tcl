@@ -65,7 +65,7 @@ foreach line [split [read $file] "\n"] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     # New names take the escaped brackets of the names that the DEF gave the others
-    set net [odb::dbNet_create $block [string map {[ \[ ] \]} $net_name]]
+    set net [odb::dbNet_create $block [string map [list "\[" "\\\[" "\]" "\\\]"] $net_name]]
     $net setSigType SIGNAL
   }
   $iterm disconnect
