@@ -696,3 +696,41 @@ The floorplan script derives this from the netlist and rounds the height to
 whole rows of 2.72 um, which gives a core of 2,792.7 x 1,860.5 um and a die of
 5,291,852 um2 in run 16, within the 5,300,000 um2 that the specification
 allows (physical design note, Outline).
+
+Release 1.4: loss cause
+-----------------------
+
+Release 1.4 fills ring bits 67:66 with last_cause, the code of what ended the
+last window (interface, Loss cause). The code is decided in rft_capture on the
+edge that ends the window, from the same terms that decide the loss, and it
+travels with the tag through the same three registers as last_lost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - domain
+     - loaded
+   * - u_capture.cause_latest[1:0]
+     - clk_sym, behind the capture gate
+     - with tag_latest, on every window end
+   * - u_capture.tag_cause[1:0]
+     - clk_sym, behind the capture gate
+     - with tag_index and tag_lost, at the tag launch
+   * - u_ring.tag_copy[34:33]
+     - clk_ring
+     - with the rest of the copy, when the synchronized tag toggle changes,
+       and cleared with it while the clk_sym side is in reset
+
+The segment's capture takes tag_copy[34:33] into SR[67:66]. The new launch
+register is held with the tag for at least 16 clk_sym cycles before the
+toggle moves, so the clk_ring copy takes it as a qualified crossing like the
+rest of the tag, and a capture never mixes the cause of one window with the
+index or flag of another.
+
+The base layers of release 1.3 are frozen, so the change is made in metal
+only on release 1.3's final layout, with its spare cells. The RTL change is
+kept as a patch (eco/rtl.patch) that make applies to a copy of the sources,
+so the tree still builds release 1.3, which is the start of the change. The
+gate-level change list, the method and the figures are in the physical
+design note (Release 1.4 metal-only change).
