@@ -884,6 +884,152 @@ by the sign-off checks and timing. A new long wire into a spare input can break
 the antenna rule, and no diode can be added, so such a wire must climb to a
 higher metal close to the input. The script for these steps is later work.
 
+Release 1.4 metal-only change
+-----------------------------
+
+Release 1.4 adds the loss cause (plan, Release 1.4) to release 1.3's final
+layout in metal only. The change list ``eco/change_list.txt`` names every
+pin that changes net, and the stages below apply it. It was written from the
+patched RTL and release 1.3's final netlist, and the rewired netlist is
+proved equal to the patched RTL (``make eco-equiv``) before any wire is
+drawn.
+
+Change list
+~~~~~~~~~~~
+
+Six clusters around the capture unit and the ring give 23 cells, and four
+tie cells give their HI output as the constant 1 of a reset pin. No other
+spare of these clusters changes, so their inputs stay on the tie nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - cluster
+     - spare
+     - function
+   * - area5
+     - o21ai
+     - cause bit 1, busy_start or (lost_now and valid_q and dsp_running),
+       from _04554_ (busy_start low), _00500_ (lost_now low) and _00498_
+       (valid_q and dsp_running, low)
+   * - area5
+     - nand2
+     - gap term low, from net42431 (dsp_running) and _00498_
+   * - writeback
+     - o21ai
+     - cause bit 0, (busy_start and not window_active) or gap term
+   * - area5, writeback
+     - mux2, sdfrtp
+     - u_capture.cause_latest[1] and [0], loaded on _04564_ (tag_event)
+   * - area49, area57
+     - mux2, sdfrtp
+     - u_capture.tag_cause[1] and [0], loaded on _03473_ (tag_launch)
+   * - ring, area26
+     - nand2, inv_1, mux2, sdfrtp
+     - u_ring.tag_copy[34] and [33]: hold on _03060_, else the launch
+       register and _03061_ (load), as the copy's other bits
+   * - ring, area26
+     - a21oi, inv_2
+     - SR[67] and SR[66] input: the old input or net46827 (capture) and
+       the copy
+   * - area5, writeback, area49, area57
+     - conb
+     - HI on RESET_B of the four clk_sym flops, which have no reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - flop
+     - clock leaf
+     - RESET_B
+     - splice in the chain (scan-in side, scan-out side)
+   * - area5 (cause_latest[1])
+     - clknet_leaf_7__00456_
+     - HI
+     - u_capture.lost_carry, u_capture.window_active
+   * - writeback (cause_latest[0])
+     - clknet_leaf_6__00456_
+     - HI
+     - u_capture.settle_count[2], u_capture.settle_count[1]
+   * - area49 (tag_cause[1])
+     - clknet_leaf_7__00456_
+     - HI
+     - net38191 (valid_q's copy), u_capture.beat_index[22]
+   * - area57 (tag_cause[0])
+     - clknet_leaf_0__00456_
+     - HI
+     - u_capture.start_index[10], u_capture.tag_index[0]
+   * - ring (tag_copy[34])
+     - clknet_leaf_7__00450_
+     - net37259
+     - u_ring.tag_copy[5], u_ring.shift_register[35]
+   * - area26 (tag_copy[33])
+     - clknet_leaf_11__00450_
+     - net37258
+     - net41690, u_ring.cfg_step[0]
+
+The leaves are those of the trees that clock the registers beside each flop:
+the capture gate's tree (_00456_) for the clk_sym flops and the ring tree
+(_00450_) for the copy. Each flop joins its chain between two flops of the
+same tree, takes SCE from the scan enable net of the flop after it, and
+lengthens that chain by one bit. The flop's place decides the link: the one
+that adds the least wire.
+
+Nets changed
+~~~~~~~~~~~~
+
+The goal nets_rerouted is at most the count of nets whose pins the list
+changes, 64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - new: cause terms, register inputs and outputs, copy terms, segment
+       inputs, tie HI
+     - 27
+   * - logic nets that gain a load: _00498_, _00500_, _04554_, net42431,
+       u_capture.window_active, _04564_, _03473_, _03060_, _03061_, net46827
+     - 10
+   * - the old inputs of SR[66] and SR[67] (_02803_, _02804_), which now
+       feed the a21oi
+     - 2
+   * - clock leaves
+     - 5
+   * - ring reset nets
+     - 2
+   * - scan enable nets
+     - 6
+   * - chain nets that lose a scan input and gain the new flop's
+     - 6
+   * - tie nets of the six clusters, which lose the freed inputs
+     - 6
+   * - total
+     - 64
+
+No cell is left dead by the change.
+
+Stages
+~~~~~~
+
+``make metal`` builds the change in build/eco/flow from release 1.3's final
+DEF, which must have the hash that run 34 recorded:
+
+1. ``10_rewire`` (flow/metal_rewire.tcl) moves the listed pins and fails if a
+   spare in use has a pin that the list leaves on its tie, if a net is left
+   with one pin, or if any cell was added, removed, moved or resized. It
+   writes the changed nets' names.
+2. ``11_route`` (flow/metal_route.tcl) turns every other net into a special
+   net whose shapes are its old wires, so the router takes them as fixed
+   and moves none, clears the changed nets' wires and routes them on met1 to
+   met3, curing antennas with metal alone.
+3. ``12_metal`` splices the routed nets into release 1.3's DEF text
+   (scripts/def_splice.py, which fails if the cells, pins or grid differ),
+   so every other net keeps its text exactly, and then extracts and times
+   the result (flow/metal_final.tcl).
+
 Hand-off views
 --------------
 
