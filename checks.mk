@@ -311,3 +311,36 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Mask comparison of a metal-only change
+# The layouts are read, never made, so that a check cannot start the flow. Layers at li1 and below and the
+# markers are always frozen, and MASK_FROZEN_EXTRA adds the metals that the change must leave alone.
+ECO_BUILD ?= build/eco
+MASK_BASE ?= $(FLOW_BUILD)/final/$(TOP).gds
+MASK_NEW ?= $(ECO_BUILD)/flow/final/$(TOP).gds
+MASK_FROZEN_EXTRA ?= met4,via4,met5
+MASK_TABLE := $(PYTHON) scripts/checks/mask_table.py --threads 4 --also-frozen=$(MASK_FROZEN_EXTRA)
+MASK_BAD := $(CHECKS_BUILD)/mask_bad
+
+.PHONY: mask-table mask-table-bad
+
+mask-table: scripts/checks/mask_table.py
+	@mkdir -p $(CHECKS_BUILD)
+	$(MASK_TABLE) --base $(MASK_BASE) --new $(MASK_NEW) --out $(CHECKS_BUILD)/mask_table.rst
+
+# One spare cell moved by a site must fail on the base layers that it changed, with exit 1 and a table.
+mask-table-bad: scripts/checks/mask_table.py tests/cases/gds_move_cell.py
+	@rm -rf $(MASK_BAD)
+	@mkdir -p $(MASK_BAD)
+	$(PYTHON) tests/cases/gds_move_cell.py --gds $(MASK_BASE) --out $(MASK_BAD)/moved_cell.gds
+	@$(MASK_TABLE) --base $(MASK_BASE) --new $(MASK_BAD)/moved_cell.gds --out $(MASK_BAD)/mask_table.rst \
+	    > $(MASK_BAD)/mask_table.log 2>&1; status=$$?; \
+	    last=$$(tail -1 $(MASK_BAD)/mask_table.log); \
+	    base=$$(awk '$$2 ~ /^[0-9]+\/[0-9]+$$/ && $$3 == "base" && $$NF == "yes" { printf "%s ", $$1 }' \
+	        $(MASK_BAD)/mask_table.rst 2>/dev/null); \
+	    if [ $$status -eq 1 ] && echo "$$last" | grep -q '^mask-table FAIL: frozen layers changed: ' && [ -n "$$base" ]; then \
+	        echo "mask-table-bad PASS: the moved cell changed $$base"; \
+	    else \
+	        tail -5 $(MASK_BAD)/mask_table.log; \
+	        echo "mask-table-bad FAIL: exit $$status, base layers changed: $${base:-none in a table}"; exit 1; \
+	    fi
