@@ -897,13 +897,13 @@ drawn.
 Change list
 ~~~~~~~~~~~
 
-Six clusters around the capture unit and the ring give 23 cells, and four
+Six clusters around the capture unit and the ring give 29 cells, and four
 tie cells give their HI output as the constant 1 of a reset pin. No other
 spare of these clusters changes, so their inputs stay on the tie nets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 16 22 62
 
    * - cluster
      - spare
@@ -914,23 +914,42 @@ spare of these clusters changes, so their inputs stay on the tie nets.
        from _04554_ (busy_start low), _00500_ (lost_now low) and _00498_
        (valid_q and dsp_running, low)
    * - area5
-     - nand2
-     - gap term low, from net42431 (dsp_running) and _00498_
-   * - writeback
-     - o21ai
-     - cause bit 0, (busy_start and not window_active) or gap term
+     - nor2, a21oi, inv_2
+     - cause bit 0, (busy_start and not window_active) or (dsp_running and
+       not valid_q), the second term being net42431 (dsp_running) and
+       _00498_
+   * - area57
+     - buf_2
+     - tag_event (_04564_) repeated to the two update register muxes
    * - area5, writeback
      - mux2, sdfrtp
-     - u_capture.cause_latest[1] and [0], loaded on _04564_ (tag_event)
+     - u_capture.cause_latest[1] and [0], loaded on tag_event
+   * - writeback
+     - buf_2
+     - cause_latest[0] repeated to area57
    * - area49, area57
      - mux2, sdfrtp
      - u_capture.tag_cause[1] and [0], loaded on _03473_ (tag_launch)
-   * - ring, area26
+   * - area49, area57
+     - buf_2, inv_2
+     - tag_cause[1] and the complement of tag_cause[0] repeated to the ring
+       copy
+   * - ring
      - nand2, inv_1, mux2, sdfrtp
-     - u_ring.tag_copy[34] and [33]: hold on _03060_, else the launch
-       register and _03061_ (load), as the copy's other bits
-   * - ring, area26
-     - a21oi, inv_2
+     - u_ring.tag_copy[34]: hold on _03060_, else tag_cause[1] and _03061_
+       (load), as the copy's other bits
+   * - ring
+     - buf_2
+     - _03057_ (the live flag low) repeated to area26
+   * - area26
+     - nor2, mux2, sdfrtp
+     - u_ring.tag_copy[33]: hold on _03060_, else tag_cause[0] and the live
+       flag, which is the load term whenever the copy does not hold
+   * - area26
+     - buf_2
+     - tag_copy[33] repeated to the ring cluster
+   * - area57, ring
+     - a21oi, inv_1 or inv_2
      - SR[67] and SR[66] input: the old input or net46827 (capture) and
        the copy
    * - area5, writeback, area49, area57
@@ -955,7 +974,7 @@ spare of these clusters changes, so their inputs stay on the tie nets.
    * - area49 (tag_cause[1])
      - clknet_leaf_7__00456_
      - HI
-     - net38191 (valid_q's copy), u_capture.beat_index[22]
+     - u_capture.lost_count[7], u_capture.lost_count[0]
    * - area57 (tag_cause[0])
      - clknet_leaf_0__00456_
      - HI
@@ -967,47 +986,62 @@ spare of these clusters changes, so their inputs stay on the tie nets.
    * - area26 (tag_copy[33])
      - clknet_leaf_11__00450_
      - net37258
-     - net41690, u_ring.cfg_step[0]
+     - u_ring.step_shift[0], u_ring.shift_register[46]
 
 The leaves are those of the trees that clock the registers beside each flop:
 the capture gate's tree (_00456_) for the clk_sym flops and the ring tree
 (_00450_) for the copy. Each flop joins its chain between two flops of the
 same tree, takes SCE from the scan enable net of the flop after it, and
-lengthens that chain by one bit. The flop's place decides the link: the one
-that adds the least wire.
+lengthens that chain by one bit.
+
+Only five clusters lie within 160 um of the tag registers, so the sixth
+flop (cause_latest[0]) sits in the writeback cluster, 220 um away. The first
+list drove the long wires from the nets' own drivers and missed the 0.5 ns
+slew limit at ss on eight nets (0.83 ns at worst). Every wire over about
+100 um now starts at a spare buffer or a strong inverter, and the logic of
+each segment bit sits beside the old input that feeds it, since those come
+from weak cells (a22o_1). A net that the
+change routes anew loses its old wire, so the list takes no net that used
+met4 in release 1.3 unless the net only gains a pin (it then keeps its
+wire): two chain links of the first list (net38191 and net41690) used met4
+and were replaced.
 
 Nets changed
 ~~~~~~~~~~~~
 
 The goal nets_rerouted is at most the count of nets whose pins the list
-changes, 64:
+changes, 71:
 
 .. list-table::
    :header-rows: 1
 
    * - nets
      - count
-   * - new: cause terms, register inputs and outputs, copy terms, segment
-       inputs, tie HI
-     - 27
+     - wires
+   * - new: cause terms, repeated nets, register inputs and outputs, copy
+       terms, segment inputs, tie HI
+     - 33
+     - new
    * - logic nets that gain a load: _00498_, _00500_, _04554_, net42431,
-       u_capture.window_active, _04564_, _03473_, _03060_, _03061_, net46827
-     - 10
-   * - the old inputs of SR[66] and SR[67] (_02803_, _02804_), which now
-       feed the a21oi
+       u_capture.window_active, _04564_, _03473_, _03060_, _03061_, _03057_,
+       net46827
+     - 11
+     - kept, with a branch
+   * - clock leaves, ring reset nets and scan enable nets
+     - 13
+     - kept, with a branch
+   * - the old inputs of SR[66] and SR[67] (_02803_, _02804_)
      - 2
-   * - clock leaves
-     - 5
-   * - ring reset nets
-     - 2
-   * - scan enable nets
-     - 6
+     - anew
    * - chain nets that lose a scan input and gain the new flop's
      - 6
+     - anew
    * - tie nets of the six clusters, which lose the freed inputs
      - 6
+     - anew
    * - total
-     - 64
+     - 71
+     -
 
 No cell is left dead by the change.
 
@@ -1023,8 +1057,9 @@ DEF, which must have the hash that run 34 recorded:
    writes the changed nets' names.
 2. ``11_route`` (flow/metal_route.tcl) turns every other net into a special
    net whose shapes are its old wires, so the router takes them as fixed
-   and moves none, clears the changed nets' wires and routes them on met1 to
-   met3, curing antennas with metal alone.
+   and moves none. A changed net that only gains pins keeps its wire and
+   gets branches, the others lose theirs and are routed anew. New wire
+   stays on met1 to met3, and antennas are cured with metal alone.
 3. ``12_metal`` splices the routed nets into release 1.3's DEF text
    (scripts/def_splice.py, which fails if the cells, pins or grid differ),
    so every other net keeps its text exactly, and then extracts and times

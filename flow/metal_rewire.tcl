@@ -97,13 +97,25 @@ if {$after_cells ne $before_cells} {
   incr errors
 }
 
-# Nets whose pins changed, and nets left with one pin
+# Nets whose pins changed, those of them that only gained pins, and nets left with one pin
 set touched {}
+set grown {}
 foreach net [$block getNets] {
   set name [$net getName]
   set pins [net_pins $net]
   if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
     lappend touched $name
+    if {[dict exists $before_pins $name]} {
+      set lost 0
+      foreach pin [dict get $before_pins $name] {
+        if {$pin ni $pins} {
+          incr lost
+        }
+      }
+      if {!$lost} {
+        lappend grown $name
+      }
+    }
     if {[llength $pins] < 2} {
       puts "rewire: ERROR net $name is left with [llength $pins] pin"
       incr errors
@@ -113,7 +125,10 @@ foreach net [$block getNets] {
 set file [open $build_dir/10_rewire.nets w]
 puts $file [join [lsort $touched] "\n"]
 close $file
-puts "rewire: [dict size $used] spares in use, [dict size $listed] pins moved, [llength $touched] nets changed"
+set file [open $build_dir/10_rewire.grown w]
+puts $file [join [lsort $grown] "\n"]
+close $file
+puts "rewire: [dict size $used] spares in use, [dict size $listed] pins moved, [llength $touched] nets changed, [llength $grown] of them only gain pins"
 
 if {$errors} {
   puts "rewire: $errors errors"

@@ -1,7 +1,9 @@
 # Metal-only change, second step: the changed nets routed among the held wires of all others
 # The router moves wires of routed nets to make way, even FIXED ones, so every net that the change
-# does not touch becomes a special net whose shapes are fixed. The changed nets lose their old wires
-# and are routed anew on the layers that the change may use, antennas cured by metal alone.
+# does not touch becomes a special net whose shapes are fixed. A changed net that only gains pins
+# keeps its wires, and the router adds the branches to the new pins. A net that loses a pin is
+# routed anew. New wire stays on the layers that the change may use, and antennas are cured by
+# metal alone.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/metal_settings.tcl
@@ -15,6 +17,12 @@ foreach name [split [string trim [read $file]] "\n"] {
   dict set changed $name 1
 }
 close $file
+set grown {}
+set file [open $build_dir/10_rewire.grown]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set grown $name 1
+}
+close $file
 
 # Held nets as special wires
 set itr [odb::dbWireShapeItr]
@@ -25,7 +33,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {[dict exists $changed [$net getName]]} {
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && ![dict exists $grown [$net getName]]} {
       odb::dbWire_destroy $wire
       incr cleared
     }
@@ -54,10 +62,15 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "metal_route: $held nets held, $cleared changed nets cleared of their wires, [dict size $changed] to route"
+puts "metal_route: $held nets held, $cleared changed nets cleared of their wires, [dict size $grown] keep theirs, [dict size $changed] to route"
 
 # Route
-set_routing_layers -signal $::metal(min_layer)-$::metal(max_layer)
+# The router routes anew every net with wire above its top layer, so that stays the layout's, and the
+# changed nets are held to the change's layers.
+set_routing_layers -signal $::flow(min_layer)-$::flow(max_layer)
+foreach name [dict keys $changed] {
+  set_net_routing -layers $::metal(min_layer)-$::metal(max_layer) [get_nets $name]
+}
 global_route -allow_congestion -verbose
 detailed_route -no_timing -bridge_antennas -or_seed $::metal(route_seed) \
   -droute_time_limit $::metal(route_time_limit) -output_drc $build_dir/11_route_drc.rpt

@@ -175,6 +175,8 @@ def main():
     parser.add_argument("--table", help="spare table (reStructuredText) to write")
     parser.add_argument("--placement", action="store_true",
                         help="a placed DEF: the area share is reported, and judged on the final layout only")
+    parser.add_argument("--used", help="change list of a metal-only change: its spares are in use, and the "
+                        "places and reach of the complete clusters left are reported, not judged")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
@@ -212,6 +214,20 @@ def main():
         clusters.setdefault(match.group(1), []).append((match.group(2), name))
     spare_of = {name: cluster for cluster, members in clusters.items() for kind, name in members}
 
+    # Spares that a metal-only change put to use, with the nets the change list gives their pins
+    used = {}
+    if args.used:
+        for line in open(args.used):
+            fields = line.split()
+            if len(fields) == 3 and not fields[0].startswith("#") and fields[0].startswith(SPARE_NAME):
+                used.setdefault(fields[0], {})[fields[1]] = unescape(fields[2].lstrip("\\"))
+        unknown = sorted(name for name in used if name not in spare_of)
+        if not used or unknown:
+            raise SystemExit("spare-check FAIL: the change list %s names %s" % (
+                args.used, "no spare" if not used else "spares the DEF lacks: " + " ".join(unknown)))
+    judged = checker.report if not args.used else (
+        lambda name, ok, message, details=(): print("INFO %s: %s%s" % (name, message, "" if ok else ", short of the plan")))
+
     # Plan: every cluster complete
     complete = {}
     incomplete = []
@@ -226,12 +242,14 @@ def main():
                 problems.append("%s is %s, not %s" % (wrong[0], components[wrong[0]]["master"], master))
         if problems:
             incomplete.append("cluster %s: %s" % (cluster, ", ".join(problems)))
+        elif any(name in used for kind, name in members):
+            continue
         else:
             points = [center(name) for kind, name in members]
             complete[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
     cells_per_cluster = sum(count for master, count in kinds.values())
     checker.report("plan", complete and not incomplete and not misnamed,
-                   "%d clusters, %d complete with the %d cells of the plan%s" % (
+                   "%d clusters, %d complete with the %d cells of the plan and none in use%s" % (
                        len(clusters), len(complete), cells_per_cluster,
                        ", %d spare names outside the plan" % len(misnamed) if misnamed else ""),
                    incomplete + ["%s is not named spare_<cluster>_<kind>_<n>" % name for name in misnamed])
@@ -312,7 +330,7 @@ def main():
             serves[cluster].append("clock gate %s" % gate.replace(".u_cell", ""))
         else:
             missing.append("no complete cluster within %.0f um of clock gate %s (nearest %.1f um)" % (near, gate, distance))
-    checker.report("places", not missing,
+    judged("places", not missing,
                    "the crossing region, the clock muxes, %d units, %d SRAM data pin faces and %d clock gates, "
                    "each with a complete cluster in place" % (len(plan["units"]), sram_faces, len(gates)), missing)
 
@@ -329,7 +347,7 @@ def main():
         worst = int(numpy.argmax(best))
         details = ["%s at (%.1f, %.1f), %.1f um" % (function[i], points[i][0], points[i][1], best[i])
                    for i in far[numpy.argsort(-best[far])]]
-        checker.report("reach", len(far) == 0,
+        judged("reach", len(far) == 0,
                        "%d of %d function cells within %.0f um of a complete cluster, worst %.1f um (%s)" % (
                            len(points) - len(far), len(points), plan["reach"], best[worst], function[worst]), details)
     else:
@@ -365,8 +383,30 @@ def main():
             return "PORT"
         return macros[components[instance]["master"]]["pins"].get(pin, {}).get("direction", "INPUT")
 
+    # Spares in use: every pin on the net of the change list, and no input left on a tie
+    if used:
+        wrong = []
+        for name, pins in sorted(used.items()):
+            macro = macros[components[name]["master"]]
+            for pin, net in sorted(pins.items()):
+                if pins_on.get((name, pin)) != net:
+                    wrong.append("%s/%s is on %s, not %s" % (name, pin, pins_on.get((name, pin)), net))
+            if components[name]["master"] == tie_master:
+                continue
+            for pin, data in macro["pins"].items():
+                if data["direction"] == "INPUT" and data["use"] not in ("POWER", "GROUND") and pin not in pins:
+                    wrong.append("%s/%s is in use but left on %s" % (name, pin, pins_on.get((name, pin))))
+        by_cluster = {}
+        for name in used:
+            by_cluster.setdefault(spare_of[name], []).append(name[len(SPARE_NAME) + len(spare_of[name]) + 1:])
+        checker.report("used", not wrong, "%d spares in use in %d clusters: %s" % (
+            len(used), len(by_cluster), "; ".join("%s %s" % (cluster, " ".join(sorted(kinds_used)))
+                                                 for cluster, kinds_used in sorted(by_cluster.items()))), wrong)
+
     open_inputs = []
     for name, cluster in sorted(spare_of.items()):
+        if name in used:
+            continue
         macro = macros[components[name]["master"]]
         for pin, data in macro["pins"].items():
             if data["use"] in ("POWER", "GROUND") or data["direction"] != "INPUT":
@@ -383,7 +423,7 @@ def main():
                 open_inputs.append("%s/%s is on %s, driven by %s%s" % (
                     name, pin, net, " ".join("/".join(t) for t in drivers) or "nothing",
                     ", with %d loads outside the cluster" % len(others) if others else ""))
-    tied = sum(1 for name in spare_of for pin, data in macros[components[name]["master"]]["pins"].items()
+    tied = sum(1 for name in spare_of if name not in used for pin, data in macros[components[name]["master"]]["pins"].items()
                if data["direction"] == "INPUT" and data["use"] not in ("POWER", "GROUND"))
     checker.report("ties", not open_inputs and tied > 0,
                    "%d spare inputs, %d not on their cluster's tie net alone" % (tied, len(open_inputs)), open_inputs)
@@ -391,6 +431,8 @@ def main():
     used_outputs = []
     outputs = 0
     for name, cluster in sorted(spare_of.items()):
+        if name in used:
+            continue
         macro = macros[components[name]["master"]]
         for pin, data in macro["pins"].items():
             if data["direction"] != "OUTPUT" or data["use"] in ("POWER", "GROUND"):
@@ -421,7 +463,7 @@ def main():
                     clock_nets.add(net)
     touching = []
     for (instance, pin), net in pins_on.items():
-        if instance in spare_of and (net in chain_nets or net in clock_nets):
+        if instance in spare_of and instance not in used and (net in chain_nets or net in clock_nets):
             touching.append("%s/%s is on %s net %s" % (instance, pin, "scan" if net in chain_nets else "clock", net))
     checker.report("isolation", not touching,
                    "no spare pin on any of %d scan chain and scan enable nets or %d clock nets" % (
