@@ -6,10 +6,12 @@ the capture framing, the tap port handshake, the register ring and the outcome
 of every reset and collision. Everything inside the block that is not visible
 here is free to change.
 
-The text describes release 1.1. Release 1.1 adds one ring field,
-next_step_shift, which gives the NEXT taps a step size of their own. Every
-place that release 1.0 differs is marked, and Release 1.0 compatibility below
-says what a ring master sees of either release.
+The text describes release 1.4. Release 1.1 added one ring field,
+next_step_shift, which gives the NEXT taps a step size of their own, and
+release 1.4 adds last_cause, which says what ended the last window. Releases
+1.2 and 1.3 change no function at the ports. Every place that an older release
+differs is marked, and Release 1.0 compatibility and Release 1.3
+compatibility below say what a ring master sees of each.
 
 Ports
 -----
@@ -198,7 +200,8 @@ Loss cause
        - rst_dsp_n. The clk_sym side learns of the reset through a
          synchronizer, so the window ends on the first clk_sym edge that sees
          it, within 3 clk_sym cycles after rst_dsp_n falls. A gap or an early
-         start on an edge before that one ends the window with its own code.
+         start on an edge before that one ends the window with its own code,
+         so a gap in those 3 cycles may show 00 or 01.
      * - 01
        - a gap
      * - 10
@@ -209,7 +212,9 @@ Loss cause
 
   An early start ends two windows on one edge, the open one and its own, and
   the tag shows the later one: start index the symbol index before the
-  beat, last_lost 1 and last_cause 10. A window while busy that comes outside
+  beat, last_lost 1 and last_cause 10. For example, a window opened at index
+  100 and cut short by a cap_start beat at index 500 leaves the tag 500, 1,
+  10, and the window at 100 is counted but never shown. A window while busy that comes outside
   a window shows 11, so the two can be told apart on the tag that the ring
   reads. Where causes meet on one edge, a cap_start beat that is taken as a
   window while busy decides the tag (10 if a window was open on that edge,
@@ -432,9 +437,15 @@ Release 1.0 compatibility
   same values, the same ring data, and the same timing to the clock cycle.
   The one exception is a burst whose first tap read is answered after its
   window has completed, which release 1.0 gets wrong (see the release notes)
-  and release 1.1 handles as Burst says. Release 1.0 ignored bits 71:68 in an update, so a 1.0 ring master that
-  shifts other data through them is not covered: on release 1.1 that data
-  becomes a NEXT step.
+  and release 1.1 handles as Burst says. Release 1.0 ignored bits 71:68 in an
+  update, so a 1.0 ring master that shifts other data through them is not
+  covered: on release 1.1 that data becomes a NEXT step.
+
+Release 1.3 compatibility
+  Release 1.3 reads bits 67:66 as 0 and is the same at every other port and
+  ring field. A ring master of release 1.3 therefore sees release 1.4 differ
+  only in bits 67:66, and only after a lost window, since a complete window
+  leaves 00 there. An update ignores bits 67:66 in both releases.
 
 Resets
 ------
@@ -463,7 +474,8 @@ counted lost.
      - Not ready for at least 4 clk_sym cycles. Ready after at most 20 cycles.
    * - rst_dsp_n
      - A window in progress is lost (counted, tag with last_lost = 1 and
-       last_cause = 00). A
+       last_cause = 00, unless a cap_start beat on the edge that ends it is
+       taken as a window while busy, see Loss cause). A
        burst in progress is abandoned, in any step. A tap transfer in progress
        is withdrawn. The clk_sym counters keep their values.
      - As for rst_sym_n, counted in clk_sym cycles from the release.

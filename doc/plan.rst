@@ -713,7 +713,7 @@ travels with the tag through the same three registers as last_lost:
      - loaded
    * - u_capture.cause_latest[1:0]
      - clk_sym, behind the capture gate
-     - with tag_latest, on every window end
+     - with tag_latest, on every window end and window while busy
    * - u_capture.tag_cause[1:0]
      - clk_sym, behind the capture gate
      - with tag_index and tag_lost, at the tag launch
@@ -722,11 +722,14 @@ travels with the tag through the same three registers as last_lost:
      - with the rest of the copy, when the synchronized tag toggle changes,
        and cleared with it while the clk_sym side is in reset
 
-The segment's capture takes tag_copy[34:33] into SR[67:66]. The new launch
-register is held with the tag for at least 16 clk_sym cycles before the
-toggle moves, so the clk_ring copy takes it as a qualified crossing like the
-rest of the tag, and a capture never mixes the cause of one window with the
-index or flag of another.
+The segment's capture takes tag_copy[34:33] into SR[67:66]. The launch
+register changes on the same clk_sym edge as the rest of the tag and the
+toggle, and holds for at least 16 clk_sym cycles after it. The ring copy
+loads it only once the toggle has passed the two-flop synchronizer, and the
+SDC bounds the path from the launch register to the copy to 16 ns, so the
+copy takes it as a qualified crossing like the rest of the tag, and a
+capture never mixes the cause of one window with the index or flag of
+another.
 
 The base layers of release 1.3 are frozen, so the change is made in metal
 only on release 1.3's final layout, with its spare cells. The RTL change is

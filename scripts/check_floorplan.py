@@ -159,7 +159,7 @@ def short_name(name):
     return match.group(1) if match else name
 
 
-def check_floorplan(design, sizes, lef_pins, settings, checker):
+def check_floorplan(design, sizes, lef_pins, settings, checker, final=False):
     channel = float(settings["channel"])
     margin = float(settings["tie_margin"])
     target = float(settings["utilization"]) * 100
@@ -176,8 +176,11 @@ def check_floorplan(design, sizes, lef_pins, settings, checker):
         width, height = sizes[comp["master"]]
         cell_area += width * height
     utilization = 100 * cell_area / core_area
-    checker.check(abs(utilization - target) <= 2.0,
-                  "utilization %.1f%% is within 2 points of %.0f%% (cells and SRAMs over the core, taps left out)" % (utilization, target))
+    if final:
+        print("note: utilization %.1f%% is not judged on a final DEF, whose fill covers the core" % utilization)
+    else:
+        checker.check(abs(utilization - target) <= 2.0,
+                      "utilization %.1f%% is within 2 points of %.0f%% (cells and SRAMs over the core, taps left out)" % (utilization, target))
     width, height = core[2] - core[0], core[3] - core[1]
     checker.check(1.4 <= width / height <= 1.6, "core %.1f x %.1f um has an aspect of %.2f:1" % (width, height, width / height))
 
@@ -396,6 +399,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="floorplan or placed DEF")
     parser.add_argument("--stitched", help="DEF after chain stitching")
+    parser.add_argument("--final", action="store_true",
+                        help="the DEF is a final layout: every rule but the utilization, which fill makes meaningless")
     parser.add_argument("--lef", required=True, help="SRAM LEF used by the flow")
     parser.add_argument("--outline", help="outline table whose die, SRAM places and pins the layout keeps")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
@@ -406,7 +411,7 @@ def main():
     sizes, lef_pins = read_lef_sizes([options.cell_lef, options.lef])
     checker = Checker()
     design = read_def(options.def_file)
-    boxes, core = check_floorplan(design, sizes, lef_pins, settings, checker)
+    boxes, core = check_floorplan(design, sizes, lef_pins, settings, checker, options.final)
     check_pins(design, boxes, settings, checker)
     check_layers(design, settings, checker)
     if options.outline:
