@@ -227,6 +227,8 @@ HANDOFF_SDC := $(HANDOFF)/$(TOP).views.sdc
 corner_lib_ss := ss_100C_1v60
 corner_lib_tt := tt_025C_1v80
 corner_lib_ff := ff_n40C_1v95
+# A metal-only change names its change list here, so that the spare table marks the spares in use
+HANDOFF_SPARE_ARGS ?=
 
 handoff: $(FINAL)/$(TOP).gds
 	@mkdir -p $(HANDOFF)
@@ -237,7 +239,7 @@ handoff: $(FINAL)/$(TOP).gds
 	@mkdir -p $(HANDOFF)/constraints
 	cp constraints/clock_reference.tcl $(HANDOFF)/constraints/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_BUILD)/$(FINAL_STAGE)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner_lib_$(corner)).spef;)
-	$(MAKE) --no-print-directory spare-check SPARE_ARGS= SPARE_DEF=$(FINAL)/$(TOP).def > $(HANDOFF)/spare_check.log
+	$(MAKE) --no-print-directory spare-check SPARE_ARGS="$(HANDOFF_SPARE_ARGS)" SPARE_DEF=$(FINAL)/$(TOP).def > $(HANDOFF)/spare_check.log
 	cp $(CHECKS_BUILD)/spare_table.rst $(HANDOFF)/$(TOP)_spares.rst
 	ls -l $(HANDOFF)
 

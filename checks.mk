@@ -247,9 +247,9 @@ hold-table-class-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl 
 # The last line is the count of steps that passed and failed.
 CI_BUILD := build/ci
 CI_STEPS := model-test check-views signoff-function bench bench-gates bench-bad ci-flow equiv-ci signoff-early xcheck \
-    ci-scan-capture ci-spares
+    ci-scan-capture ci-spares eco-bench eco-bench-cause eco-signoff-function
 
-.PHONY: ci ci-scan-capture ci-spares model-test signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
+.PHONY: ci ci-scan-capture ci-spares model-test signoff-function eco-signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
 
 # Scan capture on the detailed placement that signoff-early reads, and its failing copy
 ci-scan-capture: $(FLOW_BUILD)/4_detail.odb
@@ -266,6 +266,10 @@ model-test:
 
 signoff-function:
 	signoff run signoff/murter_rft.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
+
+# Release 1.4's function: the patched sources with the patched testbench and the loss cause bench
+eco-signoff-function: eco-sources
+	signoff run signoff/murter_rft_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/eco_signoff_function
 
 # The tap rule needs legal places, so the early run reads the detailed placement, not the global one.
 signoff-early: $(FLOW_BUILD)/4_detail.odb
@@ -286,10 +290,12 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off
-# Rebuilds the layout from the sources to GDS, runs the sign-off command on it and then the project's
-# own checks of what the command does not measure. Each step runs even after a failure.
-SIGNOFF_STEPS := signoff-run xcheck scan-shift scan-capture clock-report hold-table check-floorplan spare-check \
-    power-spell
+# Rebuilds release 1.3's layout from the sources to GDS and release 1.4's metal-only change on it, runs the
+# sign-off command on both, and then the project's own checks of what the command does not measure on the
+# changed layout. Each step runs even after a failure.
+SIGNOFF_STEPS := signoff-run metal-signoff-run metal-check-xcheck metal-check-scan-shift metal-check-scan-capture \
+    metal-check-clock-report metal-check-hold-table metal-check-floorplan metal-check-spare-check metal-check-power-spell \
+    mask-table
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures
 SIGNOFF_ARGS ?=
 
