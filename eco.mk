@@ -115,3 +115,100 @@ $(ECO_BUILD)/equiv/base/in/net.v: $(METAL_BASE_DEF) scripts/checks/drop_port.py
 
 eco-equiv-bad-run: $(ECO_BUILD)/equiv/in/ref.v $(ECO_BUILD)/equiv/in/stages/hints.lec $(ECO_BUILD)/equiv/base/in/net.v
 	$(call equiv_run,$(ECO_BUILD)/equiv/base,1,eco-equiv-bad)
+
+# Loss cause bench of the copy, in Verilator and in four states
+.PHONY: eco-bench-cause eco-cause-mutants
+
+eco-bench-cause: eco-sources
+	$(MAKE) -C $(ECO_SRC) bench-cause bench-cause-4state BENCH_BUILD=build/tb
+
+# Loss cause mutants
+# Each tests/cases/cause_mutant_*.patch breaks one part of the loss cause logic of the patched RTL. The
+# cause bench and the patched release 1.3 bench run on a copy of the patched RTL with the mutant in it,
+# and at least one run must end BENCH FAIL. A mutant that does not apply or build, or a run that ends
+# without a verdict, fails the target. The two benches build side by side on two threads each.
+CAUSE_MUTANTS := $(sort $(wildcard tests/cases/cause_mutant_*.patch))
+CAUSE_MUTANT_BUILD := $(ECO_BUILD)/cause_mutants
+CAUSE_MUTANT_THREADS := 2
+
+eco-cause-mutants: eco-sources $(CAUSE_MUTANTS)
+	@test -n "$(CAUSE_MUTANTS)" || { echo "eco-cause-mutants FAIL: no mutant in tests/cases"; exit 1; }
+	@rm -rf $(CAUSE_MUTANT_BUILD)
+	@failed=0; killed=0; \
+	for patch_file in $(CAUSE_MUTANTS); do \
+	    name=$$(basename $$patch_file .patch); build=$(abspath $(CAUSE_MUTANT_BUILD))/$$name; \
+	    mkdir -p $$build; \
+	    cp -r $(ECO_SRC)/rtl $$build/; \
+	    if ! patch -s -p1 --no-backup-if-mismatch -d $$build < $$patch_file; then \
+	        echo "eco-cause-mutants FAIL: $$name does not apply"; failed=1; continue; \
+	    fi; \
+	    rtl="$$(ls $$build/rtl/*.sv | tr '\n' ' ')"; \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -C $(ECO_SRC) bench-cause CAUSE_BUILD=$$build/cause \
+	        CAUSE_THREADS=$(CAUSE_MUTANT_THREADS) RTL_FILES="$$rtl" > $$build/cause.log 2>&1 & \
+	    $(MAKE) --no-print-directory -C $(ECO_SRC) bench BENCH_BUILD=$$build/tb \
+	        BENCH_THREADS=$(CAUSE_MUTANT_THREADS) RTL_FILES="$$rtl" > $$build/bench.log 2>&1 & \
+	    wait; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ ! -x $$build/cause/obj/Vrft_cause_tb ] || [ ! -x $$build/tb/obj/Vmurter_rft_tb ]; then \
+	        tail -5 $$build/cause.log $$build/bench.log; \
+	        echo "eco-cause-mutants FAIL: $$name did not build"; failed=1; continue; \
+	    fi; \
+	    killers=""; unjudged=""; first=""; \
+	    for log in $$build/cause/logs/*.log $$build/tb/logs/*.log; do \
+	        [ -f $$log ] || continue; \
+	        run=$$(basename $$(dirname $$(dirname $$log))):$$(basename $$log .log); \
+	        verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	        case "$$verdict" in \
+	            "BENCH PASS") ;; \
+	            "BENCH FAIL"*) killers="$$killers $$run"; \
+	                [ -n "$$first" ] || first=$$(grep -m 1 '^ERROR' $$log | cut -c1-220); ;; \
+	            *) unjudged="$$unjudged $$run"; ;; \
+	        esac; \
+	    done; \
+	    if [ -n "$$unjudged" ]; then \
+	        echo "eco-cause-mutants FAIL: $$name left runs without a verdict:$$unjudged"; failed=1; \
+	    elif [ -n "$$killers" ]; then \
+	        echo "eco-cause-mutants: $$name killed in $$seconds s by$$killers"; echo "  $$first"; \
+	        killed=$$((killed + 1)); \
+	    else \
+	        echo "eco-cause-mutants FAIL: $$name survived every run ($$seconds s)"; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	    echo "eco-cause-mutants PASS: $$killed of $(words $(CAUSE_MUTANTS)) mutants killed"; \
+	else \
+	    echo "eco-cause-mutants FAIL: $$killed of $(words $(CAUSE_MUTANTS)) mutants killed"; exit 1; \
+	fi
+
+# Project checks of the changed layout
+# They run in the change's make call, on its final stage. Its chains are traced in its netlist, since
+# the splices came after stitching, and the spare check takes the change list's spares as used.
+METAL_CHECKS := xcheck scan-shift scan-capture clock-report hold-table spare-check power-spell
+METAL_CHECK_ARGS = SCAN_STAGE=12_metal CHECK_STAGE=12_metal \
+    SCAN_LOG="--netlist $(ECO_FLOW)/12_metal.v --liberty $(SCAN_CAPTURE_LIBERTY)" \
+    SPARE_DEF=$(ECO_FLOW)/final/$(TOP).def SPARE_ARGS="--used eco/change_list.txt"
+
+.PHONY: metal-signoff-run metal-check-floorplan $(addprefix metal-check-,$(METAL_CHECKS)) metal-check-spare-check-bad
+
+$(addprefix metal-check-,$(METAL_CHECKS)): metal-check-%: eco-sources
+	$(ECO_MAKE) $(METAL_CHECK_ARGS) $*
+
+# The final layout keeps release 1.3's outline, pins and SRAM places; utilization is a floorplan
+# figure that fill makes meaningless there, and the chains are checked by the scan shift.
+metal-check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --final --def $(ECO_FLOW)/final/$(TOP).def \
+	    --lef $(ECO_FLOW)/views/$(SRAM).lef --outline flow/outline.txt
+
+# Release 1.3's final layout against the change list must fail on the spares in use
+metal-check-spare-check-bad:
+	@$(SPARE_CHECK) --used eco/change_list.txt --def $(METAL_BASE_DEF) > $(CHECKS_BUILD)/spare_used_bad.log 2>&1; \
+	    status=$$?; grep -A2 '^FAIL used' $(CHECKS_BUILD)/spare_used_bad.log; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL used: 33 spares in use' $(CHECKS_BUILD)/spare_used_bad.log; then \
+	        echo "metal-check-spare-check-bad PASS: the spares of the change list were found unused"; \
+	    else \
+	        tail -3 $(CHECKS_BUILD)/spare_used_bad.log; echo "metal-check-spare-check-bad FAIL: exit $$status"; exit 1; fi
+
+# Sign-off of the changed layout
+metal-signoff-run: metal
+	signoff run signoff/murter_rft_eco.toml $(SIGNOFF_ARGS)
