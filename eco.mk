@@ -212,3 +212,14 @@ metal-check-spare-check-bad:
 # Sign-off of the changed layout
 metal-signoff-run: metal
 	signoff run signoff/murter_rft_eco.toml $(SIGNOFF_ARGS)
+
+# Hand-off and picture of the changed layout
+.PHONY: metal-handoff metal-handoff-check metal-layout-image
+metal-handoff: metal
+	$(ECO_MAKE) handoff HANDOFF_SPARE_ARGS="--used eco/change_list.txt"
+
+metal-handoff-check:
+	$(ECO_MAKE) handoff-check
+
+metal-layout-image:
+	$(ECO_MAKE) layout-image LAYOUT_PNG=doc/layout_rel14.png

@@ -490,6 +490,14 @@ def main():
             for cluster, (x, y) in sorted(complete.items(), key=lambda item: (item[1][1], item[1][0])):
                 handle.write("   * - %s\n     - %.1f\n     - %.1f\n     - %s\n" % (
                     cluster, x, y, ", ".join(serves[cluster]) or ""))
+            if used:
+                handle.write("\nSpares in use by the change list %s (%d cells in %d clusters, which are no longer "
+                             "complete):\n\n.. list-table::\n   :header-rows: 1\n\n   * - spare\n     - cell\n"
+                             "     - pins and nets\n" % (args.used, len(used), len({spare_of[n] for n in used})))
+                for name, pins in sorted(used.items()):
+                    handle.write("   * - %s\n     - %s\n     - %s\n" % (
+                        name, components[name]["master"].replace("sky130_fd_sc_hd__", ""),
+                        ", ".join("%s %s" % (pin, net) for pin, net in sorted(pins.items()))))
         print("spare table: %s" % args.table)
 
     if checker.failed:
