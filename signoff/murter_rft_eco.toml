@@ -48,8 +48,19 @@ scheme = "qualified"
 from = ["u_capture.tag_cause"]
 reason = "the loss cause is held in clk_sym with the tag and loaded into the ring when the synchronized tag toggle changes"
 
+# The gate testbench of the copy. Its lone_beats run checks the taps and status after lone beats here;
+# its clock gate check, which fails mutants 1 and 24, binds into the gate wrappers and can't come along.
 [[extra_bench]]
 top = "rft_gates_tb"
 files = ["build/eco/src/tb/rft_canceller_model.sv", "build/eco/src/tb/rft_ring_master.sv", "build/eco/src/tb/rft_gates_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=phases", "+test=short_resets", "+test=reset_mid_pass", "+test=ring_reset", "+test=slow_ack", "+test=passes_beats"]
+plusargs = ["+test=phases", "+test=short_resets", "+test=reset_mid_pass", "+test=ring_reset", "+test=slow_ack", "+test=passes_beats", "+test=lone_beats"]
+
+# The loss cause bench: every cause, the causes that meet on one edge, the resets in mid-window, and at
+# every ring capture the tag fields and the cause of one and the same window. Its expected codes come
+# from the reference model's table (tests/cases/cause_table.hex).
+[[extra_bench]]
+top = "rft_cause_tb"
+files = ["build/eco/src/tb/rft_canceller_model.sv", "build/eco/src/tb/rft_ring_master.sv", "build/eco/src/tb/rft_cause_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=complete", "+test=gap", "+test=early", "+test=busy", "+test=dsp_reset", "+test=reset_meets", "+test=close_ends", "+test=reset_sym", "+test=reset_dsp", "+test=reset_ring"]
