@@ -49,7 +49,7 @@ ECO_FLOW := $(ECO_BUILD)/flow
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 METAL_BASE_DEF ?= $(FLOW_BUILD)/final/$(TOP).def
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" EQUIV_BUILD=$(ECO_BUILD)/equiv \
-    METAL_BASE_DEF=$(METAL_BASE_DEF) FINAL_STAGE=12_metal
+    METAL_BASE_DEF=$(METAL_BASE_DEF) METAL_BASE_LOG=$(METAL_BASE_LOG) FINAL_STAGE=12_metal
 
 .PHONY: eco-synth metal metal-rewire metal-route eco-equiv eco-equiv-run
 
@@ -82,12 +82,13 @@ $(FLOW_BUILD)/11_route.def: $(FLOW_BUILD)/11_route.inputs
 	grep '^metal_route: ' $(FLOW_BUILD)/11_route.log
 
 # The changed nets' wires spliced into the base DEF, so that every other net keeps its text
-$(FLOW_BUILD)/12_metal.inputs: $(METAL_BASE_DEF) $(FLOW_BUILD)/11_route.def scripts/def_splice.py flow/metal_final.tcl \
+$(FLOW_BUILD)/12_metal.inputs: $(METAL_BASE_DEF) $(FLOW_BUILD)/11_route.def scripts/def_splice.py flow/metal_final.tcl eco/change_list.txt \
     flow/eco_common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB)
 $(FLOW_BUILD)/12_metal.odb: FLOW_STEP = metal
+$(FLOW_BUILD)/12_metal.odb: export FLOW_CHANGE_LIST = eco/change_list.txt
 $(FLOW_BUILD)/12_metal.odb: $(FLOW_BUILD)/12_metal.inputs
 	$(PYTHON) scripts/def_splice.py --base $(METAL_BASE_DEF) --routed $(FLOW_BUILD)/11_route.def \
-	    --nets $(FLOW_BUILD)/10_rewire.nets --out $(FLOW_BUILD)/12_metal_spliced.def
+	    --nets $(FLOW_BUILD)/10_rewire.nets --grown $(FLOW_BUILD)/10_rewire.grown --out $(FLOW_BUILD)/12_metal_spliced.def
 	$(call layout_stage,flow/metal_final.tcl,$(FLOW_BUILD)/12_metal.log)
 	$(call layout_report,flow/clock_report.tcl,12_metal,func)
 	$(call layout_report,flow/clock_report.tcl,12_metal,shift)
@@ -185,8 +186,13 @@ eco-cause-mutants: eco-sources $(CAUSE_MUTANTS)
 # They run in the change's make call, on its final stage. Its chains are traced in its netlist, since
 # the splices came after stitching, and the spare check takes the change list's spares as used.
 METAL_CHECKS := xcheck scan-shift scan-capture clock-report hold-table spare-check power-spell
-METAL_CHECK_ARGS = SCAN_STAGE=12_metal CHECK_STAGE=12_metal \
-    SCAN_LOG="--netlist $(ECO_FLOW)/12_metal.v --liberty $(SCAN_CAPTURE_LIBERTY)" \
+# Chain lengths are traced in the changed netlist and must be release 1.3's plus one flop for each spare
+# flop of the change list.
+METAL_BASE_LOG ?= $(FLOW_BUILD)/3_global.log
+METAL_ADDED_FLOPS := $(shell grep -c '^spare_[a-z0-9]*_flop_0 *Q ' eco/change_list.txt)
+METAL_CHAINS = --netlist $(ECO_FLOW)/12_metal.v --liberty $(SCAN_CAPTURE_LIBERTY) --base-log $(METAL_BASE_LOG) \
+    --added $(METAL_ADDED_FLOPS)
+METAL_CHECK_ARGS = SCAN_STAGE=12_metal CHECK_STAGE=12_metal SCAN_LOG="$(METAL_CHAINS)" \
     SPARE_DEF=$(ECO_FLOW)/final/$(TOP).def SPARE_ARGS="--used eco/change_list.txt"
 
 .PHONY: metal-signoff-run metal-check-floorplan $(addprefix metal-check-,$(METAL_CHECKS)) metal-check-spare-check-bad
@@ -199,6 +205,17 @@ $(addprefix metal-check-,$(METAL_CHECKS)): metal-check-%: eco-sources
 metal-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --final --def $(ECO_FLOW)/final/$(TOP).def \
 	    --lef $(ECO_FLOW)/views/$(SRAM).lef --outline flow/outline.txt
+
+# A copy of the changed netlist with one splice undone must fail the chain lengths
+.PHONY: metal-check-chains-bad
+metal-check-chains-bad: tests/cases/undo_splice.py
+	@mkdir -p $(CHECKS_BUILD)
+	$(PYTHON) tests/cases/undo_splice.py $(ECO_FLOW)/12_metal.v spare_area5_flop_0 $(CHECKS_BUILD)/undo_splice.v
+	@$(PYTHON) scripts/checks/chain_lengths.py $(subst $(ECO_FLOW)/12_metal.v,$(CHECKS_BUILD)/undo_splice.v,$(METAL_CHAINS)) \
+	    > $(CHECKS_BUILD)/undo_splice.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/undo_splice.log; \
+	    if [ $$status -ne 0 ] && grep -q '^chain_lengths: chain 0: 2 scan inputs\|flops more than .*, expected $(METAL_ADDED_FLOPS)' $(CHECKS_BUILD)/undo_splice.log; then \
+	        echo "metal-check-chains-bad PASS: the undone splice was found"; \
+	    else echo "metal-check-chains-bad FAIL: exit $$status"; exit 1; fi
 
 # Release 1.3's final layout against the change list must fail on the spares in use
 metal-check-spare-check-bad:

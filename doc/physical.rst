@@ -897,7 +897,7 @@ drawn.
 Change list
 ~~~~~~~~~~~
 
-Six clusters around the capture unit and the ring give 29 cells, and four
+Six clusters around the capture unit and the ring give 30 cells, and four
 tie cells give their HI output as the constant 1 of a reset pin. No other
 spare of these clusters changes, so their inputs stay on the tie nets.
 
@@ -920,13 +920,15 @@ spare of these clusters changes, so their inputs stay on the tie nets.
        _00498_
    * - area57
      - buf_2
-     - tag_event (_04564_) repeated to the two update register muxes
+     - tag_event (_04564_) repeated to the area5 mux. The writeback mux
+       selects on tag_event low instead (net47408, an inv_4), with its
+       inputs swapped
    * - area5, writeback
      - mux2, sdfrtp
      - u_capture.cause_latest[1] and [0], loaded on tag_event
-   * - writeback
-     - buf_2
-     - cause_latest[0] repeated to area57
+   * - writeback, area5
+     - buf_2, buf_2
+     - cause_latest[0] repeated to area5, and from there to area57
    * - area49, area57
      - mux2, sdfrtp
      - u_capture.tag_cause[1] and [0], loaded on _03473_ (tag_launch)
@@ -997,10 +999,15 @@ lengthens that chain by one bit.
 Only five clusters lie within 160 um of the tag registers, so the sixth
 flop (cause_latest[0]) sits in the writeback cluster, 220 um away. The first
 list drove the long wires from the nets' own drivers and missed the 0.5 ns
-slew limit at ss on eight nets (0.83 ns at worst). Every wire over about
-100 um now starts at a spare buffer or a strong inverter, and the logic of
-each segment bit sits beside the old input that feeds it, since those come
-from weak cells (a22o_1). A net that the
+slew limit at ss on eight nets (0.83 ns at worst). Every new wire of more
+than about 140 um now starts at a spare buffer or a strong inverter (the
+register outputs cause_latest[1] and tag_cause[1] drive 139 and 134 um
+straight from their sdfrtp_1, at 0.35 ns at most). A second list drove
+tag_event and cause_latest[0] over 300 um from one buf_2 each and left them
+at 0.496 and 0.470 ns against the 0.5 ns limit, so cause_latest[0] is now
+repeated twice and the writeback mux takes the inverted tag_event that an
+existing inv_4 drives. The worst new net is then 0.35 ns at ss. SR[66]'s logic sits beside its old input, and SR[67]'s in
+area57, 73 um from its a22o_1. A net that the
 change routes anew loses its old wire, so the list takes no net that used
 met4 in release 1.3 unless the net only gains a pin (it then keeps its
 wire): two chain links of the first list (net38191 and net41690) used met4
@@ -1010,7 +1017,7 @@ Nets changed
 ~~~~~~~~~~~~
 
 The goal nets_rerouted is at most the count of nets whose pins the list
-changes, 71:
+changes, 73:
 
 .. list-table::
    :header-rows: 1
@@ -1020,12 +1027,12 @@ changes, 71:
      - wires
    * - new: cause terms, repeated nets, register inputs and outputs, copy
        terms, segment inputs, tie HI
-     - 33
+     - 34
      - new
    * - logic nets that gain a load: _00498_, _00500_, _04554_, net42431,
-       u_capture.window_active, _04564_, _03473_, _03060_, _03061_, _03057_,
-       net46827
-     - 11
+       u_capture.window_active, _04564_, net47408, _03473_, _03060_,
+       _03061_, _03057_, net46827
+     - 12
      - kept, with a branch
    * - clock leaves, ring reset nets and scan enable nets
      - 13
@@ -1040,10 +1047,23 @@ changes, 71:
      - 6
      - anew
    * - total
-     - 71
+     - 73
      -
 
 No cell is left dead by the change.
+
+The router moves wires of routed nets to make way, and on the nets that keep
+their wire it did so too, a little: on the release layout (run 37) the 25
+such nets lost 47.3 um of their old met1 and met2 wire, most of it on
+clknet_leaf_6__00456_ and clknet_leaf_11__00450_, which it routed again
+beside the new branch. The splice step
+reports this figure on every run. The clock means moved by 0.002 ns or less.
+
+The chains keep release 1.3's order with the six flops spliced in, all on
+chain 0, which grows from 1,109 to 1,115 flops. ``make metal-check-scan-shift``
+traces the lengths in the changed netlist and fails unless they are release
+1.3's plus one flop for each spare flop of the list (a copy with one splice
+undone fails, ``make metal-check-chains-bad``).
 
 Stages
 ~~~~~~
@@ -1059,7 +1079,9 @@ DEF, which must have the hash that run 34 recorded:
    net whose shapes are its old wires, so the router takes them as fixed
    and moves none. A changed net that only gains pins keeps its wire and
    gets branches, the others lose theirs and are routed anew. New wire
-   stays on met1 to met3, and antennas are cured with metal alone.
+   stays on met1 to met3, and antennas are cured with metal alone. The top
+   routing layer stays met4, because the router routes anew every net with
+   wire above its top layer.
 3. ``12_metal`` splices the routed nets into release 1.3's DEF text
    (scripts/def_splice.py, which fails if the cells, pins or grid differ),
    so every other net keeps its text exactly, and then extracts and times

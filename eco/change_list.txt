@@ -19,7 +19,7 @@ spare_area5_aoi_0             Y       eco_cause_new_n_0
 spare_area5_inverter_strong_0 A       eco_cause_new_n_0
 spare_area5_inverter_strong_0 Y       eco_cause_new_0
 
-# tag_event, repeated toward the clusters of the update register
+# tag_event, repeated to area5
 spare_area57_buffer_strong_0  A       _04564_
 spare_area57_buffer_strong_0  X       eco_tag_event
 
@@ -37,9 +37,10 @@ spare_area5_flop_0            SCD     \u_capture.lost_carry
 spare_area5_flop_0            Q       \u_capture.cause_latest[1]
 \u_capture.window_active$_DFFE_PP0P_  SCD  \u_capture.cause_latest[1]
 
-spare_writeback_mux_0         A0      \u_capture.cause_latest[0]
-spare_writeback_mux_0         A1      eco_cause_new_0
-spare_writeback_mux_0         S       eco_tag_event
+# The writeback mux selects on tag_event low (net47408, an inv_4), whose wire reaches this far
+spare_writeback_mux_0         A0      eco_cause_new_0
+spare_writeback_mux_0         A1      \u_capture.cause_latest[0]
+spare_writeback_mux_0         S       net47408
 spare_writeback_mux_0         X       eco_cause_latest_d_0
 spare_writeback_tie_0         HI      eco_tie_high_writeback
 spare_writeback_flop_0        CLK     clknet_leaf_6__00456_
@@ -51,6 +52,8 @@ spare_writeback_flop_0        Q       \u_capture.cause_latest[0]
 \u_capture.settle_count[1]$_DFFE_PP0P_  SCD  \u_capture.cause_latest[0]
 spare_writeback_buffer_strong_0  A    \u_capture.cause_latest[0]
 spare_writeback_buffer_strong_0  X    eco_cause_latest_far_0
+spare_area5_buffer_strong_0   A       eco_cause_latest_far_0
+spare_area5_buffer_strong_0   X       eco_cause_latest_near_0
 
 # Launch register u_capture.tag_cause, loaded with the tag on tag_launch
 spare_area49_mux_0            A0      \u_capture.tag_cause[1]
@@ -69,7 +72,7 @@ spare_area49_buffer_strong_0  A       \u_capture.tag_cause[1]
 spare_area49_buffer_strong_0  X       eco_tag_cause_far_1
 
 spare_area57_mux_0            A0      \u_capture.tag_cause[0]
-spare_area57_mux_0            A1      eco_cause_latest_far_0
+spare_area57_mux_0            A1      eco_cause_latest_near_0
 spare_area57_mux_0            S       _03473_
 spare_area57_mux_0            X       eco_tag_cause_d_0
 spare_area57_tie_0            HI      eco_tie_high_area57

@@ -22,13 +22,40 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 sta::redirect_file_end
 
-# The new cells' paths
+# Paths of the change: into the new flops and the segment bits in functional mode, from the new flops,
+# and along the spliced chains in shift
+set spare_flops {}
+set splice_pins {}
+set file [open $::env(FLOW_CHANGE_LIST)]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] != 3 || [string index $line 0] eq "#"} continue
+  lassign $line inst pin net
+  set inst [string trimleft $inst "\\"]
+  if {[string match spare_*_flop_0 $inst] && $pin eq "Q"} {
+    lappend spare_flops $inst
+  } elseif {![string match spare_* $inst]} {
+    lappend splice_pins $inst/$pin
+  }
+}
+close $file
 sta::redirect_file_begin $build_dir/12_metal_changed_paths.rpt
-foreach mode {func shift} {
-  set_mode $mode
-  foreach pin [get_pins -quiet {spare_*_flop_0/D spare_*_flop_0/SCD u_ring.shift_register[66]$_DFFE_PP0P_/D u_ring.shift_register[67]$_DFFE_PP0P_/D}] {
-    if {[llength [get_nets -quiet -of_objects $pin]] == 0} continue
-    report_checks -to $pin -path_delay min_max -format end -digits 3
+set_mode func
+foreach inst $spare_flops {
+  report_checks -to [get_pins $inst/D] -path_delay min_max -format end -digits 3
+  report_checks -from [get_pins $inst/CLK] -path_delay min_max -format end -digits 3
+}
+foreach pin $splice_pins {
+  if {[string match */D $pin]} {
+    report_checks -to [get_pins $pin] -path_delay min_max -format end -digits 3
+  }
+}
+set_mode shift
+foreach inst $spare_flops {
+  report_checks -to [get_pins $inst/SCD] -path_delay min_max -format end -digits 3
+}
+foreach pin $splice_pins {
+  if {[string match */SCD $pin]} {
+    report_checks -to [get_pins $pin] -path_delay min_max -format end -digits 3
   }
 }
 set_mode func

@@ -1,7 +1,7 @@
 # Settings of the metal-only change on release 1.3's final layout
 
-# Layers that the change may route on. met4 and met5 are held: met5 carries only the grid, and met4
-# stays unless a changed net can't route without it.
+# Layers that new wire of the change may use. met4, via4 and met5 are held, as sign-off's frozen table
+# and the mask table check: met5 carries only the grid.
 set ::metal(min_layer) met1
 set ::metal(max_layer) met3
 

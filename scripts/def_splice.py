@@ -6,6 +6,13 @@ import re
 import sys
 
 
+def units_of(text):
+    match = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not match:
+        sys.exit("def_splice: the DEF gives no distance units")
+    return int(match.group(1))
+
+
 def sections(text):
     """Start and end offsets of every top-level section of a DEF."""
     found = {}
@@ -23,11 +30,50 @@ def net_entries(body):
     return entries
 
 
+def wire_segments(entry):
+    """Straight wire segments of a net entry, as (layer, axis, fixed coordinate, low, high) in DEF units."""
+    segments = []
+    for line in entry.split("\n"):
+        line = line.strip().rstrip(";").strip()
+        if not line.startswith(("+ ROUTED", "NEW")) or "RECT" in line:
+            continue
+        layer = line.replace("+ ROUTED", "NEW", 1).split()[1]
+        points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", line)
+        if len(points) != 2:
+            continue
+        (x1, y1), (x2, y2) = points
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
+        if x1 == x2:
+            segments.append((layer, "y", x1, min(y1, y2), max(y1, y2)))
+        else:
+            segments.append((layer, "x", y1, min(x1, x2), max(x1, x2)))
+    return segments
+
+
+def uncovered(old, new):
+    """Length of the old segments that no new segment of the same layer and line covers."""
+    total = 0
+    for layer, axis, fixed, low, high in old:
+        spans = sorted((a, b) for l, ax, f, a, b in new if (l, ax, f) == (layer, axis, fixed) and b > low and a < high)
+        position = low
+        for a, b in spans:
+            if a > position:
+                total += min(a, high) - position
+            position = max(position, b)
+            if position >= high:
+                break
+        total += max(0, high - position)
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="DEF of the layout before the change")
     parser.add_argument("--routed", required=True, help="DEF whose changed nets were routed anew")
     parser.add_argument("--nets", required=True, help="file of the changed net names, one a line")
+    parser.add_argument("--grown", help="file of the changed nets that only gained pins, whose kept wire is reported")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -83,6 +129,19 @@ def main():
         for error in errors:
             print(f"def_splice: ERROR {error}")
         sys.exit(1)
+
+    # Wire of release 1.3 that the router moved on nets that were to keep it
+    if args.grown:
+        base_entries = dict(base_nets)
+        moved_total = 0
+        for name in [line.strip() for line in open(args.grown) if line.strip()]:
+            old = wire_segments(base_entries.get(name, ""))
+            moved = uncovered(old, wire_segments(routed_nets.get(name, ""))) / units_of(base)
+            moved_total += moved
+            if moved > 0:
+                print(f"def_splice: {name} lost {moved:.1f} um of its {sum(h - l for *_, l, h in old) / units_of(base):.1f} um "
+                      "of wire to the router")
+        print(f"def_splice: nets that only gained pins lost {moved_total:.1f} um of their wire to the router in all")
 
     start, end, _, _ = base_sections["NETS"]
     section = f"NETS {len(entries)} ;\n" + "".join(entries) + "END NETS\n"

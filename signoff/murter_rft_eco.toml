@@ -37,10 +37,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change list moves pins of 71 nets: 33 new and 38 of release 1.3
+# The change list moves pins of 73 nets: 34 new and 39 of release 1.3
 [[goal]]
 figure = "nets_rerouted"
-max = 71
+max = 73
 
 # The loss cause travels with the tag
 [[crossing]]

@@ -56,6 +56,9 @@ def main():
     parser.add_argument("log", nargs="?", help="log of the stage that stitched the chains")
     parser.add_argument("--netlist", help="netlist whose chains are traced instead")
     parser.add_argument("--liberty", help="Liberty of the netlist's cells, with --netlist")
+    parser.add_argument("--base-log", help="with --netlist: the stitching log of the layout that the netlist changed")
+    parser.add_argument("--added", type=int, default=0,
+                        help="with --base-log: flops that the change spliced into the chains")
     args = parser.parse_args()
     if args.netlist:
         if not args.liberty:
@@ -67,6 +70,18 @@ def main():
         sys.exit("chain_lengths: give a stitching log or --netlist")
     if sorted(lengths) != list(range(CHAINS)):
         sys.exit(f"chain_lengths: {source} gives chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
+    # A splice lengthens one chain by one flop and shortens none
+    if args.base_log:
+        base = from_log(args.base_log)
+        if sorted(base) != list(range(CHAINS)):
+            sys.exit(f"chain_lengths: {args.base_log} gives chains {sorted(base)}")
+        shorter = [chain for chain in range(CHAINS) if lengths[chain] < base[chain]]
+        added = sum(lengths.values()) - sum(base.values())
+        if shorter or added != args.added:
+            sys.exit(f"chain_lengths: {source} has {added} flops more than {args.base_log}, expected {args.added}"
+                     + (f", and chains {shorter} are shorter" if shorter else ""))
+        print(" ".join(f"chain {chain} {base[chain]} to {lengths[chain]}" for chain in range(CHAINS)
+                       if lengths[chain] != base[chain]) or "no chain changed", file=sys.stderr)
     print(" ".join(f"+length{chain}={lengths[chain]}" for chain in range(CHAINS)))
 
 

@@ -53,6 +53,11 @@ class TableError(Exception):
 def is_spare(name):
     return SPARE.match(name) is not None
 
+
+def is_tied(netlist, net):
+    driver = netlist.driver.get(net)
+    return net is None or (driver is not None and "__conb_" in netlist.cells[driver[0]][0])
+
 def parse_liberty(path):
     """Pin directions, output functions and sequential flags of every cell."""
     cells = {}
@@ -298,8 +303,11 @@ def trace_chains(netlist, lengths):
             raise TableError(f"chain {chain} has {len(members)} flops in the netlist and {lengths[chain]} "
                              "in the stitching log")
         chains.append(members)
+    # A spare flop is let off only while its clock is tied, so one that a metal-only change put to use
+    # must be on a chain.
     unchained = [name for name, (cell, pins) in netlist.cells.items()
-                 if is_scan_flop(cell, pins) and name not in placed and not is_spare(name)]
+                 if is_scan_flop(cell, pins) and name not in placed
+                 and not (is_spare(name) and is_tied(netlist, pins.get("CLK")))]
     if unchained:
         raise TableError(f"{len(unchained)} scan flops in no chain, such as {unchained[:3]}")
     return chains
