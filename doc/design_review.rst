@@ -855,3 +855,196 @@ The reviewer did not simulate the capture edge with delays, ran no sign-off
 on a layout with spares, and did not examine equivalence with the spare flops,
 leakage and power of the spares, fixes in the clk_ring domain, or how an ECO
 router reuses pin access.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 adds the loss cause (interface, Loss cause) as a metal-only
+change of release 1.3's layout. A reviewer who had no part in it got the
+requirements, the plan, the specification change, the RTL patch and the first
+change list with the physical note's method. The first list had already been
+laid out once as a trial (run 35), whose reports it read too. It traced every
+existing net of the list in release 1.3's final netlist, applied the list to
+a copy and compared each new register input and bits 67:66 with the patched
+RTL for every input combination, and found the logic right. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - No testbench or model checked the field. The locked testbench and the
+       gate testbench still expected 0 in bits 67:66 and would fail after a
+       lost window.
+     - eco/tb.patch and eco/gates_tb.patch check bits 67:66 against the
+       expected code, and a loss cause bench with ten runs takes its codes
+       from the reference model's table (eco/model.patch).
+     - Sign-off's bench, coverage and mutants groups on release 1.4 (run 37),
+       ``make eco-bench-cause`` and ``make eco-cause-mutants`` (eight mutants,
+       all killed).
+   * - R2
+     - serious
+     - Eight nets over the 0.5 ns slew limit at ss (0.83 ns at worst) where
+       long new wires hung on weak drivers (nand2b_1, sdfrtp_1, a22o_1).
+     - Cause bit 0 built in area5, long wires started at spare buffers or
+       strong inverters, each segment bit's logic by its old input.
+     - Sign-off's electrical group (run 36 and run 37).
+   * - R3
+     - serious
+     - The route cleared every changed net's wire, so four nets of release
+       1.3 lost met4, which the frozen table holds, and 31 nets (five clock
+       leaves among them) lost 3.65 mm of wire.
+     - Nets that only gain pins keep their wires and get branches. The two
+       chain links on met4 nets are replaced.
+     - Sign-off's frozen group and ``make mask-table`` (run 37).
+   * - R4
+     - serious
+     - The six new flops lengthen chain 0 from 1,109 to 1,115 bits, and the
+       scan checks read the lengths of the stitching log.
+     - The lengths of the changed layout are traced in its netlist
+       (scripts/checks/chain_lengths.py), and the scan checks run on it.
+     - ``make metal-check-scan-shift`` and ``metal-check-scan-capture``
+       (run 37); the integration notes give the new lengths.
+   * - R5
+     - minor
+     - The Resets table said last_cause 00 after rst_dsp_n, though a
+       cap_start beat on that edge decides the tag.
+     - The row defers to Loss cause.
+     - Cause bench run reset_meets.
+   * - R6
+     - minor
+     - A gap in the synchronizer's delay after rst_dsp_n falls can show 00 or
+       01, which the text did not allow.
+     - The interface allows both.
+     - Cause bench run reset_meets, which also requires one edge to explain
+       every point.
+   * - R7
+     - minor
+     - The introduction still described release 1.1, an early start had no
+       example, and one line was overlong.
+     - The introduction names release 1.4, with an example and a Release 1.3
+       compatibility paragraph.
+     - None. Text.
+   * - R8
+     - minor
+     - The plan said the launch register is held for 16 cycles before the
+       toggle moves. They change on the same edge.
+     - The plan states the crossing as it is.
+     - Sign-off's crossings group (the tag_cause entry).
+   * - R9
+     - minor
+     - Nothing compared the layers at li1 and below with release 1.3.
+     - ``make mask-table``: an XOR per GDS layer, with a failing copy
+       (one cell moved).
+     - ``make mask-table`` and ``mask-table-bad``.
+   * - R10
+     - minor
+     - The six clusters around the capture unit and the ring are used up,
+       so the spare check's reach rule fails on the changed layout.
+     - The spare check takes the change list, judges the unused spares as
+       before and reports the reach left (279.5 um at worst).
+     - ``make metal-check-spare-check`` and its failing input.
+   * - R11
+     - note
+     - The new registers keep their spare names, so scripts that match
+       registers by name do not see them.
+     - Their output nets carry the RTL names (u_capture.cause_latest,
+       u_capture.tag_cause, u_ring.tag_copy[34:33]), by which sign-off's
+       crossing list finds them.
+     - Sign-off's crossings group.
+   * - R12
+     - note
+     - After reset the tag reads as a complete window at index 0, as in
+       release 1.3, and only the last tag of 16 clk_sym cycles is seen.
+     - None. As specified.
+     - None.
+
+The reviewer ran no flow, simulation or sign-off of its own. It did not
+judge power, the hand-off views or the hold table.
+
+A second reviewer, also with no part in the change, got the revised (second)
+list with the first review's findings, the route step that keeps the wires of
+nets that only gain pins, the physical note and the reports of the second
+list's layout. It traced every revised spare function in release 1.3's
+netlist and found it right, compared the DEF entries of the two layouts net by
+net, re-timed slew, capacitance and hold on sign-off's parasitics, and traced
+the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - minor
+     - tag_event repeated to two muxes by one buf_2 over 308 um reached
+       0.496 ns at ss, and cause_latest[0] over 325 um 0.470 ns, against the
+       0.5 ns limit.
+     - The third list repeats cause_latest[0] twice and selects the
+       writeback mux on net47408 (tag_event low, an inv_4). Worst new net
+       0.35 ns at ss.
+     - Sign-off's electrical group (run 38).
+   * - T2
+     - minor
+     - Nets that only gain pins do not keep all their wire: the router moved
+       56 um of six such nets, five of them clock leaves.
+     - The splice step measures and prints it on every run (47.3 um on run
+       38), and the physical note states it. The clock means moved by 0.002
+       ns or less.
+     - The splice step's report; ``make metal-check-clock-report``.
+   * - T3
+     - minor
+     - The changed layout's chain lengths were traced from the netlist that
+       scan shift then judged, so they checked themselves, and the capture
+       tables let every spare flop off the chains.
+     - The lengths must be release 1.3's plus one for each spare flop of the
+       list, and a spare flop is let off only while its clock is tied.
+     - ``make metal-check-chains-bad`` (a copy with one splice undone fails).
+   * - T4
+     - minor
+     - The hand-off documents said nothing of chain 0's new length, the new
+       flops' places in it, the flops without reset or the masks changed.
+     - The integration notes (Release 1.4) and the hand-off document give
+       them.
+     - None. Text.
+   * - T5
+     - minor
+     - The mask table and the frozen start read release 1.3's build, which
+       is not pinned, and ``make metal-handoff`` writes into the same
+       hand-off folder as release 1.3.
+     - The rewire stage refuses a base DEF without run 34's hash, and the
+       GDS is streamed from it in the same make call. The hand-off folder
+       holds release 1.4, the release.
+     - The rewire stage's hash check.
+   * - T6
+     - minor
+     - The changed-paths report missed the splice neighbours and the new
+       flops' outputs and held hundreds of empty reports.
+     - The report now reads the change list: paths into and out of each new
+       flop in func, and along the splices in shift.
+     - The final stage's report (run 38).
+   * - T7
+     - minor
+     - Some statements of the note and the settings did not match the
+       layout (wire lengths from unbuffered flops, SR[67]'s logic 73 um
+       from its input, met4 in the settings' comment), and the clock report
+       leaves spare instances out of its tree counts.
+     - The note and the settings are corrected. The six new sinks stand at
+       3.32 to 3.35 ns at ss in sign-off's clock check.
+     - Sign-off's clocks group.
+
+It found sound: every untouched net's DEF text, the cells, pins and grid;
+met4, via3, via4 and met5 unchanged and li1 unchanged as a mask; hold on the
+new paths at least 0.281 ns and on the splice neighbours at least 0.237 ns at
+ff in both modes; the new nets at 64 fF or less; chain order and scan enable
+of every splice. It did not review the testbench patches.

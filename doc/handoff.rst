@@ -1125,3 +1125,317 @@ definitions as above. The share is of the standard-cell area with the spares.
      - 0.233
      - 0.115
      -
+
+Release 1.4
+-----------
+
+``make metal-handoff`` writes release 1.4's views into ``build/handoff/``
+with the same commands, from the metal-only change on release 1.3's layout
+(run 38), and ``make metal-handoff-check`` reads all 16 back. The views were
+written in a working build whose final DEF equals run 38's. Outline, pins,
+SRAM places and every cell are release 1.3's. The netlist has the same
+instances as release 1.3's and 34 more nets, and 8,883 flops are on the
+chains (six more, all on chain 0). The read-back:
+
+.. code-block:: text
+
+   view netlist  murter_rft.v: 435,791 instances, 57,789 with timing (7 SRAMs, 9,022 scan flops) and 378,002 fill and tap cells, 45,492 nets, 165 ports
+   view sdc      murter_rft.func.sdc: 3 clocks, 158 check_setup warnings at every corner, all expected
+   view sdc      murter_rft.shift.sdc: 1 clock, 155 check_setup warnings at every corner, all expected
+   view spef     murter_rft_ss_100C_1v60.spef: 45,243 nets, 0 loaded drivers without parasitics (243 tie cells and 2113 unloaded outputs have none)
+   view spef     murter_rft_tt_025C_1v80.spef: 45,243 nets, 0 loaded drivers without parasitics (243 tie cells and 2113 unloaded outputs have none)
+   view spef     murter_rft_ff_n40C_1v95.spef: 45,243 nets, 0 loaded drivers without parasitics (243 tie cells and 2113 unloaded outputs have none)
+   view timing   func: ss setup +0.487, ss hold +0.586, tt setup +2.119, tt hold +0.235, ff setup +2.410, ff hold +0.116 ns
+   view timing   shift: ss setup +8.102, ss hold +0.583, tt setup +15.495, tt hold +0.233, ff setup +17.891, ff hold +0.115 ns
+   view lef      murter_rft.lef: 2812.78 x 1881.36 um, 165 signal pins on met2 and met3, power on met5, 8 obstructions (8 over the whole block: nwell pwell li1 met1 met2 met3 met4 met5)
+   view lib      murter_rft_ss_100C_1v60.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view lib      murter_rft_tt_025C_1v80.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view lib      murter_rft_ff_n40C_1v95.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view model    func port slacks of the block as one cell: ss hold in +1.193 out +4.157, tt hold in +0.931 out +2.059, ff hold in +0.623 out +1.228 ns, at most 0.003 ns from the netlist's, 15 check_setup warnings, all expected
+   view outline  murter_rft.lef: 165 of 165 signal pins at the outline table's shapes
+   view gds      murter_rft.gds: top murter_rft, box 0 0 2812.78 1881.36 um, 51 layer/datatype pairs, 7 SRAMs, 435,784 standard cells of 216 kinds, 0 empty cells
+   handoff-check PASS: 16 views in build/handoff read without error
+
+Change
+~~~~~~
+
+The change list is ``eco/change_list.txt``: 119 pins of 30 spare cells, four
+tie cells and eight function flops move to new nets, and 73 nets change, 34 of
+them new. Which spare takes which function, the clock leaf, reset and chain
+splice of each new flop and the nets changed are in the physical note
+(Release 1.4 metal-only change), and the new flops' places in chain 0 in the
+integration notes (Release 1.4).
+
+The masks that changed, from ``make mask-table`` against release 1.3's GDS
+(every other layer of the 51 in the GDS, the markers among them, is
+unchanged as well):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - GDS
+     - shapes, release 1.3
+     - shapes, release 1.4
+     - XOR area (um2)
+     - changed
+   * - diff
+     - 65/20
+     - 1224489
+     - 1224489
+     - 0.000000
+     - no
+   * - poly
+     - 66/20
+     - 2492357
+     - 2492357
+     - 0.000000
+     - no
+   * - licon1
+     - 66/44
+     - 6418220
+     - 6418220
+     - 0.000000
+     - no
+   * - li1
+     - 67/20
+     - 6203469
+     - 6203502
+     - 0.000000
+     - no
+   * - mcon
+     - 67/44
+     - 8350897
+     - 8350930
+     - 3.071900
+     - yes
+   * - met1
+     - 68/20
+     - 6106799
+     - 6107012
+     - 130.267875
+     - yes
+   * - via
+     - 68/44
+     - 1672424
+     - 1672555
+     - 5.737500
+     - yes
+   * - met2
+     - 69/20
+     - 3701231
+     - 3701632
+     - 282.020200
+     - yes
+   * - via2
+     - 69/44
+     - 105937
+     - 106038
+     - 4.200000
+     - yes
+   * - met3
+     - 70/20
+     - 358414
+     - 358587
+     - 437.107500
+     - yes
+   * - via3
+     - 70/44
+     - 71033
+     - 71033
+     - 0.000000
+     - no
+   * - met4
+     - 71/20
+     - 80836
+     - 80836
+     - 0.000000
+     - no
+   * - via4
+     - 71/44
+     - 1665
+     - 1665
+     - 0.000000
+     - no
+   * - met5
+     - 72/20
+     - 763
+     - 763
+     - 0.000000
+     - no
+
+li1 holds 33 more shapes in release 1.4, the li1 squares of new mcon vias on
+cell pins, which lie inside the pins' own li1, so the li1 mask is unchanged.
+
+Spare cells used and left
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare table of the hand-off folder lists the 34 spares in use, each with
+its pins and nets. Six clusters (area5, area49, area57, writeback, ring and
+area26) are in use, and 139 complete clusters with 1,996 unused spare cells
+are left, every unused spare still tied with its outputs open. The spares are
+2.79% of the standard-cell area as before. With the six clusters in use,
+52,957 of the 55,752 function cells lie within 150 um of a complete cluster,
+the farthest 279.5 um away, beside the capture unit.
+
+Hold buffers and hold slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make metal-check-hold-table`` on the same layout. The change adds no
+hold buffer: 1,346 buffers, 7,712 um2, 1.28% of the standard-cell area, as in
+release 1.3. Slacks are the router's extraction, with the derates of each
+mode's SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - hold buffers
+     - area (um2)
+     - func ss
+     - func tt
+     - func ff
+     - shift ss
+     - shift tt
+     - shift ff
+     - setup, func ss
+   * - crossing clk_sym to clk_dsp
+     - 376
+     - 1508
+     - 0.586
+     - 0.235
+     - 0.116
+     - n/a
+     - n/a
+     - n/a
+     - 0.524
+   * - crossing clk_dsp to clk_sym
+     - 55
+     - 215
+     - 0.975
+     - 0.450
+     - 0.251
+     - n/a
+     - n/a
+     - n/a
+     - 1.037
+   * - register, one clock
+     - 148
+     - 1101
+     - 0.691
+     - 0.301
+     - 0.138
+     - 0.583
+     - 0.233
+     - 0.115
+     -
+   * - crossing with clk_ring
+     - 52
+     - 328
+     - no hold check
+     - no hold check
+     - no hold check
+     - n/a
+     - n/a
+     - n/a
+     -
+   * - SRAM input pins
+     - 0
+     - 0
+     - 0.857
+     - 0.444
+     - 0.272
+     - 0.857
+     - 0.444
+     - 0.272
+     -
+   * - scan pins (SCD, SCE)
+     - 307
+     - 1366
+     - 0.640
+     - 0.289
+     - 0.160
+     - 0.640
+     - 0.289
+     - 0.160
+     -
+   * - from input ports
+     - 278
+     - 2603
+     - 1.193
+     - 0.931
+     - 0.623
+     - 10.273
+     - 9.144
+     - 8.733
+     -
+   * - to output ports
+     - 4
+     - 16
+     - 4.157
+     - 2.059
+     - 1.228
+     - 0.769
+     - 0.392
+     - 0.246
+     -
+   * - clock gate enables
+     - 0
+     - 0
+     - 1.571
+     - 0.769
+     - 0.473
+     - 1.571
+     - 0.769
+     - 0.473
+     -
+   * - several: register, one clock + crossing with clk_ring
+     - 95
+     - 369
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + from input ports
+     - 26
+     - 179
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: register, one clock + scan pins (SCD, SCE)
+     - 4
+     - 23
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - several: from input ports + clock gate enables
+     - 1
+     - 5
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - all hold buffers, all paths
+     - 1346
+     - 7712
+     - 0.586
+     - 0.235
+     - 0.116
+     - 0.583
+     - 0.233
+     - 0.115
+     -

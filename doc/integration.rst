@@ -533,6 +533,69 @@ The spares are tied low and have open outputs, so they draw only leakage, and
 their clock pins stand in no tree. The spare table in the hand-off folder
 gives each kind, its count and the place of every cluster.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's layout with new metal only: mcon, met1, via,
+met2, via2 and met3 change, and every layer at li1 and below, via3, met4,
+via4 and met5 stay as release 1.3 has them (``make mask-table``). Outline,
+pins, SRAM places and every cell's place are release 1.3's, so a chip
+floorplan and a base-layer mask set made for release 1.3 take it as it is.
+
+A ring master sees one difference: bits 67:66 of the segment now read
+last_cause, the code of what ended the last window (interface, Loss cause).
+A complete window leaves 00 there, so a ring master of release 1.3 sees the
+difference only after a lost window. An update still ignores bits 67:66.
+
+Scan test sees six more flops, all on chain 0, which grows from 1,109 to
+1,115 flops (8,883 in the eight chains). The other chains keep their lengths
+and order. Counted from scan_in[0], the new flops stand at these places of
+chain 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place from scan_in[0]
+     - flop (register it holds)
+     - clock
+     - reset
+   * - 83
+     - spare_area26_flop_0 (u_ring.tag_copy[33])
+     - clk_ring tree
+     - rst_ring_n, through its synchronizer
+   * - 132
+     - spare_ring_flop_0 (u_ring.tag_copy[34])
+     - clk_ring tree
+     - rst_ring_n, through its synchronizer
+   * - 477
+     - spare_writeback_flop_0 (u_capture.cause_latest[0])
+     - capture gate
+     - none
+   * - 588
+     - spare_area57_flop_0 (u_capture.tag_cause[0])
+     - capture gate
+     - none
+   * - 625
+     - spare_area49_flop_0 (u_capture.tag_cause[1])
+     - capture gate
+     - none
+   * - 632
+     - spare_area5_flop_0 (u_capture.cause_latest[1])
+     - capture gate
+     - none
+
+The four flops without reset power up unknown, like the other tag registers
+of clk_sym, so a pattern that unloads after a reset without loading them
+first must mask them. The scan patterns of release 1.3 do not fit release 1.4
+and must be made again from its netlist. ``make metal-check-scan-shift`` and
+``metal-check-scan-capture`` shift and capture through the spliced chains on
+the final netlist in simulation.
+
+Power, timing at the ports and the clock trees are release 1.3's within the
+checks' resolution (the project checks and run 38). Six of the 145 spare
+clusters are now in use, so a later metal fix near the capture unit or the
+ring has to reach about 280 um for a complete cluster.
+
 Open items
 ----------
 

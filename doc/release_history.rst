@@ -1,10 +1,12 @@
 Release history
 ===============
 
-Murter-RFT had three releases before release 1.3. Release 1.0 was the first
+Murter-RFT had four releases before release 1.4. Release 1.0 was the first
 layout. Release 1.1 gave the NEXT taps a step size of their own, as a
 functional ECO on the 1.0 layout. Release 1.2 kept that function on a new
-layout whose clk_sym and clk_dsp trees stop between refresh bursts. Each
+layout whose clk_sym and clk_dsp trees stop between refresh bursts. Release
+1.3 kept it again, on a layout with spare cells and every clock gate's test
+enable on scan_en, whose base layers release 1.4 keeps. Each
 release is named by one commit on the main branch, since the repository
 carries no tags, and each can be built again from a clean checkout of that
 commit.
@@ -41,11 +43,16 @@ checkout of the release commit with an empty ``build/``.
      - deaa009
      - ``make signoff``, then ``make handoff`` for the views
      - run 32 (deaa009)
-   * - 1.3 (current)
+   * - 1.3
      - c54f335
      - 6a2b575
      - ``make signoff``, then ``make handoff`` for the views
      - run 34 (6a2b575)
+   * - 1.4 (current)
+     - the README names it
+     - f2e65f6
+     - ``make signoff``, then ``make metal-handoff`` for the views
+     - run 38 (f2e65f6)
 
 ``make eco-signoff`` builds release 1.0's layout first when ``build/`` lacks
 it, then applies the ECO and runs the sign-off command and the ``eco-``
@@ -226,6 +233,115 @@ commit.
 Every timing figure that involves an SRAM pin rests on ss and ff views scaled
 from the macro's typical one, and power and IR drop on 5 mW for each SRAM, so
 these are estimates in every release.
+
+Release 1.3
+-----------
+
+.. image:: layout_rel13.png
+   :width: 360
+   :alt: routed layout of murter_rft release 1.3, run 34
+
+The routed layout of release 1.3 (run 34), with the seven SRAMs at the edges,
+the logic between them and the crossing registers at the core centre.
+
+Release 1.3 is a base-layer revision of release 1.2, with the same function at
+every port and ring field (the locked testbench passes unchanged). It places
+clusters of spare gates, flops, a clock gate and tie cells beside every part of
+the logic, so that later fixes need new metal only (the physical note, Spare
+cells). Every clock gate now takes scan_en as its test enable instead of
+scan_mode, so a scan capture edge sees each gate's functional enable (review
+item C6). 
+
+Release 1.3 is signed off. Run 34 is ``make signoff SIGNOFF_ARGS=--record``
+of commit 6a2b575 from a clean checkout, and its sign-off command ends
+``SIGNOFF PASS murter_rft: 28 passed; not applicable: lock, frozen, rebuilt,
+levels, faults, record``, with ``signoff/pending`` empty and every project
+check passing. The lock is not applicable in a clone without it; in the
+checkout that has it, sign-off's lock check passes (3 of 3). The release
+commit is c54f335, which builds run 34's layout, since the commits after 6a2b575 change
+only documents, run records, the picture and two checks that ``make signoff``
+does not run. Power figures are estimates, since the SRAM view is typical
+only.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 28 24 30 18
+
+   "target", "limit", "release 1.3 (run 34)", "source"
+   "setup at ss, func and shift", ">= 0", "+0.581 ns (shift +8.218 ns)", "sign-off slack"
+   "hold at ss, tt and ff, func and shift", ">= 0", "+0.091 ns (ff)", "sign-off slack"
+   "hold buffers", "<= 8% of cell area", "1.28% (1,346 cells)", "``make hold-table``"
+   "clk_sym and clk_dsp insertion at ss", "3.0 to 3.5 ns", "clk_sym 3.299 to 3.378 ns, clk_dsp 3.128 to 3.421 ns", "``make clock-report``"
+   "skew within a domain at ss", "<= 0.6 ns", "0.294 ns (clk_dsp, and scan_clk in shift)", "``make clock-report``"
+   "clk_sym/clk_dsp crossing offset at ss", "<= 0.1 ns", "0.072 ns (142 pairs)", "``make clock-report``"
+   "clock slew at tt", "<= 150 ps", "112 ps", "sign-off clocks"
+   "static IR drop per rail", "<= 3%", "1.36% (24.4 mV, VPWR)", "sign-off ir"
+   "cycles of one pass", "<= 17,400", "16,907", "testbench, workload run"
+   "burst end to first tap write, eight passes", "<= 166,666 cycles (2 ms)", "137,341", "testbench, workload run"
+   "die area", "<= 5,300,000 um2", "5,291,852 um2 (release 1.0's outline and pins)", "sign-off goals"
+   "cells", "<= 72,000", "27,873 synthesized, 57,782 placed with 2,030 spares (taps and fill aside)", "sign-off size, placement"
+   "SRAM area", "seven 512 x 32 macros", "1,991,769 um2", "sign-off goals"
+   "utilization at the floorplan", "46%", "46.0%", "``make check-floorplan``"
+   "DRC, LVS, antennas, routing", "clean", "clean", "sign-off decks and layout"
+   "power on the workload at tt", "<= 120.04 mW (1.2 baseline)", "118.84 mW (estimate)", "sign-off power"
+   "power between bursts at tt", "<= 25% of the baseline's 17.54 mW", "3.003 mW, 17.1% (estimate)", "``make power-spell``"
+   "clock gates closed between bursts", "no edge from writeback end to next window, a lone beat's edges only", "18 gates, no edge beyond the bounds in either testbench", "testbench, ``make bench-gates``"
+   "coverage", ">= 90% of lines and branches", "99.7% and 99.6%", "sign-off coverage"
+   "mutants", ">= 26 of 30 and 14 of 20", "26 of 30 and 18 of 20 (survivors 0, 1, 7, 24, 95, 105)", "sign-off mutants"
+   "average power over a 20 ms refresh at tt", "none (reported)", "13.06 mW (estimate; baseline 26.44 mW)", "the plan's formula"
+   "spare cells", "complete clusters in every region of the plan", "145 clusters of 14 cells, 2,030 cells", "``make spare-check``"
+   "spare share of standard-cell area", "1% to 3%", "2.79% (16,872 um2)", "``make spare-check``"
+   "distance of every function cell to a complete spare cluster", "<= 150 um", "142.8 um at most", "``make spare-check``"
+   "scan capture, every clock gate's enable", "each gate follows its enable", "18 gates, each set to 0 and 1, 0 wrong bits", "``make scan-capture``"
+
+Closed and open in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 closes review item C6. A gate enable stuck at 0 or 1 now shows in
+the registers behind that gate after a capture edge, and ``make scan-capture``
+checks every gate on run 34's final netlist. ``make spare-check`` checks the
+spare clusters on the final DEF of the same run. The clock gate check no
+longer assumes that no cap_valid beat comes between bursts: the gate
+testbench sends lone beats and holds each gate to the edges that a beat needs.
+The review of release 1.3 (the design review, rows S1 to S7) found three
+serious faults in the spare plan, and each is mended or stated.
+
+Open in release 1.3:
+
+* A metal-only fix reaches a spare output only through a new mcon, so the
+  method counts mcon with the metal layers that may change. If the chip's mask
+  plan freezes mcon, no spare output can be used. The script of a metal-only
+  change is not written yet.
+* A spare clock gate must take its clock from a tree net that arrives by about
+  3.1 ns at ss, and a spare flop that a fix uses joins no chain unless it is
+  spliced into one (the physical note, Spare cells).
+* The spares' share is 3.13% of the standard-cell area at the detailed
+  placement, so CI reports it there and only the final layout is judged
+  (2.79%). The worst function cell stands 142.8 um from a cluster, 7.2 um
+  inside the 150 um target.
+* The seven SRAM gates clock only their macros, which scan_mode deselects, so
+  no scan pattern sees them. The scan capture check has no delays, skips 48
+  flops whose data comes from an unreset SRAM read register, and is no ATPG.
+* Sign-off's mutation draw still counts mutants 1 and 24 as survivors, since
+  its runs bind no gate check; the gate testbench's lone_beats run fails both.
+
+These weaknesses of release 1.2 remain:
+
+* Timing on SRAM pins rests on ss and ff views scaled from the typical one,
+  and power and IR drop on 5 mW for each SRAM. Metal density is not checked,
+  and DRC and LVS take the SRAMs as the kit's black boxes.
+* The equivalence of the layout netlist with the RTL holds scan_en at 0 and
+  leaves some compare points to 20,000 random cycles instead of a proof. No
+  fault coverage of scan test has been measured.
+* The capture shadow compares at the falling edges of clk_sym only, on the RTL
+  only, and starts both copies at zero.
+* Each reset must be held low for four cycles of its own clock (review item
+  W9), and the gate testbench checks readiness after a short rst_dsp_n pulse at
+  the fourth clk_sym edge only.
+* The power breakdown counts a register that draws under 1 nW as stopped.
+
+The chip's open items are in the integration notes (Open items), and the
+limits of each check in the project checks (Unchecked and weak points).
 
 Release 1.2
 -----------

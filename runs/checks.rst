@@ -873,3 +873,99 @@ Not run on release 1.3: ``power-spell-bad`` and ``clock-pairs``.
   checks no spare against the metal-only method (mcon, landing, chains).
 * The spare share at the detailed placement (3.13%) is only reported.
 
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of release 1.3's layout, so its project
+checks run on the changed layout in the change's own build (``make
+metal-check-<name>``, the checks of the same names with the change's final
+stage). Run 38 is ``make signoff`` from a clean checkout, which runs the rows
+marked run 38 itself; the rest ran in the working build, whose final DEF
+equals run 38's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - target
+     - judged
+     - result
+   * - ``metal-check-xcheck``
+     - no unknown output of the patched RTL once the resets have acted
+     - run 38: PASS
+   * - ``metal-check-scan-shift``
+     - the eight chains shift bit exact, their lengths traced in the netlist
+       and equal to release 1.3's plus one for each spare flop of the list
+     - run 38: PASS, chain 0 1,109 to 1,115
+   * - ``metal-check-chains-bad``
+     - a copy with the splice of spare_area5_flop_0 undone must fail the
+       lengths
+     - PASS in the working build
+   * - ``metal-check-scan-capture``
+     - every register behind each clock gate after one capture edge, the new
+       flops behind the capture gate among them; a spare flop is let off the
+       chains only while its clock is tied
+     - run 38: PASS, 25,045 gated bits, 0 wrong
+   * - ``metal-check-clock-report``, ``metal-check-hold-table``
+     - as in release 1.3
+     - run 38: PASS, 15 of 15; 1,346 buffers, 1.28%
+   * - ``metal-check-floorplan``
+     - the final DEF against the outline table: SRAMs, keep-outs, pins,
+       layers (the utilization is left out, fill makes it meaningless, and
+       the chains are the scan shift's)
+     - run 38: PASS
+   * - ``metal-check-spare-check``
+     - the spares of the change list on their listed nets with no input on a
+       tie; every other spare tied with open outputs; places and reach of the
+       complete clusters left reported, not judged
+     - run 38: PASS, 34 in use, 139 complete clusters, reach 279.5 um
+   * - ``metal-check-spare-check-bad``
+     - release 1.3's final DEF against the change list must fail the spares
+       in use
+     - PASS in the working build
+   * - ``metal-check-power-spell``
+     - the idle stretch at most 25% of the baseline's 17.541 mW at tt
+     - run 38: PASS, 3.007 mW, 17.1%
+   * - ``mask-table``
+     - no layer at li1 and below, no marker and none of met4, via4 and met5
+       changed against release 1.3's GDS
+     - run 38: PASS, mcon, met1, via, met2, via2 and met3 changed
+   * - ``mask-table-bad``
+     - a copy of release 1.3's GDS with one cell moved a site must show base
+       layers changed
+     - PASS on release 1.3's GDS (nwell to hvtp changed)
+   * - ``eco-equiv``, ``eco-equiv-bad``
+     - the rewired netlist equal to the patched RTL before any wire is
+       drawn; release 1.3's netlist different from it
+     - PASS on the third list (18 s and 116 s)
+   * - ``eco-bench``, ``eco-bench-cause``, ``eco-signoff-function``
+     - the patched testbench's 12 runs, the cause bench's ten runs in two
+       simulators with the model's table regenerated and compared, and
+       sign-off's function groups on release 1.4
+     - in CI (see the release record) and in run 38's sign-off
+   * - ``eco-cause-mutants``
+     - eight hand-written mutants of the new logic, each failing a run of
+       the cause bench or the patched testbench
+     - PASS, 8 of 8, in the working build
+   * - ``metal-handoff``, ``metal-handoff-check``, ``handoff-check-bad``
+     - release 1.4's 16 views read back, and the three damaged views found
+     - PASS on run 38's layout
+   * - ``metal-check-scan-shift-bad``, ``metal-check-scan-capture-bad``,
+       ``metal-check-clock-report-bad``, ``metal-check-hold-table-bad``
+     - the failing copies of release 1.3, on the changed layout
+     - PASS in the working build (68 wrong bits on chain 3 alone;
+       u_capture_gate alone; the late crossing flops; 8.82% with 5,000
+       buffers in no class)
+
+* The cause bench treats the edge on which the clk_sym side first sees
+  rst_dsp_n as unknown and requires one edge to explain every sample; it does
+  not test rst_dsp_n on the 1,024th beat or together with a window's start
+  beat, which the interface leaves open.
+* The chain lengths of the changed layout come from tracing its netlist,
+  judged against release 1.3's log plus the list's spare flops, so a splice
+  into the wrong chain with the right total would pass the lengths and fail
+  only the bit-exact shift if it broke the order.
+* The splice step measures wire that the router moved on nets that keep
+  theirs by straight segments on the same track; vias and patches are not
+  counted.

@@ -326,6 +326,42 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 604,774
      - 51.0%
+   * - 35 release 1.4, first change list (metal only)
+     - metal
+     - +0.487
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 604,774
+     - 51.0%
+   * - 36 release 1.4, second change list
+     - metal
+     - +0.487
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 604,774
+     - 51.0%
+   * - 37 release 1.4, second list, clean checkout
+     - signoff
+     - +0.581
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 604,774
+     - 51.0%
+   * - 38 release 1.4 signed off, third list, clean checkout
+     - signoff
+     - +0.581
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 604,774
+     - 51.0%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
@@ -358,3 +394,12 @@ a clean checkout: SIGNOFF PASS, 28 passed, pending empty, every project check pa
 and scan capture included; the signed-off layout of release 1.3). The five working builds with spares
 before run 34, none signed off whole, are in run 34's record.
 
+Release 1.4 runs are metal-only changes of run 34's final layout, so area and utilization are
+release 1.3's, and they have records of their own: run 35 (the first change list: electrical
+failed on eight slow nets and frozen on release 1.3's met4 of four rerouted nets), run 36 (the
+second list, with nets that only gain pins keeping their wires and long wires from spare buffers;
+its first whole sign-off failed only coverage and mutants, on the gate testbench's old expectation,
+and record), run 37 (``make signoff`` of commit 34ac416 from a clean checkout: SIGNOFF PASS on both
+configurations, superseded after the second review) and run 38 (``make signoff`` of the third list
+from a clean checkout; the signed-off layout of release 1.4). Runs 35 and 36 give the flow's
+slacks, runs 37 and 38 sign-off's.

@@ -29,3 +29,18 @@ murter_rft-eco1,setup_slack_ns,0.807642
 murter_rft-eco1,synth_cells,28009
 murter_rft-eco1,timed_endpoints,57910
 murter_rft-eco1,wire_length_um,2.21712e+06
+murter_rft-metal,bench_pass_cycles,16907
+murter_rft-metal,bench_update_cycles,137341
+murter_rft-metal,cell_area_um2,604774
+murter_rft-metal,core_area_um2,5.19569e+06
+murter_rft-metal,die_area_um2,5.29185e+06
+murter_rft-metal,excepted_endpoints,1303
+murter_rft-metal,exceptions,16
+murter_rft-metal,hold_slack_ns,0.090869
+murter_rft-metal,max_delays_ns,51
+murter_rft-metal,period_ns,12
+murter_rft-metal,power_mw,118.846
+murter_rft-metal,setup_slack_ns,0.581122
+murter_rft-metal,synth_cells,27794
+murter_rft-metal,timed_endpoints,58020
+murter_rft-metal,wire_length_um,2.10635e+06
