@@ -49,7 +49,7 @@ checkout of the release commit with an empty ``build/``.
      - ``make signoff``, then ``make handoff`` for the views
      - run 34 (6a2b575)
    * - 1.4 (current)
-     - the README names it
+     - 3f596be
      - f2e65f6
      - ``make signoff``, then ``make metal-handoff`` for the views
      - run 38 (f2e65f6)
