@@ -877,6 +877,10 @@ Not run on release 1.3: ``power-spell-bad`` and ``clock-pairs``.
 Release 1.4
 -----------
 
+CI ran ``make ci`` in a fresh clone of commit ff2bfbd (the README naming the
+release commit) with an empty HOME: 15 passed, 0 failed, in 19.4 minutes,
+release 1.4's patched testbench, cause bench and function groups among them.
+
 Release 1.4 is a metal-only change of release 1.3's layout, so its project
 checks run on the changed layout in the change's own build (``make
 metal-check-<name>``, the checks of the same names with the change's final
@@ -943,7 +947,7 @@ equals run 38's.
      - the patched testbench's 12 runs, the cause bench's ten runs in two
        simulators with the model's table regenerated and compared, and
        sign-off's function groups on release 1.4
-     - in CI (see the release record) and in run 38's sign-off
+     - PASS in CI on commit ff2bfbd, and in run 38's sign-off
    * - ``eco-cause-mutants``
      - eight hand-written mutants of the new logic, each failing a run of
        the cause bench or the patched testbench
