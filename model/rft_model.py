@@ -2,7 +2,8 @@
 
 The model unpacks a capture window into per-pair errors and symbols, runs the
 engine's integer passes on numpy arrays and lists the tap port transfers that
-a burst makes.
+a burst makes. From release 1.4 it also gives the windows that one clk_sym
+edge of the capture bus opens and ends, with the tag and loss cause they leave.
 """
 
 import numpy as np
@@ -152,3 +153,65 @@ def tap_port_sequence(w):
     writes = [(1, tap_address(i), int(w[i]) & 0xFFFF)
               for i in range(PAIRS * TAPS)]
     return reads + writes
+
+
+# Window ends and loss cause (release 1.4)
+
+CAUSE_COMPLETE = 0b00
+CAUSE_RESET = 0b00
+CAUSE_GAP = 0b01
+CAUSE_EARLY = 0b10
+CAUSE_BUSY = 0b11
+
+# What the block is doing when an edge samples the capture bus
+IDLE = 0
+BUSY = 1
+OPEN = 2
+
+# Where the tag of an edge takes its start index from
+TAG_NONE = 0
+TAG_WINDOW = 1
+TAG_BEAT = 2
+
+
+def capture_edge(ready, state, reset_seen, valid, start, last_beat):
+    """Windows opened and ended by one clk_sym edge, and the tag that it leaves.
+
+    state is IDLE, BUSY (a burst in progress outside any window) or OPEN.
+    reset_seen is true on the edges where the clk_sym side sees rst_dsp_n
+    asserted, and last_beat where the open window already has 1,023 beats.
+    Returns (opens, complete, lost, tag_from, tag_lost, tag_cause), where lost
+    counts the windows lost on the edge, or None for a combination that can't
+    occur: a window is open only while the block is ready.
+    """
+    if (state == OPEN and not ready) or (last_beat and state != OPEN):
+        return None
+
+    # A cap_start beat is taken only while ready, and outside an idle block it
+    # is a window while busy
+    taken = valid and start and ready
+    opens = taken and state == IDLE
+    busy_start = taken and state != IDLE
+
+    ended = None
+    if state == OPEN:
+        if reset_seen:
+            ended = (1, CAUSE_RESET)
+        elif not valid:
+            ended = (1, CAUSE_GAP)
+        elif start:
+            ended = (1, CAUSE_EARLY)
+        elif last_beat:
+            ended = (0, CAUSE_COMPLETE)
+
+    complete = ended is not None and ended[0] == 0
+    lost = int(ended is not None and ended[0] == 1) + int(busy_start)
+
+    # A window while busy ends last on its edge, so its tag is the one kept
+    if busy_start:
+        tag = (TAG_BEAT, 1, CAUSE_EARLY if state == OPEN else CAUSE_BUSY)
+    elif ended is not None:
+        tag = (TAG_WINDOW,) + ended
+    else:
+        tag = (TAG_NONE, 0, 0)
+    return (int(opens), int(complete), lost) + tag

@@ -264,6 +264,7 @@ module murter_rft (
   logic [7:0]  burst_count;
   logic [31:0] tag_index;
   logic        tag_lost;
+  logic [1:0]  tag_cause;
   logic        tag_toggle;
   logic        tag_live;
 
@@ -288,6 +289,7 @@ module murter_rft (
       .burst_count (burst_count),
       .tag_index   (tag_index),
       .tag_lost    (tag_lost),
+      .tag_cause   (tag_cause),
       .tag_toggle  (tag_toggle),
       .tag_live    (tag_live),
       .active      (capture_active)
@@ -412,6 +414,7 @@ module murter_rft (
       .busy         (burst_busy),
       .tag_index    (tag_index),
       .tag_lost     (tag_lost),
+      .tag_cause    (tag_cause),
       .tag_toggle   (tag_toggle),
       .tag_live     (tag_live),
       .cfg_req      (cfg_req),

@@ -35,6 +35,7 @@ module rft_capture (
     output logic [7:0]  burst_count,
     output logic [31:0] tag_index,
     output logic        tag_lost,
+    output logic [1:0]  tag_cause,
     output logic        tag_toggle,
     output logic        tag_live,
 
@@ -188,12 +189,40 @@ module rft_capture (
   assign tag_new    = busy_start ? {1'b1, symbol_index} : {lost_now, start_index};
   assign tag_launch = tag_pending && (tag_quiet == '0);
 
+  // Loss cause
+  // A start beat taken as a window while busy is the window that the tag
+  // shows, so its code wins over the cause of the window that it cuts short.
+  localparam logic [1:0] CAUSE_COMPLETE  = 2'b00;
+  localparam logic [1:0] CAUSE_DSP_RESET = 2'b00;
+  localparam logic [1:0] CAUSE_GAP       = 2'b01;
+  localparam logic [1:0] CAUSE_EARLY     = 2'b10;
+  localparam logic [1:0] CAUSE_BUSY      = 2'b11;
+
+  logic [1:0] cause_new;
+  logic [1:0] cause_latest;
+
+  always_comb begin
+    if (busy_start) begin
+      cause_new = window_active ? CAUSE_EARLY : CAUSE_BUSY;
+    end else if (!lost_now) begin
+      cause_new = CAUSE_COMPLETE;
+    end else if (!dsp_running) begin
+      cause_new = CAUSE_DSP_RESET;
+    end else if (!valid_q) begin
+      cause_new = CAUSE_GAP;
+    end else begin
+      cause_new = CAUSE_EARLY;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (tag_event) begin
-      tag_latest <= tag_new;
+      tag_latest   <= tag_new;
+      cause_latest <= cause_new;
     end
     if (tag_launch) begin
       {tag_lost, tag_index} <= tag_latest;
+      tag_cause             <= cause_latest;
     end
   end
 

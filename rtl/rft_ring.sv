@@ -25,6 +25,7 @@ module rft_ring (
     input  logic        busy,
     input  logic [31:0] tag_index,
     input  logic        tag_lost,
+    input  logic [1:0]  tag_cause,
     input  logic        tag_toggle,
     input  logic        tag_live,
 
@@ -73,7 +74,7 @@ module rft_ring (
   logic [3:0]  step_shift;
   logic [3:0]  pass_count;
   logic [3:0]  next_step_shift;
-  logic [32:0] tag_copy;
+  logic [34:0] tag_copy;
   logic        toggle_seen;
   logic        running;
   logic [71:0] shift_register;
@@ -95,7 +96,7 @@ module rft_ring (
         tag_copy    <= '0;
       end else if (toggle_sync != toggle_seen) begin
         toggle_seen <= toggle_sync;
-        tag_copy    <= {tag_lost, tag_index};
+        tag_copy    <= {tag_cause, tag_lost, tag_index};
       end
     end
   end
@@ -133,7 +134,7 @@ module rft_ring (
     end else if (ring_live) begin
       case (ring_in_ctrl)
         CAPTURE: begin
-          shift_register <= {next_step_shift, 2'd0, busy_sync, tag_copy, counts_sync, pass_count, step_shift};
+          shift_register <= {next_step_shift, tag_copy[34:33], busy_sync, tag_copy[32:0], counts_sync, pass_count, step_shift};
         end
         SHIFT: begin
           shift_register <= {ring_in_data, shift_register[71:1]};

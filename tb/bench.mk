@@ -262,3 +262,89 @@ bench-gates-bad: $(RTL_FILES) $(GATES_FILES) $(BENCH_VECTORS) $(GATES_BAD_PATCHE
 	    fi; \
 	done; \
 	exit $$failed
+
+# Loss cause bench in Verilator, with the cause table that the model writes. Like sign-off's runs of the
+# main bench, it names nothing inside the design and writes no file.
+CAUSE_TOP := rft_cause_tb
+CAUSE_BUILD ?= $(BENCH_BUILD)/cause
+CAUSE_THREADS ?= 3
+CAUSE_FILES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/rft_cause_tb.sv
+CAUSE_TABLE := tests/cases/cause_table.hex
+CAUSE_RUNS := test=complete test=gap test=early test=busy test=dsp_reset test=reset_meets test=close_ends \
+    test=reset_sym test=reset_dsp test=reset_ring
+CAUSE_SRAM_COPY := $(CAUSE_BUILD)/$(notdir $(BENCH_SRAM_MODEL))
+CAUSE_BIN := $(CAUSE_BUILD)/obj/V$(CAUSE_TOP)
+CAUSE_4STATE_LOGS ?= $(CAUSE_BUILD)/4state
+
+.PHONY: bench-cause bench-cause-4state cause-table-check
+
+$(CAUSE_SRAM_COPY): $(BENCH_SRAM_MODEL)
+	@mkdir -p $(dir $@) $(CAUSE_BUILD)/obj
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+$(CAUSE_BIN): $(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FILES)
+	verilator --binary --timing --timescale 1ns/1ps -j $(CAUSE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(CAUSE_TOP) -Mdir $(CAUSE_BUILD)/obj \
+	    $(BENCH_CELLS) $(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FILES) > $(CAUSE_BUILD)/build.log 2>&1 \
+	    || { tail -40 $(CAUSE_BUILD)/build.log; exit 1; }
+
+# The committed table must be the one that the model writes
+cause-table-check: $(CAUSE_TABLE) model/rft_model.py model/gen_cases.py
+	@rm -rf $(CAUSE_BUILD)/cases
+	@mkdir -p $(CAUSE_BUILD)/cases
+	@$(PYTHON) model/gen_cases.py --out $(CAUSE_BUILD)/cases > $(CAUSE_BUILD)/cases.log 2>&1 \
+	    || { tail -20 $(CAUSE_BUILD)/cases.log; echo "cause-table-check FAIL: the model did not write its cases"; exit 1; }
+	@cmp $(CAUSE_BUILD)/cases/cause_table.hex $(CAUSE_TABLE) \
+	    || { echo "cause-table-check FAIL: $(CAUSE_TABLE) is not what model/gen_cases.py writes"; exit 1; }
+	@echo "cause-table-check PASS: $(CAUSE_TABLE) is what model/gen_cases.py writes"
+
+# One line for each run, with its count of captures. Every run is made, and any failure fails the target.
+bench-cause: cause-table-check $(CAUSE_BIN)
+	@mkdir -p $(CAUSE_BUILD)/logs
+	@failed=0; total=$$(date +%s.%N); \
+	for run in $(CAUSE_RUNS); do \
+	    args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g')"; \
+	    log=$(CAUSE_BUILD)/logs/$$(echo $$run | tr '=,' '_-').log; \
+	    start=$$(date +%s.%N); \
+	    $(CAUSE_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	    summary=$$(grep -m 1 '^CAUSE ' $$log | sed 's/^CAUSE //'); \
+	    printf '%-20s %6.1f s  %s, %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" "$${summary:-no capture count}"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ -z "$$summary" ]; then \
+	        grep -m 10 'ERROR\|Error' $$log; failed=1; \
+	    fi; \
+	done; \
+	seconds=$$(echo "$$(date +%s.%N) - $$total" | bc); \
+	if [ $$failed -eq 0 ]; then \
+	    echo "bench-cause PASS: $(words $(CAUSE_RUNS)) runs in $$seconds s"; \
+	else \
+	    echo "bench-cause FAIL: see $(CAUSE_BUILD)/logs"; exit 1; \
+	fi
+
+# The same runs in four states
+bench-cause-4state: cause-table-check $(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FILES)
+	@mkdir -p $(CAUSE_4STATE_LOGS)
+	@failed=0; \
+	for run in $(CAUSE_RUNS); do \
+	    args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g')"; \
+	    log=$(CAUSE_4STATE_LOGS)/$$(echo $$run | tr '=,' '_-').log; \
+	    start=$$(date +%s.%N); \
+	    $(call netlist_sim,$(CAUSE_TOP),$(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FILES) $$args +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	    summary=$$(grep -m 1 '^CAUSE ' $$log | sed 's/^CAUSE //'); \
+	    printf '%-20s %6.1f s  %s, %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" "$${summary:-no capture count}"; \
+	    if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || [ -z "$$summary" ]; then \
+	        grep -m 10 'ERROR\|rror' $$log; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	    echo "bench-cause-4state PASS: $(words $(CAUSE_RUNS)) runs"; \
+	else \
+	    echo "bench-cause-4state FAIL: see $(CAUSE_4STATE_LOGS)"; exit 1; \
+	fi

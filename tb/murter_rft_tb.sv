@@ -16,6 +16,13 @@ module murter_rft_tb;
   localparam int DSP_SYNC_EDGES = 3;
   localparam real WATCHDOG_NS = 1.0e7;
 
+  // Loss cause codes
+  localparam logic [1:0] CAUSE_COMPLETE = 2'b00;
+  localparam logic [1:0] CAUSE_DSP_RESET = 2'b00;
+  localparam logic [1:0] CAUSE_GAP = 2'b01;
+  localparam logic [1:0] CAUSE_EARLY = 2'b10;
+  localparam logic [1:0] CAUSE_BUSY = 2'b11;
+
   // Vector sets
   localparam int WORKLOAD_TAPS = 0;
   localparam int WORKLOAD_8PASS = 1;
@@ -136,6 +143,7 @@ module murter_rft_tb;
   int          bursts;
   logic [31:0] tag_start;
   bit          tag_lost;
+  logic [1:0]  tag_cause;
   logic [3:0]  step_shift;
   logic [3:0]  pass_count;
   logic [3:0]  next_step_shift;
@@ -403,7 +411,7 @@ module murter_rft_tb;
       check_field(where, "last_start_index", start_read, tag_start);
     check_field(where, "last_lost", status[64], tag_lost);
     check_field(where, "busy", status[65], busy);
-    check_field(where, "bits 67:66", status[67:66], 0);
+    check_field(where, "last_cause", status[67:66], tag_cause);
     check_field(where, "next_step_shift", status[71:68], next_step_shift);
   endtask
 
@@ -482,6 +490,7 @@ module murter_rft_tb;
     windows_complete++;
     tag_start = window_start;
     tag_lost = 0;
+    tag_cause = CAUSE_COMPLETE;
     wait_burst_end(where, passes);
   endtask
 
@@ -542,6 +551,7 @@ module murter_rft_tb;
     bursts = 0;
     tag_start = 0;
     tag_lost = 0;
+    tag_cause = 2'b00;
     step_shift = 4'd8;
     pass_count = 4'd8;
     next_step_shift = 4'd0;
@@ -748,10 +758,12 @@ module murter_rft_tb;
           windows_complete++;
           tag_start = window_start;
           tag_lost = 0;
+          tag_cause = CAUSE_COMPLETE;
         end else if (which == 1) begin
           windows_lost++;
           tag_start = window_start;
           tag_lost = 1;
+          tag_cause = CAUSE_DSP_RESET;
         end
         data_reset(which, which == 1 && window_open, where, 40);
       end
@@ -764,6 +776,7 @@ module murter_rft_tb;
       bursts = 0;
       tag_start = 0;
       tag_lost = 0;
+      tag_cause = 2'b00;
     end
     check_status(where, 0);
     if (canc.writes_acked == TRANSFERS)
@@ -838,6 +851,7 @@ module murter_rft_tb;
     next_step_shift = 4'd0;
     tag_start = 0;
     tag_lost = 0;
+    tag_cause = 2'b00;
   endtask
 
   task automatic run_ring_reset();
@@ -878,6 +892,7 @@ module murter_rft_tb;
     windows_complete++;
     tag_start = window_start;
     tag_lost = 0;
+    tag_cause = CAUSE_COMPLETE;
     wait_burst_end("window across a ring reset", 0);
     check_status("window across a ring reset", 0);
 
@@ -924,6 +939,7 @@ module murter_rft_tb;
     ring.idle(6);
     tag_start = 0;
     tag_lost = 0;
+    tag_cause = 2'b00;
     check_status(phase, 1);
     wait_burst_end(phase, 8);
     check_status(phase, 0);
@@ -952,6 +968,7 @@ module murter_rft_tb;
     windows_lost++;
     tag_start = window_start;
     tag_lost = 1;
+    tag_cause = CAUSE_BUSY;
     // A capture while lost_count moves every cycle shows a value of two to
     // four clk_ring cycles before it, at most one step older. Three more
     // clk_sym cycles cover the input and counter registers.
@@ -998,6 +1015,7 @@ module murter_rft_tb;
     windows_lost++;
     tag_start = last_index;
     tag_lost = 1;
+    tag_cause = CAUSE_BUSY;
     wait_burst_end("start before the last write ack", 0);
     canc.slow_transfer = -1;
 
@@ -1019,6 +1037,7 @@ module murter_rft_tb;
     windows_lost += 2;
     tag_start = restart_start;
     tag_lost = 1;
+    tag_cause = CAUSE_EARLY;
     sym_cycles(40);
     check_status("early start", 0);
     recovery_burst("window after an early start");
@@ -1039,6 +1058,7 @@ module murter_rft_tb;
       windows_lost += 2;
       tag_start = restart_start;
       tag_lost = 1;
+      tag_cause = CAUSE_EARLY;
       sym_cycles(40);
       check_status(phase, 0);
     end
@@ -1057,6 +1077,7 @@ module murter_rft_tb;
     windows_lost++;
     tag_start = window_start;
     tag_lost = 1;
+    tag_cause = CAUSE_GAP;
     sym_cycles(40);
     check_status("one-cycle gap", 0);
     recovery_burst("window after a gap");
@@ -1075,6 +1096,7 @@ module murter_rft_tb;
       windows_lost++;
       tag_start = window_start;
       tag_lost = 1;
+      tag_cause = CAUSE_GAP;
       sym_cycles(30);
     end
     check_status(phase, 0);
@@ -1092,6 +1114,7 @@ module murter_rft_tb;
     windows_lost++;
     tag_start = window_start;
     tag_lost = 1;
+    tag_cause = CAUSE_GAP;
     sym_cycles(300);
     check_status("window stopped after 1000 beats", 0);
     recovery_burst("new window after a stopped one");
@@ -1222,6 +1245,7 @@ module murter_rft_tb;
     windows_complete++;
     tag_start = window_start;
     tag_lost = 0;
+    tag_cause = CAUSE_COMPLETE;
     wait_burst_end("update during a burst", 0);
     check_status("update during a burst", 0);
     run_burst("burst after the update", WORKLOAD, WORKLOAD_TAPS, WORKLOAD_1PASS_STEP7, 1);
@@ -1249,6 +1273,7 @@ module murter_rft_tb;
       windows_complete++;
       tag_start = window_start;
       tag_lost = 0;
+      tag_cause = CAUSE_COMPLETE;
       wait_burst_end(where, 1);
       if (canc.expected_ok)
         $display("%s applied to the next burst", where);
@@ -1270,6 +1295,7 @@ module murter_rft_tb;
     bursts = 0;
     tag_start = 0;
     tag_lost = 0;
+    tag_cause = 2'b00;
     index_slack = 0;
     ring.idle(2);
     #(DRIVE_NS);
@@ -1321,6 +1347,7 @@ module murter_rft_tb;
     windows_complete++;
     tag_start = window_start;
     tag_lost = 0;
+    tag_cause = CAUSE_COMPLETE;
     wait_reads_acked(TRANSFERS);
     check_status("8-pass burst", 1);
     if (write_back) begin
@@ -1431,6 +1458,7 @@ module murter_rft_tb;
       windows_complete++;
       tag_start = window_start;
       tag_lost = 0;
+      tag_cause = CAUSE_COMPLETE;
       wait_burst_end(where, 2);
       if (canc.expected_ok)
         $display("%s applied to the next burst", where);
