@@ -1,7 +1,7 @@
 # Equivalence of the synthesized and stitched netlists with the RTL (eqcheck)
 
 EQCHECK ?= eqcheck
-EQUIV_BUILD := build/checks/equiv
+EQUIV_BUILD := $(CHECKS_BUILD)/equiv
 EQUIV_THREADS := 3
 EQUIV_WALL_S := 1800
 EQUIV_CLOCKS := clk_dsp clk_sym clk_ring scan_clk
@@ -15,14 +15,14 @@ EQUIV_CI_DB := $(FLOW_BUILD)/3_global.odb
 $(EQUIV_BUILD)/in/ref.v: $(RTL_FILES) $(SRAM_VIEWS)
 	@mkdir -p $(dir $@)
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	    --findings $(EQUIV_BUILD)/in/findings.txt -o $@ $(RTL_FILES) > $(EQUIV_BUILD)/ref.log 2>&1 \
+	    --findings $(EQUIV_BUILD)/in/findings.txt $(foreach define,$(RTL_DEFINES),-D $(define)) -o $@ $(RTL_FILES) > $(EQUIV_BUILD)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_BUILD)/ref.log; exit 1; }
 
 $(EQUIV_BUILD)/in/stages/hints.lec: $(NETLIST) tools/equiv_stages.tcl
 	@mkdir -p $(EQUIV_BUILD)/synth
 	rm -rf $(EQUIV_BUILD)/in/stages
 	env SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_OUT_DIR=$(EQUIV_BUILD)/synth SYNTH_NETLIST=$(EQUIV_BUILD)/synth/$(TOP).v \
-	    SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	    SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_LIBS="$(SYNTH_LIBS)" \
 	    SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_STAGES=$(abspath $(EQUIV_BUILD)/in/stages) \
 	    $(GATESYN) tools/equiv_stages.tcl > $(EQUIV_BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(EQUIV_BUILD)/synth/synth.log; exit 1; }

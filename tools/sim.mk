@@ -12,7 +12,7 @@ bench-4state: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS)
 	    args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g')"; \
 	    log=$(BENCH_4STATE_LOGS)/$$(echo $$run | tr '=,' '_-').log; \
 	    start=$$(date +%s.%N); \
-	    $(POPPY) sim --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) \
+	    $(POPPY) sim --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_SRAM_COPY) $(SIM_DEFINES) $(RTL_FILES) $(BENCH_FILES) \
 	        --top $(BENCH_TOP) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.stderr; \
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \

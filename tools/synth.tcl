@@ -22,6 +22,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+foreach define $env(SYNTH_DEFINES) {
+  read_rtl -define $define
+}
 read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_RTL)
 read_sdc $env(SYNTH_SDC)
 

@@ -6,7 +6,7 @@ LAYPNR ?= laypnr
 # Synthesis: $(1) output folder, $(2) netlist
 define synthesize
 	env SYNTH_THREADS=$(FLOW_THREADS) SYNTH_OUT_DIR=$(1) SYNTH_NETLIST=$(2) SYNTH_TOP=$(TOP) \
-	    SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	    SYNTH_RTL="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	    $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 	@grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
 endef

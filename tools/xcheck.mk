@@ -1,7 +1,7 @@
 # Four-state reset check of the RTL (poppy)
 
 POPPY ?= poppy
-XCHECK_BUILD := build/checks/xcheck
+XCHECK_BUILD := $(CHECKS_BUILD)/xcheck
 XCHECK_TOP := murter_rft_xcheck_tb
 XCHECK_BENCH := tb/murter_rft_xcheck_tb.sv
 XCHECK_SEED := 1
@@ -26,7 +26,7 @@ define xcheck_run
 	timeout $(XCHECK_TIMEOUT_S) $(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads $(XCHECK_THREADS) \
 	    --top $(XCHECK_TOP) --seed $(XCHECK_SEED) \
 	    -v $(XCHECK_CELL_MODELS)/primitives.v -v $(XCHECK_CELL_MODELS)/sky130_fd_sc_hd.v \
-	    $(XCHECK_SRAM_COPY) $(1) $(XCHECK_BENCH) > $(2) 2>&1
+	    $(XCHECK_SRAM_COPY) $(SIM_DEFINES) $(1) $(XCHECK_BENCH) > $(2) 2>&1
 endef
 
 xcheck: $(XCHECK_SRAM_COPY) $(RTL_FILES) $(XCHECK_BENCH)
