@@ -2,7 +2,25 @@
 
 TOP := murter_rft
 FLOW_THREADS := 8
+
+# Speed grade
+# fast (release 2.0 on) has 112 lanes and takes one pair-symbol a cycle. base has the 56 lanes of
+# releases 1.0 to 1.4, whose layouts are built from their release commits.
+GRADE ?= fast
+ifeq ($(GRADE),fast)
+LANES := 112
+FLOW_BUILD ?= build/fast
+SIGNOFF_CONFIG := signoff/murter_rft_fast.toml
+else ifeq ($(GRADE),base)
+LANES := 56
 FLOW_BUILD ?= build/flow
+SIGNOFF_CONFIG := signoff/murter_rft.toml
+else
+$(error GRADE is fast or base)
+endif
+RTL_DEFINES := RFT_LANES=$(LANES)
+SIM_DEFINES := $(addprefix +define+,$(RTL_DEFINES))
+CHECKS_BUILD := build/checks/$(GRADE)
 VIEWS ?= $(FLOW_BUILD)/views
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.v))
 SDC_FUNC := constraints/murter_rft.func.sdc
@@ -31,7 +49,7 @@ include tools/tools.mk
 -include checks.mk
 -include eco.mk
 
-.PHONY: all views synth synth-lanes floorplan scan global place cts groute route eco fix signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image power-idle power-idle-bad power-spell power-spell-bad ci-flow check-views check-floorplan check-floorplan-bad FORCE
+.PHONY: all views synth floorplan scan global place cts groute route eco fix signoff-spef final handoff handoff-view handoff-check handoff-check-bad layout-image image power-idle power-idle-bad power-spell power-spell-bad ci-flow check-views check-floorplan check-floorplan-bad FORCE
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changes, not when a file is touched.
@@ -59,21 +77,6 @@ $(FLOW_BUILD)/synth.inputs: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SRAM_VIEW
 $(NETLIST): $(FLOW_BUILD)/synth.inputs
 	@mkdir -p $(dir $@)
 	$(call synthesize,$(FLOW_BUILD)/synth,$@)
-
-# Trial synthesis at another lane count
-# LANES is a localparam of the top, so a copy of the top with the new value is synthesized in
-# place of rtl/murter_rft.sv. The trial has its own build folder and never feeds the layout.
-LANES ?= 56
-LANES_BUILD ?= build/lanes$(LANES)
-LANES_TOP := $(LANES_BUILD)/rtl/$(TOP).sv
-
-synth-lanes:
-	@mkdir -p $(dir $(LANES_TOP))
-	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(LANES);/' rtl/$(TOP).sv > $(LANES_TOP)
-	grep -q 'localparam int LANES = $(LANES);' $(LANES_TOP)
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(LANES_BUILD) \
-	    RTL_FILES="$(filter-out rtl/$(TOP).sv,$(RTL_FILES)) $(LANES_TOP)"
-	cat $(LANES_BUILD)/synth/results.rpt
 
 # Floorplan
 floorplan: $(FLOW_BUILD)/1_floorplan.odb

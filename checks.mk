@@ -2,7 +2,6 @@
 
 include tools/checks.mk
 
-CHECKS_BUILD := build/checks
 CHECK_MODES := func shift
 CHECK_CORNERS := ss tt ff
 

@@ -35,7 +35,11 @@ module murter_rft (
     output logic [7:0]  scan_out
 );
 
-  localparam int LANES = 56;
+  // Speed grade: 56 lanes take one pair-symbol every two clk_dsp cycles, 112 lanes one every cycle
+`ifndef RFT_LANES
+`define RFT_LANES 56
+`endif
+  localparam int LANES = `RFT_LANES;
 
   assign scan_out = '0;
 

@@ -1,7 +1,7 @@
 # Self-checking testbench of murter_rft in Verilator
 
 BENCH_TOP := murter_rft_tb
-BENCH_BUILD ?= build/tb
+BENCH_BUILD ?= build/tb/$(GRADE)
 BENCH_THREADS ?= 3
 BENCH_PERIOD_NS ?= 12
 BENCH_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/murter_rft_tb.sv
@@ -40,7 +40,7 @@ $(BENCH_SRAM_COPY): $(BENCH_SRAM_MODEL)
 define bench_compile
 	verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(BENCH_TOP) -Mdir $(1)/obj \
-	    $(BENCH_CELLS) $(BENCH_SRAM_COPY) $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	    $(BENCH_CELLS) $(BENCH_SRAM_COPY) $(SIM_DEFINES) $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 \
 	    || { tail -40 $(1)/build.log; exit 1; }
 endef
 
@@ -162,7 +162,7 @@ bench-bad: $(BENCH_SRAM_COPY) $(RTL_FILES) $(BENCH_FILES) $(BENCH_VECTORS)
 # Clock gating bench in Verilator, with the clock gate check in every run. Sign-off runs
 # GATES_SOURCES alone, for the same reason as above.
 GATES_TOP := rft_gates_tb
-GATES_BUILD ?= build/bench_gates
+GATES_BUILD ?= build/bench_gates/$(GRADE)
 GATES_THREADS ?= 3
 GATES_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/rft_gates_tb.sv
 GATES_FILES := $(GATES_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_rft_gates_tb.sv tb/rft_capture_shadow.sv
@@ -181,7 +181,7 @@ $(GATES_SRAM_COPY): $(BENCH_SRAM_MODEL)
 $(GATES_BIN): $(GATES_SRAM_COPY) $(RTL_FILES) $(GATES_FILES)
 	verilator --binary --timing --timescale 1ns/1ps -j $(GATES_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(GATES_TOP) -Mdir $(GATES_BUILD)/obj \
-	    $(BENCH_CELLS) $(GATES_SRAM_COPY) $(RTL_FILES) $(GATES_FILES) > $(GATES_BUILD)/build.log 2>&1 \
+	    $(BENCH_CELLS) $(GATES_SRAM_COPY) $(SIM_DEFINES) $(RTL_FILES) $(GATES_FILES) > $(GATES_BUILD)/build.log 2>&1 \
 	    || { tail -40 $(GATES_BUILD)/build.log; exit 1; }
 
 # One line for each run, with the phases at which its windows started on closed gates, and the
@@ -286,7 +286,7 @@ $(CAUSE_SRAM_COPY): $(BENCH_SRAM_MODEL)
 $(CAUSE_BIN): $(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FILES)
 	verilator --binary --timing --timescale 1ns/1ps -j $(CAUSE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(CAUSE_TOP) -Mdir $(CAUSE_BUILD)/obj \
-	    $(BENCH_CELLS) $(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FILES) > $(CAUSE_BUILD)/build.log 2>&1 \
+	    $(BENCH_CELLS) $(CAUSE_SRAM_COPY) $(SIM_DEFINES) $(RTL_FILES) $(CAUSE_FILES) > $(CAUSE_BUILD)/build.log 2>&1 \
 	    || { tail -40 $(CAUSE_BUILD)/build.log; exit 1; }
 
 # The committed table must be the one that the model writes
@@ -333,7 +333,7 @@ bench-cause-4state: cause-table-check $(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FI
 	    args="+$$(echo $$run | sed 's/$(bench_comma)/ +/g')"; \
 	    log=$(CAUSE_4STATE_LOGS)/$$(echo $$run | tr '=,' '_-').log; \
 	    start=$$(date +%s.%N); \
-	    $(call netlist_sim,$(CAUSE_TOP),$(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FILES) $$args +period_ns=$(BENCH_PERIOD_NS),$$log); \
+	    $(call netlist_sim,$(CAUSE_TOP),$(CAUSE_SRAM_COPY) $(SIM_DEFINES) $(RTL_FILES) $(CAUSE_FILES) $$args +period_ns=$(BENCH_PERIOD_NS),$$log); \
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
