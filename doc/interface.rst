@@ -6,7 +6,10 @@ the capture framing, the tap port handshake, the register ring and the outcome
 of every reset and collision. Everything inside the block that is not visible
 here is free to change.
 
-The text describes release 1.4. Release 1.1 added one ring field,
+The text describes release 2.0, which comes in two speed grades with the same
+ports and function: the 56-lane block of release 1.4, and the 112-lane grade,
+which runs its passes in half the time. Only the cycle figures under Burst
+(Throughput) differ between them. Release 1.1 added one ring field,
 next_step_shift, which gives the NEXT taps a step size of their own, and
 release 1.4 adds last_cause, which says what ended the last window. Releases
 1.2 and 1.3 change no function at the ports. Every place that an older release
@@ -254,11 +257,31 @@ A cap_start at least 16 clk_sym cycles after the end (or after the abandoned
 burst's last transfer has completed and tap_ack is low) is taken. A cap_start
 before tap_ack rises for the last write is a window while busy.
 
-Throughput. Every pass runs the same fixed schedule, of at most 17,400 clk_dsp
-cycles, so the eight passes of the default burst finish well within 2 ms. From
-the window's last beat, or from the ack of the last tap read if that is later,
-to the first write request, the block takes at most 17,400 clk_dsp cycles
-times pass_count plus 500.
+Throughput. Every pass runs the same fixed schedule, whose length depends on
+the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - symbols a cycle
+     - a pass, at most
+     - the default eight passes end within
+   * - 56 lanes (release 1.4)
+     - one pair-symbol every two clk_dsp cycles
+     - 17,400 clk_dsp cycles
+     - 2 ms of the burst end
+   * - 112 lanes
+     - one pair-symbol every clk_dsp cycle
+     - 8,700 clk_dsp cycles
+     - 1 ms of the burst end
+
+From the window's last beat, or from the ack of the last tap read if that is
+later, to the first write request, the block takes at most the pass figure
+times pass_count plus 500 clk_dsp cycles. The 112-lane grade differs from the
+56-lane block in no other figure at the ports: the tap port, the ring and the
+capture bus run exactly as above, and a burst's taps and status are the same
+bit for bit.
 
 Tap port
 --------

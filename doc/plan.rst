@@ -196,7 +196,8 @@ the 10 um margin a die of 5.56 mm2, over the 5.30 mm2 goal. Kept in the present
 core, it would raise the utilization from 46.4% to 48.8%. Its residual path
 also misses the clock by 2.1 ns before repair, against 0.9 ns for the worst
 path at 56. A pass at 56 lanes already fits the 2 ms budget, so halving it buys
-nothing, and LANES stays at 56.
+nothing, and LANES stays at 56. Release 2.0 adds a 112-lane grade for a chip that needs the
+passes within 1 ms (Release 2.0: the 112-lane grade).
 
 Throughput. Eight passes must end within 2 ms of the burst end, which is
 166,666 clk_dsp cycles, or 20,833 a pass. At LANES = 56 a pass streams
@@ -207,8 +208,9 @@ the crossing into clk_sym.
 Memories
 --------
 
-All seven SRAMs are sky130_sram_2kbyte_1rw1r_32x512_8, used through port 0
-only. Port 1 is tied inactive.
+All seven SRAMs are sky130_sram_2kbyte_1rw1r_32x512_8, used through port 0.
+Port 1 is tied inactive, except on u_tap_sram of the 112-lane grade, which
+reads through it too (Release 2.0: the 112-lane grade).
 
 .. list-table::
    :header-rows: 1
@@ -737,3 +739,179 @@ kept as a patch (eco/rtl.patch) that make applies to a copy of the sources,
 so the tree still builds release 1.3, which is the start of the change. The
 gate-level change list, the method and the figures are in the physical
 design note (Release 1.4 metal-only change).
+
+Release 2.0: the 112-lane grade
+-------------------------------
+
+Release 2.0 is a second speed grade of the block for a chip that needs the
+eight passes within 1 ms of the burst end. It has 112 lanes and takes one
+pair-symbol in every clk_dsp cycle, so a pass streams 4 x 2,048 = 8,192
+cycles, and the specification bounds a pass at 8,700 and eight passes with
+their writeback at 83,333 cycles. The grade is pin-compatible with the
+released block: the same ports, clocks, modes and SRAMs, release 1.4's
+function with the loss cause, and release 1.0's outline with every signal pin
+at its release 1.0 place. The lane count is chosen when the block is built
+(``RFT_LANES``, 112 for the grade and 56 when undefined), and the 56-lane
+block stays correct and is still simulated.
+
+Lanes and pipeline
+~~~~~~~~~~~~~~~~~~
+
+Each lane holds one tap: lane k takes tap k, so lanes 0 to 63 hold the echo
+taps of pair p and lane 64 + 16j + m holds NEXT tap m of pair p + j + 1. The
+lanes form 16 groups of seven, and each group has its own clock gate and its
+own copy of the control bits and of the residual. The tap select of the
+56-lane design disappears. For symbol n of the stream the pipeline runs as
+follows, counted in cycles from the cycle that issues the symbol:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0 to 3
+     - window read issued, macro read, word registered beside the macro,
+       history and error loaded
+   * - 4
+     - products d(k) x(n-k) registered in every lane
+   * - 5 to 8
+     - adder tree, four inputs a node (112, 28, 7, 2, 1), a register after
+       each level
+   * - 9
+     - symbol sum with the rounding offset of round_8
+   * - 10
+     - residual: error minus the rounded sum, saturated to 10 bits, into one
+       register
+   * - 11
+     - the residual copied into the 16 group registers
+   * - 12
+     - r(n) x(n-k) registered in every lane
+   * - 13
+     - added into the lane's 24-bit gradient
+
+The residual reaches the lanes 8 symbols after the history took symbol n, so
+the history is 8 symbols deeper than the taps (DELAY 8, against 4 at 56
+lanes). The residual step is split from the copy step because the subtract
+and saturation alone take most of a cycle at ss, and the copy then drives 16
+registers from one. Each group register drives the correlation select of its
+seven lanes (12 bits each), so no residual bit has more than 16 loads on one
+net. The control bits (load, shift, gradient valid and add) are copied per
+group in the same way.
+
+The accumulator loop is the same as at 56 lanes: the correlation is
+registered, and the loop is a 12-bit carry chain for the low half, a select of
+the high half plus zero or plus or minus one, and the shift, add and hold mux.
+At 56 lanes the loop was timed as one cycle but taken every other cycle; now
+it is taken in every cycle of the stream, which doubles the engine's
+switching power during the passes but leaves its timing unchanged.
+
+Tap memory and update
+~~~~~~~~~~~~~~~~~~~~~
+
+The tap load and the tap update each took two port cycles a word at 56
+lanes, 112 cycles a pair each. The grade uses port 1 of u_tap_sram as a second
+read port, with its own clock gate, and port 0 for the other reads and every
+write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - port 0
+     - port 1
+     - cycles a pair
+   * - tap load
+     - read of the current word w
+     - read of the burst-time word c
+     - 56, inside the history fill
+   * - tap update
+     - write of the updated word, 5 cycles after its read
+     - read of the current word w
+     - 61
+
+The load runs in the first 56 cycles of the stream, and the last change d
+reaches its lane in cycle 60, seven cycles before the products of symbol 63,
+the first that counts. The load no longer delays the stream. The update
+reads one word a cycle and writes it back on the other port 5 cycles later,
+so the last write leaves the port before the next pair's load begins. The
+other six SRAMs keep port 1 tied inactive.
+
+During the stream every window SRAM is read once every four cycles (one word
+holds four symbols), which is 25% of the cycles against 12.5% at 56 lanes.
+
+Where a pass goes
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of a pair's turn
+     - 56 lanes (release 1.4)
+     - 112 lanes
+   * - tap load ahead of the stream
+     - 0 (inside the fill)
+     - 0 (inside the fill)
+   * - stream, 2,048 symbols and the residual's latency
+     - 4,104
+     - 2,056
+   * - drain into the accumulators
+     - 2
+     - 2
+   * - tap update
+     - 116
+     - 61
+   * - a pair
+     - 4,222
+     - 2,119
+   * - a pass of four pairs
+     - 16,888
+     - 8,476
+
+The window's end reaches clk_dsp through the synchronizers and the
+configuration handshake, and the engine's done goes back to the writeback in
+clk_sym. These add about 20 cycles to a one-pass burst, which the testbench
+counts in its pass figure, so we expect about 8,500 cycles against the 8,700
+allowed. Eight passes end about 68,000 cycles after the passes start, and the
+testbench's figure from the window's end to the first write adds the time that
+the tap reads take after the window, about 70,000 against 83,333.
+
+Size and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The 112-lane RTL of release 1.4 synthesized to 43,093 cells, 11,472 of them
+registers, and 523,188 um2 of standard cells (run 12). The grade's changes add
+the residual register and its group copies and the read register of port 1
+and take away the load's word register, so we plan on the same size. The
+56-lane layout grew from 399,148 um2 at synthesis to 604,774 um2 at sign-off
+(scan, taps, clock trees, repair, hold buffers and spares), and the same
+factor of 1.52 gives about 795,000 um2 for the grade.
+
+The outline is release 1.0's core of 2,792.7 x 1,860.5 um (5,195,690 um2),
+kept so that the chip's footprint and pins stay, and not sized from the
+netlist. The utilization is therefore (523,188 + 1,991,769) / 5,195,690 =
+48.4% at the floorplan, against 46.0% at 56 lanes, and about 53.6% at the end.
+The SRAMs take 38% of the core, so the standard cells fill about a quarter of
+the rows that are left, and the engine band between the SRAM rows, where the
+lanes are placed, is the densest part.
+
+The lane groups are placed from the data flow. The window words arrive from
+the transmit SRAMs in the north row and the error SRAMs in the south, the
+history runs along the band, and the tree's root, the residual register and
+the tap store sit at the band's east end beside u_tap_sram, with the group
+copies spread along the band near their lanes. The SRAMs stay at their
+release 1.0 places unless a placement result gives a reason.
+
+Clock trees and test
+~~~~~~~~~~~~~~~~~~~~
+
+The grade adds about 2,400 registers to clk_dsp, 8 lane group gates (16 in
+all) and the second clock pin of u_tap_sram behind its own gate. The clk_dsp
+tree therefore gains about a third more sinks and may gain one level, which
+the delay line after the clock mux, sized from the built tree, takes back to
+keep 3.0 to 3.5 ns at ss. The scan flops are stitched into the same 8 chains,
+so the longest chain grows from about 1,130 to about 1,450 flops, or 58 us of
+shift at 25 MHz.
+
+Static IR drop was 1.36% at 56 lanes. The drop scales with the block's
+current, and even twice the whole block's current, more than the engine's
+doubled activity can add, would give about 2.7%, within the 3% per rail.
