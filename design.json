@@ -6,6 +6,7 @@
     "rtl/rft_clock_mux.sv",
     "rtl/rft_clock_gate.sv",
     "rtl/rft_sram_512x32.sv",
+    "rtl/rft_tap_sram.sv",
     "rtl/rft_handoff.sv",
     "rtl/rft_capture.sv",
     "rtl/rft_rate_buffer.sv",

@@ -566,12 +566,18 @@ module murter_rft (
   logic [8:0]  eng_tap_addr;
   logic [31:0] eng_tap_wdata;
   logic [31:0] eng_tap_rdata;
+  logic        eng_tap_read;
+  logic [8:0]  eng_tap_read_addr;
+  logic [31:0] eng_tap_read_data;
   logic        tap_sram_enable;
   logic        tap_sram_write;
   logic [8:0]  tap_sram_addr;
   logic [31:0] tap_sram_wdata;
   logic [3:0]  tap_sram_wmask;
   logic [31:0] tap_sram_rdata;
+  logic        tap_sram_read;
+  logic [8:0]  tap_sram_read_addr;
+  logic [31:0] tap_sram_read_data;
 
   rft_tap_store u_tap_store (
       .clk            (dsp_gated_clock),
@@ -587,6 +593,9 @@ module murter_rft (
       .eng_tap_addr   (eng_tap_addr),
       .eng_tap_wdata  (eng_tap_wdata),
       .eng_tap_rdata  (eng_tap_rdata),
+      .eng_tap_read   (eng_tap_read),
+      .eng_tap_read_addr(eng_tap_read_addr),
+      .eng_tap_read_data(eng_tap_read_data),
       .rd_req         (rd_req),
       .rd_addr        (command_word[24:16]),
       .rd_resp        (rd_resp),
@@ -596,10 +605,13 @@ module murter_rft (
       .tap_sram_addr  (tap_sram_addr),
       .tap_sram_wdata (tap_sram_wdata),
       .tap_sram_wmask (tap_sram_wmask),
-      .tap_sram_rdata (tap_sram_rdata)
+      .tap_sram_rdata (tap_sram_rdata),
+      .tap_sram_read  (tap_sram_read),
+      .tap_sram_read_addr(tap_sram_read_addr),
+      .tap_sram_read_data(tap_sram_read_data)
   );
 
-  rft_sram_512x32 u_tap_sram (
+  rft_tap_sram u_tap_sram (
       .clk        (dsp_gated_clock),
       .rst_n      (dsp_rst_n),
       .test_mode  (scan_mode),
@@ -609,7 +621,10 @@ module murter_rft (
       .addr       (tap_sram_addr),
       .wdata      (tap_sram_wdata),
       .wmask      (tap_sram_wmask),
-      .rdata      (tap_sram_rdata)
+      .rdata      (tap_sram_rdata),
+      .read_enable(tap_sram_read),
+      .read_addr  (tap_sram_read_addr),
+      .read_data  (tap_sram_read_data)
   );
 
   // Engine
@@ -642,7 +657,10 @@ module murter_rft (
       .eng_tap_write  (eng_tap_write),
       .eng_tap_addr   (eng_tap_addr),
       .eng_tap_wdata  (eng_tap_wdata),
-      .eng_tap_rdata  (eng_tap_rdata)
+      .eng_tap_rdata  (eng_tap_rdata),
+      .eng_tap_read   (eng_tap_read),
+      .eng_tap_read_addr(eng_tap_read_addr),
+      .eng_tap_read_data(eng_tap_read_data)
   );
 
 endmodule

@@ -7,13 +7,14 @@
 // one gradient per tap. After the last symbol the gradients update the
 // current taps in the tap memory, and the next pair begins.
 //
-// Schedule of one pair at 56 lanes, where a symbol takes two cycles and the
-// residual comes back 4 symbols late:
-//   stream  2052 symbols (2048 and 4 to drain the history)  4104 cycles
-//           with the tap load running in the first 115
-//   drain   last gradient into the accumulators                2 cycles
-//   update  56 words read, rounded and written back          116 cycles
-// A pair takes 4222 cycles and a pass 16888.
+// Schedule of one pair, with the tap load of 56 words on both memory ports in
+// the first 60 cycles of the stream:
+//                       56 lanes       112 lanes
+//   residual latency    4 symbols      8 symbols
+//   stream              4104 cycles    2056 cycles
+//   drain               2              2
+//   update              61             61
+//   pair                4167           2119
 
 module rft_engine #(
     parameter int LANES = 56
@@ -48,7 +49,10 @@ module rft_engine #(
     output logic        eng_tap_write,
     output logic [8:0]  eng_tap_addr,
     output logic [31:0] eng_tap_wdata,
-    input  logic [31:0] eng_tap_rdata
+    input  logic [31:0] eng_tap_rdata,
+    output logic        eng_tap_read,
+    output logic [8:0]  eng_tap_read_addr,
+    input  logic [31:0] eng_tap_read_data
 );
 
     localparam int TAPS          = 112;
@@ -89,20 +93,23 @@ module rft_engine #(
     // The residual of symbol n must reach the lanes at the start of a symbol
     // slot, so PAD cycles are added after the sum to round its latency up to
     // whole symbols. DELAY is that latency in symbols, counted at the history.
+    // With one tap a lane the residual has no spare cycle, so it is registered
+    // once before the group copies (RESIDUAL_STAGES).
     localparam int TREE_STAGES  = tree_depth();
-    localparam int PAD          = (TAPS_PER_LANE - (2 + TREE_STAGES) % TAPS_PER_LANE) % TAPS_PER_LANE;
-    localparam int DELAY        = (TAPS_PER_LANE + 2 + TREE_STAGES + PAD) / TAPS_PER_LANE;
+    localparam int RESIDUAL_STAGES = (TAPS_PER_LANE == 1) ? 1 : 0;
+    localparam int PAD          = (TAPS_PER_LANE - (2 + TREE_STAGES + RESIDUAL_STAGES) % TAPS_PER_LANE)
+                                % TAPS_PER_LANE;
+    localparam int DELAY        = (TAPS_PER_LANE + 2 + TREE_STAGES + RESIDUAL_STAGES + PAD) / TAPS_PER_LANE;
     localparam int LAST_EVENT   = SYMBOLS - 1 + DELAY;
     localparam int ECHO_DEPTH   = ECHO_TAPS + DELAY;
     localparam int CROSSTALK_DEPTH   = NEXT_TAPS + DELAY;
 
-    // The tap load must finish before the products of symbol 63, so with one
-    // cycle per symbol the stream starts later than the load.
-    localparam int LOAD_READS   = 2 * WORDS;
-    localparam int LOAD_LEAD    = (LOAD_READS + 2 > FIRST_SYMBOL * TAPS_PER_LANE)
-                                ? LOAD_READS + 2 - FIRST_SYMBOL * TAPS_PER_LANE : 0;
+    // The tap load must finish before the products of symbol 63. Both ports
+    // read one word a cycle, so the load fits the history fill at either lane
+    // count and the stream starts with it.
+    localparam int LOAD_READS   = WORDS;
     localparam int DRAIN_CYCLES = 2;
-    localparam int UPDATE_LAST  = 2 * WORDS + 3;
+    localparam int UPDATE_LAST  = WORDS + 4;
 
     typedef struct packed {
         logic negative;
@@ -250,7 +257,6 @@ module rft_engine #(
     logic [3:0]           pass_index;
     logic [1:0]           pair;
     logic [6:0]           load_count;
-    logic [6:0]           lead_count;
     logic [11:0]          symbol;
     logic [SLOT_BITS-1:0] slot;
     logic [2:0]           drain_count;
@@ -261,7 +267,7 @@ module rft_engine #(
 
     assign running      = state != IDLE;
     assign start_passes = state == IDLE && window_complete && taps_complete && config_valid && !engine_done;
-    assign last_event   = state == STREAM && lead_count == 7'd0 && symbol == 12'(LAST_EVENT)
+    assign last_event   = state == STREAM && symbol == 12'(LAST_EVENT)
                         && slot == SLOT_BITS'(TAPS_PER_LANE - 1);
     assign pair_done    = state == UPDATE && update_count == 7'(UPDATE_LAST);
 
@@ -271,7 +277,6 @@ module rft_engine #(
             pass_index     <= 4'd0;
             pair           <= 2'd0;
             load_count     <= 7'd0;
-            lead_count     <= 7'd0;
             symbol         <= 12'd0;
             slot           <= '0;
             drain_count    <= 3'd0;
@@ -297,7 +302,6 @@ module rft_engine #(
                             pass_index <= 4'd0;
                             pair       <= 2'd0;
                             load_count <= 7'd0;
-                            lead_count <= 7'(LOAD_LEAD);
                             symbol     <= 12'd0;
                             slot       <= '0;
                         end
@@ -308,9 +312,7 @@ module rft_engine #(
                     if (load_count != 7'(LOAD_READS)) begin
                         load_count <= load_count + 7'd1;
                     end
-                    if (lead_count != 7'd0) begin
-                        lead_count <= lead_count - 7'd1;
-                    end else if (slot == SLOT_BITS'(TAPS_PER_LANE - 1)) begin
+                    if (slot == SLOT_BITS'(TAPS_PER_LANE - 1)) begin
                         slot   <= '0;
                         symbol <= symbol + 12'd1;
                     end else begin
@@ -334,7 +336,6 @@ module rft_engine #(
                     update_count <= update_count + 7'd1;
                     if (pair_done) begin
                         load_count <= 7'd0;
-                        lead_count <= 7'(LOAD_LEAD);
                         symbol     <= 12'd0;
                         slot       <= '0;
                         pair       <= pair + 2'd1;
@@ -374,7 +375,7 @@ module rft_engine #(
     logic                 history_valid;
     logic [SLOT_BITS-1:0] history_slot;
 
-    assign stream_event = state == STREAM && lead_count == 7'd0;
+    assign stream_event = state == STREAM;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -489,26 +490,27 @@ module rft_engine #(
     logic [LANES-1:0][PRODUCT_WIDTH-1:0]   lane_product;
     logic [LANES-1:0]                      lane_negative;
 
-    // Tap memory port
-    // The port reaches the memory through the tap store unchanged, with the
-    // read word two cycles after the read. We register the word on arrival,
-    // so a read in port cycle P is used in P+3. An update word is read in P,
-    // rounded in P+2, summed in P+3 and written in P+5, which keeps the writes
-    // on the other parity from the reads.
-    logic        port_load_even;
-    logic        port_load_odd;
+    // Tap memory ports
+    // Port 0 reads and writes, port 1 only reads, and both reach the memory
+    // through the tap store unchanged, with the read word two cycles after the
+    // read. We register the words on arrival, so a read in port cycle P is used
+    // in P+3. The load reads the current word on port 0 and the burst-time
+    // word on port 1 together. An update word is read on port 1 in P, rounded
+    // in P+2, summed in P+3 and written on port 0 in P+5, one word a cycle.
+    logic        port_load;
     logic        port_update;
-    logic [2:0]  load_even_wait;
-    logic [1:0]  load_odd_wait;
+    logic [1:0]  load_wait;
     logic [3:0]  update_wait;
     logic [8:0]  tap_addr_wait [4];
     logic [31:0] tap_word;
+    logic [31:0] read_word;
     logic        next_enable;
     logic        next_write;
     logic [8:0]  next_addr;
     logic [31:0] next_wdata;
-    logic        next_load_even;
-    logic        next_load_odd;
+    logic        next_read;
+    logic [8:0]  next_read_addr;
+    logic        next_load;
     logic        next_update;
     logic [8:0]  pair_base;
     logic [16:0] rounded_quotient [2];
@@ -525,86 +527,84 @@ module rft_engine #(
         next_write     = 1'b0;
         next_addr      = eng_tap_addr;
         next_wdata     = eng_tap_wdata;
-        next_load_even = 1'b0;
-        next_load_odd  = 1'b0;
+        next_read      = 1'b0;
+        next_read_addr = eng_tap_read_addr;
+        next_load      = 1'b0;
         next_update    = 1'b0;
+
         if (state == STREAM && load_count != 7'(LOAD_READS)) begin
             next_enable    = 1'b1;
-            next_addr      = {load_count[0], 8'd0} + pair_base + 9'(load_count[6:1]);
-            next_load_even = ~load_count[0];
-            next_load_odd  = load_count[0];
+            next_addr      = pair_base + 9'(load_count);
+            next_read      = 1'b1;
+            next_read_addr = 9'd256 + pair_base + 9'(load_count);
+            next_load      = 1'b1;
         end else if (update_wait[3]) begin
             next_enable = 1'b1;
             next_write  = 1'b1;
             next_addr   = tap_addr_wait[3];
             next_wdata  = update_word;
-        end else if (state == UPDATE && !update_count[0] && update_count < 7'(2 * WORDS)) begin
-            next_enable = 1'b1;
-            next_addr   = pair_base + 9'(update_count[6:1]);
-            next_update = 1'b1;
+        end
+
+        if (state == UPDATE && update_count < 7'(WORDS)) begin
+            next_read      = 1'b1;
+            next_read_addr = pair_base + 9'(update_count);
+            next_update    = 1'b1;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            eng_tap_enable <= 1'b0;
-            eng_tap_write  <= 1'b0;
-            eng_tap_addr   <= 9'd0;
-            port_load_even <= 1'b0;
-            port_load_odd  <= 1'b0;
-            port_update    <= 1'b0;
-            load_even_wait <= '0;
-            load_odd_wait  <= '0;
-            update_wait    <= '0;
+            eng_tap_enable    <= 1'b0;
+            eng_tap_write     <= 1'b0;
+            eng_tap_addr      <= 9'd0;
+            eng_tap_read      <= 1'b0;
+            eng_tap_read_addr <= 9'd0;
+            port_load         <= 1'b0;
+            port_update       <= 1'b0;
+            load_wait         <= '0;
+            update_wait       <= '0;
         end else if (clear) begin
-            eng_tap_enable <= 1'b0;
-            eng_tap_write  <= 1'b0;
-            port_load_even <= 1'b0;
-            port_load_odd  <= 1'b0;
-            port_update    <= 1'b0;
-            load_even_wait <= '0;
-            load_odd_wait  <= '0;
-            update_wait    <= '0;
+            eng_tap_enable    <= 1'b0;
+            eng_tap_write     <= 1'b0;
+            eng_tap_read      <= 1'b0;
+            port_load         <= 1'b0;
+            port_update       <= 1'b0;
+            load_wait         <= '0;
+            update_wait       <= '0;
         end else begin
-            eng_tap_enable <= next_enable;
-            eng_tap_write  <= next_write;
-            eng_tap_addr   <= next_addr;
-            port_load_even <= next_load_even;
-            port_load_odd  <= next_load_odd;
-            port_update    <= next_update;
-            load_even_wait <= {load_even_wait[1:0], port_load_even};
-            load_odd_wait  <= {load_odd_wait[0], port_load_odd};
-            update_wait    <= {update_wait[2:0], port_update};
+            eng_tap_enable    <= next_enable;
+            eng_tap_write     <= next_write;
+            eng_tap_addr      <= next_addr;
+            eng_tap_read      <= next_read;
+            eng_tap_read_addr <= next_read_addr;
+            port_load         <= next_load;
+            port_update       <= next_update;
+            load_wait         <= {load_wait[0], port_load};
+            update_wait       <= {update_wait[2:0], port_update};
         end
     end
 
     always_ff @(posedge clk) begin
         eng_tap_wdata    <= next_wdata;
         tap_word         <= eng_tap_rdata;
-        tap_addr_wait[0] <= eng_tap_addr;
+        read_word        <= eng_tap_read_data;
+        tap_addr_wait[0] <= eng_tap_read_addr;
         for (int stage = 1; stage < 4; stage++) begin
             tap_addr_wait[stage] <= tap_addr_wait[stage - 1];
         end
     end
 
-    // Tap load, d = w - c of the word pair arriving from the memory
-    logic [31:0] current_word;
+    // Tap load, d = w - c of the word pair arriving from the two ports
     logic [16:0] load_even;
     logic [16:0] load_odd;
 
-    always_ff @(posedge clk) begin
-        if (load_even_wait[2]) begin
-            current_word <= tap_word;
-        end
-    end
-
-    assign load_even = 17'($signed(current_word[15:0])) - 17'($signed(tap_word[15:0]));
-    assign load_odd  = 17'($signed(current_word[31:16])) - 17'($signed(tap_word[31:16]));
+    assign load_even = 17'($signed(tap_word[15:0])) - 17'($signed(read_word[15:0]));
+    assign load_odd  = 17'($signed(tap_word[31:16])) - 17'($signed(read_word[31:16]));
 
     // Step of the word under update
     // Words 32 to 55 of a pair hold the NEXT taps, which take next_step unless it is 0.
     always_ff @(posedge clk) begin
-        port_update_next <= next_update & update_count[6];
+        port_update_next <= next_update & update_count[5];
         update_next_wait <= port_update_next;
         if (update_wait[0]) begin
             update_shift <= (update_next_wait && next_step != 4'd0) ? next_step : step_shift;
@@ -620,8 +620,8 @@ module rft_engine #(
             end
         end
         if (update_wait[2]) begin
-            update_word <= {update_tap(tap_word[31:16], rounded_quotient[1], rounded_bit[1]),
-                            update_tap(tap_word[15:0], rounded_quotient[0], rounded_bit[0])};
+            update_word <= {update_tap(read_word[31:16], rounded_quotient[1], rounded_bit[1]),
+                            update_tap(read_word[15:0], rounded_quotient[0], rounded_bit[0])};
         end
     end
 
@@ -652,8 +652,8 @@ module rft_engine #(
         end else begin
             lanes_enable <= running;
             for (int group = 0; group < GROUPS; group++) begin
-                group_load[group]     <= load_odd_wait[1];
-                group_shift[group]    <= load_odd_wait[1] | update_wait[0];
+                group_load[group]     <= load_wait[1];
+                group_shift[group]    <= load_wait[1] | update_wait[0];
                 group_slot[group]     <= arrive_slot;
                 group_gradient[group] <= arrive_valid & arrive_gradient;
                 group_add[group]      <= group_gradient[group];
@@ -840,7 +840,7 @@ module rft_engine #(
     logic [9:0]         residual;
     logic               residual_load;
 
-    assign residual_exact = 18'($signed(error_delay[DELAY - 1])) - 18'($signed(rounded_sum));
+    assign residual_exact = 18'($signed(error_delay[DELAY - 1 - RESIDUAL_STAGES])) - 18'($signed(rounded_sum));
     assign residual_load  = history_valid && history_slot == SLOT_BITS'(TAPS_PER_LANE - 1);
 
     always_comb begin
@@ -853,10 +853,27 @@ module rft_engine #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (residual_load) begin
-            for (int group = 0; group < GROUPS; group++) begin
-                group_residual[group] <= residual;
+    if (RESIDUAL_STAGES == 0) begin : direct
+        always_ff @(posedge clk) begin
+            if (residual_load) begin
+                for (int group = 0; group < GROUPS; group++) begin
+                    group_residual[group] <= residual;
+                end
+            end
+        end
+    end else begin : staged
+        logic [9:0] residual_held;
+        logic       copy_load;
+
+        always_ff @(posedge clk) begin
+            copy_load <= residual_load;
+            if (residual_load) begin
+                residual_held <= residual;
+            end
+            if (copy_load) begin
+                for (int group = 0; group < GROUPS; group++) begin
+                    group_residual[group] <= residual_held;
+                end
             end
         end
     end

@@ -7,7 +7,8 @@
 // the engine's port and a writeback read. The burst order keeps the three
 // apart, so a lower-priority access is never held off in practice. The engine
 // drives its port as the memory's own (one access a cycle, whole words) and
-// gets the read word two cycles after a read.
+// gets the read word two cycles after a read. The second read port goes to
+// the engine alone.
 
 module rft_tap_store (
     input  logic        clk,
@@ -25,6 +26,9 @@ module rft_tap_store (
     input  logic [8:0]  eng_tap_addr,
     input  logic [31:0] eng_tap_wdata,
     output logic [31:0] eng_tap_rdata,
+    input  logic        eng_tap_read,
+    input  logic [8:0]  eng_tap_read_addr,
+    output logic [31:0] eng_tap_read_data,
 
     input  logic        rd_req,
     input  logic [8:0]  rd_addr,
@@ -36,7 +40,10 @@ module rft_tap_store (
     output logic [8:0]  tap_sram_addr,
     output logic [31:0] tap_sram_wdata,
     output logic [3:0]  tap_sram_wmask,
-    input  logic [31:0] tap_sram_rdata
+    input  logic [31:0] tap_sram_rdata,
+    output logic        tap_sram_read,
+    output logic [8:0]  tap_sram_read_addr,
+    input  logic [31:0] tap_sram_read_data
 );
 
     localparam int TAPS_TOTAL = 448;
@@ -135,6 +142,11 @@ module rft_tap_store (
     // Memory port
     assign read_granted  = read_pending & ~copy_current & ~copy_burst & ~eng_tap_enable;
     assign eng_tap_rdata = tap_sram_rdata;
+
+    // The second read port is the engine's alone
+    assign tap_sram_read      = eng_tap_read;
+    assign tap_sram_read_addr = eng_tap_read_addr;
+    assign eng_tap_read_data  = tap_sram_read_data;
 
     always_comb begin
         tap_sram_enable = 1'b0;
