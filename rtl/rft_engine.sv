@@ -12,9 +12,9 @@
 //                       56 lanes       112 lanes
 //   residual latency    4 symbols      8 symbols
 //   stream              4104 cycles    2056 cycles
-//   drain               2              2
+//   drain               2              3
 //   update              61             61
-//   pair                4167           2119
+//   pair                4167           2120
 
 module rft_engine #(
     parameter int LANES = 56
@@ -108,7 +108,7 @@ module rft_engine #(
     // read one word a cycle, so the load fits the history fill at either lane
     // count and the stream starts with it.
     localparam int LOAD_READS   = WORDS;
-    localparam int DRAIN_CYCLES = 2;
+    localparam int DRAIN_CYCLES = (TAPS_PER_LANE == 1) ? 3 : 2;
     localparam int UPDATE_LAST  = WORDS + 4;
 
     typedef struct packed {
@@ -719,12 +719,37 @@ module rft_engine #(
                 assign head    = tap_gradient[BASE];
                 assign low_sum = {1'b0, head[11:0]} + {1'b0, correlation} + 13'(correlation_negative);
 
-                always_comb begin
-                    case ({low_sum[12], correlation[11]})
-                        2'b10:   high_sum = head[23:12] + 12'd1;
-                        2'b01:   high_sum = head[23:12] - 12'd1;
-                        default: high_sum = head[23:12];
-                    endcase
+                if (TAPS_PER_LANE > 1) begin : rotate
+                    always_comb begin
+                        case ({low_sum[12], correlation[11]})
+                            2'b10:   high_sum = head[23:12] + 12'd1;
+                            2'b01:   high_sum = head[23:12] - 12'd1;
+                            default: high_sum = head[23:12];
+                        endcase
+                    end
+                end else begin : split
+                    // With one tap a lane the add comes in every cycle, so the high
+                    // half follows one cycle behind with the low half's carry and the
+                    // product's sign of the cycle before. No carry then runs through
+                    // all 24 bits in one cycle, and the drain gives the last one its
+                    // cycle.
+                    logic [1:0] carry_pending;
+
+                    always_ff @(posedge group_clk) begin
+                        if (group_add[group] && !group_shift[group]) begin
+                            carry_pending <= {low_sum[12], correlation[11]};
+                        end else begin
+                            carry_pending <= 2'b00;
+                        end
+                    end
+
+                    always_comb begin
+                        case (carry_pending)
+                            2'b10:   high_sum = head[23:12] + 12'd1;
+                            2'b01:   high_sum = head[23:12] - 12'd1;
+                            default: high_sum = head[23:12];
+                        endcase
+                    end
                 end
 
                 assign gradient_sum = {high_sum, low_sum[11:0]};
@@ -758,10 +783,26 @@ module rft_engine #(
                         if (group_load[group]) begin
                             delta_register <= delta_next;
                         end
-                        if (group_shift[group]) begin
-                            gradient_register <= gradient_next;
-                        end else if (group_add[group]) begin
-                            gradient_register <= gradient_turn;
+                    end
+
+                    if (TAPS_PER_LANE > 1) begin : rotating
+                        always_ff @(posedge group_clk) begin
+                            if (group_shift[group]) begin
+                                gradient_register <= gradient_next;
+                            end else if (group_add[group]) begin
+                                gradient_register <= gradient_turn;
+                            end
+                        end
+                    end else begin : carried
+                        always_ff @(posedge group_clk) begin
+                            if (group_shift[group]) begin
+                                gradient_register <= gradient_next;
+                            end else begin
+                                if (group_add[group]) begin
+                                    gradient_register[11:0] <= gradient_turn[11:0];
+                                end
+                                gradient_register[23:12] <= gradient_turn[23:12];
+                            end
                         end
                     end
 
