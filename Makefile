@@ -11,10 +11,13 @@ ifeq ($(GRADE),fast)
 LANES := 112
 FLOW_BUILD ?= build/fast
 SIGNOFF_CONFIG := signoff/murter_rft_fast.toml
+# Release 1.0's core holds the grade's synthesized cells and SRAMs at this figure (plan, Release 2.0)
+PLANNED_UTILIZATION := 48.4
 else ifeq ($(GRADE),base)
 LANES := 56
 FLOW_BUILD ?= build/flow
 SIGNOFF_CONFIG := signoff/murter_rft.toml
+PLANNED_UTILIZATION := 46.0
 else
 $(error GRADE is fast or base)
 endif
@@ -43,6 +46,7 @@ all: place
 
 include tools/tools.mk
 -include tb/bench.mk
+-include tb/meet.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
@@ -80,7 +84,7 @@ $(NETLIST): $(FLOW_BUILD)/synth.inputs
 
 # Floorplan
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
-$(FLOW_BUILD)/1_floorplan.inputs: $(NETLIST) $(SDC_FUNC) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/blockages.tcl flow/outline.txt
+$(FLOW_BUILD)/1_floorplan.inputs: $(NETLIST) $(SDC_FUNC) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl flow/blockages.tcl flow/outline.txt flow/macro_moves.txt
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.inputs
 	$(call layout_stage,flow/floorplan.tcl,$(FLOW_BUILD)/1_floorplan.log)
 
@@ -107,7 +111,7 @@ $(FLOW_BUILD)/3_spares.odb: $(FLOW_BUILD)/3_spares.inputs
 
 # Detailed placement
 place: $(FLOW_BUILD)/4_detail.odb
-$(FLOW_BUILD)/4_detail.inputs: $(FLOW_BUILD)/3_spares.odb $(SDC_FUNC) $(FLOW_LIB) flow/place.tcl
+$(FLOW_BUILD)/4_detail.inputs: $(FLOW_BUILD)/3_spares.odb $(SDC_FUNC) $(FLOW_LIB) flow/place.tcl flow/clocks.tcl
 $(FLOW_BUILD)/4_detail.odb: FLOW_STEP = detail
 $(FLOW_BUILD)/4_detail.odb: $(FLOW_BUILD)/4_detail.inputs
 	$(call layout_stage,flow/place.tcl,$(FLOW_BUILD)/4_detail.log)
@@ -158,7 +162,7 @@ ROUTED_SIGNOFF := $(FLOW_BUILD)/signoff_routed
 $(SIGNOFF_SPEF_FILES) &: $(FLOW_BUILD)/7_route.odb
 	rm -f $(FINAL)/$(TOP).def
 	$(MAKE) --no-print-directory final FINAL_STAGE=7_route
-	-signoff run signoff/murter_rft.toml -D flow=$(FLOW_BUILD) --only antenna,parasitics --out $(ROUTED_SIGNOFF) \
+	-signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --only antenna,parasitics --out $(ROUTED_SIGNOFF) \
 	    > $(ROUTED_SIGNOFF).log 2>&1
 	tail -4 $(ROUTED_SIGNOFF).log
 	$(MAKE) --no-print-directory signoff-spef FINAL_STAGE=7_route SIGNOFF_OUT=$(ROUTED_SIGNOFF)
@@ -183,7 +187,7 @@ ECO_ANTENNA_FILES := $(addprefix $(ECO_ANTENNA)/,layout.sha256 antenna.rpt)
 $(ECO_ANTENNA_FILES) &: $(FLOW_BUILD)/8_eco.odb
 	rm -f $(FINAL)/$(TOP).def
 	$(MAKE) --no-print-directory final FINAL_STAGE=8_eco
-	-signoff run signoff/murter_rft.toml -D flow=$(FLOW_BUILD) --only antenna --out $(ECO_SIGNOFF) \
+	-signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) --only antenna --out $(ECO_SIGNOFF) \
 	    > $(ECO_SIGNOFF).log 2>&1
 	tail -3 $(ECO_SIGNOFF).log
 	@mkdir -p $(ECO_ANTENNA)
@@ -295,8 +299,8 @@ handoff-check-bad: tests/cases/handoff_damage.py
 
 # Layout pictures
 # Release 1.0's picture is doc/layout.png, release 1.1's doc/layout_eco1.png and release 1.2's
-# doc/layout_rel12.png, kept as they were.
-LAYOUT_PNG ?= doc/layout_rel13.png
+# doc/layout_rel12.png, release 1.3's doc/layout_rel13.png and release 1.4's doc/layout_rel14.png, kept as they were.
+LAYOUT_PNG ?= doc/layout_rel20.png
 
 layout-image: $(LAYOUT_PNG)
 $(LAYOUT_PNG): $(FINAL)/$(TOP).def flow/image.tcl
@@ -458,9 +462,11 @@ power-spell-bad: tests/cases/power_damage.py
 	@echo "power-spell-bad PASS: each damaged input was refused"
 
 # Checks
+FLOORPLAN_ARGS := --outline flow/outline.txt --moves flow/macro_moves.txt --utilization $(PLANNED_UTILIZATION)
+
 check-floorplan: $(FLOW_BUILD)/3_global.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/1_floorplan.def --stitched $(FLOW_BUILD)/3_global.def \
-	    --lef $(VIEWS)/$(SRAM).lef --outline flow/outline.txt
+	    --lef $(VIEWS)/$(SRAM).lef $(FLOORPLAN_ARGS)
 
 # The check must reject a floorplan with a turned SRAM and a capture pin on the wrong edge, and one
 # with a tap pin moved a track along its edge.
@@ -469,7 +475,7 @@ check-floorplan-bad: $(FLOW_BUILD)/1_floorplan.odb
 	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/bad_floorplan.def --lef $(VIEWS)/$(SRAM).lef
 	$(PYTHON) tests/cases/bad_outline.py $(FLOW_BUILD)/1_floorplan.def $(FLOW_BUILD)/bad_outline.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/bad_outline.def --lef $(VIEWS)/$(SRAM).lef \
-	    --outline flow/outline.txt > $(FLOW_BUILD)/bad_outline.out; \
+	    $(FLOORPLAN_ARGS) > $(FLOW_BUILD)/bad_outline.out; \
 	    status=$$?; grep '^FAIL' $(FLOW_BUILD)/bad_outline.out; \
 	    if [ $$status -ne 1 ] || [ "$$(grep -c '^FAIL' $(FLOW_BUILD)/bad_outline.out)" -ne 1 ] \
 	        || ! grep -q '^FAIL .*signal pins at the outline table.*moved: tap_ack$$' $(FLOW_BUILD)/bad_outline.out; then \
@@ -513,3 +519,17 @@ ci-flow: check-views $(FLOW_BUILD)/3_global.odb check-floorplan check-floorplan-
 	$(PYTHON) scripts/check_flow_logs.py $(FLOW_BUILD)/synth/synth.log $(FLOW_BUILD)/1_floorplan.log \
 	    $(FLOW_BUILD)/2_scan.log $(FLOW_BUILD)/3_global.log $(FLOW_BUILD)/3_global_check_setup.rpt
 
+
+# Bench cycle figures
+# The locked testbench bounds a pass by the 56-lane budget, so the grade's own goals are read from the
+# workload run's FIGURE lines after make bench, and a log one cycle over the pass goal must fail.
+BENCH_LIMITS := $(SIGNOFF_CONFIG:.toml=.limits.toml)
+
+.PHONY: bench-figures bench-figures-bad
+bench-figures:
+	$(PYTHON) scripts/checks/bench_figures.py --limits $(BENCH_LIMITS) $(BENCH_BUILD)/logs/test_workload.log
+
+bench-figures-bad: tests/cases/bench_figures_over.log
+	@if $(PYTHON) scripts/checks/bench_figures.py --limits signoff/murter_rft_fast.limits.toml $<; then \
+	    echo "bench-figures-bad FAIL: a pass of 8,701 cycles was taken"; exit 1; fi
+	@echo "bench-figures-bad PASS: the pass of 8,701 cycles was refused"

@@ -113,6 +113,21 @@ proc track_offset {y} {
   return [expr {fmod(fmod($::flow(sram_met3_origin) - $y, $pitch) + $pitch, $pitch)}]
 }
 
+# SRAMs moved from their release 1.0 places (flow/macro_moves.txt)
+set moves [dict create]
+set moves_file [open $::flow(macro_moves)]
+foreach line [split [read $moves_file] "\n"] {
+  if {[llength $line] == 0 || [string index [lindex $line 0] 0] eq "#"} {
+    continue
+  }
+  lassign $line keyword inst_name shift_x shift_y
+  if {$keyword ne "move" || $shift_y eq ""} {
+    error "floorplan: macro moves line not understood: $line"
+  }
+  dict set moves $inst_name [list $shift_x $shift_y]
+}
+close $moves_file
+
 foreach {name orient x y} $placements {
   if {$orient in {R0 MX MY R180}} {
     set shift [track_offset $y]
@@ -129,6 +144,17 @@ foreach {name orient x y} $placements {
   set inst [$block findInst [lindex $matches 0]]
   if {$x > $west && $x < $east - $sram_width} {
     set x [expr {round(($x - $x0) / $site_width) * $site_width + $x0}]
+  }
+  if {[dict exists $moves [$inst getName]]} {
+    lassign [dict get $moves [$inst getName]] shift_x shift_y
+    set x [expr {$x + $shift_x}]
+    set y [expr {$y + $shift_y}]
+    dict unset moves [$inst getName]
+    set site_offset [expr {($x - $x0) / $site_width}]
+    if {abs($site_offset - round($site_offset)) > 0.001} {
+      error [format "floorplan: moved SRAM %s stands off the site grid by %.3f sites" $name [expr {$site_offset - round($site_offset)}]]
+    }
+    puts [format "floorplan: %s moved by (%.2f, %.2f) um" $name $shift_x $shift_y]
   }
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -158,6 +184,10 @@ foreach {name orient x y} $placements {
   puts [format "floorplan: %-12s %-5s at (%.2f, %.2f) to (%.2f, %.2f)" $name $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+if {[dict size $moves] > 0} {
+  error "floorplan: macro moves name instances that are not SRAMs of this netlist: [dict keys $moves]"
 }
 
 # Pins

@@ -64,6 +64,48 @@ if {$::env(FLOW_STEP) eq "global"} {
 if {$::env(FLOW_STEP) eq "detail"} {
   load_stage 3_spares
   read_constraints
+  source $flow_dir/clocks.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # SRAM read registers beside their pins
+  # A macro data output drives at most 0.0276 pF, so every register that it drives is moved in front of
+  # its pin, just outside the macro, before repair. Left to the placer, the port 1 read registers of
+  # u_tap_sram stood by the engine and their 32 wires ran round the macro through 39 buffers (run 40).
+  set moved_reads 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+      macro_x0 macro_y0 macro_x1 macro_y1
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      set pin_x [expr {$pin_x / double($dbu)}]
+      set pin_y [expr {$pin_y / double($dbu)}]
+      set edges [list [expr {$pin_x - $macro_x0}] [expr {$macro_x1 - $pin_x}] [expr {$pin_y - $macro_y0}] [expr {$macro_y1 - $pin_y}]]
+      set nearest [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+      set target [lindex [list [list [expr {$macro_x0 - 5.0}] $pin_y] [list [expr {$macro_x1 + 5.0}] $pin_y] \
+        [list $pin_x [expr {$macro_y0 - 5.0}]] [list $pin_x [expr {$macro_y1 + 5.0}]]] $nearest]
+      foreach load [$net getITerms] {
+        set register [$load getInst]
+        if {![$load isInputSignal] || [[$register getMaster] findMTerm CLK] eq "NULL"} {
+          continue
+        }
+        if {[manhattan [instance_center $register] $target] > $::flow(tie_margin)} {
+          $register setLocation [expr {int([lindex $target 0] * $dbu)}] [expr {int([lindex $target 1] * $dbu)}]
+          incr moved_reads
+        }
+      }
+    }
+  }
+  puts "place: $moved_reads SRAM read registers moved in front of their pins"
+
   estimate_parasitics -placement
 
   # Input buffers
@@ -83,6 +125,38 @@ if {$::env(FLOW_STEP) eq "detail"} {
 
   # Setup repair with ideal clocks
   repair_timing -setup -skip_pin_swap
+
+  # Tie cells beside their loads
+  # Global placement leaves a tie cell where it fell, however far its loads were drawn (one tie of the
+  # 112-lane grade stood 360 um from its register, and its wire broke the antenna rule, run 39). A tie
+  # more than the tie margin from the centre of its loads is moved there before legalization.
+  set moved_ties 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::flow(tie_cell)} {
+      continue
+    }
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend points [instance_center [$load getInst]]
+        }
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set target [centroid $points]
+    if {[manhattan [instance_center $inst] $target] > $::flow(tie_margin)} {
+      $inst setLocation [expr {int([lindex $target 0] * $dbu)}] [expr {int([lindex $target 1] * $dbu)}]
+      incr moved_ties
+    }
+  }
+  puts "place: $moved_ties tie cells moved beside their loads"
 
   # Legal placement
   set_placement_padding -masters $::flow(padded_cells) -left 1 -right 1

@@ -22,6 +22,7 @@ set ::flow(core_width) 2792.66
 set ::flow(core_height) 1860.48
 set ::flow(die_margin) 10.0
 set ::flow(outline_table) flow/outline.txt
+set ::flow(macro_moves) flow/macro_moves.txt
 set ::flow(channel) 60.0
 set ::flow(tie_margin) 20.0
 # met3 track pitch, and the flat SRAM origin that puts the tracks through the middle of its met3 pins

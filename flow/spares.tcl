@@ -203,17 +203,18 @@ foreach net [$block getNets] {
 set faces {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set data_pins {}
+  set data_pins [dict create]
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
     set pin [box_center [box_um [$iterm getBBox]]]
     add_target $pin
-    if {[regexp {^d(in|out)0\[} [[$iterm getMTerm] getName]]} {
-      lappend data_pins $pin
+    if {[regexp {^d(?:in|out)([01])\[} [[$iterm getMTerm] getName] -> port]} {
+      dict lappend data_pins $port $pin
     }
   }
-  if {[llength $data_pins]} {
-    lappend faces [list [$inst getName] [box_um [$inst getBBox]] $data_pins]
+  # Port 1 reads only on u_tap_sram, whose dout1 pins face the north channel
+  dict for {port pins} $data_pins {
+    lappend faces [list [$inst getName] $port [box_um [$inst getBBox]] $pins]
   }
 }
 puts [format "spares: %d target bins of %.0f um from the cells, pins, SRAM pins and %d points on the routes of %d long connections" \
@@ -384,7 +385,7 @@ foreach unit [dict get $plan units] {
 # SRAM data pins
 # The face cluster stands in front of the middle of the data pins, past the soft strip.
 foreach face $faces {
-  lassign $face name box pins
+  lassign $face name port box pins
   set xs [lmap pin $pins {lindex $pin 0}]
   set ys [lmap pin $pins {lindex $pin 1}]
   set x0 [tcl::mathfunc::min {*}$xs]
@@ -402,7 +403,11 @@ foreach face $faces {
   }
   set site [nearest_candidate [list $x $y]]
   if {[site_within $site $near]} continue
-  add_site [string range [lindex [split $name .] 0] 2 end] $site "the data pins of $name"
+  set site_name [string range [lindex [split $name .] 0] 2 end]
+  if {$port == 1} {
+    set site_name ${site_name}_read
+  }
+  add_site $site_name $site "the port $port data pins of $name"
 }
 
 # Clock gates

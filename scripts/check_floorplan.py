@@ -159,10 +159,11 @@ def short_name(name):
     return match.group(1) if match else name
 
 
-def check_floorplan(design, sizes, lef_pins, settings, checker, final=False):
+def check_floorplan(design, sizes, lef_pins, settings, checker, final=False, target=None):
     channel = float(settings["channel"])
     margin = float(settings["tie_margin"])
-    target = float(settings["utilization"]) * 100
+    if target is None:
+        target = float(settings["utilization"]) * 100
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 2.72)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -180,7 +181,7 @@ def check_floorplan(design, sizes, lef_pins, settings, checker, final=False):
         print("note: utilization %.1f%% is not judged on a final DEF, whose fill covers the core" % utilization)
     else:
         checker.check(abs(utilization - target) <= 2.0,
-                      "utilization %.1f%% is within 2 points of %.0f%% (cells and SRAMs over the core, taps left out)" % (utilization, target))
+                      "utilization %.1f%% is within 2 points of %.1f%% (cells and SRAMs over the core, taps left out)" % (utilization, target))
     width, height = core[2] - core[0], core[3] - core[1]
     checker.check(1.4 <= width / height <= 1.6, "core %.1f x %.1f um has an aspect of %.2f:1" % (width, height, width / height))
 
@@ -355,8 +356,25 @@ def check_chains(design, settings, checker):
     checker.check(len(seen) == len(scan_flops), "every scan flop is on exactly one chain (%d of %d)" % (len(seen), len(scan_flops)))
 
 
-def check_outline(design, path, checker):
-    """The die, SRAM places and signal pins equal the outline table's, to the nanometre."""
+def read_moves(path, checker):
+    """SRAM shifts from the outline table's places, by instance name."""
+    moves = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            understood = fields[0] == "move" and len(fields) == 4
+            checker.check(understood, "macro moves line understood: %s" % line.strip())
+            if understood:
+                moves[fields[1]] = (float(fields[2]), float(fields[3]))
+    return moves
+
+
+def check_outline(design, path, checker, moves=None):
+    """The die, SRAM places and signal pins equal the outline table's, to the nanometre. An SRAM
+    that the moves name stands exactly that far from its table place."""
+    moves = moves or {}
     die, macros, pins = None, {}, {}
     with open(path) as handle:
         for line in handle:
@@ -377,13 +395,20 @@ def check_outline(design, path, checker):
 
     checker.check(die is not None and same(design["die"], die),
                   "die %s as in the outline table (%s)" % (design["die"], die))
+    for name, (dx, dy) in sorted(moves.items()):
+        checker.check(name in macros, "moved SRAM %s is in the outline table" % name)
+        if name in macros:
+            x, y, orient = macros[name]
+            macros[name] = (round(x + dx, 3), round(y + dy, 3), orient)
+            print("note: %s is placed (%.2f, %.2f) um from its outline table place" % (name, dx, dy))
     moved = []
     for name, (x, y, orient) in sorted(macros.items()):
         comp = design["components"].get(name)
         if not comp or comp["x"] is None or not same((comp["x"], comp["y"]), (x, y)) or comp["orient"] != orient:
             moved.append(name)
-    checker.check(macros and not moved, "%d SRAMs at the outline table's places%s" %
-                  (len(macros), "" if not moved else ", moved: %s" % " ".join(moved)))
+    checker.check(macros and not moved, "%d SRAMs at the outline table's places%s%s" %
+                  (len(macros), " with the listed moves" if moves else "",
+                   "" if not moved else ", moved: %s" % " ".join(moved)))
     moved = []
     for name, (layer, rect) in sorted(pins.items()):
         pin = design["pins"].get(name)
@@ -403,6 +428,9 @@ def main():
                         help="the DEF is a final layout: every rule but the utilization, which fill makes meaningless")
     parser.add_argument("--lef", required=True, help="SRAM LEF used by the flow")
     parser.add_argument("--outline", help="outline table whose die, SRAM places and pins the layout keeps")
+    parser.add_argument("--moves", help="SRAM shifts from the outline table's places (flow/macro_moves.txt)")
+    parser.add_argument("--utilization", type=float,
+                        help="planned utilization in percent, in place of the settings' sizing figure")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--cell-lef", default=os.path.join(os.environ.get("PDK_ROOT", ""), "sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"))
     options = parser.parse_args()
@@ -411,11 +439,12 @@ def main():
     sizes, lef_pins = read_lef_sizes([options.cell_lef, options.lef])
     checker = Checker()
     design = read_def(options.def_file)
-    boxes, core = check_floorplan(design, sizes, lef_pins, settings, checker, options.final)
+    boxes, core = check_floorplan(design, sizes, lef_pins, settings, checker, options.final, options.utilization)
     check_pins(design, boxes, settings, checker)
     check_layers(design, settings, checker)
     if options.outline:
-        check_outline(design, options.outline, checker)
+        check_outline(design, options.outline, checker,
+                      read_moves(options.moves, checker) if options.moves else None)
     if options.stitched:
         check_chains(read_def(options.stitched), settings, checker)
     print("floorplan check: %s (%d failed)" % ("FAIL" if checker.failures else "PASS", checker.failures))
