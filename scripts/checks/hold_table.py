@@ -16,7 +16,9 @@ through the buffer, so each pair is a path through it. A pair's class:
   only if the func mode does not reach it from the buffer (then it is one clock).
 
 An input of a combinational cell whose arcs case analysis cuts in one mode (a reset bypass mux) ends the
-search there; it is passed over in that mode when the buffer has a class in the other mode.
+search there; it is passed over in that mode when the buffer has a class in the other mode. A cell output
+that drives nothing (the router's antenna load buffers) ends a branch, which is passed over when the
+buffer has a class through another.
 
 A buffer with pairs of several classes is counted once, in a row of its own for that combination. A load
 that is none of these endpoints, a register endpoint with no clocked or port startpoint, a clock pair
@@ -155,10 +157,13 @@ def attribute(func, shift):
         func_registers = {pin for kind, pin, clocks in func["loads"][buffer]
                           if kind.startswith("register:") and kind.split(":", 1)[1] not in SCAN_PINS}
         blocked = []
+        dangling = []
         for mode, data in (("func", func), ("shift", shift)):
             for kind, pin, clocks in data["loads"][buffer]:
                 if kind.startswith("blocked:"):
                     blocked.append(f"{pin} ({kind.split(':', 1)[1]}) ends every path in {mode} mode")
+                elif kind.startswith("dangling:"):
+                    dangling.append(f"its paths end at {pin} ({kind.split(':', 1)[1]}), which drives nothing")
                 elif kind == "gate_enable":
                     classes.add("gate_enable")
                 elif kind == "output_port":
@@ -178,6 +183,8 @@ def attribute(func, shift):
                     problems.append(f"load {pin} ({what}) is no register data or scan pin, SRAM pin or output port")
         if blocked and not classes:
             problems.extend(blocked)
+        if dangling and not classes:
+            problems.extend(dangling)
         if not func["loads"][buffer] and not shift["loads"][buffer]:
             problems.append("reaches no timing endpoint (only antenna diodes or nothing on its output)")
         result[buffer] = (frozenset(classes), tuple(sorted(set(problems))))

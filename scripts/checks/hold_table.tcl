@@ -136,6 +136,9 @@ foreach {inst area} $hold_buffers {
           set kind register:$port
         } elseif {[dict exists $gate_enables $full]} {
           set kind gate_enable
+        } elseif {[get_property $pin direction] eq "output"} {
+          # A cell output that drives nothing, such as the router's antenna load buffers
+          set kind dangling:$ref/$port
         } elseif {[get_property $pin direction] eq "input" && ![dict exists $register_cells [get_full_name $cell]]} {
           # An input whose arcs case analysis cuts in this mode, such as a reset bypass mux's
           set kind blocked:$ref/$port
