@@ -163,6 +163,13 @@ Window start
   first window after reset that begins on the first beat has start index 0.
   Beats without cap_start outside a window are ignored, except for the index.
 
+  A cap_start beat that would open a window and is sampled on the reset edge
+  of rst_dsp_n (Window end) or on an earlier edge opens it, and the reset then
+  ends it as lost with cause 00: lost_count counts it and the tag shows the
+  beat's start index, 1 and 00. No tap is written for it. From the edge after
+  the reset edge the block is not ready, and a cap_start is ignored until it
+  is ready again after the release (Resets).
+
 Window end
   The window is complete at its 1,024th beat. It is lost, and ends at once,
   when any of these comes first:
@@ -172,9 +179,18 @@ Window end
   * a beat inside the window with cap_start at 1 (an early start),
   * rst_dsp_n asserted while the window is open.
 
+  We call the first clk_sym edge on which the clk_sym side sees rst_dsp_n
+  asserted the reset edge (Loss cause, code 00). A window whose 1,024th beat
+  is sampled before the reset edge is complete: it is counted in window_count
+  and tagged with last_lost 0 and last_cause 00. The reset then abandons its
+  burst, so no pass runs, no tap is written and burst_count keeps its value.
+  A 1,024th beat sampled on the reset edge or later belongs to a window lost
+  with cause 00.
+
 Window while busy
   A cap_start beat while the block is busy (from the window start to the end of
-  its burst, see below) is a lost window at once. It is not stored, and it does
+  its burst, or of an abandoned burst's last transfer, see Burst) is a lost
+  window at once. It is not stored, and it does
   not disturb the burst in progress. An early start is therefore counted as two
   lost windows: the one it cuts short and its own.
 
@@ -225,7 +241,8 @@ Loss cause
   side sees rst_dsp_n asserted, else 01 if cap_valid is 0, else 10.
 
 A cap_start while the block is not ready (during and just after a reset, see
-Resets) is ignored. It opens no window and is not counted.
+Resets) is ignored. It opens no window and is not counted. For rst_dsp_n, not
+ready begins on the clk_sym edge after the reset edge.
 
 Burst
 -----
@@ -252,10 +269,22 @@ the gap or the early cap_start, because that edge registers the port, but no
 request rises on a later edge. With pass_count 0 the writeback
 writes back the burst-time taps unchanged.
 
-The block is busy from the window start until the burst ends or is abandoned.
-A cap_start at least 16 clk_sym cycles after the end (or after the abandoned
-burst's last transfer has completed and tap_ack is low) is taken. A cap_start
-before tap_ack rises for the last write is a window while busy.
+The block is busy from the window start until the burst ends. An abandoned
+burst keeps the block busy until its last tap transfer is over: the block is
+free again on the first clk_sym edge after the abandoning edge on which
+tap_req is low and tap_ack is sampled low. A cap_start sampled on that edge or
+earlier is a window while busy (cause 11), and one sampled on a later edge is
+taken and its burst runs in full. For example, with a read in flight whose
+tap_ack is sampled high 4 edges after a gap, tap_req falls on the next edge,
+and a canceller that lowers tap_ack at once is sampled low 7 edges after the
+gap, so a cap_start from the eighth edge on opens a window. A canceller that
+holds tap_ack high keeps the block busy as long. After a burst that ends
+normally, a cap_start at least 16 clk_sym cycles after the end is taken, and
+one before tap_ack rises for the last write is a window while busy.
+
+The three rules above for the reset edge and for the end of an abandoned
+burst are stated from release 2.0 on. Release 1.4 behaves the same, and its
+text left them open.
 
 Throughput. Every pass runs the same fixed schedule, whose length depends on
 the grade:
@@ -421,7 +450,8 @@ out and first in.
      - busy
      - read
      - 0
-     - a burst is in progress
+     - a burst is in progress, or an abandoned burst's last tap transfer has
+       not yet ended
    * - 67:66
      - last_cause
      - read

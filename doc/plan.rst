@@ -787,7 +787,10 @@ follows, counted in cycles from the cycle that issues the symbol:
    * - 12
      - r(n) x(n-k) registered in every lane
    * - 13
-     - added into the lane's 24-bit gradient
+     - added into the low 12 bits of the lane's gradient
+   * - 14
+     - the low half's carry and the product's sign added into the high 12
+       bits
 
 The residual reaches the lanes 8 symbols after the history took symbol n, so
 the history is 8 symbols deeper than the taps (DELAY 8, against 4 at 56
@@ -798,12 +801,19 @@ seven lanes (12 bits each), so no residual bit has more than 16 loads on one
 net. The control bits (load, shift, gradient valid and add) are copied per
 group in the same way.
 
-The accumulator loop is the same as at 56 lanes: the correlation is
-registered, and the loop is a 12-bit carry chain for the low half, a select of
-the high half plus zero or plus or minus one, and the shift, add and hold mux.
-At 56 lanes the loop was timed as one cycle but taken every other cycle; now
-it is taken in every cycle of the stream, which doubles the engine's
-switching power during the passes but leaves its timing unchanged.
+At 56 lanes the accumulator loop is one cycle of a 12-bit carry chain for the
+low half, a select of the high half plus zero or plus or minus one, and the
+shift, add and hold mux, and the two taps of a lane take it in turn. With one
+tap a lane the loop is taken in every cycle. Synthesis of that loop shared the
+high half's increment and decrement in one adder behind the low half's carry,
+which made a 24-bit chain of 14.2 ns at ideal clocks, 2.9 ns over the cycle.
+The grade therefore splits the add: the low half adds the correlation, and
+its carry and the correlation's sign are held in a 2-bit register that the
+high half adds one cycle later. No carry then crosses all 24 bits in one
+cycle, and the drain takes one more cycle so that the last carry lands before
+the update reads the gradient.
+The engine's switching power during the passes about doubles, because
+every lane now works in every cycle.
 
 Tap memory and update
 ~~~~~~~~~~~~~~~~~~~~~
@@ -856,18 +866,19 @@ Where a pass goes
      - 2,056
    * - drain into the accumulators
      - 2
-     - 2
+     - 3
    * - tap update
      - 116
      - 61
    * - a pair
      - 4,222
-     - 2,119
+     - 2,120
    * - a pass of four pairs
      - 16,888
-     - 8,476
+     - 8,480
 
-The window's end reaches clk_dsp through the synchronizers and the
+The 56-lane block built from this tree has the same load and update, so its
+pair takes 4,167 cycles. The window's end reaches clk_dsp through the synchronizers and the
 configuration handshake, and the engine's done goes back to the writeback in
 clk_sym. These add about 20 cycles to a one-pass burst, which the testbench
 counts in its pass figure, so we expect about 8,500 cycles against the 8,700
