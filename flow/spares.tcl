@@ -137,7 +137,24 @@ proc blocked_point {point} {
   return 0
 }
 
+# A point inside an SRAM, moved just past the macro's nearest edge
+proc macro_edge_point {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {![inside $point $box]} continue
+    set gaps [list [expr {$x - $x0}] [expr {$x1 - $x}] [expr {$y - $y0}] [expr {$y1 - $y}]]
+    set nearest [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    return [lindex [list [list [expr {$x0 - 5.0}] $y] [list [expr {$x1 + 5.0}] $y] \
+      [list $x [expr {$y0 - 5.0}]] [list $x [expr {$y1 + 5.0}]]] $nearest]
+  }
+  return $point
+}
+
 # Both L-shaped routes between two points, outside the SRAMs and hard blockages
+# A route across an SRAM goes round it, so its points inside the macro count at the macro's nearest
+# edge. Counted only outside, the channels beside u_tap_sram got no cluster, and the buffers that
+# repair later put there on port 1's nets stood up to 213 um from one (runs 40 and 41).
 set route_points 0
 proc add_route {from to} {
   global bin route_points
@@ -146,8 +163,8 @@ proc add_route {from to} {
       set steps [expr {int([distance $start $end] / $bin)}]
       for {set step 1} {$step <= $steps} {incr step} {
         set t [expr {double($step) / $steps}]
-        set point [list [expr {[lindex $start 0] + $t * ([lindex $end 0] - [lindex $start 0])}] \
-          [expr {[lindex $start 1] + $t * ([lindex $end 1] - [lindex $start 1])}]]
+        set point [macro_edge_point [list [expr {[lindex $start 0] + $t * ([lindex $end 0] - [lindex $start 0])}] \
+          [expr {[lindex $start 1] + $t * ([lindex $end 1] - [lindex $start 1])}]]]
         if {![blocked_point $point]} {
           add_target $point
           incr route_points
