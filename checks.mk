@@ -245,10 +245,10 @@ hold-table-class-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl 
 # Every step runs even after a failure, so one landing shows all that is broken.
 # The last line is the count of steps that passed and failed.
 CI_BUILD := build/ci
-CI_STEPS := model-test check-views signoff-function bench bench-gates bench-bad ci-flow equiv-ci signoff-early xcheck \
-    ci-scan-capture ci-spares eco-bench eco-bench-cause eco-signoff-function
+CI_STEPS := model-test check-views design-fast-check signoff-function signoff-function-base bench bench-figures \
+    bench-gates bench-meet bench-bad cause-mutants xcheck ci-flow equiv-ci signoff-early ci-scan-capture ci-spares
 
-.PHONY: ci ci-scan-capture ci-spares model-test signoff-function eco-signoff-function signoff-early $(addprefix ci-step-,$(CI_STEPS))
+.PHONY: ci ci-scan-capture ci-spares model-test design-fast-check signoff-function signoff-function-base signoff-early
 
 # Scan capture on the detailed placement that signoff-early reads, and its failing copy
 ci-scan-capture: $(FLOW_BUILD)/4_detail.odb
@@ -263,16 +263,36 @@ ci-spares: $(FLOW_BUILD)/4_detail.odb
 model-test:
 	$(PYTHON) tests/test_model.py
 
-signoff-function:
-	signoff run signoff/murter_rft.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
+# The grade's design file is design.json with the grade's lane count, so the two must not drift apart
+DESIGN_FAST ?= design_fast.json
+DESIGN_FAST_DEFINES := RFT_LANES=112
 
-# Release 1.4's function: the patched sources with the patched testbench and the loss cause bench
-eco-signoff-function: eco-sources
-	signoff run signoff/murter_rft_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/eco_signoff_function
+design-fast-check: design.json $(DESIGN_FAST)
+	@$(PYTHON) -c "import json, sys; \
+	    base = json.load(open('design.json')); fast = json.load(open('$(DESIGN_FAST)')); \
+	    defines = fast.pop('defines', None); base.pop('defines', None); \
+	    faults = ['differs from design.json in ' + key for key in sorted(set(base) | set(fast)) if base.get(key) != fast.get(key)]; \
+	    faults += [] if defines == '$(DESIGN_FAST_DEFINES)'.split() else ['has the defines ' + json.dumps(defines)]; \
+	    print('design-fast-check ' + ('FAIL: $(DESIGN_FAST) ' + ', '.join(faults) if faults else 'PASS: design.json with $(DESIGN_FAST_DEFINES)')); \
+	    sys.exit(1 if faults else 0)"
+
+# Function groups of the grade's configuration
+# SIGNOFF_JOBS=N bounds the cores that the sign-off command takes, which is otherwise its own choice.
+SIGNOFF_JOBS ?=
+SIGNOFF_CORES := $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function
+
+# The locked testbench and the loss cause bench at 56 lanes
+signoff-function-base:
+	signoff run signoff/murter_rft.toml $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_BUILD)/signoff_function_base
+	$(MAKE) --no-print-directory bench-cause bench-cause-4state GRADE=base
 
 # The tap rule needs legal places, so the early run reads the detailed placement, not the global one.
 signoff-early: $(FLOW_BUILD)/4_detail.odb
-	signoff run signoff/murter_rft.toml --early $(FLOW_BUILD)/4_detail.def --out $(CI_BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_CORES) -D flow=$(FLOW_BUILD) --early $(FLOW_BUILD)/4_detail.def \
+	    --out $(CI_BUILD)/signoff_early
 
 ci:
 	@mkdir -p $(CI_BUILD)
@@ -289,26 +309,26 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off
-# Rebuilds release 1.3's layout from the sources to GDS and release 1.4's metal-only change on it, runs the
-# sign-off command on both, and then the project's own checks of what the command does not measure on the
-# changed layout. Each step runs even after a failure.
-SIGNOFF_STEPS := signoff-run metal-signoff-run metal-check-xcheck metal-check-scan-shift metal-check-scan-capture \
-    metal-check-clock-report metal-check-hold-table metal-check-floorplan metal-check-spare-check metal-check-power-spell \
-    mask-table
+# Builds the grade's layout from the sources to GDS, runs the sign-off command on it, and then the project's
+# own checks of what the command does not measure. Each step runs even after a failure, and every check reads
+# the final stage of FLOW_BUILD.
+SIGNOFF_STEPS := signoff-run xcheck scan-shift scan-capture clock-report hold-table check-floorplan spare-check \
+    power-spell
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-run
 
 signoff-run: final
-	signoff run signoff/murter_rft.toml $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS)
 
 signoff:
 	@mkdir -p build
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step > build/$$step.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$step SCAN_STAGE=$(FINAL_STAGE) CHECK_STAGE=$(FINAL_STAGE) \
+	        > build/$$step.log 2>&1; then \
 	        passed=$$((passed + 1)); echo "PASS $$step"; tail -3 build/$$step.log; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL $$step"; tail -25 build/$$step.log; \
@@ -319,19 +339,19 @@ signoff:
 
 # Mask comparison of a metal-only change
 # The layouts are read, never made, so that a check cannot start the flow. Layers at li1 and below and the
-# markers are always frozen, and MASK_FROZEN_EXTRA adds the metals that the change must leave alone.
-ECO_BUILD ?= build/eco
-MASK_BASE ?= $(FLOW_BUILD)/final/$(TOP).gds
-MASK_NEW ?= $(ECO_BUILD)/flow/final/$(TOP).gds
+# markers are always frozen, and MASK_FROZEN_EXTRA adds the metals that the change must leave alone. The
+# base is the GDS beside the fix's base DEF (eco.mk), else the grade's final layout.
+MASK_BASE ?= $(if $(METAL_BASE_DEF),$(METAL_BASE_DEF:.def=.gds),$(FLOW_BUILD)/final/$(TOP).gds)
+MASK_NEW ?= $(METAL_FLOW)/final/$(TOP).gds
 MASK_FROZEN_EXTRA ?= met4,via4,met5
 MASK_TABLE := $(PYTHON) scripts/checks/mask_table.py --threads 4 --also-frozen=$(MASK_FROZEN_EXTRA)
 MASK_BAD := $(CHECKS_BUILD)/mask_bad
 
 .PHONY: mask-table mask-table-bad
 
-mask-table: scripts/checks/mask_table.py
-	@mkdir -p $(CHECKS_BUILD)
-	$(MASK_TABLE) --base $(MASK_BASE) --new $(MASK_NEW) --out $(CHECKS_BUILD)/mask_table.rst
+mask-table: metal-parameters scripts/checks/mask_table.py
+	@mkdir -p $(METAL_CHECKS_BUILD)
+	$(MASK_TABLE) --base $(MASK_BASE) --new $(MASK_NEW) --out $(METAL_CHECKS_BUILD)/mask_table.rst
 
 # One spare cell moved by a site must fail on the base layers that it changed, with exit 1 and a table.
 mask-table-bad: scripts/checks/mask_table.py tests/cases/gds_move_cell.py

@@ -11,6 +11,28 @@ release is named by one commit on the main branch, since the repository
 carries no tags, and each can be built again from a clean checkout of that
 commit.
 
+Rebuilding releases 1.0 to 1.4
+------------------------------
+
+The tree now builds release 2.0. A build of its sources at either lane count
+is a new layout and not that of any earlier release, and the tree no longer
+applies the metal-only change that made release 1.4. Releases 1.0 to 1.4 are
+therefore rebuilt from their own release commits, never from the current
+tree:
+
+1. Clone the repository into a new folder and check out the release commit
+   named in the table below, for example ``git checkout 3f596be`` for
+   release 1.4.
+2. With an empty ``build/``, run that commit's sign-off target from the
+   table, which is ``make signoff`` for every release but 1.1 (``make
+   eco-signoff``). It uses the configuration, flow and checks with which the
+   release was signed off.
+3. Write the hand-off views with the target that the table names.
+
+Note that release 1.4's ``make signoff`` first builds release 1.3's layout
+from the sources to GDS and signs it off, and only then makes the metal-only
+change on it and signs that off, so it takes about as long as two layout runs.
+
 Building an earlier release
 ---------------------------
 

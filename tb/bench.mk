@@ -348,3 +348,66 @@ bench-cause-4state: cause-table-check $(CAUSE_SRAM_COPY) $(RTL_FILES) $(CAUSE_FI
 	else \
 	    echo "bench-cause-4state FAIL: see $(CAUSE_4STATE_LOGS)"; exit 1; \
 	fi
+
+# Loss cause mutants
+# Each tests/cases/cause_mutant_*.patch breaks one part of the loss cause logic. The cause bench runs in
+# four states on a copy of the RTL with the mutant in it, and the testbench too where the cause bench
+# passes, and one run must end BENCH FAIL. The unbroken copy runs first and must pass both, so that a
+# failing bench kills no mutant. A patch that does not apply, or a run without a verdict, fails the target.
+CAUSE_MUTANTS := $(sort $(wildcard tests/cases/cause_mutant_*.patch))
+CAUSE_MUTANT_BUILD := $(BENCH_BUILD)/cause_mutants
+
+.PHONY: cause-mutants
+
+cause-mutants: $(CAUSE_MUTANTS) $(RTL_FILES) $(CAUSE_FILES) $(BENCH_FILES) $(BENCH_VECTORS)
+	@test -n "$(CAUSE_MUTANTS)" || { echo "cause-mutants FAIL: no mutant in tests/cases"; exit 1; }
+	@rm -rf $(CAUSE_MUTANT_BUILD)
+	@failed=0; killed=0; \
+	for name in unbroken $(notdir $(CAUSE_MUTANTS:.patch=)); do \
+	    build=$(CAUSE_MUTANT_BUILD)/$$name; \
+	    mkdir -p $$build/rtl; \
+	    cp $(RTL_FILES) $$build/rtl/; \
+	    if [ $$name != unbroken ] && ! patch -s -p1 --no-backup-if-mismatch -d $$build < tests/cases/$$name.patch; then \
+	        echo "cause-mutants FAIL: $$name does not apply"; failed=1; continue; \
+	    fi; \
+	    rtl="$(addprefix $$build/rtl/,$(notdir $(RTL_FILES)))"; \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory bench-cause-4state CAUSE_BUILD=$$build/cause RTL_FILES="$$rtl" > $$build/cause.log 2>&1; \
+	    if [ $$name = unbroken ] || ! grep -q '^BENCH FAIL' $$build/cause/4state/*.log 2>/dev/null; then \
+	        $(MAKE) --no-print-directory bench-4state BENCH_BUILD=$$build/tb RTL_FILES="$$rtl" > $$build/bench.log 2>&1; \
+	    fi; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    killers=""; unjudged=""; first=""; runs=0; passed=0; \
+	    for log in $$build/cause/4state/*.log $$build/tb/4state/*.log; do \
+	        [ -f $$log ] || continue; \
+	        runs=$$((runs + 1)); \
+	        run=$$(basename $$(dirname $$(dirname $$log))):$$(basename $$log .log); \
+	        verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
+	        case "$$verdict" in \
+	            "BENCH PASS") passed=$$((passed + 1)); ;; \
+	            "BENCH FAIL"*) killers="$$killers $$run"; \
+	                [ -n "$$first" ] || first=$$(grep -m 1 '^ERROR' $$log | cut -c1-220); ;; \
+	            *) unjudged="$$unjudged $$run"; ;; \
+	        esac; \
+	    done; \
+	    if [ $$name = unbroken ]; then \
+	        if [ -n "$$killers$$unjudged" ] || [ $$runs -ne $(words $(CAUSE_RUNS) $(BENCH_RUNS)) ]; then \
+	            tail -n 5 $$build/cause.log $$build/bench.log; \
+	            echo "cause-mutants FAIL: the unbroken RTL passed $$passed of $(words $(CAUSE_RUNS) $(BENCH_RUNS)) runs,$${killers:+ failed$$killers}$${unjudged:+ no verdict$$unjudged}"; \
+	            exit 1; \
+	        fi; \
+	        echo "cause-mutants: the unbroken RTL passed $$runs runs in $$seconds s"; \
+	    elif [ -n "$$unjudged" ]; then \
+	        echo "cause-mutants FAIL: $$name left runs without a verdict:$$unjudged"; failed=1; \
+	    elif [ -n "$$killers" ]; then \
+	        echo "cause-mutants: $$name killed in $$seconds s by$$killers"; echo "  $$first"; \
+	        killed=$$((killed + 1)); \
+	    else \
+	        echo "cause-mutants FAIL: $$name survived every run ($$seconds s)"; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then \
+	    echo "cause-mutants PASS: $$killed of $(words $(CAUSE_MUTANTS)) mutants killed"; \
+	else \
+	    echo "cause-mutants FAIL: $$killed of $(words $(CAUSE_MUTANTS)) mutants killed"; exit 1; \
+	fi

@@ -1,5 +1,4 @@
-# Sign-off settings shared by release 1.3's layout and the metal-only change on it
-include = "signoff/murter_rft.limits.toml"
+# Sign-off settings of both lane counts. Each configuration includes its own limits beside this file.
 patience = 3
 
 # clk_sym and clk_dsp come from one PLL, rising edges aligned every 48 ns
@@ -36,8 +35,8 @@ output_ns = [0.0, 16.0]
 # The macro asks 0.04 ns at its address and mask pins, which no cell of the kit meets at any load.
 # The SDC holds them to the block-wide 0.5 ns, which a buf_4 beside the macro meets at ss.
 [[timing.macro_pin]]
-name = ["*.u_macro/addr0", "*.u_macro/wmask0"]
-reason = "the macro's 0.04 ns limit on addr0 and wmask0 is below any driver of the kit; the SDC's 0.5 ns holds them"
+name = ["*.u_macro/addr0", "*.u_macro/wmask0", "*.u_macro/addr1"]
+reason = "the macro's 0.04 ns limit on addr0, wmask0 and addr1 is below any driver of the kit; the SDC's 0.5 ns holds them"
 
 # The chip grid meets ours at the met5 strap ends on the west and east edges.
 # Feed points written by scripts/power_sources.py from the final DEF.
@@ -163,6 +162,11 @@ scheme = "qualified"
 from = ["u_ring.cfg_step", "u_ring.cfg_passes", "u_ring.cfg_next_step"]
 reason = "the configuration copy is held from the request until it falls, and clk_dsp takes it after the synchronized acknowledge"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.tag_cause"]
+reason = "the loss cause is held in clk_sym with the tag and loaded into the ring when the synchronized tag toggle changes"
+
 # The reset-state chains (u_sync_sym_reset, u_sync_dsp_reset_sym, u_sync_dsp_reset, u_sync_sym_reset_dsp)
 # take a synchronized reset of clk_sym or clk_dsp, which are related and timed together, so in func
 # they are timed paths and need no entry. In shift the bypass makes them reset-port paths (below).
@@ -187,9 +191,3 @@ reason = "in shift the synchronizers are bypassed and the ports clear the regist
 [[retimed]]
 registers = ["u_engine.lane_group*", "u_engine.tree*"]
 reason = "synthesis moves the lanes' product and correlation selects and the adder tree's first level across their registers; the equivalence checker proves the synthesized netlist equal to the RTL, and the equiv check the final netlist equal to it"
-
-# Release 1.2 stops the clocks between bursts, and the workload, which is mostly bursts, must cost no
-# more than on the baseline layout of the same function with release 1.1's gates (run 20)
-[[goal]]
-figure = "power_mw"
-max = 120.04
