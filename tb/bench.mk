@@ -5,9 +5,11 @@ BENCH_BUILD ?= build/tb/$(GRADE)
 BENCH_THREADS ?= 3
 BENCH_PERIOD_NS ?= 12
 BENCH_SOURCES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/murter_rft_tb.sv
-# The clock gate check and the capture shadow reach into the design by hierarchical names, which
-# sign-off's own runs of the bench do not allow, so only these builds bind them in.
-BENCH_FILES := $(BENCH_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_murter_rft_tb.sv tb/rft_capture_shadow.sv
+# The clock gate check, the capture shadow and the tap SRAM's port check reach into the design by
+# hierarchical names or a bind, which sign-off's own runs of the bench do not allow, so only these
+# builds bind them in.
+BENCH_FILES := $(BENCH_SOURCES) tb/rft_gate_monitor.sv tb/rft_gate_bind_murter_rft_tb.sv tb/rft_capture_shadow.sv \
+    tb/rft_tap_port_check.sv
 # A layout's netlist runs the bench with the idle dump in place of the monitor
 BENCH_DUMP_FILES := $(BENCH_SOURCES) tb/rft_burst_phases.sv tb/rft_idle_dump.sv
 BENCH_VECTORS := $(wildcard tests/cases/*.hex)
