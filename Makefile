@@ -47,6 +47,7 @@ all: place
 include tools/tools.mk
 -include tb/bench.mk
 -include tb/meet.mk
+-include tb/tap_port.mk
 -include tools/sim.mk
 -include tools/equiv.mk
 -include tools/xcheck.mk
@@ -146,7 +147,7 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_route.inputs
 # with a stamp of the DEF it judged. The ECO takes them only when that DEF is the routed layout it
 # starts from.
 SIGNOFF_SPEF ?= $(FLOW_BUILD)/signoff_spef
-SIGNOFF_OUT ?= build/signoff/murter_rft
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_SPEF_FILES := $(addprefix $(SIGNOFF_SPEF)/,layout.sha256 antenna.rpt \
     ss_100C_1v60.spef tt_025C_1v80.spef ff_n40C_1v95.spef)
 signoff-spef:
@@ -228,7 +229,7 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/stream_gds.py
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, from an SDC without driving cells.
-HANDOFF := build/handoff
+HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SDC := $(HANDOFF)/$(TOP).views.sdc
 corner_lib_ss := ss_100C_1v60
@@ -428,6 +429,41 @@ power-spell: $(SPELL_ACTIVITY) flow/power_breakdown.tcl scripts/power_breakdown.
 	$(call power_breakdown_run,$(SPELL_ACTIVITY),spell_middle,--baseline-mw $(POWER_SPELL_BASELINE_MW) \
 	    --max-percent $(POWER_SPELL_MAX_PERCENT))
 	@echo "power-spell: the middle stretch is $$(cat $(POWER_BUILD)/spell_times.txt) ps of the run"
+
+# Energy of the eight-pass burst
+# The same power run, counted from the start beat and from the burst end, gives the activity of the
+# burst alone (scripts/saif_window.py), and its mean power at tt times its length is the burst's energy.
+# Registers without reset are unknown until their first load in the burst, and are taken as static
+# until then.
+BURST_ACTIVITY := $(POWER_BUILD)/burst_activity.tcl
+
+$(BURST_ACTIVITY): $(SPELL_START_LOG) scripts/saif_window.py
+	@from=$$(sed -n 's/^POWER BURST from the start beat at \([0-9.]*\) ns.*/\1/p' $<); \
+	    to=$$(sed -n 's/^POWER BURST END at \([0-9.]*\) ns.*/\1/p' $<); \
+	    if [ -z "$$from" ] || [ -z "$$to" ]; then echo "power-burst FAIL: no burst lines in $<"; exit 1; fi; \
+	    from=$$(awk -v t=$$from 'BEGIN { printf "%d", t * 1000 }'); to=$$(awk -v t=$$to 'BEGIN { printf "%d", t * 1000 }'); \
+	    echo "$$from $$to" > $(POWER_BUILD)/burst_times.txt; \
+	    echo "power-burst: counting activity from $$from ps and from $$to ps"; \
+	    ( $(call power_run,$(FINAL)/$(TOP).v,$(POWER_BUILD)/burst_from_start.log,$(POWER_IDLE_US),$(call power_activity,$(POWER_BUILD)/burst_from_start.saif,$$from)) ) & \
+	    ( $(call power_run,$(FINAL)/$(TOP).v,$(POWER_BUILD)/burst_from_end.log,$(POWER_IDLE_US),$(call power_activity,$(POWER_BUILD)/burst_from_end.saif,$$to)) ) & \
+	    wait; \
+	    for run in burst_from_start burst_from_end; do \
+	        grep -q '^POWER RUN PASS' $(POWER_BUILD)/$$run.log || { echo "power-burst FAIL: $$run did not pass"; exit 1; }; \
+	        test -s $(POWER_BUILD)/$$run.saif || { echo "power-burst FAIL: $$run wrote no activity"; exit 1; }; \
+	    done
+	$(PYTHON) scripts/saif_window.py --from-start $(POWER_BUILD)/burst_from_start.saif \
+	    --from-end $(POWER_BUILD)/burst_from_end.saif --allow-unknown --out $@
+
+.PHONY: power-burst
+power-burst: $(BURST_ACTIVITY) flow/power_breakdown.tcl scripts/power_breakdown.py
+	@for file in $(FLOW_BUILD)/$(FINAL_STAGE).odb $(FLOW_BUILD)/$(FINAL_STAGE)_tt.spef; do \
+	    test -f $$file || { echo "power-burst FAIL: $$file is missing"; exit 1; }; done
+	@grep '^POWER BURST' $(SPELL_START_LOG)
+	$(call power_breakdown_run,$(BURST_ACTIVITY),burst,)
+	@$(PYTHON) -c 'import json, sys; total = json.load(open(sys.argv[1]))["total_mw"]; \
+	    start, end = (int(v) for v in open(sys.argv[2]).read().split()); us = (end - start) / 1e6; \
+	    print(f"power-burst: {total:.2f} mW at tt over the {us:.1f} us burst, {total * us / 1000:.1f} uJ")' \
+	    $(POWER_BUILD)/burst_summary.json $(POWER_BUILD)/burst_times.txt
 
 # The stretch and breakdown scripts must refuse activity files given the wrong way round, a cell pin
 # without activity, and a cell without a class, each a copy of power-spell's own files, and the target

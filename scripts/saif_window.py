@@ -10,7 +10,9 @@ its duty, given to every pin on the net, as the dump reader of the timer does wi
 It fails on a net that is in only one file, on a count that falls, on a stretch of no length, on a
 line it can't read, and on a net that was unknown for part of the stretch. A net unknown and still for
 the whole stretch (the unused read port of an SRAM model) is taken as static with an even duty, and
-counted.
+counted. With --allow-unknown, a net unknown for part of the stretch (a register without reset before
+its first load, in a stretch that starts at a burst) keeps its counted transitions, its unknown time is
+split evenly between high and low, and the nets and the unknown time are reported.
 """
 
 import argparse
@@ -73,6 +75,8 @@ def main():
     parser.add_argument("--from-end", required=True, help="activity file counted from the stretch's end")
     parser.add_argument("--scope", default="rft_power_tb/dut")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--allow-unknown", action="store_true",
+                        help="take a net unknown for part of the stretch as static over that part")
     args = parser.parse_args()
 
     scope = args.scope.split("/")
@@ -89,6 +93,8 @@ def main():
 
     toggles = 0
     unknown = 0
+    partly = 0
+    partly_ps = 0
     with open(args.out, "w") as out:
         out.write(f"# Activity of a {stretch_ns:.1f} ns stretch, from {args.from_start} less {args.from_end}\n")
         out.write("# Written by scripts/saif_window.py; not edited by hand\n")
@@ -102,8 +108,13 @@ def main():
                 unknown += 1
                 out.write(f"activity_of_net {{{timer_name(name)}}} 0 0.5\n")
                 continue
-            if tx != 0:
+            if tx != 0 and not args.allow_unknown:
                 sys.exit(f"saif-window FAIL: {name} was unknown for {tx} ps of the stretch")
+            if tx != 0:
+                partly += 1
+                partly_ps += tx
+                t0 += tx // 2
+                t1 += tx - tx // 2
             if t0 + t1 != stretch_ps:
                 sys.exit(f"saif-window FAIL: {name} is high and low for {t0 + t1} ps of a {stretch_ps} ps stretch")
             density = tc / stretch_ns
@@ -112,6 +123,9 @@ def main():
             out.write(f"activity_of_net {{{timer_name(name)}}} {density:.9g} {duty:.9g}\n")
     print(f"saif-window: {len(start)} nets over {stretch_ns:.1f} ns, {toggles} transitions, {unknown} nets unknown and "
           f"still for the whole stretch (taken as static), written to {args.out}")
+    if partly:
+        print(f"saif-window: note: {partly} nets unknown for part of the stretch, {partly_ps / partly / 1000:.1f} ns on "
+              f"average, taken as static there")
 
 
 if __name__ == "__main__":
