@@ -1048,3 +1048,295 @@ met4, via3, via4 and met5 unchanged and li1 unchanged as a mask; hold on the
 new paths at least 0.281 ns and on the splice neighbours at least 0.237 ns at
 ff in both modes; the new nets at 64 fF or less; chain order and scan enable
 of every splice. It did not review the testbench patches.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 adds a 112-lane speed grade that takes one pair-symbol in every
+clk_dsp cycle, in release 1.0's outline and pins. The reviewer, who had no
+part in the grade, got the requirements, the plan and the specification as
+they stood before the grade's RTL change (commit de61601), the locked limits
+of both grades, the physical design note, runs 12, 34 and 38, and release
+1.4's RTL of the engine, the tap store, the SRAM wrapper and the top. It
+worked the cases below through them with the figures of those documents, of
+the SRAM macro's LEF and Liberty view, and of release 1.4's placed and final
+layout and its tree stage report. It ran no synthesis, layout, simulation or
+sign-off. Rows marked note are cases that held, with the figures that show
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Port 1 of u_tap_sram has dout1[31:0], clk1 and addr1[1:0] on the
+       macro's north edge and addr1[6:2] and csb1 on its east edge. At release
+       1.0's place these edges face the core edge across the tie-off bands of
+       21.9 um (8 rows) and 20.2 um instead of a 60 um channel, so the
+       floorplan check fails on both. dout1 may drive only 27.6 fF, so its
+       register must stand in those 8 rows, and the 35 nets of the north edge
+       must leave along them on about 29 met3 and 35 met1 tracks.
+     - Move u_tap_sram about 40 um south and 40 um west, keeping the outline
+       and every pin, so that both edges face 60 um channels with their
+       strips. The port 1 read register stands in the north channel within
+       100 um of dout1, and the outline table and the floorplan check take the
+       grade's place.
+     - Run 39 showed it: the floorplan check failed on both edges and the
+       first detailed placement broke dout1[17]'s limit. From run 40
+       u_tap_sram stands (-40.48, -40.80) um from its release 1.0 place
+       (``flow/macro_moves.txt``), with channels of 62.7 and 60.7 um, and the
+       floorplan check holds the move to the nanometre. From run 41 every
+       SRAM read register is placed in front of its pin. Sign-off's
+       electrical and routing groups pass on runs 40 to 42.
+   * - R2
+     - serious
+     - The residual register's cycle holds clock-to-output, the 18-bit
+       subtract, the 10-bit saturation and setup. At ss that leaves about
+       10.5 ns after 0.36 ns of uncertainty, 0.23 ns of OCV on the 2.3 ns of
+       tree below the burst gate, 0.29 ns of skew, 0.5 ns clock-to-output and
+       0.15 ns setup. Run 12's path through the same logic and the 16-way
+       fan-out needed about 13.6 ns at ideal clocks, against 11.5 ns, so even
+       without the fan-out the stage starts 1 to 2 ns long, and release 1.4's
+       layout gained only 1.8 ns on its worst path (-0.924 to +0.880 ns).
+       The cycle before it only adds 128 to the tree's sum, and the copy
+       stage, with at most about 2.2 mm of buffered wire (2 ns) from the
+       band's east end, has 8 ns to spare.
+     - Fold the round_8 offset into the tree, where the second node of the
+       seven-input level has a free input. Cycle 9 then takes the subtract
+       alone and cycle 10 the saturation into the residual register, and
+       DELAY and the pass length stay as planned.
+     - The offset was not moved into the tree. The grade's synthesis
+       (commit 09ca301) has its worst paths in the tree's first level
+       (-0.90 ns at ideal clocks), none on the residual, and sign-off's slack
+       group passes on runs 39 to 42 (+0.599 ns at ss on run 42, on the
+       accumulator).
+   * - R3
+     - serious
+     - Run 12 gave -738.4 ns of total negative slack at 112 lanes. The
+       residual's group registers are 160 bits (16 groups of 10 bits), which
+       can account for at most 160 x 2.131 = 341 ns, so at least 397 ns sits
+       on endpoints that the plan does not name, against -7.3 ns in all at
+       56 lanes. The plan calls the accumulator loop's timing unchanged, but
+       that loop is release 1.4's worst path at sign-off (+0.581 ns at ss,
+       tap[0] to tap[1] of lane_group[7].lane[5], run 38), and with one tap a
+       lane it closes on its own register and is built anew on 2,688 bits.
+     - Synthesize the 112-lane RTL again before the change, list the failing
+       endpoints by register group, and give every group that misses its own
+       pipeline or structure in the plan.
+     - Synthesis of the grade's first RTL (commit 4000748) put every one of
+       the 20 worst endpoints in the gradient registers (-2.89 ns), where the
+       high half's select had become a 24-bit chain. The split accumulator of
+       commit 09ca301 (plan, Release 2.0) took the worst path to the tree
+       (-0.90 ns) and the total to -22 ns, and detailed placement gave
+       +0.209 ns (run 39).
+   * - R4
+     - serious
+     - On release 1.4's base layout the built clk_dsp tree has a mean of
+       2.885 ns at ss for 8,270 registers, and its root line (clkbuf_1,
+       clkbuf_16) adds 0.418 ns to reach 3.303 ns. The line only adds delay,
+       so it can give back those 0.418 ns but not a level of 0.35 to 0.5 ns.
+       A level of 0.5 ns with the line removed leaves the mean at 3.39 ns and
+       the latest register, about 0.14 ns later (run 15), at 3.52 ns, before
+       the 0.2 ns that routing moves the tree and the 0.6 ns that it moved
+       between placements (run 08). The grade also adds clk1 of u_tap_sram at
+       (2,753.6, 1,848.4) um, 3.19 mm from the clock pins and about 0.9 mm
+       farther than any clk_dsp sink of release 1.4.
+     - Build the grade's tree on a trial placement before the RTL change. If
+       its mean at ss passes 3.30 ns, make the tree shallower (a larger
+       cluster, stronger top buffers, the group and SRAM gates nearer the
+       root) instead of counting on the line, and stop the tree step when the
+       built mean is over target.
+     - No trial tree was built before the RTL change. The flow's tree and
+       delay line met the window on every layout: on run 42 clk_dsp reaches
+       its registers in 3.155 to 3.422 ns at ss (mean 3.324) and clk_sym in
+       3.316 to 3.429 ns, with 0.267 ns of skew (``make clock-report``).
+   * - R5
+     - minor
+     - The floorplan check holds the utilization at the floorplan to 46%
+       within 2 points. The grade's (523,188 + 1,991,769) / 5,195,690 um2 =
+       48.4% fails it. The requirements ask for a starting utilization of
+       46%, which at 112 lanes needs a 5.47 mm2 core and a 5.56 mm2 die, over
+       the 5.30 mm2 allowed (run 12).
+     - The plan states the grade's 48.4% as a departure from the 46% with its
+       reason (the chip's footprint and the die limit), and the check judges
+       the grade against the figure derived from its netlist in the fixed
+       core.
+     - The plan states the 48.4% and its reason, and the floorplan check
+       judges the grade against it (``PLANNED_UTILIZATION``) from run 40 on.
+       ``make check-floorplan-bad`` still refuses its broken copies on the
+       grade's floorplan.
+   * - R6
+     - minor
+     - The macro model writes port 0 and reads port 1 on the falling edges of
+       their own clocks in one time step. A read of the word being written
+       returns the old or the new word as the simulator orders the two
+       processes, and the model only prints a warning. The real macro gives
+       undefined read data. The grade's schedule never does it (R15), but no
+       check would fail a change that did, and the specification still says
+       that the users of the tap SRAM take it in turn.
+     - A checker bound into the tap SRAM wrapper fails the run when port 1
+       reads the word that port 0 writes in the same cycle, and a copy whose
+       update writes each word in the cycle that reads it must fail it. The
+       specification's Shared resources paragraph says that the grade's
+       engine uses both ports in one cycle but never on one word.
+     - ``tb/rft_tap_port_check.sv`` is bound into every build of
+       ``make bench``, and ``make tap-port-check-bad`` shows a copy whose
+       update reads the word it writes failing it. The interface's Shared
+       resources paragraph now says that the engine uses both ports in one
+       cycle but never on one word.
+   * - R7
+     - minor
+     - In shift the wrapper's test_mode term holds csb0 high, but the plan
+       says nothing of csb1. Port 1's gate opens with scan_en, so without the
+       same term port 1 reads on scan_clk edges, and on capture edges
+       whenever its loaded enable is 1, with dout1 unknown in the four-state
+       run. The new gate also needs its bounds for the gate check, and the
+       clock report gains an eighth SRAM pin.
+     - csb1 takes the same test_mode term as csb0, the port 1 read register
+       stays inside u_tap_sram so that the scan stage leaves it off the
+       chains, and the new gate states its bounds like the seven SRAM gates.
+     - rft_tap_sram gives csb1 the same test_mode term, its read registers
+       are inside u_tap_sram and stay off the chains, and ``make xcheck``,
+       ``scan-shift``, ``scan-capture`` and the testbench's gate check pass on
+       run 42 and at 112 lanes.
+   * - R8
+     - minor
+     - The locked testbench fixes its budget at 17,400 cycles a pass and 500
+       for the writeback, so at 112 lanes it accepts a one-pass burst of
+       17,900 cycles and eight passes of 139,700 cycles from the last beat.
+       The grade's 8,700 and 83,333 are judged only by sign-off's goals in a
+       full sign-off, which CI does not run.
+     - A project check in CI reads the FIGURE lines of the grade's workload
+       run and fails above 8,700 or 83,333, or on a missing line. Its failing
+       input is a log with 8,701.
+     - ``make bench-figures`` and ``make bench-figures-bad`` (commit
+       01551c0), both in CI.
+   * - R9
+     - minor
+     - Release 1.4's engine derives its load and update from two port cycles
+       a word. At 112 lanes it holds the stream back 51 cycles a pair for the
+       load, runs the update for 116 cycles, alternates the current and
+       burst-time copies on port 0, and marks the NEXT words by bit 6 of the
+       update count. At one word a cycle the NEXT words are counts 32 to 55,
+       so bit 6 would give them step_shift. A stream still held back 51
+       cycles gives 4 x 2,170 + 19 = 8,699 cycles a pass, one under the
+       limit, so the goal would not catch it.
+     - The plan lists these schedule constants among the grade's changes,
+       and the grade's pass figure is checked against the plan's own count
+       (about 8,495 cycles) as well as the limit.
+     - The engine marks the NEXT words by bit 5 of the update count, and the
+       next_step runs of the locked testbench pass at both lane counts. The
+       pass figure is 8,499, the plan's 8,480 with the split accumulator's
+       drain cycle plus 19 (``make bench-figures``).
+   * - R10
+     - minor
+     - The plan keeps release 1.4's schedule at 56 lanes (port 1 tied,
+       DELAY 4, a 116-cycle update), but the grade edits the engine, the tap
+       store and the SRAM wrapper that both grades share, and the flow and CI
+       build the 112-lane grade by default. The 56-lane build then gets
+       simulation only, with no synthesis, equivalence or layout, and the
+       released 56-lane block is release 1.4's layout, a metal-only change on
+       release 1.3's, not a build of this tree.
+     - The plan says that the 56-lane grade ships as release 1.4's signed-off
+       layout. The 56-lane synthesis of the changed tree is proved equal to
+       release 1.4's RTL, and its workload run must give release 1.4's 16,907
+       and 137,341 cycles.
+     - Not done as asked. The 56-lane grade ships as release 1.4's
+       signed-off layout, built from its release commit (release history).
+       The tree's 56-lane RTL takes the grade's load and update too, so it is
+       not equal to release 1.4's and gives 16,687 cycles a pass, not 16,907.
+       It is simulated only: the locked testbench, the cause bench and the
+       meetings bench at 56 lanes run in CI. This stays open.
+   * - R11
+     - minor
+     - The plan gives no power figure for the grade. Release 1.4's 118.84 mW
+       on the workload at tt holds 35 mW for the SRAMs and 83.8 mW for the
+       rest, most of it the engine (7,753 of 9,083 registers). Doubling the
+       engine's switching puts the grade well above the 120.04 mW goal that
+       release 1.2 set, while the energy of a burst changes less, because the
+       passes take half as long.
+     - State the grade's workload power at tt, its power between bursts
+       against 25% of the baseline and its average over 20 ms, and which of
+       release 1.2's goals the grade's sign-off keeps, with the reason.
+     - Run 42: 123.35 mW on the workload at tt, 2.929 mW between bursts
+       (16.7% of the baseline, ``make power-spell``) and 90.4 uJ for an
+       eight-pass burst (``make power-burst``). The 120.04 mW goal stays in
+       the 56-lane configuration only, because it bounds release 1.2's clock
+       gates against a baseline of the same schedule.
+   * - R12
+     - note
+     - Release 1.4 places 539,240 um2 of cells in a block of about 0.9 mm2 at
+       the placer's target of 0.60 (0.62 at most per 100 um square, 0.69 at
+       the end). The grade's 707,000 um2 at placement need 1.18 mm2 at the
+       same target, about 55% of the 2.1 mm2 of rows between the SRAM rows'
+       60 um strips. The target caps the local density, so the block grows by
+       about 0.28 mm2 and its wires by about 15%, and the plan's quarter of
+       the rows is a core average. Its edge comes closer to the SRAM channel
+       mouths, where the first global routes at 56 lanes overflow by
+       2,000 to 2,400 tracks.
+     - None for density. The plan gives the band's area and the block's
+       extent, and the grade's first placement goes through global routing
+       before the RTL change.
+     - Global routing of runs 39 to 42 ended with 1 track of overflow on one
+       gcell edge (4 on release 1.3's), which detailed routing cleared with no
+       violation.
+   * - R13
+     - note
+     - Release 1.4's hold buffers are 1,346 cells and 7,712 um2 (1.28%), most
+       on the port paths. The lanes' delta and gradient shift crosses 15
+       group boundaries instead of 7, which adds 656 bits that shift between
+       gated branches, and even with a buffer on each the share stays about
+       1.4% of 795,000 um2.
+       The crossings hang on their own mirrored branches, so a deeper main
+       tree lengthens both crossing lines alike and adds about 0.02 ns of OCV
+       at ff to the worst hold path (+0.091 ns, u_handoff_command, run 38).
+     - None. The plan says that the crossing branches do not follow the
+       depth of the main tree.
+     - Run 42: 1,466 hold buffers, 1.18%, each in a path class, a crossing
+       offset of 0.045 ns at ss, and +0.135 ns of hold at ff.
+   * - R14
+     - note
+     - The static drop is linear in the currents, so when no current more
+       than doubles it at most doubles, to 2 x 24.4 mV = 48.8 mV (2.7%)
+       against the 54 mV allowed. With the SRAMs held at 5 mW each, doubling
+       the other 83.8 mW gives 1.7 times release 1.4's current and about
+       2.3%. The argument holds.
+     - None.
+     - Sign-off's ir group: 1.27% on run 42.
+   * - R15
+     - note
+     - Recounted from the engine as described, a pair takes 2,056 cycles of
+       stream, 2 of drain and 61 of update, so a pass takes 8,476 cycles, or
+       about 8,495 with the 19 that release 1.4's testbench adds, 205 under
+       8,700. Eight passes take about 67,827 cycles from the last read ack,
+       against the specification's 8 x 8,700 + 500 = 70,100, and about 70,045
+       from the last beat, against 83,333. The last update write is in cycle
+       60 of the update and the next load's first read in cycle 61. The load
+       reads addresses 0 to 223 on port 0 and 256 to 479 on port 1, the
+       update reads word i on port 1 while port 0 writes word i - 5, the
+       burst-time writes end before taps_complete rises, and the writeback
+       reads start after the engine's done. No cycle reads and writes one
+       word, and no port takes two accesses.
+     - None. The schedule holds.
+     - 8,499 and 70,077 cycles (``make bench-figures``), and the port check
+       of R6 in every run of ``make bench``.
+   * - R16
+     - note
+     - At 112 lanes about 11,250 flops go on the chains (11,472 registers less
+       the SRAM wrappers' read registers), so the 8 chains hold about 1,410
+       each, and the plan's 1,450 is 58 us of shift at 25 MHz. The chains keep
+       their order by tree with the two lockup latches, and the three trees
+       still meet at the clk_dsp mean in shift.
+     - None. The integration notes give the new chain lengths.
+     - ``make scan-shift`` on run 42: 11,538 scan flops in 8 chains of 1,442
+       or 1,443 flops, each bit exact.
+
+The reviewer did not judge the testbench's coverage of the grade, the spare
+plan at 112 lanes or the hand-off views. The covered-by column names what ran
+after the review.

@@ -566,7 +566,9 @@ Shared resources and collisions
 -------------------------------
 
 * Tap SRAM. The burst-time taps, the engine and the writeback use it in
-  turn, in the burst's fixed order, so no requests meet.
+  turn, in the burst's fixed order, so no requests meet. From release 2.0
+  the engine reads on the second port while it writes on the first, but
+  never the word that it writes in that cycle.
 * Window SRAMs. A window is written only while the block is not running
   passes on the previous one, because a window while busy is not stored.
 * Ring update and the configuration taken by a burst: see Configuration in

@@ -1087,10 +1087,85 @@ DEF, which must have the hash that run 34 recorded:
    so every other net keeps its text exactly, and then extracts and times
    the result (flow/metal_final.tcl).
 
+Release 2.0: the 112-lane grade
+-------------------------------
+
+The grade is laid out by the same flow in its own build folder (``make final``
+with GRADE fast, the default, builds in ``build/fast``). It keeps release 1.0's
+die, core and every signal pin to the nanometre. Its synthesized cells and the
+SRAMs fill 48.4% of the core at the floorplan, against the 46% that sized the
+56-lane core, because the chip has placed the footprint and the die may not
+grow. The floorplan check holds the grade to that figure within 2 points
+(``PLANNED_UTILIZATION``). At sign-off the cells, taps, fill and SRAMs fill
+53.8% (run 42).
+
+The grade reads u_tap_sram on port 1, whose pins lie on the macro's north
+edge (dout1, clk1, addr1[1:0]) and east edge (addr1[6:2], csb1). At release
+1.0's place those edges faced the core edge across 21.9 and 20.2 um of
+tie-off rows, the floorplan check failed on both, and the first detailed
+placement broke the 0.0276 pF limit of dout1[17] (run 39). The macro
+therefore stands (-40.48, -40.80) um from its release 1.0 place, listed in
+``flow/macro_moves.txt``, which the floorplan reads and the floorplan check
+holds to the nanometre. The shifts are 44 met4 and 60 met3 pitches, so the
+met3 pins stay on their tracks, and the north and east channels are now 62.7
+and 60.7 um. The other six SRAMs keep their places.
+
+Three placement steps came from the grade's first layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what went wrong without it
+   * - every tie cell is moved to the centre of its loads before
+       legalization (87 moved)
+     - global placement left a tie 360 um from the reset synchronizer that
+       the crossing region drew away, and its met4 wire broke the antenna
+       rule (run 39)
+   * - every register that an SRAM data output drives is moved just outside
+       the macro, in front of its pin, before repair
+     - the 32 port 1 read registers stood beside the engine, and their nets
+       ran round the macro through 39 buffers (run 40)
+   * - the spare planner gives port 1's data pins a face cluster, and counts
+       the points of a long route that cross an SRAM at its nearest edge
+     - repair put buffers in the channels of u_tap_sram up to 213 um from a
+       complete cluster (runs 40 and 41)
+
+The spare plan is release 1.3's: 152 clusters of 14 cells, 2.37% of the
+standard-cell area, and every cell of the function within 150 um of a
+complete cluster (run 42). The metal-only method of release 1.4 applies to
+this layout as it did to release 1.3's.
+
+Clock trees are built as in release 1.3. The grade has 11,538 scan flops in
+the same 8 chains of 1,442 or 1,443 flops, 58 us of shift at 25 MHz. The
+figures of run 42:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 38 (release 1.4)
+     - run 42
+   * - insertion at ss, clk_sym
+     - 3.299 to 3.378 ns
+     - 3.316 to 3.429 ns
+   * - insertion at ss, clk_dsp
+     - 3.128 to 3.421 ns
+     - 3.155 to 3.422 ns
+   * - crossing offset at ss
+     - 0.072 ns
+     - 0.045 ns over 142 pairs
+   * - hold buffers
+     - 1,346, 1.28%
+     - 1,466, 1.18%
+   * - static IR drop
+     - 1.36%
+     - 1.27%
+
 Hand-off views
 --------------
 
-``make handoff`` writes into ``build/handoff/``: the GDS, an abstract LEF, a
+``make handoff`` writes into the build's ``handoff`` folder (``build/fast/handoff/`` for the grade): the GDS, an abstract LEF, a
 Liberty model for each corner, the final netlist, a SPEF for each corner, both
 SDCs and the derived SRAM views. Each timing model is written in a session of
 its own with only that corner's libraries loaded, since with several loaded the
