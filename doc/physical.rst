@@ -888,11 +888,15 @@ Release 1.4 metal-only change
 -----------------------------
 
 Release 1.4 adds the loss cause (plan, Release 1.4) to release 1.3's final
-layout in metal only. The change list ``eco/change_list.txt`` names every
-pin that changes net, and the stages below apply it. It was written from the
-patched RTL and release 1.3's final netlist, and the rewired netlist is
-proved equal to the patched RTL (``make eco-equiv``) before any wire is
-drawn.
+layout in metal only. The change list names every pin that changes net, and
+the stages below apply it. It was written from the patched RTL and release
+1.3's final netlist, and the rewired netlist is proved equal to the patched
+RTL before any wire is drawn. The list, the patches and the targets named in
+this section stand in release 1.4's commit 3f596be. From release 2.0 the
+sources hold release 1.4's function, and the stages remain as the method for
+the next metal fix: ``make metal`` takes the base DEF, its sha256, the change
+list and a build folder on its command line (METAL_BASE_DEF,
+METAL_BASE_SHA256, METAL_LIST, METAL_BUILD) and stops at once without them.
 
 Change list
 ~~~~~~~~~~~
@@ -1068,8 +1072,8 @@ undone fails, ``make metal-check-chains-bad``).
 Stages
 ~~~~~~
 
-``make metal`` builds the change in build/eco/flow from release 1.3's final
-DEF, which must have the hash that run 34 recorded:
+In release 1.4, ``make metal`` built the change in build/eco/flow from
+release 1.3's final DEF, which had to have the hash that run 34 recorded:
 
 1. ``10_rewire`` (flow/metal_rewire.tcl) moves the listed pins and fails if a
    spare in use has a pin that the list leaves on its tie, if a net is left

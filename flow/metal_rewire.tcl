@@ -1,4 +1,4 @@
-# Metal-only change, first step: the change list applied to release 1.3's final layout
+# Metal-only change, first step: the change list applied to a released final layout
 # Reads the final DEF, moves each listed pin to its new net and checks that no cell was added,
 # removed, moved or resized, and that every spare in use has all its pins on nets of the change.
 

@@ -1,4 +1,4 @@
-# Settings of the metal-only change on release 1.3's final layout
+# Settings of a metal-only change on a released final layout
 
 # Layers that new wire of the change may use. met4, via4 and met5 are held, as sign-off's frozen table
 # and the mask table check: met5 carries only the grid.
