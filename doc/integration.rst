@@ -596,6 +596,53 @@ checks' resolution (the project checks and run 38). Six of the 145 spare
 clusters are now in use, so a later metal fix near the capture unit or the
 ring has to reach about 280 um for a complete cluster.
 
+Release 2.0: the 112-lane grade
+-------------------------------
+
+The 112-lane grade takes the place of release 1.4 where a chip needs the
+eight passes within 1 ms of the burst end. It fits the same footprint: the
+die, the core, all 165 signal pins and the 38 feed points of each rail are
+release 1.0's to the nanometre, so a chip floorplan made for releases 1.0 to
+1.4 takes it as it is. Inside the block u_tap_sram stands 40 um further in
+than in release 1.0 (physical note, Release 2.0), which no chip route sees.
+The ports, clocks, modes, resets and ring fields behave as in release 1.4,
+and a burst writes the same taps bit for bit. What the chip sees differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 38)
+     - release 2.0 (run 42)
+   * - clk_dsp cycles of one pass (testbench)
+     - 16,907
+     - 8,499 (at most 8,700)
+   * - window end to first tap write, eight passes
+     - 137,341 cycles, 1.65 ms
+     - 70,077 cycles, 0.84 ms (at most 83,333, 1 ms)
+   * - power on the workload run at tt
+     - 118.85 mW over 2.063 ms, 245.2 uJ
+     - 123.35 mW over 1.155 ms, 142.5 uJ
+   * - one eight-pass burst at tt (``make power-burst``)
+     - 89.35 mW over 1,736.0 us, 155.1 uJ
+     - 97.33 mW over 928.9 us, 90.4 uJ
+   * - power between bursts at tt (``make power-spell``)
+     - 3.007 mW (17.1% of 17.541 mW)
+     - 2.929 mW (16.7%)
+   * - static IR drop, worst rail
+     - 1.36%
+     - 1.27%
+   * - scan chains
+     - 8, chain 0 of 1,115 flops, 8,883 in all
+     - 8 of 1,442 or 1,443 flops, 11,538 in all
+
+The port budgets, the insertion window of clk_sym and clk_dsp (3.0 to
+3.5 ns at ss) and the crossing offset are those of release 1.4, and the
+grade meets them (Clocks, Port budgets). Power figures are estimates, as for
+every release, since the SRAMs have a typical view only. The scan patterns of
+release 1.4 do not fit, because every chain is longer, and there is still no
+ATPG.
+
 Open items
 ----------
 
