@@ -362,6 +362,42 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 604,774
      - 51.0%
+   * - 39 112-lane grade, first layout
+     - final
+     - +0.681
+     - 0
+     - +0.151
+     - not kept
+     - 0
+     - 788,965
+     - 53.5%
+   * - 40 u_tap_sram moved, ties beside loads
+     - final
+     - +0.634
+     - 0
+     - +0.114
+     - not kept
+     - 0
+     - 748,903
+     - 53.8%
+   * - 41 read registers in front of SRAM pins
+     - final
+     - +0.652
+     - 0
+     - +0.153
+     - not kept
+     - 0
+     - 747,770
+     - 53.8%
+   * - 42 spare routes round SRAMs, first whole sign-off
+     - final
+     - +0.610
+     - 0
+     - +0.136
+     - 1 track
+     - 0
+     - 747,593
+     - 53.8%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
@@ -403,3 +439,11 @@ and record), run 37 (``make signoff`` of commit 34ac416 from a clean checkout: S
 configurations, superseded after the second review) and run 38 (``make signoff`` of the third list
 from a clean checkout; the signed-off layout of release 1.4). Runs 35 and 36 give the flow's
 slacks, runs 37 and 38 sign-off's.
+
+Release 2.0 runs are layouts of the 112-lane grade in release 1.0's outline, and have records of their
+own: run 39 (the first layout: one tie net over the antenna rule, and the port 1 edges of u_tap_sram
+against the core edge), run 40 (u_tap_sram moved and ties beside their loads: 18 sign-off groups
+passed, the spare reach and the hold table failed), run 41 (SRAM read registers in front of their
+pins) and run 42 (spare routes round the SRAMs: the first whole sign-off, failed on mutants and the
+record). Their slacks and area are the flow's, and utilization is sign-off's (run 39's is the flow's
+area over the core). Global routing of runs 39 to 41 kept no overflow figure.
