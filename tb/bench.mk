@@ -60,10 +60,10 @@ bench: $(BENCH_BIN) $(BENCH_VECTORS)
 	    $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    last=$$(grep -v '^- \|^TAP PORT ' $$log | tail -n 1); \
 	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
 	    printf '%-28s %6.1f s  %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}"; \
-	    grep '^FIGURE\|^CLOCK GATES' $$log || true; \
+	    grep '^FIGURE\|^CLOCK GATES\|^TAP PORT' $$log || true; \
 	    shadow=$$(grep -m 1 '^CAPTURE SHADOW' $$log); \
 	    echo "$${shadow:-CAPTURE SHADOW not reported}"; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ -z "$$shadow" ]; then \
@@ -198,7 +198,7 @@ bench-gates: $(GATES_BIN) $(BENCH_VECTORS)
 	    $(GATES_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    last=$$(grep -v '^- \|^TAP PORT ' $$log | tail -n 1); \
 	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
 	    starts=$$(grep -m 1 '^CLOCK GATES start beats' $$log | sed 's/.*: //'); \
 	    shadow=$$(grep -m 1 '^CAPTURE SHADOW' $$log); \
@@ -312,7 +312,7 @@ bench-cause: cause-table-check $(CAUSE_BIN)
 	    $(CAUSE_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    last=$$(grep -v '^- \|^TAP PORT ' $$log | tail -n 1); \
 	    verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
 	    summary=$$(grep -m 1 '^CAUSE ' $$log | sed 's/^CAUSE //'); \
 	    printf '%-20s %6.1f s  %s, %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" "$${summary:-no capture count}"; \
