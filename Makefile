@@ -249,6 +249,8 @@ handoff: $(FINAL)/$(TOP).gds
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(FLOW_BUILD)/$(FINAL_STAGE)_$(corner).spef $(HANDOFF)/$(TOP)_$(corner_lib_$(corner)).spef;)
 	$(MAKE) --no-print-directory spare-check SPARE_ARGS="$(HANDOFF_SPARE_ARGS)" SPARE_DEF=$(FINAL)/$(TOP).def > $(HANDOFF)/spare_check.log
 	cp $(CHECKS_BUILD)/spare_table.rst $(HANDOFF)/$(TOP)_spares.rst
+	$(MAKE) --no-print-directory hold-table CHECK_STAGE=$(FINAL_STAGE) > $(HANDOFF)/hold_table.log
+	cp $(CHECKS_BUILD)/hold_table.rst $(HANDOFF)/$(TOP)_hold.rst
 	ls -l $(HANDOFF)
 
 handoff-view: FLOW_SDC = $(HANDOFF_SDC)
@@ -278,8 +280,8 @@ endef
 handoff-check:
 	$(call handoff_check_run,$(HANDOFF),$(HANDOFF_CHECK))
 
-# A LEF 10 um narrower than the layout, with tap_ack a track off its place, and a tt SPEF cut after half
-# of its nets must each be found.
+# A LEF 10 um narrower than the layout, with tap_ack a track off its place, a tt SPEF cut after half of
+# its nets, a hold table over its limit and a spare table without its cells must each be found.
 HANDOFF_BAD := $(HANDOFF_CHECK)_bad
 handoff-check-bad: tests/cases/handoff_damage.py
 	@rm -rf $(HANDOFF_BAD)
@@ -292,8 +294,10 @@ handoff-check-bad: tests/cases/handoff_damage.py
 	        && grep -q '^FAIL gds: bounding box' $(HANDOFF_BAD)/judge.log \
 	        && grep -q '^FAIL lef: size .* the outline table' $(HANDOFF_BAD)/judge.log \
 	        && grep -q '^FAIL lef: 1 signal pins differ from the outline table: tap_ack$$' $(HANDOFF_BAD)/judge.log \
+	        && grep -q '^FAIL hold table: .* over the 8.0% limit' $(HANDOFF_BAD)/judge.log \
+	        && grep -q '^FAIL spare table: no cell table' $(HANDOFF_BAD)/judge.log \
 	        && ! grep -q '^FAIL spef \(ss\|ff\)' $(HANDOFF_BAD)/judge.log; then \
-	        echo "handoff-check-bad PASS: the narrow LEF, the moved pin and the cut tt SPEF were found"; \
+	        echo "handoff-check-bad PASS: the narrow LEF, the moved pin, the cut tt SPEF, the hold table over its limit and the spare table without cells were found"; \
 	    else \
 	        tail -3 $(HANDOFF_BAD)/judge.log; echo "handoff-check-bad FAIL: exit $$status"; exit 1; \
 	    fi

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy the hand-off views with a LEF 10 um narrower than the layout and tap_ack a track up, and a tt SPEF cut in half."""
+"""Copy the hand-off views with a LEF 10 um narrower than the layout and tap_ack a track up, a tt SPEF cut in half,
+a hold table over its limit and a spare table without its cell table."""
 
 import re
 import shutil
@@ -9,6 +10,8 @@ from pathlib import Path
 source, target = Path(sys.argv[1]).resolve(), Path(sys.argv[2])
 lef_name = "murter_rft.lef"
 spef_name = "murter_rft_tt_025C_1v80.spef"
+hold_name = "murter_rft_hold.rst"
+spares_name = "murter_rft_spares.rst"
 
 if not (source / lef_name).is_file() or not (source / spef_name).is_file():
     sys.exit(f"no hand-off views in {source}")
@@ -16,7 +19,7 @@ if target.exists():
     shutil.rmtree(target)
 target.mkdir(parents=True)
 for path in source.iterdir():
-    if path.name not in (lef_name, spef_name):
+    if path.name not in (lef_name, spef_name, hold_name, spares_name):
         (target / path.name).symlink_to(path)
 
 # SIZE of the block macro, 10 um short in x
@@ -42,4 +45,20 @@ starts = [match.start() for match in re.finditer(r"^\*D_NET ", text, flags=re.M)
 if len(starts) < 2:
     sys.exit(f"no nets in {source / spef_name}")
 (target / spef_name).write_text(text[:starts[len(starts) // 2]])
-print(f"{target}: {lef_name} 10 um narrow with tap_ack moved, {spef_name} cut after {len(starts) // 2} of {len(starts)} nets")
+# The hold buffers' share over the limit in the summary row
+text = (source / hold_name).read_text()
+text, count = re.subn(r"(   \* - \d+\n     - \d+\n     - \d+\n     - )[\d.]+(\n     - )([\d.]+)",
+                      lambda match: f"{match.group(1)}{float(match.group(3)) + 1:.2f}{match.group(2)}{match.group(3)}",
+                      text, count=1)
+if count != 1:
+    sys.exit(f"no summary row in {source / hold_name}")
+(target / hold_name).write_text(text)
+
+# The spare table's cell table taken out
+text = (source / spares_name).read_text()
+head, found, _ = text.partition(".. list-table::")
+if not found:
+    sys.exit(f"no cell table in {source / spares_name}")
+(target / spares_name).write_text(head)
+print(f"{target}: {lef_name} 10 um narrow with tap_ack moved, {spef_name} cut after {len(starts) // 2} of {len(starts)} nets, "
+      f"{hold_name} over its limit, {spares_name} without its cell table")
