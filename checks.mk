@@ -203,7 +203,7 @@ hold-table: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl scripts/ch
 	$(call layout_measure,scripts/checks/hold_table.tcl,$(CHECK_DB),$(HOLD_BUILD))
 	$(PYTHON) scripts/checks/hold_table.py $(HOLD_BUILD) --rst $(CHECKS_BUILD)/hold_table.rst
 
-# 5,000 extra cells under hold-buffer names must break the 8% bound.
+# 8,000 extra cells under hold-buffer names must break the 8% bound.
 hold-table-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl scripts/checks/hold_table.py \
     tests/cases/hold_bloat.tcl
 	@rm -rf $(HOLD_BUILD)_bad
