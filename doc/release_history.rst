@@ -256,6 +256,103 @@ Every timing figure that involves an SRAM pin rests on ss and ff views scaled
 from the macro's typical one, and power and IR drop on 5 mW for each SRAM, so
 these are estimates in every release.
 
+Release 1.4
+-----------
+
+.. image:: layout_rel14.png
+   :width: 480
+   :alt: routed layout of murter_rft release 1.4, run 38
+
+Release 1.4 adds one read-only ring field, last_cause (bits 67:66), which
+tells a ring master what ended the last window: a gap, an early start, a
+window while busy or rst_dsp_n, or 00 for a complete window (interface, Loss
+cause). It is made in metal only on release 1.3's final layout, whose base
+layers are frozen, by rewiring 30 spare cells and four tie cells of six spare
+clusters: six flops, spliced into scan chain 0, and 24 gates. Every other port
+and ring field is release 1.3's.
+
+At release 1.4 the tree's sources stayed release 1.3's. ``eco/rtl.patch``,
+``eco/tb.patch``, ``eco/gates_tb.patch`` and ``eco/model.patch`` turned a copy
+of them into release 1.4's (``make eco-sources``), ``eco/change_list.txt`` was
+the gate-level change, and ``make metal`` applied it to release 1.3's final
+DEF (the physical note, Release 1.4 metal-only change). Its ``make signoff``
+builds release 1.3's layout, signs it off, builds the change on it, signs that
+off with ``signoff/murter_rft_eco.toml``, and runs the project checks on it.
+These files and targets stand in the release commit 3f596be, and release 2.0
+folded the patches into the sources.
+
+Release 1.4 is signed off. Run 38 is ``make signoff SIGNOFF_ARGS=--record``
+of commit f2e65f6 from a clean checkout. The sign-off command ended
+``SIGNOFF PASS murter_rft: 28 passed`` on release 1.3's layout and
+``SIGNOFF PASS murter_rft-metal: 29 passed; not applicable: lock, rebuilt,
+levels, faults, record`` on the change, with ``signoff/pending`` empty, and
+all 11 steps of the make target passed. The lock is not applicable in a clone
+without it; in the checkout that has it, sign-off's lock check passes on both
+configurations. The release commit is 3f596be, which builds run 38's layout,
+since the commits after f2e65f6 change only documents, run records, the
+picture, the tools' notes and check targets that ``make signoff`` does not
+run. Power figures are estimates, since the SRAM view is typical only.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 28 22 32 18
+
+   "target", "limit", "release 1.4 (run 38)", "source"
+   "setup at ss, func and shift", ">= 0", "+0.581 ns (shift +8.2 ns)", "sign-off slack"
+   "hold at ss, tt and ff, func and shift", ">= 0", "+0.091 ns (ff)", "sign-off slack"
+   "hold buffers", "<= 8% of cell area", "1.28% (1,346 cells)", "``make metal-check-hold-table``"
+   "clk_sym and clk_dsp insertion at ss", "3.0 to 3.5 ns", "clk_sym 3.299 to 3.378 ns, clk_dsp 3.128 to 3.421 ns", "``make metal-check-clock-report``"
+   "skew within a domain at ss", "<= 0.6 ns", "0.294 ns (clk_dsp, and scan_clk in shift)", "``make metal-check-clock-report``"
+   "clk_sym/clk_dsp crossing offset at ss", "<= 0.1 ns", "0.072 ns (142 pairs)", "``make metal-check-clock-report``"
+   "clock slew at tt", "<= 150 ps", "112 ps", "sign-off clocks"
+   "static IR drop per rail", "<= 3%", "1.36% (24.4 mV, VPWR)", "sign-off ir"
+   "cycles of one pass", "<= 17,400", "16,907", "testbench, workload run"
+   "burst end to first tap write, eight passes", "<= 166,666 cycles (2 ms)", "137,341", "testbench, workload run"
+   "die area", "<= 5,300,000 um2", "5,291,852 um2 (release 1.0's outline and pins)", "sign-off goals"
+   "cells", "<= 72,000", "27,794 synthesized from the patched RTL; release 1.3's placed cells", "sign-off size, placement"
+   "metal-only change", "no cell added, removed, resized or moved", "0, 0, 0, 0; 73 nets routed (at most 73)", "sign-off frozen and goals"
+   "masks changed", "none at li1 and below, none of met4, via4, met5", "mcon, met1, via, met2, via2, met3", "``make mask-table``"
+   "DRC, LVS, antennas, routing", "clean", "clean", "sign-off decks and layout"
+   "power on the workload at tt", "<= 120.04 mW (1.2 baseline)", "118.85 mW (estimate)", "sign-off power"
+   "power between bursts at tt", "<= 25% of the baseline's 17.54 mW", "3.007 mW, 17.1% (estimate)", "``make metal-check-power-spell``"
+   "coverage", ">= 90% of lines and branches", "99.4% and 99.3%", "sign-off coverage"
+   "mutants", ">= 26 of 30 and 14 of 20", "26 of 30 and 18 of 20 (survivors 0, 1, 7, 24, 95, 105)", "sign-off mutants"
+   "loss cause", "every code, meeting causes, resets, one window a capture", "10 runs of the cause bench pass; 8 of 8 mutants of the new logic killed", "sign-off bench, ``make eco-cause-mutants``"
+   "scan", "every chain shifts and captures", "8 chains bit exact (chain 0 now 1,115), 25,045 gated bits, 0 wrong", "``make metal-check-scan-shift``, ``metal-check-scan-capture``"
+   "spare cells left", "unused spares tied, outputs open", "139 complete clusters of 145, 1,996 cells unused; worst reach 279.5 um", "``make metal-check-spare-check``"
+
+Closed and open in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is the first metal-only change of this block. Two independent
+reviews (the design review, rows R1 to R12 and T1 to T7) found no fault in
+the function, and their findings on slew, held metal, scan and documents are
+mended.
+
+Open in release 1.4:
+
+* The router moves a little of the old wire on nets that only gain a branch
+  (47.3 um on run 38, most on two clock leaves), although they are meant to
+  keep it. The splice step reports it on every run.
+* Six of the 145 spare clusters are used, so a further metal fix beside the
+  capture unit or the ring reaches about 280 um for a complete cluster, and
+  the spare check only reports that reach.
+* Sign-off's mutation draw still counts mutants 1 and 24 as survivors. The
+  gate testbench's lone_beats run fails both only through its clock gate
+  check, which binds into the clock gate wrappers by hierarchical names.
+  Sign-off's benches may not reach inside the design, and its mutation check
+  reads the wrappers away, so the run is in release 1.4's configuration
+  without that check and does not fail them there.
+* No mutant of sign-off's draw falls in the new logic; the project's eight
+  mutants of it are all killed by the cause bench and the patched testbench.
+* The scan patterns of release 1.3 no longer fit (chain 0 grew by six flops),
+  and four of the new flops have no reset. No patterns were generated.
+
+The weaknesses of release 1.3 (the release history, Release 1.3) remain:
+SRAM timing and power rest on views scaled from the typical one, metal density
+is not checked, scan capture is simulated without delays and there is no ATPG,
+and the seven SRAM gates are unobservable by scan.
+
 Release 1.3
 -----------
 
