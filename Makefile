@@ -47,6 +47,7 @@ all: place
 include tools/tools.mk
 -include tb/bench.mk
 -include tb/meet.mk
+-include tb/edge.mk
 -include tb/tap_port.mk
 -include tools/sim.mk
 -include tools/equiv.mk
