@@ -1340,3 +1340,88 @@ it.
 The reviewer did not judge the testbench's coverage of the grade, the spare
 plan at 112 lanes or the hand-off views. The covered-by column names what ran
 after the review.
+
+Surviving mutants of release 2.0
+--------------------------------
+
+Sign-off's draw on the grade's RTL (run 42) left five survivors of the 30 over all modules, one more
+than its bar allows, and two of the 20 in control logic. The draw moved with the grade's RTL, so only
+mutants 1 and 6 resemble earlier survivors. The burst edge bench (``make bench-edge``) was written for
+them, and ``make bench-edge-mutants`` runs it against sign-off's mutated design: every run passes
+unmutated, and each of six control mutants of the same draw fails its run, but none of the seven
+survivors fails any run. A comparison of every port output over 524 random and targeted runs found no
+difference for any of them either. Each verdict below is a written argument at the cycle level, not a
+proof. Sign-off's own proof of each ran out of time on this design, at patience 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 30
+
+   * - id
+     - severity
+     - mutant
+     - verdict
+     - covered by
+   * - N1
+     - low
+     - Mutant 0, rft_window_writer line 100: the lower half's byte mask
+       takes bit 1 of the upper half, so an even beat writes all four bytes
+       of its word.
+     - Unobservable. The odd beat rewrites bytes 2 and 3 in the same window,
+       and the engine reads a window only once its 1,024th beat has been
+       written, so every word it reads has had both halves written in order.
+       Only windows cut after an even beat differ, and they run no passes.
+     - ``bench-edge`` run window_rewrite (later windows over earlier
+       content), which passes with the mutant.
+   * - N2
+     - low
+     - Mutant 1, murter_rft line 185 (sym_tail): bit 3 inverted on the count
+       down, so the clk_sym hold lasts 8 edges in place of 16.
+     - Unobservable, as in release 1.2 (M1 above): every register behind
+       the clk_sym gate that still has work sets one of the gate's causes.
+     - ``make bench-gates-bad`` (the gate check holds the 16-edge hold) and
+       ``bench-edge`` run idle_ack.
+   * - N3
+     - low
+     - Mutant 6, rft_tap_sram line 65: port 0's read capture also takes the
+       macro's output after a write.
+     - Unobservable. Both readers of the word, the load and the writeback,
+       sample it on the edge right after it arrives, so a later capture
+       never reaches them, and no port 0 write follows a port 0 read in the
+       next cycle.
+     - Argument only.
+   * - N4
+     - low
+     - Mutant 11, rft_clock_gate line 26: lane group 8's gate held open by
+       its test enable.
+     - Unobservable at the ports. The group's registers reach a fixed point
+       in idle, and a gradient that a clear leaves is replaced by zeros in
+       the next load before use. Only clock power changes.
+     - Argument only. Sign-off sets such a mutant aside when its analysis
+       finishes, which it did not on this design.
+   * - N5
+     - low
+     - Mutant 26, murter_rft line 242 (dsp_tail): bit 0 of the clk_dsp hold
+       held at 0, so the hold lasts 8 edges in place of 16.
+     - Unobservable. Every event that clk_dsp must see keeps the gate open
+       itself, and the one left for the hold, a stray ring acknowledge after
+       a clear, is ignored and flushed before the engine asks again.
+     - ``make bench-gates-bad`` and ``bench-edge`` runs ring_stall and
+       dsp_reset_start.
+   * - N6
+     - low
+     - Mutant 94 (control), rft_engine line 566: a clear leaves the update
+       pipeline shifting.
+     - Unobservable. After a short rst_sym_n pulse during an update it
+       writes up to three stray words into the current copy of that pair,
+       but that burst is abandoned and the next burst's 448 tap reads write
+       every current word again before the engine reads one.
+     - ``bench-edge`` run reset_update (5 of its 10 resets land under the
+       clear mid-update).
+   * - N7
+     - low
+     - Mutant 110 (control), rft_engine line 297: pass_index[0] toggles in
+       IDLE.
+     - Unobservable. pass_index is read only in UPDATE, and the only way
+       from IDLE into STREAM loads it with 0.
+     - ``bench-edge`` run pass_restart.
