@@ -1351,7 +1351,8 @@ them, and ``make bench-edge-mutants`` runs it against sign-off's mutated design:
 unmutated, and each of six control mutants of the same draw fails its run, but none of the seven
 survivors fails any run. A comparison of every port output over 524 random and targeted runs found no
 difference for any of them either. Each verdict below is a written argument at the cycle level, not a
-proof. Sign-off's own proof of each ran out of time on this design, at patience 3.
+proof. Sign-off's own proofs decided none of them, at patience 3 and again at patience 8, where they
+stop at their frame limit. The check therefore stays in signoff/pending with 25 of 30.
 
 .. list-table::
    :header-rows: 1

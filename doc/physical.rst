@@ -1135,6 +1135,14 @@ Three placement steps came from the grade's first layouts:
      - repair put buffers in the channels of u_tap_sram up to 213 um from a
        complete cluster (runs 40 and 41)
 
+The lanes are placed by the timing-driven placer alone, with no region. It
+spreads the 16 lane groups over the band between the SRAM rows (x 738 to
+2,410 um, y 511 to 1,520 um), each group in a patch of about 450 x 300 um,
+with the adder tree's root and the residual register near the core centre,
+about 170 um east of the crossing region, and each group's residual copy
+beside its lanes (run 42). The worst paths of sign-off's report are the
+accumulators' own loops, not wires between lanes.
+
 The spare plan is release 1.3's: 152 clusters of 14 cells, 2.37% of the
 standard-cell area, and every cell of the function within 150 um of a
 complete cluster (run 42). The metal-only method of release 1.4 applies to

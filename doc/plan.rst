@@ -897,6 +897,31 @@ and take away the load's word register, so we plan on the same size. The
 (scan, taps, clock trees, repair, hold buffers and spares), and the same
 factor of 1.52 gives about 795,000 um2 for the grade.
 
+The grade's RTL came out smaller than planned, because with one tap a lane
+the tap select and the rotating gradients are gone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned
+     - measured
+   * - cells at synthesis, SRAMs included
+     - 43,093
+     - 37,391 (run 39)
+   * - registers at synthesis
+     - 11,472
+     - 11,786 (run 39)
+   * - standard cells at synthesis
+     - 523,188 um2
+     - 523,288 um2 (run 39)
+   * - standard cells at sign-off
+     - about 795,000 um2
+     - 747,593 um2 (run 42)
+   * - utilization at sign-off
+     - about 53.6%
+     - 53.8% (run 42)
+
 The outline is release 1.0's core of 2,792.7 x 1,860.5 um (5,195,690 um2),
 kept so that the chip's footprint and pins stay, and not sized from the
 netlist. The utilization is therefore (523,188 + 1,991,769) / 5,195,690 =
