@@ -1,12 +1,14 @@
 Release history
 ===============
 
-Murter-RFT had four releases before release 1.4. Release 1.0 was the first
+Murter-RFT had five releases before release 2.0, all of the 56-lane grade. Release 1.0 was the first
 layout. Release 1.1 gave the NEXT taps a step size of their own, as a
 functional ECO on the 1.0 layout. Release 1.2 kept that function on a new
 layout whose clk_sym and clk_dsp trees stop between refresh bursts. Release
 1.3 kept it again, on a layout with spare cells and every clock gate's test
-enable on scan_en, whose base layers release 1.4 keeps. Each
+enable on scan_en, whose base layers release 1.4 keeps, adding the loss
+cause in metal only. Release 2.0 is the 112-lane grade, a new layout in
+release 1.0's outline (the README). Each
 release is named by one commit on the main branch, since the repository
 carries no tags, and each can be built again from a clean checkout of that
 commit.
@@ -70,11 +72,16 @@ checkout of the release commit with an empty ``build/``.
      - 6a2b575
      - ``make signoff``, then ``make handoff`` for the views
      - run 34 (6a2b575)
-   * - 1.4 (current)
+   * - 1.4
      - 3f596be
      - f2e65f6
      - ``make signoff``, then ``make metal-handoff`` for the views
      - run 38 (f2e65f6)
+   * - 2.0 (current, 112 lanes)
+     - the commit that adds run 43's record
+     - 8eab04d
+     - ``make signoff``, then ``make handoff`` for the views
+     - run 43 (8eab04d), SIGNOFF OPEN with the mutation check pending
 
 ``make eco-signoff`` builds release 1.0's layout first when ``build/`` lacks
 it, then applies the ECO and runs the sign-off command and the ``eco-``

@@ -973,3 +973,78 @@ equals run 38's.
 * The splice step measures wire that the router moved on nets that keep
   theirs by straight segments on the same track; vias and patches are not
   counted.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 112-lane grade, a new layout, so its project checks are the checks of releases
+1.0 to 1.3 on the grade's own build (GRADE fast, ``build/fast``), with the grade's figures where a
+check has one: the floorplan check's utilization (48.4%) and the SRAM moves of
+``flow/macro_moves.txt``, and the bench figures' goals (8,700 and 83,333 cycles). ``make signoff``
+runs the rows marked release run itself (run 43, 9 of 9 passed); the rest ran on run 42, whose
+final DEF run 43 rebuilt bit for bit (sha256 ace97ad7...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - target
+     - judged
+     - result
+   * - ``xcheck``
+     - no unknown output of the RTL at 112 lanes once the resets have acted
+     - release run: PASS
+   * - ``scan-shift``, ``scan-shift-bad``
+     - the eight chains shift bit exact; a chain cut behind its second flop fails alone
+     - release run: PASS, 11,538 flops in chains of 1,442 and 1,443; bad copy found (65 wrong bits)
+   * - ``scan-capture``, ``scan-capture-bad``
+     - every register behind each clock gate after one capture edge
+     - release run: PASS, 27 gates, 32,942 gated bits, 0 wrong; the capture gate's broken copy alone failed
+   * - ``clock-report``, ``clock-report-bad``
+     - insertion, skew and crossing offset in both modes at ss, tt and ff
+     - release run: PASS, 15 of 15; the late crossing flops of the bad copy found
+   * - ``hold-table``, ``hold-table-bad``, ``hold-table-class-bad``
+     - hold buffers at most 8% of the cell area, each in a path class
+     - release run: PASS, 1,466 buffers, 1.18%; 8,000 bloat cells (10.74%) and the buffer whose
+       only branch ends on an open output refused
+   * - ``check-floorplan``, ``check-floorplan-bad``
+     - utilization within 2 points of 48.4%, SRAM places, keep-outs, pins to the nanometre, chains
+     - release run: PASS; the turned SRAM, capture pin and moved tap pin refused
+   * - ``spare-check``, ``spare-check-bad``
+     - 1 to 3% of the cell area, every cell within 150 um of a complete cluster, ties and isolation
+     - release run: PASS, 152 clusters, 2.37%; the missing cluster and the open input refused
+   * - ``power-spell``, ``power-spell-bad``
+     - the idle stretch at most 25% of the baseline's 17.541 mW at tt
+     - release run: PASS, 2.929 mW, 16.7%; each damaged input refused
+   * - ``power-burst``
+     - mean power and energy of the eight-pass burst at tt (a figure, not judged)
+     - 97.33 mW over 928.9 us, 90.4 uJ (release 1.4's layout: 89.35 mW over 1,736.0 us, 155.1 uJ)
+   * - ``power-idle``, ``power-idle-bad``
+     - the first idle dump after a burst at tt; a dump without every net refused
+     - 20.50 mW (9.48 mW of it the clock trees); the cut dump refused
+   * - ``equiv-synth``, ``equiv-ci``, ``equiv-ci-bad``
+     - the synthesized and stitched netlists equal to the RTL at 112 lanes; two swapped bits found
+     - PASS (16 s each); the bad copy not equivalent
+   * - ``handoff``, ``handoff-check``, ``handoff-check-bad``
+     - 18 views read back, the hold and spare tables among them, and five damaged views found
+     - PASS on run 42's layout
+   * - ``bench-figures``, ``bench-figures-bad``
+     - the workload run's 8,499 and 70,077 cycles against 8,700 and 83,333; a log with 8,701 refused
+     - PASS, in CI
+   * - ``bench-meet``, ``bench-meet-bad``
+     - the three meetings swept edge by edge at both lane counts; a copy that ignores a start beat on
+       the reset edge fails
+     - PASS, in CI
+   * - ``tap-port-check-bad``
+     - a copy whose update reads the word it writes trips the port check of every bench build
+     - PASS, in CI
+   * - ``cause-mutants``
+     - eight hand-written mutants of the loss cause logic, on the tree's RTL
+     - PASS, 8 of 8, in CI
+   * - ``clock-gates-bad``, ``bench-gates-bad``
+     - the clock gate check and the gate testbench on their broken copies
+     - PASS on run 42's RTL
+
+CI ran ``make ci`` in a fresh clone of commit f3b0afa with an empty HOME in 20.1 minutes: 16 passed
+and 2 failed, the bench step on the tap port check's summary line (mended in the next commit) and the
+function groups on sign-off's mutants (25 of 30, the run 42 figure).

@@ -398,6 +398,15 @@ the core. Sign-off's own figures are in each run's record.
      - 0
      - 747,593
      - 53.8%
+   * - 43 release 2.0, clean checkout (SIGNOFF OPEN)
+     - signoff
+     - +0.599
+     - 0
+     - +0.135
+     - 1 track
+     - 0
+     - 747,593
+     - 53.8%
 
 Runs 01 to 03 have the RTL before the engine's accumulator rework, runs 04 to 07
 the reworked engine, and runs 08 and 09 the RTL with the reset copies for the
@@ -444,6 +453,8 @@ Release 2.0 runs are layouts of the 112-lane grade in release 1.0's outline, and
 own: run 39 (the first layout: one tie net over the antenna rule, and the port 1 edges of u_tap_sram
 against the core edge), run 40 (u_tap_sram moved and ties beside their loads: 18 sign-off groups
 passed, the spare reach and the hold table failed), run 41 (SRAM read registers in front of their
-pins) and run 42 (spare routes round the SRAMs: the first whole sign-off, failed on mutants and the
-record). Their slacks and area are the flow's, and utilization is sign-off's (run 39's is the flow's
+pins), run 42 (spare routes round the SRAMs: the first whole sign-off, failed on mutants and the
+record) and run 43 (``make signoff`` of commit 8eab04d from a clean checkout: SIGNOFF OPEN, 28
+passed, the mutation check pending, every project check passing; the layout of release 2.0). Run
+43's slacks are sign-off's. Their slacks and area are the flow's, and utilization is sign-off's (run 39's is the flow's
 area over the core). Global routing of runs 39 to 41 kept no overflow figure.
