@@ -1,8 +1,9 @@
 Hand-off
 ========
 
-``make handoff`` writes the views that chip integration takes, into
-``build/handoff/``, from the final layout. The timing model of each corner is
+``make handoff`` writes the views that chip integration takes, into the
+build's ``handoff`` folder (``build/fast/handoff/`` for the 112-lane grade),
+from the final layout. The timing model of each corner is
 written in a session of its own, with only that corner's libraries and
 parasitics loaded. A model written with several corners loaded takes the slow
 corner's clock-to-output into its fast view, which would hide hold misses at
@@ -1439,3 +1440,39 @@ mode's SDC.
      - 0.233
      - 0.115
      -
+
+Release 2.0
+-----------
+
+``make handoff`` writes release 2.0's views from the 112-lane grade's final
+layout (run 43's, rebuilt bit for bit in the working build) with the same
+commands, and adds two tables beside them: the hold buffers by path class and
+corner (``murter_rft_hold.rst``, from ``make hold-table``) and the spare
+cells (``murter_rft_spares.rst``, from ``make spare-check``). ``make
+handoff-check`` reads all 18 back, the tables included, and ``make
+handoff-check-bad`` finds a narrow LEF, a moved pin, a cut SPEF, a hold table
+over its limit and a spare table without cells. Outline and pins are release
+1.0's, so the LEF has the same size and pin shapes as release 1.4's. The
+netlist holds 11,690 scan flops, 11,538 on the chains and the 152 spare flops
+off them. The read-back:
+
+.. code-block:: text
+
+   view netlist  murter_rft.v: 437,641 instances, 68,698 with timing (7 SRAMs, 11,690 scan flops) and 368,943 fill and tap cells, 54,264 nets, 165 ports
+   view sdc      murter_rft.func.sdc: 3 clocks, 170 check_setup warnings at every corner, all expected
+   view sdc      murter_rft.shift.sdc: 1 clock, 167 check_setup warnings at every corner, all expected
+   view spef     murter_rft_ss_100C_1v60.spef: 54,052 nets, 0 loaded drivers without parasitics (243 tie cells and 2202 unloaded outputs have none)
+   view spef     murter_rft_tt_025C_1v80.spef: 54,052 nets, 0 loaded drivers without parasitics (243 tie cells and 2202 unloaded outputs have none)
+   view spef     murter_rft_ff_n40C_1v95.spef: 54,052 nets, 0 loaded drivers without parasitics (243 tie cells and 2202 unloaded outputs have none)
+   view timing   func: ss setup +0.610, ss hold +0.636, tt setup +2.070, tt hold +0.265, ff setup +2.385, ff hold +0.136 ns
+   view timing   shift: ss setup +4.063, ss hold +0.636, tt setup +13.366, tt hold +0.265, ff setup +16.570, ff hold +0.136 ns
+   view lef      murter_rft.lef: 2812.78 x 1881.36 um, 165 signal pins on met2 and met3, power on met5, 8 obstructions (8 over the whole block: nwell pwell li1 met1 met2 met3 met4 met5)
+   view lib      murter_rft_ss_100C_1v60.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view lib      murter_rft_tt_025C_1v80.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view lib      murter_rft_ff_n40C_1v95.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view model    func port slacks of the block as one cell: ss hold in +1.098 out +4.160, tt hold in +0.521 out +2.060, ff hold in +0.322 out +1.237 ns, at most 0.002 ns from the netlist's, 15 check_setup warnings, all expected
+   view outline  murter_rft.lef: 165 of 165 signal pins at the outline table's shapes
+   view gds      murter_rft.gds: top murter_rft, box 0 0 2812.78 1881.36 um, 51 layer/datatype pairs, 7 SRAMs, 437,634 standard cells of 208 kinds, 0 empty cells
+   view hold     murter_rft_hold.rst: 1,466 hold buffers, 1.18% (at most 8%), 15 path classes
+   view spares   murter_rft_spares.rst: 152 clusters, 2128 cells, 2.37%, 14 kinds
+   handoff-check PASS: 18 views in build/fast/handoff read without error

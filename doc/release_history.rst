@@ -78,7 +78,7 @@ checkout of the release commit with an empty ``build/``.
      - ``make signoff``, then ``make metal-handoff`` for the views
      - run 38 (f2e65f6)
    * - 2.0 (current, 112 lanes)
-     - the commit that adds run 43's record
+     - 6aaf6e1
      - 8eab04d
      - ``make signoff``, then ``make handoff`` for the views
      - run 43 (8eab04d), SIGNOFF OPEN with the mutation check pending
