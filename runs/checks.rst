@@ -1047,4 +1047,7 @@ final DEF run 43 rebuilt bit for bit (sha256 ace97ad7...).
 
 CI ran ``make ci`` in a fresh clone of commit f3b0afa with an empty HOME in 20.1 minutes: 16 passed
 and 2 failed, the bench step on the tap port check's summary line (mended in the next commit) and the
-function groups on sign-off's mutants (25 of 30, the run 42 figure).
+function groups on sign-off's mutants (25 of 30, the run 42 figure, since put on the pending list). A
+run on d8ff3b6 lost its last three steps to a full disk. On commit b3c4fc5, which follows the release
+commit 6aaf6e1 with documents only, ``make ci`` in a fresh clone with an empty HOME passed all 19 steps
+in 16.7 minutes.
