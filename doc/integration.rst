@@ -35,7 +35,7 @@ Clocks
      - the same PLL divided by 4
      - rising edges aligned with clk_dsp every 48 ns
    * - clk_ring
-     - 50.0 ns (20 MHz) or longer
+     - 50.0 to 60.0 ns (20 to 16.7 MHz), never stopped
      - any
      - ring master
      - asynchronous to both
@@ -60,9 +60,13 @@ clk_dsp is timed with its falling edge 8 ns after the rising edge, which is the
 longer phase of a divide-by-3. The SRAM reads start at that edge, so at the
 block pin the falling edge must come no later than 8 ns after the rising edge.
 
-clk_ring may have any phase and a frequency up to 20 MHz. It must run while a
-burst starts, because the passes wait for the configuration from the ring.
-scan_clk should be held low in functional operation.
+In functional operation clk_ring runs without stopping, at a period of 50 to
+60 ns and any phase. The window tag is launched at most once every 16 clk_sym
+cycles (256 ns) together with a toggle, and the ring loads it on the third or
+fourth clk_ring edge after the toggle changes, over a path bounded to 16 ns. A
+stopped or slower ring can miss a toggle change and keep an older tag, or load
+while the next tag is launched and mix the fields of two. scan_clk should be
+held low in functional operation.
 
 The clock selection at the root of each tree is a plain mux cell. scan_mode
 must therefore change only while clk_sym, clk_dsp, clk_ring and scan_clk are
@@ -189,7 +193,7 @@ Resets
 rst_sym_n, rst_dsp_n and rst_ring_n are active low, asserted asynchronously and
 released through a two-flop synchronizer in their own domain. Each one may be
 asserted alone at any time, and they may be released in any order. The chip
-only needs to hold a reset low for at least two cycles of its clock.
+must hold a reset low for at least four cycles of the reset's own clock.
 
 .. list-table::
    :header-rows: 1

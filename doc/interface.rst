@@ -42,7 +42,9 @@ Ports
      - in
      - 1
      -
-     - 20 MHz ring clock, asynchronous to the other two
+     - 20 MHz ring clock, asynchronous to the other two. In functional
+       operation it runs without stopping, at a period of 50 to 60 ns and any
+       phase
    * - scan_clk
      - in
      - 1
@@ -233,8 +235,10 @@ Loss cause
   the tag shows the later one: start index the symbol index before the
   beat, last_lost 1 and last_cause 10. For example, a window opened at index
   100 and cut short by a cap_start beat at index 500 leaves the tag 500, 1,
-  10, and the window at 100 is counted but never shown. A window while busy that comes outside
-  a window shows 11, so the two can be told apart on the tag that the ring
+  10, and the window at 100 is counted but never shown. lost_count steps at
+  most once per clk_sym edge, so the second of two windows lost on one edge
+  is counted on the next edge. A window while busy that comes outside a
+  window shows 11, so the two can be told apart on the tag that the ring
   reads. Where causes meet on one edge, a cap_start beat that is taken as a
   window while busy decides the tag (10 if a window was open on that edge,
   11 otherwise). Without one, the open window's cause is 00 if the clk_sym
@@ -328,7 +332,10 @@ all on clk_sym.
 5. The canceller lowers tap_ack. The next request waits until the block
    samples tap_ack low.
 
-The canceller may answer after any number of cycles. Addresses with tap[6:0]
+The canceller may answer after any number of cycles. Within a burst, every
+request except the first write rises at most 8 clk_sym cycles after it is due.
+A request is due once the start beat has been sampled, or once tap_ack of the
+previous transfer has been sampled low. Addresses with tap[6:0]
 above 111 are never used. tap_wdata is 0 during reads. A transfer takes at
 least four clk_sym cycles, so the 448 reads or writes take at least 28.7 us.
 
@@ -475,12 +482,11 @@ the last one's tag may be seen.
 Configuration in force
   Each burst takes step_shift, pass_count and next_step_shift once, at its
   start, and holds them to its end. The three values taken are one
-  configuration, the one the ring reads back at some single clk_ring edge from
-  the window start to 8 clk_ring cycles after it, so a burst never mixes
-  fields of two updates. An update in that interval applies to this burst or
-  the next. An update during the rest of the burst applies to the next burst.
-  An update is never lost. The ring must be clocked during the start of a
-  burst, because the passes wait for the configuration.
+  configuration, the values that the fields hold before one of the first 8
+  clk_ring edges after the clk_sym edge that samples the start beat, so a
+  burst never mixes fields of two updates. An update on one of those edges
+  applies to this burst or the next. A later update applies to the next
+  burst. An update is never lost.
 
 Release 1.0 compatibility
   next_step_shift is 0 from reset, and an update takes it from SR[71:68]. A
@@ -525,27 +531,35 @@ counted lost.
        progress is withdrawn (below). window_count, lost_count, burst_count,
        the tag and the symbol index are cleared.
      - Not ready for at least 4 clk_sym cycles. Ready after at most 20 cycles.
+       If the canceller still holds tap_ack of the withdrawn transfer, a
+       cap_start is taken, and its first read waits until tap_ack is sampled
+       low.
    * - rst_dsp_n
      - A window in progress is lost (counted, tag with last_lost = 1 and
        last_cause = 00, unless a cap_start beat on the edge that ends it is
        taken as a window while busy, see Loss cause). A
        burst in progress is abandoned, in any step. A tap transfer in progress
        is withdrawn. The clk_sym counters keep their values.
-     - As for rst_sym_n, counted in clk_sym cycles from the release.
+     - As for rst_sym_n, counted in clk_sym cycles from the release, except
+       that while the canceller still holds tap_ack of the withdrawn transfer
+       the block stays busy, so a cap_start is a window while busy (cause 11)
+       until tap_ack is sampled low.
    * - rst_ring_n
-     - step_shift, pass_count and next_step_shift return to 8, 8 and 0.
-       Commands are ignored.
+     - step_shift, pass_count and next_step_shift return to 8, 8 and 0, and
+       SR to 0. Commands are ignored.
        ring_out_ctrl and ring_out_data change only on clk_ring edges: from the
        third edge after rst_ring_n falls they are idle and 0. A burst in
        progress continues with the configuration it has taken; a burst that
        is waiting for its configuration waits for the ring to leave reset.
      - Commands are ignored, and not passed on, for at least 3 and at most 6
-       clk_ring cycles. The
-       last window's tag reads 0 until the next window ends. The counters show
-       their clk_sym values again within 4 cycles.
+       clk_ring cycles, and ring_out_ctrl and ring_out_data stay idle and 0
+       until commands are taken again. The last window's tag reads 0 until the
+       next window ends, and a window that ends before the ring takes commands
+       again may or may not be shown. The counters show their clk_sym values
+       again within 4 cycles.
 
-Ready means that a cap_start is taken, so a cap_start in the first cycle after
-a release is ignored.
+Ready means that a cap_start is taken while the block is idle, so a cap_start
+in the first cycle after a release is ignored.
 
 Withdrawn transfer
   When rst_sym_n or rst_dsp_n is asserted during a transfer, tap_req falls at a
