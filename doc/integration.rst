@@ -221,15 +221,20 @@ must hold a reset low for at least four cycles of the reset's own clock.
        for one waits for the ring.
      - Commands are ignored, and not passed on, for 3 to 6 clk_ring cycles.
 
-A withdrawn transfer lowers tap_req within 4 clk_sym cycles and keeps the
-address, data and direction until a later edge, so a canceller never samples a
-request with a partly cleared address. A withdrawn write may or may not have
-been done. No reset causes a tap write other than the writeback of a burst.
+A withdrawn transfer lowers tap_req, at once for rst_sym_n and within 4
+clk_sym cycles for rst_dsp_n, and keeps the address, data and direction until
+a later edge, so a canceller never samples a request with a partly cleared
+address. A withdrawn write may or may not have been done. No reset causes a
+tap write other than the writeback of a burst, and tap_req is low from the
+assertion of rst_sym_n on, power-up included.
 
 At power-up we suggest asserting all three resets, starting the clocks, and
 releasing rst_ring_n first, so that the ring master can program step_shift and
 pass_count before the first window. Any other order works, and a burst that
-starts before the ring is out of reset waits for it.
+starts before the ring is out of reset waits for it. ring_out_ctrl and
+ring_out_data change only on clk_ring edges, so on the first two edges after
+power-up they show the flops' power-up state. The next ring segment should
+therefore be held in reset then as well.
 
 In shift mode the synchronizers are bypassed, so the reset ports reach the
 registers directly. The tester must hold them high while shifting.

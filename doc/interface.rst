@@ -6,15 +6,16 @@ the capture framing, the tap port handshake, the register ring and the outcome
 of every reset and collision. Everything inside the block that is not visible
 here is free to change.
 
-The text describes release 2.0, which comes in two speed grades with the same
-ports and function: the 56-lane block of release 1.4, and the 112-lane grade,
-which runs its passes in half the time. Only the cycle figures under Burst
-(Throughput) differ between them. Release 1.1 added one ring field,
-next_step_shift, which gives the NEXT taps a step size of their own, and
-release 1.4 adds last_cause, which says what ended the last window. Releases
-1.2 and 1.3 change no function at the ports. Every place that an older release
-differs is marked, and Release 1.0 compatibility and Release 1.3
-compatibility below say what a ring master sees of each.
+The text describes release 2.1, which comes in two speed grades with the same
+ports: the 56-lane block of release 1.4, and the 112-lane grade, which runs
+its passes in half the time. Only the cycle figures under Burst (Throughput)
+differ between them, apart from two reset cases that release 2.1 mends and
+release 1.4 and earlier do not (Window start, Withdrawn transfer). Release
+1.1 added one ring field, next_step_shift, which gives the NEXT taps a step
+size of their own, and release 1.4 adds last_cause, which says what ended the
+last window. Releases 1.2 and 1.3 change no function at the ports. Every place
+that an older release differs is marked, and Release 1.0 compatibility and
+Release 1.3 compatibility below say what a ring master sees of each.
 
 Ports
 -----
@@ -170,7 +171,10 @@ Window start
   ends it as lost with cause 00: lost_count counts it and the tag shows the
   beat's start index, 1 and 00. No tap is written for it. From the edge after
   the reset edge the block is not ready, and a cap_start is ignored until it
-  is ready again after the release (Resets).
+  is ready again after the release (Resets). Release 2.0 and earlier,
+  including the 56-lane block of release 1.4, miss this loss after a rst_dsp_n
+  pulse shorter than a clk_dsp cycle: a window opened by a start beat on the
+  reset edge then runs its burst in full and is counted complete.
 
 Window end
   The window is complete at its 1,024th beat. It is lost, and ends at once,
@@ -562,16 +566,23 @@ Ready means that a cap_start is taken while the block is idle, so a cap_start
 in the first cycle after a release is ignored.
 
 Withdrawn transfer
-  When rst_sym_n or rst_dsp_n is asserted during a transfer, tap_req falls at a
-  clk_sym edge within 4 cycles after the reset falls, while tap_we, tap_addr
-  and tap_wdata keep their values at that edge. They are cleared to 0 at a
-  later edge. A canceller that samples tap_req high therefore always sees the
-  transfer's own address, data and direction, and a withdrawn write may or may
-  not have been done. The next request waits for tap_ack low as usual.
-  The clk_sym side learns of rst_dsp_n through a synchronizer, so a request
-  can still rise in the first 3 clk_sym cycles after rst_dsp_n falls. It is
-  then withdrawn in the same way. Outside a transfer, tap_req stays low in
-  reset.
+  When rst_sym_n is asserted during a transfer, tap_req falls with the reset
+  itself, not on a clock edge. When rst_dsp_n is asserted, tap_req falls at a
+  clk_sym edge within 4 cycles after the reset falls. tap_we, tap_addr and
+  tap_wdata keep their values on every edge on which tap_req can be sampled
+  high, and are cleared to 0 at a later edge. A canceller that samples tap_req
+  high therefore always sees the transfer's own address, data and direction,
+  and a withdrawn write may or may not have been done. A canceller that runs
+  on through rst_sym_n must take tap_req falling close to its sampling edge,
+  as for any asynchronous reset. The next request waits for tap_ack low as
+  usual. The clk_sym side learns of rst_dsp_n through a synchronizer, so a
+  request can still rise in the first 3 clk_sym cycles after rst_dsp_n falls.
+  It is then withdrawn in the same way. Outside a transfer, tap_req stays low
+  in reset, from power-up on. In release 2.0 and earlier, including the
+  56-lane block of release 1.4, tap_req falls on an edge for rst_sym_n as
+  well, and in about half of the power-up states it shows its power-up value,
+  read or write with any address and data, on the first one or two clk_sym
+  edges while rst_sym_n is asserted.
 
 No reset produces a tap write that is not the write of a burst's writeback
 with its own address and value.

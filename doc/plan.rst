@@ -88,11 +88,47 @@ receiver loads its stored toggle copy from the incoming toggle and takes no
 word. Without this, a reset of one side after an odd number of words makes the
 receiver take the last old word as a new one.
 
-The tap port flops are treated the same way. Nothing at the port changes
-asynchronously, tap_req falls first on a reset and the address, data and
-direction follow at a later edge, so a canceller never samples a request with a
-partly cleared address. The specification gives the outcome of each reset alone
-in mid-traffic, and of the first access after it ends.
+The tap port flops are cleared on an edge as well, with one exception. tap_req
+also takes the clk_sym reset asynchronously, because at power-up the
+reset-state chains hold arbitrary values for two edges, and a canceller that is
+already running would otherwise see the request flop's power-up state. On a
+reset tap_req falls first (at once for rst_sym_n, on an edge for rst_dsp_n) and
+the address, data and direction follow at a later edge, so a canceller never
+samples a request with a partly cleared address. The specification gives the
+outcome of each reset alone in mid-traffic, and of the first access after it
+ends.
+
+A reset pulse shorter than a cycle of the other clock can leave that domain's
+view of it low on a single edge. A reader that acts on the edge on which it
+reads the view is safe, but one that must act an edge later would miss it. The
+readers of the two views are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reader
+     - what it does with a view low on one edge
+   * - capture settling count (clk_sym)
+     - cleared on that edge, so the block is not ready from the next edge on
+   * - capture window end (clk_sym)
+     - ends an open window as lost with cause 00 on that edge. A start beat
+       registered on the edge before still opens a window on that edge, so
+       the unit also keeps the view of the previous edge and ends such a
+       window on the next edge.
+   * - writeback abandon and port clear (clk_sym)
+     - abandons a burst and drops tap_req on that edge. A window opened on
+       that edge is abandoned one edge later through the capture unit's loss,
+       before any request can rise.
+   * - clk_sym burst enable and capture gate
+     - open the gates for that edge from the chain's first stage
+   * - clear register (clk_dsp)
+     - clears every clk_dsp unit on the next edge, and one clear edge returns
+       each to idle. Words sent before the clk_sym reset arrive before the
+       clear, and the clk_sym side sends none until its capture is ready
+       again after the release.
+   * - clk_dsp burst enable and hold
+     - keep the clk_dsp gate open for that edge and 16 more
 
 Modes
 -----

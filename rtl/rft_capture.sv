@@ -100,6 +100,23 @@ module rft_capture (
 
   assign ready = settle_count[3];
 
+  // clk_dsp reset view
+  // A rst_dsp_n pulse shorter than a clk_dsp cycle can leave the view low on
+  // a single edge, on which a start beat may still open a window. The view of
+  // the edge before is kept, so that such a window is lost on the next edge.
+  logic dsp_running_last;
+  logic dsp_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dsp_running_last <= 1'b0;
+    end else begin
+      dsp_running_last <= dsp_running;
+    end
+  end
+
+  assign dsp_reset = !dsp_running || !dsp_running_last;
+
   // Window framing
   logic        window_active;
   logic [9:0]  beat_count;
@@ -114,8 +131,8 @@ module rft_capture (
   assign start_beat   = valid_q && start_q;
   assign open_now     = start_beat && ready && !window_active && !burst_busy;
   assign busy_start   = start_beat && ready && (window_active || burst_busy);
-  assign lost_now     = window_active && (!valid_q || start_q || !dsp_running);
-  assign window_beat  = window_active && valid_q && !start_q && dsp_running;
+  assign lost_now     = window_active && (!valid_q || start_q || dsp_reset);
+  assign window_beat  = window_active && valid_q && !start_q && !dsp_reset;
   assign complete_now = window_beat && (beat_count == 10'(WINDOW_BEATS - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,7 +223,7 @@ module rft_capture (
       cause_new = window_active ? CAUSE_EARLY : CAUSE_BUSY;
     end else if (!lost_now) begin
       cause_new = CAUSE_COMPLETE;
-    end else if (!dsp_running) begin
+    end else if (dsp_reset) begin
       cause_new = CAUSE_DSP_RESET;
     end else if (!valid_q) begin
       cause_new = CAUSE_GAP;

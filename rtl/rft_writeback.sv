@@ -160,34 +160,41 @@ module rft_writeback (
 
   assign command_word = {send_request, send_abandon, (state == WRITE) ? next_addr : tap_addr, rdata_q};
 
-  // Tap port flops
-  // A reset drops tap_req first and clears the other flops one edge later, so
-  // the canceller never sees a request with changed address or data.
+  // Tap request
+  // The request also takes the clk_sym reset directly. At power-up the
+  // reset-state chains are not yet valid, and the request must already be low
+  // on the first edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_req <= 1'b0;
+    end else if (port_clear) begin
+      tap_req <= 1'b0;
+    end else if (raise) begin
+      tap_req <= 1'b1;
+    end else if (transfer_done) begin
+      tap_req <= 1'b0;
+    end
+  end
+
+  // Transfer fields
+  // A reset clears them only on an edge after tap_req is low, so the
+  // canceller never sees a request with changed address or data.
   always_ff @(posedge clk) begin
     if (port_clear) begin
-      tap_req <= 1'b0;
       if (!tap_req) begin
         tap_we    <= 1'b0;
         tap_addr  <= '0;
         tap_wdata <= '0;
       end
-    end else begin
-      if (raise) begin
-        tap_req <= 1'b1;
-      end else if (transfer_done) begin
-        tap_req <= 1'b0;
-      end
-
-      if (state == IDLE && window_open) begin
-        tap_we    <= 1'b0;
-        tap_addr  <= '0;
-        tap_wdata <= '0;
-      end else if ((state == READ || state == WRITE) && transfer_done) begin
-        tap_addr <= next_addr;
-      end else if (state == FETCH && value_arrived) begin
-        tap_we    <= 1'b1;
-        tap_wdata <= reply_word[15:0];
-      end
+    end else if (state == IDLE && window_open) begin
+      tap_we    <= 1'b0;
+      tap_addr  <= '0;
+      tap_wdata <= '0;
+    end else if ((state == READ || state == WRITE) && transfer_done) begin
+      tap_addr <= next_addr;
+    end else if (state == FETCH && value_arrived) begin
+      tap_we    <= 1'b1;
+      tap_wdata <= reply_word[15:0];
     end
   end
 
