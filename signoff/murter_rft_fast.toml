@@ -30,9 +30,11 @@ timescale = "1ns/1ps"
 plusargs = ["+test=complete", "+test=gap", "+test=early", "+test=busy", "+test=dsp_reset", "+test=reset_meets", "+test=close_ends", "+test=reset_sym", "+test=reset_dsp", "+test=reset_ring"]
 
 # The meetings bench: rst_dsp_n on the 1,024th beat, rst_dsp_n with a start beat and a cap_start after an
-# abandoned burst, each swept edge by edge against the interface's rules
+# abandoned burst, each swept edge by edge against the interface's rules, a power-up from all ones and
+# the short sweep of rst_dsp_n pulses under a clk_dsp cycle (the full sweeps run in make bench-meet)
 [[extra_bench]]
 top = "rft_meet_tb"
 files = ["tb/rft_canceller_model.sv", "tb/rft_ring_master.sv", "tb/rft_meet_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_last_beat", "+test=reset_start", "+test=start_after_abandon"]
+plusargs = ["+test=reset_last_beat", "+test=reset_start", "+test=start_after_abandon",
+            "+test=power_up +verilator+rand+reset+1", "+test=dsp_pulse +short"]

@@ -4,7 +4,12 @@ MEET_TOP := rft_meet_tb
 MEET_BUILD ?= build/meet/$(GRADE)
 MEET_THREADS ?= 3
 MEET_FILES := tb/rft_canceller_model.sv tb/rft_ring_master.sv tb/rft_meet_tb.sv
-MEET_RUNS := test=reset_last_beat test=reset_start test=start_after_abandon
+# The power-up runs start every register at all ones, or at random from a seed, which needs the bench
+# built with --x-initial unique. Without the plusargs the registers start at 0 as before.
+MEET_POWER_UP := test=power_up,verilator+rand+reset+1 \
+    $(foreach seed,1 2 3 4 5 6 7 8,test=power_up,verilator+rand+reset+2,verilator+seed+$(seed))
+MEET_RUNS := test=reset_last_beat test=reset_start test=start_after_abandon $(MEET_POWER_UP) test=dsp_pulse \
+    test=sym_pulse
 MEET_SRAM_COPY := $(MEET_BUILD)/$(notdir $(BENCH_SRAM_MODEL))
 MEET_BIN := $(MEET_BUILD)/obj/V$(MEET_TOP)
 
@@ -17,8 +22,8 @@ $(MEET_SRAM_COPY): $(BENCH_SRAM_MODEL)
 
 # Bench build: $(1) build folder, $(2) RTL files
 meet_compile = mkdir -p $(1)/obj && verilator --binary --timing --timescale 1ns/1ps -j $(MEET_THREADS) -Wno-fatal \
-    -Wno-lint -Wno-style --top-module $(MEET_TOP) -Mdir $(1)/obj $(BENCH_CELLS) $(MEET_SRAM_COPY) $(SIM_DEFINES) \
-    $(2) $(MEET_FILES) > $(1)/build.log 2>&1
+    -Wno-lint -Wno-style --x-initial unique --top-module $(MEET_TOP) -Mdir $(1)/obj $(BENCH_CELLS) $(MEET_SRAM_COPY) \
+    $(SIM_DEFINES) $(2) $(MEET_FILES) > $(1)/build.log 2>&1
 
 # Every run of a build, one line each, into $(1)/logs: failed ends at 1 on any miss
 meet_runs = mkdir -p $(1)/logs; failed=0; \
@@ -32,7 +37,7 @@ meet_runs = mkdir -p $(1)/logs; failed=0; \
         last=$$(grep -v '^- ' $$log | tail -n 1); \
         verdict=$$(grep '^BENCH ' $$log | tail -n 1); \
         summary=$$(grep '^MEET .*trials checked' $$log | tail -n 1 | sed 's/^MEET [a-z_]*: //'); \
-        printf '%-26s %6.1f s  %s, %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" "$${summary:-no trial count}"; \
+        printf '%-54s %6.1f s  %s, %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}" "$${summary:-no trial count}"; \
         if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || [ -z "$$summary" ]; then \
             grep -m 10 'ERROR\|Error' $$log; failed=1; \
         fi; \
@@ -55,7 +60,9 @@ bench-meet: $(MEET_BIN)
 # The bench on broken copies of the RTL
 # Each case is patch:run. The runs of bench-meet must fail on the copy, and the named one must end BENCH
 # FAIL with an error of its own, so a copy that does not apply, build or reach a verdict fails this target.
-MEET_BAD := meet_bad_start_in_reset:test=reset_start
+MEET_BAD := meet_bad_start_in_reset:test=reset_start \
+    meet_bad_tap_req_no_reset:test=power_up,verilator+rand+reset+1 \
+    meet_bad_dsp_view_one_edge:test=dsp_pulse
 MEET_BAD_PATCHES := $(foreach case,$(MEET_BAD),tests/cases/$(firstword $(subst :, ,$(case))).patch)
 
 bench-meet-bad: $(MEET_SRAM_COPY) $(RTL_FILES) $(MEET_FILES) $(MEET_BAD_PATCHES)

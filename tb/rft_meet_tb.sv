@@ -1,4 +1,5 @@
-// murter_rft meetings of events: reset_last_beat, reset_start, start_after_abandon
+// murter_rft meetings of events: reset_last_beat, reset_start, start_after_abandon, power_up, dsp_pulse,
+// sym_pulse
 
 `timescale 1ns/1ps
 
@@ -27,7 +28,12 @@ module rft_meet_tb;
   localparam int HELD_START = 100;
   localparam int HELD_READ = 20;
   localparam int BURST_CYCLES = 60000;
-  localparam real WATCHDOG_NS = 3.0e7;
+  localparam real WATCHDOG_NS = 6.0e7;
+  localparam int POWER_UP_CYCLES = 24;
+  localparam real POWER_UP_STEP_NS = 5.0;
+  localparam real PULSE_FALL_NS = 1.5;
+  localparam int RESTART_EDGE = 21;
+  localparam int WITHDRAW_CYCLES = 4;
 
   localparam logic [1:0] CAUSE_NONE  = 2'b00;
   localparam logic [1:0] CAUSE_GAP   = 2'b01;
@@ -143,13 +149,20 @@ module rft_meet_tb;
   realtime     rise_time [$];
   bit          req_last;
 
-  // Clocks: clk_sym is 4/3 of clk_dsp, rising edges aligned every 4 clk_dsp periods
+  // Clocks: clk_sym is 4/3 of clk_dsp, rising edges aligned every 4 clk_dsp periods. The power-up run
+  // holds all three low until its resets are in.
+  bit      clocks_on = 1'b0;
+  realtime first_edge_time;
+
   initial begin
     period_ns = 12.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     sym_period_ns = period_ns * 4.0 / 3.0;
     clk_dsp = 1'b0;
     clk_sym = 1'b0;
+    if ($test$plusargs("test=power_up"))
+      wait (clocks_on);
+    first_edge_time = $realtime + period_ns;
     #(period_ns);
     forever begin
       for (int tick = 0; tick < 24; tick++) begin
@@ -164,6 +177,8 @@ module rft_meet_tb;
 
   initial begin
     clk_ring = 1'b0;
+    if ($test$plusargs("test=power_up"))
+      wait (clocks_on);
     #7.3;
     forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
   end
@@ -178,13 +193,38 @@ module rft_meet_tb;
     $finish;
   end
 
-  always @(posedge clk_sym) begin
+  always @(posedge clk_sym)
     sym_edge <= sym_edge + 1;
+
+  // A rst_sym_n pulse between two edges clears the index as well
+  always @(posedge clk_sym or negedge rst_sym_n) begin
     if (!rst_sym_n)
       symbol_index <= 32'd0;
     else if (cap_valid === 1'b1)
       symbol_index <= symbol_index + 32'd2;
   end
+
+  // tap_req as each clk_sym edge samples it with rst_sym_n asserted
+  bit reset_watch = 1'b0;
+  int reset_edges = 0;
+  int reset_requests = 0;
+
+  always @(posedge clk_sym) begin
+    if (reset_watch && rst_sym_n === 1'b0) begin
+      reset_edges++;
+      if (tap_req !== 1'b0) begin
+        reset_requests++;
+        fail($sformatf("tap_req sampled %b on clk_sym edge %0d with rst_sym_n asserted (tap_we %b, tap_addr %h,%s",
+                       tap_req, reset_edges, tap_we, tap_addr, $sformatf(" tap_wdata %h)", tap_wdata)));
+      end
+    end
+  end
+
+  // Last fall of tap_req, for the withdrawn requests
+  realtime req_fall_time;
+
+  always @(negedge tap_req)
+    req_fall_time = $realtime;
 
   // Mid-cycle view of the port: tap_req as the last edge left it, tap_ack as the next edge samples it
   always @(negedge clk_sym) begin
@@ -364,8 +404,45 @@ module rft_meet_tb;
     drive_idle();
     repeat (4) @(posedge clk_ring);
     canc.checking = 1;
-    ring.checking = 1;
+    release_resets();
+  endtask
 
+  // Power-up with every register as the run's reset mode left it. The resets are asserted with
+  // scan_mode at 1, which hands the reset ports straight to the registers, so that every reset net
+  // gets its falling edge. A simulator that resets a flop only on an edge of its reset net would
+  // otherwise keep the power-up value wherever the synchronizer came up at 0, which silicon does not.
+  task automatic power_up();
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+    rst_sym_n = 1'b1;
+    rst_dsp_n = 1'b1;
+    rst_ring_n = 1'b1;
+    drive_idle();
+
+    // The canceller clears its own checking flag at time 0, so it is set one step later
+    #(POWER_UP_STEP_NS);
+    canc.checking = 1;
+    rst_sym_n = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_ring_n = 1'b0;
+
+    // scan_mode changes only while every clock is stopped low
+    #(POWER_UP_STEP_NS);
+    scan_mode = 1'b0;
+    #(POWER_UP_STEP_NS);
+    rise_edge.delete();
+    rise_write.delete();
+    rise_time.delete();
+    reset_watch = 1;
+    clocks_on = 1;
+    sym_cycles(POWER_UP_CYCLES);
+    release_resets();
+  endtask
+
+  // Release in the suggested order: ring, clk_dsp, then clk_sym
+  task automatic release_resets();
+    ring.checking = 1;
     @(posedge clk_ring);
     #(DRIVE_NS);
     rst_ring_n = 1'b1;
@@ -406,7 +483,10 @@ module rft_meet_tb;
     for (int i = 0; i < TRANSFERS; i++)
       canc.taps[address_of(i)] = 16'($urandom);
 
-    power_on();
+    if (test == "power_up")
+      power_up();
+    else
+      power_on();
     check_status("after power-on", status);
     status_before = status;
 
@@ -414,6 +494,9 @@ module rft_meet_tb;
       "reset_last_beat":     run_reset_last_beat();
       "reset_start":         run_reset_start();
       "start_after_abandon": run_start_after_abandon();
+      "power_up":            run_power_up();
+      "dsp_pulse":           run_dsp_pulse();
+      "sym_pulse":           run_sym_pulse();
       default:               fail("unknown +test");
     endcase
 
@@ -434,11 +517,21 @@ module rft_meet_tb;
   // Complete window and its whole burst
   task automatic control_window(string where);
     logic [71:0] status;
-    logic [31:0] start;
-    realtime     last_beat;
     real         lead;
     new_trial(where);
     slot();
+    send_window(where, lead);
+    wait_quiet(where);
+    check_status(where, status);
+    $display("MEET %s: %s, %s, reads %0d, %0d passes, first write %0.0f clk_dsp cycles after the window, writes %0d",
+             where, window_text(status), outcome_text(status), canc.reads, pass_count, lead, canc.writes);
+    status_before = status;
+  endtask
+
+  // Complete window of quiet beats from the start beat driven in this slot, and its burst to the last write
+  task automatic send_window(string where, output real lead);
+    logic [31:0] start;
+    realtime     last_beat;
     start = symbol_index;
     drive_beat(1'b1, 1'b1);
     repeat (BEATS - 1) begin
@@ -451,11 +544,6 @@ module rft_meet_tb;
     windows_complete++;
     {tag_index, tag_lost, tag_cause} = {start, 1'b0, CAUSE_NONE};
     check_burst(where, last_beat, lead);
-    wait_quiet(where);
-    check_status(where, status);
-    $display("MEET %s: %s, %s, reads %0d, %0d passes, first write %0.0f clk_dsp cycles after the window, writes %0d",
-             where, window_text(status), outcome_text(status), canc.reads, pass_count, lead, canc.writes);
-    status_before = status;
   endtask
 
   // Burst to its last write, and the time its passes took
@@ -813,6 +901,328 @@ module rft_meet_tb;
     if (span <= HELD_START)
       fail($sformatf("bench: the held transfer ended %0d edges after the abandon", span));
     control_window("complete window after the meetings");
+  endtask
+
+  // Power-up
+
+  task automatic run_power_up();
+    trials++;
+    if (reset_edges < POWER_UP_CYCLES)
+      fail($sformatf("tap_req checked on %0d clk_sym edges in reset, fewer than %0d", reset_edges,
+                     POWER_UP_CYCLES));
+    $display("MEET %s: tap_req sampled on %0d clk_sym edges with rst_sym_n asserted, high on %0d", test,
+             reset_edges, reset_requests);
+    foreach (rise_edge[i])
+      fail($sformatf("tap request (tap_we %b) rose on clk_sym edge %0d, before any window", rise_write[i],
+                     rise_edge[i]));
+    control_window("first window after power-up");
+    if (canc.reads != TRANSFERS || canc.writes != TRANSFERS)
+      fail($sformatf("first window after power-up: %0d reads and %0d writes", canc.reads, canc.writes));
+  endtask
+
+  // Short rst_dsp_n pulses after a burst
+
+  // 0 for a clk_sym edge aligned with a clk_dsp edge, then 1 and 2
+  function automatic int edge_phase(realtime edge_time);
+    return int'((edge_time - first_edge_time) / sym_period_ns) % 3;
+  endfunction
+
+  // Drive slot of the next edge that comes `offset` edges after one aligned with clk_dsp
+  task automatic slot_at_phase(int offset);
+    do
+      slot();
+    while (edge_phase($realtime - DRIVE_NS + sym_period_ns) != offset);
+  endtask
+
+  // A window that starts `shift` edges after an aligned edge runs its burst to the end. E0 is the clk_sym
+  // edge `distance` cycles after the edge that takes the last write's tap_ack, and rst_dsp_n is low from
+  // 1.5 ns after E0 for `width` ns. cap_start beats come on edge `first` after E0 and, unless 0, on edge
+  // `second`, with beats up to the 1,024th from `first`. With `restart` set, a cap_start on edge
+  // RESTART_EDGE opens one more window, whose beats run on to its own 1,024th.
+  task automatic dsp_pulse_trial(int distance, int shift, real width, int first, int second, bit restart,
+                                 output int e0_phase);
+    string       where;
+    logic [71:0] status;
+    logic [31:0] first_index;
+    logic [31:0] restart_index;
+    realtime     e0_time;
+    realtime     fall_time;
+    realtime     last_beat;
+    int          last_edge;
+    real         lead;
+
+    where = $sformatf("cap_start on E%0d%s after a %0.0f ns rst_dsp_n pulse %0d edges after a burst", first,
+                      second > 0 ? $sformatf(" and E%0d", second) : "", width, distance);
+    new_trial(where);
+    slot_at_phase(shift);
+    send_window(where, lead);
+    e0_phase = -1;
+    if (canc.writes_acked < TRANSFERS) begin
+      wait_quiet(where);
+      check_status(where, status);
+      status_before = status;
+      return;
+    end
+
+    // E0 and the pulse
+    e0_time = canc.last_write_ack_time + distance * sym_period_ns;
+    e0_phase = edge_phase(e0_time);
+    where = $sformatf("%s, E0 %0.0f ns after an aligned edge", where, e0_phase * sym_period_ns);
+    #(e0_time + DRIVE_NS - $realtime);
+    new_burst();
+    rise_edge.delete();
+    rise_write.delete();
+    rise_time.delete();
+    fall_time = e0_time + PULSE_FALL_NS;
+    fork
+      begin
+        #(PULSE_FALL_NS - DRIVE_NS);
+        rst_dsp_n = 1'b0;
+        #(width);
+        rst_dsp_n = 1'b1;
+      end
+    join_none
+
+    // Bus from E1, this slot being the one of E1
+    last_edge = (restart ? RESTART_EDGE : first) + BEATS - 1;
+    for (int edge_number = 1; edge_number <= last_edge; edge_number++) begin
+      if (edge_number > 1)
+        slot();
+      if (restart && edge_number == RESTART_EDGE) begin
+        no_transfer(where, fall_time, 1'b0);
+        new_burst();
+        restart_index = symbol_index;
+        drive_beat(1'b1, 1'b1);
+      end else if (edge_number == first) begin
+        first_index = symbol_index;
+        drive_beat(1'b1, 1'b1);
+      end else if (edge_number == second) begin
+        drive_beat(1'b1, 1'b1);
+      end else if (edge_number > first) begin
+        drive_beat(1'b0, 1'b1);
+      end else begin
+        drive_idle();
+      end
+    end
+    last_beat = $realtime - DRIVE_NS + sym_period_ns;
+    slot();
+    drive_idle();
+
+    // After a pulse this short the clk_sym side may not yet see the reset on the first two edges after
+    // the release, so a cap_start there can open a window, which the reset then ends as lost with cause
+    // 00 and no tap written. The bench takes both as opened. The block is not ready for at least 4
+    // cycles after the release, which covers edges 3 and 4, and is ready after at most 20.
+    if (first <= 2) begin
+      windows_lost++;
+      {tag_index, tag_lost, tag_cause} = {first_index, 1'b1, CAUSE_NONE};
+    end
+    if (restart) begin
+      windows_complete++;
+      {tag_index, tag_lost, tag_cause} = {restart_index, 1'b0, CAUSE_NONE};
+      check_burst(where, last_beat, lead);
+    end else begin
+      no_transfer(where, fall_time, 1'b1);
+    end
+    wait_quiet(where);
+    check_status(where, status);
+    $display("MEET %s E0 +%2.0f ns width %0.0f after %2d, cap_start E%0d%s%s: %s", test, e0_phase * sym_period_ns,
+             width, distance, first, second > 0 ? $sformatf(" E%0d", second) : "",
+             restart ? $sformatf(" E%0d", RESTART_EDGE) : "", outcome_text(status));
+    status_before = status;
+  endtask
+
+  // No tap transfer since E0. A burst that starts anyway is followed to its end, so that the next
+  // trial starts idle.
+  task automatic no_transfer(string where, realtime fall_time, bit follow);
+    int cycles = 0;
+    if (rise_edge.size() == 0 && canc.reads == 0)
+      return;
+    while (follow && canc.writes_acked < TRANSFERS && cycles < BURST_CYCLES) begin
+      @(posedge clk_sym);
+      cycles++;
+      if (canc.reads < TRANSFERS && cycles > TRANSFERS * 8)
+        break;
+    end
+    if (follow && canc.writes_acked == TRANSFERS) begin
+      windows_complete++;
+      bursts++;
+    end
+    fail($sformatf("%s: a tap request rose %0.1f ns after rst_dsp_n fell, then %0d reads and %0d writes", where,
+                   rise_time.size() > 0 ? rise_time[0] - sym_period_ns / 2.0 - fall_time : 0.0, canc.reads,
+                   canc.writes));
+  endtask
+
+  // Every combination of width, start edge, distance and E0 phase, from bursts started on the three
+  // edges of an alignment period. Then starts on the later edges, and a complete window with a pass.
+  task automatic run_dsp_pulse();
+    real widths [3] = '{2.0, 4.0, 7.0};
+    bit  covered [3][2][8][3];
+    int  e0_phase;
+    int  missing;
+    int  count;
+    bit  short_sweep;
+
+    // The short sweep, for the sign-off's mutation runs, keeps one width and one distance
+    short_sweep = $test$plusargs("short");
+    configure(4'd0, 4'd0);
+    foreach (widths[w])
+      for (int first = 1; first <= 2; first++)
+        for (int distance = 13; distance <= 20; distance++)
+          for (int shift = 0; shift < 3; shift++) begin
+            if (short_sweep && (w > 0 || distance > 13))
+              continue;
+            dsp_pulse_trial(distance, shift, widths[w], first, 0, 1'b0, e0_phase);
+            if (e0_phase >= 0)
+              covered[w][first - 1][distance - 13][e0_phase] = 1;
+          end
+    missing = 0;
+    foreach (covered[w, f, d, p])
+      if (!short_sweep || (w == 0 && d == 0))
+        missing += covered[w][f][d][p] ? 0 : 1;
+    if (missing > 0)
+      fail($sformatf("bench: %0d combinations of width, start edge, distance and E0 phase not met", missing));
+
+    count = 0;
+    for (int first = 1; first <= 4; first++)
+      for (int shift = 0; shift < 3; shift++) begin
+        dsp_pulse_trial(13 + count % 8, shift, widths[(first + shift) % 3], first, first <= 2 ? 3 + count % 2 : 0,
+                        first > 2, e0_phase);
+        count++;
+      end
+
+    configure(4'd0, 4'd1);
+    control_window("complete window after the pulses");
+  endtask
+
+  // Short rst_sym_n pulses during a burst
+
+  int withdrawn;
+  int withdrawn_between;
+
+  // A window starts a burst, and rst_sym_n is low for `width` ns from `fall` ns after a clk_sym edge. With
+  // `read` above 0 that edge comes `cycle` edges after the one that raised the request of that read.
+  // With `read` at 0 it is the first edge aligned with clk_dsp `cycle` us after the passes began.
+  task automatic sym_pulse_trial(int read, int cycle, real fall, real width);
+    string       where;
+    logic [71:0] status;
+    realtime     fall_time;
+    realtime     fall_offset;
+    realtime     alignment;
+    bit          window_done;
+    bit          was_high;
+    int          beats;
+
+    if (read > 0)
+      where = $sformatf("%0.0f ns rst_sym_n pulse %0.1f ns after edge %0d of read %0d", width, fall, cycle, read);
+    else
+      where = $sformatf("%0.0f ns rst_sym_n pulse %0.1f ns after an aligned edge %0d us into the passes", width,
+                        fall, cycle);
+    new_trial(where);
+    canc.withdraw_allowed = 1;
+    fall_time = 0;
+    window_done = 0;
+    was_high = 0;
+
+    fork
+      begin
+        if (read > 0) begin
+          wait (canc.reads == read - 1);
+          @(posedge tap_req);
+          fall_time = $realtime + cycle * sym_period_ns + fall;
+        end else begin
+          wait (canc.reads_acked == TRANSFERS && window_done);
+          #(cycle * 1000.0);
+          do
+            @(posedge clk_sym);
+          while (edge_phase($realtime) != 0);
+          fall_time = $realtime + fall;
+          if (canc.writes != 0)
+            fail($sformatf("bench: %s: the writeback began before the pulse", where));
+        end
+        #(fall_time - $realtime);
+        was_high = tap_req === 1'b1;
+        rst_sym_n = 1'b0;
+        fork
+          begin
+            #(width);
+            rst_sym_n = 1'b1;
+          end
+          begin
+            repeat (WITHDRAW_CYCLES) @(posedge clk_sym);
+            #(DRIVE_NS);
+            if (tap_req !== 1'b0)
+              fail($sformatf("%s: tap_req still high %0d edges after the fall", where, WITHDRAW_CYCLES));
+          end
+        join
+      end
+
+      // The window stops at the pulse, so that no beat comes while the index restarts
+      begin
+        slot();
+        drive_beat(1'b1, 1'b1);
+        beats = 1;
+        while (beats < BEATS) begin
+          slot();
+          if (fall_time > 0 && fall_time < $realtime - DRIVE_NS + sym_period_ns)
+            break;
+          drive_beat(1'b0, 1'b1);
+          beats++;
+        end
+        if (beats == BEATS)
+          slot();
+        drive_idle();
+        window_done = 1;
+      end
+    join
+
+    // The burst is abandoned, and every count and the tag restart from 0
+    wait_quiet(where);
+    foreach (rise_time[i])
+      if (rise_time[i] - sym_period_ns / 2.0 > fall_time)
+        fail($sformatf("%s: tap request (tap_we %b) rose %0.1f ns after the fall", where, rise_write[i],
+                       rise_time[i] - sym_period_ns / 2.0 - fall_time));
+    if (canc.writes != 0)
+      fail($sformatf("%s: %0d taps written", where, canc.writes));
+    canc.withdraw_allowed = 0;
+    windows_complete = 0;
+    windows_lost = 0;
+    bursts = 0;
+    {tag_index, tag_lost, tag_cause} = {32'd0, 1'b0, CAUSE_NONE};
+    check_status(where, status);
+    status_before = status;
+
+    // Where tap_req fell, for a request that the reset withdrew
+    if (was_high) begin
+      withdrawn++;
+      fall_offset = req_fall_time - first_edge_time;
+      fall_offset -= sym_period_ns * $floor(fall_offset / sym_period_ns);
+      if (fall_offset > 0.001 && fall_offset < sym_period_ns - 0.001)
+        withdrawn_between++;
+    end
+    alignment = fall_time - first_edge_time;
+    alignment -= 3.0 * sym_period_ns * $floor(alignment / (3.0 * sym_period_ns));
+    $display("MEET %s %s (%2.0f ns into the alignment): reads %0d, writes %0d%s", test, where, alignment,
+             canc.reads, canc.writes, was_high ?
+             $sformatf(", request withdrawn, tap_req fell %0.1f ns after the fall", req_fall_time - fall_time) : "");
+
+    control_window({where, ", next window"});
+  endtask
+
+  task automatic run_sym_pulse();
+    int  reads [3] = '{40, 300, 448};
+    real widths [3] = '{2.0, 4.0, 7.0};
+    int  starts [3] = '{1, 30, 70};
+    withdrawn = 0;
+    withdrawn_between = 0;
+    configure(4'd0, 4'd1);
+    foreach (reads[r])
+      for (int cycle = 0; cycle < 4; cycle++)
+        foreach (widths[w])
+          sym_pulse_trial(reads[r], cycle, 1.5 + 4.0 * ((cycle + w) % 4), widths[w]);
+    for (int step = 0; step < 12; step++)
+      sym_pulse_trial(0, starts[step / 4], 1.5 + 4.0 * step, widths[step % 3]);
+    $display("MEET %s: %0d requests withdrawn, %0d of them fell between clk_sym edges", test, withdrawn,
+             withdrawn_between);
   endtask
 
 endmodule
