@@ -305,8 +305,9 @@ handoff-check-bad: tests/cases/handoff_damage.py
 
 # Layout pictures
 # Release 1.0's picture is doc/layout.png, release 1.1's doc/layout_eco1.png and release 1.2's
-# doc/layout_rel12.png, release 1.3's doc/layout_rel13.png and release 1.4's doc/layout_rel14.png, kept as they were.
-LAYOUT_PNG ?= doc/layout_rel20.png
+# doc/layout_rel12.png, release 1.3's doc/layout_rel13.png, release 1.4's doc/layout_rel14.png and release 2.0's
+# doc/layout_rel20.png, kept as they were.
+LAYOUT_PNG ?= doc/layout_rel21.png
 
 layout-image: $(LAYOUT_PNG)
 $(LAYOUT_PNG): $(FINAL)/$(TOP).def flow/image.tcl

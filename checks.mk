@@ -246,7 +246,7 @@ hold-table-class-bad: check-stage $(CHECK_INPUTS) scripts/checks/hold_table.tcl 
 # The last line is the count of steps that passed and failed.
 CI_BUILD := build/ci
 CI_STEPS := model-test check-views design-fast-check signoff-function signoff-function-base bench bench-figures \
-    bench-gates bench-meet bench-edge bench-bad tap-port-check-bad cause-mutants xcheck ci-flow equiv-ci signoff-early ci-scan-capture ci-spares
+    bench-gates bench-meet bench-meet-bad bench-edge bench-bad tap-port-check-bad cause-mutants xcheck ci-flow equiv-ci signoff-early ci-scan-capture ci-spares
 
 .PHONY: ci ci-scan-capture ci-spares model-test design-fast-check signoff-function signoff-function-base signoff-early
 

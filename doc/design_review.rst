@@ -1352,7 +1352,9 @@ unmutated, and each of six control mutants of the same draw fails its run, but n
 survivors fails any run. A comparison of every port output over 524 random and targeted runs found no
 difference for any of them either. Each verdict below is a written argument at the cycle level, not a
 proof. Sign-off's own proofs decided none of them, at patience 3 and again at patience 8, where they
-stop at their frame limit. The check therefore stays in signoff/pending with 25 of 30.
+stop at their frame limit. The check therefore stays in signoff/pending with 25 of 30. The RTL of
+release 2.1 (run 44) drew the same 30 and 20 mutants and left the same survivors, and the rows below
+hold for it unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -1476,3 +1476,32 @@ off them. The read-back:
    view hold     murter_rft_hold.rst: 1,466 hold buffers, 1.18% (at most 8%), 15 path classes
    view spares   murter_rft_spares.rst: 152 clusters, 2128 cells, 2.37%, 14 kinds
    handoff-check PASS: 18 views in build/fast/handoff read without error
+
+Release 2.1
+-----------
+
+``make handoff`` writes release 2.1's views from run 44's layout (the working build, whose final DEF
+run 44 rebuilt bit for bit) with the same commands and the same two tables, and ``make
+handoff-check`` reads all 18 back. Outline and pins are release 1.0's. The netlist holds 11,694 scan
+flops, 11,539 on the chains and the 155 spare flops off them. The read-back:
+
+.. code-block:: text
+
+   view netlist  murter_rft.v: 438,850 instances, 74,666 with timing (7 SRAMs, 11,694 scan flops) and 364,184 fill and tap cells, 61,227 nets, 165 ports
+   view sdc      murter_rft.func.sdc: 3 clocks, 173 check_setup warnings at every corner, all expected
+   view sdc      murter_rft.shift.sdc: 1 clock, 170 check_setup warnings at every corner, all expected
+   view spef     murter_rft_ss_100C_1v60.spef: 61,014 nets, 0 loaded drivers without parasitics (246 tie cells and 2237 unloaded outputs have none)
+   view spef     murter_rft_tt_025C_1v80.spef: 61,014 nets, 0 loaded drivers without parasitics (246 tie cells and 2237 unloaded outputs have none)
+   view spef     murter_rft_ff_n40C_1v95.spef: 61,014 nets, 0 loaded drivers without parasitics (246 tie cells and 2237 unloaded outputs have none)
+   view timing   func: ss setup +0.351, ss hold +0.663, tt setup +2.076, tt hold +0.281, ff setup +2.385, ff hold +0.147 ns
+   view timing   shift: ss setup +3.932, ss hold +0.663, tt setup +13.392, tt hold +0.281, ff setup +16.608, ff hold +0.147 ns
+   view lef      murter_rft.lef: 2812.78 x 1881.36 um, 165 signal pins on met2 and met3, power on met5, 8 obstructions (8 over the whole block: nwell pwell li1 met1 met2 met3 met4 met5)
+   view lib      murter_rft_ss_100C_1v60.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view lib      murter_rft_tt_025C_1v80.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view lib      murter_rft_ff_n40C_1v95.lib: 327 arcs (76 clock-to-output, 118 hold, 3 late insertion, 3 early insertion, 3 period, 121 setup, 3 pulse width), none on scan_clk scan_en scan_mode
+   view model    func port slacks of the block as one cell: ss hold in +1.467 out +4.173, tt hold in +0.804 out +2.091, ff hold in +0.470 out +1.247 ns, at most 0.003 ns from the netlist's, 15 check_setup warnings, all expected
+   view outline  murter_rft.lef: 165 of 165 signal pins at the outline table's shapes
+   view gds      murter_rft.gds: top murter_rft, box 0 0 2812.78 1881.36 um, 51 layer/datatype pairs, 7 SRAMs, 438,843 standard cells of 194 kinds, 0 empty cells
+   view hold     murter_rft_hold.rst: 1,339 hold buffers, 0.97% (at most 8%), 14 path classes
+   view spares   murter_rft_spares.rst: 155 clusters, 2170 cells, 2.30%, 14 kinds
+   handoff-check PASS: 18 views in build/fast/handoff read without error

@@ -652,6 +652,30 @@ every release, since the SRAMs have a typical view only. The scan patterns of
 release 1.4 do not fit, because every chain is longer, and there is still no
 ATPG.
 
+Release 2.1: reset mends of the 112-lane grade
+----------------------------------------------
+
+Release 2.1 is a new layout of the 112-lane grade in the same footprint, with
+the same pins and rail feed points. It changes two reset cases at the ports,
+and nothing else that the chip sees:
+
+* rst_sym_n clears tap_req at once. tap_req is low from power-up on while
+  rst_sym_n is asserted, and on a reset during a transfer it falls with the
+  reset rather than on a clk_sym edge (interface, Withdrawn transfer). The
+  address, data and direction still change only on a later edge.
+* After a rst_dsp_n pulse shorter than a clk_dsp cycle, a window that a start
+  beat opens on the reset edge is lost with cause 00 and writes no tap.
+
+Releases up to 2.0 and the 56-lane block of release 1.4 keep both faults.
+There the canceller must not act on tap_req until the block's rst_sym_n has
+been released after power-up, and rst_dsp_n must be held for four clk_dsp
+cycles, as Resets asks.
+
+The figures of release 2.0 above hold within a few per cent (run 44): the
+workload takes 125.02 mW, an eight-pass burst 92.1 uJ over 928.9 us, and the
+block 3.115 mW between bursts (17.8%). The scan chains hold 11,539 flops, one
+more than in release 2.0, and there is still no ATPG.
+
 Open items
 ----------
 

@@ -1174,6 +1174,15 @@ figures of run 42:
      - 1.36%
      - 1.27%
 
+Release 2.1 (run 44) is laid out by the same flow and settings, with the
+same floorplan, SRAM moves and spare plan. Its RTL differs by two reset
+mends, one register and an asynchronous clear, but synthesis came out
+with 36,322 cells and an estimated miss of 0.46 ns where release 2.0's
+netlist had 37,391 and 0.34 ns, and placement repair then added about 4,500
+more buffers. The standard-cell area is 783,942 um2 (54.5% at sign-off), setup
+at ss is +0.469 ns and 155 spare clusters (2.30%) keep every cell within
+150 um.
+
 Hand-off views
 --------------
 

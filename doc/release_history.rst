@@ -1,24 +1,37 @@
 Release history
 ===============
 
-Murter-RFT had five releases before release 2.0, all of the 56-lane grade. Release 1.0 was the first
-layout. Release 1.1 gave the NEXT taps a step size of their own, as a
-functional ECO on the 1.0 layout. Release 1.2 kept that function on a new
-layout whose clk_sym and clk_dsp trees stop between refresh bursts. Release
-1.3 kept it again, on a layout with spare cells and every clock gate's test
-enable on scan_en, whose base layers release 1.4 keeps, adding the loss
-cause in metal only. Release 2.0 is the 112-lane grade, a new layout in
-release 1.0's outline (the README). Each
-release is named by one commit on the main branch, since the repository
+Murter-RFT had six releases before release 2.1. Releases 1.0 to 1.4 are
+of the 56-lane grade. Release 1.0 was the first layout. Release 1.1 gave the
+NEXT taps a step size of their own, as a functional ECO on the 1.0 layout.
+Release 1.2 kept that function on a new layout whose clk_sym and clk_dsp
+trees stop between refresh bursts. Release 1.3 kept it again, on a layout
+with spare cells and every clock gate's test enable on scan_en, whose base
+layers release 1.4 keeps, adding the loss cause in metal only. Release 2.0 is
+the first layout of the 112-lane grade, in release 1.0's outline, and release
+2.1 (the README) is a new layout of that grade with two reset faults mended.
+Each release is named by one commit on the main branch, since the repository
 carries no tags, and each can be built again from a clean checkout of that
 commit.
 
-Rebuilding releases 1.0 to 1.4
+The 56-lane block still ships as release 1.4's layout, and every release up
+to 2.0 has both faults that release 2.1 mends. At power-up, tap_req can show
+its power-up value, a read or write with any address and data, on the first
+one or two clk_sym edges while rst_sym_n is asserted. After a rst_dsp_n pulse
+shorter than a clk_dsp cycle, a window that a start beat opens on the reset
+edge runs its burst in full and is counted complete, where it must be lost
+with cause 00 (interface, Window start and Withdrawn transfer). A chip that
+uses release 1.4 must keep the canceller from acting on tap_req until the
+block's rst_sym_n is released after power-up (for example by holding the
+canceller in reset through the first clk_sym edges), and must hold rst_dsp_n
+low for at least four clk_dsp cycles, as the integration notes ask.
+
+Rebuilding releases 1.0 to 2.0
 ------------------------------
 
-The tree now builds release 2.0. A build of its sources at either lane count
+The tree now builds release 2.1. A build of its sources at either lane count
 is a new layout and not that of any earlier release, and the tree no longer
-applies the metal-only change that made release 1.4. Releases 1.0 to 1.4 are
+applies the metal-only change that made release 1.4. Releases 1.0 to 2.0 are
 therefore rebuilt from their own release commits, never from the current
 tree:
 
@@ -77,11 +90,16 @@ checkout of the release commit with an empty ``build/``.
      - f2e65f6
      - ``make signoff``, then ``make metal-handoff`` for the views
      - run 38 (f2e65f6)
-   * - 2.0 (current, 112 lanes)
+   * - 2.0 (112 lanes)
      - 6aaf6e1
      - 8eab04d
      - ``make signoff``, then ``make handoff`` for the views
      - run 43 (8eab04d), SIGNOFF OPEN with the mutation check pending
+   * - 2.1 (current, 112 lanes)
+     - (the commit that adds run 44's record)
+     - 2e3fbf2
+     - ``make signoff``, then ``make handoff`` for the views
+     - run 44 (2e3fbf2), SIGNOFF OPEN with the mutation check pending
 
 ``make eco-signoff`` builds release 1.0's layout first when ``build/`` lacks
 it, then applies the ECO and runs the sign-off command and the ``eco-``
@@ -262,6 +280,93 @@ commit.
 Every timing figure that involves an SRAM pin rests on ss and ff views scaled
 from the macro's typical one, and power and IR drop on 5 mW for each SRAM, so
 these are estimates in every release.
+
+Release 2.0
+-----------
+
+.. image:: layout_rel20.png
+   :width: 480
+   :alt: routed layout of murter_rft release 2.0, run 43
+
+Release 2.0 is the 112-lane grade, a new layout in release 1.0's outline with
+every signal pin at its release 1.0 place. It keeps release 1.4's function,
+loss cause included, and differs at the ports only in its cycle figures
+(interface, Burst). The engine holds one tap a lane, reads the tap SRAM on
+both of its ports, registers the residual once before its 16 group copies and
+splits each lane's 24-bit accumulator over two cycles (plan, Release 2.0).
+u_tap_sram stands 40 um further into the core than in release 1.0, so that
+its second port faces channels (physical note, Release 2.0). The interface
+also states three outcomes that release 1.4 left open: rst_dsp_n on the
+1,024th beat, rst_dsp_n with a start beat, and a cap_start just after an
+abandoned burst.
+
+Release 2.0 is not fully signed off. Run 43 is ``make signoff
+SIGNOFF_ARGS=--record`` of commit 8eab04d from a clean checkout. It rebuilt
+the layout of run 42 bit for bit, and the sign-off command ended
+``SIGNOFF OPEN murter_rft_fast: 28 passed; open: mutants``. Every check
+passed but the mutation check over all modules, which caught 25 of its 30
+mutants against a bar of 26 and stands in ``signoff/pending`` with its
+reason. By the design review's arguments (Surviving mutants of release 2.0)
+the five survivors change no port or ring value under any allowed input, and
+no test of ours has caught one. All 9 steps of the make target passed. The
+release commit is 6aaf6e1, which builds run 43's layout, since the commits
+after 8eab04d change only documents, run records and the picture. Power
+figures are estimates, since the SRAM view is typical only.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 28 22 32 18
+
+   "target", "limit", "release 2.0 (run 43)", "source"
+   "setup at ss, func and shift", ">= 0", "+0.599 ns (shift +4.23 ns)", "sign-off slack"
+   "hold at ss, tt and ff, func and shift", ">= 0", "+0.135 ns (ff)", "sign-off slack"
+   "hold buffers", "<= 8% of cell area", "1.18% (1,466 cells)", "``make hold-table``"
+   "clk_sym and clk_dsp insertion at ss", "3.0 to 3.5 ns", "clk_sym 3.316 to 3.429 ns, clk_dsp 3.155 to 3.422 ns", "``make clock-report``"
+   "skew within a domain at ss", "<= 0.6 ns", "0.270 ns (scan_clk in shift), 0.267 ns (clk_dsp)", "``make clock-report``"
+   "clk_sym/clk_dsp crossing offset at ss", "<= 0.1 ns", "0.045 ns (142 pairs)", "``make clock-report``"
+   "clock slew at tt", "<= 150 ps", "113 ps", "sign-off clocks"
+   "static IR drop per rail", "<= 3%", "1.27%", "sign-off ir"
+   "cycles of one pass", "<= 8,700", "8,499", "testbench, workload run (``make bench-figures``)"
+   "burst end to first tap write, eight passes", "<= 83,333 cycles (1 ms)", "70,077", "testbench, workload run"
+   "die area", "<= 5,300,000 um2", "5,291,852 um2 (release 1.0's outline and pins)", "sign-off goals"
+   "cells", "<= 86,000", "37,384 synthesized, 68,691 placed", "sign-off size, placement"
+   "starting utilization", "46%", "48.4% at the floorplan, not met (53.8% at sign-off)", "``make check-floorplan``, sign-off"
+   "DRC, LVS, antennas, routing", "clean", "clean", "sign-off decks and layout"
+   "power on the workload at tt", "estimate", "123.35 mW (release 1.4: 118.85 mW)", "sign-off power"
+   "energy of an eight-pass burst at tt", "estimate", "90.4 uJ over 929 us (release 1.4: 155.1 uJ over 1,736 us)", "``make power-burst``"
+   "power between bursts at tt", "<= 25% of the baseline's 17.54 mW", "2.929 mW, 16.7% (estimate)", "``make power-spell``"
+   "coverage", ">= 90% of lines and branches", "99.4% and 99.3%", "sign-off coverage"
+   "mutants", ">= 26 of 30 and 14 of 20", "25 of 30 (pending) and 18 of 20", "sign-off mutants"
+   "scan", "every chain shifts and captures", "8 chains of 1,442 or 1,443 flops bit exact, 32,942 gated bits, 0 wrong", "``make scan-shift``, ``scan-capture``"
+   "spare cells", "1 to 3% of cell area, every cell within 150 um", "152 clusters, 2.37%", "``make spare-check``"
+
+Closed and open in release 2.0
+------------------------------
+
+Release 2.0 closes the grade's cycle targets and every timing and power
+target of the specification, and every layout target but the starting
+utilization. Open in release 2.0:
+
+* The starting utilization is 48.4%, not the required 46%, because at 112
+  lanes 46% needs a 5.56 mm2 die, over the 5.30 mm2 limit, so the grade keeps
+  release 1.0's core, footprint and pins (plan, Release 2.0).
+* Sign-off's mutation check over all modules caught 25 of 30 (pending). Its
+  five survivors were each argued unobservable and tried by the burst edge
+  bench, by 524 runs compared at every port and by a longer proof time.
+* The 56-lane grade of this tree is simulated only. The 56-lane block is
+  shipped as release 1.4's signed-off layout, built from its release commit;
+  the tree's 56-lane RTL has the grade's faster load and update (16,687
+  cycles a pass), so it equals release 1.4 at the ports but not cycle for
+  cycle, and it has no layout or equivalence proof against release 1.4.
+* The scan patterns of release 1.4 do not fit the grade, whose chains are all
+  longer, and there is no ATPG. Scan capture is simulated without delays.
+* SRAM timing and power rest on views scaled from the typical one, metal
+  density is not checked, and the eight SRAM clock gates are unobservable by
+  scan.
+* Global routing ends with 1 track of overflow on one gcell edge, which
+  detailed routing clears (release 1.3 had 4).
+
+Both reset faults that release 2.1 mends are open in release 2.0 as well.
 
 Release 1.4
 -----------

@@ -458,3 +458,7 @@ record) and run 43 (``make signoff`` of commit 8eab04d from a clean checkout: SI
 passed, the mutation check pending, every project check passing; the layout of release 2.0). Run
 43's slacks are sign-off's. Their slacks and area are the flow's, and utilization is sign-off's (run 39's is the flow's
 area over the core). Global routing of runs 39 to 41 kept no overflow figure.
+
+The release 2.1 run, run 44, is ``make signoff`` of commit 2e3fbf2 from a clean checkout, a new layout
+of the 112-lane grade with the two reset mends: SIGNOFF OPEN, 28 passed, the mutation check pending
+as on run 43, every project check passing. It has a record of its own, with sign-off's slacks.

@@ -46,16 +46,16 @@ murter_rft-metal,timed_endpoints,58020
 murter_rft-metal,wire_length_um,2.10635e+06
 murter_rft_fast,bench_pass_cycles,8499
 murter_rft_fast,bench_update_cycles,70077
-murter_rft_fast,cell_area_um2,747593
+murter_rft_fast,cell_area_um2,783942
 murter_rft_fast,core_area_um2,5.19569e+06
 murter_rft_fast,die_area_um2,5.29185e+06
-murter_rft_fast,excepted_endpoints,1423
+murter_rft_fast,excepted_endpoints,1381
 murter_rft_fast,exceptions,16
-murter_rft_fast,hold_slack_ns,0.135184
+murter_rft_fast,hold_slack_ns,0.135981
 murter_rft_fast,max_delays_ns,51
 murter_rft_fast,period_ns,12
-murter_rft_fast,power_mw,123.345
-murter_rft_fast,setup_slack_ns,0.599222
-murter_rft_fast,synth_cells,37384
-murter_rft_fast,timed_endpoints,71814
-murter_rft_fast,wire_length_um,2.68394e+06
+murter_rft_fast,power_mw,125.017
+murter_rft_fast,setup_slack_ns,0.468719
+murter_rft_fast,synth_cells,36315
+murter_rft_fast,timed_endpoints,71793
+murter_rft_fast,wire_length_um,2.61032e+06
