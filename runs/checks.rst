@@ -1051,3 +1051,70 @@ function groups on sign-off's mutants (25 of 30, the run 42 figure, since put on
 run on d8ff3b6 lost its last three steps to a full disk. On commit b3c4fc5, which follows the release
 commit 6aaf6e1 with documents only, ``make ci`` in a fresh clone with an empty HOME passed all 19 steps
 in 16.7 minutes.
+
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of the same grade by the same flow, so its project checks are release
+2.0's. ``make signoff`` runs the rows marked release run itself (run 44, 9 of 9 passed). The rest
+ran in the working build, whose final DEF run 44 rebuilt bit for bit (sha256 d87b2e10...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - target
+     - judged
+     - result
+   * - ``xcheck``
+     - no unknown output of the RTL at 112 lanes once the resets have acted
+     - release run: PASS
+   * - ``scan-shift``, ``scan-shift-bad``
+     - the eight chains shift bit exact; a chain cut behind its second flop fails alone
+     - release run: PASS, 11,539 flops; bad copy found (65 wrong bits)
+   * - ``scan-capture``
+     - every register behind each clock gate after one capture edge
+     - release run: PASS, 27 gates, 32,949 gated bits, 0 wrong
+   * - ``clock-report``, ``clock-report-bad``
+     - insertion, skew and crossing offset in both modes at ss, tt and ff
+     - release run: PASS, 15 of 15; the late crossing flops of the bad copy found
+   * - ``hold-table``, ``hold-table-bad``, ``hold-table-class-bad``
+     - hold buffers at most 8% of the cell area, each in a path class
+     - release run: PASS, 1,339 buffers, 0.97%; the bloat cells (10.14%) and the buffer whose only
+       branch ends on an open output refused
+   * - ``check-floorplan``, ``check-floorplan-bad``
+     - utilization within 2 points of 48.4%, SRAM places, keep-outs, pins to the nanometre, chains
+     - release run: PASS; the turned SRAM, capture pin and moved tap pin refused
+   * - ``spare-check``, ``spare-check-bad``
+     - 1 to 3% of the cell area, every cell within 150 um of a complete cluster, ties and isolation
+     - release run: PASS, 155 clusters, 2.30%; the missing cluster and the open input refused
+   * - ``power-spell``, ``power-spell-bad``
+     - the idle stretch at most 25% of the baseline's 17.541 mW at tt
+     - release run: PASS, 3.115 mW, 17.8%; each damaged input refused
+   * - ``power-burst``
+     - mean power and energy of the eight-pass burst at tt (a figure, not judged)
+     - 99.17 mW over 928.9 us, 92.1 uJ
+   * - ``power-idle``, ``power-idle-bad``
+     - the first idle dump after a burst at tt; a dump without every net refused
+     - 20.28 mW (9.26 mW of it the clock trees); the cut dump refused
+   * - ``equiv-synth``
+     - the synthesized netlist equal to the RTL at 112 lanes
+     - PASS (22 s)
+   * - ``handoff``, ``handoff-check``, ``handoff-check-bad``
+     - 18 views read back, and five damaged views found
+     - PASS; the narrow LEF, moved pin, cut SPEF, bloated hold table and empty spare table found
+   * - ``bench-meet``, ``bench-meet-bad``
+     - the three meetings, the power-up run from all ones and eight random states, the short
+       rst_dsp_n and rst_sym_n pulses, at both lane counts; the copies that undo either reset mend,
+       and the one that ignores a start beat on the reset edge, fail their runs
+     - PASS at 112 and 56 lanes (bench-meet-bad 325 s at 112 lanes); in CI from release 2.1 on
+
+The meetings runs were also made on a copy of the RTL before the mends: ``power_up`` failed from all
+ones and from seeds 1, 4 and 7 (seeds 2, 3, 5, 6 and 8 start in states without the fault), and
+``dsp_pulse`` failed 64 of its 72 trials with the start beat on E2. The eight that passed there have
+E0 16 ns into the alignment period and a 7 ns pulse, which already hid the reset from two edges.
+``sym_pulse`` passed on both. The ``dsp_pulse`` run requires a start beat on E1 and on E2 after the
+pulse to open a window that is then lost, which the interface's Resets paragraph allows ("can open")
+and the mended RTL does. The power-up run gives every reset net an edge by asserting the resets with
+scan_mode at 1, because a simulator may reset a flop only on an edge of its reset net. In Verilator
+the mended RTL also passes without that step, so the step was not shown to be needed there.
