@@ -96,7 +96,7 @@ checkout of the release commit with an empty ``build/``.
      - ``make signoff``, then ``make handoff`` for the views
      - run 43 (8eab04d), SIGNOFF OPEN with the mutation check pending
    * - 2.1 (current, 112 lanes)
-     - (the commit that adds run 44's record)
+     - 50999fe
      - 2e3fbf2
      - ``make signoff``, then ``make handoff`` for the views
      - run 44 (2e3fbf2), SIGNOFF OPEN with the mutation check pending
